@@ -1,0 +1,255 @@
+=====================
+Swell-OFE Interface
+=====================
+
+Swell-OFE is reached through two 128-bit AXI4-Stream ports on the core clock ``clk`` and a
+request/acknowledge register port on its own clock ``reg_clk``. The camera DMA sends frame rows and
+tile packets on the input stream and takes pyramid rows and finished tile flow from the output
+stream. The engine never masters memory, so back-pressure alone paces it. This document gives what
+is seen at the ports and registers, fully enough to verify the block from.
+
+1. Ports
+========
+
+Every port sits on the south edge of the block. The ports are listed below by interface.
+
+.. table:: Ports
+
+   =====================  =====  =====  ========  ==================================================
+   Port                   Dir    Width  Clock     Function
+   =====================  =====  =====  ========  ==================================================
+   ``clk``                in     1      ..        Core clock, 850 MHz (1.176 ns)
+   ``rst_n``              in     1      async     Core reset, active low, at least 8 ``clk`` cycles
+   ``s_axis_tdata``       in     128    clk       Input stream data
+   ``s_axis_tvalid``      in     1      clk       Input stream valid
+   ``s_axis_tready``      out    1      clk       Input stream ready, straight from a register
+   ``s_axis_tlast``       in     1      clk       Last beat of a packet
+   ``s_axis_tuser``       in     1      clk       First beat of a packet (header beat)
+   ``m_axis_tdata``       out    128    clk       Output stream data
+   ``m_axis_tvalid``      out    1      clk       Output stream valid, straight from a register
+   ``m_axis_tready``      in     1      clk       Output stream ready
+   ``m_axis_tlast``       out    1      clk       Last beat of a packet
+   ``m_axis_tuser``       out    1      clk       First beat of a packet (header beat)
+   ``reg_clk``            in     1      ..        Register clock, 100 MHz, asynchronous to ``clk``
+   ``reg_rst_n``          in     1      async     Register reset, active low
+   ``reg_req``            in     1      reg_clk   Access request
+   ``reg_ack``            out    1      reg_clk   Access acknowledge, one cycle per access
+   ``reg_we``             in     1      reg_clk   Write when high, read when low
+   ``reg_addr``           in     8      reg_clk   Word address
+   ``reg_wdata``          in     32     reg_clk   Write data
+   ``reg_rdata``          out    32     reg_clk   Read data, valid in the acknowledge cycle
+   ``reg_irq``            out    1      reg_clk   Interrupt, level, from a register
+   ``test_mode``          in     1      static    Scan test mode
+   ``scan_en``            in     1      both      Scan shift enable
+   ``scan_in``            in     16     both      Scan chain inputs (15 on ``clk``, bit 15 on ``reg_clk``)
+   ``scan_out``           out    16     both      Scan chain outputs, held at 0 unless ``test_mode``
+   =====================  =====  =====  ========  ==================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0 and ``scan_in`` is ignored.
+
+2. Streams
+==========
+
+2.1 Transfers
+-------------
+
+A beat moves on a rising edge of ``clk`` where both ``tvalid`` and ``tready`` are high. A packet
+starts with a header beat, marked by ``tuser``, and ends with the beat marked by ``tlast``. The
+sender holds a beat and its valid until it is taken. The engine never drops or repeats a beat that
+it has accepted or offered.
+
+The input stream is ready only while a job runs (``STATUS.BUSY``). The DMA must send each packet
+with exactly the length given below. The output stream holds every packet together, so a packet is
+never interleaved with another one.
+
+2.2 Field packing
+-----------------
+
+Bits [3:0] of every header beat give the packet type. Byte *k* of a byte section lies in beat
+*k*/16 at bits [8(*k* mod 16)+7 : 8(*k* mod 16)]. Vector *k* of a vector section lies in beat *k*/4
+at bits [32(*k* mod 4)+31 : 32(*k* mod 4)], with *u* in the low 16 bits and *v* in the high 16 bits.
+A section starts on a new beat, and unused bits are 0. Flow values are signed Q8.8 pixels, so one
+unit is 1/256 pixel and the range is -128 to +127.996 pixels.
+
+2.3 Input packets
+-----------------
+
+The following table gives the input packet types.
+
+.. table:: Input packets
+
+   ====  ===========  ====================================================  ==========================
+   Type  Packet       Header fields                                          Payload after the header
+   ====  ===========  ====================================================  ==========================
+   1     Frame row    [24:16] row index                                      width/16 beats of 8-bit
+                                                                             level-0 pixels
+   2     Tile         [5:4] level, [6] coarse flow present, [31:16] tag,    31 beats of the current
+                      [39:32] dx, [47:40] dy (signed tile displacement)      tile, 57 beats of the
+                                                                             previous window, and 36
+                                                                             beats of coarse flow when
+                                                                             present
+   ====  ===========  ====================================================  ==========================
+
+A frame row carries one level-0 row of ``FRAME_SIZE.width`` pixels. Rows of a frame arrive in
+order from row 0, one packet each, so tile packets can pass between rows.
+
+A tile packet covers a 22 x 22 tile whose origin (*ty*, *tx*) is known only to the DMA. The
+current tile is 484 bytes in raster order. The previous window is 900 bytes in raster order, and its
+sample (*j*, *i*) is the previous frame's pixel (*ty* + *dy* - 4 + *j*, *tx* + *dx* - 4 + *i*). The
+coarse flow is 12 x 12 vectors in raster order at the coarser level's scale. A tile packet is
+therefore 89 beats long without coarse flow and 125 beats with it. The kept 16 x 16 result covers
+tile rows and columns 3 to 18.
+
+A header with any other type is discarded together with the rest of its packet up to ``tlast``, and
+``STATUS.BAD_PACKET`` is set.
+
+2.4 Output packets
+------------------
+
+The following table gives the output packet types.
+
+.. table:: Output packets
+
+   ====  =============  ====================================================  =======================
+   Type  Packet         Header fields                                          Payload
+   ====  =============  ====================================================  =======================
+   3     Pyramid row    [5:4] level (1 or 2), [24:16] row index               (width >> level)/16
+                                                                               beats of 8-bit pixels
+   4     Tile flow      [5:4] level, [31:16] tag, [39:32] iterations run,     64 beats of the 16 x 16
+                        [47:40] CG restarts, [63:48] skipped kept rows         kept flow in raster
+                        (bit *i* for tile row 3 + *i*), [72:64] clamped        order
+                        pixels, [77:76] lane
+   ====  =============  ====================================================  =======================
+
+Pyramid rows of one level leave in row order. Tile flow packets leave in the order in which their
+lanes finish, so the order between tiles is free and the tag identifies each result. The output
+arbiter serves the pyramid builder and the lanes in round-robin order, one whole packet at a time.
+
+3. Register port
+================
+
+3.1 Protocol
+------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them
+until it sees ``reg_ack``. The port raises ``reg_ack`` for exactly one ``reg_clk`` cycle for each
+access. A write takes effect at the edge that ends the acknowledge cycle, and a read returns
+``reg_rdata`` in that cycle. After the acknowledge cycle the host either drops ``reg_req`` or
+presents its next access. An access to an address not in the map is acknowledged, a write to it has
+no effect, and a read returns 0.
+
+3.2 Register map
+----------------
+
+Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore writes.
+
+.. table:: Register map
+
+   =====  ===============  ======  ===========================================================
+   Addr   Name             Access  Fields
+   =====  ===============  ======  ===========================================================
+   0x00   ID               RO      32'h0FE1_0100
+   0x01   CTRL             WO      [0] START, [1] CLEAR; reads 0
+   0x02   STATUS           RO      [0] BUSY, [1] DONE, [2] ABORT, [3] START_PENDING,
+                                   [4] CLEAR_PENDING, [5] RESTARTED, [6] BAD_PACKET
+   0x03   IRQ_ENABLE       RW      [0] done, [1] abort; reset value 0
+   0x04   FRAME_SIZE       RW      [9:0] width (640), [25:16] height (480)
+   0x05   JOB_TILES        RW      [15:0] tile packets in a job (1580)
+   0x06   ITERATIONS       RW      [7:0] CG iterations per tile (50)
+   0x07   LAMBDA           RW      [11:0] smoothness weight in coefficient units (64)
+   0x08   SKIP             RW      [7:0] K, the iteration after which rows are tested (10),
+                                   [8] skipping enabled (1)
+   0x09   SKIP_THRESHOLD   RW      [15:0] still-pixel threshold (16)
+   0x0A   TILES_DONE       RO      [15:0] tile packets output in the current or last job
+   0x0B   CLAMP_COUNT      RO      [23:0] warped pixels clamped in the current or last job
+   =====  ===============  ======  ===========================================================
+
+Reset values are given in parentheses. The frame width must be a multiple of 64 and at most 640.
+A pixel counts as still when ((*u* x *u* + *v* x *v*) >> 8) < ``SKIP_THRESHOLD``, with *u* and *v*
+in Q8.8. ``RESTARTED`` is set when any tile of the last job restarted CG because eta was zero or
+negative. ``BAD_PACKET`` is set by an input header of unknown type. Both are cleared by START.
+
+4. Operation
+============
+
+4.1 Jobs
+--------
+
+Software writes the configuration registers while the engine is idle and then writes
+``CTRL.START``. The start request crosses to ``clk`` by a four-phase handshake. The core captures
+the configuration when it sees the request, sets BUSY, clears TILES_DONE, CLAMP_COUNT, RESTARTED and
+BAD_PACKET, and opens the input stream. The job ends when ``JOB_TILES`` tile packets have been sent
+on the output stream and no pyramid row is pending. BUSY then falls and DONE is set. DONE and ABORT
+are sticky until software writes ``CTRL.CLEAR``, which crosses by a second four-phase handshake.
+
+``reg_irq`` is high while (DONE and ``IRQ_ENABLE[0]``) or (ABORT and ``IRQ_ENABLE[1]``). BUSY, DONE
+and ABORT are sampled continuously through synchronizers, so the register side follows the core's
+true state within a few ``reg_clk`` cycles of any change or reset. TILES_DONE and CLAMP_COUNT are
+captured on the register side only while the synchronized BUSY is low. While a job runs they hold
+the value captured before it started.
+
+4.2 Requests that meet
+----------------------
+
+The outcome of each case where requests meet on one register or resource is given below.
+
+.. table:: Contention cases
+
+   ====================================================  =================================================
+   Case                                                  Outcome
+   ====================================================  =================================================
+   START while BUSY                                      The request is acknowledged and dropped. The
+                                                         running job and its configuration are unchanged.
+   START or CLEAR while its own handshake is pending     The write is ignored.
+   START and CLEAR in one write                          Both handshakes run. The order in which the core
+                                                         sees them is free.
+   STATUS read while START_PENDING                       DONE reads 0 until the core has acknowledged the
+                                                         start, so a finished old job is never taken for
+                                                         the new one.
+   Configuration write while BUSY                        Accepted by the register file. The running job
+                                                         keeps the configuration captured at its start.
+   Register access while ``reg_rst_n`` is low, or        No acknowledge. The access takes place after the
+   within 4 ``reg_clk`` cycles of its release            window, once ``reg_ack`` can rise.
+   Input beat offered while idle                         Not accepted (``s_axis_tready`` low).
+   Output back-pressure                                  Every beat is offered until taken, once and in
+                                                         order. Lanes that finish meanwhile wait.
+   ====================================================  =================================================
+
+5. Resets
+=========
+
+5.1 Core reset
+--------------
+
+``rst_n`` is synchronized to ``clk`` for both assertion and release. At the first synchronized edge
+``s_axis_tready`` and ``m_axis_tvalid`` are cleared, and one cycle later all logic behind them is
+reset. The handshakes therefore change only on ``clk`` edges and no port accepts a transfer while the
+logic behind it is in reset. ``rst_n`` must stay low for at least 8 ``clk`` cycles, during which every
+clock gate is held open.
+
+A core reset alone drops tiles and rows in flight, clears BUSY, sets ABORT, and leaves the
+configuration registers unchanged. An output packet cut by the reset is followed, after the reset,
+by a packet whose first beat carries ``m_axis_tuser`` before any ``tlast``. The DMA must take such a
+beat as the end of the cut packet. After the reset the input parser discards beats until one arrives
+with ``s_axis_tuser`` set. A start request that is already high when the core leaves reset is
+acknowledged without starting a job. A new job starts only after the request has been seen low.
+
+ABORT is also set by the power-up reset. Because ``IRQ_ENABLE`` resets to 0, this raises no
+``reg_irq`` until software enables it, normally after a CLEAR.
+
+5.2 Register reset
+------------------
+
+``reg_rst_n`` is asserted asynchronously and released through a ``reg_clk`` synchronizer. While it is
+low, and for 4 ``reg_clk`` cycles after its release, ``reg_ack`` stays low. The configuration
+registers and ``IRQ_ENABLE`` return to their reset values and any pending handshake on the register
+side is abandoned. A running job finishes with the configuration it captured. Once the window ends
+STATUS shows the core's true BUSY, DONE and ABORT.
+
+6. Test mode
+============
+
+With ``test_mode`` high the block is in scan mode. Both clocks run at 10 ns, every clock gate is
+opened by ``scan_en``, the reset synchronizers are bypassed from the reset pins, and each memory
+wrapper returns its registered write data in place of the macro's output. The ``clk`` domain has 15
+chains, ``scan_in[14:0]`` to ``scan_out[14:0]``, and the ``reg_clk`` domain has one, bit 15.
