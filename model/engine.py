@@ -1,0 +1,239 @@
+# ============================================================
+# engine.py
+# Packet-level model of the whole engine
+# ============================================================
+
+import numpy as np
+
+BEAT_BYTES = 16
+BEAT_VECTORS = 4
+MASK128 = (1 << 128) - 1
+
+FRAME_ROW = 1
+TILE = 2
+PYRAMID_ROW = 3
+TILE_FLOW = 4
+
+TILE_SIDE = 22
+WINDOW_SIDE = 30
+COARSE_SIDE = 12
+KEPT_SIDE = 16
+CURRENT_BEATS = 31
+WINDOW_BEATS = 57
+COARSE_BEATS = 36
+FLOW_BEATS = 64
+
+LANE_FIELD = ((1 << 78) - 1) ^ ((1 << 76) - 1)
+
+
+# ------------------------------------------------------------
+# Fields
+# ------------------------------------------------------------
+
+def field(word, high, low):
+    return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value >> (bits - 1) & 1 else value
+
+
+def place(value, high, low):
+    width = high - low + 1
+    return (int(value) & ((1 << width) - 1)) << low
+
+
+# ------------------------------------------------------------
+# Sections
+# ------------------------------------------------------------
+
+def pack_bytes(values):
+    values = [int(value) & 0xFF for value in np.asarray(values).ravel()]
+    beats = []
+    for start in range(0, len(values), BEAT_BYTES):
+        word = 0
+        for index, value in enumerate(values[start:start + BEAT_BYTES]):
+            word |= value << (8 * index)
+        beats.append(word)
+    return beats
+
+
+def unpack_bytes(beats, count):
+    return np.array([field(beats[k // BEAT_BYTES], 8 * (k % BEAT_BYTES) + 7,
+                           8 * (k % BEAT_BYTES)) for k in range(count)], dtype=np.int64)
+
+
+def pack_vectors(flow):
+    """flow is (..., 2) of Q8.8 integers, u first."""
+    flow = np.asarray(flow).reshape(-1, 2)
+    beats = []
+    for start in range(0, len(flow), BEAT_VECTORS):
+        word = 0
+        for index, (u, v) in enumerate(flow[start:start + BEAT_VECTORS]):
+            word |= (place(u, 15, 0) | place(v, 31, 16)) << (32 * index)
+        beats.append(word)
+    return beats
+
+
+def unpack_vectors(beats, count):
+    flow = np.zeros((count, 2), dtype=np.int64)
+    for k in range(count):
+        vector = field(beats[k // BEAT_VECTORS], 32 * (k % BEAT_VECTORS) + 31,
+                       32 * (k % BEAT_VECTORS))
+        flow[k, 0] = signed(vector & 0xFFFF, 16)
+        flow[k, 1] = signed(vector >> 16, 16)
+    return flow
+
+
+# ------------------------------------------------------------
+# Input packets
+# ------------------------------------------------------------
+
+def frame_row_packet(row, pixels):
+    header = place(FRAME_ROW, 3, 0) | place(row, 24, 16)
+    return [header] + pack_bytes(pixels)
+
+
+def tile_packet(tile):
+    coarse = tile.coarse is not None
+    header = (place(TILE, 3, 0) | place(tile.level, 5, 4) | place(coarse, 6, 6)
+              | place(tile.tag, 31, 16) | place(tile.dx, 39, 32) | place(tile.dy, 47, 40))
+    beats = [header] + pack_bytes(tile.cur) + pack_bytes(tile.window)
+    if coarse:
+        beats += pack_vectors(tile.coarse)
+    return beats
+
+
+class TilePacket:
+    """Fields of an input tile packet."""
+
+    def __init__(self, beats):
+        header = beats[0]
+        self.level = field(header, 5, 4)
+        self.coarse_present = field(header, 6, 6)
+        self.tag = field(header, 31, 16)
+        self.dx = signed(field(header, 39, 32), 8)
+        self.dy = signed(field(header, 47, 40), 8)
+        body = beats[1:]
+        self.cur = unpack_bytes(body[:CURRENT_BEATS], TILE_SIDE * TILE_SIDE).reshape(
+            TILE_SIDE, TILE_SIDE)
+        body = body[CURRENT_BEATS:]
+        self.window = unpack_bytes(body[:WINDOW_BEATS], WINDOW_SIDE * WINDOW_SIDE).reshape(
+            WINDOW_SIDE, WINDOW_SIDE)
+        body = body[WINDOW_BEATS:]
+        self.coarse = None
+        if self.coarse_present:
+            self.coarse = unpack_vectors(body[:COARSE_BEATS], COARSE_SIDE * COARSE_SIDE).reshape(
+                COARSE_SIDE, COARSE_SIDE, 2)
+
+
+def stream(packets):
+    """Beats of a packet list as (tdata, tuser, tlast)."""
+    beats = []
+    for packet in packets:
+        for index, data in enumerate(packet):
+            beats.append((data & MASK128, int(index == 0), int(index == len(packet) - 1)))
+    return beats
+
+
+def split(beats):
+    """Packets from (tdata, tuser, tlast) beats; a beat with tuser starts a new packet."""
+    packets = []
+    current = None
+    for data, first, last in beats:
+        if first:
+            current = [data]
+        elif current is None:
+            continue
+        else:
+            current.append(data)
+        if last:
+            packets.append(current)
+            current = None
+    return packets
+
+
+# ------------------------------------------------------------
+# Output packets
+# ------------------------------------------------------------
+
+class TileFlow:
+    """Fields of an output tile flow packet."""
+
+    def __init__(self, beats):
+        header = beats[0]
+        self.kind = field(header, 3, 0)
+        self.level = field(header, 5, 4)
+        self.tag = field(header, 31, 16)
+        self.iterations = field(header, 39, 32)
+        self.restarts = field(header, 47, 40)
+        self.skip_mask = field(header, 63, 48)
+        self.clamps = field(header, 72, 64)
+        self.lane = field(header, 77, 76)
+        self.flow = unpack_vectors(beats[1:], KEPT_SIDE * KEPT_SIDE).reshape(
+            KEPT_SIDE, KEPT_SIDE, 2)
+
+
+def pyramid_header(level, row):
+    return place(PYRAMID_ROW, 3, 0) | place(level, 5, 4) | place(row, 24, 16)
+
+
+# ------------------------------------------------------------
+# Configuration
+# ------------------------------------------------------------
+
+class Config:
+    """Register values of one job, defaults as after reset."""
+
+    def __init__(self, width=640, height=480, job_tiles=1580, iterations=50, smoothness=64,
+                 skip_k=10, skip_enable=1, skip_threshold=16):
+        self.width = width
+        self.height = height
+        self.job_tiles = job_tiles
+        self.iterations = iterations
+        self.smoothness = smoothness
+        self.skip_k = skip_k
+        self.skip_enable = skip_enable
+        self.skip_threshold = skip_threshold
+
+    def registers(self):
+        return {
+            "FRAME_SIZE": place(self.width, 9, 0) | place(self.height, 25, 16),
+            "JOB_TILES": place(self.job_tiles, 15, 0),
+            "ITERATIONS": place(self.iterations, 7, 0),
+            "LAMBDA": place(self.smoothness, 11, 0),
+            "SKIP": place(self.skip_k, 7, 0) | place(self.skip_enable, 8, 8),
+            "SKIP_THRESHOLD": place(self.skip_threshold, 15, 0),
+        }
+
+
+# ------------------------------------------------------------
+# Job
+# ------------------------------------------------------------
+
+STATUS_DONE = 1 << 1
+STATUS_RESTARTED = 1 << 5
+STATUS_BAD_PACKET = 1 << 6
+
+
+class JobResult:
+    """Expected outputs and counters of one job."""
+
+    def __init__(self):
+        self.tiles = {}
+        self.pyramid = {1: [], 2: []}
+        self.tiles_done = 0
+        self.clamp_count = 0
+        self.restarted = False
+        self.bad_packet = False
+        self.records = {}
+        self.tile_cycles = {}
+        self.iteration_cycles = 0
+
+    def status(self):
+        status = STATUS_DONE
+        if self.restarted:
+            status |= STATUS_RESTARTED
+        if self.bad_packet:
+            status |= STATUS_BAD_PACKET
+        return status

@@ -1,0 +1,201 @@
+# ============================================================
+# float_ref.py
+# Floating-point reference of the tile solve
+# ============================================================
+
+import numpy as np
+
+TILE = 22
+WINDOW_OFFSET = 4
+WINDOW = 30
+Q = 256.0
+KEPT = slice(3, 19)
+
+
+# ------------------------------------------------------------
+# Data term
+# ------------------------------------------------------------
+
+def gradients(cur):
+    """Halved central differences; each edge pixel takes its inner neighbour's value."""
+    image = np.asarray(cur, dtype=float)
+    gx = np.zeros_like(image)
+    gy = np.zeros_like(image)
+    gx[:, 1:-1] = (image[:, 2:] - image[:, :-2]) / 2.0
+    gy[1:-1, :] = (image[2:, :] - image[:-2, :]) / 2.0
+    gx[:, 0] = gx[:, 1]
+    gx[:, -1] = gx[:, -2]
+    gy[0, :] = gy[1, :]
+    gy[-1, :] = gy[-2, :]
+    return gx, gy
+
+
+def warp(window, warp_u, warp_v):
+    """Bilinear sample of the window at each tile pixel moved by (warp_u, warp_v)."""
+    y, x = np.mgrid[0:TILE, 0:TILE].astype(float)
+    row = y + WINDOW_OFFSET + warp_v
+    column = x + WINDOW_OFFSET + warp_u
+    clamped = (row < 0) | (row > WINDOW - 1) | (column < 0) | (column > WINDOW - 1)
+    row = np.clip(row, 0, WINDOW - 1)
+    column = np.clip(column, 0, WINDOW - 1)
+    top = np.minimum(np.floor(row).astype(int), WINDOW - 2)
+    left = np.minimum(np.floor(column).astype(int), WINDOW - 2)
+    fy = row - top
+    fx = column - left
+    window = np.asarray(window, dtype=float)
+    upper = window[top, left] * (1 - fx) + window[top, left + 1] * fx
+    lower = window[top + 1, left] * (1 - fx) + window[top + 1, left + 1] * fx
+    return upper * (1 - fy) + lower * fy, clamped
+
+
+# ------------------------------------------------------------
+# Linear system
+# ------------------------------------------------------------
+
+def laplacian(field):
+    """Four-neighbour Laplacian with Neumann edges on the tile."""
+    out = np.zeros_like(field)
+    out[:, 1:] += field[:, 1:] - field[:, :-1]
+    out[:, :-1] += field[:, :-1] - field[:, 1:]
+    out[1:, :] += field[1:, :] - field[:-1, :]
+    out[:-1, :] += field[:-1, :] - field[1:, :]
+    return out
+
+
+class System:
+    """(A + lambda L) x = b on one tile, x in pixels as a (22, 22, 2) array."""
+
+    def __init__(self, a11, a12, a22, rhs, smoothness, start):
+        self.a11 = np.asarray(a11, dtype=float)
+        self.a12 = np.asarray(a12, dtype=float)
+        self.a22 = np.asarray(a22, dtype=float)
+        self.rhs = np.asarray(rhs, dtype=float)
+        self.smoothness = float(smoothness)
+        self.start = np.asarray(start, dtype=float)
+
+    def apply(self, x):
+        u = x[..., 0]
+        v = x[..., 1]
+        out = np.empty_like(x)
+        out[..., 0] = self.a11 * u + self.a12 * v + self.smoothness * laplacian(u)
+        out[..., 1] = self.a12 * u + self.a22 * v + self.smoothness * laplacian(v)
+        return out
+
+    def matrix(self):
+        size = TILE * TILE * 2
+        columns = np.zeros((size, size))
+        basis = np.zeros(size)
+        for index in range(size):
+            basis[index] = 1.0
+            columns[:, index] = self.apply(basis.reshape(TILE, TILE, 2)).ravel()
+            basis[index] = 0.0
+        return columns
+
+
+def system_from_pixels(cur, window, start, displacement, smoothness):
+    """The data term in floating point, linearized about start (pixels)."""
+    dx, dy = displacement
+    gx, gy = gradients(cur)
+    warped, _ = warp(window, start[..., 0] - dx, start[..., 1] - dy)
+    temporal = warped - np.asarray(cur, dtype=float)
+    a11 = gx * gx / 2.0
+    a12 = gx * gy / 2.0
+    a22 = gy * gy / 2.0
+    rhs = np.empty((TILE, TILE, 2))
+    rhs[..., 0] = a11 * start[..., 0] + a12 * start[..., 1] - gx * temporal / 2.0
+    rhs[..., 1] = a12 * start[..., 0] + a22 * start[..., 1] - gy * temporal / 2.0
+    return System(a11, a12, a22, rhs, smoothness, start)
+
+
+def system_from_records(fields, smoothness):
+    """The loader's fixed-point system: b = r0 + M x0, so that r0 = b - M x0 exactly."""
+    start = np.stack([fields["xu"], fields["xv"]], axis=-1) / Q
+    residual = np.stack([fields["ru"], fields["rv"]], axis=-1).astype(float)
+    system = System(fields["a11"], fields["a12"], fields["a22"], np.zeros((TILE, TILE, 2)),
+                    smoothness, start)
+    system.rhs = residual + system.apply(start)
+    return system
+
+
+# ------------------------------------------------------------
+# Solvers
+# ------------------------------------------------------------
+
+def solve_direct(system, kept_rows=None, fixed=None):
+    """Exact solution; rows outside kept_rows hold the values of fixed."""
+    matrix = system.matrix()
+    rhs = system.rhs.ravel().copy()
+    if kept_rows is None:
+        return np.linalg.solve(matrix, rhs).reshape(TILE, TILE, 2)
+    kept = np.zeros((TILE, TILE, 2), bool)
+    kept[np.asarray(kept_rows, bool), :, :] = True
+    kept = kept.ravel()
+    held = np.asarray(fixed, dtype=float).ravel()
+    rhs_kept = rhs[kept] - matrix[np.ix_(kept, ~kept)] @ held[~kept]
+    solution = held.copy()
+    solution[kept] = np.linalg.solve(matrix[np.ix_(kept, kept)], rhs_kept)
+    return solution.reshape(TILE, TILE, 2)
+
+
+def still_rows(x, threshold):
+    """Rows in which no pixel reaches the threshold, with u and v rounded to Q8.8."""
+    u = np.rint(x[..., 0] * Q).astype(np.int64)
+    v = np.rint(x[..., 1] * Q).astype(np.int64)
+    moving = ((u * u + v * v) >> 8) >= threshold
+    return ~moving.any(axis=1)
+
+
+class Trace:
+    """What a CG run did, for comparison with the lane's header fields."""
+
+    def __init__(self):
+        self.iterations = 0
+        self.restarts = 0
+        self.skipped = np.zeros(TILE, bool)
+
+
+def solve_cg(system, iterations, skip_after=None, threshold=16):
+    """Plain CG from the system's start, with the lane's optional row skipping."""
+    trace = Trace()
+    x = system.start.copy()
+    kept = np.ones((TILE, TILE, 1), bool)
+    residual = system.rhs - system.apply(x)
+    gamma = float(np.sum(residual * residual))
+    direction = residual.copy()
+
+    for iteration in range(1, iterations + 1):
+        if gamma == 0.0:
+            break
+        product = system.apply(direction) * kept
+        eta = float(np.sum(direction * product))
+        if eta <= 0.0:
+            trace.restarts += 1
+            direction = residual.copy()
+            continue
+        alpha = gamma / eta
+        x += alpha * direction
+        residual -= alpha * product
+        gamma_new = float(np.sum(residual * residual))
+        direction = residual + (gamma_new / gamma) * direction
+        gamma = gamma_new
+        trace.iterations = iteration
+
+        if skip_after is not None and iteration == skip_after + 1:
+            rows = still_rows(x, threshold)
+            if rows.any():
+                trace.skipped = rows
+                kept = np.broadcast_to(~rows[:, None, None], (TILE, TILE, 1)).copy()
+                residual = (system.rhs - system.apply(x)) * kept
+                gamma = float(np.sum(residual * residual))
+                direction = residual.copy()
+    return x, trace
+
+
+# ------------------------------------------------------------
+# Error
+# ------------------------------------------------------------
+
+def endpoint_error(flow, reference):
+    """Endpoint error over the kept 16x16 pixels, in pixels."""
+    difference = np.asarray(flow, float)[KEPT, KEPT] - np.asarray(reference, float)[KEPT, KEPT]
+    return np.sqrt(np.sum(difference * difference, axis=-1))
