@@ -1,0 +1,23 @@
+// ============================================================
+// ofe_sync.sv
+// Two-flop level synchronizer
+// ============================================================
+
+module ofe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  // Both stages sample continuously and have no reset, so the output
+  // follows the source within two cycles of any reset in either domain.
+  always_ff @(posedge clk) begin
+    first_stage <= async_in;
+    sync_out    <= first_stage;
+  end
+
+endmodule
