@@ -26,7 +26,7 @@ module ofe_divider #(
   // ------------------------------------------------------------
 
   // One restoring step. The partial remainder is below twice the divisor,
-  // so the new remainder fits 16 bits and the quotient bit is the carry.
+  // so the new remainder fits 16 bits and a missing borrow sets the bit.
   function automatic logic [16:0] division_step(input logic [16:0] partial,
                                                 input logic [15:0] divisor);
     logic [17:0] difference;
