@@ -1,0 +1,195 @@
+# ============================================================
+# floorplan.tcl
+# Outline, SRAM row, channels, taps and pins
+# ============================================================
+
+source flow/setup.tcl
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc area_um2 {master} {
+    global dbu
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+proc snap {value grid} {
+    expr {round(floor($value / $grid + 1e-6)) * $grid}
+}
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+
+# Each plain flop of the netlist becomes its scan twin, so the scan area is
+# known before the swap; later buffers are the settings' growth.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_um2 $master]}]
+        continue
+    }
+    set area [area_um2 $master]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]
+        && ![string match $flow(unscanned) [$inst getName]]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set area [area_um2 $twin]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set planned_cells [expr {$cell_area * (1.0 + $flow(buffer_growth))}]
+set core_area     [expr {($planned_cells + $macro_area) / $flow(utilization)}]
+set core_width    [snap [expr {sqrt($core_area * $flow(aspect))}] $flow(site_width)]
+set core_height   [snap [expr {$core_area / $core_width}] [expr {8 * $flow(row_height)}]]
+puts [format "floorplan: cells %.0f um2 planned %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+          $cell_area $planned_cells $macro_area $core_width $core_height]
+
+set margin $flow(core_margin)
+initialize_floorplan -site $flow(site) \
+    -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $kit/openRoad/make_tracks.tcl
+
+set core     [$block getCoreArea]
+set core_lx  [expr {double([$core xMin]) / $dbu}]
+set core_ux  [expr {double([$core xMax]) / $dbu}]
+set core_ly  [expr {double([$core yMin]) / $dbu}]
+set core_uy  [expr {double([$core yMax]) / $dbu}]
+
+# ------------------------------------------------------------
+# SRAM row
+# ------------------------------------------------------------
+
+# The macros are found by their masters and by the wrapper names of the tile
+# memories; every other 256x128 macro is the line buffer.
+set lanes       {}
+set line_buffer {}
+set staging     {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name   [$inst getName]
+    if {[regexp {^(.*)u_tile_mem[./\\]+u_sram([01])[./\\]+u_macro$} $name -> path half]} {
+        regexp {(\d+)} $path -> lane
+        dict set lanes $lane $half $inst
+    } elseif {$master eq "fakeram_256x128"} {
+        lappend line_buffer $inst
+    } elseif {$master eq "fakeram_256x64"} {
+        lappend staging $inst
+    }
+}
+if {[llength $line_buffer] != 1 || [llength $staging] != 1 || [dict size $lanes] < 1} {
+    error "floorplan: expected one line buffer, one staging memory and the lanes' tile memories"
+}
+set lane_count [dict size $lanes]
+set west_lanes [expr {($lane_count + 1) / 2}]
+
+set macro_width  [expr {double([[[lindex $line_buffer 0] getMaster] getWidth]) / $dbu}]
+set lane_width   [expr {2 * $macro_width + $flow(lane_channel)}]
+set centre_width [expr {$macro_width + $flow(centre_channel)}]
+set used         [expr {$lane_count * $lane_width + $centre_width}]
+set gap          [expr {($core_ux - $core_lx - $used) / $lane_count}]
+if {$gap < 0} {
+    error "floorplan: the SRAM row needs $used um of a $core_width um core"
+}
+
+# Macro 0 of each lane is mirrored so that both macros' pins (west edge, M4)
+# face the channel; the centre column faces its channel to the east.
+proc place_sram {inst x y orient} {
+    global flow
+    set x [snap $x $flow(site_width)]
+    set y [snap $y $flow(macro_pin_grid)]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    return $x
+}
+
+set row_top  $core_uy
+set sram_y   [expr {$row_top - double([[[lindex $line_buffer 0] getMaster] getHeight]) / $dbu}]
+set x        $core_lx
+set channels {}
+set gaps     {}
+for {set group 0} {$group <= $lane_count} {incr group} {
+    if {$group == $west_lanes} {
+        set buffer_height  [expr {double([[[lindex $line_buffer 0] getMaster] getHeight]) / $dbu}]
+        set staging_height [expr {double([[[lindex $staging 0] getMaster] getHeight]) / $dbu}]
+        set lx [place_sram [lindex $line_buffer 0] $x $sram_y MY]
+        place_sram [lindex $staging 0] $lx [expr {$sram_y - $staging_height}] MY
+        lappend channels [list [expr {$lx + $macro_width}] $sram_y \
+                              [expr {$lx + $macro_width + $flow(centre_channel)}] $row_top]
+        set x [expr {$lx + $centre_width}]
+    } else {
+        set lane [expr {$group < $west_lanes ? $group : $group - 1}]
+        set lx [place_sram [dict get $lanes $lane 0] $x $sram_y MY]
+        place_sram [dict get $lanes $lane 1] [expr {$lx + $macro_width + $flow(lane_channel)}] $sram_y R0
+        lappend channels [list [expr {$lx + $macro_width}] $sram_y \
+                              [expr {$lx + $macro_width + $flow(lane_channel)}] $row_top]
+        set x [expr {$lx + $lane_width}]
+    }
+    if {$group < $lane_count} {
+        lappend gaps [list $x $sram_y [expr {$x + $gap}] $row_top]
+        set x [expr {$x + $gap}]
+    }
+}
+
+# ------------------------------------------------------------
+# Channels and keep-outs
+# ------------------------------------------------------------
+
+# Rows under 14 um beside a macro get no taps, so the lane channels, and any
+# gap between groups too narrow for tapped rows, are kept for routing. Below
+# the lane macros the staging memory's pins face open rows of loader logic.
+foreach box $channels {
+    create_blockage -region $box
+}
+foreach box $gaps {
+    lassign $box lx ly ux uy
+    if {$ux - $lx < $flow(min_tapped_gap)} {
+        create_blockage -region $box
+    }
+}
+
+# ------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------
+
+tapcell -distance $flow(tap_distance) -row_min_width 14 \
+    -tapcell_master $flow(tap_cell) -endcap_master $flow(tap_cell) \
+    -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
+
+# ------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------
+
+# Every port is on the south edge, on M5: the input stream west of centre,
+# clocks, resets, register port and test pins at the centre, the output
+# stream east. Each group is spread evenly over its stretch of the edge.
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]
+}
+
+proc place_pin_row {names from to} {
+    global flow
+    set pitch [expr {($to - $from) / [llength $names]}]
+    set x     [expr {$from + $pitch / 2}]
+    foreach name $names {
+        set track [expr {$flow(pin_track_offset) + [snap [expr {$x - $flow(pin_track_offset)}] $flow(pin_track_pitch)]}]
+        place_pin -pin_name $name -layer $flow(pin_layer) -location [list $track 0] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+}
+
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set input_stream  [port_names {s_axis_*}]
+set output_stream [port_names {m_axis_*}]
+set centre_ports  [concat {clk rst_n reg_clk reg_rst_n} [port_names {reg_req reg_we reg_ack reg_irq reg_addr* reg_wdata* reg_rdata*}] \
+                       {test_mode scan_en} [port_names {scan_in* scan_out*}]]
+place_pin_row $input_stream  [expr {0.04 * $die_width}] [expr {0.37 * $die_width}]
+place_pin_row $centre_ports  [expr {0.38 * $die_width}] [expr {0.62 * $die_width}]
+place_pin_row $output_stream [expr {0.63 * $die_width}] [expr {0.96 * $die_width}]
+
+# ------------------------------------------------------------
+# Save
+# ------------------------------------------------------------
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,85 @@
+# ============================================================
+# settings.tcl
+# Implementation settings of the ofe block, by stage
+# ============================================================
+
+set flow(threads)            8
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+# Utilization counts cells, taps and macros over the core, after scan, clock
+# tree, repair and hold buffers. The outline is sized from the synthesized
+# netlist, its scan flops and this growth for the later buffers.
+set flow(utilization)        0.53
+set flow(aspect)             1.3    ;# width over height
+set flow(buffer_growth)      0.10   ;# tree, repair and hold buffers over the scan netlist
+set flow(core_margin)        2.16   ;# die edge to core, um
+set flow(site)               asap7sc7p5t
+set flow(row_height)         0.270
+set flow(site_width)         0.054
+
+set flow(macro_halo)         2.0    ;# rows kept clear around macros, um
+set flow(lane_channel)       12.0   ;# between the two macros of a lane, um
+set flow(centre_channel)     12.0   ;# east of the centre column, um
+set flow(min_tapped_gap)     18.0   ;# narrower gaps beside macros are blocked, um
+set flow(macro_pin_grid)     0.048  ;# M4 track pitch that the macro pins sit on
+
+set flow(tap_cell)           TAPCELL_ASAP7_75t_R
+set flow(tap_distance)       25     ;# um, within the 30 um rule of the kit
+
+set flow(pin_layer)          M5
+set flow(pin_track_pitch)    0.048
+set flow(pin_track_offset)   0.012
+set flow(pin_edge)           bottom
+
+# ------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------
+
+set flow(rail_width)         0.018
+set flow(m5_width)           0.120
+set flow(m5_spacing)         0.072
+set flow(m5_pitch)           5.4
+set flow(m5_offset)          0.300
+set flow(m6_width)           0.288
+set flow(m6_spacing)         0.096
+set flow(m6_pitch)           5.4
+set flow(m6_offset)          0.513
+set flow(mesh_width)         1.6    ;# M8 and M9
+set flow(mesh_pitch)         21.6   ;# four M6 periods
+set flow(m9_offset)          2.0
+set flow(m8_cut_pitch)       0.078  ;# V6 spacing of the deck
+set flow(m9_cut_pitch)       0.114  ;# V8 spacing of the deck
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+set flow(core_chains)        15
+set flow(register_chains)    1
+set flow(unscanned)          {*sync*}   ;# synchronizer stages stay plain flops
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+set flow(place_density)      0.62
+set flow(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICG*}
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+set flow(cts_buffer)         BUFx12_ASAP7_75t_R
+set flow(cts_max_skew)       30     ;# ps
+set flow(hold_margin)        10     ;# ps
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+set flow(min_layer)          M1
+set flow(max_layer)          M7
+set flow(min_clock_layer)    M4
