@@ -5,6 +5,10 @@
 
 import numpy as np
 
+from model import lane
+from model import loader
+from model import pyramid
+
 BEAT_BYTES = 16
 BEAT_VECTORS = 4
 MASK128 = (1 << 128) - 1
@@ -227,6 +231,7 @@ class JobResult:
         self.restarted = False
         self.bad_packet = False
         self.records = {}
+        self.lanes = {}
         self.tile_cycles = {}
         self.iteration_cycles = 0
 
@@ -237,3 +242,89 @@ class JobResult:
         if self.bad_packet:
             status |= STATUS_BAD_PACKET
         return status
+
+
+def lane_config(config):
+    return lane.LaneConfig(iterations=config.iterations, smoothness=config.smoothness,
+                           skip_k=config.skip_k, skip_enable=config.skip_enable,
+                           threshold=config.skip_threshold)
+
+
+def run_job(config, packets):
+    """Expected outputs of one job from its input packets, each a list of 128-bit beats."""
+    result = JobResult()
+    rows = {}
+    settings = lane_config(config)
+
+    for beats in packets:
+        kind = field(beats[0], 3, 0)
+
+        # Frame rows
+        if kind == FRAME_ROW:
+            row = field(beats[0], 24, 16)
+            rows[row] = [int(value) for value in unpack_bytes(beats[1:], config.width)]
+            if len(rows) == config.height:
+                frame = [rows[index] for index in range(config.height)]
+                for packet in pyramid.packets(frame):
+                    result.pyramid[field(packet[0], 5, 4)].append(packet)
+                rows = {}
+
+        # Tiles
+        elif kind == TILE:
+            loaded = loader.load(beats, config.smoothness)
+            tag = loaded["tag"]
+            if tag in result.tiles:
+                raise ValueError("tag 0x%04x used twice in one job" % tag)
+            solved = lane.run_tile(loaded["words"], settings, tag=tag, level=loaded["level"],
+                                   clamps=loaded["clamps"], lane=0)
+            result.tiles[tag] = solved.beats
+            result.records[tag] = loaded
+            result.lanes[tag] = solved
+            result.tiles_done += 1
+            result.clamp_count += loaded["clamps"]
+            result.restarted |= solved.restarts > 0
+            result.tile_cycles[tag] = solved.done
+            for sweep in solved.sweeps:
+                if sweep["kind"] == "iterate" and sweep["slots"] == loader.WORDS:
+                    result.iteration_cycles = sweep["cycles"]
+
+        # Unknown types
+        else:
+            result.bad_packet = True
+
+    if rows:
+        raise ValueError("job ends inside a frame (%d of %d rows)" % (len(rows), config.height))
+    if result.tiles_done != config.job_tiles:
+        raise ValueError("job has %d tile packets, JOB_TILES is %d"
+                         % (result.tiles_done, config.job_tiles))
+    return result
+
+
+# ------------------------------------------------------------
+# Cycle report
+# ------------------------------------------------------------
+
+def cycle_report(iterations=50):
+    """Lane model timeline of one textured tile, from the lane's start pulse."""
+    from model import scenes
+
+    tile = scenes.translate_tiles(0x2000, 1, seed=13)[0]
+    print("lane model timeline, cycles from the start pulse")
+    for count in (1, 2, 6, iterations):
+        result = run_job(Config(iterations=count, skip_enable=0, job_tiles=1), [tile_packet(tile)])
+        solved = result.lanes[tile.tag]
+        sweeps = solved.sweeps
+        print("  %2d iterations: first sweep at %d, priming %d, iteration %d, header beat %d, "
+              "last beat %d" % (count, sweeps[0]["start"], sweeps[0]["cycles"],
+                                sweeps[1]["cycles"], solved.first_beat, solved.done))
+
+    band = scenes.band_tile(0x1300)
+    result = run_job(Config(iterations=iterations, skip_k=10, job_tiles=1), [tile_packet(band)])
+    solved = result.lanes[band.tag]
+    lengths = sorted({(sweep["slots"] // 11, sweep["cycles"]) for sweep in solved.sweeps})
+    print("  band tile, skipping after iteration 10: last beat %d; rows kept and sweep cycles %s"
+          % (solved.done, ", ".join("%d: %d" % pair for pair in lengths)))
+
+
+if __name__ == "__main__":
+    cycle_report()

@@ -122,18 +122,23 @@ def system_from_records(fields, smoothness):
 # ------------------------------------------------------------
 
 def solve_direct(system, kept_rows=None, fixed=None):
-    """Exact solution; rows outside kept_rows hold the values of fixed."""
+    """Exact solution nearest the start; rows outside kept_rows hold the values of fixed.
+
+    A least-squares solve of the correction keeps a singular system (a tile without
+    texture) to the solution that CG reaches from the start.
+    """
     matrix = system.matrix()
-    rhs = system.rhs.ravel().copy()
-    if kept_rows is None:
-        return np.linalg.solve(matrix, rhs).reshape(TILE, TILE, 2)
-    kept = np.zeros((TILE, TILE, 2), bool)
-    kept[np.asarray(kept_rows, bool), :, :] = True
-    kept = kept.ravel()
-    held = np.asarray(fixed, dtype=float).ravel()
-    rhs_kept = rhs[kept] - matrix[np.ix_(kept, ~kept)] @ held[~kept]
+    held = system.start if fixed is None else np.asarray(fixed, dtype=float)
+    held = held.ravel()
+    residual = system.rhs.ravel() - matrix @ held
+    kept = np.ones(TILE * TILE * 2, bool)
+    if kept_rows is not None:
+        kept = np.zeros((TILE, TILE, 2), bool)
+        kept[np.asarray(kept_rows, bool), :, :] = True
+        kept = kept.ravel()
+    correction = np.linalg.lstsq(matrix[np.ix_(kept, kept)], residual[kept], rcond=1e-12)[0]
     solution = held.copy()
-    solution[kept] = np.linalg.solve(matrix[np.ix_(kept, kept)], rhs_kept)
+    solution[kept] += correction
     return solution.reshape(TILE, TILE, 2)
 
 
@@ -154,8 +159,12 @@ class Trace:
         self.skipped = np.zeros(TILE, bool)
 
 
-def solve_cg(system, iterations, skip_after=None, threshold=16):
-    """Plain CG from the system's start, with the lane's optional row skipping."""
+def solve_cg(system, iterations, skip_after=None, threshold=16, skipped_rows=None):
+    """Plain CG from the system's start, with the lane's optional row skipping.
+
+    Rows are tested after iteration skip_after + 1, or skipped_rows is taken as the
+    outcome of that test, and CG restarts on the kept rows.
+    """
     trace = Trace()
     x = system.start.copy()
     kept = np.ones((TILE, TILE, 1), bool)
@@ -181,7 +190,7 @@ def solve_cg(system, iterations, skip_after=None, threshold=16):
         trace.iterations = iteration
 
         if skip_after is not None and iteration == skip_after + 1:
-            rows = still_rows(x, threshold)
+            rows = still_rows(x, threshold) if skipped_rows is None else np.asarray(skipped_rows)
             if rows.any():
                 trace.skipped = rows
                 kept = np.broadcast_to(~rows[:, None, None], (TILE, TILE, 1)).copy()
@@ -199,3 +208,83 @@ def endpoint_error(flow, reference):
     """Endpoint error over the kept 16x16 pixels, in pixels."""
     difference = np.asarray(flow, float)[KEPT, KEPT] - np.asarray(reference, float)[KEPT, KEPT]
     return np.sqrt(np.sum(difference * difference, axis=-1))
+
+
+# ------------------------------------------------------------
+# Accuracy report
+# ------------------------------------------------------------
+
+def kept_flow(tile_flow):
+    full = np.zeros((TILE, TILE, 2))
+    full[KEPT, KEPT] = tile_flow.flow / Q
+    return full
+
+
+def compare(scene_tiles, iterations, skip_enable):
+    """Endpoint errors of the engine model's kept flow against the float solves."""
+    from model import engine
+    from model import lane
+
+    config = engine.Config(iterations=iterations, skip_enable=skip_enable, job_tiles=1)
+    errors = {"cg": [], "direct": [], "pixels": []}
+    skipped = 0
+    restarts = 0
+    for tile in scene_tiles:
+        result = engine.run_job(config, [engine.tile_packet(tile)])
+        output = engine.TileFlow(result.tiles[tile.tag])
+        fields = lane.words_to_state(result.records[tile.tag]["words"])
+        loaded = system_from_records(fields, config.smoothness)
+        rows = [(result.lanes[tile.tag].skip_mask >> row) & 1 == 1 for row in range(TILE)]
+        skip_after = config.skip_k if skip_enable else None
+        reference, _ = solve_cg(loaded, output.iterations, skip_after, config.skip_threshold, rows)
+        flow = kept_flow(output)
+        pixels = system_from_pixels(tile.cur, tile.window, loaded.start, (tile.dx, tile.dy),
+                                    config.smoothness)
+        errors["cg"].append(endpoint_error(flow, reference))
+        errors["direct"].append(endpoint_error(flow, solve_direct(loaded)))
+        errors["pixels"].append(endpoint_error(flow, solve_direct(pixels)))
+        skipped += sum(rows)
+        restarts += output.restarts
+    summary = {name: (np.concatenate(values).mean(), np.concatenate(values).max())
+               for name, values in errors.items()}
+    return summary, skipped, restarts
+
+
+def scene_groups():
+    from model import scenes
+    return (
+        ("translate", scenes.translate_tiles(0x1000, 5)),
+        ("coarsest", scenes.coarsest_tiles(0x1100, 2)),
+        ("boundary", [scenes.boundary_tile(0x1200)]),
+        ("band", [scenes.band_tile(0x1300)]),
+        ("still", [scenes.still_tile(0x1400)]),
+        ("clamp", scenes.clamp_tiles(0x1500)),
+        ("flat", [scenes.flat_tile(0x1600)]),
+    )
+
+
+def report(iterations=50):
+    """The accuracy table; a skipping row is left out when it equals the row without."""
+    rule = "   =========  ====  =================  =================  =================  =======  ========"
+    print("LAMBDA 64, %d iterations, endpoint error in pixels of the tile's level, mean / max"
+          % iterations)
+    print(rule)
+    print("   Scene      Skip  Float CG           Direct, loaded     Direct, float      Skipped  Restarts")
+    print(rule)
+    for name, scene_tiles in scene_groups():
+        rows = []
+        for skip_enable in (0, 1):
+            summary, skipped, restarts = compare(scene_tiles, iterations, skip_enable)
+            cells = " ".join("%-18s" % ("%.4f / %.4f" % summary[key])
+                             for key in ("cg", "direct", "pixels"))
+            rows.append((cells, skipped, restarts))
+        if rows[1] == rows[0]:
+            rows.pop()
+        for skip_enable, (cells, skipped, restarts) in enumerate(rows):
+            print("   %-10s %-5s %s %-8d %d" % (name, ("off", "K 10")[skip_enable], cells,
+                                              skipped, restarts))
+    print(rule)
+
+
+if __name__ == "__main__":
+    report()

@@ -201,6 +201,19 @@ def clamp_tiles(tag, seed=61):
     return tiles
 
 
+def flat_tile(tag, seed=5):
+    """Textureless tile under a rough coarse flow, so that M is singular.
+
+    Rounding leaves a residual that CG cannot remove, and after about 47
+    iterations eta turns non-positive and the lane restarts CG.
+    """
+    rng = np.random.default_rng(seed)
+    cur = np.full((TILE, TILE), 100, dtype=np.int64)
+    window = np.full((WINDOW, WINDOW), 100, dtype=np.int64)
+    coarse = rng.integers(-200, 200, (COARSE, COARSE, 2))
+    return Tile(tag, 0, (0, 0), (0, 0), cur, window, coarse, np.zeros((TILE, TILE, 2)))
+
+
 def pyramid_frame(width=128, height=16, seed=71):
     """Level 0 frame for the pyramid rows."""
     texture = Texture(seed, amplitude=16.0)
