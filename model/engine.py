@@ -15,18 +15,7 @@ MASK128 = (1 << 128) - 1
 
 FRAME_ROW = 1
 TILE = 2
-PYRAMID_ROW = 3
-TILE_FLOW = 4
-
-TILE_SIDE = 22
-WINDOW_SIDE = 30
-COARSE_SIDE = 12
 KEPT_SIDE = 16
-CURRENT_BEATS = 31
-WINDOW_BEATS = 57
-COARSE_BEATS = 36
-FLOW_BEATS = 64
-
 LANE_FIELD = ((1 << 78) - 1) ^ ((1 << 76) - 1)
 
 
@@ -108,29 +97,6 @@ def tile_packet(tile):
     return beats
 
 
-class TilePacket:
-    """Fields of an input tile packet."""
-
-    def __init__(self, beats):
-        header = beats[0]
-        self.level = field(header, 5, 4)
-        self.coarse_present = field(header, 6, 6)
-        self.tag = field(header, 31, 16)
-        self.dx = signed(field(header, 39, 32), 8)
-        self.dy = signed(field(header, 47, 40), 8)
-        body = beats[1:]
-        self.cur = unpack_bytes(body[:CURRENT_BEATS], TILE_SIDE * TILE_SIDE).reshape(
-            TILE_SIDE, TILE_SIDE)
-        body = body[CURRENT_BEATS:]
-        self.window = unpack_bytes(body[:WINDOW_BEATS], WINDOW_SIDE * WINDOW_SIDE).reshape(
-            WINDOW_SIDE, WINDOW_SIDE)
-        body = body[WINDOW_BEATS:]
-        self.coarse = None
-        if self.coarse_present:
-            self.coarse = unpack_vectors(body[:COARSE_BEATS], COARSE_SIDE * COARSE_SIDE).reshape(
-                COARSE_SIDE, COARSE_SIDE, 2)
-
-
 def stream(packets):
     """Beats of a packet list as (tdata, tuser, tlast)."""
     beats = []
@@ -138,23 +104,6 @@ def stream(packets):
         for index, data in enumerate(packet):
             beats.append((data & MASK128, int(index == 0), int(index == len(packet) - 1)))
     return beats
-
-
-def split(beats):
-    """Packets from (tdata, tuser, tlast) beats; a beat with tuser starts a new packet."""
-    packets = []
-    current = None
-    for data, first, last in beats:
-        if first:
-            current = [data]
-        elif current is None:
-            continue
-        else:
-            current.append(data)
-        if last:
-            packets.append(current)
-            current = None
-    return packets
 
 
 # ------------------------------------------------------------
@@ -176,10 +125,6 @@ class TileFlow:
         self.lane = field(header, 77, 76)
         self.flow = unpack_vectors(beats[1:], KEPT_SIDE * KEPT_SIDE).reshape(
             KEPT_SIDE, KEPT_SIDE, 2)
-
-
-def pyramid_header(level, row):
-    return place(PYRAMID_ROW, 3, 0) | place(level, 5, 4) | place(row, 24, 16)
 
 
 # ------------------------------------------------------------
@@ -315,14 +260,14 @@ def cycle_report(iterations=50):
         solved = result.lanes[tile.tag]
         sweeps = solved.sweeps
         print("  %2d iterations: first sweep at %d, priming %d, iteration %d, header beat %d, "
-              "last beat %d" % (count, sweeps[0]["start"], sweeps[0]["cycles"],
+              "unload end %d" % (count, sweeps[0]["start"], sweeps[0]["cycles"],
                                 sweeps[1]["cycles"], solved.first_beat, solved.done))
 
     band = scenes.band_tile(0x1300)
     result = run_job(Config(iterations=iterations, skip_k=10, job_tiles=1), [tile_packet(band)])
     solved = result.lanes[band.tag]
     lengths = sorted({(sweep["slots"] // 11, sweep["cycles"]) for sweep in solved.sweeps})
-    print("  band tile, skipping after iteration 10: last beat %d; rows kept and sweep cycles %s"
+    print("  band tile, skipping after iteration 10: unload end %d; rows kept and sweep cycles %s"
           % (solved.done, ", ".join("%d: %d" % pair for pair in lengths)))
 
 

@@ -265,11 +265,12 @@ def scene_groups():
 
 def report(iterations=50):
     """The accuracy table; a skipping row is left out when it equals the row without."""
-    rule = "   =========  ====  =================  =================  =================  =======  ========"
+    rule = "   " + "  ".join("=" * width for width in (9, 4, 17, 17, 17, 7, 8))
     print("LAMBDA 64, %d iterations, endpoint error in pixels of the tile's level, mean / max"
           % iterations)
     print(rule)
-    print("   Scene      Skip  Float CG           Direct, loaded     Direct, float      Skipped  Restarts")
+    print("   Scene      Skip  Float CG           Direct, loaded     Direct, float      "
+          "Skipped  Restarts")
     print(rule)
     for name, scene_tiles in scene_groups():
         rows = []

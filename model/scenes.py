@@ -6,8 +6,6 @@
 import numpy as np
 
 TILE = 22
-KEPT_FIRST = 3
-KEPT_LAST = 18
 WINDOW = 30
 WINDOW_OFFSET = 4
 COARSE = 12

@@ -81,7 +81,8 @@ def scenarios():
                       + [scenes.boundary_tile(0x1200), scenes.band_tile(0x1300),
                          scenes.still_tile(0x1400)] + scenes.clamp_tiles(0x1500))
     cycles_tile = scenes.translate_tiles(0x2000, 1, seed=13)
-    special_tiles = [scenes.still_tile(0x3000), scenes.boundary_tile(0x3100)] + scenes.clamp_tiles(0x3200)
+    special_tiles = ([scenes.still_tile(0x3000), scenes.boundary_tile(0x3100)]
+                     + scenes.clamp_tiles(0x3200))
 
     flat = scenes.flat_tile(0x6000)
 
@@ -169,7 +170,8 @@ def write_case(name, config, packets, title, directory=CASES):
 
     prefix = os.path.join(directory, name)
     write_config(prefix + ".cfg.hex", values, title)
-    write_words(prefix + ".in.hex", [last << 129 | first << 128 | data for data, first, last in beats],
+    inputs = [last << 129 | first << 128 | data for data, first, last in beats]
+    write_words(prefix + ".in.hex", inputs,
                 33, "input beats {tlast, tuser, tdata}: " + title)
     write_words(prefix + ".tiles.hex", tiles, 32,
                 "tile flow packets by ascending tag, lane field zero: " + title)
