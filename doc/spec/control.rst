@@ -1,0 +1,283 @@
+2.4 Control and periphery
+-------------------------
+
+The control and periphery units join the datapath units into the block ``ofe``. The sequencer
+``ofe_ctrl`` runs jobs, hands staged tiles to the lanes and drives the clock gate enables. The output
+arbiter ``ofe_stream_out`` merges pyramid rows and tile results onto the output stream. The register
+port ``ofe_reg_port`` and the register file ``ofe_regs`` live on ``reg_clk``. SRAMs, clock gates and
+synchronizers sit behind the wrappers ``ofe_sram_256x128``, ``ofe_sram_256x64``, ``ofe_clock_gate``,
+``ofe_sync`` and ``ofe_reset_sync``. The top level takes the parameter ``LANES`` (3 or 4, default 4).
+The ports, packets and register map are given in the interface document.
+
+2.4.1 Clocks and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core runs on ``clk`` at 850 MHz and the register side on ``reg_clk`` at 100 MHz. The two clocks
+are asynchronous. The sequencer, the input stream parser, the reset synchronizers and the clock
+gates run on the free ``clk``. Every other core unit runs on a gated copy of ``clk``. Each gate is
+an ``ofe_clock_gate``, which holds the kit's integrated clock gate cell as ``u_icg``. The gates and
+their enables are listed below.
+
+.. table:: Clock gates
+
+   ==========================  ==============================  ==================================================
+   Instance                    Clocks                          Open while
+   ==========================  ==============================  ==================================================
+   ``g_lane[i].u_lane_gate``   lane i                          lane i is loading, waiting for its phase or
+                                                               running, its ``busy`` is high, or it offers
+                                                               an output beat
+   ``u_pyramid_gate``          pyramid builder                 a row beat is offered to it, a row is pending,
+                                                               or it offers an output beat
+   ``u_loader_gate``           tile loader                     a tile beat is offered to it, it is busy, a tile
+                                                               is staged, or a lane is being loaded
+   ``u_divider_gate``          divider, background detector    any lane has been started or is busy
+   ``u_output_gate``           output arbiter                  a packet is in progress, the skid buffer or the
+                                                               output register holds a beat, or any source
+                                                               offers a beat
+   ==========================  ==============================  ==================================================
+
+The enables are formed from registers by a few gates. The cell latches an enable while ``clk`` is
+low, so an enable raised by edge t lets edge t + 1 through. A unit that receives beats from a
+free-running unit has that beat's valid in its enable, so the edge that moves the beat reaches both
+sides. Every gate is also opened by its test enable, which is ``scan_en`` or either core reset
+output asserted (section 2.4.2). The synchronous reset therefore reaches every gated register
+whatever state the enables power up in.
+
+A gated unit must not raise a registered pulse towards a free-running unit at the edge after which
+its gate closes, because the pulse would then hold high until the gate opens again. For this reason
+the arbiter's tile-sent pulse is formed without a register and registered in the sequencer. The
+lanes' ``restarted`` pulse and the loader's ``load_done`` pulse are raised while their units are
+still busy, so the next edge clears them.
+
+2.4.2 Resets
+~~~~~~~~~~~~
+
+The block has two reset pins, one for each clock. Each is synchronized by an ``ofe_reset_sync``
+whose outputs drive the synchronous resets of its domain. No ASAP7 scan flop has an asynchronous
+reset, so every register outside the synchronizers takes a synchronous reset. The reset nets are
+listed below.
+
+.. table:: Reset nets
+
+   ======================  ==========  ==============================================================
+   Net                     Clock       Use
+   ======================  ==========  ==============================================================
+   ``boundary_rst_n``      clk         ``s_axis_tready`` and ``m_axis_tvalid``; opens the clock gates
+   ``core_rst_n``          clk         every other core register; opens the clock gates
+   ``reg_core_rst_n``      reg_clk     the register file and the register port
+   ======================  ==========  ==============================================================
+
+``rst_n`` is synchronized for assertion as well as release, by two flops that sample the pin like
+any other asynchronous level. Their output is ``boundary_rst_n``, and one more flop gives
+``core_rst_n`` a cycle later. When the pin falls between edges 0 and 1, ``boundary_rst_n`` is
+asserted after edge 2, ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge 3 on, and the rest
+of the core is reset at edge 4. Release follows the same steps. The stream handshakes therefore
+change only at ``clk`` edges, so the partner never sees a transfer appear or vanish between edges.
+Because the boundary registers are closed one cycle before the logic behind them is reset, no beat
+is accepted or offered while that logic is in reset. A beat taken at edge 3 was offered before the
+reset and belongs to the traffic that the reset drops. ``rst_n`` must stay low for at least 8
+``clk`` cycles, which gives at least 8 edges at which the core is reset with every gate open.
+
+``reg_rst_n`` is asserted asynchronously. It clears both synchronizer flops at once and is released
+through them on ``reg_clk``. Only these two flops have an asynchronous reset, and they are not on a
+scan chain. ``reg_ack`` is the acknowledge register gated by the synchronizer output, so it falls
+as soon as the pin does. After the synchronized release the register port waits three more cycles
+before it accepts an access. When the pin rises between edges 0 and 1 of ``reg_clk``, the first
+acknowledge can be high in the cycle after edge 6, so ``reg_ack`` stays low for at least 5 cycles
+after the release.
+
+The effect of each reset alone is given below.
+
+.. table:: Effect of each reset alone
+
+   ==============  ==================================================================================
+   Reset           Effect
+   ==============  ==================================================================================
+   ``rst_n``       Tiles and rows in flight are dropped. BUSY and DONE are cleared and ABORT is set.
+                   The captured job configuration, the job counters and the phase counter are
+                   cleared. The configuration registers on ``reg_clk`` are unchanged. After the
+                   reset the parser discards beats until one arrives with ``s_axis_tuser`` set. A
+                   start or clear request that is already high when the core leaves reset is
+                   acknowledged without effect.
+   ``reg_rst_n``   The configuration registers and ``IRQ_ENABLE`` return to their defaults and a
+                   pending start or clear request is withdrawn. ``reg_ack`` is low during the reset
+                   and the window after it. A running job finishes with the configuration it
+                   captured. STATUS shows the core's true BUSY, DONE and ABORT once the window ends.
+   ==============  ==================================================================================
+
+A core reset sets ABORT at power-up too. ``IRQ_ENABLE`` resets to 0, so this raises no ``reg_irq``
+until software enables the interrupt, normally after a CLEAR.
+
+2.4.3 Register port
+~~~~~~~~~~~~~~~~~~~
+
+The register port accepts an access in a cycle where ``reg_req`` is high, the reset window has
+ended, and no acknowledge is high. It then raises ``reg_ack`` for the next cycle. For a read,
+``reg_rdata`` is registered at the same edge from the read multiplexer, and it is 0 in every other
+cycle. A write takes effect at the edge that ends the acknowledge cycle, from the ``reg_addr`` and
+``reg_wdata`` that the host still holds. Because an acknowledge cycle is never followed by an
+acceptance, the port serves at most one access every two cycles. A host that presents its next
+access right after the acknowledge cycle sees it acknowledged one cycle later. Every input and
+output of the port is registered, which leaves about 6 ns of the 10 ns period for the 4 ns budgets
+on each side.
+
+The register file decodes the word address. An address outside the map reads 0 and ignores writes.
+Configuration fields are stored as written, and bits outside the listed fields read 0.
+
+2.4.4 Start and clear handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+START and CLEAR each cross to ``clk`` by a four-phase handshake. The request is a register on
+``reg_clk`` and the acknowledge a register on ``clk``, and each is seen in the other domain through
+an ``ofe_sync``. A handshake is pending from the write that raises its request until its acknowledge
+has fallen again, and a command written while its own handshake is pending is ignored. The steps of
+a start are as follows:
+
+1. A write of CTRL with bit 0 set raises ``start_request`` at the edge that ends its acknowledge
+   cycle, unless the start is pending.
+2. The sequencer sees the synchronized request rise. The acknowledge register copies the
+   synchronized request at every edge, so it rises one cycle later.
+3. The register side sees the synchronized acknowledge and drops the request.
+4. The sequencer's acknowledge follows the request down. The start stops being pending when the
+   register side sees the acknowledge low.
+
+The sequencer accepts a start only on a rising edge of the synchronized request that was seen low
+since the last core reset, and only while BUSY is low. The edge detector's register resets to 1, so
+a request that is high when the core leaves reset is acknowledged but starts no job. A start that is
+not accepted completes its handshake and is dropped. An accepted start captures the configuration,
+sets BUSY, and clears DONE, TILES_DONE, CLAMP_COUNT, RESTARTED and BAD_PACKET. CLEAR follows the same
+steps and the same edge rule, and its accepted edge clears DONE and ABORT. When a job completes in
+the same cycle as an accepted clear, DONE is set.
+
+STATUS.DONE reads 0 while the start is pending. The sequencer clears DONE when it accepts the start,
+and the cleared flag crosses back with the same synchronizer delay as the acknowledge, so the DONE of
+a previous job is never read as that of the new one.
+
+The configuration is captured by a qualified crossing. The configuration registers change only at
+the end of an acknowledged write or at a register reset, at least one ``reg_clk`` period after the
+edge that raises the request. The sequencer captures them two to three ``clk`` cycles after that
+edge, so the data is held for the capture with about 6 ns of margin. A configuration write while
+BUSY is stored on the register side and reaches the core only with the next accepted start.
+
+The clock domain crossings of the block are listed below with their schemes.
+
+.. table:: Clock domain crossings
+
+   ========================================  ===========  ==========  ==========================================
+   Signals                                   From         To          Scheme
+   ========================================  ===========  ==========  ==========================================
+   ``start_request``, ``clear_request``      reg_clk      clk         synchronizer ``u_ctrl.u_request_sync``
+   ``start_ack``, ``clear_ack``              clk          reg_clk     synchronizer ``u_regs.u_ack_sync``
+   BUSY, DONE, ABORT, RESTARTED,             clk          reg_clk     synchronizer ``u_regs.u_status_sync``
+   BAD_PACKET
+   Configuration registers                   reg_clk      clk         qualified by the synchronized start
+                                                                      request
+   TILES_DONE, CLAMP_COUNT                   clk          reg_clk     qualified by the synchronized BUSY and
+                                                                      the pending start
+   ``rst_n``                                 pin          clk         synchronizer ``u_core_reset_sync``
+   ``reg_rst_n``                             pin          reg_clk     reset synchronizer ``u_reg_reset_sync``
+   ========================================  ===========  ==========  ==========================================
+
+2.4.5 Status crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+BUSY, DONE, ABORT, RESTARTED and BAD_PACKET are levels in the core and cross through a synchronizer
+that samples at every ``reg_clk`` edge and has no reset. The register side therefore shows the
+core's state within three ``reg_clk`` cycles of any change, in either domain's reset too. Each flag
+is independent, so the bits need no common sampling. ``reg_irq`` is registered from
+(DONE and ``IRQ_ENABLE[0]``) or (ABORT and ``IRQ_ENABLE[1]``), with DONE as STATUS shows it.
+
+TILES_DONE and CLAMP_COUNT are core counters. The register side copies them in every cycle where
+the synchronized BUSY is low and no start is pending, and holds the copy otherwise. The counters
+change only while the core is busy or when an accepted start clears them, and both cases lie inside
+that hold window, so a copy is never taken while a counter moves. CLAMP_COUNT adds the clamped-pixel
+count of each tile at its ``load_done`` and saturates at 2^24 - 1.
+
+A core reset clears both counters at an edge that the register side cannot foresee. When the engine
+is idle with non-zero counters, a read within about three ``reg_clk`` cycles of a core reset can
+return a value in which some bits are already cleared. This reset-domain crossing is not judged by
+the crossing check and is left as a known limit.
+
+2.4.6 Test mode
+~~~~~~~~~~~~~~~
+
+``test_mode`` is a static pin. With it high, both reset synchronizers are bypassed, so every reset
+net follows its pin directly. ``scan_en`` opens every clock gate through its test enable. Each memory
+wrapper returns a register that captures its write data at every clock in place of the macro's read
+data, so the macros are transparent to scan and the logic on both sides of them is observed. The RTL
+ties ``scan_out`` to 0 and leaves ``scan_in`` unread. Scan insertion stitches the 15 chains of the
+``clk`` domain and the one of the ``reg_clk`` domain between them and gates the chain outputs with
+``test_mode``, so that ``scan_out`` is 0 in functional mode. The synchronizer flops are not scan
+flops.
+
+2.4.7 Sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer counts ``phase`` from 0 to 3 on the free clock and sends the registered count to the
+lanes and to the divider, so every gated unit sees the same slot numbering. It keeps one state per
+lane, as listed below.
+
+.. table:: Lane states
+
+   =============  ===============================================================================
+   State          Meaning and exit
+   =============  ===============================================================================
+   IDLE           Free. Left when the lane is granted a staged tile.
+   LOAD           The loader writes the lane's tile memory. Left at ``load_done``.
+   ARMED          Loaded. Left at the edge after which ``phase`` equals the lane's number, where
+                  ``lane_start`` is raised for exactly that cycle.
+   STARTED        Left when the lane's ``busy`` is seen high.
+   RUNNING        Left when ``busy`` and ``out_valid`` are both low, once the result packet has been
+                  taken.
+   =============  ===============================================================================
+
+A lane therefore always starts in a cycle where ``phase`` equals its number, so its divider slot
+lines up with the slot numbering at the divider input. The lane's ``busy`` may rise any number of
+cycles after ``start``. When the loader shows a staged tile, no lane is being loaded and some lane is
+idle, the sequencer raises ``grant`` for one cycle with ``grant_lane`` set to the lowest-numbered
+idle lane. Only one tile is loaded at a time, because the loader has one staging memory. The loader
+selects the lane on the load bus by its ``load_select``.
+
+A job runs from an accepted start until at least JOB_TILES tile packets have left on the output
+stream, no pyramid row is pending or offered, and the output arbiter is empty. BUSY then falls and
+DONE is set. The input parser is enabled only while BUSY is high, so ``s_axis_tready`` is low
+otherwise. A tile packet is counted in TILES_DONE when its last beat is taken at ``m_axis``.
+
+2.4.8 Output arbiter
+~~~~~~~~~~~~~~~~~~~~
+
+The output arbiter serves LANES + 1 sources, the pyramid builder as source 0 and lane i as source
+i + 1. When no packet is in progress it grants the first offering source after the one served last,
+in cyclic order, and holds the grant until that source's last beat has been taken. Packets are
+therefore never interleaved. Grants are registered, so a packet starts one cycle after the previous
+one ends, and beats within a packet move once per cycle.
+
+Beats pass through a two-entry skid buffer. ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast`` and
+``m_axis_tuser`` come from the output register, and the source's ready comes from the skid entry's
+valid flag. ``m_axis_tready`` drives only the load enables of the output register and the skid
+entry, about 260 loads, which fits the 500 ps that its input delay leaves. A beat that is offered is
+held until it is taken and leaves exactly once.
+
+``m_axis_tvalid`` is cleared by ``boundary_rst_n`` and the rest of the arbiter by ``core_rst_n``. A
+packet cut by a core reset is not completed. The next packet after the reset starts with
+``m_axis_tuser``, which the receiver takes as the end of the cut packet.
+
+2.4.9 Memory wrappers
+~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM is reached through a wrapper that holds the kit macro as ``u_macro``. The wrappers are
+listed below.
+
+.. table:: Memory wrappers
+
+   =====================  ===================  ===================================================
+   Wrapper                Macro                Used for
+   =====================  ===================  ===================================================
+   ``ofe_sram_256x128``   ``fakeram_256x128``  lane tile memory (two per lane), line buffer
+   ``ofe_sram_256x64``    ``fakeram_256x64``   tile staging memory
+   =====================  ===================  ===================================================
+
+A read returns the addressed word in the cycle after the address, and the user registers it in that
+cycle. A write replaces the word. The kit's simulation model ORs a write into the old word, so the
+testbench uses its own models of both macros, which write plainly, return the old word on a write
+cycle and hold the read data while the macro is not enabled.
