@@ -263,7 +263,7 @@ module ofe_pyramid (
 
   logic         data_accept;
   logic [5:0]   beats_in;
-  logic         tail_done;
+  logic         tail_pending;
   logic         tail_trigger;
   logic         trigger1;
   logic [15:0]  input_previous;
@@ -274,22 +274,63 @@ module ofe_pyramid (
   logic         consume1;
   logic         live1_valid_next;
   logic         normal_pass;
+  logic         direct_store;
+  logic         lock1;
+  logic         lock2;
+  logic [127:0] filter_current;
+  logic [7:0]   filter_next;
+  logic [95:0]  filter_sums;
+
+  logic         result_valid;
+  logic         result_level2;
+  logic         result_trigger;
+  logic [5:0]   result_group;
+  logic [63:0]  result_pixels;
+  logic         trigger2;
+  logic         trigger2_next;
+  logic [15:0]  level1_previous;
+  logic [63:0]  level1_low;
+  logic [63:0]  level1_high;
+  logic [95:0]  live2;
+
 
   assign normal_pass  = (state == PASS) & (pass_kind == NORMAL);
   assign data_accept  = normal_pass & row_valid & row_ready;
-  assign tail_trigger = normal_pass & (beats_in == groups1) & ~tail_done & (~live1_valid | consume1);
+  // A sum is written in the cycle after it is formed when the pass only
+  // stores level 0, so such a pass takes a beat in every cycle.
+  assign tail_trigger = tail_pending & ~live1_valid & ~lock1 & ~trigger2;
   assign trigger1     = (data_accept & (beats_in != 6'd0)) | tail_trigger;
+  assign direct_store = trigger1 & (mode1 == STORE);
 
-  assign live1_valid_next = trigger1 | (live1_valid & ~consume1);
+  assign live1_valid_next = (trigger1 & (mode1 != STORE)) | (live1_valid & ~consume1);
 
-  ofe_pyramid_filter u_filter1 (
-    .clk      (clk),
-    .load     (trigger1),
-    .previous (input_previous),
-    .current  (input_current),
-    .next     (tail_trigger ? input_current[127:120] : row_data[7:0]),
-    .sums     (live1)
+  // One filter serves both levels. A level-1 result takes it first, and
+  // the input is held off in the cycle that such a result is due.
+  ofe_pyramid_filter u_filter (
+    .previous (trigger2 ? level1_previous : input_previous),
+    .current  (filter_current),
+    .next     (filter_next),
+    .sums     (filter_sums)
   );
+
+  always_comb begin
+    if (trigger2) begin
+      filter_current = result_group[0] ? {result_pixels, level1_low} : {level1_high, level1_low};
+      filter_next    = result_group[0] ? result_pixels[63:56] : result_pixels[7:0];
+    end else begin
+      filter_current = input_current;
+      filter_next    = tail_pending ? input_current[127:120] : row_data[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger1) begin
+      live1 <= filter_sums;
+    end
+    if (trigger2) begin
+      live2 <= filter_sums;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (data_accept) begin
@@ -305,34 +346,37 @@ module ofe_pyramid (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_in    <= '0;
-      tail_done   <= 1'b0;
+      tail_pending <= 1'b0;
       live1_valid <= 1'b0;
       live1_group <= '0;
+      lock1       <= 1'b0;
       row_ready   <= 1'b0;
     end else begin
       if (header_accept) begin
         beats_in  <= '0;
-        tail_done <= 1'b0;
+        tail_pending <= 1'b0;
       end else if (data_accept) begin
         beats_in <= beats_in + 6'd1;
       end
-      if (tail_trigger) begin
-        tail_done <= 1'b1;
+      if (data_accept & (beats_in == groups1 - 6'd1)) begin
+        tail_pending <= 1'b1;
+      end else if (tail_trigger) begin
+        tail_pending <= 1'b0;
       end
       if (trigger1) begin
         live1_group <= beats_in - 6'd1;
       end
       live1_valid <= live1_valid_next;
+      lock1       <= consume1;
 
-      // Ready is registered: it looks at the state after this edge. A pass
-      // that only stores level 0 takes a beat in every cycle, because each
-      // store op lasts one cycle and nothing else competes for the port.
+      // Ready is registered, so it looks at the state after this edge. An
+      // op reads its live sum until two edges after it starts.
       if (state == IDLE) begin
         row_ready <= ~header_accept;
       end else begin
         row_ready <= ((state == PASS) | (state == HEAD1 & output_free)) & (pass_kind == NORMAL)
                    & (beats_in + 6'(data_accept) < groups1)
-                   & (~live1_valid_next | ((mode1 == STORE) & (mode2 == NONE)));
+                   & ~live1_valid_next & ~consume1 & ~trigger2_next;
       end
     end
   end
@@ -344,32 +388,29 @@ module ofe_pyramid (
   logic         memory_enable;
   logic         memory_write;
   logic [7:0]   memory_address;
-  logic [127:0] memory_write_data;
   logic [127:0] memory_read_data;
-  logic [127:0] read_data;
 
   read_tag_t    tag0;
   read_tag_t    tag1;
   read_tag_t    tag2;
-  read_tag_t    tag3;
 
   op_kind_t     op_kind;
   logic [2:0]   op_step;
   logic [2:0]   op_remaining;
   logic [5:0]   op_group;
-  logic [95:0]  op_live;
+  logic [1:0]   write_source;
+  logic [127:0] write_data;
 
   op_kind_t     choose;
   logic [5:0]   choose_group;
-  logic [95:0]  choose_live;
   logic [2:0]   choose_length;
   logic         start;
 
   op_kind_t     step_kind;
   logic [2:0]   step_index;
   logic [5:0]   step_group;
-  logic [95:0]  step_live;
   level_mode_t  step_mode;
+  logic [1:0]   step_tap;
 
   logic [5:0]   issued1;
   logic [4:0]   issued2;
@@ -381,7 +422,6 @@ module ofe_pyramid (
   logic         beat_in_flight;
   logic         send_in_flight;
 
-  logic [95:0]  live2;
   logic         live2_valid;
   logic [4:0]   live2_group;
   logic         consume2;
@@ -399,7 +439,7 @@ module ofe_pyramid (
     .chip_enable  (memory_enable),
     .write_enable (memory_write),
     .address      (memory_address),
-    .write_data   (memory_write_data),
+    .write_data   (write_data),
     .read_data    (memory_read_data)
   );
 
@@ -418,7 +458,6 @@ module ofe_pyramid (
   always_comb begin
     choose        = OP_IDLE;
     choose_group  = '0;
-    choose_live   = live1;
     choose_length = 3'd1;
     if (state == PASS) begin
       if (level2_beat_ready) begin
@@ -427,14 +466,12 @@ module ofe_pyramid (
       end else if (((mode2 == VERTICAL) | (mode2 == STORE)) & live2_valid) begin
         choose        = OP_LEVEL2;
         choose_group  = {1'b0, live2_group};
-        choose_live   = live2;
         choose_length = level_length(mode2);
       end else if ((mode2 == FLUSH) & (issued2 < groups2)) begin
         choose        = OP_LEVEL2;
         choose_group  = {1'b0, issued2};
         choose_length = 3'd4;
-      end else if (((mode1 == VERTICAL) | (mode1 == STORE)) & live1_valid
-                   & ((mode1 == STORE) | credit1)) begin
+      end else if ((mode1 == VERTICAL) & live1_valid & credit1) begin
         choose        = OP_LEVEL1;
         choose_group  = live1_group;
         choose_length = level_length(mode1);
@@ -455,19 +492,31 @@ module ofe_pyramid (
   assign consume1 = start & (choose == OP_LEVEL1) & (mode1 != FLUSH);
   assign consume2 = start & (choose == OP_LEVEL2) & (mode2 != FLUSH);
 
+  // Write data leaves from the register that holds it
+  always_comb begin
+    case (write_source)
+      2'd0:    write_data = {32'd0, live1};
+      2'd1:    write_data = {32'd0, live2};
+      default: write_data = level2_beat;
+    endcase
+  end
+
   always_comb begin
     if (op_remaining != 3'd0) begin
       step_kind  = op_kind;
       step_index = op_step;
       step_group = op_group;
-      step_live  = op_live;
     end else begin
       step_kind  = choose;
       step_index = 3'd0;
       step_group = choose_group;
-      step_live  = choose_live;
     end
     step_mode = (step_kind == OP_LEVEL2) ? mode2 : mode1;
+    if ((step_mode == VERTICAL) & (step_index != 3'd0)) begin
+      step_tap = 2'(step_index - 3'd1);
+    end else begin
+      step_tap = step_index[1:0];
+    end
   end
 
   // Memory inputs leave from registers
@@ -476,13 +525,12 @@ module ofe_pyramid (
       memory_enable     <= 1'b0;
       memory_write      <= 1'b0;
       memory_address    <= '0;
-      memory_write_data <= '0;
       tag0              <= '0;
       op_kind           <= OP_IDLE;
       op_step           <= '0;
       op_remaining      <= '0;
       op_group          <= '0;
-      op_live           <= '0;
+      write_source      <= '0;
     end else begin
       memory_enable <= 1'b0;
       memory_write  <= 1'b0;
@@ -493,31 +541,39 @@ module ofe_pyramid (
         op_step      <= 3'd1;
         op_remaining <= choose_length - 3'd1;
         op_group     <= choose_group;
-        op_live      <= choose_live;
       end else if (op_remaining != 3'd0) begin
         op_step      <= op_step + 3'd1;
         op_remaining <= op_remaining - 3'd1;
       end
 
+      // A vertical op reads its oldest tap, writes the new row over it,
+      // and then reads the other three taps.
+      if (direct_store) begin
+        memory_enable  <= 1'b1;
+        memory_write   <= 1'b1;
+        memory_address <= store1 + {2'd0, beats_in - 6'd1};
+        write_source   <= 2'd0;
+      end
+
       case (step_kind)
         OP_LEVEL1, OP_LEVEL2: begin
           memory_enable <= 1'b1;
-          if ((step_mode == STORE) | (step_index == 3'd4)) begin
-            memory_write      <= 1'b1;
-            memory_address    <= ((step_kind == OP_LEVEL2) ? store2 : store1) + {2'd0, step_group};
-            memory_write_data <= {32'd0, step_live};
+          if ((step_mode == STORE) | ((step_mode == VERTICAL) & (step_index == 3'd1))) begin
+            memory_write   <= 1'b1;
+            memory_address <= ((step_kind == OP_LEVEL2) ? store2 : store1) + {2'd0, step_group};
+            write_source   <= (step_kind == OP_LEVEL2) ? 2'd1 : 2'd0;
           end else begin
-            memory_address <= ((step_kind == OP_LEVEL2) ? tap2[step_index[1:0]] : tap1[step_index[1:0]])
+            memory_address <= ((step_kind == OP_LEVEL2) ? tap2[step_tap] : tap1[step_tap])
                             + {2'd0, step_group};
             tag0.valid     <= 1'b1;
             tag0.level2    <= step_kind == OP_LEVEL2;
-            tag0.first     <= step_index == 3'd0;
-            tag0.last      <= step_index == 3'd3;
+            tag0.first     <= step_tap == 2'd0;
+            tag0.last      <= step_tap == 2'd3;
             tag0.live      <= step_mode == VERTICAL;
-            if (step_index[1:0] == 2'd3) begin
+            if (step_tap == 2'd3) begin
               tag0.weight <= (step_mode == FLUSH) ? 2'd3 : 2'd1;
             end else begin
-              tag0.weight <= step_index[1:0];
+              tag0.weight <= step_tap;
             end
             tag0.group     <= step_group;
           end
@@ -527,7 +583,7 @@ module ofe_pyramid (
           memory_enable     <= 1'b1;
           memory_write      <= 1'b1;
           memory_address    <= BUFFER_BASE + {2'd0, step_group};
-          memory_write_data <= level2_beat;
+          write_source      <= 2'd2;
         end
 
         OP_SEND: begin
@@ -547,71 +603,73 @@ module ofe_pyramid (
     if (!rst_n) begin
       tag1 <= '0;
       tag2 <= '0;
-      tag3 <= '0;
     end else begin
       tag1 <= tag0;
       tag2 <= tag1;
-      tag3 <= tag2;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag1.valid) begin
-      read_data <= memory_read_data;
-    end
-  end
-
+  // The accumulators and the result register load in every cycle; the
+  // tags say which cycles carry data.
   // ------------------------------------------------------------
   // Vertical accumulation
   // ------------------------------------------------------------
 
   logic [15:0]  accumulator [8];
-  logic         result_valid;
-  logic         result_level2;
-  logic [5:0]   result_group;
-  logic [63:0]  result_pixels;
 
   always_ff @(posedge clk) begin
-    if (tag2.valid & ~tag2.send) begin
-      for (int c = 0; c < 8; c++) begin
-        logic [15:0] base;
-        logic [15:0] quad;
-        logic [15:0] unit;
-        if (tag2.first) begin
-          base = tag2.live ? {4'd0, op_live[12 * c +: 12]} : 16'd0;
+    for (int c = 0; c < 8; c++) begin
+      logic [15:0] base;
+      logic [15:0] quad;
+      logic [15:0] unit;
+      if (tag1.first) begin
+        if (!tag1.live) begin
+          base = 16'd0;
+        end else if (tag1.level2) begin
+          base = {4'd0, live2[12 * c +: 12]};
         end else begin
-          base = accumulator[c];
+          base = {4'd0, live1[12 * c +: 12]};
         end
-
-        // Weights 1, 4, 6 and 5 as a sum of four times and once or twice
-        quad = (tag2.weight == 2'd0) ? 16'd0 : {2'd0, read_data[12 * c +: 12], 2'd0};
-        case (tag2.weight)
-          2'd1:    unit = 16'd0;
-          2'd2:    unit = {3'd0, read_data[12 * c +: 12], 1'b0};
-          default: unit = {4'd0, read_data[12 * c +: 12]};
-        endcase
-        accumulator[c] <= base + quad + unit;
+      end else begin
+        base = accumulator[c];
       end
+
+      // Weights 1, 4, 6 and 5 as a sum of four times and once or twice; a
+      // cycle without a read adds nothing.
+      quad = (~tag1.valid | (tag1.weight == 2'd0)) ? 16'd0 : {2'd0, memory_read_data[12 * c +: 12], 2'd0};
+      if (!tag1.valid) begin
+        unit = 16'd0;
+      end else begin
+        case (tag1.weight)
+          2'd1:    unit = 16'd0;
+          2'd2:    unit = {3'd0, memory_read_data[12 * c +: 12], 1'b0};
+          default: unit = {4'd0, memory_read_data[12 * c +: 12]};
+        endcase
+      end
+      accumulator[c] <= base + quad + unit;
     end
   end
+
+  assign trigger2_next = tag2.valid & tag2.last & ~tag2.send & ~tag2.level2 & (mode2 != NONE)
+                       & ((~tag2.group[0] & (tag2.group != 6'd0)) | (tag2.group == groups1 - 6'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
+      result_valid   <= 1'b0;
+      result_trigger <= 1'b0;
     end else begin
-      result_valid <= tag3.valid & tag3.last & ~tag3.send;
+      result_valid   <= tag2.valid & tag2.last & ~tag2.send;
+      result_trigger <= trigger2_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag3.valid & tag3.last) begin
-      result_level2 <= tag3.level2;
-      result_group  <= tag3.group;
-      for (int c = 0; c < 8; c++) begin
-        logic [15:0] rounded;
-        rounded = accumulator[c] + 16'd128;
-        result_pixels[8 * c +: 8] <= rounded[15:8];
-      end
+    result_level2 <= tag2.level2;
+    result_group  <= tag2.group;
+    for (int c = 0; c < 8; c++) begin
+      logic [15:0] rounded;
+      rounded = accumulator[c] + 16'd128;
+      result_pixels[8 * c +: 8] <= rounded[15:8];
     end
   end
 
@@ -621,26 +679,11 @@ module ofe_pyramid (
 
   logic         level1_result;
   logic         level2_result;
-  logic         trigger2;
-  logic [15:0]  level1_previous;
-  logic [63:0]  level1_low;
-  logic [63:0]  level1_high;
-  logic [63:0]  level1_half;
   logic [63:0]  level2_half;
 
   assign level1_result = result_valid & ~result_level2;
   assign level2_result = result_valid & result_level2;
-  assign trigger2      = level1_result & (mode2 != NONE)
-                       & ((~result_group[0] & (result_group != 6'd0)) | (result_group == groups1 - 6'd1));
-
-  ofe_pyramid_filter u_filter2 (
-    .clk      (clk),
-    .load     (trigger2),
-    .previous (level1_previous),
-    .current  (result_group[0] ? {result_pixels, level1_low} : {level1_high, level1_low}),
-    .next     (result_group[0] ? result_pixels[63:56] : result_pixels[7:0]),
-    .sums     (live2)
-  );
+  assign trigger2      = result_trigger;
 
   always_ff @(posedge clk) begin
     if (level1_result) begin
@@ -652,9 +695,6 @@ module ofe_pyramid (
         level1_low      <= result_pixels;
       end else begin
         level1_high <= result_pixels;
-      end
-      if (!result_group[0]) begin
-        level1_half <= result_pixels;
       end
     end
     if (level2_result) begin
@@ -673,6 +713,7 @@ module ofe_pyramid (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live2_valid       <= 1'b0;
+      lock2             <= 1'b0;
       live2_group       <= '0;
       level2_beat_ready <= 1'b0;
       level2_beat_index <= '0;
@@ -687,6 +728,7 @@ module ofe_pyramid (
       send_in_flight    <= 1'b0;
     end else begin
       live2_valid <= trigger2 | (live2_valid & ~consume2);
+      lock2       <= consume2;
       if (trigger2) begin
         live2_group <= result_group[0] ? result_group[5:1] : result_group[5:1] - 5'd1;
       end
@@ -713,7 +755,7 @@ module ofe_pyramid (
         if (start & (choose == OP_LEVEL2)) begin
           issued2 <= issued2 + 5'd1;
         end
-        if ((start & (choose == OP_LEVEL1) & (mode1 == STORE)) | level1_result) begin
+        if (direct_store | level1_result) begin
           done1 <= done1 + 6'd1;
         end
         if ((start & (choose == OP_LEVEL2) & (mode2 == STORE)) | level2_result) begin
@@ -725,7 +767,7 @@ module ofe_pyramid (
         if (start & (choose == OP_SEND)) begin
           sent <= sent + 4'd1;
         end
-        if (tag2.valid & tag2.send) begin
+        if (tag1.valid & tag1.send) begin
           received <= received + 4'd1;
         end
       end
@@ -738,9 +780,19 @@ module ofe_pyramid (
 
       if (start & (choose == OP_SEND)) begin
         send_in_flight <= 1'b1;
-      end else if (tag2.valid & tag2.send) begin
+      end else if (tag1.valid & tag1.send) begin
         send_in_flight <= 1'b0;
       end
+    end
+  end
+
+  // A level-2 sum must never arrive while the previous one is still unread
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(trigger2 && (live2_valid || lock2)))
+        else $error("level-2 sum overwritten before its op read it");
+      assert (!(direct_store && op_remaining != 3'd0))
+        else $error("direct store while an op holds the port");
     end
   end
 
@@ -781,12 +833,12 @@ module ofe_pyramid (
         pyr_valid <= 1'b1;
         pyr_first <= 1'b0;
         pyr_last  <= result_group == groups1 - 6'd1;
-        pyr_data  <= {result_pixels, level1_half};
-      end else if (tag2.valid & tag2.send) begin
+        pyr_data  <= {result_pixels, level1_low};
+      end else if (tag1.valid & tag1.send) begin
         pyr_valid <= 1'b1;
         pyr_first <= 1'b0;
         pyr_last  <= received == beats2 - 4'd1;
-        pyr_data  <= read_data;
+        pyr_data  <= memory_read_data;
       end
     end
   end

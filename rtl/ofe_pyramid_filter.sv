@@ -4,8 +4,6 @@
 // ============================================================
 
 module ofe_pyramid_filter (
-  input  logic         clk,
-  input  logic         load,
   input  logic [15:0]  previous,
   input  logic [127:0] current,
   input  logic [7:0]   next,
@@ -25,13 +23,11 @@ module ofe_pyramid_filter (
   end
 
   // Sum k is centred on pixel 2k of the beat
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int k = 0; k < 8; k++) begin
-        sums[12 * k +: 12] <= 12'({4'd0, pixels[2 * k]}) + 12'({4'd0, pixels[2 * k + 4]})
-                            + 12'({2'd0, pixels[2 * k + 1], 2'd0}) + 12'({2'd0, pixels[2 * k + 3], 2'd0})
-                            + 12'({2'd0, pixels[2 * k + 2], 2'd0}) + 12'({3'd0, pixels[2 * k + 2], 1'b0});
-      end
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      sums[12 * k +: 12] = 12'({4'd0, pixels[2 * k]}) + 12'({4'd0, pixels[2 * k + 4]})
+                         + 12'({2'd0, pixels[2 * k + 1], 2'd0}) + 12'({2'd0, pixels[2 * k + 3], 2'd0})
+                         + 12'({2'd0, pixels[2 * k + 2], 2'd0}) + 12'({3'd0, pixels[2 * k + 2], 1'b0});
     end
   end
 
