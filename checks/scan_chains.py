@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+# ============================================================
+# scan_chains.py
+# Scan chains traced through a flat netlist
+# ============================================================
+"""Usage: scan_chains.py NETLIST.v CHAINS_OUT [--record LOG] [--chains N]
+
+Follows each chain from scan_in[i] through scan flops (SI to QN), buffers,
+inverters and the test_mode gate to scan_out[i]. Writes one word a chain for
+the shift simulation (bit 31 the chain's inversion parity, bits 30:0 its
+length) and prints the chains. With --record, the lengths must equal the
+"scan: chain N has M flops" lines of the flow's log.
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+SCAN_FLOP = re.compile(r"^SDF\w+_ASAP7_75t_(R|L|SL)$")
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+TEST_GATE = re.compile(r"^AND2\w*_ASAP7_75t_(R|L|SL)$")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "supply0", "supply1", "tri", "endmodule"}
+
+
+class ChainError(Exception):
+    pass
+
+
+# ------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------
+
+def read_netlist(path):
+    """Instances as {name: (master, {pin: net})}, with assign aliases merged."""
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    if len(re.findall(r"\bmodule\s", text)) != 1:
+        raise ChainError(f"{path} is not a flat netlist of one module")
+    body = text[text.index(";") + 1:]
+
+    alias = {}
+
+    def resolve(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
+    instances = {}
+    for statement in body.split(";"):
+        statement = " ".join(statement.split())
+        if not statement or statement == "endmodule":
+            continue
+        word = statement.split()[0]
+        if word in KEYWORDS:
+            continue
+        if word == "assign":
+            match = re.fullmatch(r"assign (\S+) = (\S+)", statement)
+            if not match:
+                raise ChainError(f"unread assign: {statement[:80]}")
+            left, right = (name.lstrip("\\") for name in match.groups())
+            if resolve(left) != resolve(right):
+                alias[resolve(left)] = resolve(right)
+            continue
+        match = re.fullmatch(r"(\w+) (\\\S+|[A-Za-z_][\w$]*) \((.*)\)", statement)
+        if not match:
+            raise ChainError(f"unread statement: {statement[:80]}")
+        master, name, ports = match.groups()
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", ports):
+            if net:
+                pins[pin] = net.lstrip("\\")
+        instances[name.lstrip("\\")] = (master, pins)
+
+    for name, (master, pins) in instances.items():
+        for pin in pins:
+            pins[pin] = resolve(pins[pin])
+    return instances, resolve
+
+
+# ------------------------------------------------------------
+# Tracing
+# ------------------------------------------------------------
+
+def trace(instances, resolve, chain_count):
+    loads = defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            loads[net].append((name, pin))
+
+    # test_mode and its buffered copies enable the scan output gates
+    test_nets = {resolve("test_mode")}
+    frontier = list(test_nets)
+    while frontier:
+        for name, pin in loads[frontier.pop()]:
+            master, pins = instances[name]
+            if BUFFER.match(master) and pin == "A" and "Y" in pins and pins["Y"] not in test_nets:
+                test_nets.add(pins["Y"])
+                frontier.append(pins["Y"])
+
+    outputs = {resolve(f"scan_out[{index}]"): index for index in range(chain_count)}
+
+    def next_stops(net):
+        """Scan inputs and scan outputs that a net reaches, with the inversions on the way."""
+        stops = []
+        seen = {net}
+        frontier = [(net, 0)]
+        while frontier:
+            current, parity = frontier.pop()
+            if current in outputs:
+                stops.append(("port", outputs[current], parity))
+            for name, pin in loads[current]:
+                master, pins = instances[name]
+                following = None
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    stops.append(("flop", name, parity))
+                elif BUFFER.match(master) and pin == "A":
+                    following = (pins.get("Y"), parity)
+                elif INVERTER.match(master) and pin == "A":
+                    following = (pins.get("Y"), parity ^ 1)
+                elif TEST_GATE.match(master) and pin in ("A", "B"):
+                    other = pins.get("B" if pin == "A" else "A")
+                    if other in test_nets:
+                        following = (pins.get("Y"), parity)
+                if following and following[0] and following[0] not in seen:
+                    seen.add(following[0])
+                    frontier.append(following)
+        return stops
+
+    chains = []
+    on_chain = set()
+    for index in range(chain_count):
+        net = resolve(f"scan_in[{index}]")
+        flops = []
+        parity = 0
+        while True:
+            stops = next_stops(net)
+            where = f"after {flops[-1]}" if flops else f"at scan_in[{index}]"
+            if len(stops) != 1:
+                listed = ", ".join(f"{kind} {item}" for kind, item, _ in stops[:4]) or "nothing"
+                raise ChainError(f"chain {index} {where} reaches {listed}")
+            kind, item, inversions = stops[0]
+            parity ^= inversions
+            if kind == "port":
+                if item != index:
+                    raise ChainError(f"chain {index} {where} ends at scan_out[{item}]")
+                break
+            if item in on_chain:
+                raise ChainError(f"chain {index} {where} returns to {item}, already on a chain")
+            on_chain.add(item)
+            flops.append(item)
+            parity ^= 1
+            net = instances[item][1].get("QN")
+            if net is None:
+                raise ChainError(f"chain {index}: {item} has no scan output QN connected")
+        chains.append((flops, parity))
+
+    stray = sorted(name for name, (master, _) in instances.items()
+                   if SCAN_FLOP.match(master) and name not in on_chain)
+    if stray:
+        raise ChainError(f"{len(stray)} scan flops on no chain, first {stray[0]}")
+    return chains
+
+
+# ------------------------------------------------------------
+# Main
+# ------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan chains traced through a flat netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("chains_out")
+    parser.add_argument("--record", help="flow log with the stitched chain lengths")
+    parser.add_argument("--chains", type=int, default=16)
+    arguments = parser.parse_args()
+
+    try:
+        instances, resolve = read_netlist(arguments.netlist)
+        chains = trace(instances, resolve, arguments.chains)
+        if arguments.record:
+            recorded = {}
+            for line in open(arguments.record):
+                match = re.search(r"scan: chain (\d+) has (\d+) flops", line)
+                if match:
+                    recorded[int(match.group(1))] = int(match.group(2))
+            for index, (flops, _) in enumerate(chains):
+                if recorded.get(index) != len(flops):
+                    raise ChainError(f"chain {index} has {len(flops)} flops, the flow's record gives "
+                                     f"{recorded.get(index, 'none')}")
+    except (ChainError, OSError) as error:
+        print(f"scan_chains: {error}")
+        return 1
+
+    with open(arguments.chains_out, "w") as channel:
+        for flops, parity in chains:
+            channel.write(f"{(parity << 31) | len(flops):08x}\n")
+    print(f"{'chain':>5} {'flops':>6} {'inverts':>7}  first and last flop")
+    for index, (flops, parity) in enumerate(chains):
+        print(f"{index:>5} {len(flops):>6} {parity:>7}  {flops[0] if flops else '-'} ... {flops[-1] if flops else '-'}")
+    lengths = [len(flops) for flops, _ in chains]
+    print(f"scan_chains: {len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
