@@ -37,7 +37,7 @@ SWEEP_TAIL = 28
 DECISION_AFTER_LAST_SLOT = 27
 UNLOAD_TO_HEADER = 1
 UNLOAD_READS = 144
-UNLOAD_TO_DONE = 148
+UNLOAD_TO_DONE = 149
 
 # Record fields: name, lowest bit, width, signed
 FIELDS = (
@@ -165,7 +165,11 @@ def eta_subtract(delta, product):
 
 
 def rescale(values, change):
-    """Stored residual or direction moved to a new scale, rounded half up."""
+    """Stored residual or direction moved to a new scale.
+
+    The scale rises by at most four places, with saturation, and falls by
+    at most one, rounded half up, because the magnitude has 13 bits.
+    """
     values = np.asarray(values, dtype=np.int64)
     if change >= 0:
         return saturate(values << change, R_MIN, R_MAX)
@@ -181,8 +185,7 @@ def magnitude_bits(values):
 
 def next_scale(scale, width):
     """Scale of the next sweep from the magnitude bits of the last one."""
-    change = SCALE_TARGET - width
-    change = max(-SCALE_STEP, min(SCALE_STEP, change))
+    change = min(SCALE_STEP, SCALE_TARGET - width)
     return max(SCALE_MIN, min(SCALE_MAX, scale + change))
 
 
