@@ -131,16 +131,16 @@ from its start pulse to the end of its unload.
    ============  ====  ========  ====================================================  ======
    Scenario      Iter  Skip      Packets                                               Cycles
    ============  ====  ========  ====================================================  ======
-   workload      6     on, K 2   16 frame rows, 12 tiles (translate, coarsest,         7,765
+   workload      6     on, K 2   16 frame rows, 12 tiles (translate, coarsest,         7,766
                                  boundary, band, still, clamp), a tile after every
                                  second row and four at the end
-   cycles_short  2     off       One translate tile                                    3,137
-   cycles_long   6     off       The same tile                                         7,121
-   band          16    on, K 4   The band tile                                         13,325
-   special       4     off       Packet of unknown type, still, boundary and two       5,129
+   cycles_short  2     off       One translate tile                                    3,138
+   cycles_long   6     off       The same tile                                         7,122
+   band          16    on, K 4   The band tile                                         13,326
+   special       4     off       Packet of unknown type, still, boundary and two       5,130
                                  clamp tiles
-   pyramid       2     off       16 frame rows, a still tile after rows 7 and 15       1,145
-   restart       57    off       The flat tile, which restarts CG after iteration 56   58,913
+   pyramid       2     off       16 frame rows, a still tile after rows 7 and 15       1,146
+   restart       57    off       The flat tile, which restarts CG after iteration 56   58,914
    ============  ====  ========  ====================================================  ======
 
 The workload's 12 tiles make three for each of four lanes, or four for each of three, on average.
@@ -278,12 +278,12 @@ total.
    Iteration, per skipped row                    -44            -44
    Priming sweep and its turn                    1,040          996
    Start pulse to the first slot                 none           5
-   Unload (144 reads), to its end                144            148
-   Tile at 50 iterations, start to unload end    53,184         50,945
-   Tile at 50 iterations, with loading           53,668         51,429
+   Unload (144 reads), to its end                144            149
+   Tile at 50 iterations, start to unload end    53,184         50,946
+   Tile at 50 iterations, with loading           53,668         51,430
    ============================================  =============  ==========
 
 An iteration is 968 slot cycles and a 28-cycle tail (pipeline and turn), so it stays 44 cycles
 inside the specification's limit of 1,040. The unload starts 4 cycles before the last sweep's
 tail ends. Each further iteration adds 996 cycles, as the difference between the cycles_long and
-cycles_short scenarios shows (7,121 - 3,137 = 4 x 996).
+cycles_short scenarios shows (7,122 - 3,138 = 4 x 996).
