@@ -168,12 +168,12 @@ def rescale(values, change):
     """Stored residual or direction moved to a new scale.
 
     The scale rises by at most four places, with saturation, and falls by
-    at most one, rounded half up, because the magnitude has 13 bits.
+    at most one, rounded down, because the magnitude has 13 bits.
     """
     values = np.asarray(values, dtype=np.int64)
     if change >= 0:
         return saturate(values << change, R_MIN, R_MAX)
-    return (values + (1 << (-change - 1))) >> -change
+    return values >> -change
 
 
 def magnitude_bits(values):

@@ -103,6 +103,7 @@ module ofe_lane #(
   logic [21:0] still_rows;
   logic        sweep_start;
   logic        unload_begin;
+  logic        unload_done;
 
   // Launch: at the start cycle and at the decision of every turn
   logic        launch;
@@ -259,9 +260,13 @@ module ofe_lane #(
     end
   end
 
+  // Rows outside the tile read as skipped from the padded mask
+  logic [31:0] padded_mask;
+
   always_comb begin
-    up_kept   = current_row != '0 && !skip_mask[current_row - 5'd1];
-    down_kept = current_row != LAST_ROW && !skip_mask[current_row + 5'd1];
+    padded_mask = {10'h3FF, skip_mask};
+    up_kept     = !padded_mask[current_row - 5'd1];
+    down_kept   = !padded_mask[current_row + 5'd1];
   end
 
   always_ff @(posedge clk) begin
@@ -508,7 +513,6 @@ module ofe_lane #(
   // ------------------------------------------------------------
 
   logic [127:0] header;
-  logic         unload_done;
 
   assign header = {50'd0, 2'(LANE_ID), 3'd0, clamps, skip_mask[18:3], restarts, iterations_run,
                    tag, 10'd0, level, 4'd4};

@@ -78,15 +78,13 @@ module ofe_lane_datapath (
   endfunction
 
   // Residual or direction moved to the sweep's scale: up to four places
-  // up with saturation, or one place down rounded half up
+  // up with saturation, or one place down rounded down
   function automatic logic signed [13:0] rescale(input logic signed [13:0] value,
                                                  input logic signed [3:0]  change);
     logic signed [17:0] widened;
-    logic signed [14:0] rounded;
     widened = 18'(value) <<< change[2:0];
-    rounded = (15'(value) + 15'sd1) >>> 1;
     if (change[3]) begin
-      return rounded[13:0];
+      return value >>> 1;
     end else if (widened > 18'sd8191) begin
       return 14'sd8191;
     end else if (widened < -18'sd8192) begin
@@ -430,30 +428,39 @@ module ofe_lane_datapath (
   // ------------------------------------------------------------
 
   logic [1:0] write_item;
-  logic [7:0] write_base;
 
   assign write_item = slot_cycle - 2'd3;
-  assign write_base = write_item[1] ? 8'd128 : 8'd0;
 
   always_ff @(posedge clk) begin
     if (load_write) begin
       write_data <= load_data;
     end else if (sweeping) begin
-      if (write_item == 2'd0) begin
-        write_data[38:0]    <= held_pair[2][38:0];
-        write_data[166:128] <= held_pair[2][109:71];
-        write_data[127]     <= 1'b0;
-        write_data[255]     <= 1'b0;
-      end
-      if (write_item[0]) begin
-        write_data[write_base + 55 +: 16]  <= flow_new[0];
-        write_data[write_base + 85 +: 14]  <= residual_new[0];
-        write_data[write_base + 113 +: 14] <= direction_delay[10];
-      end else begin
-        write_data[write_base + 39 +: 16]  <= flow_new[0];
-        write_data[write_base + 71 +: 14]  <= residual_new[0];
-        write_data[write_base + 99 +: 14]  <= direction_delay[10];
-      end
+      case (write_item)
+        2'd0: begin
+          write_data[38:0]    <= held_pair[2][38:0];
+          write_data[166:128] <= held_pair[2][109:71];
+          write_data[127]     <= 1'b0;
+          write_data[255]     <= 1'b0;
+          write_data[54:39]   <= flow_new[0];
+          write_data[84:71]   <= residual_new[0];
+          write_data[112:99]  <= direction_delay[10];
+        end
+        2'd1: begin
+          write_data[70:55]   <= flow_new[0];
+          write_data[98:85]   <= residual_new[0];
+          write_data[126:113] <= direction_delay[10];
+        end
+        2'd2: begin
+          write_data[182:167] <= flow_new[0];
+          write_data[212:199] <= residual_new[0];
+          write_data[240:227] <= direction_delay[10];
+        end
+        default: begin
+          write_data[198:183] <= flow_new[0];
+          write_data[226:213] <= residual_new[0];
+          write_data[254:241] <= direction_delay[10];
+        end
+      endcase
     end
   end
 

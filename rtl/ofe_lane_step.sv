@@ -18,61 +18,53 @@ module ofe_lane_step #(
 );
 
   localparam int STEP_WIDTH = LIMIT_BITS + 2;
-  localparam int SUM_WIDTH  = LIMIT_BITS + 3;
+  localparam int SUM_WIDTH  = LIMIT_BITS + 4;
 
-  localparam logic signed [STEP_WIDTH-1:0] LIMIT     = STEP_WIDTH'(1) <<< LIMIT_BITS;
-  localparam logic signed [SUM_WIDTH-1:0]  VALUE_MAX = SUM_WIDTH'((1 << (VALUE_WIDTH - 1)) - 1);
-  localparam logic signed [SUM_WIDTH-1:0]  VALUE_MIN = -SUM_WIDTH'(1 << (VALUE_WIDTH - 1));
+  localparam logic signed [SUM_WIDTH-1:0] VALUE_MAX = SUM_WIDTH'((1 << (VALUE_WIDTH - 1)) - 1);
+  localparam logic signed [SUM_WIDTH-1:0] VALUE_MIN = -SUM_WIDTH'(1 << (VALUE_WIDTH - 1));
 
   logic signed [PRODUCT_WIDTH-1:0] halved;
   logic signed [STEP_WIDTH:0]      low_bits;
-  logic signed [STEP_WIDTH-1:0]    rounded;
   logic                            above;
   logic                            below;
-  logic signed [STEP_WIDTH-1:0]    step;
-  logic signed [SUM_WIDTH-1:0]     sum;
+  logic signed [SUM_WIDTH-1:0]     twice_sum;
+  logic signed [SUM_WIDTH-2:0]     sum;
 
-  // Rounding half up
-  // The product is shifted by one place less than asked, so the last bit
-  // kept is the rounding bit. The range check looks at the shifted value
-  // before the increment, which cannot carry past the clamp bounds.
+  // Rounding half up, folded into the update
+  // The product is shifted by one place less than asked, so its last bit
+  // is the rounding bit h. Then value + (h + 1) / 2 = (2 value + h + 1) / 2
+  // and value - (h + 1) / 2 = (2 value - h) / 2, both rounded down, which
+  // needs one adder with a carry in. Out of range steps saturate.
   always_comb begin
     halved   = product >>> (shift - SHIFT_WIDTH'(1));
     low_bits = halved[STEP_WIDTH:0];
-    rounded  = STEP_WIDTH'((low_bits + (STEP_WIDTH + 1)'(1)) >>> 1);
     above    = halved > PRODUCT_WIDTH'(2 * (1 << LIMIT_BITS));
     below    = halved < -PRODUCT_WIDTH'(2 * (1 << LIMIT_BITS) + 1);
-  end
-
-  // Clamp and overflow
-  always_comb begin
-    if (overflow) begin
-      if (product == '0) begin
-        step = '0;
-      end else if (product < 0) begin
-        step = -LIMIT;
-      end else begin
-        step = LIMIT;
-      end
-    end else if (above) begin
-      step = LIMIT;
-    end else if (below) begin
-      step = -LIMIT;
+    if (SUBTRACT) begin
+      twice_sum = (SUM_WIDTH'(value) <<< 1) - SUM_WIDTH'(low_bits);
     end else begin
-      step = rounded;
+      twice_sum = (SUM_WIDTH'(value) <<< 1) + SUM_WIDTH'(low_bits) + SUM_WIDTH'(1);
     end
+    sum = twice_sum[SUM_WIDTH-1:1];
   end
 
   // Saturating update
   always_comb begin
-    if (SUBTRACT) begin
-      sum = SUM_WIDTH'(value) - SUM_WIDTH'(step);
-    end else begin
-      sum = SUM_WIDTH'(value) + SUM_WIDTH'(step);
-    end
-    if (sum > VALUE_MAX) begin
+    if (overflow) begin
+      if (product == '0) begin
+        result = value;
+      end else if ((product < 0) != SUBTRACT) begin
+        result = VALUE_MIN[VALUE_WIDTH-1:0];
+      end else begin
+        result = VALUE_MAX[VALUE_WIDTH-1:0];
+      end
+    end else if (above != SUBTRACT && (above || below)) begin
       result = VALUE_MAX[VALUE_WIDTH-1:0];
-    end else if (sum < VALUE_MIN) begin
+    end else if (above || below) begin
+      result = VALUE_MIN[VALUE_WIDTH-1:0];
+    end else if (SUM_WIDTH'(sum) > VALUE_MAX) begin
+      result = VALUE_MAX[VALUE_WIDTH-1:0];
+    end else if (SUM_WIDTH'(sum) < VALUE_MIN) begin
       result = VALUE_MIN[VALUE_WIDTH-1:0];
     end else begin
       result = sum[VALUE_WIDTH-1:0];
