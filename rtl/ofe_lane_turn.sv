@@ -424,10 +424,12 @@ module ofe_lane_turn (
   // Checks
   // ------------------------------------------------------------
 
-  // The divider takes 8-bit exponents; gamma and eta stay well inside.
+  // The divider takes 8-bit exponents. Gamma and eta stay well inside.
   exponents_in_range : assert property (
     @(posedge clk) disable iff (!rst_n)
-    request_valid |-> (numerator_exponent == 8'(numerator_exponent))
+    turning && turn_cycle == ETA_READY && continuing
+    |-> gamma.exponent == 10'($signed(gamma.exponent[7:0]))
+     && eta_float.exponent == 10'($signed(eta_float.exponent[7:0]))
   );
 
   request_positive : assert property (
