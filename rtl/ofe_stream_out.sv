@@ -43,19 +43,20 @@ module ofe_stream_out #(
 
   assign in_packet = |grant;
 
-  // First requesting source after the last one served
+  // First requesting source after the last one served: the lowest one
+  // above it, else the lowest one of all
   always_comb begin
-    int candidate;
     pick_valid = 1'b0;
     pick_index = '0;
-    for (int offset = SOURCES; offset >= 1; offset--) begin
-      candidate = int'(last_index) + offset;
-      if (candidate >= SOURCES) begin
-        candidate = candidate - SOURCES;
-      end
-      if (source_valid[candidate]) begin
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (source_valid[source]) begin
         pick_valid = 1'b1;
-        pick_index = INDEX_WIDTH'(candidate);
+        pick_index = INDEX_WIDTH'(source);
+      end
+    end
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (source_valid[source] && INDEX_WIDTH'(source) > last_index) begin
+        pick_index = INDEX_WIDTH'(source);
       end
     end
   end
