@@ -133,24 +133,40 @@ def laplacian(flow, y, x, part):
 # Warp
 # ------------------------------------------------------------
 
-def warp(window, position_u, position_v):
-    """Bilinear sample of the window at a Q8.8 position, returned in Q8.16.
-
-    A position outside [0, 29) on either axis is clamped, and the second
-    result says so.
-    """
+def sample_position(position_u, position_v):
+    """Clamped window position: column, row, fractions, and whether it was clamped."""
     clamped = not (0 <= position_u <= POSITION_MAX and 0 <= position_v <= POSITION_MAX)
     position_u = clamp(position_u, 0, POSITION_MAX)
     position_v = clamp(position_v, 0, POSITION_MAX)
-    column, fraction_u = position_u >> 8, position_u & 0xFF
-    row, fraction_v = position_v >> 8, position_v & 0xFF
-    a = window[row][column]
-    b = window[row][column + 1]
-    c = window[row + 1][column]
-    d = window[row + 1][column + 1]
+    return position_u >> 8, position_v >> 8, position_u & 0xFF, position_v & 0xFF, clamped
+
+
+def temporal(a, b, c, d, fraction_u, fraction_v, current):
+    """Bilinear sample of a 2x2 patch, exact in Q8.16, minus the current pixel, in Q8.8."""
     top = 256 * a + (b - a) * fraction_u
     bottom = 256 * c + (d - c) * fraction_u
-    return 256 * top + (bottom - top) * fraction_v, clamped
+    warped = 256 * top + (bottom - top) * fraction_v
+    return ((warped + 128) >> 8) - 256 * current
+
+
+def pixel_record(samples, fractions, current, gradients, flow, laplacians, smoothness):
+    """Record fields of one pixel from its window samples and tile values."""
+    a, b, c, d = samples
+    gx, gy = gradients
+    difference = temporal(a, b, c, d, fractions[0], fractions[1], current)
+    residual = []
+    for gradient, laplacian_value in zip(gradients, laplacians):
+        total = -gradient * difference - 2 * smoothness * laplacian_value
+        residual.append(clamp((total + 256) >> 9, -8192, 8191))
+    return {
+        "a11": min((gx * gx) >> 1, 8191),
+        "a12": clamp((gx * gy) >> 1, -4096, 4095),
+        "a22": min((gy * gy) >> 1, 8191),
+        "xu": flow[0],
+        "xv": flow[1],
+        "ru": residual[0],
+        "rv": residual[1],
+    }
 
 
 # ------------------------------------------------------------
@@ -160,6 +176,7 @@ def warp(window, position_u, position_v):
 def pixel_records(tile, smoothness):
     """Per-pixel record fields and the tile's clamp count."""
     current = tile.current
+    window = tile.window
     flow = initial_flow(tile.coarse)
     records = [[None] * TILE_SIDE for _ in range(TILE_SIDE)]
     clamps = 0
@@ -171,26 +188,14 @@ def pixel_records(tile, smoothness):
             gy = (current[yc + 1][x] - current[yc - 1][x]) >> 1
 
             u0, v0 = flow[y][x]
-            position_u = 256 * (x + MARGIN) + u0 - 256 * tile.dx
-            position_v = 256 * (y + MARGIN) + v0 - 256 * tile.dy
-            warped, clamped = warp(tile.window, position_u, position_v)
+            column, row, fraction_u, fraction_v, clamped = sample_position(
+                256 * (x + MARGIN) + u0 - 256 * tile.dx, 256 * (y + MARGIN) + v0 - 256 * tile.dy)
             clamps += clamped
-            temporal = ((warped + 128) >> 8) - 256 * current[y][x]
-
-            residual = []
-            for part, gradient in enumerate((gx, gy)):
-                total = -gradient * temporal - 2 * smoothness * laplacian(flow, y, x, part)
-                residual.append(clamp((total + 256) >> 9, -8192, 8191))
-
-            records[y][x] = {
-                "a11": min((gx * gx) >> 1, 8191),
-                "a12": clamp((gx * gy) >> 1, -4096, 4095),
-                "a22": min((gy * gy) >> 1, 8191),
-                "xu": u0,
-                "xv": v0,
-                "ru": residual[0],
-                "rv": residual[1],
-            }
+            samples = (window[row][column], window[row][column + 1],
+                       window[row + 1][column], window[row + 1][column + 1])
+            laplacians = (laplacian(flow, y, x, 0), laplacian(flow, y, x, 1))
+            records[y][x] = pixel_record(samples, (fraction_u, fraction_v), current[y][x],
+                                         (gx, gy), flow[y][x], laplacians, smoothness)
     return records, clamps
 
 

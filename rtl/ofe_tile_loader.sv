@@ -32,16 +32,910 @@ module ofe_tile_loader #(
   output logic [8:0]       load_clamps
 );
 
-  assign tile_ready  = 1'b0;
-  assign busy        = 1'b0;
-  assign staged      = 1'b0;
-  assign load_select = '0;
-  assign load_we     = 1'b0;
-  assign load_addr   = '0;
-  assign load_data   = '0;
-  assign load_done   = 1'b0;
-  assign load_tag    = '0;
-  assign load_level  = '0;
-  assign load_clamps = '0;
+  // Staging layout: current tile at byte 0, previous window at byte 484,
+  // coarse flow at byte 1384 (word 173), packed without gaps.
+  localparam logic [10:0] WINDOW_BASE = 11'd484;
+  localparam logic [7:0]  COARSE_WORD = 8'd173;
+  localparam int          CURRENT_BEATS = 31;
+  localparam int          WINDOW_END    = 88;
+  localparam int          COARSE_END    = 124;
+
+  typedef enum logic [2:0] {
+    IDLE    = 3'd0,
+    RECEIVE = 3'd1,
+    STAGED  = 3'd2,
+    LOAD    = 3'd3,
+    FINISH  = 3'd4
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    READ_NONE   = 2'd0,
+    READ_STREAM = 2'd1,
+    READ_WINDOW = 2'd2
+  } read_kind_t;
+
+  // Read tag: kind, word address and, for a stream read, its destination
+  typedef struct packed {
+    read_kind_t kind;
+    logic [7:0] word;
+    logic [2:0] target;
+    logic       second;
+  } read_tag_t;
+
+  phase_t      phase;
+  logic        coarse_present;
+  logic [15:0] tile_tag;
+  logic [1:0]  tile_level;
+  logic signed [7:0] shift_x;
+  logic signed [7:0] shift_y;
+
+  logic        memory_enable;
+  logic        memory_write;
+  logic [7:0]  memory_address;
+  logic [63:0] memory_write_data;
+  logic [63:0] memory_read_data;
+  read_tag_t   issue_tag;
+  read_tag_t   return_tag;
+
+  ofe_sram_256x64 u_staging (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .chip_enable  (memory_enable),
+    .write_enable (memory_write),
+    .address      (memory_address),
+    .write_data   (memory_write_data),
+    .read_data    (memory_read_data)
+  );
+
+  // ------------------------------------------------------------
+  // Reception
+  // ------------------------------------------------------------
+
+  logic        accept;
+  logic        header_beat;
+  logic [6:0]  beat_count;
+  logic [7:0]  write_pointer;
+  logic [63:0] second_word;
+  logic [7:0]  second_address;
+  logic        second_pending;
+  logic [31:0] carry;
+  logic        section_window;
+  logic        section_current;
+  logic        receive_end;
+  logic        packet_end;
+
+  assign accept          = tile_valid & tile_ready;
+  assign header_beat     = accept & tile_first;
+  assign section_current = beat_count < 7'(CURRENT_BEATS);
+  assign section_window  = ~section_current & (beat_count < 7'(WINDOW_END));
+  assign packet_end      = tile_last
+                         | (beat_count == 7'(COARSE_END - 1))
+                         | (~coarse_present & (beat_count == 7'(WINDOW_END - 1)));
+  assign receive_end     = (phase == RECEIVE) & accept & ~tile_first & packet_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_ready     <= 1'b0;
+      beat_count     <= '0;
+      write_pointer  <= '0;
+      second_pending <= 1'b0;
+      coarse_present <= 1'b0;
+      tile_tag       <= '0;
+      tile_level     <= '0;
+      shift_x        <= '0;
+      shift_y        <= '0;
+    end else begin
+      second_pending <= (phase == RECEIVE) & accept & ~tile_first;
+
+      if (header_beat) begin
+        coarse_present <= tile_data[6];
+        tile_level     <= tile_data[5:4];
+        tile_tag       <= tile_data[31:16];
+        shift_x        <= tile_data[39:32];
+        shift_y        <= tile_data[47:40];
+        beat_count     <= '0;
+        write_pointer  <= '0;
+      end else if ((phase == RECEIVE) & accept) begin
+        beat_count <= beat_count + 7'd1;
+        if (beat_count == 7'(CURRENT_BEATS - 1)) begin
+          write_pointer <= write_pointer;
+        end else if (beat_count == 7'(WINDOW_END - 1)) begin
+          write_pointer <= COARSE_WORD;
+        end else begin
+          write_pointer <= write_pointer + 8'd2;
+        end
+      end
+
+      // Each payload beat takes two write cycles
+      if (phase == IDLE) begin
+        tile_ready <= 1'b1;
+      end else if (phase == RECEIVE) begin
+        tile_ready <= ~accept & ~receive_end;
+      end else begin
+        tile_ready <= 1'b0;
+      end
+      if (receive_end) begin
+        tile_ready <= 1'b0;
+      end
+    end
+  end
+
+  // The window section starts four bytes into a word, so its beats are
+  // shifted by the carry of four bytes from the beat before.
+  always_ff @(posedge clk) begin
+    if ((phase == RECEIVE) & accept & ~tile_first) begin
+      second_address <= write_pointer + 8'd1;
+      if (section_window) begin
+        second_word <= tile_data[95:32];
+        carry       <= tile_data[127:96];
+      end else begin
+        second_word <= tile_data[127:64];
+        carry       <= tile_data[31:0];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Phase
+  // ------------------------------------------------------------
+
+  logic load_start;
+  logic load_finished;
+
+  assign load_start = (phase == STAGED) & grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase       <= IDLE;
+      staged      <= 1'b0;
+      load_select <= '0;
+      load_done   <= 1'b0;
+    end else begin
+      load_done <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (header_beat) begin
+            phase <= RECEIVE;
+          end
+        end
+        RECEIVE: begin
+          if (receive_end) begin
+            phase  <= STAGED;
+            staged <= 1'b1;
+          end
+        end
+        STAGED: begin
+          if (grant) begin
+            phase  <= LOAD;
+            staged <= 1'b0;
+            for (int lane = 0; lane < LANES; lane++) begin
+              load_select[lane] <= grant_lane == 2'(lane);
+            end
+          end
+        end
+        LOAD: begin
+          if (load_finished) begin
+            phase     <= FINISH;
+            load_done <= 1'b1;
+          end
+        end
+        default: begin
+          phase       <= IDLE;
+          load_select <= '0;
+        end
+      endcase
+    end
+  end
+
+  assign busy       = phase != IDLE;
+  assign load_tag   = tile_tag;
+  assign load_level = tile_level;
+
+  // ------------------------------------------------------------
+  // Stream windows: three current-tile rows and three coarse rows
+  // ------------------------------------------------------------
+
+  // Pairs go by column strip: (y, m) for y = 0..21, then the next strip m.
+  // Pair row y uses current rows clamp(y-1, 0, 19) .. +2 at columns
+  // clamp(2m-1, 0, 18) .. +3, and coarse rows (y+1)/2 - 1 .. +1 at columns
+  // m .. m+2.
+  logic [4:0]   stream_y;
+  logic [3:0]   stream_m;
+  logic         stream_active;
+  logic [31:0]  current_rows [3];
+  logic [95:0]  coarse_rows  [3];
+  logic [9:0]   stream_needed;
+  logic [9:0]   stream_issued;
+  logic [2:0]   stream_outstanding;
+  logic         stream_ready;
+  logic         stream_advance;
+  logic         stream_request;
+  logic         stream_grant;
+  logic [3:0]   stream_index;
+  logic [7:0]   stream_word;
+  logic [10:0]  row_address [3];
+  logic [7:0]   coarse_word [3];
+  logic [4:0]   next_y;
+  logic [3:0]   next_m;
+  logic [10:0]  next_address [3];
+  logic [10:0]  start_address [3];
+
+  function automatic logic [4:0] first_column(input logic [3:0] m);
+    if (m == 4'd0) begin
+      return 5'd0;
+    end else if (m == 4'd10) begin
+      return 5'd18;
+    end
+    return {m, 1'b0} - 5'd1;
+  endfunction
+
+  function automatic logic [10:0] current_address(input logic [4:0] y, input int k, input logic [3:0] m);
+    logic [4:0] row;
+    row = (y == 5'd0) ? 5'(k) : y + 5'd1;
+    return 11'(row) * 11'd22 + 11'(first_column(m));
+  endfunction
+
+  // Reads of a stream pair: two per current row (the second only when its
+  // four bytes cross a word) and two per coarse row.
+  function automatic logic [9:0] stream_reads(input logic [4:0]  y,
+                                               input logic        coarse,
+                                               input logic [10:0] address [3]);
+    logic [9:0] reads;
+    reads = '0;
+    if (y == 5'd0) begin
+      for (int k = 0; k < 3; k++) begin
+        reads[2 * k]     = 1'b1;
+        reads[2 * k + 1] = address[k][2:0] > 3'd4;
+      end
+      reads[9:6] = {4{coarse}};
+    end else begin
+      if (y >= 5'd2 && y <= 5'd20) begin
+        reads[4] = 1'b1;
+        reads[5] = address[2][2:0] > 3'd4;
+      end
+      if (y[0] && y <= 5'd19) begin
+        reads[9:8] = {2{coarse}};
+      end
+    end
+    return reads;
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      row_address[k] = current_address(stream_y, k, stream_m);
+    end
+    coarse_word[0] = '0;
+    for (int k = 1; k < 3; k++) begin
+      logic [3:0] row;
+      row            = (stream_y == 5'd0) ? 4'(k - 1) : 4'(stream_y[4:1]) + 4'd2;
+      coarse_word[k] = COARSE_WORD + 8'(row) * 8'd6 + 8'(stream_m[3:1]);
+    end
+  end
+
+  always_comb begin
+    stream_index   = '0;
+    stream_request = 1'b0;
+    for (int k = 9; k >= 0; k--) begin
+      if (stream_needed[k] & ~stream_issued[k]) begin
+        stream_index   = 4'(k);
+        stream_request = 1'b1;
+      end
+    end
+    if (stream_index < 4'd6) begin
+      stream_word = row_address[stream_index[2:1]][10:3] + 8'(stream_index[0]);
+    end else begin
+      stream_word = coarse_word[(stream_index >= 4'd8) ? 2 : 1] + 8'(stream_index[0]);
+    end
+  end
+
+  assign stream_ready = stream_active & (stream_needed == stream_issued) & (stream_outstanding == 3'd0);
+
+  always_comb begin
+    if (stream_y == 5'd21) begin
+      next_y = 5'd0;
+      next_m = stream_m + 4'd1;
+    end else begin
+      next_y = stream_y + 5'd1;
+      next_m = stream_m;
+    end
+    for (int k = 0; k < 3; k++) begin
+      next_address[k]  = current_address(next_y, k, next_m);
+      start_address[k] = current_address(5'd0, k, 4'd0);
+    end
+  end
+
+  // Returned stream words land in the rows; a new pair first moves the rows
+  // it keeps.
+  logic stream_return;
+
+  assign stream_return = return_tag.kind == READ_STREAM;
+
+  always_ff @(posedge clk) begin
+    if (stream_advance) begin
+      if (next_y >= 5'd2 && next_y <= 5'd20) begin
+        current_rows[0] <= current_rows[1];
+        current_rows[1] <= current_rows[2];
+      end
+      if (next_y[0]) begin
+        coarse_rows[0] <= coarse_rows[1];
+        coarse_rows[1] <= coarse_rows[2];
+      end
+    end
+    if (stream_return) begin
+      if (return_tag.target < 3'd3) begin
+        for (int b = 0; b < 4; b++) begin
+          logic [10:0] address;
+          address = row_address[return_tag.target[1:0]] + 11'(b);
+          if (address[10:3] == return_tag.word) begin
+            current_rows[return_tag.target[1:0]][8 * b +: 8] <= memory_read_data[8 * address[2:0] +: 8];
+          end
+        end
+      end else begin
+        logic [1:0] row;
+        row = (return_tag.target == 3'd4) ? 2'd2 : 2'd1;
+        if (!stream_m[0]) begin
+          if (!return_tag.second) begin
+            coarse_rows[row][63:0] <= memory_read_data;
+          end else begin
+            coarse_rows[row][95:64] <= memory_read_data[31:0];
+          end
+        end else begin
+          if (!return_tag.second) begin
+            coarse_rows[row][31:0] <= memory_read_data[63:32];
+          end else begin
+            coarse_rows[row][95:32] <= memory_read_data;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_y           <= '0;
+      stream_m           <= '0;
+      stream_active      <= 1'b0;
+      stream_needed      <= '0;
+      stream_issued      <= '0;
+      stream_outstanding <= '0;
+    end else begin
+      stream_outstanding <= stream_outstanding + 3'(stream_grant) - 3'(stream_return);
+      if (load_start) begin
+        stream_y      <= '0;
+        stream_m      <= '0;
+        stream_active <= 1'b1;
+        stream_needed <= stream_reads(5'd0, coarse_present, start_address);
+        stream_issued <= '0;
+      end else if (stream_advance) begin
+        stream_y      <= next_y;
+        stream_m      <= next_m;
+        stream_active <= next_m != 4'd11;
+        stream_needed <= stream_reads(next_y, coarse_present, next_address);
+        stream_issued <= '0;
+      end else if (stream_grant) begin
+        stream_issued[stream_index] <= 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Initial flow, gradients and current pixels of a pair
+  // ------------------------------------------------------------
+
+  // Two value slots let one pair wait for its window samples while the
+  // next one is formed.
+  typedef struct packed {
+    logic signed [15:0] flow_u;
+    logic signed [15:0] flow_v;
+    logic signed [18:0] laplacian_u;
+    logic signed [18:0] laplacian_v;
+    logic signed [7:0]  gradient_x;
+    logic signed [7:0]  gradient_y;
+    logic [7:0]         current;
+  } pixel_values_t;
+
+  pixel_values_t values [2][2];
+  logic [1:0]    slot_full;
+  logic          slot_write;
+  logic [4:0]    slot_y [2];
+  logic [3:0]    slot_m [2];
+
+  logic          flow_take;
+  logic          flow_second;
+  logic          flow_result_u;
+  logic          flow_result_v;
+  logic          flow_slot_u;
+  logic          flow_slot_v;
+  logic signed [15:0] patch [3][3];
+  logic signed [15:0] flow_left;
+  logic signed [15:0] flow_right;
+  logic signed [18:0] laplacian_left;
+  logic signed [18:0] laplacian_right;
+
+  assign flow_take      = stream_ready & ~flow_second & ~slot_full[slot_write];
+  assign stream_advance = flow_second;
+
+  // The patch gives u in the first cycle and v in the second
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        patch[r][c] = flow_second ? coarse_rows[r][32 * c + 16 +: 16] : coarse_rows[r][32 * c +: 16];
+      end
+    end
+  end
+
+  ofe_tile_loader_flow u_flow (
+    .clk             (clk),
+    .load            (flow_take | flow_second),
+    .present         (coarse_present),
+    .odd_row         (stream_y[0]),
+    .top             (stream_y == 5'd0),
+    .bottom          (stream_y == 5'd21),
+    .left            (stream_m == 4'd0),
+    .right           (stream_m == 4'd10),
+    .patch           (patch),
+    .flow_left       (flow_left),
+    .flow_right      (flow_right),
+    .laplacian_left  (laplacian_left),
+    .laplacian_right (laplacian_right)
+  );
+
+  // Gradients: central differences halved, taken at the nearest inner pixel
+  // on the tile edge. Columns are relative to the fetched four.
+  logic [1:0] middle_row;
+  logic [1:0] centre_column [2];
+  logic [1:0] pixel_column  [2];
+
+  always_comb begin
+    if (stream_y == 5'd0) begin
+      middle_row = 2'd0;
+    end else if (stream_y == 5'd21) begin
+      middle_row = 2'd2;
+    end else begin
+      middle_row = 2'd1;
+    end
+    if (stream_m == 4'd0) begin
+      centre_column = '{2'd1, 2'd1};
+      pixel_column  = '{2'd0, 2'd1};
+    end else if (stream_m == 4'd10) begin
+      centre_column = '{2'd2, 2'd2};
+      pixel_column  = '{2'd2, 2'd3};
+    end else begin
+      centre_column = '{2'd1, 2'd2};
+      pixel_column  = '{2'd1, 2'd2};
+    end
+  end
+
+  function automatic logic signed [7:0] half_difference(input logic [7:0] high, input logic [7:0] low);
+    logic signed [8:0] difference;
+    difference = $signed({1'b0, high}) - $signed({1'b0, low});
+    return difference[8:1];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (flow_take) begin
+      slot_y[slot_write] <= stream_y;
+      slot_m[slot_write] <= stream_m;
+      for (int k = 0; k < 2; k++) begin
+        logic [7:0] row_middle [4];
+        for (int c = 0; c < 4; c++) begin
+          row_middle[c] = current_rows[middle_row][8 * c +: 8];
+        end
+        values[slot_write][k].current    <= row_middle[pixel_column[k]];
+        values[slot_write][k].gradient_x <= half_difference(row_middle[centre_column[k] + 2'd1],
+                                                            row_middle[centre_column[k] - 2'd1]);
+        values[slot_write][k].gradient_y <= half_difference(current_rows[2][8 * pixel_column[k] +: 8],
+                                                            current_rows[0][8 * pixel_column[k] +: 8]);
+      end
+    end
+    if (flow_result_u) begin
+      values[flow_slot_u][0].flow_u      <= flow_left;
+      values[flow_slot_u][1].flow_u      <= flow_right;
+      values[flow_slot_u][0].laplacian_u <= laplacian_left;
+      values[flow_slot_u][1].laplacian_u <= laplacian_right;
+    end
+    if (flow_result_v) begin
+      values[flow_slot_v][0].flow_v      <= flow_left;
+      values[flow_slot_v][1].flow_v      <= flow_right;
+      values[flow_slot_v][0].laplacian_v <= laplacian_left;
+      values[flow_slot_v][1].laplacian_v <= laplacian_right;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flow_second   <= 1'b0;
+      flow_result_u <= 1'b0;
+      flow_result_v <= 1'b0;
+      flow_slot_u   <= 1'b0;
+      flow_slot_v   <= 1'b0;
+    end else begin
+      flow_second   <= flow_take;
+      flow_result_u <= flow_take;
+      flow_result_v <= flow_result_u;
+      flow_slot_u   <= slot_write;
+      flow_slot_v   <= flow_slot_u;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Window positions and byte addresses
+  // ------------------------------------------------------------
+
+  typedef struct packed {
+    logic [10:0] address;
+    logic [7:0]  fraction_u;
+    logic [7:0]  fraction_v;
+    logic        clamped;
+  } position_t;
+
+  typedef struct packed {
+    logic [4:0] row;
+    logic [4:0] column;
+    logic [7:0] fraction_u;
+    logic [7:0] fraction_v;
+    logic       clamped;
+  } sample_point_t;
+
+  logic [1:0]    values_done;
+  logic [1:0]    position_done;
+  logic          position_slot;
+  logic          point_valid;
+  sample_point_t point [2];
+  position_t     positions [2][2];
+
+  // A position outside [0, 29) on either axis, in Q8.8 window pixels, is
+  // clamped to that range and counted.
+  function automatic sample_point_t sample_point(input logic [5:0]         column,
+                                                 input logic [4:0]         row,
+                                                 input logic signed [15:0] flow_u,
+                                                 input logic signed [15:0] flow_v,
+                                                 input logic signed [7:0]  shift_u,
+                                                 input logic signed [7:0]  shift_v);
+    logic signed [18:0] position_u;
+    logic signed [18:0] position_v;
+    logic               clamped;
+    sample_point_t      point_value;
+    position_u = $signed({5'd0, column + 6'd4, 8'd0}) + 19'(flow_u) - (19'(shift_u) <<< 8);
+    position_v = $signed({6'd0, row + 5'd4, 8'd0}) + 19'(flow_v) - (19'(shift_v) <<< 8);
+    clamped    = 1'b0;
+    if (position_u < 0) begin
+      position_u = '0;
+      clamped    = 1'b1;
+    end else if (position_u > 19'sd7423) begin
+      position_u = 19'sd7423;
+      clamped    = 1'b1;
+    end
+    if (position_v < 0) begin
+      position_v = '0;
+      clamped    = 1'b1;
+    end else if (position_v > 19'sd7423) begin
+      position_v = 19'sd7423;
+      clamped    = 1'b1;
+    end
+    point_value.column     = position_u[12:8];
+    point_value.fraction_u = position_u[7:0];
+    point_value.row        = position_v[12:8];
+    point_value.fraction_v = position_v[7:0];
+    point_value.clamped    = clamped;
+    return point_value;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!point_valid) begin
+      for (int k = 0; k < 2; k++) begin
+        point[k] <= sample_point(6'({slot_m[position_slot], 1'(k)}), slot_y[position_slot],
+                                 values[position_slot][k].flow_u, values[position_slot][k].flow_v,
+                                 shift_x, shift_y);
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        positions[position_slot][k].address    <= WINDOW_BASE + 11'(point[k].row) * 11'd30 + 11'(point[k].column);
+        positions[position_slot][k].fraction_u <= point[k].fraction_u;
+        positions[position_slot][k].fraction_v <= point[k].fraction_v;
+        positions[position_slot][k].clamped    <= point[k].clamped;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      point_valid   <= 1'b0;
+      position_slot <= 1'b0;
+    end else if (point_valid) begin
+      point_valid   <= 1'b0;
+      position_slot <= ~position_slot;
+    end else begin
+      point_valid <= values_done[position_slot] & ~position_done[position_slot];
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Window fetch
+  // ------------------------------------------------------------
+
+  // Eight bytes per pair: rows r and r+1 at columns c and c+1 for each
+  // pixel. Their words are read in a fixed order, and a word equal to one
+  // of the last two read for the pair is not read again.
+  logic         fetch_active;
+  logic         fetch_slot;
+  logic [3:0]   fetch_pointer;
+  logic [7:0]   fetch_last [2];
+  logic [1:0]   fetch_last_valid;
+  logic [2:0]   fetch_outstanding;
+  logic         fetch_issue;
+  logic [2:0]   fetch_index;
+  logic         fetch_finish;
+  logic         fetch_begin;
+  logic [7:0]   need_word [8];
+  logic [2:0]   need_offset [8];
+  logic [7:0]   samples [8];
+  logic         transfer_second;
+  logic         transfer_slot;
+  logic         window_return;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [10:0] address;
+      address = positions[fetch_slot][k].address;
+      for (int e = 0; e < 4; e++) begin
+        logic [10:0] byte_address;
+        byte_address = address + ((e >= 2) ? 11'd30 : 11'd0) + 11'(e % 2);
+        need_word[4 * k + e]   = byte_address[10:3];
+        need_offset[4 * k + e] = byte_address[2:0];
+      end
+    end
+  end
+
+  // Issue order A upper, B upper, A lower, B lower
+  function automatic int issue_entry(input int order);
+    int entries [8] = '{0, 1, 4, 5, 2, 3, 6, 7};
+    return entries[order];
+  endfunction
+
+  always_comb begin
+    fetch_issue = 1'b0;
+    fetch_index = '0;
+    for (int order = 7; order >= 0; order--) begin
+      logic [7:0] word;
+      logic       repeated;
+      word     = need_word[issue_entry(order)];
+      repeated = (fetch_last_valid[0] & (fetch_last[0] == word)) | (fetch_last_valid[1] & (fetch_last[1] == word));
+      if ((4'(order) >= fetch_pointer) & ~repeated) begin
+        fetch_issue = fetch_active;
+        fetch_index = 3'(order);
+      end
+    end
+  end
+
+  assign window_return = return_tag.kind == READ_WINDOW;
+  assign fetch_finish  = fetch_active & ~fetch_issue & (fetch_outstanding == 3'd0);
+  assign fetch_begin   = (~fetch_active | fetch_finish) & position_done[fetch_finish ? ~fetch_slot : fetch_slot]
+                       & (phase == LOAD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_active      <= 1'b0;
+      fetch_slot        <= 1'b0;
+      fetch_pointer     <= '0;
+      fetch_last_valid  <= '0;
+      fetch_outstanding <= '0;
+    end else begin
+      fetch_outstanding <= fetch_outstanding + 3'(fetch_issue) - 3'(window_return);
+      if (fetch_begin) begin
+        fetch_active     <= 1'b1;
+        fetch_pointer    <= '0;
+        fetch_last_valid <= '0;
+        if (fetch_finish) begin
+          fetch_slot <= ~fetch_slot;
+        end
+      end else if (fetch_finish) begin
+        fetch_active <= 1'b0;
+        fetch_slot   <= ~fetch_slot;
+      end else if (fetch_issue) begin
+        fetch_pointer    <= 4'(fetch_index) + 4'd1;
+        fetch_last[1]    <= fetch_last[0];
+        fetch_last[0]    <= need_word[issue_entry(int'(fetch_index))];
+        fetch_last_valid <= {fetch_last_valid[0], 1'b1};
+      end else begin
+        fetch_pointer <= 4'd8;
+      end
+    end
+  end
+
+  // Every returned window word fills each byte that lies in it
+  always_ff @(posedge clk) begin
+    if (window_return) begin
+      for (int e = 0; e < 8; e++) begin
+        if (need_word[e] == return_tag.word) begin
+          samples[e] <= memory_read_data[8 * need_offset[e] +: 8];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Slot bookkeeping
+  // ------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_start) begin
+      slot_full     <= '0;
+      values_done   <= '0;
+      position_done <= '0;
+      slot_write    <= 1'b0;
+    end else begin
+      if (flow_take) begin
+        slot_full[slot_write] <= 1'b1;
+        slot_write            <= ~slot_write;
+      end
+      if (flow_result_v) begin
+        values_done[flow_slot_v] <= 1'b1;
+      end
+      if (point_valid) begin
+        position_done[position_slot] <= 1'b1;
+      end
+      if (transfer_second) begin
+        slot_full[transfer_slot]     <= 1'b0;
+        values_done[transfer_slot]   <= 1'b0;
+        position_done[transfer_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Records
+  // ------------------------------------------------------------
+
+  // Pixel A goes to the record pipeline in the cycle its fetch finishes,
+  // pixel B in the next one.
+  logic          record_valid;
+  logic          record_slot;
+  logic          record_pixel;
+  logic [127:0]  record;
+  logic          record_out;
+  logic [8:0]    clamp_count;
+
+  assign record_valid = fetch_finish | transfer_second;
+  assign record_slot  = transfer_second ? transfer_slot : fetch_slot;
+  assign record_pixel = transfer_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_second <= 1'b0;
+      transfer_slot   <= 1'b0;
+    end else begin
+      transfer_second <= fetch_finish;
+      transfer_slot   <= fetch_slot;
+    end
+  end
+
+  ofe_tile_loader_record u_record (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .lambda      (lambda),
+    .in_valid    (record_valid),
+    .sample_a    (samples[{record_pixel, 2'd0}]),
+    .sample_b    (samples[{record_pixel, 2'd1}]),
+    .sample_c    (samples[{record_pixel, 2'd2}]),
+    .sample_d    (samples[{record_pixel, 2'd3}]),
+    .fraction_u  (positions[record_slot][record_pixel].fraction_u),
+    .fraction_v  (positions[record_slot][record_pixel].fraction_v),
+    .current     (values[record_slot][record_pixel].current),
+    .gradient_x  (values[record_slot][record_pixel].gradient_x),
+    .gradient_y  (values[record_slot][record_pixel].gradient_y),
+    .flow_u      (values[record_slot][record_pixel].flow_u),
+    .flow_v      (values[record_slot][record_pixel].flow_v),
+    .laplacian_u (values[record_slot][record_pixel].laplacian_u),
+    .laplacian_v (values[record_slot][record_pixel].laplacian_v),
+    .out_valid   (record_out),
+    .record      (record)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_start) begin
+      clamp_count <= '0;
+    end else if (record_valid) begin
+      clamp_count <= clamp_count + 9'(positions[record_slot][record_pixel].clamped);
+    end
+  end
+
+  assign load_clamps = clamp_count;
+
+  // ------------------------------------------------------------
+  // Lane writes
+  // ------------------------------------------------------------
+
+  logic       output_right;
+  logic [4:0] output_y;
+  logic [3:0] output_m;
+
+  always_ff @(posedge clk) begin
+    if (record_out) begin
+      if (!output_right) begin
+        load_data[127:0] <= record;
+      end else begin
+        load_data[255:128] <= record;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_start) begin
+      output_right <= 1'b0;
+      output_y     <= '0;
+      output_m     <= '0;
+      load_we      <= 1'b0;
+      load_addr    <= '0;
+    end else begin
+      load_we <= record_out & output_right;
+      if (record_out) begin
+        output_right <= ~output_right;
+        if (output_right) begin
+          load_addr <= 8'(output_y) * 8'd11 + 8'(output_m);
+          if (output_y == 5'd21) begin
+            output_y <= '0;
+            output_m <= output_m + 4'd1;
+          end else begin
+            output_y <= output_y + 5'd1;
+          end
+        end
+      end
+    end
+  end
+
+  assign load_finished = load_we & (load_addr == 8'd241);
+
+  // ------------------------------------------------------------
+  // Staging port
+  // ------------------------------------------------------------
+
+  // Reception writes while a packet arrives; during a load the window
+  // fetch comes first and the stream rows take the other cycles.
+  assign stream_grant = (phase == LOAD) & stream_request & ~fetch_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_enable  <= 1'b0;
+      memory_write   <= 1'b0;
+      memory_address <= '0;
+      issue_tag      <= '0;
+      return_tag     <= '0;
+    end else begin
+      memory_enable <= 1'b0;
+      memory_write  <= 1'b0;
+      issue_tag     <= '0;
+      return_tag    <= issue_tag;
+      if ((phase == RECEIVE) & accept & ~tile_first) begin
+        memory_enable  <= 1'b1;
+        memory_write   <= 1'b1;
+        memory_address <= write_pointer;
+      end else if (second_pending) begin
+        memory_enable  <= 1'b1;
+        memory_write   <= 1'b1;
+        memory_address <= second_address;
+      end else if (fetch_issue) begin
+        memory_enable   <= 1'b1;
+        memory_address  <= need_word[issue_entry(int'(fetch_index))];
+        issue_tag.kind  <= READ_WINDOW;
+        issue_tag.word  <= need_word[issue_entry(int'(fetch_index))];
+      end else if (stream_grant) begin
+        memory_enable    <= 1'b1;
+        memory_address   <= stream_word;
+        issue_tag.kind   <= READ_STREAM;
+        issue_tag.word   <= stream_word;
+        issue_tag.target <= (stream_index < 4'd6) ? 3'(stream_index[3:1]) : ((stream_index >= 4'd8) ? 3'd4 : 3'd3);
+        issue_tag.second <= stream_index[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((phase == RECEIVE) & accept & ~tile_first) begin
+      memory_write_data <= section_window ? {tile_data[31:0], carry} : tile_data[63:0];
+    end else if (second_pending) begin
+      memory_write_data <= second_word;
+    end
+  end
 
 endmodule

@@ -1,0 +1,224 @@
+// ============================================================
+// ofe_tile_loader_record.sv
+// Warp, coefficients and initial residual of one pixel
+// ============================================================
+
+module ofe_tile_loader_record (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [11:0]        lambda,
+
+  input  logic               in_valid,
+  input  logic [7:0]         sample_a,
+  input  logic [7:0]         sample_b,
+  input  logic [7:0]         sample_c,
+  input  logic [7:0]         sample_d,
+  input  logic [7:0]         fraction_u,
+  input  logic [7:0]         fraction_v,
+  input  logic [7:0]         current,
+  input  logic signed [7:0]  gradient_x,
+  input  logic signed [7:0]  gradient_y,
+  input  logic signed [15:0] flow_u,
+  input  logic signed [15:0] flow_v,
+  input  logic signed [18:0] laplacian_u,
+  input  logic signed [18:0] laplacian_v,
+
+  output logic               out_valid,
+  output logic [127:0]       record
+);
+
+  // Flow fields travel beside the warp until the residual needs them
+  typedef struct packed {
+    logic [7:0]         current;
+    logic signed [7:0]  gradient_x;
+    logic signed [7:0]  gradient_y;
+    logic signed [15:0] flow_u;
+    logic signed [15:0] flow_v;
+    logic signed [18:0] laplacian_u;
+    logic signed [18:0] laplacian_v;
+  } side_t;
+
+  logic [6:1] valid;
+
+  // ------------------------------------------------------------
+  // Stage 1: horizontal interpolation products
+  // ------------------------------------------------------------
+
+  logic signed [16:0] product_top1;
+  logic signed [16:0] product_bottom1;
+  logic [7:0]         sample_a1;
+  logic [7:0]         sample_c1;
+  logic [7:0]         fraction_v1;
+  side_t              side1;
+
+  logic signed [8:0] step_top;
+  logic signed [8:0] step_bottom;
+  logic signed [8:0] weight_u;
+
+  assign step_top    = $signed({1'b0, sample_b}) - $signed({1'b0, sample_a});
+  assign step_bottom = $signed({1'b0, sample_d}) - $signed({1'b0, sample_c});
+  assign weight_u    = $signed({1'b0, fraction_u});
+
+  always_ff @(posedge clk) begin
+    product_top1    <= step_top * weight_u;
+    product_bottom1 <= step_bottom * weight_u;
+    sample_a1       <= sample_a;
+    sample_c1       <= sample_c;
+    fraction_v1     <= fraction_v;
+    side1           <= '{current, gradient_x, gradient_y, flow_u, flow_v, laplacian_u, laplacian_v};
+  end
+
+  // ------------------------------------------------------------
+  // Stage 2: upper row value and the vertical difference
+  // ------------------------------------------------------------
+
+  logic signed [17:0] top2;
+  logic signed [17:0] difference2;
+  logic [7:0]         fraction_v2;
+  side_t              side2;
+
+  logic signed [17:0] base_top;
+  logic signed [17:0] base_step;
+
+  assign base_top  = $signed({2'b00, sample_a1, 8'd0});
+  assign base_step = $signed({2'b00, sample_c1, 8'd0}) - base_top;
+
+  // The difference of the two rows fits 18 bits, whatever the terms
+  always_ff @(posedge clk) begin
+    top2        <= base_top + product_top1;
+    difference2 <= base_step + product_bottom1 - product_top1;
+    fraction_v2 <= fraction_v1;
+    side2       <= side1;
+  end
+
+  // ------------------------------------------------------------
+  // Stage 3: vertical interpolation product
+  // ------------------------------------------------------------
+
+  logic signed [17:0] top3;
+  logic signed [25:0] product_vertical3;
+  side_t              side3;
+
+  always_ff @(posedge clk) begin
+    top3              <= top2;
+    product_vertical3 <= difference2 * $signed({1'b0, fraction_v2});
+    side3             <= side2;
+  end
+
+  // ------------------------------------------------------------
+  // Stage 4: temporal difference in Q8.8
+  // ------------------------------------------------------------
+
+  // It = round(warped, 8 fraction bits) - current; the warped sample is
+  // exact in Q8.16, and the current pixel is a multiple of 2^16, so one
+  // floor shift gives both.
+  logic signed [16:0] temporal4;
+  side_t              side4;
+
+  logic signed [26:0] warped_sum;
+
+  assign warped_sum = (27'(top3) <<< 8) + 27'(product_vertical3) + 27'sd128
+                    - $signed({3'b000, side3.current, 16'd0});
+
+  always_ff @(posedge clk) begin
+    temporal4 <= warped_sum[24:8];
+    side4     <= side3;
+  end
+
+  // ------------------------------------------------------------
+  // Stage 5: products
+  // ------------------------------------------------------------
+
+  logic signed [24:0] data_u5;
+  logic signed [24:0] data_v5;
+  logic signed [30:0] smooth_u5;
+  logic signed [30:0] smooth_v5;
+  logic [15:0]        square_x5;
+  logic signed [15:0] cross5;
+  logic [15:0]        square_y5;
+  logic signed [15:0] flow_u5;
+  logic signed [15:0] flow_v5;
+
+  logic signed [15:0] gradient_x4;
+  logic signed [15:0] gradient_y4;
+
+  assign gradient_x4 = 16'(side4.gradient_x);
+  assign gradient_y4 = 16'(side4.gradient_y);
+
+  always_ff @(posedge clk) begin
+    data_u5   <= side4.gradient_x * temporal4;
+    data_v5   <= side4.gradient_y * temporal4;
+    smooth_u5 <= $signed({1'b0, lambda}) * side4.laplacian_u;
+    smooth_v5 <= $signed({1'b0, lambda}) * side4.laplacian_v;
+    square_x5 <= 16'(gradient_x4 * gradient_x4);
+    cross5    <= gradient_x4 * gradient_y4;
+    square_y5 <= 16'(gradient_y4 * gradient_y4);
+    flow_u5   <= side4.flow_u;
+    flow_v5   <= side4.flow_v;
+  end
+
+  // ------------------------------------------------------------
+  // Stage 6: residual sums and coefficients
+  // ------------------------------------------------------------
+
+  // r0 = -(g It)/2 - lambda L x0, both terms over 2^9 in these units
+  function automatic logic signed [23:0] residual_sum(input logic signed [24:0] data,
+                                                      input logic signed [30:0] smooth);
+    logic signed [32:0] sum;
+    sum = -33'(data) - (33'(smooth) <<< 1) + 33'sd256;
+    return sum[32:9];
+  endfunction
+
+  logic signed [23:0] residual_u6;
+  logic signed [23:0] residual_v6;
+  logic [12:0]        a11_6;
+  logic [12:0]        a12_6;
+  logic [12:0]        a22_6;
+  logic signed [15:0] flow_u6;
+  logic signed [15:0] flow_v6;
+
+  always_ff @(posedge clk) begin
+    residual_u6 <= residual_sum(data_u5, smooth_u5);
+    residual_v6 <= residual_sum(data_v5, smooth_v5);
+    a11_6       <= (square_x5[15:1] > 15'd8191) ? 13'd8191 : square_x5[13:1];
+    a22_6       <= (square_y5[15:1] > 15'd8191) ? 13'd8191 : square_y5[13:1];
+    if (cross5 > 16'sd8191) begin
+      a12_6 <= 13'h0FFF;
+    end else if (cross5 < -16'sd8192) begin
+      a12_6 <= 13'h1000;
+    end else begin
+      a12_6 <= cross5[13:1];
+    end
+    flow_u6 <= flow_u5;
+    flow_v6 <= flow_v5;
+  end
+
+  // ------------------------------------------------------------
+  // Stage 7: saturation and record
+  // ------------------------------------------------------------
+
+  function automatic logic [13:0] saturate14(input logic signed [23:0] value);
+    if (value > 24'sd8191) begin
+      return 14'h1FFF;
+    end else if (value < -24'sd8192) begin
+      return 14'h2000;
+    end
+    return value[13:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    record <= {1'b0, 14'd0, 14'd0, saturate14(residual_v6), saturate14(residual_u6),
+               flow_v6, flow_u6, a22_6, a12_6, a11_6};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid     <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      valid     <= {valid[5:1], in_valid};
+      out_valid <= valid[6];
+    end
+  end
+
+endmodule
