@@ -176,32 +176,33 @@ module ofe_lane_turn (
   // Gamma and delta
   // ------------------------------------------------------------
 
-  logic [5:0]   gamma_zeros;
-  logic [35:0]  gamma_shifted;
-  step_float_t  gamma_float;
-  logic [5:0]   delta_zeros;
-  logic [51:0]  delta_shifted;
+  // One normalizer serves gamma in turn cycle 16 and delta in cycle 20.
+  // Gamma enters it 16 places up, so the exponent takes 16 off.
+  logic         gamma_turn;
+  logic [51:0]  sum;
+  logic [5:0]   sum_zeros;
+  logic [51:0]  sum_shifted;
+  step_float_t  sum_float;
   step_float_t  gamma;
   step_float_t  delta;
   logic         delta_nonpositive;
 
   always_comb begin
-    gamma_zeros   = leading_zeros_52({gamma_sum, 16'd0});
-    gamma_shifted = gamma_sum << gamma_zeros;
-    delta_zeros   = leading_zeros_52(delta_sum[51:0]);
-    delta_shifted = delta_sum[51:0] << delta_zeros;
-    gamma_float.mantissa = gamma_shifted[35:20];
-    gamma_float.exponent = 10'sd35 - 10'(gamma_zeros) - 10'(scale <<< 1);
+    gamma_turn         = turn_cycle == GAMMA_READY;
+    sum                = gamma_turn ? {gamma_sum, 16'd0} : delta_sum[51:0];
+    sum_zeros          = leading_zeros_52(sum);
+    sum_shifted        = sum << sum_zeros;
+    sum_float.mantissa = sum_shifted[51:36];
+    sum_float.exponent = 10'sd51 - 10'(sum_zeros) - 10'(scale <<< 1) - (gamma_turn ? 10'sd16 : 10'sd0);
   end
 
   always_ff @(posedge clk) begin
     if (turning && turn_cycle == GAMMA_READY) begin
-      gamma      <= gamma_float;
+      gamma      <= sum_float;
       gamma_zero <= gamma_sum == '0;
     end
     if (turning && turn_cycle == DELTA_READY) begin
-      delta.mantissa    <= delta_shifted[51:36];
-      delta.exponent    <= 10'sd51 - 10'(delta_zeros) - 10'(scale <<< 1);
+      delta             <= sum_float;
       delta_nonpositive <= delta_sum[52] || delta_sum == '0;
     end
   end
@@ -235,8 +236,8 @@ module ofe_lane_turn (
 
   always_ff @(posedge clk) begin
     if (turning && turn_cycle == GAMMA_READY) begin
-      operand_a <= gamma_float;
-      operand_b <= gamma_float;
+      operand_a <= sum_float;
+      operand_b <= sum_float;
     end else if (turning && turn_cycle == SQUARE) begin
       operand_a <= product_float;
       operand_b <= constant;
@@ -286,7 +287,6 @@ module ofe_lane_turn (
   logic [19:0]        aligned;
   logic signed [20:0] difference_next;
   logic [19:0]        difference;
-  logic signed [9:0]  difference_exponent;
   logic [4:0]         difference_zeros;
   logic [19:0]        difference_shifted;
   step_float_t        eta_float;
@@ -301,10 +301,9 @@ module ofe_lane_turn (
 
   always_ff @(posedge clk) begin
     if (turning && turn_cycle == SUBTRACT) begin
-      difference          <= difference_next[19:0];
-      difference_exponent <= delta.exponent;
-      eta_nonpositive     <= delta_nonpositive
-                          || (subtrahend.mantissa != '0 && (distance < 0 || difference_next <= 0));
+      difference      <= difference_next[19:0];
+      eta_nonpositive <= delta_nonpositive
+                      || (subtrahend.mantissa != '0 && (distance < 0 || difference_next <= 0));
     end
   end
 
@@ -312,7 +311,7 @@ module ofe_lane_turn (
     difference_zeros   = leading_zeros_20(difference);
     difference_shifted = difference << difference_zeros;
     eta_float.mantissa = difference_shifted[19:4];
-    eta_float.exponent = difference_exponent - 10'(difference_zeros);
+    eta_float.exponent = delta.exponent - 10'(difference_zeros);
   end
 
   always_ff @(posedge clk) begin

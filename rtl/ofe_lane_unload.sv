@@ -151,11 +151,20 @@ module ofe_lane_unload (
 
   always_ff @(posedge clk) begin
     if (unload_begin) begin
-      out_data  <= header;
+      out_data <= header;
+    end else if (completing && !reject) begin
+      out_data <= {left_vector, assembly[2], assembly[1], assembly[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_first <= 1'b0;
+      out_last  <= 1'b0;
+    end else if (unload_begin) begin
       out_first <= 1'b1;
       out_last  <= 1'b0;
     end else if (completing && !reject) begin
-      out_data  <= {left_vector, assembly[2], assembly[1], assembly[0]};
       out_first <= 1'b0;
       out_last  <= last_beat;
     end
