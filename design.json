@@ -9,6 +9,8 @@
     "rtl/ofe_stream_in.sv",
     "rtl/ofe_pyramid_filter.sv",
     "rtl/ofe_pyramid.sv",
+    "rtl/ofe_tile_loader_record.sv",
+    "rtl/ofe_tile_loader_flow.sv",
     "rtl/ofe_tile_loader.sv",
     "rtl/ofe_tile_mem.sv",
     "rtl/ofe_lane_step.sv",
