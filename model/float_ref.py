@@ -259,24 +259,25 @@ def scene_groups():
         ("band", [scenes.band_tile(0x1300)]),
         ("still", [scenes.still_tile(0x1400)]),
         ("clamp", scenes.clamp_tiles(0x1500)),
+        ("ramp", [scenes.ramp_tile(0x1700, 2.0, 0.7), scenes.ramp_tile(0x1701, 3.0, 0.3)]),
         ("flat", [scenes.flat_tile(0x1600)]),
     )
 
 
 def report(iterations=50):
     """The accuracy table; a skipping row is left out when it equals the row without."""
-    rule = "   " + "  ".join("=" * width for width in (9, 4, 17, 17, 17, 7, 8))
+    rule = "   " + "  ".join("=" * width for width in (9, 4, 19, 19, 19, 7, 8))
     print("LAMBDA 64, %d iterations, endpoint error in pixels of the tile's level, mean / max"
           % iterations)
     print(rule)
-    print("   Scene      Skip  Float CG           Direct, loaded     Direct, float      "
+    print("   Scene      Skip  Float CG             Direct, loaded       Direct, float        "
           "Skipped  Restarts")
     print(rule)
     for name, scene_tiles in scene_groups():
         rows = []
         for skip_enable in (0, 1):
             summary, skipped, restarts = compare(scene_tiles, iterations, skip_enable)
-            cells = " ".join("%-18s" % ("%.4f / %.4f" % summary[key])
+            cells = " ".join("%-20s" % ("%.4f / %.4f" % summary[key])
                              for key in ("cg", "direct", "pixels"))
             rows.append((cells, skipped, restarts))
         if rows[1] == rows[0]:

@@ -212,6 +212,27 @@ def flat_tile(tag, seed=5):
     return Tile(tag, 0, (0, 0), (0, 0), cur, window, coarse, np.zeros((TILE, TILE, 2)))
 
 
+class Ramp:
+    """Smooth shading, a plane of the given slope along columns and half of it along rows."""
+
+    def __init__(self, slope, base=40.0):
+        self.slope = slope
+        self.base = base
+
+    def __call__(self, y, x):
+        return self.base + self.slope * np.asarray(x, float) + 0.5 * self.slope * np.asarray(y, float)
+
+
+def ramp_tile(tag, slope=3.0, shift=0.7):
+    """Shading ramp moving by shift px, without coarse flow.
+
+    Its gradients are small, so the separately truncated coefficients leave some
+    2x2 blocks indefinite (a11 * a22 < a12 * a12), and eta can turn non-positive.
+    """
+    scene = Scene(Ramp(slope), motion=(shift, 0.0))
+    return cut_tile(scene, tag, 0, (0, 0), (0, 0))
+
+
 def pyramid_frame(width=128, height=16, seed=71):
     """Level 0 frame for the pyramid rows."""
     texture = Texture(seed, amplitude=16.0)

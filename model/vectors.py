@@ -62,12 +62,12 @@ def bad_packet():
 
 
 def restart_iterations(tile, limit=80):
-    """Iteration count that ends one iteration after the flat tile's first restart."""
+    """Iteration count that ends one iteration after the tile's first CG restart."""
     result = engine.run_job(engine.Config(iterations=limit, skip_enable=0, job_tiles=1),
                             [engine.tile_packet(tile)])
     decisions = [turn["decision"] for turn in result.lanes[tile.tag].turns]
     if "restart" not in decisions:
-        raise RuntimeError("the flat tile no longer restarts within %d iterations" % limit)
+        raise RuntimeError("tile 0x%04x no longer restarts within %d iterations" % (tile.tag, limit))
     return decisions.index("restart") + 1
 
 
@@ -84,7 +84,7 @@ def scenarios():
     special_tiles = ([scenes.still_tile(0x3000), scenes.boundary_tile(0x3100)]
                      + scenes.clamp_tiles(0x3200))
 
-    flat = scenes.flat_tile(0x6000)
+    ramps = [scenes.ramp_tile(0x6000, 2.0, 0.7), scenes.ramp_tile(0x6001, 3.0, 0.3)]
 
     return {
         "workload": (
@@ -116,10 +116,10 @@ def scenarios():
                                            for index in range(2)], 8),
             "one 128x16 frame with a zero-residual tile after rows 7 and 15"),
         "restart": (
-            engine.Config(width=width, height=height, job_tiles=1,
-                          iterations=restart_iterations(flat), skip_enable=0),
-            [packet(flat)],
-            "textureless tile whose eta turns non-positive, skipping off"),
+            engine.Config(width=width, height=height, job_tiles=len(ramps),
+                          iterations=restart_iterations(ramps[1]), skip_enable=0),
+            [packet(tile) for tile in ramps],
+            "shading ramps with indefinite coefficient blocks, skipping off"),
     }
 
 

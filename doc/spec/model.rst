@@ -108,7 +108,9 @@ j at tile position 2j - 1) and halved into the coarser level's scale.
    still      0      Identical frames and zero coarse flow                      Zero residual
    clamp      0      Textures moving 5.5 px and -6.25 px with d = 0, beyond     R3 clamps
                      the window's margin (44 and 66 clamped pixels)
-   flat       0      Textureless tile (every coefficient 0) under a random      RESTARTED
+   ramp       0      Shading ramps of slope 2 and 3 along columns and half of   RESTARTED
+                     it along rows, moving 0.7 and 0.3 px, no coarse flow
+   flat       0      Textureless tile (every coefficient 0) under a random      Singular M
                      coarse flow of up to 0.8 px at the coarse level
    frame      0      128 x 16 textured frame                                    Pyramid
    =========  =====  =========================================================  ============
@@ -140,7 +142,10 @@ from its start pulse to the end of its unload.
    special       4     off       Packet of unknown type, still, boundary and two       5,130
                                  clamp tiles
    pyramid       2     off       16 frame rows, a still tile after rows 7 and 15       1,146
-   restart       57    off       The flat tile, which restarts CG after iteration 56   58,914
+   restart       13    off       Two ramp tiles. The slope 2 tile restarts after       15,090
+                                 iteration 1 and ends at the following priming turn.
+                                 The slope 3 tile restarts after iteration 12 and
+                                 runs iteration 13 after its priming sweep.
    ============  ====  ========  ====================================================  ======
 
 The workload's 12 tiles make three for each of four lanes, or four for each of three, on average.
@@ -150,7 +155,7 @@ more than cycles_short on the same tile, so the difference of their output times
 four iterations. A job ends when JOB_TILES tiles have been sent and no pyramid row is pending,
 which can happen between two frame rows. Every scenario therefore sends its last tile after its
 last frame row. The restart scenario's iteration count is found by the generator, which fails if
-the flat tile no longer restarts.
+the slope 3 ramp tile no longer restarts.
 
 5.2 File format
 ~~~~~~~~~~~~~~~
@@ -231,35 +236,44 @@ term.
 
 .. table:: Flow error against the floating-point solve (``python3 -m model.float_ref``)
 
-   =========  ====  =================  =================  =================  =======  ========
-   Scene      Skip  Float CG           Direct, loaded     Direct, float      Skipped  Restarts
-   =========  ====  =================  =================  =================  =======  ========
-   translate  off   0.0099 / 0.0346    0.0100 / 0.0347    0.0150 / 0.0655    0        0
-   coarsest   off   0.0094 / 0.0261    0.0097 / 0.0277    0.0353 / 0.1123    0        0
-   boundary   off   0.0076 / 0.0207    0.0076 / 0.0207    0.0143 / 0.0676    0        0
-   band       off   0.0095 / 0.0359    0.0095 / 0.0359    0.0119 / 0.0362    0        0
-   band       K 10  0.0065 / 0.0209    0.0240 / 0.1147    0.0262 / 0.1153    8        0
-   still      off   0.0000 / 0.0000    0.0000 / 0.0000    0.0000 / 0.0000    0        0
-   clamp      off   0.0095 / 0.0401    0.0095 / 0.0410    0.0262 / 0.1010    0        0
-   flat       off   13.3631 / 14.2609  41.0830 / 42.8427  41.0855 / 42.8362  0        0
-   flat       K 10  0.0090 / 0.0343    0.1379 / 0.2237    0.1430 / 0.2451    7        0
-   =========  ====  =================  =================  =================  =======  ========
+   =========  ====  ===================  ===================  ===================  =======  ========
+   Scene      Skip  Float CG             Direct, loaded       Direct, float        Skipped  Restarts
+   =========  ====  ===================  ===================  ===================  =======  ========
+   translate  off   0.0100 / 0.0352      0.0101 / 0.0361      0.0148 / 0.0634      0        0
+   coarsest   off   0.0094 / 0.0261      0.0097 / 0.0277      0.0353 / 0.1123      0        0
+   boundary   off   0.0076 / 0.0207      0.0076 / 0.0207      0.0143 / 0.0676      0        0
+   band       off   0.0095 / 0.0359      0.0095 / 0.0359      0.0119 / 0.0362      0        0
+   band       K 10  0.0065 / 0.0209      0.0240 / 0.1147      0.0262 / 0.1153      8        0
+   still      off   0.0000 / 0.0000      0.0000 / 0.0000      0.0000 / 0.0000      0        0
+   clamp      off   0.0095 / 0.0401      0.0095 / 0.0410      0.0262 / 0.1010      0        0
+   ramp       off   52.9103 / 120.8119   88.2623 / 182.6139   86.8558 / 181.0888   0        3
+   flat       off   12.5562 / 12.8141    15.1695 / 15.8214    15.1720 / 15.8149    0        0
+   flat       K 10  0.0095 / 0.0345      0.1371 / 0.2198      0.1422 / 0.2399      7        0
+   =========  ====  ===================  ===================  ===================  =======  ========
 
 A scene whose figures with skipping after iteration 10 equal those without (no row skipped) has
 one row only. The lane's arithmetic keeps the flow within 0.041 px of floating-point CG on every
 textured scene. The coarsest scene shows the largest loader contribution, from the truncated
-halving of its low-contrast gradients. In the band scene the
-skipped still rows hold their flow of iteration 11, so the kept 16 x 16 flow settles 0.11 px at
-most from the full solution, while the solve of the reduced system matches floating-point CG to
-0.021 px.
+halving of its low-contrast gradients. In the band scene the skipped still rows hold their flow
+of iteration 11, so the kept 16 x 16 flow settles 0.11 px at most from the full solution, while the
+solve of the reduced system matches floating-point CG to 0.021 px.
+
+The ramp scene shows the effect of truncating the three coefficients separately. With gradients
+(2, 1) a pixel's block is a11 = 2, a12 = 1, a22 = 0, and with (3, 1) it is 4, 1, 0. Every block of
+both tiles is then indefinite (a11 a22 < a12 a12), and so is M, although g g\ :sup:`T`/2 never
+is. CG on an indefinite system has no sound step, eta turns non-positive, and the lane restarts
+(3 restarts over the two tiles in 50 iterations). The flow ends far from any solution, as does
+floating-point CG on the same loaded system. Low-contrast pixels of real tiles produce such blocks
+too. Whether M itself turns indefinite then depends on the rest of the tile, because the
+smoothness term couples each pixel to its neighbours.
 
 The flat scene has no texture, so every coefficient is 0 and M = lambda L is singular. Its rounded
 initial residual has a component along the constant flow, which lies in the null space of L and
-which CG cannot remove. Both the lane and floating-point CG then move the whole tile's flow
-along that direction, by about 41 px in the lane and 28 px in floating point after 50 iterations,
+which CG cannot remove. Both the lane and floating-point CG then move the whole tile's flow along
+that direction, by about 15 px in the lane and 28 px in floating point after 50 iterations,
 whereas the exact solution nearest x0 is a constant flow of less than 0.06 px. Any tile whose
-gradients all stay within plus or minus 1 after halving behaves in the same way. With skipping
-on, the held rows fix the constant flow, and the flat tile converges.
+halved gradients are all 0 behaves in the same way. With skipping on, the held rows fix the
+constant flow, and the flat tile converges.
 
 7. Cycle Counts
 ---------------
