@@ -202,8 +202,8 @@ def clamp_tiles(tag, seed=61):
 def flat_tile(tag, seed=5):
     """Textureless tile under a rough coarse flow, so that M is singular.
 
-    Rounding leaves a residual that CG cannot remove, and after about 47
-    iterations eta turns non-positive and the lane restarts CG.
+    Rounding leaves the initial residual a component along the constant flow,
+    which CG cannot remove, so the whole tile's flow drifts.
     """
     rng = np.random.default_rng(seed)
     cur = np.full((TILE, TILE), 100, dtype=np.int64)
@@ -220,7 +220,8 @@ class Ramp:
         self.base = base
 
     def __call__(self, y, x):
-        return self.base + self.slope * np.asarray(x, float) + 0.5 * self.slope * np.asarray(y, float)
+        columns = self.slope * np.asarray(x, float)
+        return self.base + columns + 0.5 * self.slope * np.asarray(y, float)
 
 
 def ramp_tile(tag, slope=3.0, shift=0.7):

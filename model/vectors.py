@@ -67,7 +67,8 @@ def restart_iterations(tile, limit=80):
                             [engine.tile_packet(tile)])
     decisions = [turn["decision"] for turn in result.lanes[tile.tag].turns]
     if "restart" not in decisions:
-        raise RuntimeError("tile 0x%04x no longer restarts within %d iterations" % (tile.tag, limit))
+        raise RuntimeError("tile 0x%04x no longer restarts within %d iterations"
+                           % (tile.tag, limit))
     return decisions.index("restart") + 1
 
 
