@@ -621,14 +621,16 @@ module ofe_tile_loader #(
     return point_value;
   endfunction
 
+  // The sample points are formed in the cycle the v flow leaves the flow
+  // unit, beside its copy into the value slot.
   always_ff @(posedge clk) begin
-    if (!point_valid) begin
-      for (int k = 0; k < 2; k++) begin
-        point[k] <= sample_point(6'({slot_m[position_slot], 1'(k)}), slot_y[position_slot],
-                                 values[position_slot][k].flow_u, values[position_slot][k].flow_v,
-                                 shift_x, shift_y);
-      end
-    end else begin
+    if (flow_result_v) begin
+      point[0] <= sample_point(6'({slot_m[flow_slot_v], 1'b0}), slot_y[flow_slot_v],
+                               values[flow_slot_v][0].flow_u, flow_left, shift_x, shift_y);
+      point[1] <= sample_point(6'({slot_m[flow_slot_v], 1'b1}), slot_y[flow_slot_v],
+                               values[flow_slot_v][1].flow_u, flow_right, shift_x, shift_y);
+    end
+    if (point_valid) begin
       for (int k = 0; k < 2; k++) begin
         positions[position_slot][k].address    <= WINDOW_BASE + 11'(point[k].row) * 11'd30 + 11'(point[k].column);
         positions[position_slot][k].fraction_u <= point[k].fraction_u;
@@ -642,11 +644,9 @@ module ofe_tile_loader #(
     if (!rst_n) begin
       point_valid   <= 1'b0;
       position_slot <= 1'b0;
-    end else if (point_valid) begin
-      point_valid   <= 1'b0;
-      position_slot <= ~position_slot;
     end else begin
-      point_valid <= values_done[position_slot] & ~position_done[position_slot];
+      point_valid   <= flow_result_v;
+      position_slot <= flow_slot_v;
     end
   end
 
@@ -664,6 +664,11 @@ module ofe_tile_loader #(
   logic [1:0]   fetch_last_valid;
   logic [2:0]   fetch_outstanding;
   logic         fetch_issue;
+  logic         fetch_more;
+  logic         stream_urgent;
+  logic         fetch_next;
+  logic [7:0]   fetch_first;
+  logic [7:0]   fetch_word;
   logic [2:0]   fetch_index;
   logic         fetch_finish;
   logic         fetch_begin;
@@ -694,7 +699,7 @@ module ofe_tile_loader #(
   endfunction
 
   always_comb begin
-    fetch_issue = 1'b0;
+    fetch_more  = 1'b0;
     fetch_index = '0;
     for (int order = 7; order >= 0; order--) begin
       logic [7:0] word;
@@ -702,16 +707,21 @@ module ofe_tile_loader #(
       word     = need_word[issue_entry(order)];
       repeated = (fetch_last_valid[0] & (fetch_last[0] == word)) | (fetch_last_valid[1] & (fetch_last[1] == word));
       if ((4'(order) >= fetch_pointer) & ~repeated) begin
-        fetch_issue = fetch_active;
+        fetch_more  = fetch_active;
         fetch_index = 3'(order);
       end
     end
   end
 
+  // A pair's first read leaves in the cycle its fetch begins, which may be
+  // the cycle the previous pair finishes.
   assign window_return = return_tag.kind == READ_WINDOW;
-  assign fetch_finish  = fetch_active & ~fetch_issue & (fetch_outstanding == 3'd0);
-  assign fetch_begin   = (~fetch_active | fetch_finish) & position_done[fetch_finish ? ~fetch_slot : fetch_slot]
-                       & (phase == LOAD);
+  assign fetch_finish  = fetch_active & ~fetch_more & (fetch_outstanding == 3'd0);
+  assign fetch_next    = fetch_active ? ~fetch_slot : fetch_slot;
+  assign fetch_begin   = (~fetch_active | fetch_finish) & position_done[fetch_next] & (phase == LOAD);
+  assign fetch_first   = positions[fetch_next][0].address[10:3];
+  assign fetch_issue   = (fetch_more | fetch_begin) & ~stream_urgent;
+  assign fetch_word    = fetch_begin ? fetch_first : need_word[issue_entry(int'(fetch_index))];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -722,22 +732,21 @@ module ofe_tile_loader #(
       fetch_outstanding <= '0;
     end else begin
       fetch_outstanding <= fetch_outstanding + 3'(fetch_issue) - 3'(window_return);
-      if (fetch_begin) begin
+      if (fetch_begin & ~stream_urgent) begin
         fetch_active     <= 1'b1;
-        fetch_pointer    <= '0;
-        fetch_last_valid <= '0;
-        if (fetch_finish) begin
-          fetch_slot <= ~fetch_slot;
-        end
+        fetch_slot       <= fetch_next;
+        fetch_pointer    <= 4'd1;
+        fetch_last[0]    <= fetch_first;
+        fetch_last_valid <= 2'b01;
       end else if (fetch_finish) begin
         fetch_active <= 1'b0;
         fetch_slot   <= ~fetch_slot;
-      end else if (fetch_issue) begin
+      end else if (fetch_more & ~stream_urgent) begin
         fetch_pointer    <= 4'(fetch_index) + 4'd1;
         fetch_last[1]    <= fetch_last[0];
-        fetch_last[0]    <= need_word[issue_entry(int'(fetch_index))];
+        fetch_last[0]    <= fetch_word;
         fetch_last_valid <= {fetch_last_valid[0], 1'b1};
-      end else begin
+      end else if (~fetch_more) begin
         fetch_pointer <= 4'd8;
       end
     end
@@ -892,7 +901,9 @@ module ofe_tile_loader #(
 
   // Reception writes while a packet arrives; during a load the window
   // fetch comes first and the stream rows take the other cycles.
-  assign stream_grant = (phase == LOAD) & stream_request & ~fetch_issue;
+  // The stream rows go first while a free value slot waits for them
+  assign stream_urgent = stream_request & ~slot_full[slot_write];
+  assign stream_grant  = (phase == LOAD) & stream_request & ~fetch_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -916,9 +927,9 @@ module ofe_tile_loader #(
         memory_address <= second_address;
       end else if (fetch_issue) begin
         memory_enable   <= 1'b1;
-        memory_address  <= need_word[issue_entry(int'(fetch_index))];
+        memory_address  <= fetch_word;
         issue_tag.kind  <= READ_WINDOW;
-        issue_tag.word  <= need_word[issue_entry(int'(fetch_index))];
+        issue_tag.word  <= fetch_word;
       end else if (stream_grant) begin
         memory_enable    <= 1'b1;
         memory_address   <= stream_word;
