@@ -3,10 +3,13 @@
 # cell_models.py
 # Run-time ASAP7 cell models for the netlist simulations
 # ============================================================
-"""Usage: cell_models.py KIT_VERILOG_DIR OUT_DIR
+"""Usage: cell_models.py KIT_VERILOG_DIR OUT_DIR [--open-cells]
 
 Writes OUT_DIR/cells.v (every kit cell in the R, L and SL flavours, clock
 gates left out) and OUT_DIR/clock_gates.v (the clock gates of all three).
+With --open-cells the cells lose their celldefine marks and specify blocks,
+so that activity files list each cell's pins, which the power analysis
+annotates.
 """
 
 import pathlib
@@ -46,7 +49,19 @@ endmodule
 """
 
 
+def open_cell(match):
+    """A cell without its specify block, its delayed inputs tied to the pins."""
+    text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", match.group(0), flags=re.S)
+    header = re.match(r"module\s+\w+\s*\(([^)]*)\)", text)
+    ports = set(header.group(1).replace(" ", "").split(",")) if header else set()
+    delayed = sorted(set(re.findall(r"\bdelayed_(\w+)", text)) & ports)
+    ties = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in delayed)
+    return text[:-len("endmodule")] + ties + "endmodule"
+
+
 def main(argv):
+    open_cells = "--open-cells" in argv
+    argv = [word for word in argv if word != "--open-cells"]
     if len(argv) != 3:
         sys.stderr.write(__doc__)
         return 2
@@ -68,6 +83,9 @@ def main(argv):
         sys.stderr.write("cell_models: no clock gate found in the kit models\n")
         return 1
     text = "\n".join(cells)
+    if open_cells:
+        text = re.sub(r"^`(end)?celldefine\s*$", "", text, flags=re.M)
+        text = re.sub(r"^module\b.*?^endmodule\b", open_cell, text, flags=re.S | re.M)
     if re.search(r"^module ICG", text, re.M):
         sys.stderr.write("cell_models: a clock gate model was left in the cell text\n")
         return 1
