@@ -206,7 +206,6 @@ module ofe_lane_datapath (
 
   always_ff @(posedge clk) begin
     own_direction_operand <= rescale(direction_of(pixel_of(own_record, own_item), own_item), scale_change);
-    residual_delay[0]     <= rescale(residual_of(pixel_of(own_record, own_item), own_item), scale_change);
     own_beta_product      <= own_direction_operand * $signed({1'b0, beta_mantissa});
   end
 
@@ -229,6 +228,7 @@ module ofe_lane_datapath (
     for (int stage = 1; stage < 11; stage++) begin
       direction_delay[stage] <= direction_delay[stage - 1];
     end
+    residual_delay[0] <= rescale(residual_of(pixel_of(own_record, own_item), own_item), scale_change);
     for (int stage = 1; stage < 12; stage++) begin
       residual_delay[stage] <= residual_delay[stage - 1];
     end

@@ -453,6 +453,7 @@ outside reset.
 
 The loader's residual must fit 14 bits. A tile whose residual saturates, as with strong texture
 and a flow error of several pixels, solves a slightly different system and ends farther from the
-exact solution. The scale may fall to -2 to hold a residual that grows in the first iterations.
-On smooth synthetic tiles with gradients up to about 60 levels per pixel the lane model reaches the
-exact solution of the loaded system within about 0.04 px after 50 iterations.
+exact solution. The scale may fall to -2 to hold a residual that grows in the first iterations, at
+the cost of a coarser residual in those iterations. Once the scale rises again, the flow converges
+to within a few flow LSBs of the exact solution of the loaded system, because the residual keeps
+about 12 significant bits at every scale and the flow LSB of 1/256 px sets the floor.
