@@ -10,8 +10,8 @@ that the output stream must carry, together with the counters and status bits th
 It has no notion of clock cycles between units, so it fixes what the engine sends and not when.
 Cycle counts come from the solver lane model's timeline.
 
-The model is built from the unit models listed below. Each unit model is bit-exact with its RTL
-and is kept with that unit. The engine model calls them and adds only the framing of packets, the
+The model is built from the unit models listed below. Each unit model is written bit-exact with
+its RTL and is kept with that unit. The engine model calls them and adds only the framing of packets, the
 job counters and the collection of results.
 
 .. table:: Model files
@@ -102,7 +102,7 @@ j at tile position 2j - 1) and halved into the coarser level's scale.
                      up to 0.5 px off, d the rounded coarse flow
    coarsest   2      Two textures translating by up to 0.7 px, no coarse flow   x0 = 0
    boundary   1      Still texture left of column 11, texture moving 6 px       R3
-                     right of it, coarse flow 0 and 6 px, d = (3, 0)
+                     right of it, upsampled coarse flow 0 and 6 px, d = (3, 0)
    band       0      Still textured band in rows 0 to 10, band moving 2 px      R1
                      below, coarse flow 0 and 1.6 px, d = (1, 0)
    still      0      Identical frames and zero coarse flow                      Zero residual
@@ -148,14 +148,16 @@ from its start pulse to the end of its unload.
                                  runs iteration 13 after its priming sweep.
    ============  ====  ========  ====================================================  ======
 
-The workload's 12 tiles make three for each of four lanes, or four for each of three, on average.
-Which lane takes which tile depends on timing. Two workload tiles skip rows (tags 0x1100 and
-0x1300), and the band scenario's tile skips tile rows 0 to 8. cycles_long runs four iterations
-more than cycles_short on the same tile, so the difference of their output times at the ports is
-four iterations. A job ends when JOB_TILES tiles have been sent and no pyramid row is pending,
-which can happen between two frame rows. Every scenario therefore sends its last tile after its
-last frame row. The restart scenario's iteration count is found by the generator, which fails if
-the slope 3 ramp tile no longer restarts.
+The workload's 12 tiles make three for each of four lanes, or four for each of three, on average,
+so every lane runs different tiles back to back (R2). Which lane takes which tile depends on
+timing. Two workload tiles skip rows (tags 0x1100 and 0x1300), and the band scenario's tile skips
+tile rows 0 to 8. cycles_long runs four iterations more than cycles_short on the same tile, so the
+difference of their output times at the ports is four iterations (R11).
+
+A job ends when JOB_TILES tiles have been sent and no pyramid row is pending, which can happen
+between two frame rows. Every scenario therefore sends its last tile after its last frame row. The
+restart scenario's iteration count is found by the generator, which fails if the slope 3 ramp
+tile no longer restarts.
 
 5.2 File format
 ~~~~~~~~~~~~~~~
