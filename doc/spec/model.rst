@@ -11,8 +11,8 @@ It has no notion of clock cycles between units, so it fixes what the engine send
 Cycle counts come from the solver lane model's timeline.
 
 The model is built from the unit models listed below. Each unit model is written bit-exact with
-its RTL and is kept with that unit. The engine model calls them and adds only the framing of packets, the
-job counters and the collection of results.
+its RTL and is kept with that unit. The engine model calls them and adds only the framing of
+packets, the job counters and the collection of results.
 
 .. table:: Model files
 
