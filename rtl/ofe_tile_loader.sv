@@ -91,18 +91,26 @@ module ofe_tile_loader #(
   // Reception
   // ------------------------------------------------------------
 
+  // A payload beat is written in two cycles straight from the input
+  // register, which holds it until it is taken in the third.
+  typedef enum logic [1:0] {
+    WAIT_BEAT   = 2'd0,
+    FIRST_WORD  = 2'd1,
+    SECOND_WORD = 2'd2,
+    TAKE_HEADER = 2'd3
+  } receive_step_t;
+
+  receive_step_t receive_step;
   logic        accept;
   logic        header_beat;
   logic [6:0]  beat_count;
   logic [7:0]  write_pointer;
-  logic [63:0] second_word;
-  logic [7:0]  second_address;
-  logic        second_pending;
   logic [31:0] carry;
   logic        section_window;
   logic        section_current;
   logic        receive_end;
   logic        packet_end;
+  logic        beat_write;
 
   assign accept          = tile_valid & tile_ready;
   assign header_beat     = accept & tile_first;
@@ -111,22 +119,32 @@ module ofe_tile_loader #(
   assign packet_end      = tile_last
                          | (beat_count == 7'(COARSE_END - 1))
                          | (~coarse_present & (beat_count == 7'(WINDOW_END - 1)));
-  assign receive_end     = (phase == RECEIVE) & accept & ~tile_first & packet_end;
+  assign receive_end     = (receive_step == SECOND_WORD) & accept & packet_end;
+  assign beat_write      = (phase == RECEIVE) & (receive_step == WAIT_BEAT) & tile_valid & ~tile_first;
+
+  // The window section starts four bytes into a word, so its beats are
+  // shifted by a carry of four bytes from the beat before.
+  always_comb begin
+    if (receive_step == SECOND_WORD) begin
+      memory_write_data = section_window ? tile_data[95:32] : tile_data[127:64];
+    end else begin
+      memory_write_data = section_window ? {tile_data[31:0], carry} : tile_data[63:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      receive_step   <= WAIT_BEAT;
       tile_ready     <= 1'b0;
       beat_count     <= '0;
       write_pointer  <= '0;
-      second_pending <= 1'b0;
       coarse_present <= 1'b0;
       tile_tag       <= '0;
       tile_level     <= '0;
       shift_x        <= '0;
       shift_y        <= '0;
+      carry          <= '0;
     end else begin
-      second_pending <= (phase == RECEIVE) & accept & ~tile_first;
-
       if (header_beat) begin
         coarse_present <= tile_data[6];
         tile_level     <= tile_data[5:4];
@@ -135,8 +153,9 @@ module ofe_tile_loader #(
         shift_y        <= tile_data[47:40];
         beat_count     <= '0;
         write_pointer  <= '0;
-      end else if ((phase == RECEIVE) & accept) begin
+      end else if (accept & (receive_step == SECOND_WORD)) begin
         beat_count <= beat_count + 7'd1;
+        carry      <= section_window ? tile_data[127:96] : tile_data[31:0];
         if (beat_count == 7'(CURRENT_BEATS - 1)) begin
           write_pointer <= write_pointer;
         end else if (beat_count == 7'(WINDOW_END - 1)) begin
@@ -146,31 +165,29 @@ module ofe_tile_loader #(
         end
       end
 
-      // Each payload beat takes two write cycles
       if (phase == IDLE) begin
-        tile_ready <= 1'b1;
+        receive_step <= WAIT_BEAT;
+        tile_ready   <= ~header_beat;
       end else if (phase == RECEIVE) begin
-        tile_ready <= ~accept & ~receive_end;
+        case (receive_step)
+          WAIT_BEAT: begin
+            if (tile_valid) begin
+              receive_step <= tile_first ? TAKE_HEADER : FIRST_WORD;
+              tile_ready   <= tile_first;
+            end
+          end
+          FIRST_WORD: begin
+            receive_step <= SECOND_WORD;
+            tile_ready   <= 1'b1;
+          end
+          default: begin
+            receive_step <= WAIT_BEAT;
+            tile_ready   <= 1'b0;
+          end
+        endcase
       end else begin
-        tile_ready <= 1'b0;
-      end
-      if (receive_end) begin
-        tile_ready <= 1'b0;
-      end
-    end
-  end
-
-  // The window section starts four bytes into a word, so its beats are
-  // shifted by the carry of four bytes from the beat before.
-  always_ff @(posedge clk) begin
-    if ((phase == RECEIVE) & accept & ~tile_first) begin
-      second_address <= write_pointer + 8'd1;
-      if (section_window) begin
-        second_word <= tile_data[95:32];
-        carry       <= tile_data[127:96];
-      end else begin
-        second_word <= tile_data[127:64];
-        carry       <= tile_data[31:0];
+        receive_step <= WAIT_BEAT;
+        tile_ready   <= 1'b0;
       end
     end
   end
@@ -803,6 +820,7 @@ module ofe_tile_loader #(
   logic          record_pixel;
   logic [127:0]  record;
   logic          record_out;
+  logic          record_early;
   logic [8:0]    clamp_count;
 
   assign record_valid = fetch_finish | transfer_second;
@@ -837,6 +855,7 @@ module ofe_tile_loader #(
     .flow_v      (values[record_slot][record_pixel].flow_v),
     .laplacian_u (values[record_slot][record_pixel].laplacian_u),
     .laplacian_v (values[record_slot][record_pixel].laplacian_v),
+    .out_early   (record_early),
     .out_valid   (record_out),
     .record      (record)
   );
@@ -859,15 +878,23 @@ module ofe_tile_loader #(
   logic [4:0] output_y;
   logic [3:0] output_m;
 
+  // The left record waits in a register; the right one is the record
+  // pipeline's own output register in the write cycle.
+  logic [127:0] left_record;
+
   always_ff @(posedge clk) begin
-    if (record_out) begin
-      if (!output_right) begin
-        load_data[127:0] <= record;
-      end else begin
-        load_data[255:128] <= record;
-      end
+    if (record_out & ~output_right) begin
+      left_record <= record;
     end
   end
+
+  assign load_data = {record, left_record};
+
+  // The write leaves with the right record, so it is decided a cycle
+  // ahead from the record pipeline's early valid.
+  logic right_next;
+
+  assign right_next = output_right ^ record_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n || load_start) begin
@@ -877,17 +904,15 @@ module ofe_tile_loader #(
       load_we      <= 1'b0;
       load_addr    <= '0;
     end else begin
-      load_we <= record_out & output_right;
-      if (record_out) begin
-        output_right <= ~output_right;
-        if (output_right) begin
-          load_addr <= 8'(output_y) * 8'd11 + 8'(output_m);
-          if (output_y == 5'd21) begin
-            output_y <= '0;
-            output_m <= output_m + 4'd1;
-          end else begin
-            output_y <= output_y + 5'd1;
-          end
+      output_right <= right_next;
+      load_we      <= record_early & right_next;
+      if (record_early & right_next) begin
+        load_addr <= 8'(output_y) * 8'd11 + 8'(output_m);
+        if (output_y == 5'd21) begin
+          output_y <= '0;
+          output_m <= output_m + 4'd1;
+        end else begin
+          output_y <= output_y + 5'd1;
         end
       end
     end
@@ -917,14 +942,14 @@ module ofe_tile_loader #(
       memory_write  <= 1'b0;
       issue_tag     <= '0;
       return_tag    <= issue_tag;
-      if ((phase == RECEIVE) & accept & ~tile_first) begin
+      if (beat_write) begin
         memory_enable  <= 1'b1;
         memory_write   <= 1'b1;
         memory_address <= write_pointer;
-      end else if (second_pending) begin
+      end else if (receive_step == FIRST_WORD) begin
         memory_enable  <= 1'b1;
         memory_write   <= 1'b1;
-        memory_address <= second_address;
+        memory_address <= write_pointer + 8'd1;
       end else if (fetch_issue) begin
         memory_enable   <= 1'b1;
         memory_address  <= fetch_word;
@@ -938,14 +963,6 @@ module ofe_tile_loader #(
         issue_tag.target <= (stream_index < 4'd6) ? 3'(stream_index[3:1]) : ((stream_index >= 4'd8) ? 3'd4 : 3'd3);
         issue_tag.second <= stream_index[0];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if ((phase == RECEIVE) & accept & ~tile_first) begin
-      memory_write_data <= section_window ? {tile_data[31:0], carry} : tile_data[63:0];
-    end else if (second_pending) begin
-      memory_write_data <= second_word;
     end
   end
 

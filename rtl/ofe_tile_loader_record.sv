@@ -23,6 +23,7 @@ module ofe_tile_loader_record (
   input  logic signed [18:0] laplacian_u,
   input  logic signed [18:0] laplacian_v,
 
+  output logic               out_early,
   output logic               out_valid,
   output logic [127:0]       record
 );
@@ -220,5 +221,7 @@ module ofe_tile_loader_record (
       out_valid <= valid[6];
     end
   end
+
+  assign out_early = valid[6];
 
 endmodule
