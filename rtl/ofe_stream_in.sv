@@ -52,11 +52,13 @@ module ofe_stream_in (
 
   logic         head_valid;
   logic         head_tile;
+  logic         head_drop;
   logic         head_first;
   logic         head_last;
   logic [127:0] head_data;
   logic         tail_valid;
   logic         tail_tile;
+  logic         tail_drop;
   logic         tail_first;
   logic         tail_last;
   logic [127:0] tail_data;
@@ -80,7 +82,10 @@ module ofe_stream_in (
     end
   end
 
-  assign push = accept & forward;
+  // Every accepted beat enters the buffer, so the valid bits do not wait
+  // for the type decode; a beat that is not forwarded carries a drop mark
+  // and leaves the head in one cycle.
+  assign push = accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,31 +113,34 @@ module ofe_stream_in (
   // Two-entry skid buffer
   // ------------------------------------------------------------
 
-  // The data registers load on every accepted beat without looking at the
-  // classification, so the wide enables do not wait for the type decode. A
-  // beat that is not forwarded leaves its entry invalid.
-  assign pop = head_valid & (head_tile ? tile_ready : row_ready);
+  assign pop = head_valid & (head_drop | (head_tile ? tile_ready : row_ready));
 
+  // The entries load from the pins whenever they are free, whether or not
+  // a beat is taken, so the wide loads do not depend on s_axis_tvalid; the
+  // valid bits say what is stored.
   always_ff @(posedge clk) begin
-    if (accept & (~head_valid | (pop & ~tail_valid))) begin
-      head_data  <= s_axis_tdata;
-      head_first <= s_axis_tuser;
-      head_last  <= s_axis_tlast;
-      head_tile  <= forward_tile;
-    end else if (pop) begin
+    if (pop & tail_valid) begin
       head_data  <= tail_data;
       head_first <= tail_first;
       head_last  <= tail_last;
       head_tile  <= tail_tile;
+      head_drop  <= tail_drop;
+    end else if (~head_valid | pop) begin
+      head_data  <= s_axis_tdata;
+      head_first <= s_axis_tuser;
+      head_last  <= s_axis_tlast;
+      head_tile  <= forward_tile;
+      head_drop  <= ~forward;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (~tail_valid | pop) begin
       tail_data  <= s_axis_tdata;
       tail_first <= s_axis_tuser;
       tail_last  <= s_axis_tlast;
       tail_tile  <= forward_tile;
+      tail_drop  <= ~forward;
     end
   end
 
@@ -169,11 +177,11 @@ module ofe_stream_in (
   // Outputs
   // ------------------------------------------------------------
 
-  assign row_valid  = head_valid & ~head_tile;
+  assign row_valid  = head_valid & ~head_drop & ~head_tile;
   assign row_data   = head_data;
   assign row_first  = head_first;
   assign row_last   = head_last;
-  assign tile_valid = head_valid & head_tile;
+  assign tile_valid = head_valid & ~head_drop & head_tile;
   assign tile_data  = head_data;
   assign tile_first = head_first;
   assign tile_last  = head_last;
