@@ -3,7 +3,7 @@
 # fourstate.sh
 # Four-state power-up simulation in poppy, RTL or netlist
 # ============================================================
-# tools/checks/fourstate.sh rtl|NETLIST.v [WORK_DIR]
+# tools/checks/fourstate.sh rtl|NETLIST.v|LAYOUT.def [WORK_DIR]
 set -uo pipefail
 
 design=${1:?give rtl or a netlist}
@@ -34,7 +34,14 @@ if [ "$design" = rtl ]; then
 else
     label=netlist
     [ -s "$design" ] || verdict "FAIL no netlist $design"
-    { echo "$design"; echo "$work/cells/cells.v"; } > "$work/sources.f"
+    netlist=$design
+    if [[ $design == *.def ]]; then
+        netlist=$work/netlist.v
+        KIT_DIR=$kit CHECK_DEF=$design CHECK_NETLIST=$netlist \
+            openroad -exit -no_init checks/def_netlist.tcl > "$work/netlist.log" 2>&1 \
+            || verdict "FAIL could not write a netlist of $design: see $work/netlist.log"
+    fi
+    { echo "$netlist"; echo "$work/cells/cells.v"; } > "$work/sources.f"
     options=(-nospecify)
 fi
 {
@@ -66,4 +73,5 @@ for start in closed unknown; do
     fi
     summary="$summary; $start start: ${pass#FOURSTATE PASS: }"
 done
-verdict "PASS ($label)${summary}"
+[ "$label" = rtl ] && named="the RTL" || named=$design
+verdict "PASS on ${named}${summary}"
