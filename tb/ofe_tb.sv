@@ -15,7 +15,7 @@ module ofe_tb;
 
   localparam real REG_PERIOD_NS  = 10.0;
   localparam real REG_PHASE_NS   = 3.7;
-  localparam int  LOAD_ALLOWANCE = 1200;   // cycles from a tile's last input beat to its lane start
+  localparam int  TILE_50_CYCLES = 53668;  // tile of 50 iterations with loading, specification
 
   real  period_ns = 1.176;
   logic clk       = 1'b0;
@@ -441,6 +441,8 @@ module ofe_tb;
   endtask
 
   // Every expected output has arrived, and the counters agree with it
+  int previous_tiles_done = 0;
+
   task automatic check_job_end(int tiles, int clamps, logic [31:0] expected_status, logic [31:0] status_mask);
     logic [31:0] status;
     logic [31:0] value;
@@ -463,12 +465,10 @@ module ofe_tb;
     if (value !== clamps) begin
       fail($sformatf("CLAMP_COUNT %0d, expected %0d", value, clamps));
     end
-    previous_tiles_done = value;
+    previous_tiles_done = tiles;
   endtask
 
   // TILES_DONE holds the previous job's count while BUSY
-  int previous_tiles_done = 0;
-
   task automatic check_counters_held();
     logic [31:0] status_first;
     logic [31:0] value;
@@ -621,6 +621,7 @@ module ofe_tb;
     longint difference;
     longint model_iteration;
     longint model_tile;
+    longint tile_50;
     longint job_first;
     longint job_last;
     int     lanes;
@@ -632,8 +633,9 @@ module ofe_tb;
     difference      = long_cycles - short_cycles;
     $display("FIGURE iteration_cycles %0d", (difference + 2) / 4);
     $display("FIGURE tile_cycles %0d", long_last);
-    $display("iteration: %0d cycles for 4 at the ports, lane model %0d each; tile at 6 iterations: %0d cycles from its last input beat, lane model %0d from its start",
-             difference, model_iteration, long_last, model_tile);
+    $display("4 iterations: %0d cycles at the ports, lane model 4 x %0d", difference, model_iteration);
+    $display("tile of 6 iterations: %0d cycles from its last input beat to its last output beat, lane model %0d from its start",
+             long_last, model_tile);
     if (difference != 4 * model_iteration) begin
       fail($sformatf("4 iterations took %0d cycles at the ports, the lane's count is 4 x %0d",
                      difference, model_iteration));
@@ -641,9 +643,15 @@ module ofe_tb;
     if (difference > 4 * 1040) begin
       fail($sformatf("4 iterations took %0d cycles, over 4 x 1040", difference));
     end
-    if (long_last < model_tile || long_last > model_tile + LOAD_ALLOWANCE) begin
-      fail($sformatf("tile took %0d cycles from its last input beat, the lane's %0d plus loading up to %0d",
-                     long_last, model_tile, LOAD_ALLOWANCE));
+    tile_50 = long_last + 44 * (difference / 4);
+    $display("FIGURE tile_cycles_50 %0d", tile_50);
+    if (long_last < model_tile) begin
+      fail($sformatf("tile took %0d cycles from its last input beat, less than the lane's %0d from its start",
+                     long_last, model_tile));
+    end
+    if (tile_50 > TILE_50_CYCLES) begin
+      fail($sformatf("a tile of 50 iterations would take %0d cycles with loading, over the specification's %0d",
+                     tile_50, TILE_50_CYCLES));
     end
 
     // sustained job on every lane
@@ -884,10 +892,12 @@ module ofe_tb;
   endtask
 
   // ------------------------------------------------------------
-  // Run: textured still band and moving band
+  // Run: textured still band and moving band, and a CG restart
   // ------------------------------------------------------------
+  // The flat tile's eta falls to zero after many iterations, so the
+  // lane restarts CG and the job ends with RESTARTED.
 
-  task automatic test_static_band();
+  task automatic test_skip();
     load_case("band");
     foreach (tile_first[tag]) begin
       if (flow_skip_mask(case_tiles[tile_first[tag]]) == 0) begin
@@ -895,18 +905,25 @@ module ofe_tb;
       end
     end
     run_case("band", 100, 0, 40000);
+
+    load_case("restart");
+    if (!case_config[CFG_STATUS][STATUS_RESTARTED]) begin
+      fail("the restart case sets no RESTARTED");
+    end
+    run_case("restart", 100, 0, 80000);
   endtask
 
   // ------------------------------------------------------------
   // Run: zero residual and every row still
   // ------------------------------------------------------------
-  // With SKIP_THRESHOLD at its maximum every row is still after the
-  // sweep of iteration K + 1 and is skipped from iteration K + 2 on.
-  // The tile at 6 iterations with K = 1 must then end with the flow of
-  // the same tile at 2 iterations without skipping, every kept row
-  // marked in its header.
+  // With SKIP_THRESHOLD at its maximum every row is still in the
+  // sampled sweep, iteration K + 1, and the lane's turn decision ends
+  // the tile there with the whole row mask set. The tile at 6
+  // iterations with K = 1 therefore returns the flow and iteration
+  // count of the same tile at 2 iterations without skipping, with
+  // every kept row marked in its header.
 
-  task automatic test_still();
+  task automatic test_zero_residual();
     logic [31:0] status;
     beat_t expected[$];
     beat_t header;
@@ -924,11 +941,9 @@ module ofe_tb;
     for (int index = 0; index < FLOW_BEATS; index++) begin
       expected.push_back(case_tiles[index]);
     end
-    header          = expected[0];
-    header[39:32]   = 8'd6;
-    header[63:48]   = 16'hFFFF;
-    expected[0]     = header;
-    u_sink.loose_header_tags[packet_tag(header)] = 1;
+    header        = expected[0];
+    header[63:48] = 16'hFFFF;
+    expected[0]   = header;
     u_sink.expect_tile(expected);
     start_job();
     send_all();
@@ -955,25 +970,43 @@ module ofe_tb;
     end
   endtask
 
+  event assert_core_reset_later;
+  real  core_assert_delay_ns = 0.0;
+
+  initial begin
+    forever begin
+      @(assert_core_reset_later);
+      #(core_assert_delay_ns);
+      rst_n = 1'b0;
+    end
+  end
+
   task automatic test_start_reset();
     load_case("cycles_short");
     configure();
     clear_flags();
 
-    // START while the core is in reset
+    // START written while the core is in reset
     assert_core_reset();
     u_host.write(ADDR_CTRL, CTRL_START);
     clocks(20);
     set_core_reset(1'b1);
     check_stays_idle("START during a core reset");
 
-    // core reset a few cycles after the START write
-    for (int delay = 0; delay < 12; delay += 1 + delay / 2) begin
+    // core reset at steps across the start handshake, from before the
+    // request rises to after the core has taken it
+    for (int step = 0; step < 10; step++) begin
       clear_flags();
+      u_source.ready_allowed = 1;
+      core_assert_delay_ns   = 2.9 * step + 0.3;
+      -> assert_core_reset_later;
       u_host.write(ADDR_CTRL, CTRL_START);
-      clocks(delay);
-      core_reset(20);
-      check_stays_idle($sformatf("core reset %0d cycles after START", delay));
+      while (rst_n) @(negedge clk);
+      clocks(3);
+      u_source.ready_allowed = 0;
+      clocks(20);
+      set_core_reset(1'b1);
+      check_stays_idle($sformatf("core reset %0.1f ns after the START write began", core_assert_delay_ns));
     end
 
     // a normal job afterwards
@@ -984,7 +1017,7 @@ module ofe_tb;
   // Run: CLEAR, interrupts and DONE while START_PENDING
   // ------------------------------------------------------------
 
-  task automatic test_irq();
+  task automatic test_clear();
     logic [31:0] status;
     logic [31:0] first;
     logic [31:0] second;
@@ -1180,9 +1213,9 @@ module ofe_tb;
       test_name = "workload";
     end
     case (test_name)
-      "workload":     watchdog_cycles = 300000;
-      "backpressure": watchdog_cycles = 300000;
-      default:        watchdog_cycles = 150000;
+      "workload":      watchdog_cycles = 300000;
+      "backpressure":  watchdog_cycles = 300000;
+      default:         watchdog_cycles = 150000;
     endcase
     #(period_ns * watchdog_cycles);
     fail($sformatf("watchdog: run %s not finished after %0d cycles", test_name, watchdog_cycles));
@@ -1193,19 +1226,19 @@ module ofe_tb;
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
     power_up();
     case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "pyramid":      test_pyramid();
-      "core_reset":   test_core_reset();
-      "reg_reset":    test_reg_reset();
-      "back_to_back": test_back_to_back();
-      "boundary":     test_boundary();
-      "static_band":  test_static_band();
-      "still":        test_still();
-      "start_reset":  test_start_reset();
-      "irq":          test_irq();
-      "power_up":     test_power_up();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "backpressure":  test_backpressure();
+      "pyramid":       test_pyramid();
+      "core_reset":    test_core_reset();
+      "reg_reset":     test_reg_reset();
+      "back_to_back":  test_back_to_back();
+      "boundary":      test_boundary();
+      "skip":          test_skip();
+      "zero_residual": test_zero_residual();
+      "start_reset":   test_start_reset();
+      "clear":         test_clear();
+      "power_up":      test_power_up();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     clocks(10);
     if (!failed) begin

@@ -57,44 +57,106 @@ module ofe_tb_reg_host
   // ------------------------------------------------------------
   // Accesses
   // ------------------------------------------------------------
-  // The request is presented at a falling edge and held through the
-  // rising edge that ends the acknowledge cycle, as a synchronous host
-  // that sees reg_ack at that edge would hold it.
+  // One process performs every access, so the protocol code exists
+  // once however many tests call it. The request is presented at a
+  // falling edge and held through the rising edge that ends the
+  // acknowledge cycle, as a synchronous host that sees reg_ack at that
+  // edge would hold it. A pair keeps reg_req high and presents its
+  // second read right after the first acknowledge cycle.
 
-  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data);
+  localparam int SINGLE = 0;
+  localparam int PAIR   = 1;
+
+  int          queued_kind[$];
+  bit          queued_write[$];
+  logic [7:0]  queued_address[$];
+  logic [31:0] queued_data[$];
+  logic [31:0] results[int];
+  int          issued    = 0;
+  int          completed = 0;
+
+  task automatic wait_ack(string what);
     int waited;
-    @(negedge reg_clk);
-    reg_req   = 1'b1;
-    reg_we    = write;
-    reg_addr  = address;
-    reg_wdata = data;
-    waited    = 0;
+    waited = 0;
     do begin
       @(negedge reg_clk);
       if (reg_rst_n && release_edges > FIRST_ACK) begin
         waited = waited + 1;
       end
       if (waited > ACK_LIMIT) begin
-        fail($sformatf("no reg_ack for %s of address 0x%02x", write ? "write" : "read", address));
+        fail($sformatf("no reg_ack for %s", what));
       end
     end while (!reg_ack);
-    read_data        = reg_rdata;
     last_ack_release = release_edges;
     accesses         = accesses + 1;
-    if (!write && address == ADDR_STATUS) begin
-      check_irq(read_data);
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge reg_clk);
+      if (queued_kind.size() > 0) begin
+        int          kind;
+        bit          write;
+        logic [7:0]  address;
+        logic [31:0] data;
+        logic [31:0] read_data;
+        kind    = queued_kind.pop_front();
+        write   = queued_write.pop_front();
+        address = queued_address.pop_front();
+        data    = queued_data.pop_front();
+        reg_req   = 1'b1;
+        reg_we    = write;
+        reg_addr  = address;
+        reg_wdata = data;
+        wait_ack($sformatf("%s of address 0x%02x", write ? "write" : "read", address));
+        read_data = reg_rdata;
+        if (!write && address == ADDR_STATUS) begin
+          check_irq(read_data);
+        end
+        if (kind == PAIR) begin
+          results[completed] = read_data;
+          completed          = completed + 1;
+          address            = queued_address.pop_front();
+          @(negedge reg_clk);
+          reg_addr = address;
+          if (reg_ack) begin
+            fail("reg_ack in the cycle after an acknowledge");
+          end
+          @(negedge reg_clk);
+          if (!reg_ack) begin
+            fail("read presented after an acknowledge cycle not acknowledged one cycle later");
+          end
+          read_data = reg_rdata;
+          accesses  = accesses + 1;
+        end
+        @(negedge reg_clk);
+        if (write && address == ADDR_IRQ_ENABLE && reg_rst_n) begin
+          irq_enable = data[1:0];
+        end
+        reg_req   = 1'b0;
+        reg_we    = 1'b0;
+        reg_wdata = '0;
+        if (!write && address == ADDR_STATUS) begin
+          check_status(read_data);
+        end
+        results[completed] = read_data;
+        completed          = completed + 1;
+      end
     end
-    @(negedge reg_clk);
-    if (write && address == ADDR_IRQ_ENABLE && reg_rst_n) begin
-      irq_enable = data[1:0];
-    end
-    reg_req   = 1'b0;
-    reg_we    = 1'b0;
-    reg_wdata = '0;
-    if (!write && address == ADDR_STATUS) begin
-      check_status(read_data);
-    end
+  end
+
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
+    int ticket;
+    ticket = issued;
+    issued = issued + 1;
+    queued_kind.push_back(SINGLE);
+    queued_write.push_back(write);
+    queued_address.push_back(address);
+    queued_data.push_back(data);
+    while (completed <= ticket) @(negedge reg_clk);
+    read_data = results[ticket];
+    results.delete(ticket);
   endtask
 
   task automatic write(input logic [7:0] address, input logic [31:0] data);
@@ -118,31 +180,21 @@ module ofe_tb_reg_host
     end
   endtask
 
-  // The second request follows the acknowledge cycle of the first directly
   task automatic read_pair(input logic [7:0] first_address, input logic [7:0] second_address,
                            output logic [31:0] first_data, output logic [31:0] second_data);
-    int waited;
-    @(negedge reg_clk);
-    reg_req  = 1'b1;
-    reg_we   = 1'b0;
-    reg_addr = first_address;
-    waited   = 0;
-    do begin
-      @(negedge reg_clk);
-      waited = waited + 1;
-      if (waited > ACK_LIMIT) fail("no reg_ack for the first of two reads");
-    end while (!reg_ack);
-    first_data = reg_rdata;
-    @(negedge reg_clk);
-    reg_addr = second_address;
-    if (reg_ack) fail("reg_ack in the cycle after an acknowledge");
-    @(negedge reg_clk);
-    if (!reg_ack) fail("second read not acknowledged one cycle after the first acknowledge cycle");
-    second_data = reg_rdata;
-    @(negedge reg_clk);
-    reg_req  = 1'b0;
-    reg_addr = '0;
-    accesses = accesses + 2;
+    int ticket;
+    ticket = issued;
+    issued = issued + 2;
+    queued_kind.push_back(PAIR);
+    queued_write.push_back(1'b0);
+    queued_address.push_back(first_address);
+    queued_address.push_back(second_address);
+    queued_data.push_back('0);
+    while (completed <= ticket + 1) @(negedge reg_clk);
+    first_data  = results[ticket];
+    second_data = results[ticket + 1];
+    results.delete(ticket);
+    results.delete(ticket + 1);
   endtask
 
   task automatic idle(int cycles);

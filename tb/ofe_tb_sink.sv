@@ -35,7 +35,6 @@ module ofe_tb_sink
   beat_t   expected_row_beats[int][$];   // by level, rows in order, beats joined
   int      expected_row_lengths[int][$];
   int      lane_of_tag[int];
-  bit      loose_header_tags[int];   // iterations and restarts not compared
   int      lane_tiles[4];
   int      tiles_received   = 0;
   int      rows_received    = 0;
@@ -52,7 +51,7 @@ module ofe_tb_sink
   bit      cut_allowed      = 0;
   int      cut_packets      = 0;
   bit      stalled          = 0;
-  logic [129:0] stalled_word = '0;
+  logic [129:0] sampled_word = '0;     // {tlast, tuser, tdata} before the next rising edge
   bit      moving           = 0;
   longint  edge_count       = 0;
   longint  beats_received   = 0;
@@ -125,10 +124,6 @@ module ofe_tb_sink
       fail($sformatf("tile flow with unexpected tag 0x%04x (header %h)", tag, beats[0]));
     end
     expected = expected_tiles[tag];
-    if (loose_header_tags.exists(tag)) begin
-      beats[0][47:32]    = '0;
-      expected[0][47:32] = '0;
-    end
     if (without_lane(beats[0]) != expected[0]) begin
       fail($sformatf("tile 0x%04x header %h, expected %h with lane 0 (level %0d/%0d iterations %0d/%0d restarts %0d/%0d skip %04x/%04x clamps %0d/%0d)",
                      tag, beats[0], expected[0],
@@ -236,10 +231,10 @@ module ofe_tb_sink
       edges_in_reset = 0;
     end
 
-    // beat taken at the last rising edge
+    // beat taken at the last rising edge, as sampled before that edge
     if (moving) begin
       beats_received = beats_received + 1;
-      if (tuser) begin
+      if (sampled_word[128]) begin
         if (in_packet) begin
           if (!cut_allowed) begin
             fail($sformatf("output tuser before tlast, %0d beats into a packet", packet.size()));
@@ -255,8 +250,8 @@ module ofe_tb_sink
       end else if (!in_packet) begin
         fail("output beat outside a packet (no tuser)");
       end
-      packet.push_back(tdata);
-      if (tlast) begin
+      packet.push_back(sampled_word[127:0]);
+      if (sampled_word[129]) begin
         last_beat_edge = edge_count;
         in_packet      = 0;
         finish_packet();
@@ -268,7 +263,7 @@ module ofe_tb_sink
       if (!tvalid) begin
         fail("m_axis_tvalid dropped before the beat was taken");
       end
-      if ({tlast, tuser, tdata} !== stalled_word) begin
+      if ({tlast, tuser, tdata} !== sampled_word) begin
         fail("m_axis data changed while stalled");
       end
     end
@@ -286,7 +281,7 @@ module ofe_tb_sink
 
     moving       = tvalid && tready;
     stalled      = tvalid && !tready && rst_n;
-    stalled_word = {tlast, tuser, tdata};
+    sampled_word = {tlast, tuser, tdata};
   end
 
 endmodule
