@@ -40,19 +40,19 @@ with ``s_axis_tlast`` returns the parser to the header state.
 
 .. table:: Routing
 
-   ===========================  ======================  ==========================================
-   State                        Beat                    Action
-   ===========================  ======================  ==========================================
-   Any                          ``s_axis_tuser``, type  Forwarded as a header to the pyramid
-                                1                       builder, state frame row
-   Any                          ``s_axis_tuser``, type  Forwarded as a header to the tile loader,
-                                2                       state tile
-   Any                          ``s_axis_tuser``, other Dropped, ``bad_packet`` pulses, state
-                                type                    discard
-   Header                       no ``s_axis_tuser``     Dropped
-   Frame row or tile            no ``s_axis_tuser``     Forwarded on the same route
-   Discard                      no ``s_axis_tuser``     Dropped
-   ===========================  ======================  ==========================================
+   =================  ===============================  ===========================================
+   State              Beat                             Action
+   =================  ===============================  ===========================================
+   Any                ``s_axis_tuser``, type 1         Forwarded as a header to the pyramid
+                                                       builder, state frame row
+   Any                ``s_axis_tuser``, type 2         Forwarded as a header to the tile loader,
+                                                       state tile
+   Any                ``s_axis_tuser``, other type     Dropped, ``bad_packet`` pulses, state
+                                                       discard
+   Header             no ``s_axis_tuser``              Dropped
+   Frame row or tile  no ``s_axis_tuser``              Forwarded on the same route
+   Discard            no ``s_axis_tuser``              Dropped
+   =================  ===============================  ===========================================
 
 The parser resets to the header state. After a core reset it therefore drops beats until one
 arrives with ``s_axis_tuser``, which discards the rest of a packet cut by the reset. The buffer's
@@ -236,7 +236,7 @@ gx = (I(y, xc+1) - I(y, xc-1)) >>> 1 with xc = clamp(x, 1, 20), and gy likewise 
 yc = clamp(y, 1, 20), so an edge pixel takes the gradient of its inner neighbour. Both lie in -128
 to 127. The coefficients are a11 = min((gx gx) >> 1, 8191), a22 likewise, and
 a12 = clamp((gx gy) >>> 1, -4096, 4095). a11 and a22 saturate only at a gradient of -128, while a12
-saturates whenever |gx gy| exceeds 8,191, for example at a diagonal edge of more than about 90
+saturates whenever the magnitude of gx gy exceeds 8,191, for example at a diagonal edge of more than about 90
 grey levels per pixel on both axes. A clipped a12 keeps the 2 x 2 block positive semidefinite.
 
 **Initial residual.** With g = gx for u and gy for v,
