@@ -149,19 +149,40 @@ def temporal(a, b, c, d, fraction_u, fraction_v, current):
     return ((warped + 128) >> 8) - 256 * current
 
 
+def half_toward_zero(value):
+    return -((-value) >> 1) if value < 0 else value >> 1
+
+
+def coefficients(gx, gy):
+    """a11, a12, a22 of one pixel, positive semidefinite for every gradient pair.
+
+    The diagonal is halved rounding up and the cross term toward zero, so that
+    a11 * a22 >= a12 * a12. A gradient of -128 enters as -127, because
+    (-128)^2 / 2 = 8192 would saturate a11 to 8191 and break that bound. The
+    diagonal is at least 1.
+    """
+    cx = max(gx, -127)
+    cy = max(gy, -127)
+    a11 = max(1, (cx * cx + 1) >> 1)
+    a22 = max(1, (cy * cy + 1) >> 1)
+    a12 = clamp(half_toward_zero(cx * cy), -4096, 4095)
+    return a11, a12, a22
+
+
 def pixel_record(samples, fractions, current, gradients, flow, laplacians, smoothness):
     """Record fields of one pixel from its window samples and tile values."""
     a, b, c, d = samples
     gx, gy = gradients
+    a11, a12, a22 = coefficients(gx, gy)
     difference = temporal(a, b, c, d, fractions[0], fractions[1], current)
     residual = []
     for gradient, laplacian_value in zip(gradients, laplacians):
         total = -gradient * difference - 2 * smoothness * laplacian_value
         residual.append(clamp((total + 256) >> 9, -8192, 8191))
     return {
-        "a11": min((gx * gx) >> 1, 8191),
-        "a12": clamp((gx * gy) >> 1, -4096, 4095),
-        "a22": min((gy * gy) >> 1, 8191),
+        "a11": a11,
+        "a12": a12,
+        "a22": a22,
         "xu": flow[0],
         "xv": flow[1],
         "ru": residual[0],

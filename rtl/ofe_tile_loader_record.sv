@@ -134,26 +134,36 @@ module ofe_tile_loader_record (
   logic signed [24:0] data_v5;
   logic signed [30:0] smooth_u5;
   logic signed [30:0] smooth_v5;
-  logic [15:0]        square_x5;
-  logic signed [15:0] cross5;
-  logic [15:0]        square_y5;
+  logic [13:0]        square_x5;
+  logic signed [14:0] cross5;
+  logic [13:0]        square_y5;
+  logic               round_x5;
+  logic               round_y5;
   logic signed [15:0] flow_u5;
   logic signed [15:0] flow_v5;
+
+  // A gradient of -128 enters the coefficients as -127, since its halved
+  // square of 8192 would saturate a11 below g*g/2 and let a11*a22 < a12^2.
+  function automatic logic signed [7:0] coefficient_gradient(input logic signed [7:0] gradient);
+    return {gradient[7:1], gradient[0] | (gradient[7] & ~|gradient[6:1])};
+  endfunction
 
   logic signed [15:0] gradient_x4;
   logic signed [15:0] gradient_y4;
 
-  assign gradient_x4 = 16'(side4.gradient_x);
-  assign gradient_y4 = 16'(side4.gradient_y);
+  assign gradient_x4 = 16'(coefficient_gradient(side4.gradient_x));
+  assign gradient_y4 = 16'(coefficient_gradient(side4.gradient_y));
 
   always_ff @(posedge clk) begin
     data_u5   <= side4.gradient_x * temporal4;
     data_v5   <= side4.gradient_y * temporal4;
     smooth_u5 <= $signed({1'b0, lambda}) * side4.laplacian_u;
     smooth_v5 <= $signed({1'b0, lambda}) * side4.laplacian_v;
-    square_x5 <= 16'(gradient_x4 * gradient_x4);
-    cross5    <= gradient_x4 * gradient_y4;
-    square_y5 <= 16'(gradient_y4 * gradient_y4);
+    square_x5 <= 14'(gradient_x4 * gradient_x4);
+    cross5    <= 15'(gradient_x4 * gradient_y4);
+    square_y5 <= 14'(gradient_y4 * gradient_y4);
+    round_x5  <= gradient_x4[0] | (side4.gradient_x == 8'sd0);
+    round_y5  <= gradient_y4[0] | (side4.gradient_y == 8'sd0);
     flow_u5   <= side4.flow_u;
     flow_v5   <= side4.flow_v;
   end
@@ -170,6 +180,13 @@ module ofe_tile_loader_record (
     return sum[32:9];
   endfunction
 
+  // Diagonal halved rounding up and at least 1, a12 halved toward zero
+  logic signed [14:0] cross_corrected;
+  logic signed [13:0] toward_zero;
+
+  assign cross_corrected = cross5 + $signed({14'd0, cross5[14] & cross5[0]});
+  assign toward_zero     = cross_corrected[14:1];
+
   logic signed [23:0] residual_u6;
   logic signed [23:0] residual_v6;
   logic [12:0]        a11_6;
@@ -181,14 +198,14 @@ module ofe_tile_loader_record (
   always_ff @(posedge clk) begin
     residual_u6 <= residual_sum(data_u5, smooth_u5);
     residual_v6 <= residual_sum(data_v5, smooth_v5);
-    a11_6       <= (square_x5[15:1] > 15'd8191) ? 13'd8191 : square_x5[13:1];
-    a22_6       <= (square_y5[15:1] > 15'd8191) ? 13'd8191 : square_y5[13:1];
-    if (cross5 > 16'sd8191) begin
+    a11_6       <= square_x5[13:1] + 13'(round_x5);
+    a22_6       <= square_y5[13:1] + 13'(round_y5);
+    if (cross5 > 15'sd8191) begin
       a12_6 <= 13'h0FFF;
-    end else if (cross5 < -16'sd8192) begin
+    end else if (cross5 < -15'sd8193) begin
       a12_6 <= 13'h1000;
     end else begin
-      a12_6 <= cross5[13:1];
+      a12_6 <= toward_zero[12:0];
     end
     flow_u6 <= flow_u5;
     flow_v6 <= flow_v5;
