@@ -1,0 +1,265 @@
+Verification
+============
+
+The block is verified by one self-checking top-level testbench, ``ofe_tb``, written from the
+interface document and this specification without reference to the RTL's internals. It drives the
+ports of ``ofe`` only, compares every output packet with the engine model's vectors, and checks the
+stream, register and reset rules at every cycle. The sign-off command builds it in the simulator and
+runs it once for each run listed in section 3, on the RTL and on the netlists.
+
+1. Structure
+------------
+
+The design stands once, as ``dut``, with its parameters at their defaults. The testbench never
+reads a signal inside it. The number of lanes is taken from the lane field of the tile flow
+packets, so the same testbench serves three and four lanes.
+
+The core clock ``clk`` has the period given by ``+period_ns`` (1.176 ns when absent). The register
+clock ``reg_clk`` has a period of 10 ns and starts 3.7 ns after time 0, so its edges drift against
+those of ``clk``. Each reset pin is changed between a falling and the next rising edge of its own
+clock, at a random point of that half period, and never on an edge. Every agent drives its outputs
+and samples the design's outputs at the falling edge of its clock, so the values it sees are those
+that the next rising edge takes.
+
+The testbench is made of the files listed below.
+
+.. table:: Testbench files
+
+   ======================  ======================================================================
+   File                    Content
+   ======================  ======================================================================
+   tb/ofe_tb_pkg.sv        Stream types, register map, reset values, header fields, the verdict
+   tb/ofe_tb_source.sv     Input stream driver with random gaps between beats
+   tb/ofe_tb_sink.sv       Output stream sink with random ready, protocol checks, scoreboard
+   tb/ofe_tb_reg_host.sv   Register port host and protocol monitor
+   tb/ofe_tb.sv            Clocks, resets, the design, vector loading, the runs and the watchdog
+   ======================  ======================================================================
+
+The input driver takes a queue of beats and presents them in order. After a beat is taken it
+leaves the stream idle for 1 to 4 cycles with a probability set by the run, and it holds each beat
+and its valid until the beat is taken. The output sink sets ``m_axis_tready`` at random in every
+cycle with a probability set by the run, and can hold it low for long stretches. The register host
+performs one access at a time from a single process. It raises ``reg_req`` with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` at a falling edge and holds them through the rising edge that ends
+the acknowledge cycle, as a synchronous host would.
+
+Expected data come from the vector files of the engine model (model section 5) in tests/cases/.
+A run loads the configuration words, the input beats, the tile flow packets and the pyramid rows of
+a scenario, writes the configuration registers, clears DONE and ABORT, starts the job, sends the
+input beats and waits for DONE. It then checks the counters and STATUS against the scenario's
+words. Some runs send only chosen tiles of a scenario, found by their tags, and expect only their
+results.
+
+2. Checks
+---------
+
+The checks below are made in every run. A failed check prints ``BENCH FAIL`` with the simulation
+time and the reason, and ends the run. A run that completes prints ``BENCH PASS`` as its last line.
+
+.. table:: Checks
+
+   =====================  ======================================================================
+   Interface              Check
+   =====================  ======================================================================
+   Input stream           ``s_axis_tready`` is low from the third rising edge after ``rst_n``
+                          falls until ``rst_n`` rises. It is low while no job runs: after
+                          power-up, after DONE and after a core reset until the next START.
+   Output stream          ``m_axis_tvalid`` is low from the third rising edge after ``rst_n``
+                          falls. A beat that is offered and not taken is offered again, with the
+                          same ``tdata``, ``tlast`` and ``tuser``, at the next edge. Every packet
+                          starts with ``tuser`` and ends with ``tlast``. A header before ``tlast``
+                          is allowed only as the first header after a core reset, and ends the
+                          cut packet.
+   Output packets         Only types 3 and 4 appear. A tile flow packet has 65 beats and a
+                          pyramid row 1 + (width >> level) / 16 beats. Header bits outside the
+                          interface document's fields are 0.
+   Scoreboard             Each tile flow packet is found by its tag among the expected ones, and
+                          its header (all bits but the lane field) and its 64 flow beats equal the
+                          model's. The lane field names a lane below the number seen. Pyramid
+                          rows of each level arrive in row order and equal the model's. Each
+                          expected packet arrives once.
+   Register port          ``reg_ack`` is high for one cycle per access, only after a request,
+                          never in the cycle after an acknowledge, never while ``reg_rst_n`` is
+                          low and never at the first 5 edges after it rises. A request held over
+                          a register reset is acknowledged after the sixth edge. ``reg_rdata`` is
+                          0 outside an acknowledge cycle. An access otherwise is acknowledged
+                          within 8 cycles.
+   STATUS                 Bits 31 to 7 read 0, and DONE never reads 1 together with
+                          START_PENDING. In the acknowledge cycle of every STATUS read,
+                          ``reg_irq`` equals (DONE and ``IRQ_ENABLE[0]``) or (ABORT and
+                          ``IRQ_ENABLE[1]``) of the value read.
+   Job                    At DONE every input beat has been taken and every expected output has
+                          arrived. STATUS, TILES_DONE and CLAMP_COUNT equal the model's.
+                          TILES_DONE read while BUSY holds the previous job's count.
+   Start                  Once a START stops being pending, BUSY reads 1 and DONE reads 0.
+   Test pins              ``scan_out`` is 0 while ``test_mode`` is low.
+   Power-up               No control output (``s_axis_tready``, ``m_axis_tvalid``, ``reg_ack``,
+                          ``reg_irq``, ``scan_out``) is unknown or high after the resets have
+                          acted, and STATUS reads ABORT alone in the first access after them.
+   =====================  ======================================================================
+
+Every run also has a watchdog of 150,000 ``clk`` cycles (300,000 for the workload and
+back-pressure runs), and every wait for a job, a handshake or an output has its own limit, so a
+design that hangs fails with the reason.
+
+3. Runs
+-------
+
+The runs are selected by ``+test=NAME``. Each starts with the power-up sequence: both resets low
+from time 0, the core reset released first and the register reset next, with a STATUS read held
+over the register reset window. The runs, what they do, and the review findings that they cover are
+listed below.
+
+.. table:: Runs
+
+   ==================  ===================================================================  ========
+   Run                 Content                                                              Covers
+   ==================  ===================================================================  ========
+   ``workload``        The cycles_short and cycles_long tile with skipping off, each sent   R11
+                       with its first beat on the same edge modulo 4 after reset, so the
+                       difference of their input-to-output times is four iterations. Then
+                       the workload scenario with ready always high: 12 tiles over every
+                       lane with skipping on, and 16 frame rows. Then 2,000 idle cycles.
+                       Prints the figures of section 5.
+   ``backpressure``    The workload scenario with ready at random between 5% and 95%,       R10
+                       changed every 50 to 450 cycles, stretches of ready held low, and
+                       30% input gaps. Every beat must arrive once and in order.
+   ``pyramid``         The pyramid scenario: a 128 x 16 frame with a tile between its       Pyramid
+                       rows, 60% ready and 25% input gaps. Every level 1 and level 2 row
+                       is checked.
+   ``core_reset``      Four tiles of the special scenario. Three go in whole and the        R5, R6,
+                       fourth stops after 40 beats. The first result is stalled after 20    S2
+                       beats, then ``rst_n`` falls with the rest of the cut input packet
+                       offered and ready high. STATUS is read in the first register cycle
+                       after the reset with the abort interrupt enabled, and must show
+                       ABORT alone with ``reg_irq`` high. The configuration must survive.
+                       After a new START the rest of the cut packet must be dropped, the
+                       cut output packet must end at the next header, and all four tiles,
+                       sent again, must be correct.
+   ``reg_reset``       Four tiles of the special scenario. During the job ``reg_rst_n``     R5
+                       falls with a STATUS read held over it, which must be acknowledged
+                       after the sixth edge and show BUSY alone. The configuration reads
+                       its reset values. ITERATIONS and JOB_TILES are then written and a
+                       START is written while BUSY. The job must finish with its captured
+                       configuration, and no second job may start.
+   ``back_to_back``    Four workload tiles (band, still, translate, coarsest), each sent    R2
+                       once the one before has left, so the lowest idle lane takes all
+                       four. Each must equal the model's, and all must name one lane.
+   ``boundary``        The special scenario: a packet of unknown type, the still tile, the  R3
+                       motion boundary tile and two tiles warped beyond the window's
+                       margin. CLAMP_COUNT, the tiles' clamp counts and BAD_PACKET are
+                       checked.
+   ``skip``            The band scenario (still textured band, moving band, skipping after  R1
+                       iteration 4) and the restart scenario, whose flat tile restarts CG
+                       and sets RESTARTED.
+   ``zero_residual``   The still tile alone, which must end at once. Then the cycles_short  S1
+                       tile at 6 iterations with K = 1 and SKIP_THRESHOLD 0xFFFF, so every
+                       row is still in the sampled sweep and the tile ends there. It must
+                       return the flow and iteration count of the same tile at 2 iteration
+                       without skipping, with every kept row marked in its header.
+   ``start_reset``     A START written while the core is in reset, then ten STARTs each     S3
+                       followed by a core reset 0.3 to 26.4 ns after the write begins, whi
+                       covers the request before, during and after its crossing. No job ma
+                       start by itself afterwards, and every handshake must complete. A
+                       normal job follows.
+   ``clear``           The abort interrupt from the power-up reset, CLEAR (twice, the seco  S4
+                       while pending), a job with a packet of unknown type, a START with
+                       DONE still set read at once while START_PENDING, START and CLEAR in
+                       one write, two reads back to back, a register reset that must drop
+                       ``reg_irq`` and keep DONE, and a core reset that must raise it agai
+                       through ABORT.
+   ``power_up``        Reset values, ID, every writable bit of every register, writes to    R4, R5
+                       read-only and unmapped addresses, input offered while idle, each
+                       reset alone while idle, and a second power-up with the register sid
+                       released first. A job runs in between.
+   ==================  ===================================================================  ========
+
+The review findings are those of the design review document. R7 is covered by the assertions of
+the lane and the divider, which fire in every run, and R4 also by the gate-level simulations from
+random starts that the sign-off command makes.
+
+4. Running
+----------
+
+The sign-off command builds and runs the testbench from the repository root with
+``signoff run signoff/ofe.toml --only design,bench``. It adds ``+period_ns`` to each run. The
+plusargs list of the design description holds one entry for each run, in this order::
+
+   +test=workload +test=backpressure +test=pyramid +test=core_reset +test=reg_reset
+   +test=back_to_back +test=boundary +test=skip +test=zero_residual +test=start_reset
+   +test=clear +test=power_up
+
+To build it by hand, the simulator is given the RTL files of the design description, the macro
+models in tb/models/, a model of the kit's clock gate cell, and the five testbench files, with
+``--binary --timing --timescale 1ns/1ps --top-module ofe_tb``. The binary is run from the
+repository root, for example with ``+test=workload +period_ns=1.176``, because it reads the vectors
+from tests/cases/. The testbench writes no file.
+
+5. Results
+----------
+
+All twelve runs pass on the RTL. The run times below were measured on the binary that the sign-off
+command builds (``-O1``), one run at a time. The build itself took 25 s on two cores, and the whole
+bench check 34 s.
+
+.. table:: Run times
+
+   ==================  ===============  ==========
+   Run                 Simulated time   Wall time
+   ==================  ===============  ==========
+   ``workload``        69 us            0.40 s
+   ``backpressure``    48 us            0.35 s
+   ``pyramid``         7 us             0.04 s
+   ``core_reset``      25 us            0.26 s
+   ``reg_reset``       16 us            0.06 s
+   ``back_to_back``    37 us            0.12 s
+   ``boundary``        17 us            0.07 s
+   ``skip``            41 us            0.11 s
+   ``zero_residual``   12 us            0.03 s
+   ``start_reset``     22 us            0.04 s
+   ``clear``           21 us            0.05 s
+   ``power_up``        11 us            0.03 s
+   Total               326 us           1.56 s
+   ==================  ===============  ==========
+
+The workload run prints the figures below. The tile of 50 iterations is the measured tile of 6
+iterations with 44 measured iterations added.
+
+.. table:: Workload figures (run ``workload``)
+
+   ==============================================  ====================  ========  =================
+   Figure                                          FIGURE line           Measured  Reference
+   ==============================================  ====================  ========  =================
+   Cycles per iteration                            ``iteration_cycles``  996       1,040 at most,
+                                                                                   lane model 996
+   Tile of 6 iterations, last input beat to last   ``tile_cycles``       8,870     lane model 7,122
+   output beat                                                                     from its start
+   Tile of 50 iterations with loading              ``tile_cycles_50``    52,694    53,668
+   Workload tiles                                  ``tiles``             12
+   Lanes seen                                      ``lanes``             3
+   Workload job, cycles                            ``cycles``            40,436
+   Workload cycles per tile                        ``cycles_per_tile``   3,369
+   ==============================================  ====================  ========  =================
+
+The run also prints ``busy_from_ns`` and ``busy_to_ns`` around the workload job and
+``idle_from_ns`` and ``idle_to_ns`` around its idle window, for the power windows.
+
+6. What is not checked
+----------------------
+
+The following are not checked by the testbench:
+
+- Unknown values. The simulator of the sign-off bench has two states, so the power-up check of
+  unknown control outputs takes effect only in a four-state simulation of the same testbench.
+- Scan and test mode. ``test_mode`` and ``scan_en`` are held at 0 and only ``scan_out`` = 0 is
+  checked.
+- The order of tile results between lanes, which is free, and the choice of lane, except that the
+  ``back_to_back`` run sees one lane take every tile sent while all are idle.
+- Cycle timing beyond the figures of section 5. The time from a tile's last input beat to its
+  lane's start is not compared with a count of its own.
+- Frame sizes other than 128 x 16, the default configuration, and ``+period_ns`` other than
+  1.176 ns.
+- A register reset while a START or CLEAR is pending, a clear accepted in the cycle in which a job
+  completes, the saturation of CLAMP_COUNT, and TILES_DONE read in the cycles right after a core
+  reset, which the control section gives as a known limit.
+- The input parser's discard after a core reset is seen only for the rest of a tile packet.
