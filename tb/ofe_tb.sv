@@ -441,7 +441,8 @@ module ofe_tb;
   endtask
 
   // Every expected output has arrived, and the counters agree with it
-  int previous_tiles_done = 0;
+  int previous_tiles_done  = 0;
+  int previous_clamp_count = 0;
 
   task automatic check_job_end(int tiles, int clamps, logic [31:0] expected_status, logic [31:0] status_mask);
     logic [31:0] status;
@@ -465,19 +466,24 @@ module ofe_tb;
     if (value !== clamps) begin
       fail($sformatf("CLAMP_COUNT %0d, expected %0d", value, clamps));
     end
-    previous_tiles_done = tiles;
+    previous_tiles_done  = tiles;
+    previous_clamp_count = clamps;
   endtask
 
-  // TILES_DONE holds the previous job's count while BUSY
+  // TILES_DONE and CLAMP_COUNT hold the previous job's counts while BUSY
   task automatic check_counters_held();
     logic [31:0] status_first;
-    logic [31:0] value;
+    logic [31:0] tiles;
+    logic [31:0] clamps;
     logic [31:0] status_last;
     u_host.read_status(status_first);
-    u_host.read(ADDR_TILES_DONE, value);
+    u_host.read(ADDR_TILES_DONE, tiles);
+    u_host.read(ADDR_CLAMP_COUNT, clamps);
     u_host.read_status(status_last);
-    if (status_first[STATUS_BUSY] && status_last[STATUS_BUSY] && value !== previous_tiles_done) begin
-      fail($sformatf("TILES_DONE reads %0d while BUSY, the last job left %0d", value, previous_tiles_done));
+    if (status_first[STATUS_BUSY] && status_last[STATUS_BUSY]
+        && (tiles !== previous_tiles_done || clamps !== previous_clamp_count)) begin
+      fail($sformatf("TILES_DONE %0d and CLAMP_COUNT %0d while BUSY, the last job left %0d and %0d",
+                     tiles, clamps, previous_tiles_done, previous_clamp_count));
     end
   endtask
 
@@ -847,6 +853,15 @@ module ofe_tb;
       fail($sformatf("STATUS 0x%02x after a START while BUSY", status));
     end
 
+    // a START pending when the register reset hits is withdrawn
+    u_host.write(ADDR_CTRL, CTRL_START);
+    set_reg_reset(1'b0);
+    u_host.idle(2);
+    read_after_reg_reset(0, status);
+    if (status !== 32'h1) begin
+      fail($sformatf("STATUS 0x%02x after a register reset with a START pending, expected BUSY alone", status));
+    end
+
     wait_job_end(60000, status);
     check_job_end(tags.size(), clamps, 32'h2, 32'h5F);
     repeat (12) begin
@@ -894,8 +909,9 @@ module ofe_tb;
   // ------------------------------------------------------------
   // Run: textured still band and moving band, and a CG restart
   // ------------------------------------------------------------
-  // The flat tile's eta falls to zero after many iterations, so the
-  // lane restarts CG and the job ends with RESTARTED.
+  // The restart case's tiles have indefinite coefficient blocks, so the
+  // lane restarts CG and the job ends with RESTARTED, which the next
+  // START must clear.
 
   task automatic test_skip();
     load_case("band");
@@ -911,6 +927,7 @@ module ofe_tb;
       fail("the restart case sets no RESTARTED");
     end
     run_case("restart", 100, 0, 80000);
+    run_case("cycles_short", 100, 0, 20000);
   endtask
 
   // ------------------------------------------------------------
