@@ -1,0 +1,53 @@
+# ============================================================
+# flow.mk
+# Tool commands behind the make targets
+# ============================================================
+# Synthesis is gatesyn, layout is laypnr, equivalence is eqcheck and the
+# simulator is poppy. Nothing outside tools/ names them.
+
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := laypnr
+PROOF_TOOL   := eqcheck
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+# $(call synthesize,OUT_DIR,FILE_LIST,LANES)
+define synthesize
+	KIT_DIR=$(KIT_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/func.sdc \
+	    $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+
+# $(call layout,SCRIPT,INPUT_VARIABLE=INPUT,OUTPUT,LOG)
+define layout
+	KIT_DIR=$(KIT_DIR) $(2) FLOW_OUTPUT=$(3) \
+	    $(LAYOUT_TOOL) -exit $(1) > $(4) 2>&1 \
+	    || { grep -E 'ERROR|Error' $(4) | tail -20; exit 1; }
+endef
+
+# ------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------
+
+# The prover refuses linked paths and inputs in its own folder, so it runs
+# in the real build folder with its inputs one level below.
+# $(call prove,WORK_DIR,NETLIST,FILE_LIST)
+define prove
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	$(SYNTH_TOOL) ref --top ofe --lib $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib \
+	    --lib $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib --remove-port scan_out \
+	    -o $(1)/inputs/reference.v $$(cat $(3)) > $(1)/reference.log 2>&1 \
+	    || { tail -20 $(1)/reference.log; exit 1; }
+	tools/strip_scan_outputs.tcl $(2) $(1)/inputs/netlist.v
+	sed -e 's|@STAGES@|$(realpath $(SYNTH_DIR))/stages|' -e 's|@LIBS@|$(LIBERTY_LIST)|' \
+	    tools/equivalence.yaml > $(1)/job.yaml
+	cd $(1) && $(PROOF_TOOL) --config job.yaml > proof.log 2>&1 \
+	    || { tail -30 proof.log; exit 1; }
+	tail -3 $(1)/proof.log
+endef
