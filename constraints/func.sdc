@@ -89,6 +89,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# While reg_rst_n is asserted, reg_ack is forced low through the
+# asynchronously cleared synchronizer stage. The host sees that fall at any
+# time, so the path from the pin to the output carries no budget.
+set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+
 # ------------------------------------------------------------
 # Crossings between reg_clk and clk
 # ------------------------------------------------------------

@@ -62,16 +62,17 @@ set core_uy  [expr {double([$core yMax]) / $dbu}]
 # ------------------------------------------------------------
 
 # The macros are found by their masters and by the wrapper names of the tile
-# memories; every other 256x128 macro is the line buffer.
+# memories (macro 0 holds the left pixel); every other 256x128 macro is the
+# line buffer.
 set lanes       {}
 set line_buffer {}
 set staging     {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name   [$inst getName]
-    if {[regexp {^(.*)u_tile_mem[./\\]+u_sram([01])[./\\]+u_macro$} $name -> path half]} {
+    if {[regexp {^(.*)u_tile_mem[./\\]+u_(left|right)[./\\]+u_macro$} $name -> path side]} {
         regexp {(\d+)} $path -> lane
-        dict set lanes $lane $half $inst
+        dict set lanes $lane [expr {$side eq "left" ? 0 : 1}] $inst
     } elseif {$master eq "fakeram_256x128"} {
         lappend line_buffer $inst
     } elseif {$master eq "fakeram_256x64"} {
@@ -139,14 +140,43 @@ for {set group 0} {$group <= $lane_count} {incr group} {
 # Rows under 14 um beside a macro get no taps, so the lane channels, and any
 # gap between groups too narrow for tapped rows, are kept for routing. Below
 # the lane macros the staging memory's pins face open rows of loader logic.
-foreach box $channels {
-    create_blockage -region $box
+# Rows are also cut away under each channel, so that no row end and its
+# endcap falls inside one.
+proc cut_rows_under {box} {
+    global block dbu
+    lassign [lmap value $box { expr {round($value * $dbu)} }] lx ly ux uy
+    foreach row [$block getRows] {
+        set bbox [$row getBBox]
+        if {[$bbox yMax] <= $ly || [$bbox yMin] >= $uy || [$bbox xMax] <= $lx || [$bbox xMin] >= $ux} continue
+        set site   [$row getSite]
+        set step   [$site getWidth]
+        set name   [$row getName]
+        set orient [$row getOrient]
+        set row_lx [$bbox xMin]
+        set row_ux [$bbox xMax]
+        set row_ly [$bbox yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($lx - $row_lx) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_lx $row_ly $orient HORIZONTAL $west_sites $step
+        }
+        set east_x     [expr {$row_lx + (($ux - $row_lx + $step - 1) / $step) * $step}]
+        set east_sites [expr {($row_ux - $east_x) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $row_ly $orient HORIZONTAL $east_sites $step
+        }
+    }
 }
+
 foreach box $gaps {
     lassign $box lx ly ux uy
     if {$ux - $lx < $flow(min_tapped_gap)} {
-        create_blockage -region $box
+        lappend channels $box
     }
+}
+foreach box $channels {
+    create_blockage -region $box
+    cut_rows_under $box
 }
 
 # ------------------------------------------------------------

@@ -59,7 +59,7 @@ set flow(m9_cut_pitch)       0.114  ;# V8 spacing of the deck
 
 set flow(core_chains)        15
 set flow(register_chains)    1
-set flow(unscanned)          {*sync*}   ;# synchronizer stages stay plain flops
+set flow(unscanned)          {*.first_stage* *.second_stage* *_sync.sync_out*}   ;# synchronizer stages stay plain
 
 # ------------------------------------------------------------
 # Placement
@@ -72,7 +72,8 @@ set flow(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 # Clock tree
 # ------------------------------------------------------------
 
-set flow(cts_buffer)         BUFx12_ASAP7_75t_R
+set flow(cts_root_buffer)    BUFx24_ASAP7_75t_R
+set flow(cts_buffers)        {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set flow(cts_max_skew)       30     ;# ps
 set flow(hold_margin)        10     ;# ps
 
@@ -80,6 +81,7 @@ set flow(hold_margin)        10     ;# ps
 # Routing
 # ------------------------------------------------------------
 
-set flow(min_layer)          M1
+set flow(min_layer)          M2
 set flow(max_layer)          M7
 set flow(min_clock_layer)    M4
+set flow(route_adjustment)   0.3    ;# share of each layer's tracks held back in global routing

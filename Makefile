@@ -1,0 +1,117 @@
+# ============================================================
+# Makefile
+# Implementation, checks and sign-off of the ofe block
+# ============================================================
+# The tools behind each step are named in tools/flow.mk.
+
+include tools/flow.mk
+
+BUILD     := build/flow
+KIT_DIR   := build/kit/asap7
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_VT  := RVT LVT SLVT
+LANES     ?=
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+LIBERTY_LIST = $(foreach vt,$(SYNTH_VT),$(foreach part,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,'$(realpath $(KIT_DIR))/lib/NLDM/asap7sc7p5t_$(part)',)) '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x128.lib', '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x64.lib'
+
+STAGE_INPUTS := flow/settings.tcl flow/setup.tcl constraints/func.sdc $(KIT_DIR)/.ready
+
+.PHONY: all kit synth floorplan grid scan place cts route final \
+        prove early check-floorplan bench ci signoff clean
+
+all: final
+
+# ------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------
+
+kit: $(KIT_DIR)/.ready
+
+$(KIT_DIR)/.ready: scripts/setup_kit.sh
+	scripts/setup_kit.sh $(KIT_DIR)
+	touch $@
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+
+$(SYNTH_DIR)/files.txt: design.json
+	mkdir -p $(SYNTH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+
+$(BUILD)/1_synth.v: $(SYNTH_DIR)/files.txt $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(KIT_DIR)/.ready
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(LANES))
+	cp $(SYNTH_DIR)/ofe.v $@
+	scripts/count_cells.tcl $@ > $(BUILD)/1_synth.cells
+
+# ------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------
+
+floorplan: $(BUILD)/2_1_floorplan.odb
+grid:      $(BUILD)/2_2_grid.odb
+scan:      $(BUILD)/2_3_scan.odb
+place:     $(BUILD)/3_place.def
+cts:       $(BUILD)/4_cts.def
+route:     $(BUILD)/5_route.def
+final:     $(BUILD)/6_final.gds
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_INPUTS)
+	$(call layout,flow/floorplan.tcl,FLOW_NETLIST=$<,$@,$(BUILD)/2_1_floorplan.log)
+
+$(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(STAGE_INPUTS)
+	$(call layout,flow/power_grid.tcl,FLOW_INPUT=$<,$@,$(BUILD)/2_2_grid.log)
+
+$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_grid.odb flow/scan_insert.tcl $(STAGE_INPUTS)
+	$(call layout,flow/scan_insert.tcl,FLOW_INPUT=$<,$@,$(BUILD)/2_3_scan.log)
+
+$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(STAGE_INPUTS)
+	$(call layout,flow/place.tcl,FLOW_INPUT=$<,$(BUILD)/3_place.odb,$(BUILD)/3_place.log)
+
+$(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl $(STAGE_INPUTS)
+	$(call layout,flow/clock_tree.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.log)
+
+$(BUILD)/5_route.def: $(BUILD)/4_cts.def flow/route.tcl $(STAGE_INPUTS)
+	$(call layout,flow/route.tcl,FLOW_INPUT=$(BUILD)/4_cts.odb,$(BUILD)/5_route.odb,$(BUILD)/5_route.log)
+
+$(BUILD)/6_final.gds: $(BUILD)/5_route.def flow/finish.tcl $(STAGE_INPUTS)
+	$(call layout,flow/finish.tcl,FLOW_INPUT=$(BUILD)/5_route.odb,$(BUILD)/6_final.odb,$(BUILD)/6_final.log)
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+
+# Placed netlist against the RTL
+prove: $(BUILD)/3_place.def
+	$(call prove,$(realpath $(BUILD))/proof,$(BUILD)/3_place.v,$(SYNTH_DIR)/files.txt)
+
+# Constraints and taps of the placed design
+early: $(BUILD)/3_place.def
+	signoff run signoff/ofe.toml --early $(BUILD)/3_place.def
+
+# Floorplan and scan targets of the placed design. The check must also fail
+# on a copy whose first right-hand lane macro is mirrored.
+check-floorplan: $(BUILD)/3_place.def
+	KIT_DIR=$(KIT_DIR) CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl \
+	    > $(BUILD)/check_floorplan.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_floorplan.log
+	sed -e '0,/u_right[.]u_macro fakeram_256x128 + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//u_right.u_macro fakeram_256x128 + FIXED ( \1 \2 ) FN ;/' \
+	    $< > $(BUILD)/check_floorplan_fault.def
+	! KIT_DIR=$(KIT_DIR) CHECK_DEF=$(BUILD)/check_floorplan_fault.def openroad -exit scripts/check_floorplan.tcl \
+	    > $(BUILD)/check_floorplan_fault.log 2>&1
+	grep -q '^FAIL  sram/orientation' $(BUILD)/check_floorplan_fault.log
+	echo "check_floorplan: a mirrored lane macro fails as it should"
+
+bench:
+	signoff run signoff/ofe.toml --only lock,design,bench
+
+ci: bench place prove early check-floorplan
+
+signoff: final
+	signoff run signoff/ofe.toml
+
+clean:
+	rm -rf $(BUILD)

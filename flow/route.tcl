@@ -1,0 +1,41 @@
+# ============================================================
+# route.tcl
+# Global and detailed routing on M2 to M7
+# ============================================================
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+# ------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------
+
+set_routing_layers -signal $flow(min_layer)-$flow(max_layer) -clock $flow(min_clock_layer)-$flow(max_layer)
+set_global_routing_layer_adjustment $flow(min_layer)-$flow(max_layer) $flow(route_adjustment)
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------
+
+detailed_route -bottom_routing_layer $flow(min_layer) -top_routing_layer $flow(max_layer) \
+    -output_drc [file rootname $::env(FLOW_OUTPUT)].drc
+check_antennas
+
+write_db $::env(FLOW_OUTPUT)
+write_def [file rootname $::env(FLOW_OUTPUT)].def
