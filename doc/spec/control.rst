@@ -6,7 +6,7 @@ The control and periphery units join the datapath units into the block ``ofe``. 
 arbiter ``ofe_stream_out`` merges pyramid rows and tile results onto the output stream. The register
 port ``ofe_reg_port`` and the register file ``ofe_regs`` live on ``reg_clk``. SRAMs, clock gates and
 synchronizers sit behind the wrappers ``ofe_sram_256x128``, ``ofe_sram_256x64``, ``ofe_clock_gate``,
-``ofe_sync`` and ``ofe_reset_sync``. The top level takes the parameter ``LANES`` (3 or 4, default 4).
+``ofe_sync`` and ``ofe_reset_sync``. The top level takes the parameter ``LANES`` (3 or 4, default 3).
 The ports, packets and register map are given in the interface document.
 
 2.4.1 Clocks and clock gating
@@ -45,9 +45,10 @@ whatever state the enables power up in.
 
 A gated unit must not raise a registered pulse towards a free-running unit at the edge after which
 its gate closes, because the pulse would then hold high until the gate opens again. For this reason
-the arbiter's tile-sent pulse is formed without a register and registered in the sequencer. The
-lanes' ``restarted`` pulse and the loader's ``load_done`` pulse are raised while their units are
-still busy, so the next edge clears them.
+the arbiter's tile-sent pulse is formed without a register and registered in the sequencer. A
+lane's gate and the loader's gate follow the sequencer's lane states, which change one cycle after
+the lane's ``busy`` falls or ``load_done`` rises, so one more edge reaches these units and clears a
+one-cycle ``restarted`` or ``load_done`` pulse.
 
 2.4.2 Resets
 ~~~~~~~~~~~~
