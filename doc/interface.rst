@@ -177,16 +177,21 @@ negative. ``BAD_PACKET`` is set by an input header of unknown type. Both are cle
 
 Software writes the configuration registers while the engine is idle and then writes
 ``CTRL.START``. The start request crosses to ``clk`` by a four-phase handshake. The core captures
-the configuration when it sees the request, sets BUSY, clears TILES_DONE, CLAMP_COUNT, RESTARTED and
-BAD_PACKET, and opens the input stream. The job ends when ``JOB_TILES`` tile packets have been sent
+the configuration when it sees the request, sets BUSY, clears DONE, TILES_DONE, CLAMP_COUNT,
+RESTARTED and BAD_PACKET, and opens the input stream. The job ends when ``JOB_TILES`` tile packets have been sent
 on the output stream and no pyramid row is pending. BUSY then falls and DONE is set. DONE and ABORT
 are sticky until software writes ``CTRL.CLEAR``, which crosses by a second four-phase handshake.
+The core takes a START or a CLEAR only on a rising edge of its synchronized request, after the
+request has been seen low since the last core reset. A START is taken only while the engine is
+idle, and an accepted CLEAR clears DONE and ABORT. A request that is not taken is still
+acknowledged, so its handshake always completes.
 
 ``reg_irq`` is high while (DONE and ``IRQ_ENABLE[0]``) or (ABORT and ``IRQ_ENABLE[1]``). BUSY, DONE
 and ABORT are sampled continuously through synchronizers, so the register side follows the core's
 true state within a few ``reg_clk`` cycles of any change or reset. TILES_DONE and CLAMP_COUNT are
 captured on the register side only while the synchronized BUSY is low. While a job runs they hold
-the value captured before it started.
+the value captured before it started. A read of either within about 3 ``reg_clk`` cycles of a core
+reset while idle can return a value whose bits are partly cleared.
 
 4.2 Requests that meet
 ----------------------
@@ -227,12 +232,12 @@ reset. The handshakes therefore change only on ``clk`` edges and no port accepts
 logic behind it is in reset. ``rst_n`` must stay low for at least 8 ``clk`` cycles, during which every
 clock gate is held open.
 
-A core reset alone drops tiles and rows in flight, clears BUSY, sets ABORT, and leaves the
-configuration registers unchanged. An output packet cut by the reset is followed, after the reset,
+A core reset alone drops tiles and rows in flight, clears BUSY, DONE, TILES_DONE and CLAMP_COUNT,
+sets ABORT, and leaves the configuration registers unchanged. An output packet cut by the reset is followed, after the reset,
 by a packet whose first beat carries ``m_axis_tuser`` before any ``tlast``. The DMA must take such a
 beat as the end of the cut packet. After the reset the input parser discards beats until one arrives
-with ``s_axis_tuser`` set. A start request that is already high when the core leaves reset is
-acknowledged without starting a job. A new job starts only after the request has been seen low.
+with ``s_axis_tuser`` set. A start or clear request that is already high when the core leaves reset is
+acknowledged without effect. A new job starts only after the request has been seen low.
 
 ABORT is also set by the power-up reset. Because ``IRQ_ENABLE`` resets to 0, this raises no
 ``reg_irq`` until software enables it, normally after a CLEAR.
@@ -241,7 +246,8 @@ ABORT is also set by the power-up reset. Because ``IRQ_ENABLE`` resets to 0, thi
 ------------------
 
 ``reg_rst_n`` is asserted asynchronously and released through a ``reg_clk`` synchronizer. While it is
-low, and for 4 ``reg_clk`` cycles after its release, ``reg_ack`` stays low. The configuration
+low, and for at least 4 ``reg_clk`` cycles after its release, ``reg_ack`` stays low. The earliest
+acknowledge falls in the cycle after the sixth ``reg_clk`` edge that follows the release. The configuration
 registers and ``IRQ_ENABLE`` return to their reset values and any pending handshake on the register
 side is abandoned. A running job finishes with the configuration it captured. Once the window ends
 STATUS shows the core's true BUSY, DONE and ABORT.
