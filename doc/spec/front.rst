@@ -234,10 +234,42 @@ neighbour.
 **Gradients and coefficients.** The gradients are central differences of the current tile halved,
 gx = (I(y, xc+1) - I(y, xc-1)) >>> 1 with xc = clamp(x, 1, 20), and gy likewise with
 yc = clamp(y, 1, 20), so an edge pixel takes the gradient of its inner neighbour. Both lie in -128
-to 127. The coefficients are a11 = min((gx gx) >> 1, 8191), a22 likewise, and
-a12 = clamp((gx gy) >>> 1, -4096, 4095). a11 and a22 saturate only at a gradient of -128, while a12
-saturates whenever the magnitude of gx gy exceeds 8,191, for example at a diagonal edge of more than about 90
-grey levels per pixel on both axes. A clipped a12 keeps the 2 x 2 block positive semidefinite.
+to 127. The coefficients are formed from the gradients limited to -127, cx = max(gx, -127) and
+cy = max(gy, -127), as
+
+    a11 = max(1, (cx cx + 1) >> 1),   a22 = max(1, (cy cy + 1) >> 1),
+    a12 = clamp((cx cy) / 2 rounded toward zero, -4096, 4095).
+
+The diagonal coefficients are halved rounding up and reach at most 8,065, so they never
+saturate. a12 saturates whenever the magnitude of cx cy exceeds 8,191 (8,193 for a negative
+product), for example at a diagonal edge of more than about 90 grey levels per pixel on both axes.
+
+Every block then satisfies a11 a22 >= a12 a12 and is positive semidefinite, as g g\ :sup:`T`/2 is.
+The rounding gives a11 >= cx cx / 2, a22 >= cy cy / 2 and a12 a12 <= cx cx cy cy / 4, and the
+saturation of a12 only lowers its magnitude. An exhaustive check of the model over all 65,536
+gradient pairs found no exception. At the corner gx = gy = -128 the block is 8,065, 4,095 and 8,065.
+Truncating all three halved products would break the bound for small gradients:
+(2, 1) would give 2, 1 and 0, and (3, 1) would give 4, 1 and 0, which are indefinite blocks that can
+make the whole system indefinite. A gradient of -128 is limited because its halved square of 8,192
+does not fit 13 bits. Saturated to 8,191 it would give a11 a22 < a12 a12 with every even gy from -62
+to 62 except 0.
+
+The floor of 1 adds one coefficient unit to the data term wherever a gradient is 0, which is the
+weight g g / 2 of a gradient of about 1.4 grey levels per pixel. The initial residual below equals
+b - M x0 with b = A x0 - g It / 2, so the floor pulls the flow of such a pixel towards x0 and not
+towards 0. One unit is small against a textured pixel: a11 + a22 lies between about 20 and 480 for
+four pixels in five of the engine model's translate and boundary scenes, and between 6 and 300 in
+its low-contrast coarsest scene. Rounding the diagonal up adds up to half a unit more, which costs
+most accuracy at low contrast ("Engine Model and Test Vectors", section 6). The floor is there for a
+tile without texture, whose system would otherwise be lambda L, which leaves a constant flow
+undetermined. With the floor that tile solves I + lambda L, which is positive definite.
+
+With lambda above 0, M = A + lambda L is positive definite unless one nonzero vector lies in the
+null space of every block. A block is singular only when cx and cy are both even and not 0, so M can
+be singular only on a tile whose gradients are all even, nonzero and in one ratio, such as a plane
+ramp. The floating-point system of such a tile is singular as well, because its data term holds no
+motion along the ramp's level lines. With LAMBDA 0, M = A is singular at every pixel whose gradients
+are both even and nonzero.
 
 **Initial residual.** With g = gx for u and gy for v,
 
@@ -294,15 +326,17 @@ load of more than about 610 cycles reaches 30 fps.
 
 Each unit was simulated alone against its model. The pyramid builder ran frames of 64 x 8 to
 640 x 480 pixels with random, ramp and bar images, with and without random stalls on its input and
-output, and every output beat matched. The record pipeline of the loader matched the model on
-12,000 random pixels with extreme Laplacians and smoothness weights, and the whole loader matched
-the model's 242 words, tag, level and clamp count on about 70 tiles with random, smooth and absent coarse
-flow, large displacements and random input and grant stalls. The parser was run with 300 random
+output, and every output beat matched. The record pipeline of the loader matched the model on four
+runs of 68,536 pixels, each with 3,000 random pixels and all 65,536 gradient pairs, under extreme
+Laplacians and smoothness weights. The whole loader matched the model's 242 words, tag, level and
+clamp count on 90 tiles with random, smooth and absent coarse flow, large displacements, gradients
+of -128 and 0, flat regions, and random input and grant stalls. The parser was run with 300 random
 packets, unknown types, a cut packet at the start and random back-pressure.
 
 Each unit was also synthesized alone at the SS corner with 35 ps of setup uncertainty and the
 memory wrapper inside, before placement. The figures below are estimates of that run, and the cell
-counts include the wrapper's scan bypass register.
+counts include the wrapper's scan bypass register. The loader's row was taken with the coefficient
+arithmetic of section 2.3.3 as it stands.
 
 .. table:: Trial synthesis of the units
 
@@ -312,7 +346,7 @@ counts include the wrapper's scan bypass register.
    =====================  ======  =========  =============  ===================================
    ``ofe_stream_in``      1,101   270        +266 ps        1,500
    ``ofe_pyramid``        6,170   1,368      +2 ps          3,000
-   ``ofe_tile_loader``    12,773  2,498      +1 ps          5,000
+   ``ofe_tile_loader``    12,770  2,496      +3 ps          5,000
    =====================  ======  =========  =============  ===================================
 
 Both memory units exceed their budgets. Each flip-flop costs about two cells at this corner and
