@@ -200,10 +200,11 @@ def clamp_tiles(tag, seed=61):
 
 
 def flat_tile(tag, seed=5):
-    """Textureless tile under a rough coarse flow, so that M is singular.
+    """Textureless tile under a rough coarse flow.
 
-    Rounding leaves the initial residual a component along the constant flow,
-    which CG cannot remove, so the whole tile's flow drifts.
+    Every coefficient block is the floor's identity, so M = I + lambda L, and
+    the flow settles on a smoothed x0 instead of drifting along the constant
+    flow, which lambda L alone cannot hold.
     """
     rng = np.random.default_rng(seed)
     cur = np.full((TILE, TILE), 100, dtype=np.int64)
@@ -227,8 +228,9 @@ class Ramp:
 def ramp_tile(tag, slope=3.0, shift=0.7):
     """Shading ramp moving by shift px, without coarse flow.
 
-    Its gradients are small, so the separately truncated coefficients leave some
-    2x2 blocks indefinite (a11 * a22 < a12 * a12), and eta can turn non-positive.
+    Every pixel has the same small gradients and one coefficient block, and M is
+    positive definite. Some slopes and shifts still drive the lane's eta to zero
+    or below on fixed-point rounding, which restarts CG.
     """
     scene = Scene(Ramp(slope), motion=(shift, 0.0))
     return cut_tile(scene, tag, 0, (0, 0), (0, 0))

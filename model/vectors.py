@@ -61,15 +61,29 @@ def bad_packet():
     return [engine.place(0xB, 3, 0) | engine.place(0x1234, 31, 16), 0x55 << 64, 0xAA]
 
 
-def restart_iterations(tile, limit=80):
-    """Iteration count that ends one iteration after the tile's first CG restart."""
+def first_restart(tile, limit):
+    """Iteration after which the tile first restarts CG, or None within limit."""
     result = engine.run_job(engine.Config(iterations=limit, skip_enable=0, job_tiles=1),
                             [engine.tile_packet(tile)])
     decisions = [turn["decision"] for turn in result.lanes[tile.tag].turns]
-    if "restart" not in decisions:
+    return decisions.index("restart") if "restart" in decisions else None
+
+
+def restart_iterations(tiles, limit=80):
+    """Iteration count that ends one iteration after the last tile's first CG restart.
+
+    Every other tile must restart before that count.
+    """
+    restarts = [first_restart(tile, limit) for tile in tiles]
+    if restarts[-1] is None:
         raise RuntimeError("tile 0x%04x no longer restarts within %d iterations"
-                           % (tile.tag, limit))
-    return decisions.index("restart") + 1
+                           % (tiles[-1].tag, limit))
+    iterations = restarts[-1] + 1
+    for tile, restart in zip(tiles, restarts):
+        if restart is None or restart >= iterations:
+            raise RuntimeError("tile 0x%04x no longer restarts within %d iterations"
+                               % (tile.tag, iterations - 1))
+    return iterations
 
 
 def scenarios():
@@ -85,7 +99,7 @@ def scenarios():
     special_tiles = ([scenes.still_tile(0x3000), scenes.boundary_tile(0x3100)]
                      + scenes.clamp_tiles(0x3200))
 
-    ramps = [scenes.ramp_tile(0x6000, 2.0, 0.7), scenes.ramp_tile(0x6001, 3.0, 0.3)]
+    ramps = [scenes.ramp_tile(0x6000, 3.0, 0.7), scenes.ramp_tile(0x6001, 6.0, 0.9)]
 
     return {
         "workload": (
@@ -118,9 +132,9 @@ def scenarios():
             "one 128x16 frame with a zero-residual tile after rows 7 and 15"),
         "restart": (
             engine.Config(width=width, height=height, job_tiles=len(ramps),
-                          iterations=restart_iterations(ramps[1]), skip_enable=0),
+                          iterations=restart_iterations(ramps), skip_enable=0),
             [packet(tile) for tile in ramps],
-            "shading ramps with indefinite coefficient blocks, skipping off"),
+            "shading ramps whose CG restarts on fixed-point rounding, skipping off"),
     }
 
 
