@@ -76,8 +76,8 @@ The reference builds this system in two ways:
   the system is exactly the one that the lane starts from. Differences between this solve and the
   lane model come from the lane's own arithmetic.
 - From the pixels in floating point: gradients without truncation, bilinear warp without
-  rounding, the same x0. Differences from this solve include the loader's rounding and
-  saturation.
+  rounding, the same x0. Differences from this solve include the loader's rounding, the floor
+  of its diagonal coefficients and saturation.
 
 Each system is solved directly (least squares on the correction to x0, which reaches the same
 solution as CG when M is singular) and by plain CG from x0 with the lane's iteration count. The CG
@@ -108,10 +108,12 @@ j at tile position 2j - 1) and halved into the coarser level's scale.
    still      0      Identical frames and zero coarse flow                      Zero residual
    clamp      0      Textures moving 5.5 px and -6.25 px with d = 0, beyond     R3 clamps
                      the window's margin (44 and 66 clamped pixels)
-   ramp       0      Shading ramps of slope 2 and 3 along columns and half of   RESTARTED
-                     it along rows, moving 0.7 and 0.3 px, no coarse flow
-   flat       0      Textureless tile (every coefficient 0) under a random      Singular M
-                     coarse flow of up to 0.8 px at the coarse level
+   ramp       0      Shading ramps with slopes of 2 to 6 along columns and      RESTARTED
+                     half of it along rows, moving 0.3 to 0.9 px, no coarse
+                     flow
+   flat       0      Textureless tile (every coefficient block the identity)    Coefficient
+                     under a random coarse flow of up to 0.8 px at the coarse   floor
+                     level
    frame      0      128 x 16 textured frame                                    Pyramid
    =========  =====  =========================================================  ============
 
@@ -142,10 +144,12 @@ from its start pulse to the end of its unload.
    special       4     off       Packet of unknown type, still, boundary and two       5,130
                                  clamp tiles
    pyramid       2     off       16 frame rows, a still tile after rows 7 and 15       1,146
-   restart       13    off       Two ramp tiles. The slope 2 tile restarts after       15,090
-                                 iteration 1 and ends at the following priming turn.
-                                 The slope 3 tile restarts after iteration 12 and
-                                 runs iteration 13 after its priming sweep.
+   restart       10    off       Two ramp tiles, slope 3 moving 0.7 px and slope 6     12,102
+                                 moving 0.9 px. The slope 3 tile restarts after
+                                 iteration 7 and runs iterations 8 to 10 after its
+                                 priming sweep. The slope 6 tile restarts after
+                                 iteration 9 and runs iteration 10 after its
+                                 priming sweep.
    ============  ====  ========  ====================================================  ======
 
 The workload's 12 tiles make three for each of four lanes, or four for each of three, on average,
@@ -155,9 +159,15 @@ tile rows 0 to 8. cycles_long runs four iterations more than cycles_short on the
 difference of their output times at the ports is four iterations (R11).
 
 A job ends when JOB_TILES tiles have been sent and no pyramid row is pending, which can happen
-between two frame rows. Every scenario therefore sends its last tile after its last frame row. The
-restart scenario's iteration count is found by the generator, which fails if the slope 3 ramp
-tile no longer restarts.
+between two frame rows. Every scenario therefore sends its last tile after its last frame row.
+
+The restart scenario's iteration count is found by the generator. It ends one iteration after the
+slope 6 tile's first restart, and the generator fails if either tile no longer restarts before it.
+Each of the two tiles has a single coefficient block, 5, 1, 1 and 18, 9, 5, which is positive
+definite, so M is positive definite and p M p is positive for every direction. The restarts
+therefore come from the lane's fixed-point arithmetic. The lane forms eta as delta less a recurrence
+term in truncated step floats, and that difference reaches zero or below once the stored residuals
+have lost their conjugacy.
 
 5.2 File format
 ~~~~~~~~~~~~~~~
@@ -241,41 +251,45 @@ term.
    =========  ====  ===================  ===================  ===================  =======  ========
    Scene      Skip  Float CG             Direct, loaded       Direct, float        Skipped  Restarts
    =========  ====  ===================  ===================  ===================  =======  ========
-   translate  off   0.0100 / 0.0352      0.0101 / 0.0361      0.0148 / 0.0634      0        0
-   coarsest   off   0.0094 / 0.0261      0.0097 / 0.0277      0.0353 / 0.1123      0        0
-   boundary   off   0.0076 / 0.0207      0.0076 / 0.0207      0.0143 / 0.0676      0        0
-   band       off   0.0095 / 0.0359      0.0095 / 0.0359      0.0119 / 0.0362      0        0
-   band       K 10  0.0065 / 0.0209      0.0240 / 0.1147      0.0262 / 0.1153      8        0
+   translate  off   0.0099 / 0.0333      0.0100 / 0.0339      0.0185 / 0.0920      0        0
+   coarsest   off   0.0091 / 0.0325      0.0092 / 0.0344      0.0543 / 0.2269      0        0
+   boundary   off   0.0068 / 0.0199      0.0068 / 0.0199      0.0155 / 0.0789      0        0
+   band       off   0.0093 / 0.0331      0.0093 / 0.0332      0.0121 / 0.0362      0        0
+   band       K 10  0.0063 / 0.0212      0.0226 / 0.1076      0.0260 / 0.1153      8        0
    still      off   0.0000 / 0.0000      0.0000 / 0.0000      0.0000 / 0.0000      0        0
-   clamp      off   0.0095 / 0.0401      0.0095 / 0.0410      0.0262 / 0.1010      0        0
-   ramp       off   52.9103 / 120.8119   88.2623 / 182.6139   86.8558 / 181.0888   0        3
-   flat       off   12.5562 / 12.8141    15.1695 / 15.8214    15.1720 / 15.8149    0        0
-   flat       K 10  0.0095 / 0.0345      0.1371 / 0.2198      0.1422 / 0.2399      7        0
+   clamp      off   0.0097 / 0.0388      0.0097 / 0.0392      0.0252 / 0.1010      0        0
+   ramp       off   0.0294 / 0.0489      0.0294 / 0.0489      0.6571 / 0.8455      0        0
+   flat       off   0.0098 / 0.0294      0.0100 / 0.0289      0.2475 / 0.3046      0        0
+   flat       K 10  0.0069 / 0.0250      0.1540 / 0.3012      0.1257 / 0.2147      9        0
    =========  ====  ===================  ===================  ===================  =======  ========
 
-A scene whose figures with skipping after iteration 10 equal those without (no row skipped) has
-one row only. The lane's arithmetic keeps the flow within 0.041 px of floating-point CG on every
-textured scene. The coarsest scene shows the largest loader contribution, from the truncated
-halving of its low-contrast gradients. In the band scene the skipped still rows hold their flow
-of iteration 11, so the kept 16 x 16 flow settles 0.11 px at most from the full solution, while the
-solve of the reduced system matches floating-point CG to 0.021 px.
+A scene whose figures with skipping after iteration 10 equal those without (no row skipped) has one
+row only. The lane's arithmetic keeps the flow within 0.039 px of floating-point CG on every
+textured scene. The coarsest scene shows the largest loader contribution on textured tiles. Its
+low-contrast gradients are halved to small integers, and the diagonal coefficients, rounded up and
+at least 1, pull its flow towards x0 by up to half a coefficient unit more than g g\ :sup:`T`/2
+would. In the band scene the skipped still rows hold their flow of iteration 11, so the kept 16 x 16
+flow settles 0.11 px at most from the full solution, while the solve of the reduced system matches
+floating-point CG to 0.021 px.
 
-The ramp scene shows the effect of truncating the three coefficients separately. With gradients
-(2, 1) a pixel's block is a11 = 2, a12 = 1, a22 = 0, and with (3, 1) it is 4, 1, 0. Every block of
-both tiles is then indefinite (a11 a22 < a12 a12), and so is M, although g g\ :sup:`T`/2 never
-is. CG on an indefinite system has no sound step, eta turns non-positive, and the lane restarts
-(3 restarts over the two tiles in 50 iterations). The flow ends far from any solution, as does
-floating-point CG on the same loaded system. Low-contrast pixels of real tiles produce such blocks
-too. Whether M itself turns indefinite then depends on the rest of the tile, because the
-smoothness term couples each pixel to its neighbours.
+The ramp scene's tiles, slope 2 moving 0.7 px and slope 3 moving 0.3 px, each have a single
+coefficient block, 2, 1, 1 and 5, 1, 1. Both are positive definite, so neither tile restarts, the
+slope 2 tile reaches a zero residual after 8 iterations, and the lane follows floating-point CG to
+0.049 px. A plane ramp only fixes the flow across its level lines, and its floating-point block
+g g\ :sup:`T`/2 is singular at every pixel. The direct floating-point solve takes the solution
+nearest x0 along those lines, whereas the loaded system's rounded-up diagonal and its rounded r0
+select another, 0.66 px away on average. At a gradient of 1 and a temporal difference of one grey
+level, -g It/2 is half a unit, which r0 rounds half up, to 1 or to 0 by its sign.
 
-The flat scene has no texture, so every coefficient is 0 and M = lambda L is singular. Its rounded
-initial residual has a component along the constant flow, which lies in the null space of L and
-which CG cannot remove. Both the lane and floating-point CG then move the whole tile's flow along
-that direction, by about 15 px in the lane and 28 px in floating point after 50 iterations,
-whereas the exact solution nearest x0 is a constant flow of less than 0.06 px. Any tile whose
-halved gradients are all 0 behaves in the same way. With skipping on, the held rows fix the
-constant flow, and the flat tile converges.
+The flat scene has no texture, so every coefficient block is the identity of the floor and
+M = I + lambda L, which is positive definite. The lane reaches the loaded system's solution within
+0.029 px, and no constant flow builds up. The floating-point data term is 0 there, so its direct
+solve is the constant flow nearest x0, whereas the loaded system keeps a smoothed x0, 0.25 px from
+it on average. Part of that difference is a constant offset from the rounding of r0. With It = 0, r0
+is -lambda L x0 / 256 rounded half up, which errs by 0, -1/4, +1/2 or +1/4 of a unit at LAMBDA 64,
+so its sum over the tile is not 0. Under the floor's unit weight this moves the whole flow by the
+mean error, of the order of 1/8 px. With skipping on, nine rows are held after iteration 11, and the
+kept flow settles up to 0.30 px from the full solution of the loaded system.
 
 7. Cycle Counts
 ---------------
