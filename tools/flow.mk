@@ -40,7 +40,8 @@ endef
 # $(call prove,WORK_DIR,NETLIST,FILE_LIST)
 define prove
 	rm -rf $(1) && mkdir -p $(1)/inputs
-	$(SYNTH_TOOL) ref --top ofe --lib $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib \
+	$(SYNTH_TOOL) ref --top ofe --lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --lib $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib \
 	    --lib $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib --remove-port scan_out \
 	    -o $(1)/inputs/reference.v $$(cat $(3)) > $(1)/reference.log 2>&1 \
 	    || { tail -20 $(1)/reference.log; exit 1; }
