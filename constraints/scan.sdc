@@ -67,7 +67,8 @@ set_input_delay  {*}$register_outside -min 0    $register_in_ports
 set_output_delay {*}$register_outside -max 4000 $register_out_ports
 set_output_delay {*}$register_outside -min 0    $register_out_ports
 
-# Scan enable reaches the chains of both clocks
+# Scan enable reaches the chains of both clocks, which the tester runs in
+# step at the same period
 set_input_delay {*}$core_outside     -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside     -min 0    [get_ports scan_en]
 set_input_delay {*}$register_outside -max 4000 [get_ports scan_en] -add_delay
@@ -80,11 +81,11 @@ set_input_delay {*}$register_outside -min 0    [get_ports scan_en] -add_delay
 # Register side to core: the START and CLEAR requests enter two-flop
 # synchronizers, and the configuration is captured only after the synchronized
 # request rises, so one core period bounds every path and hold does not apply.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 
 # Core to register side: BUSY, DONE, ABORT and the acknowledges are levels
 # sampled by two-flop synchronizers, and the counters are read only while the
 # synchronized BUSY is low; one core period bounds them.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock reg_clk]

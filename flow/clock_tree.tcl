@@ -22,8 +22,11 @@ set_propagated_clock [all_clocks]
 
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+foreach mode {scan func} {
+    set_mode $mode
+    read_sdc -mode $mode constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------

@@ -46,3 +46,4 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_design_area
 write_db $::env(FLOW_OUTPUT)
 write_def [file rootname $::env(FLOW_OUTPUT)].def
+write_verilog -remove_cells {TAPCELL*} [file rootname $::env(FLOW_OUTPUT)].v

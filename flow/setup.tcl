@@ -22,19 +22,24 @@ read_lef $kit/lef/fakeram_256x64.lef
 # Timing views
 # ------------------------------------------------------------
 
-# SS times setup and FF times hold; the SRAM views are typical only and
-# stand in both corners under their own derate.
-define_corners SS FF
+# SS times setup and FF times hold. The SRAM views are typical only, so both
+# corners share them under their own derate.
+set libraries {}
 foreach corner {SS FF} {
     foreach flavour {RVT LVT SLVT} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+        foreach file [list asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+                           asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                           asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+                           asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib \
+                           asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz] {
+            read_liberty $lib_dir/$file
+            dict lappend libraries $corner $lib_dir/$file
+        }
     }
-    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
-    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+set sram_libraries [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+foreach file $sram_libraries {
+    read_liberty $file
 }
 
 # ------------------------------------------------------------
@@ -48,7 +53,19 @@ if {[info exists ::env(FLOW_NETLIST)]} {
     read_db $::env(FLOW_INPUT)
 }
 
-read_sdc constraints/func.sdc
+# ------------------------------------------------------------
+# Modes and corners
+# ------------------------------------------------------------
+
+# Both modes are timed together, so that repair also sees the scan shift
+# paths, whose hold the functional mode's case analysis hides.
+foreach {mode prefix} {scan scan_ func ""} {
+    set_mode $mode
+    foreach corner {SS FF} {
+        define_scene $prefix$corner -mode $mode -liberty [concat [dict get $libraries $corner] $sram_libraries]
+    }
+    read_sdc -mode $mode constraints/$mode.sdc
+}
 source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
