@@ -63,7 +63,8 @@ The lane's ports are listed below. Every port is on the lane's gated clock.
    ``background_still_rows``           in   22     Still rows of this lane
    ==================================  ===  =====  ==============================================
 
-Every output comes from a register. The load bus is served only while ``busy`` is low, and
+Every output comes straight from a register, except ``busy``, which decodes the lane's state
+register. The load bus is served only while ``busy`` is low, and
 ``load_we`` and ``load_done`` count only with ``load_select``. A ``start`` while busy is ignored.
 
 2.1.2 Tile memory
