@@ -1,0 +1,250 @@
+3. Implementation
+=================
+
+The block is implemented flat, from one synthesized netlist to one routed
+database. Each stage of the flow is a make target that saves its database,
+and a change restarts the flow at the stage that it touches. The tools behind
+each step are listed in ``tools/README.rst``. The layout scripts in ``flow/``
+use OpenROAD's commands, and ``flow/settings.tcl`` holds their settings by
+stage.
+
+3.1 Stages
+----------
+
+The stages, their scripts and their results are listed below. Results lie in
+``build/flow``.
+
+.. table:: Flow stages
+
+   =================  ==============================  ==============================
+   Target             Script                          Result
+   =================  ==============================  ==============================
+   ``kit``            ``scripts/setup_kit.sh``        ``build/kit/asap7``
+   ``synth``          ``tools/synth.tcl``             ``1_synth.v``
+   ``floorplan``      ``flow/floorplan.tcl``          ``2_1_floorplan.odb``
+   ``grid``           ``flow/power_grid.tcl``         ``2_2_grid.odb``
+   ``scan``           ``flow/scan_insert.tcl``        ``2_3_scan.odb``
+   ``place``          ``flow/place.tcl``              ``3_place.odb``, ``.def``, ``.v``
+   ``cts``            ``flow/clock_tree.tcl``         ``4_cts.odb``, ``.def``
+   ``route``          ``flow/route.tcl``              ``5_route.odb``, ``.def``
+   =================  ==============================  ==============================
+
+The flow runs on the run-time platform that ``make kit`` builds. It is a copy
+of the installed ASAP7 platform without the withdrawn 256 x 256 SRAM, and the
+set-up script fails if any LEF, Liberty, GDS, Verilog or configuration entry of
+that macro remains. Sign-off reads the cells' LEF and GDS from the kit, which
+hold no SRAM, and the SRAM views from the run-time platform.
+
+3.2 Synthesis
+-------------
+
+The netlist is built at the slow corner (SS, 0.63 V, 100 C) against the
+functional constraints. Registers keep their names and their polarity, so that
+the equivalence proof and the RTL comparison of sign-off pair them one to
+one. Every plain flop is a ``DFFHQN``, whose scan twin ``SDFH`` has the same
+output polarity. RVT, LVT and SLVT cells are offered together, and leakage
+is priced so that SLVT cells stay on the critical paths. The synthesis of run
+r01 has 7.8% SLVT instances against the limit of 28%.
+
+3.3 Constraints
+---------------
+
+The constraints are written per mode, in ps and fF, the units of the ASAP7
+libraries. Both modes are timed in the flow, so that repair also covers the
+scan shift paths.
+
+.. table:: Modes
+
+   ======  ==========================  ===========  =============  ===========================
+   Mode    File                        ``clk``      ``reg_clk``    Held
+   ======  ==========================  ===========  =============  ===========================
+   func    ``constraints/func.sdc``    1,176 ps     10,000 ps      ``test_mode``, ``scan_en``
+                                                                   and ``scan_in`` at 0
+   scan    ``constraints/scan.sdc``    10,000 ps    10,000 ps      ``test_mode`` at 1
+   ======  ==========================  ===========  =============  ===========================
+
+Both clocks carry 35 ps of setup and 10 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. The SRAM macros have a typical view only, so
+their delays and checks are derated by 10%. Every input is driven by
+``BUFx2_ASAP7_75t_R``, and every output drives 10 fF. The port budgets count
+from the mean clock arrival at the registers, through ``at_mean_arrival`` of
+the sign-off helper, and are listed below for the functional mode. In scan
+mode every port has 4 ns each way on its own clock.
+
+.. table:: Functional port budgets
+
+   =====================================  =============  =========  =========
+   Ports                                  Clock          Input      Output
+   =====================================  =============  =========  =========
+   ``s_axis_tdata``, ``tvalid``,          ``clk``        600 ps     --
+   ``tlast``, ``tuser``
+   ``s_axis_tready``                      ``clk``        --         550 ps
+   ``m_axis_tdata``, ``tvalid``,          ``clk``        --         530 ps
+   ``tlast``, ``tuser``
+   ``m_axis_tready``                      ``clk``        600 ps     --
+   Register port                          ``reg_clk``    4 ns       4 ns
+   =====================================  =============  =========  =========
+
+The exceptions are listed below with their reasons. Each bound is at most one
+core period.
+
+.. table:: Timing exceptions
+
+   ==========================================  ===========================================
+   Exception                                   Reason
+   ==========================================  ===========================================
+   ``rst_n``: maximum delay 1,176 ps, no hold  Asynchronous pin, sampled by the core reset
+                                               synchronizer
+   ``reg_rst_n``: maximum delay 1,176 ps,      Asserted asynchronously and released
+   no hold                                     through the ``reg_clk`` synchronizer
+   ``reg_rst_n`` to ``reg_ack``: false path    The acknowledge is cleared asynchronously
+                                               while the reset is asserted, so the host
+                                               sees that edge at any time
+   ``reg_clk`` to ``clk`` registers: maximum   Requests enter two-flop synchronizers, and
+   delay 1,176 ps, no hold                     the configuration is captured only after the
+                                               synchronized request rises
+   ``clk`` to ``reg_clk`` registers: maximum   Status levels enter two-flop synchronizers,
+   delay 1,176 ps, no hold                     and the counters are read only while the
+                                               synchronized BUSY is low
+   ==========================================  ===========================================
+
+3.4 Floorplan
+-------------
+
+The core area is the scan netlist's cell area, plus 10% for the clock tree,
+repair and hold buffers, plus the macros, over the 53% utilization:
+
+    A_core = (1.10 x A_cells,scan + A_macros) / 0.53
+
+The core is then cut at 1.3:1, wider than tall, with a 2.16 um margin to the
+die. For the three-lane netlist of run r01 this gives 13,972 um2 of cells,
+10,534 um2 of macros and a core of 252.02 x 192.24 um. The outline is fixed at
+RTL freeze.
+
+The SRAM macros stand upright in one row along the north edge, found by their
+masters and instance names. From west to east the row holds lane 0, lane 1,
+the centre column and lane 2 (and lane 3 with four lanes). The left macro of
+each lane, which holds the left pixel of a word, is mirrored (MY) so that the
+pins of both macros face a 12 um channel between them. The centre column holds
+the line buffer above the staging memory, both mirrored, with a 12 um channel
+to the east of the line buffer. The space left over is shared equally between
+the groups. Every channel, and any gap under 18 um, is kept for routing by a
+placement blockage, and its rows are cut away, because rows under 14 um beside
+a macro get no tap cells. Rows keep 2 um from every macro. Tap cells stand
+every 25 um, within the kit's 30 um rule.
+
+Every pin is on M5 on the south edge, spread evenly over the stretch of its
+interface as listed below.
+
+.. table:: Pin stretches on the south edge
+
+   ========================================  =====================
+   Ports                                     Share of the die width
+   ========================================  =====================
+   Input stream ``s_axis_*``                 0.04 to 0.37
+   Clocks, resets, register port, test pins  0.38 to 0.62
+   Output stream ``m_axis_*``                0.63 to 0.96
+   ========================================  =====================
+
+3.5 Power grid
+--------------
+
+The grid runs from the rails to the supply pins on M9 as listed below. The M5
+straps cross the SRAMs, whose supply pins are M4 bars over the whole macro.
+M6 and M8 both run east-west, so each M8 strap lies over one pair of M6
+straps, four M6 periods apart, and takes vias from the strap of its own net
+along its whole length. The via arrays on V6 and V8 use a wider cut pitch
+(0.078 and 0.114 um) than the default, which breaks the deck's cut spacing.
+
+.. table:: Power grid
+
+   =====  ============  ==========  =========  ===========================
+   Layer  Direction     Width       Pitch      Role
+   =====  ============  ==========  =========  ===========================
+   M1     east-west     0.018 um    row        Cell rails
+   M2     east-west     0.018 um    row        Cell rails
+   M5     north-south   0.120 um    5.4 um     Straps, SRAM supply
+   M6     east-west     0.288 um    5.4 um     Straps
+   M8     east-west     1.6 um      21.6 um    Mesh
+   M9     north-south   1.6 um      21.6 um    Mesh, block supply pins
+   =====  ============  ==========  =========  ===========================
+
+3.6 Scan
+--------
+
+After the floorplan every plain flop but the synchronizer stages is replaced
+by its scan twin, with ``scan_en`` on its enable. After the first global
+placement the flops are stitched by location. The ``clk`` flops are cut into
+15 slices of equal count from west to east, and each chain runs up the west
+half of its slice and back down the east half, so that it starts and ends
+near the pins. The ``reg_clk`` flops form chain 15. Each chain enters at
+``scan_in[i]`` and leaves through an AND gate with ``test_mode`` to
+``scan_out[i]``. No chain holds a synchronizer stage. The ``SDFH`` cells have
+an inverted output only, so each chain inverts at every stage.
+
+3.7 Placement, clock tree and routing
+-------------------------------------
+
+Placement is timing driven at a target density of 0.62, followed by port
+buffering, design repair and setup repair. The clock tree is built with
+``BUFx24`` at the root and ``BUFx4`` to ``BUFx12`` below, within 30 ps of
+skew, with clock wires estimated on M5. After the tree, the constraints are
+read again so that the port budgets count from the mean arrival, and setup
+and hold are repaired with a 10 ps hold margin at FF. Signals route on M2 to
+M7, clocks on M4 to M7, with 30% of each layer held back in global routing.
+M8 and M9 carry only the supply.
+
+3.8 Checks
+----------
+
+Continuous integration (``make ci``) runs the sign-off checks of the design
+and bench, the flow through placement, the equivalence proof of the placed
+netlist against the RTL, the early sign-off of the placed DEF (constraints and
+taps), and the floorplan check. The floorplan check holds the placed design
+and the flow's settings to the targets below, and must fail on a copy of the
+DEF whose right-hand macro of the first lane is mirrored.
+
+.. table:: Floorplan check
+
+   =====================  ====================================================
+   Item                   Requirement
+   =====================  ====================================================
+   Settings               53%, 1.3:1, 12 um channels, pins on M5 south, 15 + 1
+                          chains, signals on M1 to M7
+   Utilization            Cells, taps and macros over the core, 50% to 56%
+   Aspect                 Core 1.27:1 to 1.33:1, wider than tall
+   SRAM row               Every macro fixed along the north edge, staging
+                          memory under the line buffer, lanes in order
+   Orientation            Left lane macros and centre column MY, right lane
+                          macros R0
+   Channels               12 um between the macros of each lane, each channel
+                          under a placement blockage, no cell in a channel or
+                          a macro halo
+   Pins                   On M5 on the south edge, streams west and east of
+                          the centre, the rest near the centre
+   Scan                   16 chains from ``scan_in`` to ``scan_out`` through a
+                          ``test_mode`` gate, one clock each, core chains
+                          within one flop, every scan flop in one chain, no
+                          synchronizer stage
+   Layers                 No signal wire above M7
+   =====================  ====================================================
+
+3.9 Results
+-----------
+
+The results of the runs so far are listed below. ``runs/runs.csv`` keeps every
+run. Timing rests on typical-only SRAM views and on wires estimated from
+placement, so these figures are estimates.
+
+.. table:: Implementation results
+
+   ============================  ============  ============  ============
+   Figure                        r01 synth     r02 place     r03 tree
+   ============================  ============  ============  ============
+   Cells                         89,031        96,436        --
+   Setup WNS at SS               +1 ps (est.)  +15.8 ps      +6.2 ps
+   Setup TNS at SS               0             0             0
+   Hold WNS at FF                --            --            +10.0 ps
+   Utilization                   --            52.0%         53.0%
+   SLVT instances                7.8%          --            --
+   ============================  ============  ============  ============
