@@ -67,7 +67,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=pyramid",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=back_to_back",
+      "+test=boundary",
+      "+test=skip",
+      "+test=zero_residual",
+      "+test=start_reset",
+      "+test=clear",
+      "+test=power_up"
     ]
   },
   "spec": "doc/specification.rst",
