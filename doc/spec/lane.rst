@@ -83,12 +83,12 @@ The pixel record is laid out as follows.
 
 .. table:: Pixel record
 
-   =========  =====  ====================  =============================================
+   =========  =====  ====================  =================================================
    Bits       Field  Format                Meaning
-   =========  =====  ====================  =============================================
-   [12:0]     a11    unsigned 13           Data term, (gx x gx) >> 1
-   [25:13]    a12    signed 13             Data term, (gx x gy) >> 1
-   [38:26]    a22    unsigned 13           Data term, (gy x gy) >> 1
+   =========  =====  ====================  =================================================
+   [12:0]     a11    unsigned 13           Data term, gx x gx / 2 rounded up, at least 1
+   [25:13]    a12    signed 13             Data term, gx x gy / 2 rounded toward zero
+   [38:26]    a22    unsigned 13           Data term, gy x gy / 2 rounded up, at least 1
    [54:39]    xu     signed 16, Q8.8 px    Flow, horizontal
    [70:55]    xv     signed 16, Q8.8 px    Flow, vertical
    [84:71]    ru     signed 14             Residual, horizontal
@@ -96,7 +96,7 @@ The pixel record is laid out as follows.
    [112:99]   pu     signed 14             Search direction, horizontal
    [126:113]  pv     signed 14             Search direction, vertical
    [127]      0      reserved              Written as 0 by the lane
-   =========  =====  ====================  =============================================
+   =========  =====  ====================  =================================================
 
 The loader writes r in coefficient-pixel units and p = 0. The lane rewrites r and p in units of
 2^-F coefficient-pixels, where F is the lane's scale (section 2.1.6), and keeps the coefficients.
