@@ -242,6 +242,11 @@ module ofe_tb;
     return flow_clamps(case_tiles[tile_first[tag]]);
   endfunction
 
+  task automatic case_tags(output int tags[$]);
+    tags.delete();
+    foreach (tile_first[tag]) tags.push_back(tag);
+  endtask
+
   // ------------------------------------------------------------
   // Sending and expecting
   // ------------------------------------------------------------
@@ -262,18 +267,32 @@ module ofe_tb;
     end
   endtask
 
-  task automatic send_tile(int tag);
-    send_packet(tile_packet_index(tag));
+  // A copy under another tag runs the same tile on another lane
+  task automatic send_tile(int tag, int as_tag = -1);
+    int packet;
+    packet = tile_packet_index(tag);
+    for (int index = 0; index < packet_words[packet]; index++) begin
+      stream_word_t word;
+      word = case_input[packet_first[packet] + index];
+      if (index == 0 && as_tag >= 0) begin
+        word[31:16] = 16'(as_tag);
+      end
+      u_source.push(word);
+    end
   endtask
 
-  task automatic expect_tile(int tag);
+  task automatic expect_tile(int tag, int as_tag = -1);
     beat_t beats[$];
     beats.delete();
     if (!tile_first.exists(tag)) begin
       fail($sformatf("case %s has no expected tile 0x%04x", case_name, tag));
+      return;
     end
     for (int index = 0; index < FLOW_BEATS; index++) begin
       beats.push_back(case_tiles[tile_first[tag] + index]);
+    end
+    if (as_tag >= 0) begin
+      beats[0][31:16] = 16'(as_tag);
     end
     u_sink.expect_tile(beats);
   endtask
@@ -561,27 +580,42 @@ module ofe_tb;
   endtask
 
   // Some tiles of the loaded case in one job, each sent once the one
-  // before has left when one_by_one is set
-  task automatic run_tiles(int tags[$], bit one_by_one, longint limit_cycles);
+  // before has left when one_by_one is set. With copies above 1 every
+  // tile is also sent under new tags, so that it runs on several lanes.
+  task automatic run_tiles(int tags[$], bit one_by_one, longint limit_cycles, int copies = 1);
     logic [31:0] status;
+    logic [31:0] expected_status;
     int clamps;
+    int sent[$];
     configure();
-    set_job_tiles(tags.size());
+    set_job_tiles(tags.size() * copies);
     clear_flags();
-    clamps = 0;
+    clamps          = 0;
+    expected_status = 32'h2;
+    sent.delete();
     foreach (tags[index]) begin
-      expect_tile(tags[index]);
-      clamps = clamps + expected_clamps(tags[index]);
+      for (int copy = 0; copy < copies; copy++) begin
+        int as_tag;
+        as_tag = (copy == 0) ? tags[index] : (16'hC000 | (index << 4) | copy);
+        expect_tile(tags[index], as_tag);
+        sent.push_back(as_tag);
+        clamps = clamps + expected_clamps(tags[index]);
+        if (flow_restarts(case_tiles[tile_first[tags[index]]]) != 0) begin
+          expected_status[STATUS_RESTARTED] = 1'b1;
+        end
+      end
     end
     start_job();
     foreach (tags[index]) begin
-      send_tile(tags[index]);
-      if (one_by_one) begin
-        while (u_sink.tile_outstanding(tags[index])) @(negedge clk);
+      for (int copy = 0; copy < copies; copy++) begin
+        send_tile(tags[index], sent[index * copies + copy]);
+        if (one_by_one) begin
+          while (u_sink.tile_outstanding(sent[index * copies + copy])) @(negedge clk);
+        end
       end
     end
     wait_job_end(limit_cycles, status);
-    check_job_end(tags.size(), clamps, 32'h2, 32'h5F);
+    check_job_end(tags.size() * copies, clamps, expected_status, 32'h7F);
   endtask
 
   // ------------------------------------------------------------
@@ -717,10 +751,48 @@ module ofe_tb;
   // Run: pyramid rows
   // ------------------------------------------------------------
 
+  // The second job holds the last frame row back until the last tile
+  // is leaving, and then refuses the header of the last output packet
+  // for a while. The job must not end while that packet waits in the
+  // output stage.
   task automatic test_pyramid();
+    logic [31:0] status;
+    int last_row;
+    int tiles_before;
+
     run_case("pyramid", 60, 25, 100000);
     if (u_sink.rows_received != case_config[CFG_LEVEL1_ROWS] + case_config[CFG_LEVEL2_ROWS]) begin
       fail($sformatf("%0d pyramid rows checked", u_sink.rows_received));
+    end
+
+    configure();
+    clear_flags();
+    expect_all();
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+    tiles_before         = u_sink.tiles_received;
+    start_job();
+    last_row = -1;
+    for (int packet = 0; packet < packet_first.size(); packet++) begin
+      if (packet_type(input_header(packet)) == FRAME_ROW) last_row = packet;
+    end
+    for (int packet = 0; packet < packet_first.size(); packet++) begin
+      if (packet != last_row) send_packet(packet);
+    end
+    while (!(u_sink.in_packet && u_sink.tiles_received == tiles_before + case_config[CFG_TILE_PACKETS] - 1
+             && packet_type(u_sink.packet[0]) == TILE_FLOW)) begin
+      @(negedge clk);
+    end
+    u_sink.hold_low = 1;
+    send_packet(last_row);
+    clocks(600);
+    u_sink.hold_last_cycles = 400;
+    u_sink.hold_low         = 0;
+    wait_job_end(20000, status);
+    check_job_end(int'(case_config[CFG_TILES_DONE]), int'(case_config[CFG_CLAMP_COUNT]),
+                  case_config[CFG_STATUS], 32'h7F);
+    if (u_sink.hold_last_cycles != 0) begin
+      fail("the last output packet of the held job was never refused");
     end
   endtask
 
@@ -904,6 +976,9 @@ module ofe_tb;
       fail("the clamp tiles of the special case clamp no pixel");
     end
     run_case("special", 80, 10, 60000);
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+    run_tiles('{16'h3100, 16'h3201}, 0, 60000, 3);
   endtask
 
   // ------------------------------------------------------------
@@ -914,6 +989,8 @@ module ofe_tb;
   // START must clear.
 
   task automatic test_skip();
+    int tags[$];
+
     load_case("band");
     foreach (tile_first[tag]) begin
       if (flow_skip_mask(case_tiles[tile_first[tag]]) == 0) begin
@@ -921,12 +998,16 @@ module ofe_tb;
       end
     end
     run_case("band", 100, 0, 40000);
+    case_tags(tags);
+    run_tiles(tags, 0, 60000, 4);
 
     load_case("restart");
     if (!case_config[CFG_STATUS][STATUS_RESTARTED]) begin
       fail("the restart case sets no RESTARTED");
     end
     run_case("restart", 100, 0, 80000);
+    case_tags(tags);
+    run_tiles(tags, 0, 80000, 2);
     run_case("cycles_short", 100, 0, 20000);
   endtask
 

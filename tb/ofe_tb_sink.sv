@@ -23,6 +23,7 @@ module ofe_tb_sink
 
   int      ready_percent   = 100;
   bit      hold_low        = 0;      // forced back-pressure
+  int      hold_last_cycles = 0;     // cycles to refuse the header of the last expected packet
   bit      checking        = 0;      // protocol checks armed after power-up
   int      frame_width     = 640;
   int      frame_height    = 480;
@@ -273,6 +274,9 @@ module ofe_tb_sink
       tready = 1'b0;
     end else if (hold_low) begin
       tready = 1'b0;
+    end else if (hold_last_cycles > 0 && tvalid && tuser && outstanding() == 1) begin
+      tready           = 1'b0;
+      hold_last_cycles = hold_last_cycles - 1;
     end else if (ready_percent >= 100) begin
       tready = 1'b1;
     end else begin
