@@ -18,28 +18,40 @@ lassign $argv design
 if {$design eq "" || ![file readable $design]} {
     verdict "FAIL no netlist or DEF: '$design'"
 }
-set channel [open $design]
-set text [read $channel]
-close $channel
 
 # ------------------------------------------------------------
 # Instances
 # ------------------------------------------------------------
 
-# DEF: every component. Verilog: every statement of the form CELL NAME (,
-# after the header of each module.
+# DEF: every component of the COMPONENTS section, read line by line.
+# Verilog: every statement of the form CELL NAME (, in a flat netlist.
 set masters {}
+set channel [open $design]
 if {[string match *.def $design]} {
-    if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS} $text -> declared body]} {
+    set declared -1
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^COMPONENTS\s+(\d+)\s*;} $line -> declared]} break
+    }
+    if {$declared < 0} {
         verdict "FAIL no COMPONENTS section in $design"
     }
-    foreach {-> master} [regexp -all -inline {\n\s*-\s+\S+\s+(\S+)} $body] {
-        lappend masters $master
+    set ended 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "END COMPONENTS*" $line]} {
+            set ended 1
+            break
+        }
+        if {[regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+            lappend masters $master
+        }
     }
-    if {[llength $masters] != $declared} {
+    close $channel
+    if {!$ended || [llength $masters] != $declared} {
         verdict "FAIL read [llength $masters] components where $design declares $declared"
     }
 } else {
+    set text [read $channel]
+    close $channel
     set modules [regexp -all -inline {\nmodule\s+\w+} "\n$text"]
     if {[llength $modules] != 1} {
         verdict "FAIL $design holds [llength $modules] modules, a flat netlist has one"
