@@ -15,6 +15,10 @@ LANES     ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LIBERTY_LIST = $(foreach vt,$(SYNTH_VT),$(foreach part,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,'$(realpath $(KIT_DIR))/lib/NLDM/asap7sc7p5t_$(part)',)) '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x128.lib', '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x64.lib'
 
+LAYOUT_LEFS = $(realpath $(KIT_DIR))/lef/asap7_tech_1x_201209.lef \
+              $(foreach flavour,R L SL,$(realpath $(KIT_DIR))/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+              $(realpath $(KIT_DIR))/lef/fakeram_256x128.lef $(realpath $(KIT_DIR))/lef/fakeram_256x64.lef
+
 STAGE_INPUTS := flow/settings.tcl flow/setup.tcl constraints/func.sdc $(KIT_DIR)/.ready
 
 .PHONY: all kit synth floorplan grid scan place cts route final \
@@ -77,8 +81,17 @@ $(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl $(STAGE_INPUTS)
 $(BUILD)/5_route.def: $(BUILD)/4_cts.def flow/route.tcl $(STAGE_INPUTS)
 	$(call layout,flow/route.tcl,FLOW_INPUT=$(BUILD)/4_cts.odb,$(BUILD)/5_route.odb,$(BUILD)/5_route.log)
 
-$(BUILD)/6_final.gds: $(BUILD)/5_route.def flow/finish.tcl $(STAGE_INPUTS)
+$(BUILD)/6_final.def: $(BUILD)/5_route.def flow/finish.tcl $(STAGE_INPUTS)
 	$(call layout,flow/finish.tcl,FLOW_INPUT=$(BUILD)/5_route.odb,$(BUILD)/6_final.odb,$(BUILD)/6_final.log)
+
+# The layer map's LEF list is made absolute, so that the stream keeps its vias.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(BUILD)/ofe.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=ofe -rd in_def=$< \
+	    -rd in_files="$(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/ofe.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_final.gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/6_final.gds.log; exit 1; }
 
 # ------------------------------------------------------------
 # Checks

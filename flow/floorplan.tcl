@@ -95,7 +95,9 @@ if {$gap < 0} {
 }
 
 # Macro 0 of each lane is mirrored so that both macros' pins (west edge, M4)
-# face the channel; the centre column faces its channel to the east.
+# face the channel; the centre column faces its channel to the east. The
+# staging memory keeps a small gap below the line buffer, whose M4
+# obstruction would otherwise crowd the wires to its top pins.
 proc place_sram {inst x y orient} {
     global flow
     set x [snap $x $flow(site_width)]
@@ -115,7 +117,7 @@ for {set group 0} {$group <= $lane_count} {incr group} {
         set buffer_height  [expr {double([[[lindex $line_buffer 0] getMaster] getHeight]) / $dbu}]
         set staging_height [expr {double([[[lindex $staging 0] getMaster] getHeight]) / $dbu}]
         set lx [place_sram [lindex $line_buffer 0] $x $sram_y MY]
-        place_sram [lindex $staging 0] $lx [expr {$sram_y - $staging_height}] MY
+        place_sram [lindex $staging 0] $lx [expr {$sram_y - $flow(column_gap) - $staging_height}] MY
         lappend channels [list [expr {$lx + $macro_width}] $sram_y \
                               [expr {$lx + $macro_width + $flow(centre_channel)}] $row_top]
         set x [expr {$lx + $centre_width}]

@@ -39,3 +39,15 @@ check_antennas
 
 write_db $::env(FLOW_OUTPUT)
 write_def [file rootname $::env(FLOW_OUTPUT)].def
+
+# ------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end

@@ -23,6 +23,7 @@ set flow(site_width)         0.054
 set flow(macro_halo)         2.0    ;# rows kept clear around macros, um
 set flow(lane_channel)       12.0   ;# between the two macros of a lane, um
 set flow(centre_channel)     12.0   ;# east of the centre column, um
+set flow(column_gap)         0.96   ;# staging memory below the line buffer, um
 set flow(min_tapped_gap)     18.0   ;# narrower gaps beside macros are blocked, um
 set flow(macro_pin_grid)     0.048  ;# M4 track pitch that the macro pins sit on
 
@@ -85,3 +86,9 @@ set flow(min_layer)          M2
 set flow(max_layer)          M7
 set flow(min_clock_layer)    M4
 set flow(route_adjustment)   0.3    ;# share of each layer's tracks held back in global routing
+
+# ------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------
+
+set flow(fill_cells)         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -140,7 +140,7 @@ foreach inst [concat [lmap {lane pair} $lanes {dict values $pair}] $buffer] {
 }
 lassign [box_um [$buffer getBBox]] buffer_lx buffer_ly buffer_ux buffer_uy
 lassign [box_um [$staging getBBox]] staging_lx staging_ly staging_ux staging_uy
-if {![near $staging_uy $buffer_ly 0.05] || ![near $staging_lx $buffer_lx 0.06]} {
+if {$staging_uy > $buffer_ly + 0.01 || $buffer_ly - $staging_uy > 2.0 || ![near $staging_lx $buffer_lx 0.06]} {
     lappend row_faults "the staging memory is not right below the line buffer"
 }
 verdict sram/row [expr {![llength $row_faults]}] \
