@@ -2,3 +2,5 @@ run,lanes,stage,cells,logic_cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,ut
 r01,3,synthesis,89031,88916,1,0,,,,23057,,r01_first_synthesis.rst
 r02,3,placement,96436,,15.8,0,,,,25171,52.0,r02_first_placement.rst
 r03,3,clock tree,,,6.2,0,10.0,,,25647,53.0,r02_first_placement.rst
+r04a,3,route,,,,,,0,1,,,r04_first_route.rst
+r04b,3,route,106701,,18.8,0,7.8,0,0,25553,53.1,r04_first_route.rst

@@ -438,19 +438,22 @@ verdict scan/chains [expr {![llength $scan_faults]}] \
 # Routing layers
 # ------------------------------------------------------------
 
+# Signal wiring is read from the NETS section of the DEF, where each routed
+# segment names its layer.
 set high_wires {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 7} {
-            lappend high_wires [$net getName]
-            break
-        }
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+set net ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS\s} $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    regexp {^\s*-\s+(\S+)} $line -> net
+    if {[regexp {(ROUTED|NEW|FIXED|COVER)\s+(M8|M9|Pad)\M} $line]} {
+        if {$net ni $high_wires} { lappend high_wires $net }
     }
 }
+close $channel
 verdict layers/signals [expr {![llength $high_wires]}] \
     [expr {[llength $high_wires] ? "[llength $high_wires] nets above M7, such as [lindex $high_wires 0]" : "no signal wire above M7"}]
 
