@@ -68,14 +68,15 @@ if {$coverage < 99.0} {
 # Clock tree
 # ------------------------------------------------------------
 
-# Before the flow has built its tree the clock port drives every sink. An
-# estimated tree of the flow's buffer is then built here, so that the idle
-# figure carries the tree it is most sensitive to. Its buffers take the
-# activity of their gate or of the clock root.
+# Before the flow has built its tree the clock port drives every sink. A
+# tree of the flow's buffers is then estimated here, so that the idle figure
+# carries the tree that it is most sensitive to. Its buffers take the
+# activity of their clock gate or of the clock root.
 set root_sinks [llength [[[$block findBTerm clk] getNet] getITerms]]
 if {$root_sinks > 64} {
-    clock_tree_synthesis -root_buf $flow(cts_buffer) -buf_list $flow(cts_buffer)
-    set tree "estimated here from $root_sinks sinks on the root"
+    set_wire_rc -clock -layer M5
+    clock_tree_synthesis -root_buf $flow(cts_root_buffer) -buf_list $flow(cts_buffers)
+    set tree "estimated from $root_sinks sinks on the clock root"
 } else {
     set tree "the layout's own"
 }
