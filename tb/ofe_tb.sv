@@ -752,9 +752,9 @@ module ofe_tb;
   // ------------------------------------------------------------
 
   // The second job holds the last frame row back until the last tile
-  // is leaving, and then refuses the header of the last output packet
-  // for a while. The job must not end while that packet waits in the
-  // output stage.
+  // is leaving, and then takes only the header of the last output
+  // packet for a while. The job must not end while the rest of that
+  // packet waits in the output stage.
   task automatic test_pyramid();
     logic [31:0] status;
     int last_row;

@@ -23,7 +23,7 @@ module ofe_tb_sink
 
   int      ready_percent   = 100;
   bit      hold_low        = 0;      // forced back-pressure
-  int      hold_last_cycles = 0;     // cycles to refuse the header of the last expected packet
+  int      hold_last_cycles = 0;     // cycles to refuse the beat after the last packet's header
   bit      checking        = 0;      // protocol checks armed after power-up
   int      frame_width     = 640;
   int      frame_height    = 480;
@@ -274,7 +274,7 @@ module ofe_tb_sink
       tready = 1'b0;
     end else if (hold_low) begin
       tready = 1'b0;
-    end else if (hold_last_cycles > 0 && tvalid && tuser && outstanding() == 1) begin
+    end else if (hold_last_cycles > 0 && in_packet && packet.size() == 1 && outstanding() == 1) begin
       tready           = 1'b0;
       hold_last_cycles = hold_last_cycles - 1;
     end else if (ready_percent >= 100) begin

@@ -48,7 +48,10 @@ A run loads the configuration words, the input beats, the tile flow packets and 
 a scenario, writes the configuration registers, clears DONE and ABORT, starts the job, sends the
 input beats and waits for DONE. It then checks the counters and STATUS against the scenario's
 words. Some runs send only chosen tiles of a scenario, found by their tags, and expect only their
-results.
+results. CLAMP_COUNT is then expected to be the sum of their clamp counts, and RESTARTED is expected
+when one of their headers reports a restart. A tile can also be sent again under a new tag, with the
+tag of its expected header changed to match, so that the same tile runs on several lanes in one
+job.
 
 2. Checks
 ---------
@@ -126,7 +129,10 @@ listed below.
                        30% input gaps. Every beat must arrive once and in order.
    ``pyramid``         The pyramid scenario: a 128 x 16 frame with a tile between its       Pyramid
                        rows, 60% ready and 25% input gaps. Every level 1 and level 2 row
-                       is checked.
+                       is checked. A second job holds the last frame row back until the
+                       last tile is leaving, then refuses the header of the last output
+                       packet for 400 cycles. The job must not end while that packet waits
+                       in the output stage.
    ``core_reset``      Four tiles of the special scenario. Three go in whole and the        R5, R6,
                        fourth stops after 40 beats. The first result is stalled after 20    S2
                        beats, then ``rst_n`` falls with the rest of the cut input packet
@@ -148,10 +154,13 @@ listed below.
    ``boundary``        The special scenario: a packet of unknown type, the still tile, the  R3
                        motion boundary tile and two tiles warped beyond the window's
                        margin. CLAMP_COUNT, the tiles' clamp counts and BAD_PACKET are
-                       checked.
+                       checked. A second job runs the boundary tile and a clamped tile
+                       three times each under new tags, so that every lane takes them.
    ``skip``            The band scenario (still textured band, moving band, skipping after  R1
-                       iteration 4) and the restart scenario, whose flat tile restarts CG
-                       and sets RESTARTED.
+                       iteration 4), then the band tile four times under new tags on every
+                       lane. The restart scenario, whose tiles restart CG and set
+                       RESTARTED, then its tiles twice each. A last job must clear
+                       RESTARTED.
    ``zero_residual``   The still tile alone, which must end at once. Then the cycles_short  S1
                        tile at 6 iterations with K = 1 and SKIP_THRESHOLD 0xFFFF, so every
                        row is still in the sampled sweep and the tile ends there. It must
