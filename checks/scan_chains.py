@@ -6,7 +6,8 @@
 """Usage: scan_chains.py NETLIST.v CHAINS_OUT [--record LOG] [--chains N]
 
 Follows each chain from scan_in[i] through scan flops (SI to QN), buffers,
-inverters and the test_mode gate to scan_out[i]. Writes one word a chain for
+inverters and the gate that test_mode (or a buffered copy of it) opens, to
+scan_out[i]. Writes one word a chain for
 the shift simulation (bit 31 the chain's inversion parity, bits 30:0 its
 length) and prints the chains. With --record, the lengths must equal the
 "scan: chain N has M flops" lines of the flow's log.
@@ -89,15 +90,24 @@ def trace(instances, resolve, chain_count):
         for pin, net in pins.items():
             loads[net].append((name, pin))
 
-    # test_mode and its buffered copies enable the scan output gates
-    test_nets = {resolve("test_mode")}
-    frontier = list(test_nets)
+    # test_mode and its copies through buffers and inverter pairs enable the
+    # scan output gates
+    polarity = {resolve("test_mode"): 0}
+    frontier = list(polarity)
     while frontier:
-        for name, pin in loads[frontier.pop()]:
+        net = frontier.pop()
+        for name, pin in loads[net]:
             master, pins = instances[name]
-            if BUFFER.match(master) and pin == "A" and "Y" in pins and pins["Y"] not in test_nets:
-                test_nets.add(pins["Y"])
-                frontier.append(pins["Y"])
+            if pin != "A" or "Y" not in pins or pins["Y"] in polarity:
+                continue
+            if BUFFER.match(master):
+                polarity[pins["Y"]] = polarity[net]
+            elif INVERTER.match(master):
+                polarity[pins["Y"]] = polarity[net] ^ 1
+            else:
+                continue
+            frontier.append(pins["Y"])
+    test_nets = {net for net, inverted in polarity.items() if not inverted}
 
     outputs = {resolve(f"scan_out[{index}]"): index for index in range(chain_count)}
 
