@@ -94,8 +94,11 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
+    set spef [file rootname $::env(CHECK_SUMMARY)].spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted from the routing"
 } else {
     estimate_parasitics -placement
