@@ -261,6 +261,12 @@ module ofe_tb;
     send_words(packet, 0, packet_words[packet]);
   endtask
 
+  task automatic send_beats(beat_t beats[$]);
+    foreach (beats[index]) begin
+      u_source.push({index == beats.size() - 1, index == 0, beats[index]});
+    end
+  endtask
+
   task automatic send_all();
     for (int packet = 0; packet < packet_first.size(); packet++) begin
       send_packet(packet);
@@ -794,6 +800,53 @@ module ofe_tb;
     if (u_sink.hold_last_cycles != 0) begin
       fail("the last output packet of the held job was never refused");
     end
+
+    u_sink.ready_percent = 70;
+    u_source.gap_percent = 20;
+    random_frame(640, 8);
+    random_frame(64, 6);
+  endtask
+
+  // A random frame whose pyramid rows are computed here from the
+  // specification's formula, followed by the still tile of the special
+  // case to end the job
+  task automatic random_frame(int width, int height);
+    logic [31:0] status;
+    int    frame[];
+    int    level1[];
+    int    level2[];
+    beat_t packet[$];
+
+    load_case("special");
+    configure();
+    u_host.write(ADDR_FRAME_SIZE, {6'd0, 10'(height), 6'd0, 10'(width)});
+    u_sink.frame_width  = width;
+    u_sink.frame_height = height;
+    set_job_tiles(1);
+    clear_flags();
+    frame = new[width * height];
+    foreach (frame[index]) frame[index] = $urandom % 256;
+    pyramid_level(frame, width, height, level1);
+    pyramid_level(level1, width / 2, height / 2, level2);
+    for (int row = 0; row < height / 2; row++) begin
+      pyramid_row_packet(1, row, level1, width / 2, packet);
+      u_sink.expect_row(1, packet);
+    end
+    for (int row = 0; row < height / 4; row++) begin
+      pyramid_row_packet(2, row, level2, width / 4, packet);
+      u_sink.expect_row(2, packet);
+    end
+    expect_tile(16'h3000);
+    start_job();
+    for (int row = 0; row < height; row++) begin
+      frame_row_packet(row, frame, width, packet);
+      send_beats(packet);
+    end
+    send_tile(16'h3000);
+    wait_job_end(40000, status);
+    check_job_end(1, expected_clamps(16'h3000), 32'h2, 32'h7F);
+    $display("random %0d x %0d frame: %0d level 1 and %0d level 2 rows checked", width, height, height / 2,
+             height / 4);
   endtask
 
   // ------------------------------------------------------------
@@ -979,6 +1032,89 @@ module ofe_tb;
     u_sink.ready_percent = 100;
     u_source.gap_percent = 0;
     run_tiles('{16'h3100, 16'h3201}, 0, 60000, 3);
+    zero_iteration_tiles();
+  endtask
+
+  // With ITERATIONS = 0 a tile returns its initial flow, so the loader's
+  // upsampling, saturation and clamp count are checked against the
+  // specification's formulas on coarse flow of every size. The tiles are
+  // made here: random coarse flow up to 8, 1 and 128 pixels, the two
+  // extreme values, and no coarse flow with a large displacement.
+  task automatic zero_iteration_tiles();
+    logic [31:0] status;
+    int    count;
+    int    total_clamps;
+    beat_t packets[$];
+    int    lengths[$];
+
+    load_case("special");
+    configure();
+    u_host.write(ADDR_ITERATIONS, 32'd0);
+    count = 6;
+    set_job_tiles(count);
+    clear_flags();
+    total_clamps = 0;
+    packets.delete();
+    lengths.delete();
+    for (int tile = 0; tile < count; tile++) begin
+      int    coarse_u[];
+      int    coarse_v[];
+      int    current[];
+      int    window[];
+      int    range;
+      int    clamps;
+      int    dx;
+      int    dy;
+      beat_t packet[$];
+      beat_t expected[$];
+      coarse_u = new[144];
+      coarse_v = new[144];
+      current  = new[484];
+      window   = new[900];
+      case (tile)
+        0:       range = 2048;
+        1:       range = 256;
+        2:       range = 32768;
+        default: range = 0;
+      endcase
+      foreach (coarse_u[index]) begin
+        if (tile == 3) begin
+          coarse_u[index] = -32768;
+          coarse_v[index] = 32767;
+        end else if (tile == 4) begin
+          coarse_u[index] = 32767;
+          coarse_v[index] = -32768;
+        end else begin
+          coarse_u[index] = $signed($urandom % (2 * range)) - range;
+          coarse_v[index] = $signed($urandom % (2 * range)) - range;
+        end
+      end
+      foreach (current[index]) current[index] = $urandom % 256;
+      foreach (window[index])  window[index]  = $urandom % 256;
+      dx = (tile == 5) ? 9 : $signed($urandom % 7) - 3;
+      dy = (tile == 5) ? -6 : $signed($urandom % 7) - 3;
+      zero_iteration_tile(16'h7000 + tile, tile % 3, dx, dy, tile != 5, coarse_u, coarse_v, current, window,
+                          packet, expected, clamps);
+      u_sink.expect_tile(expected);
+      total_clamps = total_clamps + clamps;
+      foreach (packet[index]) packets.push_back(packet[index]);
+      lengths.push_back(packet.size());
+    end
+    start_job();
+    begin
+      int first;
+      first = 0;
+      foreach (lengths[tile]) begin
+        beat_t packet[$];
+        packet.delete();
+        for (int index = 0; index < lengths[tile]; index++) packet.push_back(packets[first + index]);
+        send_beats(packet);
+        first = first + lengths[tile];
+      end
+    end
+    wait_job_end(40000, status);
+    check_job_end(count, total_clamps, 32'h2, 32'h7F);
+    $display("%0d tiles at 0 iterations checked against the initial flow, %0d pixels clamped", count, total_clamps);
   endtask
 
   // ------------------------------------------------------------
