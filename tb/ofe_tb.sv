@@ -16,6 +16,8 @@ module ofe_tb;
   localparam real REG_PERIOD_NS  = 10.0;
   localparam real REG_PHASE_NS   = 3.7;
   localparam int  TILE_50_CYCLES = 53668;  // tile of 50 iterations with loading, specification
+  localparam int  LOAD_CYCLES    = 1737;   // grant to load_done, smooth coarse flow
+  localparam int  LOAD_MARGIN    = 32;     // staging hand-off, start phase and output stage
 
   real  period_ns = 1.176;
   logic clk       = 1'b0;
@@ -691,9 +693,10 @@ module ofe_tb;
     end
     tile_50 = long_last + 44 * (difference / 4);
     $display("FIGURE tile_cycles_50 %0d", tile_50);
-    if (long_last < model_tile) begin
-      fail($sformatf("tile took %0d cycles from its last input beat, less than the lane's %0d from its start",
-                     long_last, model_tile));
+    $display("FIGURE load_cycles %0d", long_last - model_tile);
+    if (long_last - model_tile < LOAD_CYCLES || long_last - model_tile > LOAD_CYCLES + LOAD_MARGIN) begin
+      fail($sformatf("tile took %0d cycles from its last input beat, the lane's %0d and a load of %0d plus up to %0d",
+                     long_last, model_tile, LOAD_CYCLES, LOAD_MARGIN));
     end
     if (tile_50 > TILE_50_CYCLES) begin
       fail($sformatf("a tile of 50 iterations would take %0d cycles with loading, over the specification's %0d",
@@ -722,6 +725,7 @@ module ofe_tb;
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE cycles %0d", job_last - job_first);
     $display("FIGURE cycles_per_tile %0d", (job_last - job_first) / case_config[CFG_TILES_DONE]);
+    $display("FIGURE frame_rate_fps %0.1f", 850.0e6 * lanes / (1580.0 * tile_50));
 
     // idle window, clock running and no tile loaded
     clocks(200);
