@@ -27,6 +27,7 @@ The stages, their scripts and their results are listed below. Results lie in
    ``place``          ``flow/place.tcl``              ``3_place.odb``, ``.def``, ``.v``
    ``cts``            ``flow/clock_tree.tcl``         ``4_cts.odb``, ``.def``
    ``route``          ``flow/route.tcl``              ``5_route.odb``, ``.def``
+   ``final``          ``flow/finish.tcl``             ``6_final.def``, ``.v``, ``.gds``
    =================  ==============================  ==============================
 
 The flow runs on the run-time platform that ``make kit`` builds. It is a copy
@@ -192,7 +193,9 @@ skew, with clock wires estimated on M5. After the tree, the constraints are
 read again so that the port budgets count from the mean arrival, and setup
 and hold are repaired with a 10 ps hold margin at FF. Signals route on M2 to
 M7, clocks on M4 to M7, with 30% of each layer held back in global routing.
-M8 and M9 carry only the supply.
+Setup and hold are repaired again on global routes. M8 and M9 carry only the
+supply. After routing, the rows are filled with filler cells of each Vt, and
+the layout is streamed to GDS with the kit's cells.
 
 3.8 Checks
 ----------
@@ -233,18 +236,22 @@ DEF whose right-hand macro of the first lane is mirrored.
 -----------
 
 The results of the runs so far are listed below. ``runs/runs.csv`` keeps every
-run. Timing rests on typical-only SRAM views and on wires estimated from
-placement, so these figures are estimates.
+run. Timing rests on typical-only SRAM views, so these figures are estimates.
 
 .. table:: Implementation results
 
-   ============================  ============  ============  ============
-   Figure                        r01 synth     r02 place     r03 tree
-   ============================  ============  ============  ============
-   Cells                         89,031        96,436        --
-   Setup WNS at SS               +1 ps (est.)  +15.8 ps      +6.2 ps
-   Setup TNS at SS               0             0             0
-   Hold WNS at FF                --            --            +10.0 ps
-   Utilization                   --            52.0%         53.0%
-   SLVT instances                7.8%          --            --
-   ============================  ============  ============  ============
+   ==========================  ============  ============  ============  ============
+   Figure                      r01 synth     r02 place     r03 tree      r04b route
+   ==========================  ============  ============  ============  ============
+   Instances (without fill)    89,031        96,436        --            106,701
+   Setup WNS at SS             +1 ps (est.)  +15.8 ps      +6.2 ps       +18.8 ps
+   Setup TNS at SS             0             0             0             0
+   Hold WNS at FF              --            --            +10.0 ps      +7.8 ps
+   Router violations           --            --            --            0
+   Utilization                 --            52.0%         53.0%         53.1%
+   SLVT instances              7.8%          --            --            --
+   ==========================  ============  ============  ============  ============
+
+The routed figures rest on the flow's own extraction. The stream of
+``make final`` holds no SRAM geometry, because the kit ships none for these
+macros.
