@@ -11,6 +11,7 @@ KIT_DIR   := build/kit/asap7
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_VT  := RVT LVT SLVT
 LANES     ?=
+BENCH_CHECKS := lock,design,bench,mutants
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LIBERTY_LIST = $(foreach vt,$(SYNTH_VT),$(foreach part,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,'$(realpath $(KIT_DIR))/lib/NLDM/asap7sc7p5t_$(part)',)) '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x128.lib', '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x64.lib'
@@ -22,7 +23,7 @@ LAYOUT_LEFS = $(realpath $(KIT_DIR))/lef/asap7_tech_1x_201209.lef \
 STAGE_INPUTS := flow/settings.tcl flow/setup.tcl constraints/func.sdc $(KIT_DIR)/.ready
 
 .PHONY: all kit synth floorplan grid scan place cts route final \
-        prove early check-floorplan bench ci signoff clean
+        prove early check-floorplan check-vt check-final picture bench ci signoff clean
 
 all: final
 
@@ -118,12 +119,29 @@ check-floorplan: $(BUILD)/3_place.def
 	grep -q '^FAIL  sram/orientation' $(BUILD)/check_floorplan_fault.log
 	echo "check_floorplan: a mirrored lane macro fails as it should"
 
+# SLVT share of the placed netlist; a limit of 1% must fail
+check-vt: $(BUILD)/3_place.def
+	scripts/count_vt.tcl $(BUILD)/3_place.v
+	! scripts/count_vt.tcl $(BUILD)/3_place.v 1 > /dev/null
+
+# The same targets on the routed design
+check-final: $(BUILD)/6_final.gds
+	KIT_DIR=$(KIT_DIR) CHECK_DEF=$(BUILD)/6_final.def openroad -exit scripts/check_floorplan.tcl \
+	    > $(BUILD)/check_final.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_final.log; exit 1; }
+	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_final.log
+	scripts/count_vt.tcl $(BUILD)/6_final.v
+
+# Picture of the routed layout
+picture: $(BUILD)/6_final.gds
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(BUILD)/6_final.def \
+	    PICTURE_PNG=$(BUILD)/ofe_layout.png openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
 bench:
-	signoff run signoff/ofe.toml --only lock,design,bench
+	signoff run signoff/ofe.toml --only $(BENCH_CHECKS)
 
-ci: bench place prove early check-floorplan
+ci: bench place prove early check-floorplan check-vt
 
-signoff: final
+signoff: final check-final
 	signoff run signoff/ofe.toml
 
 clean:
