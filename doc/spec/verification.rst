@@ -53,6 +53,18 @@ when one of their headers reports a restart. A tile can also be sent again under
 tag of its expected header changed to match, so that the same tile runs on several lanes in one
 job.
 
+Three kinds of expected packets are formed by the testbench from formulas of this specification
+rather than from the model's vectors, so that they hold for inputs that no scenario has:
+
+- A tile run with ITERATIONS = 0 returns its initial flow x0 over the kept block (section 2.1.3).
+  Its x0 and its clamp count follow from the tile loader's upsampling and warp formulas (section
+  2.3.3), for any coarse flow and displacement.
+- The pyramid rows of a frame follow from the builder's sums, rounding and edge rule (section
+  2.3.2), for any frame.
+- A tile whose rows are all still in the sampled sweep ends there (section 2.1.9), so with
+  ITERATIONS above SKIP.K + 1 it returns the model's result for ITERATIONS = SKIP.K + 1 without
+  skipping, with every kept row marked.
+
 2. Checks
 ---------
 
@@ -78,9 +90,9 @@ time and the reason, and ends the run. A run that completes prints ``BENCH PASS`
                           interface document's fields are 0.
    Scoreboard             Each tile flow packet is found by its tag among the expected ones, and
                           its header (all bits but the lane field) and its 64 flow beats equal the
-                          model's. The lane field names a lane below the number seen. Pyramid
-                          rows of each level arrive in row order and equal the model's. Each
-                          expected packet arrives once.
+                          expected packet. The lane field names a lane below the number seen.
+                          Pyramid rows of each level arrive in row order and equal the expected
+                          rows. Each expected packet arrives once.
    Register port          ``reg_ack`` is high for one cycle per access, only after a request,
                           never in the cycle after an acknowledge, never while ``reg_rst_n`` is
                           low and never at the first 5 edges after it rises. A request held over
@@ -120,19 +132,23 @@ listed below.
    ==================  ===================================================================  ========
    ``workload``        The cycles_short and cycles_long tile with skipping off, each sent   R11
                        with its first beat on the same edge modulo 4 after reset, so the
-                       difference of their input-to-output times is four iterations. Then
-                       the workload scenario with ready always high: 12 tiles over every
-                       lane with skipping on, and 16 frame rows. Then 2,000 idle cycles.
-                       Prints the figures of section 5.
+                       difference of their input-to-output times is four iterations. The
+                       time from the tile's last input beat to its lane's start must lie
+                       within 32 cycles above the loader's 1,737. Then the workload
+                       scenario with ready always high, which puts 12 tiles on every lane
+                       with skipping on, and 16 frame rows. Then 2,000 idle cycles. Prints
+                       the figures of section 5.
    ``backpressure``    The workload scenario with ready at random between 5% and 95%,       R10
                        changed every 50 to 450 cycles, stretches of ready held low, and
                        30% input gaps. Every beat must arrive once and in order.
    ``pyramid``         The pyramid scenario: a 128 x 16 frame with a tile between its       Pyramid
                        rows, 60% ready and 25% input gaps. Every level 1 and level 2 row
                        is checked. A second job holds the last frame row back until the
-                       last tile is leaving, then refuses the header of the last output
-                       packet for 400 cycles. The job must not end while that packet waits
-                       in the output stage.
+                       last tile is leaving, then takes only the header of the last output
+                       packet and holds ready low for 400 cycles. The job must not end
+                       while the rest of that packet waits in the output stage. Then a
+                       random 640 x 8 frame and a random 64 x 6 frame, whose rows are
+                       computed by the testbench.
    ``core_reset``      Four tiles of the special scenario. Three go in whole and the        R5, R6,
                        fourth stops after 40 beats. The first result is stalled after 20    S2
                        beats, then ``rst_n`` falls with the rest of the cut input packet
@@ -155,7 +171,11 @@ listed below.
                        motion boundary tile and two tiles warped beyond the window's
                        margin. CLAMP_COUNT, the tiles' clamp counts and BAD_PACKET are
                        checked. A second job runs the boundary tile and a clamped tile
-                       three times each under new tags, so that every lane takes them.
+                       three times each under new tags, so that every lane takes them. A
+                       third job runs six tiles made by the testbench at ITERATIONS = 0,
+                       with random coarse flow of up to 8, 1 and 128 pixels, the two
+                       extreme flows that saturate x0, and no coarse flow with a
+                       displacement of (9, -6).
    ``skip``            The band scenario (still textured band, moving band, skipping after  R1
                        iteration 4), then the band tile four times under new tags on every
                        lane. The restart scenario, whose tiles restart CG and set
@@ -232,7 +252,9 @@ bench check 34 s.
    ==================  ===============  ==========
 
 The workload run prints the figures below. The tile of 50 iterations is the measured tile of 6
-iterations with 44 measured iterations added.
+iterations with 44 measured iterations added, and the frame rate is that tile time shared by the
+lanes seen, at 850 MHz, for the 1,580 tiles of a 640 x 480 frame pair. It is an estimate, because
+it leaves out waits for the loader and the stream.
 
 .. table:: Workload figures (run ``workload``)
 
@@ -243,11 +265,13 @@ iterations with 44 measured iterations added.
                                                                                    lane model 996
    Tile of 6 iterations, last input beat to last   ``tile_cycles``       8,870     lane model 7,122
    output beat                                                                     from its start
+   Last input beat to lane start, level-0 tile     ``load_cycles``       1,748     loader 1,737
    Tile of 50 iterations with loading              ``tile_cycles_50``    52,694    53,668
    Workload tiles                                  ``tiles``             12
    Lanes seen                                      ``lanes``             3
    Workload job, cycles                            ``cycles``            40,436
    Workload cycles per tile                        ``cycles_per_tile``   3,369
+   Frame rate at 50 iterations, 1,580 tiles        ``frame_rate_fps``    30.6      30 needed
    ==============================================  ====================  ========  =================
 
 The run also prints ``busy_from_ns`` and ``busy_to_ns`` around the workload job and
@@ -266,8 +290,8 @@ The following are not checked by the testbench:
   ``back_to_back`` run sees one lane take every tile sent while all are idle.
 - Cycle timing beyond the figures of section 5. The time from a tile's last input beat to its
   lane's start is not compared with a count of its own.
-- Frame sizes other than 128 x 16, the default configuration, and ``+period_ns`` other than
-  1.176 ns.
+- Frames other than 128 x 16, 640 x 8 and 64 x 6, taller frames in particular, the configuration
+  at its reset values, and ``+period_ns`` other than 1.176 ns.
 - A register reset while a START or CLEAR is pending, a clear accepted in the cycle in which a job
   completes, the saturation of CLAMP_COUNT, and TILES_DONE read in the cycles right after a core
   reset, which the control section gives as a known limit.
