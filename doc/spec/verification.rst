@@ -227,9 +227,11 @@ from tests/cases/. The testbench writes no file.
 5. Results
 ----------
 
-All twelve runs pass on the RTL. The run times below were measured on the binary that the sign-off
-command builds (``-O1``), one run at a time. The build itself took 25 s on two cores, and the whole
-bench check 34 s.
+All twelve runs pass on the RTL, also from seeds 2 to 9 of the simulator's random generator. The
+run times below were measured on the binary that the sign-off command builds (``-O1``), one run at
+a time on a machine with a load average of 17. The runs take 2.5 s together, against the 40 s
+allowed for all of them. The sign-off command's bench check took 119 s on that machine, almost all
+of it to compile the simulation model on two cores.
 
 .. table:: Run times
 
@@ -237,18 +239,18 @@ bench check 34 s.
    Run                 Simulated time   Wall time
    ==================  ===============  ==========
    ``workload``        69 us            0.40 s
-   ``backpressure``    48 us            0.35 s
-   ``pyramid``         7 us             0.04 s
-   ``core_reset``      25 us            0.26 s
-   ``reg_reset``       16 us            0.06 s
-   ``back_to_back``    37 us            0.12 s
-   ``boundary``        17 us            0.07 s
-   ``skip``            41 us            0.11 s
-   ``zero_residual``   12 us            0.03 s
-   ``start_reset``     22 us            0.04 s
-   ``clear``           21 us            0.05 s
-   ``power_up``        11 us            0.03 s
-   Total               326 us           1.56 s
+   ``backpressure``    48 us            0.31 s
+   ``pyramid``         26 us            0.15 s
+   ``core_reset``      25 us            0.16 s
+   ``reg_reset``       16 us            0.11 s
+   ``back_to_back``    37 us            0.11 s
+   ``boundary``        55 us            0.36 s
+   ``skip``            114 us           0.64 s
+   ``zero_residual``   12 us            0.06 s
+   ``start_reset``     21 us            0.08 s
+   ``clear``           21 us            0.09 s
+   ``power_up``        11 us            0.05 s
+   Total               455 us           2.52 s
    ==================  ===============  ==========
 
 The workload run prints the figures below. The tile of 50 iterations is the measured tile of 6
