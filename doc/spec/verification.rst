@@ -279,6 +279,16 @@ it leaves out waits for the loader and the stream.
 The run also prints ``busy_from_ns`` and ``busy_to_ns`` around the workload job and
 ``idle_from_ns`` and ``idle_to_ns`` around its idle window, for the power windows.
 
+The sign-off command's mutant check caught 25 of the 30 mutants drawn over all modules, short of
+the 26 required, and 17 of the 20 drawn in control logic, above the 14 required. Three survivors
+change no output. Two hold a clock gate open, and one inverts bit 4 of a pyramid sum, which the
+rounding (sum + 128) >> 8 never shows, as an exhaustive check of all 16-bit sums confirms. Their
+proofs do not finish on the whole block, so they stand as an open item of the testbench. The other
+survivors are reached only by rare operands (a beta overflow with a product of exactly 2^18, a lane
+left selected between loads without a write), or by inputs that no scenario has yet: a lane's scale
+change over many iterations, skipped rows between kept rows on the third lane, and an initial flow
+that changes from column to column at the tile's left edge, which only the initial residual shows.
+
 6. What is not checked
 ----------------------
 
