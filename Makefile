@@ -23,7 +23,7 @@ LAYOUT_LEFS = $(realpath $(KIT_DIR))/lef/asap7_tech_1x_201209.lef \
 STAGE_INPUTS := flow/settings.tcl flow/setup.tcl constraints/func.sdc $(KIT_DIR)/.ready
 
 .PHONY: all kit synth floorplan grid scan place cts route final \
-        prove early check-floorplan check-vt check-final picture bench ci signoff clean
+        prove early check-floorplan check-vt check-final picture views bench ci signoff clean
 
 all: final
 
@@ -130,6 +130,26 @@ check-final: $(BUILD)/6_final.gds
 	    > $(BUILD)/check_final.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_final.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_final.log
 	scripts/count_vt.tcl $(BUILD)/6_final.v
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+VIEW_DIR := $(BUILD)/views
+
+views: $(VIEW_DIR)/ofe_SS.lib $(VIEW_DIR)/ofe_TT.lib $(VIEW_DIR)/ofe_FF.lib
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v constraints/func.sdc constraints/scan.sdc $(VIEW_DIR)/
+
+$(VIEW_DIR)/func_views.sdc: constraints/func.sdc
+	mkdir -p $(VIEW_DIR)
+	sed -e '/^set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/ofe_%.lib: $(BUILD)/6_final.gds $(VIEW_DIR)/func_views.sdc flow/views.tcl
+	$(call layout,flow/views.tcl,FLOW_INPUT=$(BUILD)/6_final.odb VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/func_views.sdc,$@,$(VIEW_DIR)/ofe_$*.log)
+
+# ------------------------------------------------------------
+# Checks of the routed design
+# ------------------------------------------------------------
 
 # Picture of the routed layout
 picture: $(BUILD)/6_final.gds
