@@ -52,9 +52,7 @@ module ofe #(
   logic reg_boundary_rst_n;
   logic reg_core_rst_n;
 
-  ofe_reset_sync #(
-    .ASYNC_ASSERT (1'b0)
-  ) u_core_reset_sync (
+  ofe_reset_sync u_core_reset_sync (
     .clk              (clk),
     .test_mode        (test_mode),
     .raw_reset_n      (rst_n),
@@ -62,9 +60,7 @@ module ofe #(
     .reset_n          (core_rst_n)
   );
 
-  ofe_reset_sync #(
-    .ASYNC_ASSERT (1'b1)
-  ) u_reg_reset_sync (
+  ofe_reset_sync u_reg_reset_sync (
     .clk              (reg_clk),
     .test_mode        (test_mode),
     .raw_reset_n      (reg_rst_n),
@@ -114,6 +110,7 @@ module ofe #(
   ofe_reg_port u_reg_port (
     .clk          (reg_clk),
     .rst_n        (reg_boundary_rst_n),
+    .reset_pin_n  (reg_rst_n),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
@@ -129,6 +126,7 @@ module ofe #(
   ofe_regs u_regs (
     .clk              (reg_clk),
     .rst_n            (reg_core_rst_n),
+    .reset_pin_n      (reg_rst_n),
     .write_strobe     (register_write),
     .address          (register_address),
     .write_data       (register_write_data),

@@ -6,6 +6,7 @@
 module ofe_reg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_pin_n,
 
   // Register port
   input  logic        reg_req,
@@ -60,9 +61,9 @@ module ofe_reg_port (
     end
   end
 
-  // The synchronized reset is asserted asynchronously, so the acknowledge
-  // falls as soon as the reset pin does.
-  assign reg_ack = ack_hold & rst_n;
+  // The synchronized reset reaches the port two cycles after the pin, so
+  // the pin itself clears the acknowledge at once. It feeds no flop.
+  assign reg_ack = ack_hold & reset_pin_n;
 
   // ------------------------------------------------------------
   // Write at the end of the acknowledge cycle

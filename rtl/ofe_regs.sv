@@ -6,6 +6,7 @@
 module ofe_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_pin_n,
 
   // Register port
   input  logic        write_strobe,
@@ -178,13 +179,19 @@ module ofe_regs (
   assign status      = {bad_packet_sync, restarted_sync, clear_pending, start_pending,
                         abort_sync, status_done, busy_sync};
 
+  logic irq_level;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reg_irq <= 1'b0;
+      irq_level <= 1'b0;
     end else begin
-      reg_irq <= (status_done & irq_enable[0]) | (abort_sync & irq_enable[1]);
+      irq_level <= (status_done & irq_enable[0]) | (abort_sync & irq_enable[1]);
     end
   end
+
+  // The synchronized reset clears IRQ_ENABLE two cycles after the pin, so
+  // the pin itself holds the interrupt low meanwhile. It feeds no flop.
+  assign reg_irq = irq_level & reset_pin_n;
 
   // ------------------------------------------------------------
   // Job counters

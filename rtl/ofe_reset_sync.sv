@@ -3,9 +3,7 @@
 // Reset synchronizer with test-mode bypass
 // ============================================================
 
-module ofe_reset_sync #(
-  parameter bit ASYNC_ASSERT = 1'b0
-) (
+module ofe_reset_sync (
   input  logic clk,
   input  logic test_mode,
   input  logic raw_reset_n,
@@ -21,35 +19,19 @@ module ofe_reset_sync #(
   // Synchronizer
   // ------------------------------------------------------------
 
-  if (ASYNC_ASSERT) begin : g_async_assert
+  // The raw reset is sampled like any other asynchronous level, so both
+  // its assertion and its release reach the logic on clock edges. No
+  // scan flop has an asynchronous clear, so the logic takes its reset
+  // through the data pins, which an unsynchronized assertion would reach
+  // at any point of the cycle.
+  always_ff @(posedge clk) begin
+    first_stage  <= raw_reset_n;
+    second_stage <= first_stage;
+  end
 
-    always_ff @(posedge clk or negedge raw_reset_n) begin
-      if (!raw_reset_n) begin
-        first_stage  <= 1'b0;
-        second_stage <= 1'b0;
-      end else begin
-        first_stage  <= 1'b1;
-        second_stage <= first_stage;
-      end
-    end
-
-    assign third_stage = second_stage;
-
-  end else begin : g_sync_assert
-
-    // The raw reset is sampled like any other asynchronous level, so both
-    // its assertion and its release reach the logic on clock edges and no
-    // handshake can change between edges.
-    always_ff @(posedge clk) begin
-      first_stage  <= raw_reset_n;
-      second_stage <= first_stage;
-    end
-
-    // Core reset one cycle behind the boundary registers
-    always_ff @(posedge clk) begin
-      third_stage <= second_stage;
-    end
-
+  // Logic reset one cycle behind the boundary registers
+  always_ff @(posedge clk) begin
+    third_stage <= second_stage;
   end
 
   // ------------------------------------------------------------
