@@ -245,8 +245,11 @@ ABORT is also set by the power-up reset. Because ``IRQ_ENABLE`` resets to 0, thi
 5.2 Register reset
 ------------------
 
-``reg_rst_n`` is asserted asynchronously and released through a ``reg_clk`` synchronizer. While it is
-low, and for at least 4 ``reg_clk`` cycles after its release, ``reg_ack`` stays low. The earliest
+``reg_rst_n`` may fall and rise at any time. The pin itself holds ``reg_ack`` and ``reg_irq`` low at
+once, and the register-side logic takes the reset through a ``reg_clk`` synchronizer for both
+assertion and release, two to three cycles later. While the pin is low, and for at least 4
+``reg_clk`` cycles after its release, ``reg_ack`` stays low. An access whose acknowledge cycle is cut
+by the falling pin may or may not take effect. The earliest
 acknowledge falls in the cycle after the sixth ``reg_clk`` edge that follows the release. The configuration
 registers and ``IRQ_ENABLE`` return to their reset values and any pending handshake on the register
 side is abandoned. A running job finishes with the configuration it captured. Once the window ends

@@ -65,7 +65,8 @@ listed below.
    ======================  ==========  ==============================================================
    ``boundary_rst_n``      clk         ``s_axis_tready`` and ``m_axis_tvalid``; opens the clock gates
    ``core_rst_n``          clk         every other core register; opens the clock gates
-   ``reg_core_rst_n``      reg_clk     the register file and the register port
+   ``reg_boundary_rst_n``  reg_clk     the register port
+   ``reg_core_rst_n``      reg_clk     the register file
    ======================  ==========  ==============================================================
 
 ``rst_n`` is synchronized for assertion as well as release, by two flops that sample the pin like
@@ -79,13 +80,13 @@ is accepted or offered while that logic is in reset. A beat taken at edge 3 was 
 reset and belongs to the traffic that the reset drops. ``rst_n`` must stay low for at least 8
 ``clk`` cycles, which gives at least 8 edges at which the core is reset with every gate open.
 
-``reg_rst_n`` is asserted asynchronously. It clears both synchronizer flops at once and is released
-through them on ``reg_clk``. Only these two flops have an asynchronous reset, and they are not on a
-scan chain. ``reg_ack`` is the acknowledge register gated by the synchronizer output, so it falls
-as soon as the pin does. After the synchronized release the register port waits three more cycles
-before it accepts an access. When the pin rises between edges 0 and 1 of ``reg_clk``, the first
-acknowledge can be high in the cycle after edge 6, so ``reg_ack`` stays low for at least 5 cycles
-after the release.
+``reg_rst_n`` is synchronized in the same way, so the register file and the register port take
+its assertion and its release on ``reg_clk`` edges, two and three cycles after the pin. The pin
+itself gates ``reg_ack`` and ``reg_irq`` after their registers, so both fall as soon as it does. It
+feeds no flop. After the synchronized release the register port waits three more cycles before it
+accepts an access. When the pin rises between edges 0 and 1 of ``reg_clk``, the first acknowledge
+can be high in the cycle after edge 6, so ``reg_ack`` stays low for at least 5 cycles after the
+release. An access whose acknowledge cycle is cut by the falling pin may or may not take effect.
 
 The effect of each reset alone is given below.
 
