@@ -128,7 +128,7 @@ module ofe_scan_tb;
         if (edge_count >= chain_length[chain]) begin
           logic expected;
           expected = pattern[chain][edge_count - chain_length[chain]] ^ chain_inverts[chain];
-          if (seen === expected) matched[chain]++;
+          if (matched[chain] >= 0 && seen === expected) matched[chain]++;
           else if (matched[chain] >= 0) begin
             fail($sformatf("chain %0d: shift %0d gave %b, expected %b", chain, edge_count, seen, expected));
             matched[chain] = -1;
