@@ -279,6 +279,10 @@ it leaves out waits for the loader and the stream.
 The run also prints ``busy_from_ns`` and ``busy_to_ns`` around the workload job and
 ``idle_from_ns`` and ``idle_to_ns`` around its idle window, for the power windows.
 
+The sign-off command's gate-level check passed all twelve runs on the synthesized netlist and on
+the final netlist of the flow's first route, each from three random starts and from all ones. One
+start of the twelve runs took 35 s on the synthesized netlist and 55 s on the final one.
+
 The sign-off command's mutant check caught 25 of the 30 mutants drawn over all modules, short of
 the 26 required, and 17 of the 20 drawn in control logic, above the 14 required. Three survivors
 change no output. Two hold a clock gate open, and one inverts bit 4 of a pyramid sum, which the
