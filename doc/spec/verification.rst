@@ -3,8 +3,8 @@ Verification
 
 The block is verified by one self-checking top-level testbench, ``ofe_tb``, written from the
 interface document and this specification without reference to the RTL's internals. It drives the
-ports of ``ofe`` only, compares every output packet with the engine model's vectors, and checks the
-stream, register and reset rules at every cycle. The sign-off command builds it in the simulator and
+ports of ``ofe`` only, compares every output packet with an expected one, mostly from the engine
+model's vectors, and checks the stream, register and reset rules at every cycle. The sign-off command builds it in the simulator and
 runs it once for each run listed in section 3, on the RTL and on the netlists.
 
 1. Structure
@@ -104,8 +104,9 @@ time and the reason, and ends the run. A run that completes prints ``BENCH PASS`
                           ``reg_irq`` equals (DONE and ``IRQ_ENABLE[0]``) or (ABORT and
                           ``IRQ_ENABLE[1]``) of the value read.
    Job                    At DONE every input beat has been taken and every expected output has
-                          arrived. STATUS, TILES_DONE and CLAMP_COUNT equal the model's.
-                          TILES_DONE read while BUSY holds the previous job's count.
+                          arrived. STATUS, TILES_DONE and CLAMP_COUNT equal the expected ones.
+                          TILES_DONE and CLAMP_COUNT read while BUSY hold the previous job's
+                          counts.
    Start                  Once a START stops being pending, BUSY reads 1 and DONE reads 0.
    Test pins              ``scan_out`` is 0 while ``test_mode`` is low.
    Power-up               No control output (``s_axis_tready``, ``m_axis_tvalid``, ``reg_ack``,
@@ -162,7 +163,8 @@ listed below.
                        falls with a STATUS read held over it, which must be acknowledged
                        after the sixth edge and show BUSY alone. The configuration reads
                        its reset values. ITERATIONS and JOB_TILES are then written and a
-                       START is written while BUSY. The job must finish with its captured
+                       START is written while BUSY, and a second START is cut by another
+                       register reset while pending. The job must finish with its captured
                        configuration, and no second job may start.
    ``back_to_back``    Four workload tiles (band, still, translate, coarsest), each sent    R2
                        once the one before has left, so the lowest idle lane takes all
@@ -184,23 +186,24 @@ listed below.
    ``zero_residual``   The still tile alone, which must end at once. Then the cycles_short  S1
                        tile at 6 iterations with K = 1 and SKIP_THRESHOLD 0xFFFF, so every
                        row is still in the sampled sweep and the tile ends there. It must
-                       return the flow and iteration count of the same tile at 2 iteration
-                       without skipping, with every kept row marked in its header.
+                       return the flow and iteration count of the same tile at 2
+                       iterations without skipping, with every kept row marked in its
+                       header.
    ``start_reset``     A START written while the core is in reset, then ten STARTs each     S3
-                       followed by a core reset 0.3 to 26.4 ns after the write begins, whi
-                       covers the request before, during and after its crossing. No job ma
-                       start by itself afterwards, and every handshake must complete. A
-                       normal job follows.
-   ``clear``           The abort interrupt from the power-up reset, CLEAR (twice, the seco  S4
-                       while pending), a job with a packet of unknown type, a START with
-                       DONE still set read at once while START_PENDING, START and CLEAR in
-                       one write, two reads back to back, a register reset that must drop
-                       ``reg_irq`` and keep DONE, and a core reset that must raise it agai
-                       through ABORT.
+                       followed by a core reset 0.3 to 26.4 ns after the write begins,
+                       which covers the request before, during and after its crossing. No
+                       job may start by itself afterwards, and every handshake must
+                       complete. A normal job follows.
+   ``clear``           The abort interrupt from the power-up reset, CLEAR (twice, the       S4
+                       second while pending), a job with a packet of unknown type, a START
+                       with DONE still set read at once while START_PENDING, START and
+                       CLEAR in one write, two reads back to back, a register reset that
+                       must drop ``reg_irq`` and keep DONE, and a core reset that must
+                       raise it again through ABORT.
    ``power_up``        Reset values, ID, every writable bit of every register, writes to    R4, R5
                        read-only and unmapped addresses, input offered while idle, each
-                       reset alone while idle, and a second power-up with the register sid
-                       released first. A job runs in between.
+                       reset alone while idle, and a second power-up with the register
+                       side released first. A job runs in between.
    ==================  ===================================================================  ========
 
 The review findings are those of the design review document. R7 is covered by the assertions of
@@ -304,11 +307,10 @@ The following are not checked by the testbench:
   checked.
 - The order of tile results between lanes, which is free, and the choice of lane, except that the
   ``back_to_back`` run sees one lane take every tile sent while all are idle.
-- Cycle timing beyond the figures of section 5. The time from a tile's last input beat to its
-  lane's start is not compared with a count of its own.
+- Cycle timing beyond the figures of section 5, which come from one level-0 tile.
 - Frames other than 128 x 16, 640 x 8 and 64 x 6, taller frames in particular, the configuration
   at its reset values, and ``+period_ns`` other than 1.176 ns.
-- A register reset while a START or CLEAR is pending, a clear accepted in the cycle in which a job
+- A register reset while a CLEAR is pending, a clear accepted in the cycle in which a job
   completes, the saturation of CLAMP_COUNT, and TILES_DONE read in the cycles right after a core
   reset, which the control section gives as a known limit.
 - The input parser's discard after a core reset is seen only for the rest of a tile packet.
