@@ -4,8 +4,9 @@ Verification
 The block is verified by one self-checking top-level testbench, ``ofe_tb``, written from the
 interface document and this specification without reference to the RTL's internals. It drives the
 ports of ``ofe`` only, compares every output packet with an expected one, mostly from the engine
-model's vectors, and checks the stream, register and reset rules at every cycle. The sign-off command builds it in the simulator and
-runs it once for each run listed in section 3, on the RTL and on the netlists.
+model's vectors, and checks the stream, register and reset rules at every cycle. The sign-off
+command builds it in the simulator and runs it once for each run listed in section 3, on the RTL and
+on the netlists.
 
 1. Structure
 ------------
