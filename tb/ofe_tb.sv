@@ -205,6 +205,10 @@ module ofe_tb;
       if (case_input[index][129]) begin
         packet_first.push_back(first);
         packet_words.push_back(index - first + 1);
+        if (packet_type(case_input[first][127:0]) == TILE
+            && index - first + 1 != (case_input[first][6] ? TILE_COARSE_BEATS : TILE_BEATS)) begin
+          fail($sformatf("case %s: tile packet at beat %0d has %0d beats", name, first, index - first + 1));
+        end
       end
     end
 
@@ -1289,7 +1293,7 @@ module ofe_tb;
     u_source.push({2'b10, 128'hAA});
     send_all();
     wait_job_end(20000, status);
-    check_job_end(1, int'(case_config[CFG_CLAMP_COUNT]), case_config[CFG_STATUS] | 32'h40, 32'h7F);
+    check_job_end(1, int'(case_config[CFG_CLAMP_COUNT]), case_config[CFG_STATUS] | (1 << STATUS_BAD_PACKET), 32'h7F);
     if (reg_irq !== 1'b1) fail("reg_irq low with DONE and its interrupt enabled");
 
     // START with DONE still set: DONE reads 0 while the start is pending

@@ -34,7 +34,6 @@ module ofe_tb_reg_host
   bit      previous_req      = 0;
   longint  accesses          = 0;
   int      last_ack_release  = 0;        // release_edges at the last acknowledge
-  int      pending_reads     = 0;
   logic [1:0] irq_enable     = 2'b00;    // IRQ_ENABLE as last written
 
   initial begin
@@ -209,11 +208,8 @@ module ofe_tb_reg_host
     if (status[31:7] != '0) begin
       fail($sformatf("STATUS 0x%08x has bits above BAD_PACKET set", status));
     end
-    if (status[STATUS_START_PENDING]) begin
-      pending_reads = pending_reads + 1;
-      if (status[STATUS_DONE]) begin
-        fail($sformatf("STATUS 0x%02x shows DONE while START_PENDING", status));
-      end
+    if (status[STATUS_START_PENDING] && status[STATUS_DONE]) begin
+      fail($sformatf("STATUS 0x%02x shows DONE while START_PENDING", status));
     end
   endfunction
 

@@ -40,7 +40,6 @@ module ofe_tb_sink
   int      tiles_received   = 0;
   int      rows_received    = 0;
   int      clamps_received  = 0;
-  int      restarts_received = 0;
   int      highest_lane     = -1;
 
   // ------------------------------------------------------------
@@ -153,7 +152,6 @@ module ofe_tb_sink
     if (lane > highest_lane) highest_lane = lane;
     tiles_received    = tiles_received + 1;
     clamps_received   = clamps_received + flow_clamps(beats[0]);
-    restarts_received = restarts_received + flow_restarts(beats[0]);
   endtask
 
   task automatic check_row(beat_t beats[$]);
@@ -166,6 +164,9 @@ module ofe_tb_sink
     row   = pyramid_row_index(beats[0]);
     if (level != 1 && level != 2) begin
       fail($sformatf("pyramid row with level %0d (header %h)", level, beats[0]));
+    end
+    if (row >= (frame_height >> level)) begin
+      fail($sformatf("level %0d pyramid row %0d of a frame %0d rows high", level, row, frame_height));
     end
     if (pyramid_unused_bits(beats[0]) != '0) begin
       fail($sformatf("pyramid row header has unused bits set: %h", beats[0]));
