@@ -10,14 +10,19 @@ module ofe_tb;
   import ofe_tb_pkg::*;
 
   // ------------------------------------------------------------
+  // Cycle counts of the specification
+  // ------------------------------------------------------------
+
+  localparam int TILE_50_CYCLES = 53668;   // tile of 50 iterations with loading
+  localparam int LOAD_CYCLES    = 1737;    // grant to load_done, smooth coarse flow
+  localparam int LOAD_MARGIN    = 32;      // staging hand-off, start phase and output stage
+
+  // ------------------------------------------------------------
   // Clocks and resets
   // ------------------------------------------------------------
 
-  localparam real REG_PERIOD_NS  = 10.0;
-  localparam real REG_PHASE_NS   = 3.7;
-  localparam int  TILE_50_CYCLES = 53668;  // tile of 50 iterations with loading, specification
-  localparam int  LOAD_CYCLES    = 1737;   // grant to load_done, smooth coarse flow
-  localparam int  LOAD_MARGIN    = 32;     // staging hand-off, start phase and output stage
+  localparam real REG_PERIOD_NS = 10.0;
+  localparam real REG_PHASE_NS  = 3.7;
 
   real  period_ns = 1.176;
   logic clk       = 1'b0;
