@@ -180,7 +180,8 @@ Software writes the configuration registers while the engine is idle and then wr
 the configuration when it sees the request, sets BUSY, clears DONE, TILES_DONE, CLAMP_COUNT,
 RESTARTED and BAD_PACKET, and opens the input stream. The job ends when ``JOB_TILES`` tile packets have been sent
 on the output stream and no pyramid row is pending. BUSY then falls and DONE is set. DONE and ABORT
-are sticky until software writes ``CTRL.CLEAR``, which crosses by a second four-phase handshake.
+are sticky. Software clears both by writing ``CTRL.CLEAR``, which crosses by a second four-phase
+handshake, and an accepted START also clears DONE.
 The core takes a START or a CLEAR only on a rising edge of its synchronized request, after the
 request has been seen low since the last core reset. A START is taken only while the engine is
 idle, and an accepted CLEAR clears DONE and ABORT. A request that is not taken is still
