@@ -1,0 +1,255 @@
+Project Checks
+==============
+
+The sign-off command judges the testbench, equivalence, timing, layout and power grid of the block.
+Four targets of the specification lie outside it: no control output may be unknown after reset,
+every scan chain must shift, SLVT cells may make up at most 28% of the instances, and idle
+standard-cell power may reach at most 15% of full load. The project checks these with its own
+scripts, which are described here.
+
+Each check prints one line that starts with ``CHECK`` and the check's name, followed by PASS or
+FAIL and the measured figure, and it exits non-zero when it fails. A missing input, a tool that
+stops, a report section that is absent or a line that the script can't read makes the check fail.
+No check passes by skipping a step.
+
+1. Checks
+---------
+
+The checks, the designs that they read and their scripts are listed below. The scripts that run the
+simulator lie in ``tools/checks/``. Everything else lies in ``checks/``.
+
+.. table:: Project checks
+
+   ==============  ==============================  ======================  ===================================
+   Check           Pass condition                  Design checked          Scripts
+   ==============  ==============================  ======================  ===================================
+   ``fourstate``   No control output unknown       RTL and the final       ``checks/ofe_fourstate_tb.sv``,
+                   after reset, one register       netlist                 ``checks/cell_models.py``,
+                   read and two short packets                              ``tools/checks/fourstate.sh``
+                   behave
+   ``scan_shift``  Each of the 16 chains returns   Stitched netlist,       ``checks/scan_chains.py``,
+                   its pattern after exactly its   placed or final         ``checks/ofe_scan_tb.sv``,
+                   length, with its inversions                             ``tools/checks/scan_shift.sh``
+   ``slvt_share``  SLVT cells at most 28% of the   Final netlist or DEF    ``checks/slvt_share.tcl``
+                   standard cells
+   ``idle_power``  Idle standard-cell power at     Routed design, or the   ``checks/ofe_power_tb.sv``,
+                   most 15% of the workload's,     placed design before    ``checks/power.tcl``,
+                   clock tree included             routing                 ``checks/idle_ratio.py``,
+                                                                           ``tools/checks/idle_power.sh``
+   ==============  ==============================  ======================  ===================================
+
+A netlist is simulated with the kit's cell models, without timing. ``checks/cell_models.py`` writes
+a run-time copy of them in the check's build folder, with the RVT models repeated under the LVT and
+SLVT names, because the kit ships the RVT models only. The copy replaces the clock gate cells with
+the model of section 2.2. A DEF is first written out as a flat netlist by OpenROAD
+(``checks/def_netlist.tcl``).
+
+2. Four-state Power-up Simulation
+---------------------------------
+
+2.1 Sequence
+~~~~~~~~~~~~
+
+The testbench ``ofe_fourstate_tb`` starts the design with every register, memory word and clock
+gate latch unknown, as at power-up. The core clock runs at 1.176 ns and the register clock at 10 ns.
+Both resets are asserted at time 0. ``rst_n`` is released after exactly 8 ``clk`` edges and
+``reg_rst_n`` after 8 ``reg_clk`` edges, the specification's minimum. From the third ``clk`` edge of
+the reset on, ``s_axis_tready`` and ``m_axis_tvalid`` must read 0.
+
+Once both resets have settled for 8 cycles, the testbench reads ID and STATUS, configures a 64 x 64
+frame, writes START and waits for BUSY. It then sends a two-beat packet of the unknown type 15 and a
+frame row of four beats, waits 400 cycles and reads STATUS, which must show BUSY and BAD_PACKET.
+Last it applies a core reset alone, again for 8 edges, and STATUS must then show ABORT and no
+BUSY. ID must read ``0x0FE10100``.
+
+Throughout, at every falling edge after the resets, none of ``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tuser``, ``m_axis_tlast`` and ``scan_out`` on ``clk``, or ``reg_ack`` and ``reg_irq`` on
+``reg_clk``, may be unknown.
+
+2.2 Clock gate model
+~~~~~~~~~~~~~~~~~~~~
+
+Each run is made twice, once for each start of the clock gate latches:
+
+- Closed start (``+gate_start=closed``). Every latch starts closed and opens only on an enable that
+  is known to be 1. An unknown enable therefore stands for the power-up state that keeps a gate
+  shut, which is the case in which a register behind the gate could miss the synchronous reset.
+  Only the gate's test enable, which the core reset drives, can open it.
+- Unknown start (``+gate_start=unknown``). The latch starts unknown and follows unknown enables,
+  as the kit's model does, so that an unknown clock spreads.
+
+The closed start is the run that finds a gate which the reset can't open. With the unknown start
+an unknown enable still passes unknown edges, which the simulator takes as clock edges, so the
+registers behind the gate are reset all the same (section 8). The RTL is run with the same gate
+model, because its clock gate wrapper instantiates the kit cell.
+
+3. Scan Shift Simulation
+------------------------
+
+3.1 Chain tracing
+~~~~~~~~~~~~~~~~~
+
+``checks/scan_chains.py`` follows each chain through the stitched netlist, from ``scan_in[i]``
+through each scan flop's SI and QN pins, through buffers and inverters that repair may have added,
+and through the AND gate that ``test_mode`` opens, to ``scan_out[i]``. A chain that reaches no next
+flop, reaches more than one, returns to a flop already on a chain or ends at another chain's output
+fails the check, and so does a scan flop that lies on no chain. The lengths must equal the
+``scan: chain N has M flops`` lines that the flow's stitching step writes to ``3_place.log``.
+
+The tracing gives each chain's length and its inversion parity. Every ASAP7 scan flop (SDFH) has
+only an inverted output, so a chain of odd length returns its pattern inverted, and each inverter
+on the way inverts it once more.
+
+3.2 Shift
+~~~~~~~~~
+
+The testbench ``ofe_scan_tb`` holds ``test_mode`` and ``scan_en`` at 1 and the resets inactive,
+and clocks ``clk`` and ``reg_clk`` together at the scan rate of 10 ns from an all-unknown start.
+Each chain gets its own pseudo-random pattern for its length plus 64 more cycles than the longest
+chain. The bit applied before shift *k* must leave ``scan_out`` after shift *k* + *length*,
+inverted by the chain's parity. Before that shift the output must stay unknown, so the first known
+bit leaves after exactly the chain's length.
+
+4. SLVT Share
+-------------
+
+``checks/slvt_share.tcl`` counts the instances of a flat netlist, or the components of a DEF, by
+their Vt flavour (``_R``, ``_L`` or ``_SL``). Macros, tap cells, fillers and decaps are left out,
+so the share is that of the standard cells that carry logic, clock or repair. A cell that is
+neither a kit cell nor one of the two memory macros fails the check.
+
+5. Idle Power
+-------------
+
+5.1 Activity windows
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench ``ofe_power_tb`` runs the netlist of the layout at 1.176 ns with the configuration
+and input stream of the workload case in ``tests/cases/``. Both windows start 2,000 ns after time 0,
+when reset, configuration and START are done, and end with the run.
+
+- Idle: the job has started, no packet is sent and no tile is loaded, for 4,000 cycles.
+- Workload: every input beat is sent back to back and every output beat is taken at once, until
+  every output packet that the case expects has left (12 tiles and 12 pyramid rows).
+
+The simulator writes the activity of each window, with every cell's pins, as a SAIF file.
+
+5.2 Power
+~~~~~~~~~
+
+``checks/power.tcl`` reads the layout into OpenROAD with the kit's typical (TT) libraries of all
+three flavours and the memories' typical views, the functional constraints and one window's
+activity. Every pin of the netlist must take its activity from the window (at least 99%). A routed
+design is extracted with the kit's extraction rules. A placed design is estimated from its
+placement, and when the flow has not built the clock tree yet, a tree of the flow's own root and
+tree buffers is built in the analysis, whose buffers take the activity of their gate or root.
+
+Standard-cell power is the total less the macros. The check passes when the idle window's
+standard-cell power is at most 15% of the workload window's.
+
+6. Running the Checks
+---------------------
+
+The checks run from the project's root, each writing into ``build/checks/``. The commands are
+listed below.
+
+.. table:: Commands
+
+   ==============  ====================================================================
+   Check           Command
+   ==============  ====================================================================
+   ``fourstate``   ``tools/checks/fourstate.sh rtl``, then
+                   ``tools/checks/fourstate.sh build/flow/6_final.v``
+   ``scan_shift``  ``tools/checks/scan_shift.sh build/flow/6_final.v``
+   ``slvt_share``  ``checks/slvt_share.tcl build/flow/6_final.def``
+   ``idle_power``  ``tools/checks/idle_power.sh build/flow/6_final.def``
+   ==============  ====================================================================
+
+The scan check reads the stitching record from ``build/flow/3_place.log``, or from the file named
+by ``SCAN_RECORD``. Each simulation uses two threads (``CHECK_THREADS``). On the routed design of
+run r04b the four-state and scan checks take a few seconds each, the SLVT count 15 seconds and the
+idle power check 43 minutes, of which 29 go to the workload simulation.
+
+7. Results
+----------
+
+The results of the present design are listed below, with the run that made each one. Run r04b is
+the routed design of the flow's run record r04 (three lanes).
+
+.. table:: Measured results
+
+   ==============  ===============================  =============================================
+   Check           Design and run                   Result
+   ==============  ===============================  =============================================
+   ``fourstate``   RTL at commit 854e5c2            PASS, 1,166 ``clk`` and 123 ``reg_clk``
+                                                    samples known in each gate start, ID
+                                                    0x0FE10100, STATUS 0x45 after the packets and
+                                                    0x04 after the core reset
+   ``fourstate``   Final netlist of r04b            PASS, the same figures
+   ``scan_shift``  Final netlist of r04b            PASS, 16 chains of 16,903 flops (1,116 or
+                                                    1,117 on ``clk``, 161 on ``reg_clk``), every
+                                                    pattern out after exactly its chain's length
+   ``slvt_share``  Final DEF of r04b                PASS, 6.79% (6,905 of 101,694 cells)
+   ``idle_power``  Final DEF of r04b                PASS, 3.1% (0.926 mW idle against 29.841 mW
+                                                    in the workload window of 40,077 cycles),
+                                                    with the layout's own clock tree and
+                                                    extracted parasitics
+   ==============  ===============================  =============================================
+
+The power of each group in the two windows of run r04b is listed below, in milliwatts. The clock
+group holds the tree's buffers and clock gates, and the registers' clock pins count in the
+sequential group.
+
+.. table:: Power of run r04b by group (mW, typical corner)
+
+   ==================  ==========  ==========
+   Group               Idle        Workload
+   ==================  ==========  ==========
+   Sequential          0.501       15.725
+   Combinational       0.087       8.093
+   Clock               0.339       6.024
+   Standard cells      0.926       29.841
+   Macros              1.031       14.360
+   ==================  ==========  ==========
+
+8. Failure on Bad Inputs
+------------------------
+
+Each check was run once on a deliberately bad input, made in the build folder from the input
+above, to show that it fails. The bad inputs are not kept.
+
+.. table:: Checks on bad inputs
+
+   ==============  ==============================================  ====================================
+   Check           Bad input                                       Result
+   ==============  ==============================================  ====================================
+   ``fourstate``   RTL at commit 854e5c2 with the clock gate's     FAIL, 6,324 errors: ``m_axis_tvalid``
+                   test enable tied to 0, so that the reset can    unknown in reset, then
+                   no longer open a gate                           ``m_axis_tvalid``, ``m_axis_tuser``
+                                                                   and ``m_axis_tlast`` unknown after
+                                                                   it (closed start)
+   ``fourstate``   Final netlist of r04b with the test enable of   FAIL, 11,027 errors, the same
+                   all seven clock gates tied to 0                 outputs (closed start)
+   ``scan_shift``  Final netlist of r04b with the scan enable of   FAIL, chain 0's first known bit
+                   one flop of chain 0 tied to 0                   after 1,108 shifts, length 1,116
+   ``scan_shift``  Final netlist of r04b with the scan input of    FAIL at tracing, chain 0 reaches
+                   one flop of chain 0 moved to ``scan_in[3]``     no next flop
+   ``slvt_share``  Final netlist of r04b with every RVT cell       FAIL, 86.84% (88,309 of 101,694
+                   renamed to its SLVT twin                        cells)
+   ``idle_power``  Idle window of r04b with the enable of every    FAIL, 78.3% (23.370 mW idle
+                   clock gate tied to 1                            against 29.841 mW)
+   ==============  ==============================================  ====================================
+
+9. Limits of the Checks
+-----------------------
+
+The simulations run without delays, so they show function and not timing. Shift timing in scan
+mode, hold on the chains and the capture cycle are left to sign-off timing in the scan mode, and no
+test pattern generation is made. The RTL's four-state simulation resolves an unknown condition in
+an ``if`` to its else branch, so it can miss an unknown that the netlist shows. This is why the
+final netlist is run as well.
+
+The power figures are at the typical corner and leave out glitches. The memories have typical views
+only, so figures that include them are estimates. The workload window averages the whole job, from
+the first input beat to the last output beat, so full load is taken as that average, which is
+lower than the peak and makes the idle share larger.
