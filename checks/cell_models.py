@@ -5,11 +5,8 @@
 # ============================================================
 """Usage: cell_models.py KIT_VERILOG_DIR OUT_DIR [--open-cells]
 
-Writes OUT_DIR/cells.v (every kit cell in the R, L and SL flavours, clock
-gates left out) and OUT_DIR/clock_gates.v (the clock gates of all three).
-With --open-cells the cells lose their celldefine marks and specify blocks,
-so that activity files list each cell's pins, which the power analysis
-annotates.
+--open-cells drops the celldefine marks and specify blocks, because the
+simulator leaves cells with either out of its activity files.
 """
 
 import pathlib

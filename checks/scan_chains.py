@@ -5,12 +5,9 @@
 # ============================================================
 """Usage: scan_chains.py NETLIST.v CHAINS_OUT [--record LOG] [--chains N]
 
-Follows each chain from scan_in[i] through scan flops (SI to QN), buffers,
-inverters and the gate that test_mode (or a buffered copy of it) opens, to
-scan_out[i]. Writes one word a chain for
-the shift simulation (bit 31 the chain's inversion parity, bits 30:0 its
-length) and prints the chains. With --record, the lengths must equal the
-"scan: chain N has M flops" lines of the flow's log.
+CHAINS_OUT holds one hex word a chain: bit 31 set when the chain inverts,
+bits 30:0 its length. LOG is the flow's log, whose stitched chain lengths
+must match.
 """
 
 import argparse
@@ -85,6 +82,8 @@ def read_netlist(path):
 # ------------------------------------------------------------
 
 def trace(instances, resolve, chain_count):
+    """Each chain from scan_in[i] through SI and QN of its flops, buffers,
+    inverters and the test_mode gate to scan_out[i]."""
     loads = defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
