@@ -11,7 +11,7 @@ work=${2:-build/checks/power}
 kit=${KIT_DIR:-build/kit/asap7}
 threads=${CHECK_THREADS:-2}
 limit_pct=15
-window_start_ps=2000000
+window_start_ps=2000000   # WINDOW_START_NS of checks/ofe_power_tb.sv
 
 verdict() {
     echo "CHECK idle_power $1"
