@@ -79,20 +79,20 @@ set_output_delay {*}$register_outside -min 0    $register_out_ports
 # Resets
 # ------------------------------------------------------------
 
-# rst_n is asynchronous to clk and enters through the reset synchronizer, which
-# also gates the stream handshakes; one core period bounds its spread.
+# rst_n is asynchronous to clk and enters the core reset synchronizer; one
+# core period bounds its spread.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# reg_rst_n is asserted asynchronously and released through its reg_clk
+# reg_rst_n is asynchronous to reg_clk and enters the register reset
 # synchronizer; one core period bounds its spread.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# While reg_rst_n is asserted, reg_ack is forced low through the
-# asynchronously cleared synchronizer stage. The host sees that fall at any
-# time, so the path from the pin to the output carries no budget.
-set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+# While reg_rst_n is asserted, the pin itself holds reg_ack and reg_irq low.
+# The host sees that fall at any time, so the path from the pin to these
+# outputs carries no budget.
+set_false_path -from [get_ports reg_rst_n] -to [get_ports {reg_ack reg_irq}]
 
 # ------------------------------------------------------------
 # Crossings between reg_clk and clk

@@ -37,6 +37,48 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+
+# Unconstrained endpoints, in both modes. The first stages of synchronizers
+# are left out: their inputs are bounded by set_max_delay alone.
+foreach mode {func scan} {
+    set_mode $mode
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    foreach line [split $text "\n"] {
+        set pin [string trim $line]
+        if {[string match Warning:* $pin] || $pin eq "" || [string match *first_stage* $pin]} continue
+        error "place: unconstrained endpoint $pin in mode $mode"
+    }
+}
+set_mode func
+
+# Every macro fixed inside the core, clear of the others
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED}
+        || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "place: macro [$macro getName] is not fixed inside the core"
+    }
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+            && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "place: macros [$macro getName] and [$other getName] overlap"
+        }
+    }
+}
+
+# Every supply pin joined to the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ------------------------------------------------------------
 # Reports and save
 # ------------------------------------------------------------
 

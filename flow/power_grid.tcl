@@ -28,22 +28,23 @@ add_pdn_stripe -grid core -layer M5 -width $flow(m5_width) -spacing $flow(m5_spa
 add_pdn_stripe -grid core -layer M6 -width $flow(m6_width) -spacing $flow(m6_spacing) \
     -pitch $flow(m6_pitch) -offset $flow(m6_offset)
 
-# M6 and M8 both run east-west, so each M8 strap lies over one pair of M6
-# straps and takes vias from the one of its own net along its whole length.
-set m6_pair_centre [expr {$flow(m6_offset) + $flow(m6_width) + $flow(m6_spacing) / 2}]
-set m8_offset      [expr {$m6_pair_centre + $flow(m6_pitch) - $flow(mesh_width) / 2}]
-set mesh_spacing   [expr {$flow(mesh_pitch) / 2 - $flow(mesh_width)}]
+# M6 and M8 both run east-west, so sparse M7 straps at the mesh pitch join
+# them; M7 is otherwise a signal layer.
+set mesh_spacing [expr {$flow(mesh_pitch) / 2 - $flow(mesh_width)}]
+add_pdn_stripe -grid core -layer M7 -width $flow(m7_width) \
+    -spacing [expr {$flow(mesh_pitch) / 2 - $flow(m7_width)}] -pitch $flow(mesh_pitch) -offset $flow(m7_offset)
 add_pdn_stripe -grid core -layer M8 -width $flow(mesh_width) -spacing $mesh_spacing \
-    -pitch $flow(mesh_pitch) -offset $m8_offset
+    -pitch $flow(mesh_pitch) -offset $flow(m8_offset)
 add_pdn_stripe -grid core -layer M9 -width $flow(mesh_width) -spacing $mesh_spacing \
     -pitch $flow(mesh_pitch) -offset $flow(m9_offset)
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
 
 # pdngen's default cut arrays on V6 and V8 break the deck's cut spacing.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $flow(m8_cut_pitch)
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $flow(m7_cut_pitch)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $flow(m9_cut_pitch)
 
 # ------------------------------------------------------------

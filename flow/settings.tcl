@@ -48,11 +48,14 @@ set flow(m6_width)           0.288
 set flow(m6_spacing)         0.096
 set flow(m6_pitch)           5.4
 set flow(m6_offset)          0.513
+set flow(m7_width)           0.544  ;# ties M6 to the mesh, under M7's 0.64 um width limit
+set flow(m7_offset)          6.0
 set flow(mesh_width)         1.6    ;# M8 and M9
 set flow(mesh_pitch)         21.6   ;# four M6 periods
+set flow(m8_offset)          5.0
 set flow(m9_offset)          2.0
-set flow(m8_cut_pitch)       0.078  ;# V6 spacing of the deck
-set flow(m9_cut_pitch)       0.114  ;# V8 spacing of the deck
+set flow(m7_cut_pitch)       {0.34 0.08}  ;# V6 spacing of the deck
+set flow(m9_cut_pitch)       0.114        ;# V8 spacing of the deck
 
 # ------------------------------------------------------------
 # Scan

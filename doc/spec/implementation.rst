@@ -96,11 +96,11 @@ core period.
    ==========================================  ===========================================
    ``rst_n``: maximum delay 1,176 ps, no hold  Asynchronous pin, sampled by the core reset
                                                synchronizer
-   ``reg_rst_n``: maximum delay 1,176 ps,      Asserted asynchronously and released
-   no hold                                     through the ``reg_clk`` synchronizer
-   ``reg_rst_n`` to ``reg_ack``: false path    The acknowledge is cleared asynchronously
-                                               while the reset is asserted, so the host
-                                               sees that edge at any time
+   ``reg_rst_n``: maximum delay 1,176 ps,      Asynchronous pin, sampled by the register
+   no hold                                     reset synchronizer
+   ``reg_rst_n`` to ``reg_ack`` and            The pin itself holds both outputs low while
+   ``reg_irq``: false path                     it is asserted, so the host sees that edge
+                                               at any time
    ``reg_clk`` to ``clk`` registers: maximum   Requests enter two-flop synchronizers, and
    delay 1,176 ps, no hold                     the configuration is captured only after the
                                                synchronized request rises
@@ -152,10 +152,10 @@ interface as listed below.
 
 The grid runs from the rails to the supply pins on M9 as listed below. The M5
 straps cross the SRAMs, whose supply pins are M4 bars over the whole macro.
-M6 and M8 both run east-west, so each M8 strap lies over one pair of M6
-straps, four M6 periods apart, and takes vias from the strap of its own net
-along its whole length. The via arrays on V6 and V8 use a wider cut pitch
-(0.078 and 0.114 um) than the default, which breaks the deck's cut spacing.
+M6 and M8 both run east-west, so sparse M7 straps at the mesh pitch join
+them, narrower than M7's 0.64 um width limit. The via arrays on V6 and V8 use
+a wider cut pitch than pdngen's default ({0.34 0.08} and 0.114 um), which
+breaks the deck's cut spacing.
 
 .. table:: Power grid
 
@@ -166,6 +166,7 @@ along its whole length. The via arrays on V6 and V8 use a wider cut pitch
    M2     east-west     0.018 um    row        Cell rails
    M5     north-south   0.120 um    5.4 um     Straps, SRAM supply
    M6     east-west     0.288 um    5.4 um     Straps
+   M7     north-south   0.544 um    21.6 um    Ties from M6 to M8
    M8     east-west     1.6 um      21.6 um    Mesh
    M9     north-south   1.6 um      21.6 um    Mesh, block supply pins
    =====  ============  ==========  =========  ===========================
@@ -194,8 +195,9 @@ read again so that the port budgets count from the mean arrival, and setup
 and hold are repaired with a 10 ps hold margin at FF. Signals route on M2 to
 M7, clocks on M4 to M7, with 30% of each layer held back in global routing.
 Setup and hold are repaired again on global routes. M8 and M9 carry only the
-supply. After routing, the rows are filled with filler cells of each Vt, and
-the layout is streamed to GDS with the kit's cells.
+supply, and the M7 ties take 5% of M7. After routing, the rows are filled
+with filler cells of each Vt, and the layout is streamed to GDS with the
+kit's cells.
 
 3.8 Checks
 ----------
