@@ -24,11 +24,13 @@ endef
 # Layout
 # ------------------------------------------------------------
 
+# A constraint that names nothing, or does nothing, fails the stage.
 # $(call layout,SCRIPT,INPUT_VARIABLE=INPUT,OUTPUT,LOG)
 define layout
 	KIT_DIR=$(KIT_DIR) $(2) FLOW_OUTPUT=$(3) \
 	    $(LAYOUT_TOOL) -exit $(1) > $(4) 2>&1 \
 	    || { grep -E 'ERROR|Error' $(4) | tail -20; exit 1; }
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(4)
 endef
 
 # ------------------------------------------------------------
