@@ -181,11 +181,13 @@ the routed design of the flow's run record r04 (three lanes).
    ==============  ===============================  =============================================
    Check           Design and run                   Result
    ==============  ===============================  =============================================
-   ``fourstate``   RTL at commit 854e5c2            PASS, 1,166 ``clk`` and 123 ``reg_clk``
+   ``fourstate``   RTL at commit a5143fa            PASS, 1,166 ``clk`` and 123 ``reg_clk``
                                                     samples known in each gate start, ID
                                                     0x0FE10100, STATUS 0x45 after the packets and
                                                     0x04 after the core reset
    ``fourstate``   Final netlist of r04b            PASS, the same figures
+   ``fourstate``   Synthesized netlist of commit    FAIL, 2,515 errors, ``s_axis_tready``
+                   a5143fa                          unknown from 19.4 ns on
    ``scan_shift``  Final netlist of r04b            PASS, 16 chains of 16,903 flops (1,116 or
                                                     1,117 on ``clk``, 161 on ``reg_clk``), every
                                                     pattern out after exactly its chain's length
@@ -195,6 +197,15 @@ the routed design of the flow's run record r04 (three lanes).
                                                     with the layout's own clock tree and
                                                     extracted parasitics
    ==============  ===============================  =============================================
+
+The synthesized netlist of commit a5143fa fails the four-state check, although its RTL passes.
+Since that commit the register reset is asserted through its synchronizer, so it reaches the start
+request register only some ``reg_clk`` edges after ``reg_rst_n`` falls. With both resets at their
+minimum, the core leaves its reset first and samples an unknown start request, which its start
+detector and BUSY keep after the reset. The RTL passes, because there an unknown start condition takes
+its else branch and BUSY stays 0. The check passes on the same netlist when ``rst_n`` is held 40 cycles longer.
+In silicon the request register holds a random value until its reset arrives, so a job could start
+at power-up. This miss stands until the design is changed.
 
 The power of each group in the two windows of run r04b is listed below, in milliwatts. The clock
 group holds the tree's buffers and clock gates, and the registers' clock pins count in the
