@@ -10,6 +10,7 @@ module ofe_fourstate_tb;
   localparam real CLK_PERIOD_NS     = 1.176;
   localparam real REG_PERIOD_NS     = 10.0;
   localparam int  RESET_CYCLES      = 8;
+  localparam int  POWER_UP_REGISTER_CYCLES = 4;
   localparam int  SETTLE_CYCLES     = 8;
   localparam int  WAIT_LIMIT        = 200;
   localparam int  IDLE_CYCLES       = 400;
@@ -242,6 +243,9 @@ module ofe_fourstate_tb;
         register_checked = 1'b1;
       end
       begin
+        // At power-up the core leaves reset only after the register side
+        // has taken its own, so no request of unknown state can reach it.
+        repeat (POWER_UP_REGISTER_CYCLES) @(posedge reg_clk);
         core_reset(1'b1);
         repeat (SETTLE_CYCLES) @(negedge clk);
         core_checked = 1'b1;

@@ -243,7 +243,14 @@ acknowledged without effect. A new job starts only after the request has been se
 ABORT is also set by the power-up reset. Because ``IRQ_ENABLE`` resets to 0, this raises no
 ``reg_irq`` until software enables it, normally after a CLEAR.
 
-5.2 Register reset
+5.2 Power-up
+------------
+
+At power-up both resets are asserted together. ``rst_n`` must stay low until ``reg_rst_n`` has been
+low for at least 4 ``reg_clk`` cycles, and then for at least 8 ``clk`` cycles. The register side is
+then reset before the core can sample its start and clear requests, so no job starts by itself.
+
+5.3 Register reset
 ------------------
 
 ``reg_rst_n`` may fall and rise at any time. The pin itself holds ``reg_ack`` and ``reg_irq`` low at

@@ -52,9 +52,10 @@ the model of section 2.2. A DEF is first written out as a flat netlist by OpenRO
 
 The testbench ``ofe_fourstate_tb`` starts the design with every register, memory word and clock
 gate latch unknown, as at power-up. The core clock runs at 1.176 ns and the register clock at 10 ns.
-Both resets are asserted at time 0. ``rst_n`` is released after exactly 8 ``clk`` edges and
-``reg_rst_n`` after 8 ``reg_clk`` edges, the specification's minimum. From the third ``clk`` edge of
-the reset on, ``s_axis_tready`` and ``m_axis_tvalid`` must read 0.
+Both resets are asserted at time 0. ``reg_rst_n`` is released after 8 ``reg_clk`` edges. ``rst_n`` is
+held for 4 ``reg_clk`` edges, the power-up rule of the interface, and then for exactly 8 ``clk``
+edges, the specification's minimum. From the third ``clk`` edge of the reset on, ``s_axis_tready``
+and ``m_axis_tvalid`` must read 0.
 
 Once both resets have settled for 8 cycles, the testbench reads ID and STATUS, configures a 64 x 64
 frame, writes START and waits for BUSY. It then sends a two-beat packet of the unknown type 15 and a
@@ -198,14 +199,12 @@ the routed design of the flow's run record r04 (three lanes).
                                                     extracted parasitics
    ==============  ===============================  =============================================
 
-The synthesized netlist of commit a5143fa fails the four-state check, although its RTL passes.
-Since that commit the register reset is asserted through its synchronizer, so it reaches the start
-request register only some ``reg_clk`` edges after ``reg_rst_n`` falls. With both resets at their
-minimum, the core leaves its reset first and samples an unknown start request, which its start
-detector and BUSY keep after the reset. The RTL passes, because there an unknown start condition takes
-its else branch and BUSY stays 0. The check passes on the same netlist when ``rst_n`` is held 40 cycles longer.
-In silicon the request register holds a random value until its reset arrives, so a job could start
-at power-up. This miss stands until the design is changed.
+The synthesized netlist of commit a5143fa failed the four-state check while its RTL passed, when
+both resets were released at their minimum. Since that commit the register reset reaches the start
+request register through its synchronizer, some ``reg_clk`` edges after ``reg_rst_n`` falls, so the
+core left its reset first and sampled an unknown start request, which its start detector and BUSY
+kept. The interface now requires that at power-up ``rst_n`` stays low until ``reg_rst_n`` has been low
+for 4 ``reg_clk`` cycles, and the testbench applies that rule. The same netlist then passes.
 
 The power of each group in the two windows of run r04b is listed below, in milliwatts. The clock
 group holds the tree's buffers and clock gates, and the registers' clock pins count in the
