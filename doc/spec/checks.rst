@@ -1,5 +1,5 @@
-Project Checks
-==============
+6. Project checks
+=================
 
 The sign-off command judges the testbench, equivalence, timing, layout and power grid of the block.
 Four targets of the specification lie outside it: no control output may be unknown after reset,
@@ -12,8 +12,8 @@ FAIL and the measured figure, and it exits non-zero when it fails. A missing inp
 stops, a report section that is absent or a line that the script can't read makes the check fail.
 No check passes by skipping a step.
 
-1. Checks
----------
+6.1 Checks
+----------
 
 The checks, the designs that they read and their scripts are listed below. The scripts that run the
 simulator lie in ``tools/checks/``. Everything else lies in ``checks/``.
@@ -41,14 +41,14 @@ simulator lie in ``tools/checks/``. Everything else lies in ``checks/``.
 A netlist is simulated with the kit's cell models, without timing. ``checks/cell_models.py`` writes
 a run-time copy of them in the check's build folder, with the RVT models repeated under the LVT and
 SLVT names, because the kit ships the RVT models only. The copy replaces the clock gate cells with
-the model of section 2.2. A DEF is first written out as a flat netlist by OpenROAD
+the model of section 6.2.2. A DEF is first written out as a flat netlist by OpenROAD
 (``checks/def_netlist.tcl``).
 
-2. Four-state Power-up Simulation
----------------------------------
+6.2 Four-state power-up simulation
+----------------------------------
 
-2.1 Sequence
-~~~~~~~~~~~~
+6.2.1 Sequence
+~~~~~~~~~~~~~~
 
 The testbench ``ofe_fourstate_tb`` starts the design with every register, memory word and clock
 gate latch unknown, as at power-up. The core clock runs at 1.176 ns and the register clock at 10 ns.
@@ -67,8 +67,8 @@ Throughout, at every falling edge after the resets, none of ``s_axis_tready``, `
 ``m_axis_tuser``, ``m_axis_tlast`` and ``scan_out`` on ``clk``, or ``reg_ack`` and ``reg_irq`` on
 ``reg_clk``, may be unknown.
 
-2.2 Clock gate model
-~~~~~~~~~~~~~~~~~~~~
+6.2.2 Clock gate model
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each run is made twice, once for each start of the clock gate latches:
 
@@ -81,14 +81,14 @@ Each run is made twice, once for each start of the clock gate latches:
 
 The closed start is the run that finds a gate which the reset can't open. With the unknown start
 an unknown enable still passes unknown edges, which the simulator takes as clock edges, so the
-registers behind the gate are reset all the same (section 8). The RTL is run with the same gate
+registers behind the gate are reset all the same (section 6.8). The RTL is run with the same gate
 model, because its clock gate wrapper instantiates the kit cell.
 
-3. Scan Shift Simulation
-------------------------
+6.3 Scan shift simulation
+-------------------------
 
-3.1 Chain tracing
-~~~~~~~~~~~~~~~~~
+6.3.1 Chain tracing
+~~~~~~~~~~~~~~~~~~~
 
 ``checks/scan_chains.py`` follows each chain through the stitched netlist, from ``scan_in[i]``
 through each scan flop's SI and QN pins, through buffers and inverters that repair may have added,
@@ -101,8 +101,8 @@ The tracing gives each chain's length and its inversion parity. Every ASAP7 scan
 only an inverted output, so a chain of odd length returns its pattern inverted, and each inverter
 on the way inverts it once more.
 
-3.2 Shift
-~~~~~~~~~
+6.3.2 Shift
+~~~~~~~~~~~
 
 The testbench ``ofe_scan_tb`` holds ``test_mode`` and ``scan_en`` at 1 and the resets inactive,
 and clocks ``clk`` and ``reg_clk`` together at the scan rate of 10 ns from an all-unknown start.
@@ -111,19 +111,19 @@ chain. The bit applied before shift *k* must leave ``scan_out`` after shift *k* 
 inverted by the chain's parity. Before that shift the output must stay unknown, so the first known
 bit leaves after exactly the chain's length.
 
-4. SLVT Share
--------------
+6.4 SLVT share
+--------------
 
 ``checks/slvt_share.tcl`` counts the instances of a flat netlist, or the components of a DEF, by
 their Vt flavour (``_R``, ``_L`` or ``_SL``). Macros, tap cells, fillers and decaps are left out,
 so the share is that of the standard cells that carry logic, clock or repair. A cell that is
 neither a kit cell nor one of the two memory macros fails the check.
 
-5. Idle Power
--------------
+6.5 Idle power
+--------------
 
-5.1 Activity windows
-~~~~~~~~~~~~~~~~~~~~
+6.5.1 Activity windows
+~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench ``ofe_power_tb`` runs the netlist of the layout at 1.176 ns with the configuration
 and input stream of the workload case in ``tests/cases/``. Both windows start 2,000 ns after time 0,
@@ -135,8 +135,8 @@ when reset, configuration and START are done, and end with the run.
 
 The simulator writes the activity of each window, with every cell's pins, as a SAIF file.
 
-5.2 Power
-~~~~~~~~~
+6.5.2 Power
+~~~~~~~~~~~
 
 ``checks/power.tcl`` reads the layout into OpenROAD with the kit's typical (TT) libraries of all
 three flavours and the memories' typical views, the functional constraints and one window's
@@ -148,8 +148,8 @@ tree buffers is built in the analysis, whose buffers take the activity of their 
 Standard-cell power is the total less the macros. The check passes when the idle window's
 standard-cell power is at most 15% of the workload window's.
 
-6. Running the Checks
----------------------
+6.6 Running the checks
+----------------------
 
 The checks run from the project's root, each writing into ``build/checks/``. The commands are
 listed below.
@@ -171,8 +171,8 @@ by ``SCAN_RECORD``. Each simulation uses two threads (``CHECK_THREADS``). On the
 run r04b the four-state and scan checks take a few seconds each, the SLVT count 15 seconds and the
 idle power check 43 minutes, of which 29 go to the workload simulation.
 
-7. Results
-----------
+6.7 Results
+-----------
 
 The results of the present design are listed below, with the run that made each one. Run r04b is
 the routed design of the flow's run record r04 (three lanes).
@@ -222,8 +222,8 @@ sequential group.
    Macros              1.031       14.360
    ==================  ==========  ==========
 
-8. Failure on Bad Inputs
-------------------------
+6.8 Failure on bad inputs
+-------------------------
 
 Each check was run once on a deliberately bad input, made in the build folder from the input
 above, to show that it fails. The bad inputs are not kept.
@@ -250,8 +250,8 @@ above, to show that it fails. The bad inputs are not kept.
                    clock gate tied to 1                            against 29.841 mW)
    ==============  ==============================================  ====================================
 
-9. Limits of the Checks
------------------------
+6.9 Limits of the checks
+------------------------
 
 The simulations run without delays, so they show function and not timing. Shift timing in scan
 mode, hold on the chains and the capture cycle are left to sign-off timing in the scan mode, and no

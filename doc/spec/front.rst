@@ -260,7 +260,7 @@ b - M x0 with b = A x0 - g It / 2, so the floor pulls the flow of such a pixel t
 towards 0. One unit is small against a textured pixel: a11 + a22 lies between about 20 and 480 for
 four pixels in five of the engine model's translate and boundary scenes, and between 6 and 300 in
 its low-contrast coarsest scene. Rounding the diagonal up adds up to half a unit more, which costs
-most accuracy at low contrast ("Engine Model and Test Vectors", section 6). The floor is there for a
+most accuracy at low contrast (section 4.6). The floor is there for a
 tile without texture, whose system would otherwise be lambda L, which leaves a constant flow
 undetermined. With the floor that tile solves I + lambda L, which is positive definite.
 

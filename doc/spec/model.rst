@@ -1,8 +1,8 @@
-Engine Model and Test Vectors
-=============================
+4. Reference model
+==================
 
-1. Structure
-------------
+4.1 Structure
+-------------
 
 The engine model is a packet-level description of Swell-OFE in Python with NumPy. It takes the
 register configuration of one job and the packets of the input stream, and it gives the packets
@@ -30,11 +30,11 @@ packets, the job counters and the collection of results.
    model/vectors.py        Testbench vectors in tests/cases/
    ======================  =============================================================
 
-2. Job Model
-------------
+4.2 Job model
+-------------
 
-2.1 Input packets
-~~~~~~~~~~~~~~~~~
+4.2.1 Input packets
+~~~~~~~~~~~~~~~~~~~
 
 The job model reads the input packets in order and dispatches each on the type in bits [3:0] of
 its header beat. A frame row (type 1) is stored at the row index of its header. Once
@@ -48,8 +48,8 @@ The model refuses a job that ends inside a frame, a job whose tile count differs
 ``JOB_TILES``, and a tag that appears twice in one job. The testbench finds each result by its
 tag, so tags must be unique within a job.
 
-2.2 Results
-~~~~~~~~~~~
+4.2.2 Results
+~~~~~~~~~~~~~
 
 The job result holds the tile flow packets keyed by tag, the pyramid row packets of each level in
 row order, TILES_DONE, CLAMP_COUNT (the sum of the tiles' clamp counts) and the STATUS bits that
@@ -60,8 +60,8 @@ lane 0, because the lane that takes a tile depends on timing. The lane field of 
 The engine sends pyramid rows of one level in row order. The order between levels, between tiles,
 and between tiles and rows is free.
 
-3. Floating-Point Reference
----------------------------
+4.3 Floating-point reference
+----------------------------
 
 The floating-point reference solves the linear system of one tile, (A + lambda L) x = b, on the
 22 x 22 tile. A holds each pixel's 2 x 2 block g g\ :sup:`T`/2, L is the four-neighbour Laplacian
@@ -84,8 +84,8 @@ solution as CG when M is singular) and by plain CG from x0 with the lane's itera
 can apply the lane's row skipping: after iteration K + 1 the rows given by the lane's mask are
 held and CG restarts on the kept rows, the skipped pixels acting as fixed neighbours.
 
-4. Scenes
----------
+4.4 Scenes
+----------
 
 Every scene is synthetic and deterministic (fixed seeds). A texture is a sum of random plane
 waves, so a sub-pixel shift of it is exact. Flow (u, v) is defined so that the current frame at
@@ -120,11 +120,11 @@ j at tile position 2j - 1) and halved into the coarser level's scale.
 A tile with a zero initial residual ends at once. The still scene's tile therefore runs no
 iteration and returns x0.
 
-5. Test Vectors
----------------
+4.5 Test vectors
+----------------
 
-5.1 Scenarios
-~~~~~~~~~~~~~
+4.5.1 Scenarios
+~~~~~~~~~~~~~~~
 
 The testbench reads one file set for each scenario listed below. Every scenario uses LAMBDA 64,
 SKIP_THRESHOLD 16 and a 128 x 16 frame size. The last column gives the lane model's longest tile,
@@ -169,8 +169,8 @@ therefore come from the lane's fixed-point arithmetic. The lane forms eta as del
 term in truncated step floats, and that difference reaches zero or below once the stored residuals
 have lost their conjugacy.
 
-5.2 File format
-~~~~~~~~~~~~~~~
+4.5.2 File format
+~~~~~~~~~~~~~~~~~
 
 Each scenario NAME has four files in tests/cases/, read with ``$readmemh``. Each file starts with
 comment lines that say it is generated and by what, and holds one hexadecimal word per line.
@@ -217,8 +217,8 @@ The configuration words are listed below, in file order.
    16     tile_cycles_max   Lane model cycles of the job's longest tile, start pulse to unload end
    =====  ================  ======================================================================
 
-5.3 Regeneration
-~~~~~~~~~~~~~~~~
+4.5.3 Regeneration
+~~~~~~~~~~~~~~~~~~
 
 The vectors, the accuracy table and the cycle table are made from the repository root by the
 commands below. Each runs in well under a minute.
@@ -229,14 +229,14 @@ commands below. Each runs in well under a minute.
    Command                            Output
    =================================  ==================================================
    ``python3 model/vectors.py``       Every file set in tests/cases/ (names select some)
-   ``python3 -m model.float_ref``     Accuracy figures of section 6
-   ``python3 -m model.engine``        Lane timeline figures of section 7
+   ``python3 -m model.float_ref``     Accuracy figures of section 4.6
+   ``python3 -m model.engine``        Lane timeline figures of section 4.7
    =================================  ==================================================
 
 The vectors must be regenerated and committed whenever a unit model changes.
 
-6. Accuracy
------------
+4.6 Accuracy
+------------
 
 The following table gives the endpoint error of the engine model's kept 16 x 16 flow against the
 floating-point reference, in pixels of the tile's level, as mean / max over the scene's tiles. It
@@ -291,8 +291,8 @@ so its sum over the tile is not 0. Under the floor's unit weight this moves the 
 mean error, of the order of 1/8 px. With skipping on, nine rows are held after iteration 11, and the
 kept flow settles up to 0.30 px from the full solution of the loaded system.
 
-7. Cycle Counts
----------------
+4.7 Cycle counts
+----------------
 
 The lane model's timeline gives the cycle counts below, counted from the lane's start pulse. They
 are the output of ``python3 -m model.engine`` and are compared with the specification's counts.

@@ -32,15 +32,3 @@ lane holds 13 multipliers at full rate and carries each pixel pair's record for 
 its write, because the memory has no write mask, so it holds 3,912 flops where 2,000 were planned.
 The loader's warp and record pipeline are larger than estimated as well. No unit was cut or padded
 to reach a size.
-
-Frame rate
-----------
-
-A 640 x 480 frame pair at three levels has 1,200 + 300 + 80 = 1,580 tiles. The lane runs an
-iteration in 996 cycles (section 2.1), and the bench measures 52,694 cycles per tile at 50
-iterations from the tile's first input beat to its last output beat, which includes about 1,740
-cycles of loading (bench run ``workload``). Three lanes therefore need 1,580 / 3 x 52,694 = 27.75
-million cycles per frame pair, which is 30.6 fps at 850 MHz without row skipping. Four lanes would
-reach 40.8 fps. Every skipped row saves 44 cycles of each later iteration. The pyramid builder
-takes about 81,700 cycles per 640 x 480 frame on the input stream, and tile packets pass between its
-rows.

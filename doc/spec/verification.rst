@@ -1,15 +1,15 @@
-Verification
-============
+5. Verification
+===============
 
 The block is verified by one self-checking top-level testbench, ``ofe_tb``, written from the
 interface document and this specification without reference to the RTL's internals. It drives the
 ports of ``ofe`` only, compares every output packet with an expected one, mostly from the engine
 model's vectors, and checks the stream, register and reset rules at every cycle. The sign-off
-command builds it in the simulator and runs it once for each run listed in section 3, on the RTL and
+command builds it in the simulator and runs it once for each run listed in section 5.3, on the RTL and
 on the netlists.
 
-1. Structure
-------------
+5.1 Structure
+-------------
 
 The design stands once, as ``dut``, with its parameters at their defaults. The testbench never
 reads a signal inside it. The number of lanes is taken from the lane field of the tile flow
@@ -44,7 +44,7 @@ performs one access at a time from a single process. It raises ``reg_req`` with 
 ``reg_addr`` and ``reg_wdata`` at a falling edge and holds them through the rising edge that ends
 the acknowledge cycle, as a synchronous host would.
 
-Expected data come from the vector files of the engine model (model section 5) in tests/cases/.
+Expected data come from the vector files of the engine model (section 4.5) in tests/cases/.
 A run loads the configuration words, the input beats, the tile flow packets and the pyramid rows of
 a scenario, writes the configuration registers, clears DONE and ABORT, starts the job, sends the
 input beats and waits for DONE. It then checks the counters and STATUS against the scenario's
@@ -66,8 +66,8 @@ rather than from the model's vectors, so that they hold for inputs that no scena
   ITERATIONS above SKIP.K + 1 it returns the model's result for ITERATIONS = SKIP.K + 1 without
   skipping, with every kept row marked.
 
-2. Checks
----------
+5.2 Checks
+----------
 
 The checks below are made in every run. A failed check prints ``BENCH FAIL`` with the simulation
 time and the reason, and ends the run. A run that completes prints ``BENCH PASS`` as its last line.
@@ -119,8 +119,8 @@ Every run also has a watchdog of 150,000 ``clk`` cycles (300,000 for the workloa
 back-pressure runs), and every wait for a job, a handshake or an output has its own limit, so a
 design that hangs fails with the reason.
 
-3. Runs
--------
+5.3 Runs
+--------
 
 The runs are selected by ``+test=NAME``. Each starts with the power-up sequence: both resets low
 from time 0, the core reset released first and the register reset next, with a STATUS read held
@@ -139,7 +139,7 @@ listed below.
                        within 32 cycles above the loader's 1,737. Then the workload
                        scenario with ready always high, which puts 12 tiles on every lane
                        with skipping on, and 16 frame rows. Then 2,000 idle cycles. Prints
-                       the figures of section 5.
+                       the figures of section 5.5.
    ``backpressure``    The workload scenario with ready at random between 5% and 95%,       R10
                        changed every 50 to 450 cycles, stretches of ready held low, and
                        30% input gaps. Every beat must arrive once and in order.
@@ -211,8 +211,8 @@ The review findings are those of the design review document. R7 is covered by th
 the lane and the divider, which fire in every run, and R4 also by the gate-level simulations from
 random starts that the sign-off command makes.
 
-4. Running
-----------
+5.4 Running
+-----------
 
 The sign-off command builds and runs the testbench from the repository root with
 ``signoff run signoff/ofe.toml --only design,bench``. It adds ``+period_ns`` to each run. The
@@ -228,8 +228,8 @@ models in tb/models/, a model of the kit's clock gate cell, and the five testben
 repository root, for example with ``+test=workload +period_ns=1.176``, because it reads the vectors
 from tests/cases/. The testbench writes no file.
 
-5. Results
-----------
+5.5 Results
+-----------
 
 All twelve runs pass on the RTL, also from seeds 2 to 9 of the simulator's random generator. The
 run times below were measured on the binary that the sign-off command builds (``-O1``), one run at
@@ -297,8 +297,8 @@ left selected between loads without a write), or by inputs that no scenario has 
 change over many iterations, skipped rows between kept rows on the third lane, and an initial flow
 that changes from column to column at the tile's left edge, which only the initial residual shows.
 
-6. What is not checked
-----------------------
+5.6 What is not checked
+-----------------------
 
 The following are not checked by the testbench:
 
@@ -308,7 +308,7 @@ The following are not checked by the testbench:
   checked.
 - The order of tile results between lanes, which is free, and the choice of lane, except that the
   ``back_to_back`` run sees one lane take every tile sent while all are idle.
-- Cycle timing beyond the figures of section 5, which come from one level-0 tile.
+- Cycle timing beyond the figures of section 5.5, which come from one level-0 tile.
 - Frames other than 128 x 16, 640 x 8 and 64 x 6, taller frames in particular, the configuration
   at its reset values, and ``+period_ns`` other than 1.176 ns.
 - A register reset while a CLEAR is pending, a clear accepted in the cycle in which a job

@@ -1,0 +1,80 @@
+=========================
+Swell-OFE Specification
+=========================
+
+Swell-OFE is the dense optical flow engine of the camera subsystem. It follows the tiled
+coarse-to-fine scheme of "A 99.4 fps Optical Flow Estimation Processor with Image Tiling for Action
+Recognition in Mobile Devices" (Sections II to IV), in fixed point. A frame is reduced to a
+three-level Gaussian pyramid, each level is cut into overlapping 22 x 22 tiles, and each tile is
+solved alone by conjugate gradient (CG) with a Laplacian smoothness term. Rows that stop moving are
+skipped after the early iterations. The block is closed flat on ASAP7 at 850 MHz.
+
+The ports, packets and registers are given in the interface document. This specification gives the
+units, their memories, arithmetic and timing, the clocks and resets, the floorplan and the reference
+model.
+
+1. Targets
+==========
+
+The block is signed off against the following targets. Each limit is the specification's and is
+never relaxed.
+
+.. table:: Targets
+
+   ==============================  ===============================================================
+   Target                          Value
+   ==============================  ===============================================================
+   Core clock ``clk``              850 MHz (1.176 ns) at SS, 0.63 V, 100 C; setup uncertainty
+                                   35 ps, hold 10 ps, hold also checked at FF
+   Register clock ``reg_clk``      100 MHz, asynchronous to ``clk``
+   Scan                            Full scan, shift at 100 MHz, 15 chains on ``clk``, one on
+                                   ``reg_clk``
+   Input stream budgets            600 ps input delay, 550 ps output delay on ``s_axis_tready``
+   Output stream budgets           530 ps output delay, 600 ps input delay on ``m_axis_tready``
+   Register port budgets           4 ns each way
+   Outline                         Rectangle about 1.3:1, wider than tall, 53% utilization, every
+                                   pin on the south edge
+   Layers                          Signals on M1 to M7, M8 and M9 for power
+   Vt mix                          SLVT at most 28% of instances
+   Idle power                      Standard-cell power with the clock running and no tile loaded at
+                                   most 15% of full load
+   IR drop                         Static drop within 3% per rail, 3 mW per 256 x 128 macro and
+                                   2 mW for the 256 x 64 macro
+   Iteration                       At most 1,040 cycles per CG iteration without skipping
+   ==============================  ===============================================================
+
+2. Units
+========
+
+The engine is built from the units below. The cell counts are those of the first synthesis of the
+whole block.
+
+.. include:: spec/units.rst
+
+.. include:: spec/lane.rst
+
+.. include:: spec/divider.rst
+
+.. include:: spec/front.rst
+
+.. include:: spec/control.rst
+
+2.5 Frame rate
+--------------
+
+A 640 x 480 frame pair at three levels has 1,200 + 300 + 80 = 1,580 tiles. The lane runs an
+iteration in 996 cycles (section 2.1), and the bench measures 52,694 cycles per tile at 50
+iterations from the tile's first input beat to its last output beat, which includes about 1,740
+cycles of loading (bench run ``workload``). Three lanes therefore need 1,580 / 3 x 52,694 = 27.75
+million cycles per frame pair, which is 30.6 fps at 850 MHz without row skipping. Four lanes would
+reach 40.8 fps. Every skipped row saves 44 cycles of each later iteration. The pyramid builder
+takes about 81,700 cycles per 640 x 480 frame on the input stream, and tile packets pass between its
+rows.
+
+.. include:: spec/implementation.rst
+
+.. include:: spec/model.rst
+
+.. include:: spec/verification.rst
+
+.. include:: spec/checks.rst
