@@ -5,4 +5,5 @@ r03,3,clock tree,,,6.2,0,10.0,,,25647,53.0,r02_first_placement.rst
 r04a,3,route,,,,,,0,1,,,r04_first_route.rst
 r04b,3,route,106701,,18.8,0,7.8,0,0,25553,53.1,r04_first_route.rst
 r05,3,signoff (logic timing layout),106701,,28.8,0,8.4,0,0,15061,53.1,r05_first_signoff.rst
-r06,3,route (M7 ties),,,22.8,0,7.2,0,0,,,r06_grid_drc.rst
+r06,3,route (M7 ties),107000,,22.8,0,7.2,0,0,25611,53.1,r06_grid_drc.rst
+r06s,3,signoff (drc grid ir crossings),,,,,,,0,,,r06_grid_drc.rst

@@ -243,17 +243,20 @@ run. Timing rests on typical-only SRAM views, so these figures are estimates.
 .. table:: Implementation results
 
    ==========================  ============  ============  ============  ============
-   Figure                      r01 synth     r02 place     r03 tree      r04b route
+   Figure                      r01 synth     r02 place     r03 tree      r06 route
    ==========================  ============  ============  ============  ============
-   Instances (without fill)    89,031        96,436        --            106,701
-   Setup WNS at SS             +1 ps (est.)  +15.8 ps      +6.2 ps       +18.8 ps
+   Instances (without fill)    89,031        96,436        --            107,000
+   Setup WNS at SS             +1 ps (est.)  +15.8 ps      +6.2 ps       +22.8 ps
    Setup TNS at SS             0             0             0             0
-   Hold WNS at FF              --            --            +10.0 ps      +7.8 ps
+   Hold WNS at FF              --            --            +10.0 ps      +7.2 ps
    Router violations           --            --            --            0
    Utilization                 --            52.0%         53.0%         53.1%
-   SLVT instances              7.8%          --            --            --
+   SLVT instances              7.8%          2.9%          --            4.7%
    ==========================  ============  ============  ============  ============
 
-The routed figures rest on the flow's own extraction. The stream of
-``make final`` holds no SRAM geometry, because the kit ships none for these
-macros.
+The routed figures rest on the flow's own extraction. Sign-off's own
+extraction of run r04b gave +28.8 ps of setup slack and +8.4 ps of hold slack
+over all modes and corners (run r05). On run r06 the DRC deck found no marker
+beyond a stock block's, LVS passed, and the static IR drop was 1.22% with the
+supply fed at the M9 pins. The stream of ``make final`` holds no SRAM
+geometry, because the kit ships none for these macros.
