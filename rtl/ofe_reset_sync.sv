@@ -38,7 +38,19 @@ module ofe_reset_sync (
   // Test-mode bypass
   // ------------------------------------------------------------
 
-  assign boundary_reset_n = test_mode ? raw_reset_n : second_stage;
-  assign reset_n          = test_mode ? raw_reset_n : third_stage;
+  // The pin passes a kit AND gate of its own, so that test_mode = 0
+  // blocks it at one cell. Left to synthesis, the bypass was merged into
+  // complex gates downstream, through which the functional mode's case
+  // analysis could not cut the raw pin from the logic.
+  logic test_reset_n;
+
+  AND2x2_ASAP7_75t_R u_bypass_gate (
+    .A (test_mode),
+    .B (raw_reset_n),
+    .Y (test_reset_n)
+  );
+
+  assign boundary_reset_n = test_reset_n | (~test_mode & second_stage);
+  assign reset_n          = test_reset_n | (~test_mode & third_stage);
 
 endmodule
