@@ -30,6 +30,7 @@ if [ "$design" = rtl ]; then
     label=rtl
     python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/sources.f" \
         || verdict "FAIL design.json gives no file list"
+    echo "$work/cells/cells.v" >> "$work/sources.f"
     options=()
 else
     label=netlist
