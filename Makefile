@@ -6,7 +6,7 @@
 
 include tools/flow.mk
 
-BUILD     := build/flow
+BUILD     ?= build/flow
 KIT_DIR   := build/kit/asap7
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_VT  := RVT LVT SLVT
@@ -20,7 +20,24 @@ LAYOUT_LEFS = $(realpath $(KIT_DIR))/lef/asap7_tech_1x_201209.lef \
               $(foreach flavour,R L SL,$(realpath $(KIT_DIR))/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
               $(realpath $(KIT_DIR))/lef/fakeram_256x128.lef $(realpath $(KIT_DIR))/lef/fakeram_256x64.lef
 
-STAGE_INPUTS := flow/settings.tcl flow/setup.tcl constraints/func.sdc $(KIT_DIR)/.ready
+STAGE_INPUTS := flow/setup.tcl constraints/func.sdc constraints/scan.sdc $(KIT_DIR)/.ready
+
+# Each stage depends only on the sections of flow/settings.tcl that it reads,
+# so that a changed setting restarts the flow at the first stage that uses it.
+SECTIONS_floorplan := Setup|Floorplan|Scan
+SECTIONS_grid      := Setup|Floorplan|Power grid
+SECTIONS_scan      := Setup|Scan
+SECTIONS_place     := Setup|Scan|Placement|Routing
+SECTIONS_cts       := Setup|Clock tree
+SECTIONS_route     := Setup|Clock tree|Routing
+SECTIONS_final     := Setup|Finish
+
+$(BUILD)/settings_%.tcl: flow/settings.tcl FORCE
+	@mkdir -p $(BUILD)
+	@awk -v want='^($(SECTIONS_$*))$$' '/^# [A-Z][a-z]+( [a-z]+)?$$/ { section = substr($$0, 3) } section ~ want' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 .PHONY: all kit synth floorplan grid scan place cts route final \
         prove early check-floorplan check-vt check-final picture views bench ci signoff clean
@@ -64,25 +81,25 @@ cts:       $(BUILD)/4_cts.def
 route:     $(BUILD)/5_route.def
 final:     $(BUILD)/6_final.gds
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_INPUTS)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(BUILD)/settings_floorplan.tcl $(STAGE_INPUTS)
 	$(call layout,flow/floorplan.tcl,FLOW_NETLIST=$<,$@,$(BUILD)/2_1_floorplan.log)
 
-$(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(STAGE_INPUTS)
+$(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(BUILD)/settings_grid.tcl $(STAGE_INPUTS)
 	$(call layout,flow/power_grid.tcl,FLOW_INPUT=$<,$@,$(BUILD)/2_2_grid.log)
 
-$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_grid.odb flow/scan_insert.tcl $(STAGE_INPUTS)
+$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_grid.odb flow/scan_insert.tcl $(BUILD)/settings_scan.tcl $(STAGE_INPUTS)
 	$(call layout,flow/scan_insert.tcl,FLOW_INPUT=$<,$@,$(BUILD)/2_3_scan.log)
 
-$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(STAGE_INPUTS)
+$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(BUILD)/settings_place.tcl $(STAGE_INPUTS)
 	$(call layout,flow/place.tcl,FLOW_INPUT=$<,$(BUILD)/3_place.odb,$(BUILD)/3_place.log)
 
-$(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl $(STAGE_INPUTS)
+$(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl $(BUILD)/settings_cts.tcl $(STAGE_INPUTS)
 	$(call layout,flow/clock_tree.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.log)
 
-$(BUILD)/5_route.def: $(BUILD)/4_cts.def flow/route.tcl $(STAGE_INPUTS)
+$(BUILD)/5_route.def: $(BUILD)/4_cts.def flow/route.tcl $(BUILD)/settings_route.tcl $(STAGE_INPUTS)
 	$(call layout,flow/route.tcl,FLOW_INPUT=$(BUILD)/4_cts.odb,$(BUILD)/5_route.odb,$(BUILD)/5_route.log)
 
-$(BUILD)/6_final.def: $(BUILD)/5_route.def flow/finish.tcl $(STAGE_INPUTS)
+$(BUILD)/6_final.def: $(BUILD)/5_route.def flow/finish.tcl $(BUILD)/settings_final.tcl $(STAGE_INPUTS)
 	$(call layout,flow/finish.tcl,FLOW_INPUT=$(BUILD)/5_route.odb,$(BUILD)/6_final.odb,$(BUILD)/6_final.log)
 
 # The layer map's LEF list is made absolute, so that the stream keeps its vias.

@@ -3,7 +3,12 @@
 # Implementation settings of the ofe block, by stage
 # ============================================================
 
+# ------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------
+
 set flow(threads)            8
+set flow(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICG*}
 
 # ------------------------------------------------------------
 # Floorplan
@@ -70,7 +75,6 @@ set flow(unscanned)          {*.first_stage* *.second_stage* *_sync.sync_out*}  
 # ------------------------------------------------------------
 
 set flow(place_density)      0.62
-set flow(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICG*}
 
 # ------------------------------------------------------------
 # Clock tree

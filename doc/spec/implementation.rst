@@ -3,7 +3,9 @@
 
 The block is implemented flat, from one synthesized netlist to one routed
 database. Each stage of the flow is a make target that saves its database,
-and a change restarts the flow at the stage that it touches. The tools behind
+and a change restarts the flow at the stage that it touches. Each stage
+depends only on the sections of ``flow/settings.tcl`` that it reads, so a
+changed setting also restarts the flow at the first stage that uses it. The tools behind
 each step are listed in ``tools/README.rst``. The layout scripts in ``flow/``
 use OpenROAD's commands, and ``flow/settings.tcl`` holds their settings by
 stage.
