@@ -7,3 +7,4 @@ r04b,3,route,106701,,18.8,0,7.8,0,0,25553,53.1,r04_first_route.rst
 r05,3,signoff (logic timing layout),106701,,28.8,0,8.4,0,0,15061,53.1,r05_first_signoff.rst
 r06,3,route (M7 ties),107000,,22.8,0,7.2,0,0,25611,53.1,r06_grid_drc.rst
 r06s,3,signoff (drc grid ir crossings),,,,,,,0,,,r06_grid_drc.rst
+r07,3,signoff (all checks),106747,89008,39.5,0,4.4,0,0,15062,53.1,r07_signoff.rst

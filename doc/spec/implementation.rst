@@ -256,9 +256,10 @@ run. Timing rests on typical-only SRAM views, so these figures are estimates.
    SLVT instances              7.8%          2.9%          --            4.7%
    ==========================  ============  ============  ============  ============
 
-The routed figures rest on the flow's own extraction. Sign-off's own
-extraction of run r04b gave +28.8 ps of setup slack and +8.4 ps of hold slack
-over all modes and corners (run r05). On run r06 the DRC deck found no marker
-beyond a stock block's, LVS passed, and the static IR drop was 1.22% with the
-supply fed at the M9 pins. The stream of ``make final`` holds no SRAM
-geometry, because the kit ships none for these macros.
+The routed figures rest on the flow's own extraction. The whole sign-off of
+the routed design (run r07) extracts the layout itself and gave +39.5 ps of
+setup slack at SS and +4.4 ps of hold slack at FF over both modes, 58.1 mW
+on the workload at TT, a static IR drop of 1.22% with the supply fed at the
+M9 pins, no DRC marker beyond a stock block's, and a clean LVS. The stream of
+``make final`` holds no SRAM geometry, because the kit ships none for these
+macros.

@@ -1,0 +1,27 @@
+name,figure,value
+ofe,bench_busy_from_ns,18674
+ofe,bench_busy_to_ns,66454
+ofe,bench_cycles,40436
+ofe,bench_cycles_per_tile,3369
+ofe,bench_frame_rate_fps,30.6
+ofe,bench_idle_from_ns,66689
+ofe,bench_idle_to_ns,69041
+ofe,bench_iteration_cycles,996
+ofe,bench_lanes,3
+ofe,bench_load_cycles,1748
+ofe,bench_tile_cycles,8870
+ofe,bench_tile_cycles_50,52694
+ofe,bench_tiles,12
+ofe,cell_area_um2,15062.3
+ofe,core_area_um2,48447.9
+ofe,die_area_um2,50385.8
+ofe,excepted_endpoints,518
+ofe,exceptions,17
+ofe,hold_slack_ns,0.004402
+ofe,max_delays_ns,1.176
+ofe,period_ns,1.176
+ofe,power_mw,58.0827
+ofe,setup_slack_ns,0.039469
+ofe,synth_cells,89113
+ofe,timed_endpoints,86918
+ofe,wire_length_um,752034
