@@ -42,7 +42,7 @@ FORCE:
 .PHONY: all kit synth floorplan grid scan place cts route final \
         prove early check-floorplan check-vt check-final picture views bench ci signoff clean
 
-all: final
+all: final views
 
 # ------------------------------------------------------------
 # Kit
