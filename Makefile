@@ -11,7 +11,7 @@ KIT_DIR   := build/kit/asap7
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_VT  := RVT LVT SLVT
 LANES     ?=
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LIBERTY_LIST = $(foreach vt,$(SYNTH_VT),$(foreach part,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,'$(realpath $(KIT_DIR))/lib/NLDM/asap7sc7p5t_$(part)',)) '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x128.lib', '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x64.lib'
@@ -40,7 +40,7 @@ $(BUILD)/settings_%.tcl: flow/settings.tcl FORCE
 FORCE:
 
 .PHONY: all kit synth floorplan grid scan place cts route final \
-        prove early check-floorplan check-vt check-final picture views bench ci signoff clean
+        prove early check-floorplan check-vt check-final check-fourstate-rtl check-scan check-project picture views bench ci signoff clean
 
 all: final views
 
@@ -148,6 +148,24 @@ check-final: $(BUILD)/6_final.gds
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_final.log
 	scripts/count_vt.tcl $(BUILD)/6_final.v
 
+# The project's own checks: power-up with unknown state, scan shift through
+# every chain, SLVT share and idle power. The idle power simulation takes
+# about 40 minutes, so CI runs only the first two, on the RTL and the placed
+# netlist.
+CHECK_DIR := build/checks
+
+check-fourstate-rtl:
+	tools/checks/fourstate.sh rtl $(CHECK_DIR)/fourstate_rtl
+
+check-scan: $(BUILD)/3_place.def
+	SCAN_RECORD=$(BUILD)/3_place.log tools/checks/scan_shift.sh $(BUILD)/3_place.v $(CHECK_DIR)/scan_placed
+
+check-project: $(BUILD)/6_final.gds check-fourstate-rtl
+	tools/checks/fourstate.sh $(BUILD)/6_final.v $(CHECK_DIR)/fourstate_final
+	SCAN_RECORD=$(BUILD)/3_place.log tools/checks/scan_shift.sh $(BUILD)/6_final.v $(CHECK_DIR)/scan_final
+	checks/slvt_share.tcl $(BUILD)/6_final.def
+	tools/checks/idle_power.sh $(BUILD)/6_final.def $(CHECK_DIR)/power
+
 # ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
@@ -176,9 +194,9 @@ picture: $(BUILD)/6_final.gds
 bench:
 	signoff run signoff/ofe.toml --only $(BENCH_CHECKS)
 
-ci: bench place prove early check-floorplan check-vt
+ci: bench place prove early check-floorplan check-vt check-fourstate-rtl check-scan
 
-signoff: final check-final
+signoff: final check-final check-project
 	signoff run signoff/ofe.toml
 
 clean:
