@@ -43,6 +43,7 @@ endef
 define prove
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	$(SYNTH_TOOL) ref --top ofe --lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
 	    --lib $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib \
 	    --lib $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib --remove-port scan_out \
 	    -o $(1)/inputs/reference.v $$(cat $(3)) > $(1)/reference.log 2>&1 \
