@@ -197,6 +197,10 @@ the routed design of the flow's run record r04 (three lanes).
                                                     in the workload window of 40,077 cycles),
                                                     with the layout's own clock tree and
                                                     extracted parasitics
+   ``idle_power``  Final DEF of r07                 PASS, 3.8% (1.147 mW idle against 29.973 mW
+                                                    in the same workload window), with the
+                                                    layout's own clock tree and extracted
+                                                    parasitics
    ==============  ===============================  =============================================
 
 The synthesized netlist of commit a5143fa failed the four-state check while its RTL passed, when
