@@ -128,3 +128,17 @@ macro_mw.fakeram_256x64  = 2.0
 [[goal]]
 figure = "bench_iteration_cycles"   # FIGURE iteration_cycles of the workload run
 max    = 1040
+
+[[goal]]
+figure = "bench_frame_rate_fps"     # FIGURE frame_rate_fps of the workload run, without skipping
+min    = 30.0
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+
+# Core at 53% utilization (cells, taps and macros) plus the core margin,
+# fixed at RTL freeze; 51,000 um2 leaves about 1% for a moved margin.
+[[goal]]
+figure = "die_area_um2"
+max    = 51000
