@@ -186,10 +186,10 @@ $(VIEW_DIR)/ofe_%.lib: $(BUILD)/6_final.gds $(VIEW_DIR)/func_views.sdc flow/view
 # Checks of the routed design
 # ------------------------------------------------------------
 
-# Picture of the routed layout
+# Floorplan picture of the routed layout
 picture: $(BUILD)/6_final.gds
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(BUILD)/6_final.def \
-	    PICTURE_PNG=$(BUILD)/ofe_layout.png openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/ofe_layout.png \
+	    $(or $(PYTHON_EXE),python3) scripts/layout_picture.py > $(BUILD)/picture.log 2>&1
 
 bench:
 	signoff run signoff/ofe.toml --only $(BENCH_CHECKS)
