@@ -39,7 +39,10 @@ $(BUILD)/settings_%.tcl: flow/settings.tcl FORCE
 
 FORCE:
 
-.PHONY: all kit synth floorplan grid scan place cts route final \
+# A stage that fails after writing its output must not leave it for the next run.
+.DELETE_ON_ERROR:
+
+.PHONY: all kit synth floorplan grid scan place cts route eco final \
         prove early check-floorplan check-vt check-final check-fourstate-rtl check-scan check-project picture views bench ci signoff clean
 
 all: final views
@@ -79,6 +82,7 @@ scan:      $(BUILD)/2_3_scan.odb
 place:     $(BUILD)/3_place.def
 cts:       $(BUILD)/4_cts.def
 route:     $(BUILD)/5_route.def
+eco:       $(BUILD)/5_1_eco.def
 final:     $(BUILD)/6_final.gds
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(BUILD)/settings_floorplan.tcl $(STAGE_INPUTS)
@@ -99,8 +103,13 @@ $(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl $(BUILD)/settings_c
 $(BUILD)/5_route.def: $(BUILD)/4_cts.def flow/route.tcl $(BUILD)/settings_route.tcl $(STAGE_INPUTS)
 	$(call layout,flow/route.tcl,FLOW_INPUT=$(BUILD)/4_cts.odb,$(BUILD)/5_route.odb,$(BUILD)/5_route.log)
 
-$(BUILD)/6_final.def: $(BUILD)/5_route.def flow/finish.tcl $(BUILD)/settings_final.tcl $(STAGE_INPUTS)
-	$(call layout,flow/finish.tcl,FLOW_INPUT=$(BUILD)/5_route.odb,$(BUILD)/6_final.odb,$(BUILD)/6_final.log)
+SECTIONS_eco := Setup|Routing|Timing repair
+
+$(BUILD)/5_1_eco.def: $(BUILD)/5_route.def flow/eco.tcl $(BUILD)/settings_eco.tcl $(STAGE_INPUTS)
+	$(call layout,flow/eco.tcl,FLOW_INPUT=$(BUILD)/5_route.odb,$(BUILD)/5_1_eco.odb,$(BUILD)/5_1_eco.log)
+
+$(BUILD)/6_final.def: $(BUILD)/5_1_eco.def flow/finish.tcl $(BUILD)/settings_final.tcl $(STAGE_INPUTS)
+	$(call layout,flow/finish.tcl,FLOW_INPUT=$(BUILD)/5_1_eco.odb,$(BUILD)/6_final.odb,$(BUILD)/6_final.log)
 
 # The layer map's LEF list is made absolute, so that the stream keeps its vias.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def

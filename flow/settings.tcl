@@ -95,6 +95,16 @@ set flow(min_clock_layer)    M4
 set flow(route_adjustment)   0.3    ;# share of each layer's tracks held back in global routing
 
 # ------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------
+
+# Hold slack at FF is raised to 6 ps, which flat timing in the parent loses,
+# plus 4 ps, by which the router's extraction reads hold at the SRAM pins
+# better than sign-off's.
+set flow(eco_hold_margin)    10     ;# ps
+set flow(eco_setup_margin)   20     ;# ps of setup slack at SS that repair keeps
+
+# ------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------
 
