@@ -3,91 +3,487 @@ Swell-OFE Integration Notes
 =============================
 
 Swell-OFE is delivered as one flat hard block, ``ofe``, with three solver lanes and eight SRAM
-macros. These notes give what chip integration needs to place, connect, time and power it. The
-ports, packets and registers are given in the interface document, and the design itself in the
-specification.
+macros. These notes give what chip integration needs to place, connect, time, power and test it.
+The ports, packets and registers are given in the interface document, and the design itself in the
+specification. Each measured figure below stands in a table whose title names the run that made
+it, here run r07, the whole sign-off of the routed block.
 
-1. Deliverables
-===============
+1. Hand-off views
+=================
 
-The hand-off views are built from this repository by ``make views`` after ``make final``. They are
-listed below.
+``make views`` writes the hand-off views from the routed database that ``make final`` leaves, into
+``build/flow/views``. The abstract and the three timing models of the release are also kept in
+``views/``, and sign-off shows that they equal the rebuilt ones. The views are listed below.
 
-.. table:: Hand-off views
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 16 24 18 42
 
-   =========================  ===================================================================
-   View                       Content
-   =========================  ===================================================================
-   GDS                        Routed and filled layout, ``6_final.gds``. The SRAM macros are
-                              abstracts, because the kit ships no layout for them.
-   LEF                        Abstract of the block with its pins and obstructions
-   Liberty                    Timing model at SS, TT and FF, each written in a session of its
-                              own from the functional constraints without input drivers
-   Netlist                    Final netlist, ``6_final.v``
-   SPEF                       Extracted parasitics at each corner
-   SDC                        ``func.sdc`` and ``scan.sdc``
-   Kit set-up script          ``scripts/setup_kit.sh``, which builds the run-time ASAP7 platform
-                              without the withdrawn 256 x 256 SRAM and fails if any view of it
-                              remains
-   =========================  ===================================================================
+   * - View
+     - File
+     - Corners and modes
+     - How it is made
+   * - GDS
+     - ``ofe.gds``
+     - --
+     - Streamed from the routed and filled DEF with the kit's cell layouts. The SRAM macros have no
+       layout, because the kit ships none for them.
+   * - Abstract LEF
+     - ``ofe.lef``
+     - --
+     - Written from the routed database in the SS session. It holds the pins and obstructs M1 to
+       M9 over the whole block.
+   * - Liberty
+     - ``ofe_SS.lib``, ``ofe_TT.lib``, ``ofe_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), functional mode
+     - Written from the routed database with its extracted parasitics, one corner per session,
+       because with several corners loaded a fast model takes the slow clock-to-output. The
+       constraints are the functional ones without the input drivers, which the model would
+       otherwise add to each arc.
+   * - Netlist
+     - ``ofe.v``
+     - --
+     - Written from the final database, with the scan chains stitched and the tap and fill cells
+       left out.
+   * - SPEF
+     - ``ofe_SS.spef``, ``ofe_TT.spef``, ``ofe_FF.spef``
+     - SS, TT, FF
+     - Extracted from the routed database, one corner per session. The kit has one set of
+       extraction rules, so the three files carry the same wire parasitics.
+   * - SDC
+     - ``ofe_func.sdc``, ``ofe_scan.sdc``
+     - Modes func and scan
+     - Written by the timer from the block's constraints on the extracted layout, so that each
+       file stands alone. The port budgets are resolved against the mean clock arrival of the
+       block's registers. The reason for each exception is given in ``constraints/func.sdc`` and
+       ``constraints/scan.sdc``, which the written files leave out.
+   * - Kit set-up script
+     - ``scripts/setup_kit.sh``
+     - --
+     - Builds the run-time ASAP7 platform without the withdrawn 256 x 256 SRAM, and fails if any
+       view of it remains.
 
-The SRAM views are typical only, so every timing and power figure that rests on them is an
-estimate. The timing model derates them by 10%.
+The SRAM views are typical only, so the timing and power figures that rest on them are
+estimates. The constraints derate the macros' delays and checks by 10%. The Liberty models hold the
+functional mode only, and scan mode is timed on the netlist with ``scan.sdc``.
 
-2. Placement and pins
-=====================
+2. Outline and pins
+===================
 
-The block is a rectangle of about 1.3:1, wider than tall, with every pin on M5 on its south edge,
-toward the fabric bridge. The input stream pins lie west of centre, the clocks, resets, register
-port and test pins at the centre, and the output stream pins east of centre. The SRAMs stand in one
-row along the north edge. Signals use M1 to M7 only. M8 and M9 carry the supply mesh, and the M9
-straps are the block's supply pins, which the chip grid must reach from above.
+The block is a rectangle, wider than tall. All signal pins lie on M5 on the south edge, toward
+the fabric bridge, and the SRAMs stand in one row along the north edge. Signals use M1 to M7 only.
+The outline and the pin shapes are given below.
 
-3. Clocks and resets
-====================
+.. list-table:: Outline and pin shapes (run r07)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Die
+     - 256.338 x 196.560 um
+   * - Core
+     - 252.018 x 192.240 um, 2.16 um inside the die edge
+   * - Signal pin
+     - 0.024 x 0.084 um on M5, touching the south edge of the die
+   * - Pin spacing
+     - 0.624 to 0.672 um on the streams, 0.528 to 0.576 um at the centre
+
+The pins are listed below by group, as the routed DEF places them. The locations are the pins'
+centres, measured from the west edge of the die. Within a group the pins follow the dictionary
+order of their names from west to east, so ``s_axis_tdata[0]`` is the westmost pin. The clock and
+reset pins are the exception, in the order ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, and
+``test_mode`` and ``scan_en`` stand west of the scan pins.
+
+.. list-table:: Signal pins (run r07)
+   :header-rows: 1
+   :widths: 22 32 8 8 10 20
+
+   * - Group
+     - Ports
+     - Pins
+     - Layer
+     - Side
+     - Centres (um)
+   * - Input stream
+     - ``s_axis_*``
+     - 132
+     - M5
+     - South
+     - 10.572 to 94.524
+   * - Clocks and resets
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - 4
+     - M5
+     - South
+     - 97.644 to 99.276
+   * - Register port
+     - ``reg_*``
+     - 76
+     - M5
+     - South
+     - 99.804 to 140.268
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - M5
+     - South
+     - 140.844 to 158.652
+   * - Output stream
+     - ``m_axis_*``
+     - 132
+     - M5
+     - South
+     - 161.772 to 245.724
+
+The supply pins are given in section 5.
+
+3. Clocks
+=========
 
 ``clk`` runs at 850 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other. Both are single
-ended and enter on the south edge. In scan mode both run at 10 ns.
+ended and enter on the south edge. In scan mode both run at 10 ns. The insertion delays from each
+clock pin to the clock pins of the block's registers are given below. The SRAM clock pins and the
+clock gates are not counted.
 
-Both resets are active low and synchronized inside the block for assertion and release, so they
-may be driven from any clock. At power-up both must be asserted together, and ``rst_n`` must stay
-low until ``reg_rst_n`` has been low for at least 4 ``reg_clk`` cycles, and then for at least 8
-``clk`` cycles with the clock running. Either reset may later be asserted alone, with the effects
-given in the interface document.
+.. list-table:: Clock insertion delay, minimum, mean and maximum (run r07)
+   :header-rows: 1
+   :widths: 14 14 24 24 24
 
-4. Timing budgets
-=================
+   * - Clock
+     - Registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 16,748
+     - 394, 402, 420
+     - 278, 286, 297
+     - 210, 219, 228
+   * - ``reg_clk``
+     - 178
+     - 138, 139, 140
+     - 100, 101, 102
+     - 78, 79, 80
 
-The port budgets below are the specification's and are met at the block's registers, counted from
-the mean clock arrival. The chip must meet the rest of each path.
+The port budgets of section 4 count from the mean arrival, so the parent's clock tree should take
+each clock pin as a sink with the mean insertion delay of the corner. The figures of the tree are
+given below.
 
-.. table:: Port budgets
+.. list-table:: Clock tree figures (run r07)
+   :header-rows: 1
+   :widths: 60 40
 
-   ============================  ===========================  ==============================
-   Port                          Outside the block            Inside the block
-   ============================  ===========================  ==============================
-   ``s_axis_*`` inputs           600 ps input delay           Boundary register
-   ``s_axis_tready``             550 ps output delay          Straight from a register
-   ``m_axis_*`` outputs          530 ps output delay          Straight from registers
-   ``m_axis_tready``             600 ps input delay           Output skid buffer enables
-   ``reg_*``                     4 ns each way                Register port
-   ============================  ===========================  ==============================
+   * - Figure
+     - Value
+   * - Worst clock skew
+     - 26 ps
+   * - Worst skew at the port registers
+     - 17.5 ps
+   * - Worst clock slew at the registers
+     - 30.9 ps
 
-``reg_ack`` and ``reg_irq`` are also gated by the ``reg_rst_n`` pin, so a path runs from that pin to
-them. The scan pins are timed only in scan mode, at 4 ns each way.
+The block closes hold alone with the margin below. Flat timing in the parent, which reads the
+block's netlist and parasitics together with the parent's, reads hold 4 to 6 ps worse than the block
+alone, and the margin left for it is given in the last row.
 
-5. Stream partner
-=================
+.. list-table:: Hold margin (run r07)
+   :header-rows: 1
+   :widths: 60 40
 
-The DMA must send packets of exactly the lengths given in the interface document. After a core
-reset it must take an output beat with ``m_axis_tuser`` set as the end of a packet that the reset
-cut, and it must start its next input packet with ``s_axis_tuser`` set. The engine paces both
-streams by back-pressure alone.
+   * - Figure
+     - Value
+   * - Worst hold slack at FF, both modes
+     - +4.4 ps
+   * - Worst hold slack at TT and at SS
+     - +15.0 ps and +24.6 ps
+   * - Endpoints under 6 ps and under 10 ps of hold slack at FF
+     - 1 and 17
+   * - Margin left for flat timing at FF
+     - -1.6 to +0.4 ps
 
-6. Power
+The worst endpoint is the address pin of lane 2's left tile memory, fed from the lane's address
+register. The margin does not cover the worst flat reading, so flat timing in the parent can show
+a small hold miss at that endpoint, which only a new layout of the block can repair.
+
+4. Port budgets
+===============
+
+The port budgets below are the specification's. They are met at the block's registers, counted
+from the mean clock arrival, and the parent must meet the rest of each path. The inputs are
+assumed to be driven by ``BUFx2_ASAP7_75t_R`` and the outputs to drive 10 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Ports
+     - Mode
+     - Outside the block
+     - Inside the block
+   * - ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - func
+     - 600 ps input delay on ``clk``
+     - Boundary register
+   * - ``s_axis_tready``
+     - func
+     - 550 ps output delay on ``clk``
+     - Straight from a register
+   * - ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - func
+     - 530 ps output delay on ``clk``
+     - Straight from registers
+   * - ``m_axis_tready``
+     - func
+     - 600 ps input delay on ``clk``
+     - Output skid buffer enables
+   * - ``reg_*``
+     - func
+     - 4 ns each way on ``reg_clk``
+     - Register port
+   * - All ports but the clocks and ``test_mode``
+     - scan
+     - 4 ns each way on its own clock, ``scan_en`` on both
+     - --
+   * - ``rst_n``, ``reg_rst_n``
+     - func
+     - Asynchronous, at most 1,176 ps to the synchronizer, no hold
+     - Reset synchronizer
+
+The minimum delays are 0 ps, so a path into the block must not change its input before the mean
+clock arrival, and the block holds its outputs until then. ``reg_ack`` and ``reg_irq`` are also
+gated by the ``reg_rst_n`` pin, and that path carries no budget, because the host may see the fall
+at any time. In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0.
+
+5. Power
 ========
 
-The block has one supply and one ground, VDD and VSS. The IR-drop limit of 3% per rail counts 3 mW
-for each 256 x 128 macro and 2 mW for the 256 x 64 macro, and it is the block's own share. The drop
-of the chip grid above the M9 pins adds to it. With no tile loaded and the clock running, the clock
-gates hold standard-cell power to a few percent of full load.
+The block has one supply and one ground, VDD and VSS, and no power domains. Its supply pins are the
+M9 straps of its mesh, listed below from the routed DEF of run r07. The parent grid must reach them
+from above, because the abstract obstructs M9 between them.
+
+.. list-table:: Supply pins and mesh (run r07)
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Net
+     - Layer
+     - Straps
+     - Location
+   * - VDD
+     - M9
+     - 12
+     - 1.6 um wide, centres at 14.96 + 21.6 k um for k = 0 to 11, from 2.151 to 194.409 um
+   * - VSS
+     - M9
+     - 12
+     - 1.6 um wide, centres at 4.16 + 21.6 k um for k = 0 to 11, from 2.151 to 194.409 um
+   * - VDD, VSS
+     - M8
+     - --
+     - East-west straps, 1.6 um wide at 21.6 um pitch, under M9
+
+The lower layers of the grid are given in the specification, section 3.5. The static IR-drop limit
+of 3% per rail covers the whole drop from the parent's supply to the block's cells, so the drop of
+the parent grid at the M9 pins adds to the block's drop. The block's measured drop and the share
+left to the parent are given below.
+
+.. list-table:: Static IR drop at TT, 0.70 V (run r07)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Block's worst drop
+     - Share of the supply
+     - Left to the parent within 3%
+   * - VDD
+     - 8.56 mV
+     - 1.22%
+     - 12.4 mV (1.78%)
+   * - VSS
+     - 5.43 mV
+     - 0.78%
+     - 15.6 mV (2.22%)
+
+The drop was computed with the supply fed along all M9 straps, at the power of the bench's
+workload given below. The SRAMs draw more there than the specification's 3 mW for each 256 x 128
+macro and 2 mW for the 256 x 64 macro, so the figures err on the safe side.
+
+.. list-table:: Power at TT, bench workload (run r07)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Total
+     - 58.1 mW
+   * - SRAM macros
+     - 34.5 mW, 3.2 to 5.2 mW each
+   * - Clock tree
+     - 5.0 mW
+   * - Leakage
+     - 1.1 mW
+   * - Mean supply current
+     - 83 mA
+
+With no tile loaded and the clock running, the clock gates hold standard-cell power to a few
+percent of full load.
+
+6. Resets
+=========
+
+Both resets are active low and synchronized inside the block for assertion and release, so they
+may be driven from any clock. At power-up they must be applied in the order below.
+
+.. list-table:: Power-up order
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Step
+     - Requirement
+   * - Both resets asserted
+     - Together, with both clocks running.
+   * - ``reg_rst_n`` released
+     - At any time, once it has been low for at least 4 ``reg_clk`` cycles.
+   * - ``rst_n`` released
+     - Not before ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles, and only after 8 further
+       ``clk`` cycles.
+
+Either reset may later be asserted alone, and both together in any order. The effect of each reset
+alone is summarized below, and the interface document gives it in full, together with the first
+transfer after each reset.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Drops the tiles and rows in flight, closes both streams, clears BUSY, DONE, RESTARTED,
+       BAD_PACKET, TILES_DONE and CLAMP_COUNT, and sets ABORT. The configuration registers and
+       the register port are unaffected. After the reset the DMA must take a beat with
+       ``m_axis_tuser`` as the end of an output packet that the reset cut, and start its next
+       input packet with ``s_axis_tuser``.
+   * - ``reg_rst_n``
+     - Holds ``reg_ack`` and ``reg_irq`` low at once, returns the configuration and ``IRQ_ENABLE``
+       to their reset values, and holds off acknowledges until the cycle after the sixth
+       ``reg_clk`` edge that follows the release. A running job finishes with the configuration it
+       captured.
+
+7. Stream partner
+=================
+
+The DMA must send packets of exactly the lengths given in the interface document, and only while
+a job runs. The engine paces both streams by back-pressure alone and never masters memory.
+
+8. Scan
+=======
+
+8.1 Chains
+----------
+
+All flops but the 22 synchronizer stages are scan flops. The chains are listed below with their
+lengths as the stitching of run r07 left them. Each ASAP7 scan flop has an inverted output, so a
+chain of odd length returns its pattern inverted.
+
+.. list-table:: Scan chains (run r07)
+   :header-rows: 1
+   :widths: 22 30 12 14 22
+
+   * - Chains
+     - Pins
+     - Clock
+     - Flops each
+     - Output
+   * - 0 to 6 and 8 to 13
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk``
+     - 1,116
+     - As shifted in
+   * - 7 and 14
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk``
+     - 1,117
+     - Inverted
+   * - 15
+     - ``scan_in[15]`` to ``scan_out[15]``
+     - ``reg_clk``
+     - 162
+     - As shifted in
+
+The ``clk`` chains are cut from west to east, and each runs up the west half of its slice and back
+down the east half, so that both ends lie near the pins. ``scan_out`` is held at 0 unless
+``test_mode`` is high.
+
+8.2 Protocol
+------------
+
+``test_mode`` is held high for the whole test. It bypasses the reset synchronizers from the reset
+pins and makes each memory wrapper return its registered write data in place of the macro's
+output, so the macros themselves are not tested by scan. ``scan_en`` opens all clock gates. The
+tester alternates shift and capture cycles as below.
+
+.. list-table:: Scan protocol
+   :header-rows: 1
+   :widths: 14 12 16 16 42
+
+   * - Cycle
+     - ``scan_en``
+     - ``clk``
+     - ``reg_clk``
+     - Notes
+   * - Shift
+     - 1
+     - Pulses
+     - Pulses
+     - Both clocks in step at up to 100 MHz. A full load takes as many cycles as the longest
+       chain (section 8.1).
+   * - Capture
+     - 0
+     - Pulses, or held low
+     - Held low, or pulses
+     - One domain only in each capture window, from the fall of ``scan_en`` to its rise. The
+       clock gates follow their functional enables.
+
+``rst_n`` and ``reg_rst_n`` reach the logic directly in test mode, as data inputs of the capture.
+``scan_en`` is timed against both clocks with 4 ns of input delay, and it reaches the scan flops
+and clock gates through a tree of buffers.
+
+8.3 Capture clocking
+--------------------
+
+A shift cycle may pulse both clocks, because each chain lies within one domain and the scan
+path of a flop does not start in the other one. A capture cycle may not. The scan constraints cut
+hold between the ``clk`` and ``reg_clk`` registers, as in the functional mode, where the two
+clocks are asynchronous. The ``clk`` tree has the longer insertion delay (section 3), so a
+``reg_clk`` register that launched new data on the same edge could reach the ``clk`` registers
+behind it before their clock edge, and those paths are not timed for hold. With one domain
+pulsed in each capture window, the registers of the other domain hold still, and no crossing path
+changes while its capture register is clocked. Test patterns must therefore capture ``clk`` and
+``reg_clk`` in separate windows.
+
+The scan shift simulation (``checks/ofe_scan_tb.sv``, run by ``tools/checks/scan_shift.sh``)
+keeps to this rule. It drives the two clocks separately, flushes all chains, captures once on
+``clk`` alone and once on ``reg_clk`` alone, and flushes again after each capture. An assertion in
+the testbench fails the run when both clocks rise within one capture window, and a capture must
+leave the chains of the other clock exactly as they were shifted. The results are listed below.
+
+.. list-table:: Scan shift and capture simulation (run r07)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Design
+     - Result
+   * - Final netlist
+     - PASS. 16 chains of 16,904 flops shifted 3,543 times, 2 capture windows of one clock each,
+       5,146 ``clk`` and 24 ``reg_clk`` bits changed by capture, and no other bit changed.
+   * - Placed netlist
+     - PASS, with the same figures.
+   * - Final netlist, with the first capture window given both clocks
+     - FAIL. The assertion reports both clocks in capture window 1.
+   * - Final netlist, with 14 flops of lane 0 clocked from ``reg_clk`` instead of ``clk``
+     - FAIL. Chains 0 and 1 return bits that the ``reg_clk`` capture changed.
+
+The simulation runs without delays, so it shows the protocol and the chains' domains. The timing
+of the capture paths within each domain is left to sign-off in the scan mode.

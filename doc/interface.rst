@@ -178,90 +178,250 @@ negative. ``BAD_PACKET`` is set by an input header of unknown type. Both are cle
 Software writes the configuration registers while the engine is idle and then writes
 ``CTRL.START``. The start request crosses to ``clk`` by a four-phase handshake. The core captures
 the configuration when it sees the request, sets BUSY, clears DONE, TILES_DONE, CLAMP_COUNT,
-RESTARTED and BAD_PACKET, and opens the input stream. The job ends when ``JOB_TILES`` tile packets have been sent
-on the output stream and no pyramid row is pending. BUSY then falls and DONE is set. DONE and ABORT
-are sticky. Software clears both by writing ``CTRL.CLEAR``, which crosses by a second four-phase
-handshake, and an accepted START also clears DONE.
+RESTARTED and BAD_PACKET, and opens the input stream. The job ends when ``JOB_TILES`` tile flow
+packets have been taken from the output stream, no pyramid row is pending and the output stream
+holds no beat. BUSY then falls and DONE is set. DONE and ABORT are sticky. Software clears both by
+writing ``CTRL.CLEAR``, which crosses by a second four-phase handshake, and an accepted START also
+clears DONE.
+
 The core takes a START or a CLEAR only on a rising edge of its synchronized request, after the
 request has been seen low since the last core reset. A START is taken only while the engine is
 idle, and an accepted CLEAR clears DONE and ABORT. A request that is not taken is still
 acknowledged, so its handshake always completes.
 
-``reg_irq`` is high while (DONE and ``IRQ_ENABLE[0]``) or (ABORT and ``IRQ_ENABLE[1]``). BUSY, DONE
-and ABORT are sampled continuously through synchronizers, so the register side follows the core's
-true state within a few ``reg_clk`` cycles of any change or reset. TILES_DONE and CLAMP_COUNT are
-captured on the register side only while the synchronized BUSY is low. While a job runs they hold
-the value captured before it started. A read of either within about 3 ``reg_clk`` cycles of a core
-reset while idle can return a value whose bits are partly cleared.
+``reg_irq`` is high while (DONE and ``IRQ_ENABLE[0]``) or (ABORT and ``IRQ_ENABLE[1]``). BUSY, DONE,
+ABORT, RESTARTED and BAD_PACKET are sampled continuously through synchronizers, so the register
+side follows the core's true state within a few ``reg_clk`` cycles of any change or reset.
+TILES_DONE and CLAMP_COUNT are copied to the register side in each ``reg_clk`` cycle in which the
+synchronized BUSY is low and no START is pending. While a job runs they therefore hold the values
+copied before its START was written.
 
 4.2 Requests that meet
 ----------------------
 
-The outcome of each case where requests meet on one register or resource is given below.
+Each case in which two requests meet on one register or resource is listed below with its outcome,
+or with the statement that the order is free. The register writes and commands come first.
 
-.. table:: Contention cases
+.. list-table:: Register writes and commands that meet
+   :header-rows: 1
+   :widths: 36 64
 
-   ====================================================  =================================================
-   Case                                                  Outcome
-   ====================================================  =================================================
-   START while BUSY                                      The request is acknowledged and dropped. The
-                                                         running job and its configuration are unchanged.
-   START or CLEAR while its own handshake is pending     The write is ignored.
-   START and CLEAR in one write                          Both handshakes run. The order in which the core
-                                                         sees them is free.
-   STATUS read while START_PENDING                       DONE reads 0 until the core has acknowledged the
-                                                         start, so a finished old job is never taken for
-                                                         the new one.
-   Configuration write while BUSY                        Accepted by the register file. The running job
-                                                         keeps the configuration captured at its start.
-   Register access while ``reg_rst_n`` is low, or        No acknowledge. The access takes place after the
-   within 4 ``reg_clk`` cycles of its release            window, once ``reg_ack`` can rise.
-   Input beat offered while idle                         Not accepted (``s_axis_tready`` low).
-   Output back-pressure                                  Every beat is offered until taken, once and in
-                                                         order. Lanes that finish meanwhile wait.
-   ====================================================  =================================================
+   * - Case
+     - Outcome
+   * - Configuration write while BUSY
+     - Accepted, and read back at once. The running job keeps the configuration captured at its
+       start, and the next START captures the new value.
+   * - Configuration write after START, before BUSY reads 1
+     - The job takes the value held before the write. The core captures the configuration within
+       4 ``clk`` cycles of the request's rise, and the next write takes effect 2 ``reg_clk`` cycles
+       after the START at the earliest.
+   * - ``IRQ_ENABLE`` write while DONE or ABORT is set
+     - ``reg_irq`` follows one ``reg_clk`` cycle after the write takes effect.
+   * - START while BUSY, up to the ``clk`` cycle in which the job ends
+     - Acknowledged and dropped. The running job and its configuration are unchanged.
+   * - CLEAR while BUSY
+     - Taken. ABORT is cleared, and DONE is 0 already.
+   * - CLEAR in the ``clk`` cycle in which the job ends
+     - DONE is set and stays set. ABORT is cleared.
+   * - START or CLEAR while its own handshake is pending (``START_PENDING`` or ``CLEAR_PENDING``)
+     - Acknowledged and ignored.
+   * - START and CLEAR in one write, while idle
+     - Both handshakes run, and the core sees the two requests in one ``clk`` cycle or one cycle
+       apart. The order is free. In either order the job starts, ABORT is cleared and DONE reads 0
+       until the job ends.
+   * - START and CLEAR in one write, while BUSY
+     - The START is dropped and the CLEAR is taken.
+
+Reads of STATUS and of the job counters return the values below when they meet a change of the
+core's state.
+
+.. list-table:: Reads that meet a change of state
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - STATUS read while ``START_PENDING``
+     - DONE reads 0 until the core has acknowledged the start, so a finished old job is never
+       taken for the new one. By the time ``START_PENDING`` falls, a START that was taken shows
+       as BUSY, or as DONE if its job has ended already.
+   * - TILES_DONE or CLAMP_COUNT read while BUSY or ``START_PENDING``
+     - The value copied before the START was written, which is the final count of the previous
+       job, or 0 after a core reset. The running count is not visible.
+   * - TILES_DONE or CLAMP_COUNT read after a STATUS read that returned DONE
+     - The final count of the job. The copy resumes within one ``reg_clk`` cycle of DONE first
+       reading 1, before a following access can read it.
+   * - TILES_DONE or CLAMP_COUNT read within about 3 ``reg_clk`` cycles of a core reset while idle
+     - A value whose bits can be partly cleared. Later reads return 0.
+
+On the streams the engine resolves back-pressure and the ends of packets and jobs as follows.
+
+.. list-table:: Streams
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Input beat offered while idle
+     - Not accepted (``s_axis_tready`` low).
+   * - Input back-pressure at a packet end
+     - ``s_axis_tready`` does not depend on ``tlast`` or ``tuser``. It falls whenever the input
+       skid buffer holds two beats that the pyramid builder or the tile loader has not taken, on
+       any beat of a packet. The header of the next packet can be taken in the cycle after the
+       ``tlast`` beat.
+   * - Input packet still open when the job ends
+     - ``s_axis_tready`` falls one ``clk`` cycle after BUSY, and the parser keeps its state, so
+       the rest of the packet is taken as its continuation once the next job opens the stream.
+       The DMA must end all packets of a job before the job ends.
+   * - Tile packets beyond ``JOB_TILES`` in one job
+     - The job ends once ``JOB_TILES`` tile flow packets have left, whichever tiles they carry.
+       The flow of the remaining tiles leaves later, with BUSY low, and is not counted.
+   * - Output back-pressure within a packet
+     - Each beat is offered until it is taken, once and in order. ``m_axis_tdata``,
+       ``m_axis_tlast`` and ``m_axis_tuser`` hold while ``m_axis_tvalid`` is high and
+       ``m_axis_tready`` is low.
+   * - Output back-pressure on a ``tlast`` beat
+     - The beat is held. The first beat of the next packet may wait inside the block, but it is
+       not offered before the ``tlast`` beat is taken. Lanes that finish meanwhile wait.
+   * - Last beat of a job held back by the DMA
+     - A tile flow packet is counted when its ``tlast`` beat is taken, so BUSY stays high and
+       DONE stays 0 until the DMA takes the last beat of the job's last packet.
+   * - Pyramid row and tile flow ready together
+     - Served in round-robin order, one whole packet at a time (section 2.4).
 
 5. Resets
 =========
 
+Both resets are active low and synchronized inside the block, each by the clock of its domain, for
+assertion and release. Each may be asserted alone at any time after power-up. The tables below give
+the effect of each reset alone, the power-up order, and the first transfer after a reset.
+
 5.1 Core reset
 --------------
 
-``rst_n`` is synchronized to ``clk`` for both assertion and release. At the first synchronized edge
-``s_axis_tready`` and ``m_axis_tvalid`` are cleared, and one cycle later all logic behind them is
-reset. The handshakes therefore change only on ``clk`` edges and no port accepts a transfer while the
-logic behind it is in reset. ``rst_n`` must stay low for at least 8 ``clk`` cycles, during which every
-clock gate is held open.
+``rst_n`` reaches the core logic through a ``clk`` synchronizer. The boundary registers that drive
+``s_axis_tready`` and ``m_axis_tvalid`` take the reset at the third or fourth ``clk`` edge after
+the pin falls, and all logic behind them one edge later, so no port accepts a transfer while the
+logic behind it is in reset. ``rst_n`` must stay low for at least 8 ``clk`` cycles, during which
+every clock gate is held open. A core reset alone has the effects below.
 
-A core reset alone drops tiles and rows in flight, clears BUSY, DONE, TILES_DONE and CLAMP_COUNT,
-sets ABORT, and leaves the configuration registers unchanged. An output packet cut by the reset is followed, after the reset,
-by a packet whose first beat carries ``m_axis_tuser`` before any ``tlast``. The DMA must take such a
-beat as the end of the cut packet. After the reset the input parser discards beats until one arrives
-with ``s_axis_tuser`` set. A start or clear request that is already high when the core leaves reset is
-acknowledged without effect. A new job starts only after the request has been seen low.
+.. list-table:: Core reset alone
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Effect
+   * - Transfers in flight
+     - Tiles and rows in flight are dropped. After the reset the input parser discards beats until
+       one arrives with ``s_axis_tuser`` set. An output packet cut by the reset is followed, after
+       the reset, by a packet whose first beat carries ``m_axis_tuser`` before any ``tlast``, and
+       the DMA must take that beat as the end of the cut packet.
+   * - STATUS
+     - BUSY, DONE, RESTARTED and BAD_PACKET are cleared and ABORT is set. STATUS shows this within
+       about 3 ``reg_clk`` cycles of the core taking the reset.
+   * - TILES_DONE and CLAMP_COUNT
+     - Read 0 once the synchronized BUSY is low (section 4.2 for a read during the reset).
+   * - Configuration registers and ``IRQ_ENABLE``
+     - Unchanged. The configuration captured by the core returns to the reset values, and the next
+       START captures the registers again.
+   * - ``reg_irq``
+     - Rises with ABORT if ``IRQ_ENABLE[1]`` is set. The done interrupt falls with DONE.
+   * - START or CLEAR request high when the core leaves reset
+     - Acknowledged without effect. A new job starts only after the request has been seen low.
+   * - Register port
+     - Unaffected. Accesses continue during and after the core reset.
 
 ABORT is also set by the power-up reset. Because ``IRQ_ENABLE`` resets to 0, this raises no
 ``reg_irq`` until software enables it, normally after a CLEAR.
 
-5.2 Power-up
-------------
-
-At power-up both resets are asserted together. ``rst_n`` must stay low until ``reg_rst_n`` has been
-low for at least 4 ``reg_clk`` cycles, and then for at least 8 ``clk`` cycles. The register side is
-then reset before the core can sample its start and clear requests, so no job starts by itself.
-
-5.3 Register reset
+5.2 Register reset
 ------------------
 
 ``reg_rst_n`` may fall and rise at any time. The pin itself holds ``reg_ack`` and ``reg_irq`` low at
-once, and the register-side logic takes the reset through a ``reg_clk`` synchronizer for both
-assertion and release, two to three cycles later. While the pin is low, and for at least 4
-``reg_clk`` cycles after its release, ``reg_ack`` stays low. An access whose acknowledge cycle is cut
-by the falling pin may or may not take effect. The earliest
-acknowledge falls in the cycle after the sixth ``reg_clk`` edge that follows the release. The configuration
-registers and ``IRQ_ENABLE`` return to their reset values and any pending handshake on the register
-side is abandoned. A running job finishes with the configuration it captured. Once the window ends
-STATUS shows the core's true BUSY, DONE and ABORT.
+once. The register port takes the reset through a ``reg_clk`` synchronizer at the third or fourth
+``reg_clk`` edge after the pin falls, and the register file one edge later. A register reset alone
+has the effects below.
+
+.. list-table:: Register reset alone
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Effect
+   * - Access in progress when the pin falls, or presented before the port takes the reset
+     - The port goes on accepting until it takes the reset, and the write strobe is not gated by
+       the pin, so such a write takes effect although no acknowledge is seen. A configuration or
+       ``IRQ_ENABLE`` value written this way returns to its reset value when the register file
+       takes the reset, while a START or CLEAR written this way reaches the core and is handled
+       there as usual. The host, which still holds ``reg_req``, sees the access acknowledged after
+       the window below, and it then takes effect again (a repeated START is dropped while
+       BUSY).
+   * - Access while the pin is low or within the window after its release
+     - No acknowledge. The earliest acknowledge falls in the cycle after the sixth ``reg_clk`` edge
+       that follows the release, so ``reg_ack`` stays low for at least 4 ``reg_clk`` cycles after
+       it.
+   * - Configuration registers and ``IRQ_ENABLE``
+     - Return to their reset values, so ``reg_irq`` stays low until software enables it again.
+   * - Pending START or CLEAR handshake
+     - The register side drops its request. The core completes its side, so ``START_PENDING`` or
+       ``CLEAR_PENDING`` reads 1 until the core's acknowledge has fallen. A request that was
+       raised before the reset has reached the core and been taken or dropped there as usual.
+   * - Running job
+     - Finishes with the configuration it captured.
+   * - STATUS
+     - Shows the core's true BUSY, DONE, ABORT, RESTARTED and BAD_PACKET once the window ends.
+   * - TILES_DONE and CLAMP_COUNT
+     - Read 0 until the copy resumes, at once while idle and after the job while BUSY.
+
+5.3 Power-up and both resets
+----------------------------
+
+At power-up both resets are asserted together in the order below. The register side is then reset
+before the core can sample its start and clear requests, so no job starts by itself.
+
+.. list-table:: Power-up order
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Step
+     - Requirement
+   * - Both resets asserted
+     - Together, with both clocks running.
+   * - ``reg_rst_n`` released
+     - At any time, once it has been low for at least 4 ``reg_clk`` cycles.
+   * - ``rst_n`` released
+     - Not before ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles, and only after 8 further
+       ``clk`` cycles.
+
+After power-up both resets may be asserted together, and the order of their release is free. Each
+has the effects given above, so the configuration returns to its reset values, STATUS reads
+BUSY = 0, DONE = 0 and ABORT = 1, and no job starts by itself. A START written after the register
+side's window ends but before the core has left its reset is acknowledged without effect.
+
+5.4 First transfer after a reset
+--------------------------------
+
+Each port accepts its first transfer after a reset as follows.
+
+.. list-table:: First transfer after a reset
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Port
+     - After a core reset
+     - After a register reset
+   * - Input stream
+     - ``s_axis_tready`` stays low until a START is taken, and rises one ``clk`` cycle after BUSY.
+       The first beat must carry ``s_axis_tuser``.
+     - Unaffected.
+   * - Output stream
+     - Nothing is offered until a new packet is ready, and its first beat carries
+       ``m_axis_tuser``.
+     - Unaffected.
+   * - Register port
+     - Unaffected. STATUS shows the reset state within about 3 ``reg_clk`` cycles.
+     - The earliest acknowledge falls in the cycle after the sixth ``reg_clk`` edge that follows
+       the release.
 
 6. Test mode
 ============
@@ -269,4 +429,6 @@ STATUS shows the core's true BUSY, DONE and ABORT.
 With ``test_mode`` high the block is in scan mode. Both clocks run at 10 ns, every clock gate is
 opened by ``scan_en``, the reset synchronizers are bypassed from the reset pins, and each memory
 wrapper returns its registered write data in place of the macro's output. The ``clk`` domain has 15
-chains, ``scan_in[14:0]`` to ``scan_out[14:0]``, and the ``reg_clk`` domain has one, bit 15.
+chains, ``scan_in[14:0]`` to ``scan_out[14:0]``, and the ``reg_clk`` domain has one, bit 15. A
+shift cycle pulses both clocks, and a capture cycle pulses one of them only. The chains and the
+capture protocol are given in the integration notes.

@@ -101,15 +101,22 @@ The tracing gives each chain's length and its inversion parity. Every ASAP7 scan
 only an inverted output, so a chain of odd length returns its pattern inverted, and each inverter
 on the way inverts it once more.
 
-6.3.2 Shift
-~~~~~~~~~~~
+6.3.2 Shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench ``ofe_scan_tb`` holds ``test_mode`` and ``scan_en`` at 1 and the resets inactive,
-and clocks ``clk`` and ``reg_clk`` together at the scan rate of 10 ns from an all-unknown start.
-Each chain gets its own pseudo-random pattern for its length plus 64 more cycles than the longest
-chain. The bit applied before shift *k* must leave ``scan_out`` after shift *k* + *length*,
-inverted by the chain's parity. Before that shift the output must stay unknown, so the first known
-bit leaves after exactly the chain's length.
+The testbench ``ofe_scan_tb`` holds ``test_mode`` at 1 and the resets inactive, and starts from an
+all-unknown state. Each tester cycle lasts the scan period of 10 ns, and a clock that the cycle
+pulses rises at mid-period. Shift cycles pulse ``clk`` and ``reg_clk`` together, because every chain
+lies within one clock domain. Each chain gets its own pseudo-random pattern for its length plus 64
+more cycles than the longest chain. The bit applied before shift *k* must leave ``scan_out`` after
+shift *k* + *length*, inverted by the chain's parity. Before that shift the output must stay
+unknown, so the first known bit leaves after exactly the chain's length.
+
+The bench then captures twice with ``scan_en`` low, once on ``clk`` alone and once on ``reg_clk``
+alone, and shifts again. The scan constraints cut hold between the two domains, so a capture
+window, from the fall of ``scan_en`` to its rise, may pulse one clock only, and the bench fails if
+both clocks pulse in one window. A capture must change at least one bit of the pulsed domain's
+chains and no bit of the other domain's chains, which must shift on unchanged.
 
 6.4 SLVT share
 --------------
@@ -192,6 +199,9 @@ the routed design of the flow's run record r04 (three lanes).
    ``scan_shift``  Final netlist of r04b            PASS, 16 chains of 16,903 flops (1,116 or
                                                     1,117 on ``clk``, 161 on ``reg_clk``), every
                                                     pattern out after exactly its chain's length
+   ``scan_shift``  Final netlist of r07, with       PASS, 16 chains of 16,904 flops, 3,543
+                   capture                          shifts, 2 capture windows, 5,146 ``clk`` and
+                                                    24 ``reg_clk`` bits changed by capture
    ``slvt_share``  Final DEF of r04b                PASS, 6.79% (6,905 of 101,694 cells)
    ``idle_power``  Final DEF of r04b                PASS, 3.1% (0.926 mW idle against 29.841 mW
                                                     in the workload window of 40,077 cycles),
@@ -248,6 +258,10 @@ above, to show that it fails. The bad inputs are not kept.
                    one flop of chain 0 tied to 0                   after 1,108 shifts, length 1,116
    ``scan_shift``  Final netlist of r04b with the scan input of    FAIL at tracing, chain 0 reaches
                    one flop of chain 0 moved to ``scan_in[3]``     no next flop
+   ``scan_shift``  Bench of r07 that pulses both clocks in the     FAIL, both clocks pulsed in capture
+                   first capture window                            window 1
+   ``scan_shift``  Final netlist of r07 with 14 flops of lane 0    FAIL in chains 0 and 1
+                   clocked from ``reg_clk``
    ``slvt_share``  Final netlist of r04b with every RVT cell       FAIL, 86.84% (88,309 of 101,694
                    renamed to its SLVT twin                        cells)
    ``idle_power``  Idle window of r04b with the enable of every    FAIL, 78.3% (23.370 mW idle
@@ -259,7 +273,9 @@ above, to show that it fails. The bad inputs are not kept.
 
 The simulations run without delays, so they show function and not timing. Shift timing in scan
 mode, hold on the chains and the capture cycle are left to sign-off timing in the scan mode, and no
-test pattern generation is made. The RTL's four-state simulation resolves an unknown condition in
+test pattern generation is made. Hold between the ``clk`` and ``reg_clk`` domains is not timed, and
+the capture rule of one clock per window is checked on the bench's own stimulus only, so a
+tester's patterns must keep to it. The RTL's four-state simulation resolves an unknown condition in
 an ``if`` to its else branch, so it can miss an unknown that the netlist shows. This is why the
 final netlist is run as well.
 
