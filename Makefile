@@ -43,7 +43,7 @@ FORCE:
 .DELETE_ON_ERROR:
 
 .PHONY: all kit synth floorplan grid scan place cts route eco final \
-        prove early check-floorplan check-vt check-final check-fourstate-rtl check-scan check-project picture views bench ci signoff clean
+        prove early check-floorplan check-vt check-final check-fourstate-rtl check-scan check-project picture views bench ci signoff signoff-run clean
 
 all: final views
 
@@ -179,17 +179,99 @@ check-project: $(BUILD)/6_final.gds check-fourstate-rtl
 # Hand-off views
 # ------------------------------------------------------------
 
-VIEW_DIR := $(BUILD)/views
+# Every view but the GDS is written from the final database, each corner's
+# timing views in a session of their own.
+VIEW_DIR     := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func scan
+VIEW_THREADS := 4
+VIEW_SESSION  = FLOW_INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS)
 
-views: $(VIEW_DIR)/ofe_SS.lib $(VIEW_DIR)/ofe_TT.lib $(VIEW_DIR)/ofe_FF.lib
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v constraints/func.sdc constraints/scan.sdc $(VIEW_DIR)/
+views: $(VIEW_DIR)/ofe.gds $(VIEW_DIR)/ofe.lef $(VIEW_DIR)/ofe.v \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ofe_$(corner).lib $(VIEW_DIR)/ofe_$(corner).spef) \
+       $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/ofe_$(mode).sdc)
 
+$(VIEW_DIR)/ofe.gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# The timing models are written without the input drivers, which they would
+# otherwise count into every arc.
 $(VIEW_DIR)/func_views.sdc: constraints/func.sdc
 	mkdir -p $(VIEW_DIR)
 	sed -e '/^set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/ofe_%.lib: $(BUILD)/6_final.gds $(VIEW_DIR)/func_views.sdc flow/views.tcl
-	$(call layout,flow/views.tcl,FLOW_INPUT=$(BUILD)/6_final.odb VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/func_views.sdc,$@,$(VIEW_DIR)/ofe_$*.log)
+$(VIEW_DIR)/ofe_%.lib $(VIEW_DIR)/ofe_%.spef: $(BUILD)/6_final.def $(VIEW_DIR)/func_views.sdc flow/views.tcl
+	$(call layout,flow/views.tcl,$(VIEW_SESSION) VIEW_SET=timing VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/func_views.sdc,$(VIEW_DIR)/ofe_$*.lib,$(VIEW_DIR)/ofe_$*.log)
+
+$(VIEW_DIR)/ofe.lef $(VIEW_DIR)/ofe.v $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/ofe_$(mode).sdc) &: \
+        $(BUILD)/6_final.def $(VIEW_DIR)/ofe_SS.spef $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/views.tcl
+	$(call layout,flow/views.tcl,$(VIEW_SESSION) VIEW_SET=layout VIEW_CORNER=SS VIEW_SPEF=$(VIEW_DIR)/ofe_SS.spef,$(VIEW_DIR)/ofe.lef,$(VIEW_DIR)/layout.log)
+
+# The timing model at each corner against the routed netlist with that
+# corner's parasitics, and the abstract's pins against the layout's. Each
+# check must also fail on a copy with one arc or one pin changed.
+VIEW_CHECK_DIR := $(VIEW_DIR)/check
+VIEW_TIMING     = KIT_DIR=$(KIT_DIR) CHECK_NETLIST=$(VIEW_DIR)/ofe.v CHECK_SDC=$(VIEW_DIR)/func_views.sdc
+
+$(VIEW_CHECK_DIR)/block_%.txt: $(VIEW_DIR)/ofe_%.spef $(VIEW_DIR)/ofe.v $(VIEW_DIR)/func_views.sdc checks/port_timing.tcl
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(VIEW_TIMING) VIEW_CORNER=$* CHECK_SPEF=$(VIEW_DIR)/ofe_$*.spef CHECK_OUT=$@.new \
+	    sta -no_init -exit checks/port_timing.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
+	    || { grep -E 'Error|port_timing' $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEW_CHECK_DIR)/model_%.txt: $(VIEW_DIR)/ofe_%.lib $(VIEW_DIR)/ofe.v $(VIEW_DIR)/func_views.sdc checks/port_timing.tcl
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(VIEW_TIMING) VIEW_CORNER=$* CHECK_MODEL=$< CHECK_OUT=$@.new \
+	    sta -no_init -exit checks/port_timing.tcl > $(VIEW_CHECK_DIR)/model_$*.log 2>&1 \
+	    || { grep -E 'Error|port_timing' $(VIEW_CHECK_DIR)/model_$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEW_CHECK_DIR)/ofe_fault_SS.lib: $(VIEW_DIR)/ofe_SS.lib
+	mkdir -p $(VIEW_CHECK_DIR)
+	perl -0pe 's/(pin\("s_axis_tdata\[0\]"\).*?setup_rising;\s*rise_constraint\(\w+\) \{\s*values\(")([-\d.]+)/$$1 . ($$2 + 20)/se' $< > $@
+	! cmp -s $< $@
+
+$(VIEW_CHECK_DIR)/model_fault_SS.txt: $(VIEW_CHECK_DIR)/ofe_fault_SS.lib $(VIEW_DIR)/ofe.v $(VIEW_DIR)/func_views.sdc checks/port_timing.tcl
+	$(VIEW_TIMING) VIEW_CORNER=SS CHECK_MODEL=$< CHECK_OUT=$@.new \
+	    sta -no_init -exit checks/port_timing.tcl > $(VIEW_CHECK_DIR)/model_fault_SS.log 2>&1 \
+	    || { grep -E 'Error|port_timing' $(VIEW_CHECK_DIR)/model_fault_SS.log; exit 1; }
+	mv $@.new $@
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/block_$(corner).txt $(VIEW_CHECK_DIR)/model_$(corner).txt) \
+             $(VIEW_CHECK_DIR)/model_fault_SS.txt $(VIEW_DIR)/ofe.lef $(BUILD)/6_final.def
+	! python3 checks/timing_model.py $(VIEW_CHECK_DIR)/model_fault_SS.txt $(VIEW_CHECK_DIR)/block_SS.txt --corner SS \
+	    > $(VIEW_CHECK_DIR)/model_fault_SS.check
+	grep -q '^  FAIL s_axis_tdata\[0\] setup rise' $(VIEW_CHECK_DIR)/model_fault_SS.check
+	@echo "check-views: a model with one setup arc 20 ps off fails as it should"
+	perl -pe 's/RECT  ([\d.]+) 0 ([\d.]+)/sprintf("RECT  %g 0 %g", $$1 + 0.048, $$2 + 0.048)/e if /^  PIN clk$$/ .. /^  END clk$$/' \
+	    $(VIEW_DIR)/ofe.lef > $(VIEW_CHECK_DIR)/moved_pin.lef
+	! python3 checks/abstract_pins.py $(VIEW_CHECK_DIR)/moved_pin.lef $(BUILD)/6_final.def > $(VIEW_CHECK_DIR)/moved_pin.check
+	grep -q '^  FAIL clk: ' $(VIEW_CHECK_DIR)/moved_pin.check
+	sed -e '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER M9/LAYER M8/' $(VIEW_DIR)/ofe.lef > $(VIEW_CHECK_DIR)/supply_layer.lef
+	! python3 checks/abstract_pins.py $(VIEW_CHECK_DIR)/supply_layer.lef $(BUILD)/6_final.def > $(VIEW_CHECK_DIR)/supply_layer.check
+	grep -q '^  FAIL VDD: supply shapes on M8' $(VIEW_CHECK_DIR)/supply_layer.check
+	@echo "check-views: an abstract with a moved pin or a supply off M9 fails as it should"
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    python3 checks/timing_model.py $(VIEW_CHECK_DIR)/model_$$corner.txt $(VIEW_CHECK_DIR)/block_$$corner.txt --corner $$corner || status=1; \
+	done; \
+	python3 checks/abstract_pins.py $(VIEW_DIR)/ofe.lef $(BUILD)/6_final.def || status=1; \
+	exit $$status
+
+# A netlist that names a memory which the kit set-up withdrew must stop the
+# flow with a plain line.
+KIT_GUARD_DIR := $(BUILD)/kit_guard
+
+check-kit-guard: $(BUILD)/1_synth.v flow/setup.tcl $(KIT_DIR)/.ready
+	mkdir -p $(KIT_GUARD_DIR)
+	sed -e '0,/^\( *\)fakeram_256x128 /s//\1fakeram7_256x256 /' $< > $(KIT_GUARD_DIR)/withdrawn.v
+	! KIT_DIR=$(KIT_DIR) FLOW_NETLIST=$(KIT_GUARD_DIR)/withdrawn.v $(LAYOUT_TOOL) -exit flow/setup.tcl \
+	    > $(KIT_GUARD_DIR)/withdrawn.log 2>&1
+	grep 'netlist names fakeram7_256x256, which the platform does not hold' $(KIT_GUARD_DIR)/withdrawn.log
+
+.PHONY: check-views check-kit-guard
 
 # ------------------------------------------------------------
 # Checks of the routed design
@@ -203,10 +285,18 @@ picture: $(BUILD)/6_final.gds
 bench:
 	signoff run signoff/ofe.toml --only $(BENCH_CHECKS)
 
-ci: bench place prove early check-floorplan check-vt check-fourstate-rtl check-scan
+ci: bench place prove early check-floorplan check-vt check-fourstate-rtl check-scan check-kit-guard
 
-signoff: final check-final check-project
-	signoff run signoff/ofe.toml
+# The sign-off command and the project's own checks run side by side once the
+# layout and its views exist. Each reports on its own, and the target fails
+# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff-run: final views
+	signoff run signoff/ofe.toml $(SIGNOFF_FLAGS)
+
+signoff: final views
+	$(MAKE) -k -j4 signoff-run check-final check-project check-views
 
 clean:
 	rm -rf $(BUILD)

@@ -48,6 +48,27 @@ foreach file $sram_libraries {
 
 if {[info exists ::env(FLOW_NETLIST)]} {
     read_verilog $::env(FLOW_NETLIST)
+
+    # A memory that the kit set-up withdrew stops the flow here in plain words,
+    # before linking reports it as an unknown module.
+    set masters {}
+    set netlist [open $::env(FLOW_NETLIST)]
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {^\s*module\s+([\w$]+)} $line -> name]} {
+            dict set masters $name module
+        } elseif {[regexp {^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> name]
+                  && ![dict exists $masters $name]} {
+            dict set masters $name instance
+        }
+    }
+    close $netlist
+    dict for {name kind} $masters {
+        if {$kind eq "instance" && [[ord::get_db] findMaster $name] eq "NULL"
+            && ![file exists $kit/lef/$name.lef]} {
+            error "netlist names $name, which the platform does not hold"
+        }
+    }
+
     link_design ofe
 } else {
     read_db $::env(FLOW_INPUT)

@@ -1,6 +1,6 @@
 # ============================================================
 # views.tcl
-# Hand-off views of the routed block, one corner a session
+# Hand-off views of the routed block
 # ============================================================
 
 source flow/settings.tcl
@@ -9,8 +9,21 @@ set lib_dir $kit/lib/NLDM
 set corner  $::env(VIEW_CORNER)
 set out     $::env(VIEW_DIR)
 
+# The writers' own first line gives way to one that names the make target.
+proc stamp {file comment} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp {^(#|/\*|//) ?generated-by:[^\n]*\n} $text first]} {
+        set text [string range $text [string length $first] end]
+    }
+    set channel [open $file w]
+    puts -nonewline $channel "$comment\n$text"
+    close $channel
+}
+
 # ------------------------------------------------------------
-# Physical and timing views of one corner
+# Kit views of one corner
 # ------------------------------------------------------------
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -20,34 +33,70 @@ foreach flavour {R L SL} {
 read_lef $kit/lef/fakeram_256x128.lef
 read_lef $kit/lef/fakeram_256x64.lef
 
-# Each corner is written in a session of its own: with several corners
-# loaded, a fast view takes the slow clock-to-output.
+set libraries {}
 foreach flavour {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend libraries $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+lappend libraries $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+foreach file $libraries {
+    read_liberty $file
+}
 
 read_db $::env(FLOW_INPUT)
-
-# The view's constraints leave out the input drivers, which the timing model
-# would otherwise count into every arc.
+set_thread_count $::env(VIEW_THREADS)
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
 
-# ------------------------------------------------------------
-# Views
-# ------------------------------------------------------------
+if {$::env(VIEW_SET) eq "timing"} {
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/ofe_$corner.spef
-read_spef $out/ofe_$corner.spef
-write_timing_model -library_name ofe_$corner $out/ofe_$corner.lib
-if {$corner eq "SS"} {
+    # ------------------------------------------------------------
+    # Parasitics and timing model
+    # ------------------------------------------------------------
+
+    # Each corner is written in a session of its own, because with several
+    # corners loaded a fast model takes the slow clock-to-output. The
+    # constraints leave out the input drivers, which the model would
+    # otherwise count into every arc.
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $out/ofe_$corner.spef
+    read_spef $out/ofe_$corner.spef
+
+    write_timing_model -library_name ofe_$corner $out/ofe_$corner.lib
+    stamp $out/ofe_$corner.lib "/* Written by 'make views' from the routed layout, $corner corner. Do not edit. */"
+
+} else {
+
+    # ------------------------------------------------------------
+    # Abstract and netlist
+    # ------------------------------------------------------------
+
     write_abstract_lef -bloat_occupied_layers $out/ofe.lef
+    stamp $out/ofe.lef "# Written by 'make views' from the routed layout. Do not edit."
+
+    write_verilog -remove_cells [concat {TAPCELL*} $flow(fill_cells)] $out/ofe.v
+    stamp $out/ofe.v "// Written by 'make views' from the routed layout. Do not edit."
+
+    # ------------------------------------------------------------
+    # Constraints by mode
+    # ------------------------------------------------------------
+
+    # Port budgets are written against the registers that the mean clock
+    # arrival picks on the extracted layout, so that the files stand alone.
+    foreach mode {func scan} {
+        set_mode $mode
+        define_scene $mode -mode $mode -liberty $libraries
+    }
+    read_spef $::env(VIEW_SPEF)
+
+    foreach mode {func scan} {
+        read_sdc -mode $mode constraints/$mode.sdc
+        write_sdc -mode $mode $out/ofe_$mode.sdc
+        stamp $out/ofe_$mode.sdc "# Written by 'make views' from the routed layout, $mode mode. Do not edit."
+    }
 }

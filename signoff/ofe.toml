@@ -103,3 +103,25 @@ reason = "in test mode the reset synchronizers are bypassed from the reset pins,
 what   = "unread_input"
 names  = ["reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register field spans bits 26 to 31 of a write (FRAME_SIZE ends at bit 25)"
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+# The committed abstract and timing models are those that make views writes
+# from the signed-off layout.
+[[rebuilt]]
+committed = "views/ofe.lef"
+built     = "build/flow/views/ofe.lef"
+
+[[rebuilt]]
+committed = "views/ofe_SS.lib"
+built     = "build/flow/views/ofe_SS.lib"
+
+[[rebuilt]]
+committed = "views/ofe_TT.lib"
+built     = "build/flow/views/ofe_TT.lib"
+
+[[rebuilt]]
+committed = "views/ofe_FF.lib"
+built     = "build/flow/views/ofe_FF.lib"
