@@ -201,7 +201,7 @@ $(VIEW_DIR)/func_views.sdc: constraints/func.sdc
 	mkdir -p $(VIEW_DIR)
 	sed -e '/^set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/ofe_%.lib $(VIEW_DIR)/ofe_%.spef: $(BUILD)/6_final.def $(VIEW_DIR)/func_views.sdc flow/views.tcl
+$(VIEW_DIR)/ofe_%.lib $(VIEW_DIR)/ofe_%.spef: $(BUILD)/6_final.def $(VIEW_DIR)/func_views.sdc flow/views.tcl tools/views_timer.tcl
 	$(call layout,flow/views.tcl,$(VIEW_SESSION) VIEW_SET=timing VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/func_views.sdc,$(VIEW_DIR)/ofe_$*.lib,$(VIEW_DIR)/ofe_$*.log)
 
 $(VIEW_DIR)/ofe.lef $(VIEW_DIR)/ofe.v $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/ofe_$(mode).sdc) &: \

@@ -67,6 +67,9 @@ if {$::env(VIEW_SET) eq "timing"} {
     write_spef $out/ofe_$corner.spef
     read_spef $out/ofe_$corner.spef
 
+    # Router timer as the sign-off timer reads gates
+    source tools/views_timer.tcl
+
     write_timing_model -library_name ofe_$corner $out/ofe_$corner.lib
     stamp $out/ofe_$corner.lib "/* Written by 'make views' from the routed layout, $corner corner. Do not edit. */"
 
