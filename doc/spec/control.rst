@@ -36,6 +36,13 @@ their enables are listed below.
                                                                offers a beat
    ==========================  ==============================  ==================================================
 
+A gate is closed in every cycle outside the conditions in the table, so a unit with nothing to do
+takes no clock edge. With no tile loaded and no packet arriving, only the sequencer, the input
+parser, the reset synchronizers, the gates and the register side are clocked. The idle power target
+of section 1 rests on this, because the gated units hold most of the registers. A gate held open
+changes no port value, so the testbench can't see it, and the idle power check of section 6.5 is
+the check that does.
+
 The enables are formed from registers by a few gates. The cell latches an enable while ``clk`` is
 low, so an enable raised by edge t lets edge t + 1 through. A unit that receives beats from a
 free-running unit has that beat's valid in its enable, so the edge that moves the beat reaches both

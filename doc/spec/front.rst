@@ -177,6 +177,13 @@ receive, staged, load and finish. The ports are listed below.
 ``load_done`` is raised while ``busy`` is still high. The sequencer adds ``load_clamps`` to
 CLAMP_COUNT at ``load_done``. The clock gate must be open while ``tile_valid`` or ``busy`` is high.
 
+A lane sees a load only through ``load_select``. The granted lane's bit rises at the edge that
+takes ``grant`` and falls at the edge that ends the ``load_done`` cycle. Between loads, from that
+edge until the next ``grant``, ``load_select`` is 0 and ``load_we`` and ``load_done`` are low, so no
+lane is selected and no word is written outside a load. ``load_we`` is raised only in the load
+phase, while ``load_select`` holds the granted lane. The first edge of a core reset clears
+``load_select``.
+
 **Staging.** The sections of a packet are packed into the staging memory without gaps, in the
 order they arrive, and the padding of each section's last beat is dropped. Byte k of the staged
 image lies in word k/8 at bits [8(k mod 8)+7 : 8(k mod 8)]. The layout is given below.

@@ -288,14 +288,28 @@ the final netlist of the flow's first route, each from three random starts and f
 start of the twelve runs took 35 s on the synthesized netlist and 55 s on the final one.
 
 The sign-off command's mutant check caught 25 of the 30 mutants drawn over all modules, short of
-the 26 required, and 17 of the 20 drawn in control logic, above the 14 required. Three survivors
-change no output. Two hold a clock gate open, and one inverts bit 4 of a pyramid sum, which the
-rounding (sum + 128) >> 8 never shows, as an exhaustive check of all 16-bit sums confirms. Their
-proofs do not finish on the whole block, so they stand as an open item of the testbench. The other
-survivors are reached only by rare operands (a beta overflow with a product of exactly 2^18, a lane
-left selected between loads without a write), or by inputs that no scenario has yet: a lane's scale
-change over many iterations, skipped rows between kept rows on the third lane, and an initial flow
-that changes from column to column at the tile's left edge, which only the initial residual shows.
+the 26 required, and 17 of the 20 drawn in control logic, above the 14 required. Four of the five
+survivors change no output. Two hold a clock gate open (section 2.4.1). One inverts bit 4 of a
+pyramid sum, which the rounding (sum + 128) >> 8 never shows, because flipping bit 4 changes neither
+bit 7 nor the bits above it. One leaves lane 1 selected between loads against the rule of section
+2.3.3, but ``load_we`` and ``load_done`` are low whenever the stale selection is present, so the lane
+writes and captures nothing. The testbench reads no signal inside the design, so none of the four
+can be caught by a run, and their proofs do not finish on the whole block.
+
+The fifth survivor holds bit 18 of lane 0's ``lower_beta_product`` at 0 where the product is
+compared with 0 under a beta overflow (section 2.1.7). It changes p' of an item of the pair below,
+and so the stencil of the pair above it, only when beta is at least 2^15 with a mantissa of exactly
+0x8000 and that item's p~ is exactly 8, so that the product is 2^18. A search of the engine model
+over more than 100,000 synthetic tiles of up to 255 iterations found no such sweep. A lone
+saturated residual beside a striped edge gives a mantissa of exactly 0x8000, because its residuals
+stay powers of two, but the highest such beta found is 2^13. Fixed-point blow-ups on striped tiles
+reach betas of 2^16, but with other mantissas. The survivor therefore stands as an open item of the
+testbench.
+
+The three survivors in control logic are reached only by inputs that no scenario has yet: a lane's
+scale change over many iterations, skipped rows between kept rows on the third lane, and an initial
+flow that changes from column to column at the tile's left edge, which only the initial residual
+shows.
 
 5.6 What is not checked
 -----------------------
@@ -315,3 +329,6 @@ The following are not checked by the testbench:
   completes, the saturation of CLAMP_COUNT, and TILES_DONE read in the cycles right after a core
   reset, which the control section gives as a known limit.
 - The input parser's discard after a core reset is seen only for the rest of a tile packet.
+- Clock gating and the tile loader's lane selection between loads (sections 2.4.1 and 2.3.3).
+  Neither shows at a port. The idle power check of section 6.5 sees a gate held open, and no check
+  sees a lane left selected without a write.
