@@ -6,7 +6,7 @@ Swell-OFE is delivered as one flat hard block, ``ofe``, with three solver lanes 
 macros. These notes give what chip integration needs to place, connect, time, power and test it.
 The ports, packets and registers are given in the interface document, and the design itself in the
 specification. Each measured figure below stands in a table whose title names the run that made
-it, here run r07, the whole sign-off of the routed block.
+it, here run r09, the whole sign-off of release 1.0 from a clean checkout.
 
 1. Hand-off views
 =================
@@ -67,6 +67,34 @@ The SRAM views are typical only, so the timing and power figures that rest on th
 estimates. The constraints derate the macros' delays and checks by 10%. The Liberty models hold the
 functional mode only, and scan mode is timed on the netlist with ``scan.sdc``.
 
+``make check-views`` times the block's ports at each corner with the sign-off timer, from the view
+netlist with that corner's SPEF, and the timing model as one instance under the same constraints.
+It compares setup and hold at every input and clock-to-output at every output, within 2% or 2 ps,
+and checks that every signal pin of the abstract lies on the south edge where the layout has it and
+that the supply pins are on M9. The results of run r09 are given below.
+
+.. list-table:: Timing models against the block (run r09)
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Corner
+     - Figures compared
+     - Worst difference
+   * - SS
+     - 1,336
+     - 6.13 ps at ``s_axis_tvalid`` setup, rising data; 0.78 ps elsewhere
+   * - TT
+     - 1,336
+     - 4.01 ps at ``s_axis_tvalid`` setup, rising data; 0.56 ps elsewhere
+   * - FF
+     - 1,336
+     - 2.54 ps at ``s_axis_tvalid`` setup, rising data; 0.32 ps elsewhere
+
+The models give the setup of ``s_axis_tvalid`` with rising data too small, because the model writer
+leaves out the one port path that passes from the carry output to the sum output of a full adder.
+A parent that times the block from its model must add 7 ps to that setup figure. The reset pins are
+timed against a maximum delay in the block, which a model arc can't hold, so they are not compared.
+
 2. Outline and pins
 ===================
 
@@ -74,7 +102,7 @@ The block is a rectangle, wider than tall. All signal pins lie on M5 on the sout
 the fabric bridge, and the SRAMs stand in one row along the north edge. Signals use M1 to M7 only.
 The outline and the pin shapes are given below.
 
-.. list-table:: Outline and pin shapes (run r07)
+.. list-table:: Outline and pin shapes (run r09)
    :header-rows: 1
    :widths: 50 50
 
@@ -95,7 +123,7 @@ order of their names from west to east, so ``s_axis_tdata[0]`` is the westmost p
 reset pins are the exception, in the order ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, and
 ``test_mode`` and ``scan_en`` stand west of the scan pins.
 
-.. list-table:: Signal pins (run r07)
+.. list-table:: Signal pins (run r09)
    :header-rows: 1
    :widths: 22 32 8 8 10 20
 
@@ -146,7 +174,7 @@ ended and enter on the south edge. In scan mode both run at 10 ns. The insertion
 clock pin to the clock pins of the block's registers are given below. The SRAM clock pins and the
 clock gates are not counted.
 
-.. list-table:: Clock insertion delay, minimum, mean and maximum (run r07)
+.. list-table:: Clock insertion delay, minimum, mean and maximum (run r09)
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -170,7 +198,7 @@ The port budgets of section 4 count from the mean arrival, so the parent's clock
 each clock pin as a sink with the mean insertion delay of the corner. The figures of the tree are
 given below.
 
-.. list-table:: Clock tree figures (run r07)
+.. list-table:: Clock tree figures (run r09)
    :header-rows: 1
    :widths: 60 40
 
@@ -187,24 +215,26 @@ The block closes hold alone with the margin below. Flat timing in the parent, wh
 block's netlist and parasitics together with the parent's, reads hold 4 to 6 ps worse than the block
 alone, and the margin left for it is given in the last row.
 
-.. list-table:: Hold margin (run r07)
+.. list-table:: Hold margin (run r09)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst hold slack at FF, both modes
-     - +4.4 ps
+     - +8.9 ps
    * - Worst hold slack at TT and at SS
-     - +15.0 ps and +24.6 ps
-   * - Endpoints under 6 ps and under 10 ps of hold slack at FF
-     - 1 and 17
+     - +16.3 ps and +24.6 ps
+   * - Ten worst hold endpoints at FF
+     - +8.9 to +12.0 ps
    * - Margin left for flat timing at FF
-     - -1.6 to +0.4 ps
+     - +2.9 to +4.9 ps
 
-The worst endpoint is the address pin of lane 2's left tile memory, fed from the lane's address
-register. The margin does not cover the worst flat reading, so flat timing in the parent can show
-a small hold miss at that endpoint, which only a new layout of the block can repair.
+The ECO stage of the flow repairs hold at FF to a margin of 10 ps as the router reads it, which is
+the 6 ps for flat timing plus 4 ps by which the router's extraction reads hold at the SRAM pins
+more optimistically than sign-off. The worst endpoint is the write enable of lane 0's left tile
+memory, followed by the other pins of the tile memories and the register file's configuration
+registers. The SRAM pins have typical-only timing views, so their figures are estimates.
 
 4. Port budgets
 ===============
@@ -259,10 +289,10 @@ at any time. In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must 
 ========
 
 The block has one supply and one ground, VDD and VSS, and no power domains. Its supply pins are the
-M9 straps of its mesh, listed below from the routed DEF of run r07. The parent grid must reach them
+M9 straps of its mesh, listed below from the routed DEF of run r09. The parent grid must reach them
 from above, because the abstract obstructs M9 between them.
 
-.. list-table:: Supply pins and mesh (run r07)
+.. list-table:: Supply pins and mesh (run r09)
    :header-rows: 1
    :widths: 16 12 12 60
 
@@ -288,7 +318,7 @@ of 3% per rail covers the whole drop from the parent's supply to the block's cel
 the parent grid at the M9 pins adds to the block's drop. The block's measured drop and the share
 left to the parent are given below.
 
-.. list-table:: Static IR drop at TT, 0.70 V (run r07)
+.. list-table:: Static IR drop at TT, 0.70 V (run r09)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -309,7 +339,7 @@ The drop was computed with the supply fed along all M9 straps, at the power of t
 workload given below. The SRAMs draw more there than the specification's 3 mW for each 256 x 128
 macro and 2 mW for the 256 x 64 macro, so the figures err on the safe side.
 
-.. list-table:: Power at TT, bench workload (run r07)
+.. list-table:: Power at TT, bench workload (run r09)
    :header-rows: 1
    :widths: 60 40
 
@@ -384,10 +414,10 @@ a job runs. The engine paces both streams by back-pressure alone and never maste
 ----------
 
 All flops but the 22 synchronizer stages are scan flops. The chains are listed below with their
-lengths as the stitching of run r07 left them. Each ASAP7 scan flop has an inverted output, so a
+lengths as the stitching of run r09 left them. Each ASAP7 scan flop has an inverted output, so a
 chain of odd length returns its pattern inverted.
 
-.. list-table:: Scan chains (run r07)
+.. list-table:: Scan chains (run r09)
    :header-rows: 1
    :widths: 22 30 12 14 22
 
@@ -469,7 +499,7 @@ keeps to this rule. It drives the two clocks separately, flushes all chains, cap
 the testbench fails the run when both clocks rise within one capture window, and a capture must
 leave the chains of the other clock exactly as they were shifted. The results are listed below.
 
-.. list-table:: Scan shift and capture simulation (run r07)
+.. list-table:: Scan shift and capture simulation (run r09)
    :header-rows: 1
    :widths: 40 60
 

@@ -29,7 +29,10 @@ The stages, their scripts and their results are listed below. Results lie in
    ``place``          ``flow/place.tcl``              ``3_place.odb``, ``.def``, ``.v``
    ``cts``            ``flow/clock_tree.tcl``         ``4_cts.odb``, ``.def``
    ``route``          ``flow/route.tcl``              ``5_route.odb``, ``.def``
+   ``eco``            ``flow/eco.tcl``                ``5_1_eco.odb``, ``.def``
    ``final``          ``flow/finish.tcl``             ``6_final.def``, ``.v``, ``.gds``
+   ``views``          ``flow/views.tcl``              ``views/``: GDS, LEF, Liberty,
+                                                      netlist, SPEF, SDC
    =================  ==============================  ==============================
 
 The flow runs on the run-time platform that ``make kit`` builds. It is a copy
@@ -197,9 +200,20 @@ read again so that the port budgets count from the mean arrival, and setup
 and hold are repaired with a 10 ps hold margin at FF. Signals route on M2 to
 M7, clocks on M4 to M7, with 30% of each layer held back in global routing.
 Setup and hold are repaired again on global routes. M8 and M9 carry only the
-supply, and the M7 ties take 5% of M7. After routing, the rows are filled
-with filler cells of each Vt, and the layout is streamed to GDS with the
-kit's cells.
+supply, and the M7 ties take 5% of M7.
+
+The ECO stage works on the routed database. It extracts the layout, reads the
+parasitics into each corner's scene on its own, and repairs setup at SS and
+hold at FF in both modes. Hold is repaired to 10 ps at FF, which leaves the
+6 ps that flat timing in a parent loses, plus 4 ps by which the router's
+extraction reads hold at the SRAM pins better than sign-off. Only endpoints
+under that margin are repaired. Cells that keep their master are held in
+place, and the nets of new and changed cells are routed again
+incrementally. The stage fails if it adds router or antenna violations or
+leaves setup negative and worse, and a later functional or metal-only change
+is made at the marked point of the same script. After the ECO stage, the
+rows are filled with filler cells of each Vt, and the layout is streamed to
+GDS with the kit's cells.
 
 3.8 Checks
 ----------
@@ -257,8 +271,9 @@ run. Timing rests on typical-only SRAM views, so these figures are estimates.
    ==========================  ============  ============  ============  ============
 
 The routed figures rest on the flow's own extraction. The whole sign-off of
-the routed design (run r07) extracts the layout itself and gave +39.5 ps of
-setup slack at SS and +4.4 ps of hold slack at FF over both modes, 58.1 mW
+the routed design from a clean checkout (run r09), after the ECO stage of run
+r08, extracts the layout itself and gave +39.5 ps of setup slack at SS and
++8.9 ps of hold slack at FF over both modes, 58.1 mW
 on the workload at TT, a static IR drop of 1.22% with the supply fed at the
 M9 pins, no DRC marker beyond a stock block's, and a clean LVS. The stream of
 ``make final`` holds no SRAM geometry, because the kit ships none for these
