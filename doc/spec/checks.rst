@@ -4,8 +4,8 @@
 The sign-off command judges the testbench, equivalence, timing, layout and power grid of the block.
 Four targets of the specification lie outside it: no control output may be unknown after reset,
 every scan chain must shift, SLVT cells may make up at most 28% of the instances, and idle
-standard-cell power may reach at most 15% of full load. The project checks these with its own
-scripts, which are described here.
+standard-cell power may reach at most 15% of full load. The hand-off views are a fifth matter. The
+project checks these with its own scripts, which are described here.
 
 Each check prints one line that starts with ``CHECK`` and the check's name, followed by PASS or
 FAIL and the measured figure, and it exits non-zero when it fails. A missing input, a tool that
@@ -20,23 +20,35 @@ simulator lie in ``tools/checks/``. Everything else lies in ``checks/``.
 
 .. table:: Project checks
 
-   ==============  ==============================  ======================  ===================================
-   Check           Pass condition                  Design checked          Scripts
-   ==============  ==============================  ======================  ===================================
-   ``fourstate``   No control output unknown       RTL and the final       ``checks/ofe_fourstate_tb.sv``,
-                   after reset, one register       netlist                 ``checks/cell_models.py``,
-                   read and two short packets                              ``tools/checks/fourstate.sh``
-                   behave
-   ``scan_shift``  Each of the 16 chains returns   Stitched netlist,       ``checks/scan_chains.py``,
-                   its pattern after exactly its   placed or final         ``checks/ofe_scan_tb.sv``,
-                   length, with its inversions                             ``tools/checks/scan_shift.sh``
-   ``slvt_share``  SLVT cells at most 28% of the   Final netlist or DEF    ``checks/slvt_share.tcl``
-                   standard cells
-   ``idle_power``  Idle standard-cell power at     Routed design, or the   ``checks/ofe_power_tb.sv``,
-                   most 15% of the workload's,     placed design before    ``checks/power.tcl``,
-                   clock tree included             routing                 ``checks/idle_ratio.py``,
-                                                                           ``tools/checks/idle_power.sh``
-   ==============  ==============================  ======================  ===================================
+   ================  ==============================  ======================  ===================================
+   Check             Pass condition                  Design checked          Scripts
+   ================  ==============================  ======================  ===================================
+   ``fourstate``     No control output unknown       RTL and the final       ``checks/ofe_fourstate_tb.sv``,
+                     after reset, one register       netlist                 ``checks/cell_models.py``,
+                     read and two short packets                              ``tools/checks/fourstate.sh``
+                     behave
+   ``scan_shift``    Each of the 16 chains returns   Stitched netlist,       ``checks/scan_chains.py``,
+                     its pattern after exactly its   placed or final         ``checks/ofe_scan_tb.sv``,
+                     length, with its inversions                             ``tools/checks/scan_shift.sh``
+   ``slvt_share``    SLVT cells at most 28% of the   Final netlist or DEF    ``checks/slvt_share.tcl``
+                     standard cells
+   ``idle_power``    Idle standard-cell power at     Routed design, or the   ``checks/ofe_power_tb.sv``,
+                     most 15% of the workload's,     placed design before    ``checks/power.tcl``,
+                     clock tree included             routing                 ``checks/idle_ratio.py``,
+                                                                             ``tools/checks/idle_power.sh``
+   ``timing_model``  Each corner's model within      Hand-off views and the  ``checks/port_timing.tcl``,
+                     2% or 2 ps of the block's       routed netlist with     ``checks/timing_model.py``
+                     setup, hold and clock-to-       its SPEF
+                     output at every port
+   ``abstract``      Every signal pin of the LEF     Hand-off LEF and the    ``checks/abstract_pins.py``
+                     on the south edge where the     routed DEF
+                     layout has it, supply on M9
+   ================  ==============================  ======================  ===================================
+
+``make check-views`` runs the last two. Each is first run on a bad input, a model with one setup arc
+moved by 20 ps and an abstract with one pin moved by one track or with its supply on M8, and the
+step fails unless those fail. The results of run r09 are given in the integration notes, and the one
+open figure stands in ``signoff/pending``.
 
 A netlist is simulated with the kit's cell models, without timing. ``checks/cell_models.py`` writes
 a run-time copy of them in the check's build folder, with the RVT models repeated under the LVT and
