@@ -95,6 +95,24 @@ leaves out the one port path that passes from the carry output to the sum output
 A parent that times the block from its model must add 7 ps to that setup figure. The reset pins are
 timed against a maximum delay in the block, which a model arc can't hold, so they are not compared.
 
+1.1 Kit set-up script
+---------------------
+
+The memory release withdraws the 256 x 256 SRAM, so the block is built and must be integrated on a
+run-time copy of the ASAP7 platform that holds no view of it. ``scripts/setup_kit.sh`` reads the
+installed platform under ``$FLOW_HOME/platforms/asap7`` and writes the copy to the folder given as
+its argument (``build/kit/asap7`` by default, which ``make kit`` uses). It deletes every file named
+after ``fakeram7_256x256`` and every line that names it in the platform's configuration, make,
+Tcl and JSON files, and then searches the copy, compressed Liberty included, for any remaining
+mention. It fails and leaves the previous copy in place if one remains. The script changes nothing
+in the installed platform. It is run as follows::
+
+   FLOW_HOME=/path/to/flow scripts/setup_kit.sh build/kit/asap7
+
+The flow also stops with a plain message, before linking, when a netlist names a memory that the
+copy does not hold. ``make check-kit-guard`` shows this on a copy of the synthesized netlist that
+names the withdrawn SRAM, and CI runs it.
+
 2. Outline and pins
 ===================
 
