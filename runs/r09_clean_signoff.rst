@@ -123,7 +123,26 @@ whose direction is exactly 8. A trial with ``patience = 4``, which multiplies th
 five undecided. The specification now states the clock gates' idle behaviour and the lane selection
 between loads, and the item stands in ``signoff/pending``.
 
-5. Not checked
+5. Release run
+--------------
+
+In the same checkout, with ``runs/signoff.csv`` restored to the committed file, the sign-off
+command was then run with ``--release``, which takes the open items as failures. It took 30
+minutes.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 397 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF FAIL ofe (not signed off): 29 passed; failed: mutants; not applicable: frozen,
+   antenna, levels, faults
+
+Every check but the mutant bar passed, the record check included, against the figures of run r07.
+Release 1.0 therefore goes out from this routed database without sign-off, with the two open items
+of ``signoff/pending``.
+
+6. Not checked
 --------------
 
 SRAM timing, power and IR drop rest on typical-only views and on ``macro_mw``, so those figures are

@@ -10,3 +10,4 @@ r06s,3,signoff (drc grid ir crossings),,,,,,,0,,,r06_grid_drc.rst
 r07,3,signoff (all checks),106747,89008,39.5,0,4.4,0,0,15062,53.1,r07_signoff.rst
 r08,3,eco (timing),,,39.5,0,8.9,0,0,,53.1,r08_eco.rst
 r09,3,signoff (clean checkout),101753,89008,39.5,0,8.9,0,0,15063,53.1,r09_clean_signoff.rst
+r09r,3,signoff --release (clean checkout),101753,89008,39.5,0,8.9,0,0,15063,53.1,r09_clean_signoff.rst
