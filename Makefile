@@ -94,7 +94,7 @@ $(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(BUILD)/s
 $(BUILD)/2_3_scan.odb: $(BUILD)/2_2_grid.odb flow/scan_insert.tcl $(BUILD)/settings_scan.tcl $(STAGE_INPUTS)
 	$(call layout,flow/scan_insert.tcl,FLOW_INPUT=$<,$@,$(BUILD)/2_3_scan.log)
 
-$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(BUILD)/settings_place.tcl $(STAGE_INPUTS)
+$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl $(BUILD)/settings_place.tcl $(STAGE_INPUTS)
 	$(call layout,flow/place.tcl,FLOW_INPUT=$<,$(BUILD)/3_place.odb,$(BUILD)/3_place.log)
 
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl $(BUILD)/settings_cts.tcl $(STAGE_INPUTS)
@@ -144,6 +144,31 @@ check-floorplan: $(BUILD)/3_place.def
 	    > $(BUILD)/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL  sram/orientation' $(BUILD)/check_floorplan_fault.log
 	echo "check_floorplan: a mirrored lane macro fails as it should"
+	$(call unit_placement,$<,$(BUILD)/lane_timing_place.txt,$(BUILD)/unit_placement.log)
+	sed -e '/+ FIXED/{s/g_lane\\\[0\\\]\.u_lane\.u_tile_mem/SWAPPED_LANE/;s/g_lane\\\[2\\\]\.u_lane\.u_tile_mem/g_lane\\[0\\].u_lane.u_tile_mem/;s/SWAPPED_LANE/g_lane\\[2\\].u_lane.u_tile_mem/}' \
+	    $< > $(BUILD)/unit_placement_fault.def
+	! KIT_DIR=$(KIT_DIR) python3 scripts/unit_placement.py $(BUILD)/unit_placement_fault.def $(BUILD)/lane_timing_place.txt \
+	    > $(BUILD)/unit_placement_fault.log 2>&1
+	grep -q '^FAIL  lane 2/centroid' $(BUILD)/unit_placement_fault.log
+	echo "unit_placement: lane 2 away from its memories fails as it should"
+
+# Each unit's cells against its memories and pins, with each lane's read and
+# write timing. The check must also fail on a copy whose lane 0 and lane 2
+# memories trade places.
+# $(call unit_placement,DEF,LANE_TIMING,LOG)
+define unit_placement
+	KIT_DIR=$(KIT_DIR) python3 scripts/unit_placement.py $(1) $(2) > $(3) 2>&1 \
+	    || { cat $(3); exit 1; }
+	cat $(3)
+endef
+
+check-floorplan: $(BUILD)/lane_timing_place.txt
+
+$(BUILD)/lane_timing_place.txt: $(BUILD)/3_place.def scripts/lane_timing.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/lane_timing.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$@,$(BUILD)/lane_timing_place.log)
+
+$(BUILD)/lane_timing_final.txt: $(BUILD)/6_final.def scripts/lane_timing.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/lane_timing.tcl,FLOW_INPUT=$(BUILD)/6_final.odb UNIT_STAGE=routed,$@,$(BUILD)/lane_timing_final.log)
 
 # SLVT share of the placed netlist; a limit of 1% must fail
 check-vt: $(BUILD)/3_place.def
@@ -151,10 +176,11 @@ check-vt: $(BUILD)/3_place.def
 	! scripts/count_vt.tcl $(BUILD)/3_place.v 1 > /dev/null
 
 # The same targets on the routed design
-check-final: $(BUILD)/6_final.gds
+check-final: $(BUILD)/6_final.gds $(BUILD)/lane_timing_final.txt
 	KIT_DIR=$(KIT_DIR) CHECK_DEF=$(BUILD)/6_final.def openroad -exit scripts/check_floorplan.tcl \
 	    > $(BUILD)/check_final.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_final.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_final.log
+	$(call unit_placement,$(BUILD)/6_final.def,$(BUILD)/lane_timing_final.txt,$(BUILD)/unit_final.log)
 	scripts/count_vt.tcl $(BUILD)/6_final.v
 
 # The project's own checks: power-up with unknown state, scan shift through

@@ -4,30 +4,22 @@
 # ============================================================
 
 import os
-import re
 import sys
-from collections import deque
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import unit_map  # noqa: E402
 
 # ------------------------------------------------------------
 # Units and colours
 # ------------------------------------------------------------
 
-# Legend label, top-level instances, colour
-UNITS = [
-    ("lane 0",              ["g_lane[0]"],                                   "#3f7fd8"),
-    ("lane 1",              ["g_lane[1]"],                                   "#3fb56a"),
-    ("lane 2",              ["g_lane[2]"],                                   "#a46ee0"),
-    ("tile loader",         ["u_tile_loader"],                               "#f08a24"),
-    ("pyramid",             ["u_pyramid"],                                   "#f2d13a"),
-    ("divider, background", ["u_divider", "u_background"],                   "#e8424f"),
-    ("control, registers",  ["u_ctrl", "u_regs", "u_reg_port",
-                             "u_core_reset_sync", "u_reg_reset_sync"],       "#35c6cf"),
-    ("streams",             ["u_stream_in", "u_stream_out"],                 "#f58cc0"),
-    ("clock tree, repair",  [],                                              "#8a8a8a"),
-]
+COLOURS = ["#3f7fd8", "#3fb56a", "#a46ee0", "#f08a24", "#f2d13a", "#e8424f", "#35c6cf", "#f58cc0", "#8a8a8a"]
+LABELS  = list(dict.fromkeys(label for name, label, instances in unit_map.UNITS)) + ["clock tree, repair"]
+UNITS   = [(label, [], colour) for label, colour in zip(LABELS, COLOURS)]
+LEGEND  = [LABELS.index(label) for name, label, instances in unit_map.UNITS]
 BUFFERS = len(UNITS) - 1
 
 BACKGROUND   = "#101216"
@@ -38,189 +30,28 @@ TEXT_COLOUR  = "#e6e6e6"
 HOLLOW       = 1
 HATCHED      = 5
 
-PHYSICAL     = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-REPAIR       = re.compile(r"^(clkbuf_|rebuffer\d|hold\d|load_slew\d|input\d|output\d)")
-CLOCK_GATE   = re.compile(r"^ICG")
-FANOUT_LIMIT = 32      # wider nets (reset, scan enable) say nothing about ownership
-
-unit_of_instance = {}
-for number, (label, instances, colour) in enumerate(UNITS):
-    for instance in instances:
-        unit_of_instance[instance] = number
-
-# ------------------------------------------------------------
-# Library
-# ------------------------------------------------------------
-
-sizes   = {}
-outputs = set()
-kit = os.environ["KIT_DIR"]
-lef_files = ["asap7_tech_1x_201209.lef"]
-lef_files += [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
-lef_files += ["fakeram_256x128.lef", "fakeram_256x64.lef"]
-
-for lef in lef_files:
-    owner = None
-    pin = None
-    with open(os.path.join(kit, "lef", lef)) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO" or (words[0] == "SITE" and owner is None):
-                owner = words[1]
-                pin = None
-            elif words[0] == "SIZE" and owner:
-                sizes[owner] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN" and owner:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
-                outputs.add((owner, pin))
-            elif words[0] == "END" and len(words) > 1 and words[1] == owner:
-                owner = None
 
 # ------------------------------------------------------------
 # Routed design
 # ------------------------------------------------------------
 
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+sizes, outputs = unit_map.read_library(os.environ["KIT_DIR"])
+try:
+    design = unit_map.Design(os.environ["PICTURE_DEF"], sizes)
+    owner, grey, physical = unit_map.owners(design, outputs)
+except ValueError as error:
+    sys.exit(f"layout_picture: {error}")
 
-names, masters, boxes = [], [], []
-rows, channels, straps, pins, nets = [], [], [], [], []
-die = None
-units_per_micron = 1000
-section = None
-statement = ""
-net_pins = None
-
-with open(os.environ["PICTURE_DEF"]) as handle:
-    for line in handle:
-        # Routing lines, most of the file, are skipped unread
-        if section == "NETS":
-            if line.startswith("    - "):
-                net_pins = []
-                nets.append(net_pins)
-            elif net_pins is None or line.startswith("END NETS"):
-                if line.startswith("END NETS"):
-                    section = None
-                continue
-            net_pins.extend(POINT.findall(line.split("+", 1)[0]))
-            if "+" in line or ";" in line:
-                net_pins = None
-            continue
-
-        words = line.split()
-        if not words:
-            continue
-        if words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES"):
-            section = words[0]
-            continue
-        if words[0] == "END" and len(words) > 1 and words[1] == section:
-            section = None
-            continue
-
-        if words[0] == "UNITS":
-            units_per_micron = int(words[3])
-        elif words[0] == "DIEAREA":
-            die = db.Box(int(words[2]), int(words[3]), int(words[6]), int(words[7]))
-        elif words[0] == "ROW":
-            width, height = sizes[words[2]]
-            sites = int(words[7])
-            step = int(words[11])
-            x, y = int(words[3]), int(words[4])
-            rows.append(db.Box(x, y, x + sites * step, y + round(height * units_per_micron)))
-
-        elif section == "COMPONENTS":
-            statement += " " + line.strip()
-            if not statement.endswith(";"):
-                continue
-            fields = statement.split()
-            statement = ""
-            status = next(i for i, word in enumerate(fields) if word in ("PLACED", "FIXED"))
-            width, height = sizes[fields[2]]
-            x, y = int(fields[status + 2]), int(fields[status + 3])
-            if fields[status + 5] in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            names.append(fields[1].replace("\\", ""))
-            masters.append(fields[2])
-            boxes.append(db.Box(x, y, x + round(width * units_per_micron), y + round(height * units_per_micron)))
-
-        elif section == "PINS":
-            statement += " " + line.strip()
-            if not statement.endswith(";"):
-                continue
-            fields = statement.split()
-            statement = ""
-            if "POWER" in fields or "GROUND" in fields:
-                continue
-            status = next(i for i, word in enumerate(fields) if word in ("PLACED", "FIXED"))
-            pins.append((fields[1], int(fields[status + 2])))
-
-        elif section == "BLOCKAGES" and "PLACEMENT" in words:
-            corners = POINT.findall(line)
-            channels.append(db.Box(int(corners[0][0]), int(corners[0][1]), int(corners[1][0]), int(corners[1][1])))
-
-        elif section == "SPECIALNETS" and len(words) > 2 and words[1] in ("M8", "M9") and "STRIPE" in words:
-            corners = POINT.findall(line)
-            if len(corners) == 2 and int(words[2]) > 0:
-                (x1, y1), (x2, y2) = corners
-                x2 = x1 if x2 == "*" else x2
-                y2 = y1 if y2 == "*" else y2
-                straps.append((words[1], int(x1), int(y1), int(x2), int(y2)))
-
-if die is None or not names or not nets:
-    sys.exit("layout_picture: no die area, components or nets in the DEF")
-
-# ------------------------------------------------------------
-# Ownership by name
-# ------------------------------------------------------------
-
+units_per_micron = design.units_per_micron
+die = db.Box(*design.die)
+names, masters = design.names, design.masters
+boxes = [db.Box(*box) for box in design.boxes]
+rows = [db.Box(*box) for box in design.rows]
+channels = [db.Box(*box) for box in design.channels]
+straps = design.straps
+pins = [(name, x) for name, x, y in design.pins]
 count = len(names)
-index = {name: i for i, name in enumerate(names)}
-physical = [bool(PHYSICAL.match(master)) for master in masters]
-unit = [None] * count
-grey = [False] * count
-
-for i in range(count):
-    if physical[i]:
-        continue
-    if CLOCK_GATE.match(masters[i]) or REPAIR.match(names[i]):
-        grey[i] = True
-        continue
-    if "." in names[i]:
-        instance = names[i].split(".", 1)[0]
-        if instance not in unit_of_instance:
-            sys.exit(f"layout_picture: {names[i]} belongs to no unit of the legend")
-        unit[i] = unit_of_instance[instance]
-
-# ------------------------------------------------------------
-# Ownership by connection
-# ------------------------------------------------------------
-
-# A cell without a hierarchical name takes the unit of the nearest named
-# cell that it drives, else of the nearest named cell that drives it.
-# Repair buffers pass ownership through but keep their grey.
-fanin = [[] for _ in range(count)]
-fanout = [[] for _ in range(count)]
-for net in nets:
-    if len(net) > FANOUT_LIMIT + 1:
-        continue
-    ends = [(index[name.replace("\\", "")], pin) for name, pin in net if name != "PIN"]
-    drivers = [i for i, pin in ends if (masters[i], pin) in outputs]
-    for driver in drivers:
-        for sink, pin in ends:
-            if sink != driver:
-                fanout[driver].append(sink)
-                fanin[sink].append(driver)
-
-for neighbours in (fanin, fanout):
-    queue = deque(i for i in range(count) if unit[i] is not None)
-    while queue:
-        i = queue.popleft()
-        for j in neighbours[i]:
-            if unit[j] is None and not physical[j]:
-                unit[j] = unit[i]
-                queue.append(j)
+unit = [None if number is None else LEGEND[number] for number in owner]
 
 # ------------------------------------------------------------
 # Cell counts
@@ -276,10 +107,10 @@ for name, x1, y1, x2, y2 in straps:
     layer(name).insert(db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(hairline // 2, hairline // 2))
 
 # Each pin gets a tick below the die edge because pins are far narrower than a pixel
-pin_owners = {"s_axis_": "u_stream_in", "m_axis_": "u_stream_out", "reg_": "u_regs"}
+pin_owners = {"s_axis_": "streams", "m_axis_": "streams", "reg_": "control, registers"}
 for name, x in pins:
-    owner = next((instance for prefix, instance in pin_owners.items() if name.startswith(prefix)), None)
-    shown = unit_of_instance.get(owner, BUFFERS)
+    label = next((label for prefix, label in pin_owners.items() if name.startswith(prefix)), None)
+    shown = LABELS.index(label) if label else BUFFERS
     layer(f"pin{shown}").insert(db.Box(x - hairline // 2, die.bottom - 4 * micron, x + hairline // 2, die.bottom - micron))
 
 # ------------------------------------------------------------
