@@ -5,8 +5,10 @@ Swell-OFE Design Review
 The plan was reviewed before any design work by reviewers who had no part in it and were given only
 the requirements and the plan. Each finding was worked as a concrete failing case, the plan or the
 specification was fixed, and a test or run covers it. A second review of the plan added four cases
-(S1 to S4). The bench runs named below are those of the top-level testbench (``+test=NAME``), which
-are described in the verification section of the specification.
+(S1 to S4). For release 1.1 the floorplan section of the specification was reviewed in the same way
+by a reviewer given only the requirements and that section (F1 to F6). The bench runs named below are
+those of the top-level testbench (``+test=NAME``), which are described in the verification section
+of the specification.
 
 1. First review
 ===============
@@ -113,3 +115,50 @@ cover are listed below.
      - serious
      - CTRL.CLEAR crosses by its own handshake. START clears DONE, and DONE reads 0 while START_PENDING. IRQ_ENABLE resets to 0, so the power-up ABORT raises no interrupt.
      - Bench run ``clear``.
+
+3. Floorplan review
+===================
+
+The floorplan review's findings, the changes that followed and their cover are listed below. Each
+arrangement that a finding proposed was built as a trial and judged at placement and global route
+against run r13, whose floorplan it reviewed.
+
+.. list-table:: Floorplan review
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The core formula gives (1.10 x 13,972 + 10,534) / 0.53 = 48,874 um2, but the stated core is 252.02 x 192.24 = 48,448 um2, which is 53.5% with the 10% allowance.
+     - minor
+     - The section states that the width is rounded down to whole sites and the height to eight-row steps, and that utilization counts what is placed. The outline is fixed at RTL freeze and stays.
+     - Floorplan check in CI and in ``make signoff``: 52.9% on the finished layout of run r18.
+   * - F2
+     - The input stream pins (10 to 95 um) lie under lanes 0 and 1, 30 to 115 um west of the centre strip that holds every unit they feed, and the stream logic of run r13 lies 105 um from them.
+     - moderate
+     - Run r15 moved them under the centre strip. The stream logic stayed by the pyramid and loader, 115 um above its new pins, and setup at global route fell by 3.2 ps, so the pins of release 1.0 stay and the section says why.
+     - Runs r13 and r15. Unit placement check: port logic in the centre strip or over its pins.
+   * - F3
+     - The unit placement check holds no unit to its pins and no centre unit to its memories, so it passes r13's input stream 105 um from its pins and its pyramid 99 um from its line buffer.
+     - moderate
+     - The check now also holds the background detector to the centre strip and the streams and control to the centre strip or their pins, and the section says which distances it only reports.
+     - Unit placement check on the placed design in CI and on the routed design, 13 bounds, and its lane-swap fault.
+   * - F4
+     - Lane 0 lies 150 um from the divider against 93 and 115 um for lanes 1 and 2, and the section gives the step-size loop no distance or register budget.
+     - moderate
+     - The check reports each lane's worst setup slack to and from the divider, and the section states the distances and that the loop's 16 cycles are register stages. A box for the divider at the west edge of the centre strip (run r17) brought lane 0 32 um nearer but lost 1.6 ps of setup at global route and tripled the crowded edges, so it was not kept.
+     - Unit placement check (divider slack by lane). Bench run ``workload``: 996 cycles an iteration against 1,040. Run r17.
+   * - F5
+     - The check's lane strips reach halfway to the neighbouring groups, so lane 1's is 74.4 um wide against its placement strip of 61.7 um and is filled to 32.5%, not the 43% that the 75% bound rests on.
+     - minor
+     - The check cuts the strips as placement does, from the cell areas and free rows of the layout that it checks.
+     - Unit placement check: strips within 0.2 um of the flow's cuts on the routed layout of run r18.
+   * - F6
+     - The line buffer tops the centre column, although the pyramid's rows arrive and leave at the south pins, and r13's pyramid lies 99 um from it.
+     - moderate
+     - Run r14 put the staging memory on top. The pyramid came to 26 um of its line buffer, but the loader went to 96 um from its staging memory, setup at global route fell by 7.4 ps and the crowded edges rose from 20 to 76, so the column stays and the section says why.
+     - Runs r13 and r14.

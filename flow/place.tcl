@@ -4,6 +4,7 @@
 # ============================================================
 
 source flow/setup.tcl
+source flow/regions.tcl
 
 # ------------------------------------------------------------
 # Global placement
@@ -32,6 +33,21 @@ repair_timing -setup
 # Legalization
 # ------------------------------------------------------------
 
+# The legalizer keeps every cell out of a region that it does not belong
+# to, so the port and repair buffers first join the region they stand in.
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach fence [$block getRegions] {
+        set box [lindex [$fence getBoundaries] 0]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $fence addInst $inst
+            break
+        }
+    }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -54,7 +70,6 @@ foreach mode {func scan} {
 set_mode func
 
 # Every macro fixed inside the core, clear of the others
-set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 foreach macro $macros {
@@ -77,6 +92,12 @@ foreach macro $macros {
 # Every supply pin joined to the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# The regions have served placement. The tree builder legalizes its own
+# buffers, which join no region, so the later stages place without them.
+foreach fence [$block getRegions] {
+    odb::dbRegion_destroy $fence
+}
 
 # ------------------------------------------------------------
 # Reports and save

@@ -25,6 +25,7 @@ repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
+report_wire_length -global_route -summary
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

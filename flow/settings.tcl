@@ -76,6 +76,15 @@ set flow(unscanned)          {*.first_stage* *.second_stage* *_sync.sync_out*}  
 
 set flow(place_density)      0.62
 
+# Each lane keeps to a strip of the core under its macro pair. The other
+# units share the centre column's strip, which no region fences, so that the
+# port logic can rise from its pins towards the loader and the pyramid.
+set flow(region_units)       {lane_0 {g_lane[0]} lane_1 {g_lane[1]} lane_2 {g_lane[2]} lane_3 {g_lane[3]}
+                              centre {u_tile_loader u_pyramid u_divider u_background u_ctrl u_regs u_reg_port
+                                      u_core_reset_sync u_reg_reset_sync u_stream_in u_stream_out}}
+set flow(fenced)             {lane_0 lane_1 lane_2 lane_3}
+set flow(region_fanout_limit) 32     ;# wider nets (reset, scan enable) say nothing of owners
+
 # ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------

@@ -123,9 +123,12 @@ repair and hold buffers, plus the macros, over the 53% utilization:
     A_core = (1.10 x A_cells,scan + A_macros) / 0.53
 
 The core is then cut at 1.3:1, wider than tall, with a 2.16 um margin to the
-die. For the three-lane netlist of run r01 this gives 13,972 um2 of cells,
-10,534 um2 of macros and a core of 252.02 x 192.24 um. The outline is fixed at
-RTL freeze.
+die. Its width is rounded down to whole sites and its height down to whole
+steps of eight rows. For the three-lane netlist of run r01 this gives
+13,972 um2 of cells, 10,534 um2 of macros and a core of 252.02 x 192.24 um,
+0.9% under the formula's 48,874 um2, since the height loses 1.7 um to the
+rounding. Utilization counts what is placed, not the allowance, and measured
+52.9% on the finished layout of run r18. The outline is fixed at RTL freeze.
 
 The SRAM macros stand upright in one row along the north edge, found by their
 masters and instance names. From west to east the row holds lane 0, lane 1,
@@ -138,6 +141,65 @@ the groups. Every channel, and any gap under 18 um, is kept for routing by a
 placement blockage, and its rows are cut away, because rows under 14 um beside
 a macro get no tap cells. Rows keep 2 um from every macro. Tap cells stand
 every 25 um, within the kit's 30 um rule.
+
+Placement follows the data flow. The input stream feeds the pyramid, whose
+line buffer tops the centre column, and the tile loader, whose staging memory
+stands below it. The loader writes each tile into the two tile memories of an
+idle lane. Every solver cycle a lane reads both of its memories into one read
+register (section 2.1), shares the divider with the other lanes, and at the
+end sends its kept flow to the output stream. Each lane's logic therefore
+belongs under its macro pair, where both halves of a read word travel the same
+short way, and the loader, pyramid, divider, background detector, control and
+stream logic belong to the centre column, between the staging memory and the
+pins. Left to wire length alone, the placer drew lane 2 towards the centre, a
+hundred microns from its memories, because the lanes share many nets with each
+other and with the loader.
+
+The core is therefore cut into vertical strips, one for each group of the SRAM
+row, each holding its group's macros. The cuts are chosen so that every
+group's cells fill the free rows of its strip to the same share. Each lane's
+cells are kept to its strip by an inclusive placement region during global
+placement, while the centre strip stays open for the other units, which reach
+down to their pins. A cell without a hierarchical name belongs to the unit of
+the nearest named cell that it drives, else of the nearest named cell that
+drives it. Nets of more than 32 pins, such as the reset and the scan enable,
+say nothing about ownership and are passed over. The strips of the three-lane
+netlist are listed below.
+
+.. table:: Placement strips of the three-lane netlist (run r13)
+
+   ==========  ===================  ============  ===================
+   Strip       Span                 Cell area     Free rows filled
+   ==========  ===================  ============  ===================
+   Lane 0      2.16 to 63.02 um     3,266 um2     42.9%
+   Lane 1      63.02 to 124.74 um   3,264 um2     42.9%
+   Centre      124.74 to 193.32 um  4,145 um2     42.9%
+   Lane 2      193.32 to 254.18 um  3,267 um2     42.9%
+   ==========  ===================  ============  ===================
+
+The divider lies at the foot of the centre strip, 151, 104 and 129 um from
+the feet of the three lanes' memory pairs. The step-size loop's budget of 16
+cycles is set by the register stages of the lanes, the turn and the divider,
+and every hop between a lane and the divider is a registered path. The unit
+placement check reports each lane's worst slack on these paths.
+
+After run r13 three other arrangements were tried and not kept. With the staging memory on
+top of the column and the line buffer below it (run r14), the pyramid came to
+26 um of its line buffer, but the loader, which takes its tiles from the input
+stream and feeds the lanes' logic below the SRAM row, stayed low, 96 um from
+its staging memory. With the input stream pins moved under the centre strip as
+well (run r15), the stream logic stayed by the pyramid and the loader, 115 um
+above its new pins. A box for the divider at the west edge of the centre strip
+(run r17) brought it 32 um nearer lane 0. Each lost setup slack at global
+route, wire length or routing room against run r13, so the column keeps the
+line buffer on top and the pins keep their places.
+
+The layout of run r13 after placement is shown below, with cells coloured by
+unit.
+
+.. figure:: floorplan.png
+
+   Placement of run r13 by unit (drawn by ``scripts/layout_picture.py``)
 
 Every pin is on M5 on the south edge, spread evenly over the stretch of its
 interface as listed below.
@@ -192,8 +254,12 @@ an inverted output only, so each chain inverts at every stage.
 3.7 Placement, clock tree and routing
 -------------------------------------
 
-Placement is timing driven at a target density of 0.62, followed by port
-buffering, design repair and setup repair. The clock tree is built with
+Placement is timing driven at a target density of 0.62, with each lane held
+to its strip (section 3.4), followed by port buffering, design repair and
+setup repair. The legalizer keeps every cell out of a region that it does not
+belong to, so the port and repair buffers first join the region they stand
+in. The regions are then removed, because the tree builder legalizes its own
+buffers without them, and the later stages move cells only locally. The clock tree is built with
 ``BUFx24`` at the root and ``BUFx4`` to ``BUFx12`` below, within 30 ps of
 skew, with clock wires estimated on M5. After the tree, the constraints are
 read again so that the port budgets count from the mean arrival, and setup
@@ -248,6 +314,36 @@ DEF whose right-hand macro of the first lane is mirrored.
                           within one flop, every scan flop in one chain, no
                           synchronizer stage
    Layers                 No signal wire above M7
+   =====================  ====================================================
+
+The unit placement check holds each lane to its memories and the other units
+to the centre strip or their pins. It runs on the placed design in continuous
+integration and on the routed design in ``make signoff``. For each unit it
+reports the cell count and area, the centroid, the box that holds the middle
+90% of the cell area in each direction, and the distance from the centroid to
+the centre of the unit's macros or pin stretch. For each lane it also reports
+the worst setup slack at SS through the tile memories' read data, the longest
+net of that path, the worst hold slack at FF on the memories' inputs in both
+modes, and the worst setup slack at SS on its paths to and from the divider.
+It must fail on a copy of the placed DEF whose lane 0 and lane 2
+memories trade places. Its bounds are listed below. The strips are cut as
+placement cuts them, from the cell areas and free rows of the layout checked.
+A lane fills about 43% of its strip's free rows, so three quarters of its area
+inside the strip leaves room only for cells on nets that it shares with the
+centre.
+
+.. table:: Unit placement check
+
+   =====================  ====================================================
+   Item                   Requirement
+   =====================  ====================================================
+   Lane centroid          Within the macro pair's width (45.4 um) of the pair's
+                          centre line
+   Lane strip             At least 75% of the lane's cell area inside its strip
+   Centre units           Centroids of the tile loader, pyramid, divider and
+                          background detector inside the centre strip
+   Port logic             Centroids of the streams and the control unit inside
+                          the centre strip or over their own pin stretch
    =====================  ====================================================
 
 3.9 Results
