@@ -11,3 +11,11 @@ r07,3,signoff (all checks),106747,89008,39.5,0,4.4,0,0,15062,53.1,r07_signoff.rs
 r08,3,eco (timing),,,39.5,0,8.9,0,0,,53.1,r08_eco.rst
 r09,3,signoff (clean checkout),101753,89008,39.5,0,8.9,0,0,15063,53.1,r09_clean_signoff.rst
 r09r,3,signoff --release (clean checkout),101753,89008,39.5,0,8.9,0,0,15063,53.1,r09_clean_signoff.rst
+r10,3,unit placement of r09 (placed and routed),101753,89008,,,,,,,,r10_unit_placement.rst
+r11,3,trial to route: lane and centre regions,,,33.3,0,1.1,0,0,15286,53.3,r11_trial_fenced_centre.rst
+r12,3,trial to route: strips of equal fill,,,34.7,0,8.2,0,0,15030,52.8,r12_trial_equal_fill.rst
+r13,3,trial to route: lanes fenced and centre open,,,36.4,0,5.3,0,0,15048,52.8,r13_trial_open_centre.rst
+r14,3,trial to route: staging memory over line buffer,,,27.4,0,9.1,0,0,14959,52.6,r14_trial_column_swap.rst
+r15,3,trial to route: input stream pins at the centre,,,28.5,0,9.5,0,0,15142,53.0,r15_trial_stream_pins.rst
+r16,3,mutant survivor 18 (model search),,,,,,,,,,r16_mutant_arithmetic.rst
+r17,3,trial to route: divider box,,,33.6,0,9.3,0,0,14960,52.6,r17_trial_divider_box.rst
