@@ -33,10 +33,10 @@ figures are listed below.
 
    divider to the foot of each lane's memories: 115.4, 97.9, 173.8 um (spread 75.9 um)
 
-   lane      read setup SS ps  longest read net um  input hold FF ps
-   lane 0               650.2                 43.1              11.7
-   lane 1               520.1                 41.0              16.9
-   lane 2               477.1                 48.4              12.3
+   lane      read setup SS ps  longest read net um  input hold FF ps  divider setup SS ps
+   lane 0               650.2                 43.1              11.7                185.2
+   lane 1               520.1                 41.0              16.9                193.3
+   lane 2               477.1                 48.4              12.3                169.2
 
 The lane timing of the routed layout rests on the router's own extraction. At
 placement, with estimated wires and ideal clocks, the read setup was 646.2,
@@ -47,21 +47,26 @@ risk of the solver read is far from binding in either layout.
 2. Bounds
 ---------
 
-The check fails on lane 2 and on all three centre units, on the placed and on
-the routed layout alike:
+The check fails on lanes 1 and 2, the tile loader and the divider, on the
+placed and on the routed layout alike. The strips are cut as placement cuts
+them, to an equal fill of the free rows (section 3.4 of the specification).
 
 .. code-block:: text
 
    PASS  lane 0/centroid              +27.6 um from its memories' centre line, bound 45.4 um
-   PASS  lane 0/strip                 81.1% of its area in x 2.2 to 62.1 um, bound 75%
+   PASS  lane 0/strip                 81.5% of its area in x 2.2 to 63.0 um, bound 75%
    PASS  lane 1/centroid              -8.7 um from its memories' centre line, bound 45.4 um
-   PASS  lane 1/strip                 83.3% of its area in x 62.1 to 136.5 um, bound 75%
+   FAIL  lane 1/strip                 71.7% of its area in x 63.0 to 124.7 um, bound 75%
    FAIL  lane 2/centroid              -79.3 um from its memories' centre line, bound 45.4 um
-   FAIL  lane 2/strip                 17.6% of its area in x 188.2 to 254.2 um, bound 75%
-   FAIL  tile loader/centre           centroid x 205.0 um, centre strip 136.5 to 188.2 um
-   FAIL  pyramid/centre               centroid x 192.2 um, centre strip 136.5 to 188.2 um
-   FAIL  divider/centre               centroid x 87.3 um, centre strip 136.5 to 188.2 um
-   unit_placement: 4 of 9 checks passed
+   FAIL  lane 2/strip                 16.4% of its area in x 193.2 to 254.2 um, bound 75%
+   FAIL  tile loader/centre           centroid x 205.0 um, centre strip 124.7 to 193.2 um
+   PASS  pyramid/centre               centroid x 192.2 um, centre strip 124.7 to 193.2 um
+   FAIL  divider/centre               centroid x 87.3 um, centre strip 124.7 to 193.2 um
+   PASS  background/centre            centroid x 157.0 um, centre strip 124.7 to 193.2 um
+   PASS  input stream/ports           centroid x 175.7 um, centre strip 124.7 to 193.2 um, pins 10.6 to 94.5 um
+   PASS  output stream/ports          centroid x 197.0 um, centre strip 124.7 to 193.2 um, pins 161.8 to 245.7 um
+   PASS  control/ports                centroid x 167.0 um, centre strip 124.7 to 193.2 um, pins 97.6 to 158.7 um
+   unit_placement: 8 of 13 checks passed
 
 The tile loader stands south-east of its staging memory, between the centre
 column and lane 2's strip, and so pushes lane 2 west. The divider lies under
@@ -73,6 +78,8 @@ a placement by wire length alone draws them together at the centre.
 --------
 
 The check also fails, as it must, on a copy of the placed DEF whose lane 0 and
-lane 2 memories trade places (lane 2 then lies 127 um from its memories). Only
+lane 2 memories trade places (lane 2 then lies 127 um from its memories). The r09 layout was rebuilt from a
+checkout of 65418a8 for this run, and its routed DEF matched r09's byte for
+byte. Only
 the placement and the router's extraction were measured here. The sign-off
 figures of r09 stand in its own record.

@@ -24,7 +24,7 @@ is legal.
    ====================================  ============  ============
    Figure                                r09           r11
    ====================================  ============  ============
-   Unit placement checks passed          4 of 9        9 of 9
+   Unit placement checks passed          8 of 13       12 of 13
    Lane centroids to their memories      85, 62, 119   80, 72, 75 um
    Setup WNS at SS, placement            +14.0 ps      +14.1 ps
    Setup WNS at SS, global route         +24.0 ps      +31.0 ps
@@ -42,3 +42,8 @@ and the lanes get more repair buffers. The centre region is also the fullest,
 at 62% of its free rows against 36 to 49% for the lanes. Global-route figures
 come from one global route of the clock-tree database with the flow's layers
 and adjustment.
+
+The unit placement figures of this and the later trial records come from the
+final version of the check, with its 13 bounds. Run r11 fails only the port
+bound of the input stream, whose logic the band stretches between its pins and
+the centre strip.

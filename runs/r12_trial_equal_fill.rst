@@ -12,7 +12,7 @@ um, centre 128.20 to 191.59 um), still with the centre units fenced and the
    ====================================  ============  ============  ============
    Figure                                r09           r11           r12
    ====================================  ============  ============  ============
-   Unit placement checks passed          4 of 9        9 of 9        9 of 9
+   Unit placement checks passed          8 of 13       12 of 13      13 of 13
    Divider to each lane's memories       115, 98, 174  117, 46, 94   151, 100, 121 um
    Setup WNS at SS, placement            +14.0 ps      +14.1 ps      +10.1 ps
    Setup WNS at SS, global route         +24.0 ps      +31.0 ps      +30.1 ps

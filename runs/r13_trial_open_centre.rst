@@ -15,7 +15,7 @@ down to their pins. This floorplan was taken into the flow.
    ====================================  ============  ============  ============  ============
    Figure                                r09           r11           r12           r13
    ====================================  ============  ============  ============  ============
-   Unit placement checks passed          4 of 9        9 of 9        9 of 9        9 of 9
+   Unit placement checks passed          8 of 13       12 of 13      13 of 13      13 of 13
    Lane centroids to their memories      85, 62, 119   80, 72, 75    79, 80, 79    86, 86, 86 um
    Divider to each lane's memories       115, 98, 174  117, 46, 94   151, 100, 121 151, 104, 129 um
    Setup WNS at SS, placement            +14.0 ps      +14.1 ps      +10.1 ps      +24.2 ps
