@@ -270,16 +270,17 @@ supply, and the M7 ties take 5% of M7.
 
 The ECO stage works on the routed database. It extracts the layout, reads the
 parasitics into each corner's scene on its own, and repairs setup at SS and
-hold at FF in both modes. Hold is repaired to 10 ps at FF, which leaves the
-6 ps that flat timing in a parent loses, plus 4 ps by which the router's
-extraction reads hold at the SRAM pins better than sign-off. Only endpoints
-under that margin are repaired. Cells that keep their master are held in
-place, and the nets of new and changed cells are routed again
-incrementally. The stage fails if it adds router or antenna violations or
-leaves setup negative and worse, and a later functional or metal-only change
-is made at the marked point of the same script. After the ECO stage, the
-rows are filled with filler cells of each Vt, and the layout is streamed to
-GDS with the kit's cells.
+hold at FF in both modes. Hold is repaired to 14 ps at FF, which leaves the
++8.9 ps of release 1.0 at sign-off, rounded up to 9 ps, plus up to 4.2 ps by
+which the router's extraction reads hold at the SRAM pins better than sign-off
+(run r08). A margin of 10 ps left the line buffer's write data at +7.7 ps in
+sign-off. Only endpoints under that margin are repaired. Cells that keep their
+master are held in place, and the nets of new and changed cells are routed
+again incrementally. The stage fails if it adds router or antenna violations
+or leaves setup negative and worse, and a later functional or metal-only
+change is made at the marked point of the same script. After the ECO stage,
+the rows are filled with filler cells of each Vt, and the layout is streamed
+to GDS with the kit's cells.
 
 3.8 Checks
 ----------
