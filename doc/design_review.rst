@@ -136,7 +136,7 @@ against run r13, whose floorplan it reviewed.
      - The core formula gives (1.10 x 13,972 + 10,534) / 0.53 = 48,874 um2, but the stated core is 252.02 x 192.24 = 48,448 um2, which is 53.5% with the 10% allowance.
      - minor
      - The section states that the width is rounded down to whole sites and the height to eight-row steps, and that utilization counts what is placed. The outline is fixed at RTL freeze and stays.
-     - Floorplan check in CI and in ``make signoff``: 52.9% on the finished layout of run r18.
+     - Floorplan check in CI and in ``make signoff``: 52.9% on the finished layout of run r19.
    * - F2
      - The input stream pins (10 to 95 um) lie under lanes 0 and 1, 30 to 115 um west of the centre strip that holds every unit they feed, and the stream logic of run r13 lies 105 um from them.
      - moderate
@@ -156,7 +156,7 @@ against run r13, whose floorplan it reviewed.
      - The check's lane strips reach halfway to the neighbouring groups, so lane 1's is 74.4 um wide against its placement strip of 61.7 um and is filled to 32.5%, not the 43% that the 75% bound rests on.
      - minor
      - The check cuts the strips as placement does, from the cell areas and free rows of the layout that it checks.
-     - Unit placement check: strips within 0.2 um of the flow's cuts on the routed layout of run r18.
+     - Unit placement check: strips within 0.2 um of the flow's cuts on the routed layout of run r19.
    * - F6
      - The line buffer tops the centre column, although the pyramid's rows arrive and leave at the south pins, and r13's pyramid lies 99 um from it.
      - moderate

@@ -192,7 +192,7 @@ ended and enter on the south edge. In scan mode both run at 10 ns. The insertion
 clock pin to the clock pins of the block's registers are given below. The SRAM clock pins and the
 clock gates are not counted.
 
-.. list-table:: Clock insertion delay, minimum, mean and maximum (run r09)
+.. list-table:: Clock insertion delay, minimum, mean and maximum (run r19)
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -203,14 +203,19 @@ clock gates are not counted.
      - FF (ps)
    * - ``clk``
      - 16,748
-     - 394, 402, 420
-     - 278, 286, 297
-     - 210, 219, 228
+     - 362, 371, 382
+     - 258, 266, 277
+     - 198, 206, 217
    * - ``reg_clk``
      - 178
-     - 138, 139, 140
-     - 100, 101, 102
-     - 78, 79, 80
+     - 123, 125, 126
+     - 91, 92, 93
+     - 72, 73, 73
+
+The figures are the propagated clock arrivals at the registers' clock pins,
+timed in OpenSTA on the views' netlist with each corner's SPEF. Timed the same
+way, release 1.0 had 399, 411 and 428 ps for ``clk`` at SS, so a parent that
+balanced its tree to release 1.0 must shorten that branch by about 40 ps.
 
 The port budgets of section 4 count from the mean arrival, so the parent's clock tree should take
 each clock pin as a sink with the mean insertion delay of the corner. The figures of the tree are

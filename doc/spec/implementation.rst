@@ -128,7 +128,7 @@ steps of eight rows. For the three-lane netlist of run r01 this gives
 13,972 um2 of cells, 10,534 um2 of macros and a core of 252.02 x 192.24 um,
 0.9% under the formula's 48,874 um2, since the height loses 1.7 um to the
 rounding. Utilization counts what is placed, not the allowance, and measured
-52.9% on the finished layout of run r18. The outline is fixed at RTL freeze.
+52.9% on the finished layout of run r19. The outline is fixed at RTL freeze.
 
 The SRAM macros stand upright in one row along the north edge, found by their
 masters and instance names. From west to east the row holds lane 0, lane 1,
