@@ -19,3 +19,5 @@ r14,3,trial to route: staging memory over line buffer,,,27.4,0,9.1,0,0,14959,52.
 r15,3,trial to route: input stream pins at the centre,,,28.5,0,9.5,0,0,15142,53.0,r15_trial_stream_pins.rst
 r16,3,mutant survivor 18 (model search),,,,,,,,,,r16_mutant_arithmetic.rst
 r17,3,trial to route: divider box,,,33.6,0,9.3,0,0,14960,52.6,r17_trial_divider_box.rst
+r18,3,signoff (clean checkout; lock copy not found),102414,89008,44.7,0,7.7,0,0,14974,52.9,r18_clean_signoff_hold.rst
+r19,3,signoff (clean checkout),102793,89008,44.5,0,9.8,0,0,15001,53.0,r19_release_1_1.rst
