@@ -136,7 +136,7 @@ against run r13, whose floorplan it reviewed.
      - The core formula gives (1.10 x 13,972 + 10,534) / 0.53 = 48,874 um2, but the stated core is 252.02 x 192.24 = 48,448 um2, which is 53.5% with the 10% allowance.
      - minor
      - The section states that the width is rounded down to whole sites and the height to eight-row steps, and that utilization counts what is placed. The outline is fixed at RTL freeze and stays.
-     - Floorplan check in CI and in ``make signoff``: 52.9% on the finished layout of run r19.
+     - Floorplan check in CI and in ``make signoff``: 53.0% on the finished layout of run r19.
    * - F2
      - The input stream pins (10 to 95 um) lie under lanes 0 and 1, 30 to 115 um west of the centre strip that holds every unit they feed, and the stream logic of run r13 lies 105 um from them.
      - moderate

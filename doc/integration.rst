@@ -6,7 +6,7 @@ Swell-OFE is delivered as one flat hard block, ``ofe``, with three solver lanes 
 macros. These notes give what chip integration needs to place, connect, time, power and test it.
 The ports, packets and registers are given in the interface document, and the design itself in the
 specification. Each measured figure below stands in a table whose title names the run that made
-it, here run r09, the whole sign-off of release 1.0 from a clean checkout.
+it, here run r19, the whole sign-off of release 1.1 from a clean checkout.
 
 1. Hand-off views
 =================
@@ -71,9 +71,9 @@ functional mode only, and scan mode is timed on the netlist with ``scan.sdc``.
 netlist with that corner's SPEF, and the timing model as one instance under the same constraints.
 It compares setup and hold at every input and clock-to-output at every output, within 2% or 2 ps,
 and checks that every signal pin of the abstract lies on the south edge where the layout has it and
-that the supply pins are on M9. The results of run r09 are given below.
+that the supply pins are on M9. The results of run r19 are given below.
 
-.. list-table:: Timing models against the block (run r09)
+.. list-table:: Timing models against the block (run r19)
    :header-rows: 1
    :widths: 16 28 56
 
@@ -82,17 +82,17 @@ that the supply pins are on M9. The results of run r09 are given below.
      - Worst difference
    * - SS
      - 1,336
-     - 6.13 ps at ``s_axis_tvalid`` setup, rising data; 0.78 ps elsewhere
+     - 9.53 ps at ``s_axis_tvalid`` setup, rising data; 0.91 ps elsewhere
    * - TT
      - 1,336
-     - 4.01 ps at ``s_axis_tvalid`` setup, rising data; 0.56 ps elsewhere
+     - 5.77 ps at ``s_axis_tvalid`` setup, rising data; 0.68 ps elsewhere
    * - FF
      - 1,336
-     - 2.54 ps at ``s_axis_tvalid`` setup, rising data; 0.32 ps elsewhere
+     - 3.49 ps at ``s_axis_tvalid`` setup, rising data; 0.40 ps elsewhere
 
 The models give the setup of ``s_axis_tvalid`` with rising data too small, because the model writer
 leaves out the one port path that passes from the carry output to the sum output of a full adder.
-A parent that times the block from its model must add 7 ps to that setup figure. The reset pins are
+A parent that times the block from its model must add 10 ps to that setup figure. The reset pins are
 timed against a maximum delay in the block, which a model arc can't hold, so they are not compared.
 
 1.1 Kit set-up script
@@ -120,7 +120,7 @@ The block is a rectangle, wider than tall. All signal pins lie on M5 on the sout
 the fabric bridge, and the SRAMs stand in one row along the north edge. Signals use M1 to M7 only.
 The outline and the pin shapes are given below.
 
-.. list-table:: Outline and pin shapes (run r09)
+.. list-table:: Outline and pin shapes (run r19)
    :header-rows: 1
    :widths: 50 50
 
@@ -141,7 +141,7 @@ order of their names from west to east, so ``s_axis_tdata[0]`` is the westmost p
 reset pins are the exception, in the order ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, and
 ``test_mode`` and ``scan_en`` stand west of the scan pins.
 
-.. list-table:: Signal pins (run r09)
+.. list-table:: Signal pins (run r19)
    :header-rows: 1
    :widths: 22 32 8 8 10 20
 
@@ -221,43 +221,44 @@ The port budgets of section 4 count from the mean arrival, so the parent's clock
 each clock pin as a sink with the mean insertion delay of the corner. The figures of the tree are
 given below.
 
-.. list-table:: Clock tree figures (run r09)
+.. list-table:: Clock tree figures (run r19)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst clock skew
-     - 26 ps
+     - 19.0 ps
    * - Worst skew at the port registers
-     - 17.5 ps
+     - 10.8 ps
    * - Worst clock slew at the registers
-     - 30.9 ps
+     - 31.2 ps
 
 The block closes hold alone with the margin below. Flat timing in the parent, which reads the
 block's netlist and parasitics together with the parent's, reads hold 4 to 6 ps worse than the block
 alone, and the margin left for it is given in the last row.
 
-.. list-table:: Hold margin (run r09)
+.. list-table:: Hold margin (run r19)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst hold slack at FF, both modes
-     - +8.9 ps
+     - +9.8 ps
    * - Worst hold slack at TT and at SS
-     - +16.3 ps and +24.6 ps
+     - +19.8 ps and +31.2 ps
    * - Ten worst hold endpoints at FF
-     - +8.9 to +12.0 ps
+     - +9.8 to +12.8 ps
    * - Margin left for flat timing at FF
-     - +2.9 to +4.9 ps
+     - +3.8 to +6.8 ps
 
-The ECO stage of the flow repairs hold at FF to a margin of 10 ps as the router reads it, which is
-the 6 ps for flat timing plus 4 ps by which the router's extraction reads hold at the SRAM pins
-more optimistically than sign-off. The worst endpoint is the write enable of lane 0's left tile
-memory, followed by the other pins of the tile memories and the register file's configuration
-registers. The SRAM pins have typical-only timing views, so their figures are estimates.
+The ECO stage of the flow repairs hold at FF to a margin of 14 ps as the router reads it: the
++8.9 ps of release 1.0 rounded up to 9 ps, plus up to 4.2 ps by which the router's extraction reads
+hold at the SRAM pins more optimistically than sign-off. The worst endpoints are the write data and
+address pins of lane 1's tile memories, followed by the line buffer's write data and the scan
+inputs of its bypass registers. The SRAM pins have typical-only timing views, so their figures are
+estimates.
 
 4. Port budgets
 ===============
@@ -312,10 +313,10 @@ at any time. In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must 
 ========
 
 The block has one supply and one ground, VDD and VSS, and no power domains. Its supply pins are the
-M9 straps of its mesh, listed below from the routed DEF of run r09. The parent grid must reach them
+M9 straps of its mesh, listed below from the routed DEF of run r19. The parent grid must reach them
 from above, because the abstract obstructs M9 between them.
 
-.. list-table:: Supply pins and mesh (run r09)
+.. list-table:: Supply pins and mesh (run r19)
    :header-rows: 1
    :widths: 16 12 12 60
 
@@ -341,7 +342,7 @@ of 3% per rail covers the whole drop from the parent's supply to the block's cel
 the parent grid at the M9 pins adds to the block's drop. The block's measured drop and the share
 left to the parent are given below.
 
-.. list-table:: Static IR drop at TT, 0.70 V (run r09)
+.. list-table:: Static IR drop at TT, 0.70 V (run r19)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -350,11 +351,11 @@ left to the parent are given below.
      - Share of the supply
      - Left to the parent within 3%
    * - VDD
-     - 8.56 mV
+     - 8.53 mV
      - 1.22%
-     - 12.4 mV (1.78%)
+     - 12.5 mV (1.78%)
    * - VSS
-     - 5.43 mV
+     - 5.45 mV
      - 0.78%
      - 15.6 mV (2.22%)
 
@@ -362,22 +363,22 @@ The drop was computed with the supply fed along all M9 straps, at the power of t
 workload given below. The SRAMs draw more there than the specification's 3 mW for each 256 x 128
 macro and 2 mW for the 256 x 64 macro, so the figures err on the safe side.
 
-.. list-table:: Power at TT, bench workload (run r09)
+.. list-table:: Power at TT, bench workload (run r19)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Total
-     - 58.1 mW
+     - 57.6 mW
    * - SRAM macros
      - 34.5 mW, 3.2 to 5.2 mW each
    * - Clock tree
-     - 5.0 mW
+     - 4.6 mW
    * - Leakage
      - 1.1 mW
    * - Mean supply current
-     - 83 mA
+     - 82 mA
 
 With no tile loaded and the clock running, the clock gates hold standard-cell power to a few
 percent of full load.
@@ -437,10 +438,10 @@ a job runs. The engine paces both streams by back-pressure alone and never maste
 ----------
 
 All flops but the 22 synchronizer stages are scan flops. The chains are listed below with their
-lengths as the stitching of run r09 left them. Each ASAP7 scan flop has an inverted output, so a
+lengths as the stitching of run r19 left them. Each ASAP7 scan flop has an inverted output, so a
 chain of odd length returns its pattern inverted.
 
-.. list-table:: Scan chains (run r09)
+.. list-table:: Scan chains (run r19)
    :header-rows: 1
    :widths: 22 30 12 14 22
 
@@ -522,7 +523,7 @@ keeps to this rule. It drives the two clocks separately, flushes all chains, cap
 the testbench fails the run when both clocks rise within one capture window, and a capture must
 leave the chains of the other clock exactly as they were shifted. The results are listed below.
 
-.. list-table:: Scan shift and capture simulation (run r09)
+.. list-table:: Scan shift and capture simulation (run r19)
    :header-rows: 1
    :widths: 40 60
 
@@ -530,12 +531,12 @@ leave the chains of the other clock exactly as they were shifted. The results ar
      - Result
    * - Final netlist
      - PASS. 16 chains of 16,904 flops shifted 3,543 times, 2 capture windows of one clock each,
-       5,146 ``clk`` and 24 ``reg_clk`` bits changed by capture, and no other bit changed.
-   * - Placed netlist
+       4,468 ``clk`` and 43 ``reg_clk`` bits changed by capture, and no other bit changed.
+   * - Placed netlist (continuous integration)
      - PASS, with the same figures.
-   * - Final netlist, with the first capture window given both clocks
+   * - Final netlist of release 1.0 (run r09), with the first capture window given both clocks
      - FAIL. The assertion reports both clocks in capture window 1.
-   * - Final netlist, with 14 flops of lane 0 clocked from ``reg_clk`` instead of ``clk``
+   * - Final netlist of release 1.0 (run r09), with 14 flops of lane 0 clocked from ``reg_clk`` instead of ``clk``
      - FAIL. Chains 0 and 1 return bits that the ``reg_clk`` capture changed.
 
 The simulation runs without delays, so it shows the protocol and the chains' domains. The timing

@@ -1,15 +1,112 @@
-===========================
-Swell-OFE Release 1.0 Notes
-===========================
+=========================
+Swell-OFE Release Notes
+=========================
+
+1. Release 1.1
+==============
+
+Release 1.1 keeps the RTL, the outline, the pins and the abstract of release 1.0 and changes the
+placement. Each solver lane is now held to a strip of the core under its own pair of tile memories
+during global placement, and the tile loader, pyramid, divider, background detector, control and
+stream logic share the centre column's strip (section 3.4 of the specification). The release was
+built from a clean checkout of commit d395fb3 and taken through the whole sign-off in run r19, which
+ended SIGNOFF OPEN with the same two open items as release 1.0. The release run of the sign-off
+command (``--release``) on commit 1fbd156, which adds the recorded figures, ended SIGNOFF FAIL on
+the mutant bar alone, with 29 checks passing (run r19r).
+
+1.1 Changes
+-----------
+
+The changes against release 1.0 are listed below.
+
+.. list-table:: Changes in release 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and run
+   * - Placement regions for the lanes, cut to an equal fill of the free rows
+     - Lane 2's logic lay at the centre, 79 um off its memories' centre line (run r10). Chosen
+       from five trials judged at placement and global route (runs r11 to r15 and r17).
+   * - Unit placement check, in CI on the placed design and in ``make signoff`` on the routed one
+     - Holds each lane to its memories and the other units to the centre strip or their pins, and
+       reports each lane's read, hold and divider timing. Fails on release 1.0 and on a copy with
+       two lanes' memories swapped.
+   * - Hold margin of the ECO stage raised from 10 to 14 ps
+     - Keeps hold at FF above the +8.9 ps of release 1.0 in sign-off (run r18): 385 hold buffers.
+   * - Timing models renewed
+     - New placement and hold buffers. The abstract LEF is unchanged.
+   * - Floorplan review of the specification's floorplan section, findings F1 to F6
+     - ``doc/design_review.rst``.
+
+No pin moved, so the abstract and the interface are those of release 1.0. The parent must take
+the new timing models and the shorter clock insertion delays of the integration notes: the mean
+arrival of ``clk`` at SS fell by about 40 ps.
+
+1.2 Results
+-----------
+
+The figures that moved are listed below against release 1.0. Run r19's record gives the rest.
+
+.. list-table:: Release 1.0 (run r09) and release 1.1 (run r19)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Lanes' cell area inside their strips
+     - 81.5, 71.7, 16.4%
+     - 99.8, 99.8, 99.9%
+   * - Setup slack at SS, func and scan modes
+     - +39.5 and +738.4 ps
+     - +44.5 and +881.7 ps
+   * - Hold slack at FF, both modes
+     - +8.9 ps
+     - +9.8 ps
+   * - Clock latency of ``clk`` at SS, skew
+     - 402 ps, 26.0 ps
+     - 360 ps, 19.0 ps
+   * - Routed wire length
+     - 752,061 um
+     - 777,345 um
+   * - Power at TT, bench workload (estimate)
+     - 58.1 mW
+     - 57.6 mW
+   * - Placed cells, cell area, utilization
+     - 101,753, 15,063 um2, 53.1%
+     - 102,793, 15,001 um2, 53.0%
+   * - SLVT share
+     - 4.74%
+     - 2.80%
+   * - ``s_axis_tvalid`` model setup against the block, SS
+     - 6.13 ps optimistic
+     - 9.53 ps optimistic
+
+1.3 Open items and known limits
+-------------------------------
+
+The two items of ``signoff/pending`` stand as in release 1.0. The mutant bar is at 25 of 30 caught
+where 26 are needed. Run r16 worked survivor 18 from the lane's arithmetic and found that at the
+lambda of 64 that every case uses a single saturated spot cannot reach the beta it needs, but found
+no tile for it. The timing models give the setup of ``s_axis_tvalid`` with rising data up to
+9.53 ps smaller than the block, so a parent that times the block from its model should add 10 ps
+to that figure. The known limits of release 1.0 in section 2.4 still apply, but for the placement
+of lane 2 and the tile loader, which this release mends. The pyramid lies 99 um from its line
+buffer and the input stream's logic 105 um from its pins, both in the centre strip, which the
+trials of runs r14 and r15 could not better without losing timing.
+
+2. Release 1.0
+==============
 
 Release 1.0 is the three-lane optical flow engine ``ofe`` as one flat ASAP7 block, routed and
 taken through the sign-off command from a clean checkout of commit 65418a8 (run r09). The block
-is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 3, and the
+is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 2.3, and the
 release run of the sign-off command (``--release``) ended SIGNOFF FAIL on the mutant bar alone, with
 29 checks passing.
 
-1. Contents
-===========
+2.1 Contents
+------------
 
 The release holds the design, its implementation and the hand-off views listed below.
 
@@ -41,8 +138,8 @@ The release holds the design, its implementation and the hand-off views listed b
    * - Run table and run records
      - ``runs/``
 
-2. Results
-==========
+2.2 Results
+-----------
 
 The README gives the targets of the specification against the figures of run r09. The main
 figures are repeated below.
@@ -72,8 +169,8 @@ figures are repeated below.
    * - Mutants caught
      - 25 of 30 over all modules, 17 of 20 in control logic
 
-3. Open items
-=============
+2.3 Open items
+--------------
 
 Two items stand in ``signoff/pending``.
 
@@ -90,8 +187,8 @@ the block (at SS), beyond the model check's 2% or 2 ps. The router's model write
 one port path through a full adder's carry to sum arc. Every other figure agrees within 0.8 ps.
 A parent that times the block from its model should add 7 ps to the setup of that port.
 
-4. Known limits
-===============
+2.4 Known limits
+----------------
 
 The following limits apply to the figures of this release.
 

@@ -21,3 +21,4 @@ r16,3,mutant survivor 18 (model search),,,,,,,,,,r16_mutant_arithmetic.rst
 r17,3,trial to route: divider box,,,33.6,0,9.3,0,0,14960,52.6,r17_trial_divider_box.rst
 r18,3,signoff (clean checkout; lock copy not found),102414,89008,44.7,0,7.7,0,0,14974,52.9,r18_clean_signoff_hold.rst
 r19,3,signoff (clean checkout),102793,89008,44.5,0,9.8,0,0,15001,53.0,r19_release_1_1.rst
+r19r,3,signoff --release (clean checkout),102793,89008,44.5,0,9.8,0,0,15001,53.0,r19_release_1_1.rst

@@ -128,7 +128,7 @@ steps of eight rows. For the three-lane netlist of run r01 this gives
 13,972 um2 of cells, 10,534 um2 of macros and a core of 252.02 x 192.24 um,
 0.9% under the formula's 48,874 um2, since the height loses 1.7 um to the
 rounding. Utilization counts what is placed, not the allowance, and measured
-52.9% on the finished layout of run r19. The outline is fixed at RTL freeze.
+53.0% on the finished layout of run r19. The outline is fixed at RTL freeze.
 
 The SRAM macros stand upright in one row along the north edge, found by their
 masters and instance names. From west to east the row holds lane 0, lane 1,
@@ -183,16 +183,17 @@ cycles is set by the register stages of the lanes, the turn and the divider,
 and every hop between a lane and the divider is a registered path. The unit
 placement check reports each lane's worst slack on these paths.
 
-After run r13 three other arrangements were tried and not kept. With the staging memory on
-top of the column and the line buffer below it (run r14), the pyramid came to
-26 um of its line buffer, but the loader, which takes its tiles from the input
-stream and feeds the lanes' logic below the SRAM row, stayed low, 96 um from
-its staging memory. With the input stream pins moved under the centre strip as
-well (run r15), the stream logic stayed by the pyramid and the loader, 115 um
-above its new pins. A box for the divider at the west edge of the centre strip
-(run r17) brought it 32 um nearer lane 0. Each lost setup slack at global
-route, wire length or routing room against run r13, so the column keeps the
-line buffer on top and the pins keep their places.
+After run r13 three other arrangements were tried and not kept. With the
+staging memory on top of the column and the line buffer below it (run r14),
+the pyramid came to 26 um of its line buffer, but the loader, which takes its
+tiles from the input stream and feeds the lanes' logic below the SRAM row,
+stayed low, 96 um from its staging memory. With the input stream pins moved
+under the centre strip as well (run r15), the stream logic stayed by the
+pyramid and the loader, 115 um above its new pins. A box for the divider at
+the west edge of the centre strip (run r17) brought it 32 um nearer lane 0.
+Each lost setup slack at global route, wire length or routing room against run
+r13, so the column keeps the line buffer on top and the pins keep their
+places.
 
 The layout of run r13 after placement is shown below, with cells coloured by
 unit.
@@ -254,15 +255,15 @@ an inverted output only, so each chain inverts at every stage.
 3.7 Placement, clock tree and routing
 -------------------------------------
 
-Placement is timing driven at a target density of 0.62, with each lane held
-to its strip (section 3.4), followed by port buffering, design repair and
-setup repair. The legalizer keeps every cell out of a region that it does not
-belong to, so the port and repair buffers first join the region they stand
-in. The regions are then removed, because the tree builder legalizes its own
-buffers without them, and the later stages move cells only locally. The clock tree is built with
-``BUFx24`` at the root and ``BUFx4`` to ``BUFx12`` below, within 30 ps of
-skew, with clock wires estimated on M5. After the tree, the constraints are
-read again so that the port budgets count from the mean arrival, and setup
+Placement is timing driven at a target density of 0.62, with each lane held to
+its strip (section 3.4), followed by port buffering, design repair and setup
+repair. The legalizer keeps every cell out of a region that it does not belong
+to, so the port and repair buffers first join the region they stand in. The
+regions are then removed, because the tree builder legalizes its own buffers
+without them, and the later stages move cells only locally. The clock tree is
+built with ``BUFx24`` at the root and ``BUFx4`` to ``BUFx12`` below, within 30
+ps of skew, with clock wires estimated on M5. After the tree, the constraints
+are read again so that the port budgets count from the mean arrival, and setup
 and hold are repaired with a 10 ps hold margin at FF. Signals route on M2 to
 M7, clocks on M4 to M7, with 30% of each layer held back in global routing.
 Setup and hold are repaired again on global routes. M8 and M9 carry only the
@@ -326,12 +327,11 @@ the centre of the unit's macros or pin stretch. For each lane it also reports
 the worst setup slack at SS through the tile memories' read data, the longest
 net of that path, the worst hold slack at FF on the memories' inputs in both
 modes, and the worst setup slack at SS on its paths to and from the divider.
-It must fail on a copy of the placed DEF whose lane 0 and lane 2
-memories trade places. Its bounds are listed below. The strips are cut as
-placement cuts them, from the cell areas and free rows of the layout checked.
-A lane fills about 43% of its strip's free rows, so three quarters of its area
-inside the strip leaves room only for cells on nets that it shares with the
-centre.
+It must fail on a copy of the placed DEF whose lane 0 and lane 2 memories
+trade places. Its bounds are listed below. The strips are cut as placement
+cuts them, from the cell areas and free rows of the layout checked. A lane
+fills about 43% of its strip's free rows, so three quarters of its area inside
+the strip leaves room only for cells on nets that it shares with the centre.
 
 .. table:: Unit placement check
 
@@ -368,10 +368,13 @@ run. Timing rests on typical-only SRAM views, so these figures are estimates.
    ==========================  ============  ============  ============  ============
 
 The routed figures rest on the flow's own extraction. The whole sign-off of
-the routed design from a clean checkout (run r09), after the ECO stage of run
-r08, extracts the layout itself and gave +39.5 ps of setup slack at SS and
-+8.9 ps of hold slack at FF over both modes, 58.1 mW
-on the workload at TT, a static IR drop of 1.22% with the supply fed at the
-M9 pins, no DRC marker beyond a stock block's, and a clean LVS. The stream of
-``make final`` holds no SRAM geometry, because the kit ships none for these
-macros.
+release 1.0 from a clean checkout (run r09), after the ECO stage of run r08,
+extracts the layout itself and gave +39.5 ps of setup slack at SS and +8.9 ps
+of hold slack at FF over both modes, 58.1 mW on the workload at TT, a static
+IR drop of 1.22% with the supply fed at the M9 pins, no DRC marker beyond a
+stock block's, and a clean LVS. With the lanes held to their strips and the
+ECO stage's hold margin at 14 ps, the whole sign-off of release 1.1 (run r19)
+gave +44.5 ps of setup slack at SS, +9.8 ps of hold slack at FF, 57.6 mW and
+an IR drop of 1.22%, again with no DRC marker beyond a stock block's and a
+clean LVS. The stream of ``make final`` holds no SRAM geometry, because the
+kit ships none for these macros.
