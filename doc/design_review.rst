@@ -5,8 +5,8 @@ Swell-OFE Design Review
 The plan was reviewed before any design work by reviewers who had no part in it and were given only
 the requirements and the plan. Each finding was worked as a concrete failing case, the plan or the
 specification was fixed, and a test or run covers it. A second review of the plan added four cases
-(S1 to S4). For release 1.1 the floorplan section of the specification was reviewed in the same way
-by a reviewer given only the requirements and that section (F1 to F6). The bench runs named below are
+(S1 to S4). For release 1.1 the floorplan section of the specification was reviewed in the same way,
+from the requirements and that section alone (F1 to F6). The bench runs named below are
 those of the top-level testbench (``+test=NAME``), which are described in the verification section
 of the specification.
 
