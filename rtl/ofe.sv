@@ -439,6 +439,7 @@ module ofe #(
       .clk                          (lane_clk[lane]),
       .rst_n                        (core_rst_n),
       .test_mode                    (test_mode),
+      .clock_test_enable            (gate_test_enable),
       .phase                        (phase),
       .iterations                   (iterations),
       .lambda                       (lambda),

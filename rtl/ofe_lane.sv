@@ -9,6 +9,7 @@ module ofe_lane #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         clock_test_enable,
   input  logic [1:0]   phase,
 
   // Configuration
@@ -144,7 +145,6 @@ module ofe_lane #(
     if (!rst_n) begin
       state          <= IDLE;
       slot_cycle     <= '0;
-      skip_mask      <= '0;
       detected       <= 1'b0;
       sweep_prime    <= 1'b0;
       sampling       <= 1'b0;
@@ -165,7 +165,6 @@ module ofe_lane #(
         restarts       <= '0;
       end
       if (launch) begin
-        skip_mask   <= mask_next;
         sweep_prime <= next_step != NEXT_ITERATE;
         sampling    <= next_step == NEXT_ITERATE && skip_held && !detected
                     && 9'(iterations_run) + 9'd1 == sample_iteration;
@@ -186,18 +185,76 @@ module ofe_lane #(
     end
   end
 
+  // ------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------
+
+  // Register groups that load only at a tile start, a load, a launch, a
+  // pair step or a turn sample take a gated clock with that condition as
+  // enable. The test enable is high in scan shift and in core reset.
+  logic pair_step;
+  logic config_clk;
+  logic field_clk;
+  logic mask_clk;
+  logic pair_clk;
+  logic still_clk;
+
+  assign pair_step = !launch && state == SWEEP && slot_cycle == 2'd2;
+
+  ofe_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && start),
+    .test_enable (clock_test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  ofe_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && load_select && load_done),
+    .test_enable (clock_test_enable),
+    .gated_clk   (field_clk)
+  );
+
+  ofe_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (clock_test_enable),
+    .gated_clk   (mask_clk)
+  );
+
+  ofe_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_step),
+    .test_enable (clock_test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  ofe_clock_gate u_still_gate (
+    .clk         (clk),
+    .enable      (turning && turn_cycle == STILL_SAMPLE),
+    .test_enable (clock_test_enable),
+    .gated_clk   (still_clk)
+  );
+
   // Configuration and tile fields
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
-      iteration_limit  <= iterations;
-      lambda_held      <= lambda;
-      sample_iteration <= 9'(skip_k) + 9'd1;
-      skip_held        <= skip_enable;
-    end
-    if (state == IDLE && load_select && load_done) begin
-      tag    <= load_tag;
-      level  <= load_level;
-      clamps <= load_clamps;
+  always_ff @(posedge config_clk) begin
+    iteration_limit  <= iterations;
+    lambda_held      <= lambda;
+    sample_iteration <= 9'(skip_k) + 9'd1;
+    skip_held        <= skip_enable;
+  end
+
+  always_ff @(posedge field_clk) begin
+    tag    <= load_tag;
+    level  <= load_level;
+    clamps <= load_clamps;
+  end
+
+  always_ff @(posedge mask_clk) begin
+    if (!rst_n) begin
+      skip_mask <= '0;
+    end else begin
+      skip_mask <= mask_next;
     end
   end
 
@@ -293,14 +350,17 @@ module ofe_lane #(
       next_row    <= first_row;
       next_column <= '0;
     end else if (state == SWEEP && slot_cycle == 2'd2) begin
-      current_row        <= next_row;
-      current_column     <= next_column;
-      next_row           <= successor_row;
-      next_column        <= successor_column;
-      written_address[0] <= current_address;
-      written_address[1] <= written_address[0];
-      written_address[2] <= written_address[1];
+      next_row    <= successor_row;
+      next_column <= successor_column;
     end
+  end
+
+  always_ff @(posedge pair_clk) begin
+    current_row        <= next_row;
+    current_column     <= next_column;
+    written_address[0] <= current_address;
+    written_address[1] <= written_address[0];
+    written_address[2] <= written_address[1];
   end
 
   // ------------------------------------------------------------
@@ -323,10 +383,8 @@ module ofe_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (turning && turn_cycle == STILL_SAMPLE) begin
-      still_rows <= background_still_rows;
-    end
+  always_ff @(posedge still_clk) begin
+    still_rows <= background_still_rows;
   end
 
   // ------------------------------------------------------------
@@ -421,6 +479,7 @@ module ofe_lane #(
 
   ofe_lane_datapath u_datapath (
     .clk                (clk),
+    .clock_test_enable  (clock_test_enable),
     .slot_cycle         (slot_cycle),
     .sweeping           (sweeping),
     .sweep_start        (sweep_start),
@@ -473,6 +532,7 @@ module ofe_lane #(
 
   ofe_lane_turn u_turn (
     .clk                  (clk),
+    .clock_test_enable    (clock_test_enable),
     .rst_n                (rst_n),
     .tile_start           (state == IDLE && start),
     .turning              (turning),
@@ -518,20 +578,21 @@ module ofe_lane #(
                    tag, 10'd0, level, 4'd4};
 
   ofe_lane_unload u_unload (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .unload_begin (unload_begin),
-    .header       (header),
-    .record_flow  (record_flow),
-    .read_request (unload_request),
-    .read_address (unload_address),
-    .read_capture (unload_capture),
-    .out_valid    (out_valid),
-    .out_ready    (out_ready),
-    .out_data     (out_data),
-    .out_first    (out_first),
-    .out_last     (out_last),
-    .unload_done  (unload_done)
+    .clk               (clk),
+    .clock_test_enable (clock_test_enable),
+    .rst_n             (rst_n),
+    .unload_begin      (unload_begin),
+    .header            (header),
+    .record_flow       (record_flow),
+    .read_request      (unload_request),
+    .read_address      (unload_address),
+    .read_capture      (unload_capture),
+    .out_valid         (out_valid),
+    .out_ready         (out_ready),
+    .out_data          (out_data),
+    .out_first         (out_first),
+    .out_last          (out_last),
+    .unload_done       (unload_done)
   );
 
   // ------------------------------------------------------------
@@ -566,6 +627,13 @@ module ofe_lane #(
      && !(written_valid[0] && memory_address == written_address[0])
      && !(written_valid[1] && memory_address == written_address[1])
      && !(written_valid[2] && memory_address == written_address[2])
+  );
+
+  // Gated registers take their synchronous reset only because every gate
+  // is open while the core reset is asserted.
+  gates_open_in_reset : assert property (
+    @(posedge clk)
+    !rst_n |-> clock_test_enable
   );
 
   load_while_idle : assert property (

@@ -5,6 +5,7 @@
 
 module ofe_lane_datapath (
   input  logic                clk,
+  input  logic                clock_test_enable,
   input  logic [1:0]          slot_cycle,
   input  logic                sweeping,
   input  logic                sweep_start,
@@ -95,6 +96,60 @@ module ofe_lane_datapath (
   endfunction
 
   // ------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------
+
+  // Each wide bank that loads only in some cycles takes a gated clock, with
+  // the load condition as its enable, in place of a hold multiplexer in
+  // front of every flop. The test enable is high in scan shift and in core
+  // reset, so the synchronous resets still reach the gated flops.
+  logic       own_clk;
+  logic       held_clk;
+  logic       lower_clk;
+  logic       upper_clk;
+  logic [3:0] write_clk;
+  logic [1:0] write_item;
+
+  assign write_item = slot_cycle - 2'd3;
+
+  ofe_clock_gate u_own_gate (
+    .clk         (clk),
+    .enable      (capture_own),
+    .test_enable (clock_test_enable),
+    .gated_clk   (own_clk)
+  );
+
+  ofe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (sweeping && slot_cycle == 2'd1),
+    .test_enable (clock_test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  ofe_clock_gate u_lower_gate (
+    .clk         (clk),
+    .enable      (sweeping && slot_cycle == 2'd2),
+    .test_enable (clock_test_enable),
+    .gated_clk   (lower_clk)
+  );
+
+  ofe_clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (sweeping && slot_cycle == 2'd3),
+    .test_enable (clock_test_enable),
+    .gated_clk   (upper_clk)
+  );
+
+  for (genvar item = 0; item < 4; item++) begin : g_write_gate
+    ofe_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (load_write || (sweeping && write_item == 2'(item))),
+      .test_enable (clock_test_enable),
+      .gated_clk   (write_clk[item])
+    );
+  end
+
+  // ------------------------------------------------------------
   // Read registers
   // ------------------------------------------------------------
 
@@ -104,16 +159,12 @@ module ofe_lane_datapath (
   logic [111:0] lower_record;
   logic [111:0] upper_record;
 
-  always_ff @(posedge clk) begin
-    if (capture_own) begin
-      own_record <= read_data;
-    end
-    if (sweeping && slot_cycle == 2'd2) begin
-      lower_record <= {read_data[254:227], read_data[226:199], read_data[126:99], read_data[98:71]};
-    end
-    if (sweeping && slot_cycle == 2'd3) begin
-      upper_record <= {read_data[254:227], read_data[226:199], read_data[126:99], read_data[98:71]};
-    end
+  always_ff @(posedge own_clk) begin
+    own_record <= read_data;
+  end
+
+  always_ff @(posedge lower_clk) begin
+    lower_record <= {read_data[254:227], read_data[226:199], read_data[126:99], read_data[98:71]};
   end
 
   assign read_flow = {own_record[198:167], own_record[70:39]};
@@ -122,16 +173,16 @@ module ofe_lane_datapath (
   logic [141:0] held_pair [3];
   logic [55:0]  upper_residual [2];
 
-  always_ff @(posedge clk) begin
-    if (sweeping && slot_cycle == 2'd1) begin
-      held_pair[0] <= {own_record[198:128], own_record[70:0]};
-      held_pair[1] <= held_pair[0];
-      held_pair[2] <= held_pair[1];
-    end
-    if (sweeping && slot_cycle == 2'd3) begin
-      upper_residual[0] <= {upper_record[83:56], upper_record[27:0]};
-      upper_residual[1] <= upper_residual[0];
-    end
+  always_ff @(posedge held_clk) begin
+    held_pair[0] <= {own_record[198:128], own_record[70:0]};
+    held_pair[1] <= held_pair[0];
+    held_pair[2] <= held_pair[1];
+  end
+
+  always_ff @(posedge upper_clk) begin
+    upper_record      <= {read_data[254:227], read_data[226:199], read_data[126:99], read_data[98:71]};
+    upper_residual[0] <= {upper_record[83:56], upper_record[27:0]};
+    upper_residual[1] <= upper_residual[0];
   end
 
   // Held pairs store the left record in bits [70:0] and the right one above
@@ -427,41 +478,52 @@ module ofe_lane_datapath (
   // Write record
   // ------------------------------------------------------------
 
-  logic [1:0] write_item;
+  // The load bus fills every field. A sweep fills one item's flow, r and p
+  // per cycle, and the coefficients and reserved bits come with item 0.
+  logic [38:0] write_coefficients [2];
+  logic [1:0]  write_reserved;
 
-  assign write_item = slot_cycle - 2'd3;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk[0]) begin
     if (load_write) begin
-      write_data <= load_data;
-    end else if (sweeping) begin
-      case (write_item)
-        2'd0: begin
-          write_data[38:0]    <= held_pair[2][38:0];
-          write_data[166:128] <= held_pair[2][109:71];
-          write_data[127]     <= 1'b0;
-          write_data[255]     <= 1'b0;
-          write_data[54:39]   <= flow_new[0];
-          write_data[84:71]   <= residual_new[0];
-          write_data[112:99]  <= direction_delay[10];
-        end
-        2'd1: begin
-          write_data[70:55]   <= flow_new[0];
-          write_data[98:85]   <= residual_new[0];
-          write_data[126:113] <= direction_delay[10];
-        end
-        2'd2: begin
-          write_data[182:167] <= flow_new[0];
-          write_data[212:199] <= residual_new[0];
-          write_data[240:227] <= direction_delay[10];
-        end
-        default: begin
-          write_data[198:183] <= flow_new[0];
-          write_data[226:213] <= residual_new[0];
-          write_data[254:241] <= direction_delay[10];
-        end
-      endcase
+      write_coefficients[0] <= load_data[38:0];
+      write_coefficients[1] <= load_data[166:128];
+      write_reserved        <= {load_data[255], load_data[127]};
+    end else begin
+      write_coefficients[0] <= held_pair[2][38:0];
+      write_coefficients[1] <= held_pair[2][109:71];
+      write_reserved        <= '0;
     end
+  end
+
+  assign write_data[38:0]    = write_coefficients[0];
+  assign write_data[166:128] = write_coefficients[1];
+  assign write_data[127]     = write_reserved[0];
+  assign write_data[255]     = write_reserved[1];
+
+  for (genvar item = 0; item < 4; item++) begin : g_write
+    localparam int FLOW      = 128 * (item / 2) + 39 + 16 * (item % 2);
+    localparam int RESIDUAL  = 128 * (item / 2) + 71 + 14 * (item % 2);
+    localparam int DIRECTION = 128 * (item / 2) + 99 + 14 * (item % 2);
+
+    logic signed [15:0] flow;
+    logic signed [13:0] residual;
+    logic signed [13:0] direction;
+
+    always_ff @(posedge write_clk[item]) begin
+      if (load_write) begin
+        flow      <= load_data[FLOW +: 16];
+        residual  <= load_data[RESIDUAL +: 14];
+        direction <= load_data[DIRECTION +: 14];
+      end else begin
+        flow      <= flow_new[0];
+        residual  <= residual_new[0];
+        direction <= direction_delay[10];
+      end
+    end
+
+    assign write_data[FLOW +: 16]      = flow;
+    assign write_data[RESIDUAL +: 14]  = residual;
+    assign write_data[DIRECTION +: 14] = direction;
   end
 
   // ------------------------------------------------------------
@@ -476,10 +538,19 @@ module ofe_lane_datapath (
     square_product[2] <= square_product[1];
   end
 
-  always_ff @(posedge clk) begin
+  logic gamma_clk;
+
+  ofe_clock_gate u_gamma_gate (
+    .clk         (clk),
+    .enable      (sweep_start || item_flags[5].valid),
+    .test_enable (clock_test_enable),
+    .gated_clk   (gamma_clk)
+  );
+
+  always_ff @(posedge gamma_clk) begin
     if (sweep_start) begin
       gamma_sum <= '0;
-    end else if (item_flags[5].valid) begin
+    end else begin
       gamma_sum <= gamma_sum + 36'(square_product[0]);
     end
   end
@@ -540,10 +611,19 @@ module ofe_lane_datapath (
     edge_product <= lambda * edge_sum;
   end
 
-  always_ff @(posedge clk) begin
+  logic delta_clk;
+
+  ofe_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (sweep_start || item_flags[9].valid),
+    .test_enable (clock_test_enable),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
     if (sweep_start) begin
       delta_sum <= '0;
-    end else if (item_flags[9].valid) begin
+    end else begin
       delta_sum <= delta_sum + 53'(data_product) + 53'($signed({1'b0, edge_product}));
     end
   end

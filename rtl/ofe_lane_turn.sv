@@ -5,6 +5,7 @@
 
 module ofe_lane_turn (
   input  logic                clk,
+  input  logic                clock_test_enable,
   input  logic                rst_n,
   input  logic                tile_start,
 
@@ -126,6 +127,115 @@ module ofe_lane_turn (
   endfunction
 
   // ------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------
+
+  // Each group of turn registers that loads in one turn cycle, or on one
+  // divider result, takes a gated clock with that condition as its enable.
+  // The test enable is high in scan shift and in core reset.
+  logic gamma_ready;
+  logic delta_ready;
+  logic subtract_cycle;
+  logic eta_ready;
+  logic request_cycle;
+  logic operand_load;
+  logic inverse_arrival;
+  logic alpha_arrival;
+  logic alpha_expected;
+  logic [3:0] constant_step;
+  logic gamma_clk;
+  logic delta_clk;
+  logic subtract_clk;
+  logic eta_clk;
+  logic request_clk;
+  logic operand_clk;
+  logic inverse_clk;
+  logic constant_clk;
+  logic beta_clk;
+  logic alpha_clk;
+
+  assign gamma_ready     = turning && turn_cycle == GAMMA_READY;
+  assign delta_ready     = turning && turn_cycle == DELTA_READY;
+  assign subtract_cycle  = turning && turn_cycle == SUBTRACT;
+  assign eta_ready       = turning && turn_cycle == ETA_READY;
+  assign request_cycle   = turning && (turn_cycle == ETA_READY || turn_cycle == INVERSE_LOAD);
+  assign inverse_arrival = result_valid && result_tag == TAG_INVERSE;
+  assign alpha_arrival   = alpha_expected && result_valid && result_tag == TAG_ALPHA;
+  assign operand_load    = (turning && (turn_cycle == GAMMA_READY || turn_cycle == SQUARE
+                                        || turn_cycle == DELTA_READY))
+                         || inverse_arrival || constant_step[1];
+
+  ofe_clock_gate u_gamma_gate (
+    .clk         (clk),
+    .enable      (gamma_ready),
+    .test_enable (clock_test_enable),
+    .gated_clk   (gamma_clk)
+  );
+
+  ofe_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (delta_ready),
+    .test_enable (clock_test_enable),
+    .gated_clk   (delta_clk)
+  );
+
+  ofe_clock_gate u_subtract_gate (
+    .clk         (clk),
+    .enable      (subtract_cycle),
+    .test_enable (clock_test_enable),
+    .gated_clk   (subtract_clk)
+  );
+
+  ofe_clock_gate u_eta_gate (
+    .clk         (clk),
+    .enable      (eta_ready),
+    .test_enable (clock_test_enable),
+    .gated_clk   (eta_clk)
+  );
+
+  ofe_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_cycle),
+    .test_enable (clock_test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  ofe_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (clock_test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  ofe_clock_gate u_inverse_gate (
+    .clk         (clk),
+    .enable      (inverse_arrival),
+    .test_enable (clock_test_enable),
+    .gated_clk   (inverse_clk)
+  );
+
+  ofe_clock_gate u_constant_gate (
+    .clk         (clk),
+    .enable      (constant_step[3]),
+    .test_enable (clock_test_enable),
+    .gated_clk   (constant_clk)
+  );
+
+  ofe_clock_gate u_beta_gate (
+    .clk         (clk),
+    .enable      (tile_start || decide),
+    .test_enable (clock_test_enable),
+    .gated_clk   (beta_clk)
+  );
+
+  ofe_clock_gate u_alpha_gate (
+    .clk         (clk),
+    .enable      (tile_start || (decide && !next_iterate) || alpha_arrival),
+    .test_enable (clock_test_enable),
+    .gated_clk   (alpha_clk)
+  );
+
+  // ------------------------------------------------------------
   // Scale
   // ------------------------------------------------------------
 
@@ -196,15 +306,14 @@ module ofe_lane_turn (
     sum_float.exponent = 10'sd51 - 10'(sum_zeros) - 10'(scale <<< 1) - (gamma_turn ? 10'sd16 : 10'sd0);
   end
 
-  always_ff @(posedge clk) begin
-    if (turning && turn_cycle == GAMMA_READY) begin
-      gamma      <= sum_float;
-      gamma_zero <= gamma_sum == '0;
-    end
-    if (turning && turn_cycle == DELTA_READY) begin
-      delta             <= sum_float;
-      delta_nonpositive <= delta_sum[52] || delta_sum == '0;
-    end
+  always_ff @(posedge gamma_clk) begin
+    gamma      <= sum_float;
+    gamma_zero <= gamma_sum == '0;
+  end
+
+  always_ff @(posedge delta_clk) begin
+    delta             <= sum_float;
+    delta_nonpositive <= delta_sum[52] || delta_sum == '0;
   end
 
   // ------------------------------------------------------------
@@ -225,7 +334,6 @@ module ofe_lane_turn (
   step_float_t  inverse;
   step_float_t  constant;
   step_float_t  eta;
-  logic [3:0]   constant_step;
 
   assign product_float = normalize_product(product, product_exponent);
 
@@ -234,7 +342,7 @@ module ofe_lane_turn (
     product_exponent <= operand_a.exponent + operand_b.exponent;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (turning && turn_cycle == GAMMA_READY) begin
       operand_a <= sum_float;
       operand_b <= sum_float;
@@ -244,11 +352,11 @@ module ofe_lane_turn (
     end else if (turning && turn_cycle == DELTA_READY) begin
       operand_a <= gamma;
       operand_b <= inverse;
-    end else if (result_valid && result_tag == TAG_INVERSE) begin
+    end else if (inverse_arrival) begin
       operand_a <= eta;
       operand_b.mantissa <= quotient_mantissa;
       operand_b.exponent <= 10'($signed(quotient_exponent));
-    end else if (constant_step[1]) begin
+    end else begin
       operand_a <= product_float;
       operand_b <= inverse;
     end
@@ -258,24 +366,25 @@ module ofe_lane_turn (
     if (!rst_n) begin
       constant_step <= '0;
     end else begin
-      constant_step <= {constant_step[2:0], result_valid && result_tag == TAG_INVERSE};
+      constant_step <= {constant_step[2:0], inverse_arrival};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (turning && turn_cycle == DELTA_READY) begin
-      square_times_constant <= product_float;
-    end
-    if (turning && turn_cycle == ETA_READY) begin
-      beta_candidate <= product_float;
-    end
-    if (result_valid && result_tag == TAG_INVERSE) begin
-      inverse.mantissa <= quotient_mantissa;
-      inverse.exponent <= 10'($signed(quotient_exponent));
-    end
-    if (constant_step[3]) begin
-      constant <= product_float;
-    end
+  always_ff @(posedge delta_clk) begin
+    square_times_constant <= product_float;
+  end
+
+  always_ff @(posedge eta_clk) begin
+    beta_candidate <= product_float;
+  end
+
+  always_ff @(posedge inverse_clk) begin
+    inverse.mantissa <= quotient_mantissa;
+    inverse.exponent <= 10'($signed(quotient_exponent));
+  end
+
+  always_ff @(posedge constant_clk) begin
+    constant <= product_float;
   end
 
   // ------------------------------------------------------------
@@ -299,12 +408,10 @@ module ofe_lane_turn (
     difference_next = $signed({1'b0, delta.mantissa, 4'd0}) - $signed({1'b0, aligned});
   end
 
-  always_ff @(posedge clk) begin
-    if (turning && turn_cycle == SUBTRACT) begin
-      difference      <= difference_next[19:0];
-      eta_nonpositive <= delta_nonpositive
-                      || (subtrahend.mantissa != '0 && (distance < 0 || difference_next <= 0));
-    end
+  always_ff @(posedge subtract_clk) begin
+    difference      <= difference_next[19:0];
+    eta_nonpositive <= delta_nonpositive
+                    || (subtrahend.mantissa != '0 && (distance < 0 || difference_next <= 0));
   end
 
   always_comb begin
@@ -314,10 +421,8 @@ module ofe_lane_turn (
     eta_float.exponent = delta.exponent - 10'(difference_zeros);
   end
 
-  always_ff @(posedge clk) begin
-    if (turning && turn_cycle == ETA_READY) begin
-      eta <= eta_float;
-    end
+  always_ff @(posedge eta_clk) begin
+    eta <= eta_float;
   end
 
   // ------------------------------------------------------------
@@ -337,14 +442,14 @@ module ofe_lane_turn (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (turning && turn_cycle == ETA_READY) begin
+  always_ff @(posedge request_clk) begin
+    if (turn_cycle == ETA_READY) begin
       request_tag          <= TAG_ALPHA;
       numerator_mantissa   <= gamma.mantissa;
       numerator_exponent   <= gamma.exponent[7:0];
       denominator_mantissa <= eta_float.mantissa;
       denominator_exponent <= eta_float.exponent[7:0];
-    end else if (turning && turn_cycle == INVERSE_LOAD) begin
+    end else begin
       request_tag          <= TAG_INVERSE;
       numerator_mantissa   <= 16'h8000;
       numerator_exponent   <= 8'd0;
@@ -363,50 +468,60 @@ module ofe_lane_turn (
   logic [6:0] beta_step;
   logic [6:0] flow_step;
   logic [6:0] residual_step;
-  logic       alpha_expected;
 
   assign beta_step     = step_shift(10'sd15, beta_candidate.exponent, 6'd30);
   assign flow_step     = step_shift(10'sd7 + 10'(scale_next), 10'($signed(quotient_exponent)), 6'd30);
   assign residual_step = step_shift(10'sd15, 10'($signed(quotient_exponent)), 6'd46);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beta_clk) begin
     if (!rst_n || tile_start) begin
-      beta_mantissa     <= '0;
-      beta_shift        <= 5'd1;
-      beta_overflow     <= 1'b0;
+      beta_mantissa <= '0;
+      beta_shift    <= 5'd1;
+      beta_overflow <= 1'b0;
+    end else if (next_iterate && !sweep_prime) begin
+      beta_mantissa <= beta_candidate.mantissa;
+      beta_shift    <= beta_step[4:0];
+      beta_overflow <= beta_step[6] && beta_candidate.mantissa != '0;
+    end else begin
+      beta_mantissa <= '0;
+      beta_shift    <= 5'd1;
+      beta_overflow <= 1'b0;
+    end
+  end
+
+  // A new alpha takes priority over the clearing at a decision that ends
+  // the iterations.
+  always_ff @(posedge alpha_clk) begin
+    if (!rst_n || tile_start) begin
       alpha_mantissa    <= '0;
       flow_shift        <= 5'd1;
       flow_overflow     <= 1'b0;
       residual_shift    <= 6'd1;
       residual_overflow <= 1'b0;
-      alpha_expected    <= 1'b0;
+    end else if (alpha_arrival) begin
+      alpha_mantissa    <= quotient_mantissa;
+      flow_shift        <= flow_step[4:0];
+      flow_overflow     <= flow_step[6] && quotient_mantissa != '0;
+      residual_shift    <= residual_step[5:0];
+      residual_overflow <= residual_step[6] && quotient_mantissa != '0;
+    end else begin
+      alpha_mantissa    <= '0;
+      flow_shift        <= 5'd1;
+      flow_overflow     <= 1'b0;
+      residual_shift    <= 6'd1;
+      residual_overflow <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      alpha_expected <= 1'b0;
     end else begin
       if (decide) begin
         alpha_expected <= next_iterate;
-        if (next_iterate && !sweep_prime) begin
-          beta_mantissa <= beta_candidate.mantissa;
-          beta_shift    <= beta_step[4:0];
-          beta_overflow <= beta_step[6] && beta_candidate.mantissa != '0;
-        end else begin
-          beta_mantissa <= '0;
-          beta_shift    <= 5'd1;
-          beta_overflow <= 1'b0;
-        end
-        if (!next_iterate) begin
-          alpha_mantissa    <= '0;
-          flow_shift        <= 5'd1;
-          flow_overflow     <= 1'b0;
-          residual_shift    <= 6'd1;
-          residual_overflow <= 1'b0;
-        end
       end
-      if (alpha_expected && result_valid && result_tag == TAG_ALPHA) begin
-        alpha_expected    <= 1'b0;
-        alpha_mantissa    <= quotient_mantissa;
-        flow_shift        <= flow_step[4:0];
-        flow_overflow     <= flow_step[6] && quotient_mantissa != '0;
-        residual_shift    <= residual_step[5:0];
-        residual_overflow <= residual_step[6] && quotient_mantissa != '0;
+      if (alpha_arrival) begin
+        alpha_expected <= 1'b0;
       end
     end
   end
@@ -415,7 +530,7 @@ module ofe_lane_turn (
     if (!rst_n) begin
       alpha_loaded <= 1'b0;
     end else begin
-      alpha_loaded <= alpha_expected && result_valid && result_tag == TAG_ALPHA;
+      alpha_loaded <= alpha_arrival;
     end
   end
 

@@ -5,6 +5,7 @@
 
 module ofe_lane_unload (
   input  logic         clk,
+  input  logic         clock_test_enable,
   input  logic         rst_n,
   input  logic         unload_begin,
   input  logic [127:0] header,
@@ -116,55 +117,81 @@ module ofe_lane_unload (
 
   // Record flow holds {right v, right u, left v, left u}. A beat takes the
   // right pixel of an odd pair, both pixels of the next even pair and the
-  // left pixel of the odd pair after it.
+  // left pixel of the odd pair after it. Each group of beat registers
+  // loads under a gated clock, whose test enable is high in scan shift and
+  // in core reset.
   logic [31:0] left_vector;
   logic [31:0] right_vector;
-  logic [31:0] assembly [3];
+  logic [31:0] odd_right_vector;
+  logic [31:0] even_left_vector;
+  logic [31:0] even_right_vector;
   logic        last_beat;
+  logic        beat_load;
+  logic        odd_clk;
+  logic        even_clk;
+  logic        beat_clk;
 
   assign left_vector  = record_flow[31:0];
   assign right_vector = record_flow[63:32];
   assign last_beat    = in_flight[2].row == LAST_ROW && in_flight[2].pair == LAST_PAIR;
+  assign beat_load    = unload_begin || (completing && !reject);
 
-  always_ff @(posedge clk) begin
-    if (in_flight[2].valid && !reject) begin
-      if (in_flight[2].pair[0]) begin
-        assembly[0] <= right_vector;
-      end else begin
-        assembly[1] <= left_vector;
-        assembly[2] <= right_vector;
-      end
-    end
+  ofe_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (in_flight[2].valid && !reject && in_flight[2].pair[0]),
+    .test_enable (clock_test_enable),
+    .gated_clk   (odd_clk)
+  );
+
+  ofe_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (in_flight[2].valid && !reject && !in_flight[2].pair[0]),
+    .test_enable (clock_test_enable),
+    .gated_clk   (even_clk)
+  );
+
+  ofe_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (clock_test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    odd_right_vector <= right_vector;
+  end
+
+  always_ff @(posedge even_clk) begin
+    even_left_vector  <= left_vector;
+    even_right_vector <= right_vector;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (unload_begin) begin
-      out_valid <= 1'b1;
-    end else if (completing && !reject) begin
+    end else if (beat_load) begin
       out_valid <= 1'b1;
     end else if (accepted) begin
       out_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (unload_begin) begin
       out_data <= header;
-    end else if (completing && !reject) begin
-      out_data <= {left_vector, assembly[2], assembly[1], assembly[0]};
+    end else begin
+      out_data <= {left_vector, even_right_vector, even_left_vector, odd_right_vector};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       out_first <= 1'b0;
       out_last  <= 1'b0;
     end else if (unload_begin) begin
       out_first <= 1'b1;
       out_last  <= 1'b0;
-    end else if (completing && !reject) begin
+    end else begin
       out_first <= 1'b0;
       out_last  <= last_beat;
     end
