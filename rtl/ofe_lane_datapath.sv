@@ -360,7 +360,6 @@ module ofe_lane_datapath (
   logic signed [16:0]  laplacian;
   logic [12:0]         diagonal_coefficient;
   logic signed [12:0]  cross_coefficient;
-  logic signed [13:0]  diagonal_direction;
   logic signed [13:0]  cross_direction;
   logic [70:0]         stencil_pixel;
 
@@ -383,7 +382,6 @@ module ofe_lane_datapath (
     laplacian            <= left_term + right_term + up_term + down_term;
     diagonal_coefficient <= diagonal_of({57'd0, stencil_pixel}, stencil_item);
     cross_coefficient    <= stencil_pixel[25:13];
-    diagonal_direction   <= self_direction;
     cross_direction      <= stencil_item[0] ? direction_delay[6] : direction_delay[4];
   end
 
@@ -408,14 +406,12 @@ module ofe_lane_datapath (
   logic signed [26:0] cross_product;
   logic signed [28:0] smoothness_product;
   logic signed [29:0] stencil;
-  logic signed [13:0] flow_direction;
 
   always_ff @(posedge clk) begin
-    diagonal_product   <= $signed({1'b0, diagonal_coefficient}) * diagonal_direction;
+    diagonal_product   <= $signed({1'b0, diagonal_coefficient}) * direction_delay[6];
     cross_product      <= cross_coefficient * cross_direction;
     smoothness_product <= $signed({1'b0, lambda}) * laplacian;
     stencil            <= 30'(diagonal_product) + 30'(cross_product) + 30'(smoothness_product);
-    flow_direction     <= direction_delay[7];
   end
 
   // ------------------------------------------------------------
@@ -434,7 +430,7 @@ module ofe_lane_datapath (
 
   always_ff @(posedge clk) begin
     stencil_product <= stencil * $signed({1'b0, alpha_mantissa});
-    flow_product    <= flow_direction * $signed({1'b0, alpha_mantissa});
+    flow_product    <= direction_delay[8] * $signed({1'b0, alpha_mantissa});
   end
 
   ofe_lane_step #(
@@ -563,7 +559,6 @@ module ofe_lane_datapath (
   logic [127:0]       data_pixel;
   logic [12:0]        data_diagonal_coefficient;
   logic signed [12:0] data_cross_coefficient;
-  logic signed [13:0] data_diagonal_residual;
   logic signed [13:0] data_cross_residual;
   logic signed [14:0] left_difference;
   logic signed [14:0] up_difference;
@@ -586,14 +581,13 @@ module ofe_lane_datapath (
   always_ff @(posedge clk) begin
     data_diagonal_coefficient <= diagonal_of(data_pixel, data_item);
     data_cross_coefficient    <= data_pixel[25:13];
-    data_diagonal_residual    <= residual_new[1];
     data_cross_residual       <= data_item[0] ? residual_new[2] : residual_new[0];
     left_difference           <= 15'(residual_new[1]) - 15'(residual_new[3]);
     up_difference             <= 15'(residual_new[1]) - 15'(up_residual);
   end
 
   always_ff @(posedge clk) begin
-    data_diagonal_product <= $signed({1'b0, data_diagonal_coefficient}) * data_diagonal_residual;
+    data_diagonal_product <= $signed({1'b0, data_diagonal_coefficient}) * residual_new[2];
     data_cross_product    <= data_cross_coefficient * data_cross_residual;
     left_square           <= left_difference * left_difference;
     up_square             <= up_difference * up_difference;
