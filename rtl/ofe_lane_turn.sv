@@ -151,7 +151,7 @@ module ofe_lane_turn (
   logic operand_clk;
   logic inverse_clk;
   logic constant_clk;
-  logic beta_clk;
+  logic decision_clk;
   logic alpha_clk;
 
   assign gamma_ready     = turning && turn_cycle == GAMMA_READY;
@@ -221,11 +221,11 @@ module ofe_lane_turn (
     .gated_clk   (constant_clk)
   );
 
-  ofe_clock_gate u_beta_gate (
+  ofe_clock_gate u_decision_gate (
     .clk         (clk),
     .enable      (tile_start || decide),
     .test_enable (clock_test_enable),
-    .gated_clk   (beta_clk)
+    .gated_clk   (decision_clk)
   );
 
   ofe_clock_gate u_alpha_gate (
@@ -268,17 +268,19 @@ module ofe_lane_turn (
   // only the upper limit of the step needs a clamp.
   always_ff @(posedge clk) begin
     if (!rst_n || tile_start) begin
+      scale_next <= '0;
+    end else if (gamma_ready) begin
+      scale_next <= scale_sum[5:0];
+    end
+  end
+
+  always_ff @(posedge decision_clk) begin
+    if (!rst_n || tile_start) begin
       scale        <= '0;
-      scale_next   <= '0;
       scale_change <= '0;
     end else begin
-      if (turning && turn_cycle == GAMMA_READY) begin
-        scale_next <= scale_sum[5:0];
-      end
-      if (decide) begin
-        scale        <= scale_next;
-        scale_change <= 4'(scale_next - scale);
-      end
+      scale        <= scale_next;
+      scale_change <= 4'(scale_next - scale);
     end
   end
 
@@ -473,7 +475,7 @@ module ofe_lane_turn (
   assign flow_step     = step_shift(10'sd7 + 10'(scale_next), 10'($signed(quotient_exponent)), 6'd30);
   assign residual_step = step_shift(10'sd15, 10'($signed(quotient_exponent)), 6'd46);
 
-  always_ff @(posedge beta_clk) begin
+  always_ff @(posedge decision_clk) begin
     if (!rst_n || tile_start) begin
       beta_mantissa <= '0;
       beta_shift    <= 5'd1;
