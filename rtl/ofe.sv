@@ -400,6 +400,7 @@ module ofe #(
     .clk         (loader_clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
+    .test_enable (gate_test_enable),
     .lambda      (lambda),
     .tile_valid  (tile_valid),
     .tile_ready  (tile_ready),

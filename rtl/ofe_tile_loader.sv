@@ -9,6 +9,7 @@ module ofe_tile_loader #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             test_enable,
   input  logic [11:0]      lambda,
 
   input  logic             tile_valid,
@@ -111,6 +112,9 @@ module ofe_tile_loader #(
   logic        receive_end;
   logic        packet_end;
   logic        beat_write;
+  logic        beat_taken;
+  logic        header_clk;
+  logic        carry_clk;
 
   assign accept          = tile_valid & tile_ready;
   assign header_beat     = accept & tile_first;
@@ -121,6 +125,7 @@ module ofe_tile_loader #(
                          | (~coarse_present & (beat_count == 7'(WINDOW_END - 1)));
   assign receive_end     = (receive_step == SECOND_WORD) & accept & packet_end;
   assign beat_write      = (phase == RECEIVE) & (receive_step == WAIT_BEAT) & tile_valid & ~tile_first;
+  assign beat_taken      = accept & (receive_step == SECOND_WORD);
 
   // The window section starts four bytes into a word, so its beats are
   // shifted by a carry of four bytes from the beat before.
@@ -132,30 +137,57 @@ module ofe_tile_loader #(
     end
   end
 
+  // Header fields and carry
+  ofe_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_beat),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  ofe_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (beat_taken & ~header_beat),
+    .test_enable (test_enable),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (!rst_n) begin
+      coarse_present <= 1'b0;
+      tile_tag       <= '0;
+      tile_level     <= '0;
+      shift_x        <= '0;
+      shift_y        <= '0;
+    end else begin
+      coarse_present <= tile_data[6];
+      tile_level     <= tile_data[5:4];
+      tile_tag       <= tile_data[31:16];
+      shift_x        <= tile_data[39:32];
+      shift_y        <= tile_data[47:40];
+    end
+  end
+
+  always_ff @(posedge carry_clk) begin
+    if (!rst_n) begin
+      carry <= '0;
+    end else begin
+      carry <= section_window ? tile_data[127:96] : tile_data[31:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       receive_step   <= WAIT_BEAT;
       tile_ready     <= 1'b0;
       beat_count     <= '0;
       write_pointer  <= '0;
-      coarse_present <= 1'b0;
-      tile_tag       <= '0;
-      tile_level     <= '0;
-      shift_x        <= '0;
-      shift_y        <= '0;
-      carry          <= '0;
     end else begin
       if (header_beat) begin
-        coarse_present <= tile_data[6];
-        tile_level     <= tile_data[5:4];
-        tile_tag       <= tile_data[31:16];
-        shift_x        <= tile_data[39:32];
-        shift_y        <= tile_data[47:40];
         beat_count     <= '0;
         write_pointer  <= '0;
-      end else if (accept & (receive_step == SECOND_WORD)) begin
+      end else if (beat_taken) begin
         beat_count <= beat_count + 7'd1;
-        carry      <= section_window ? tile_data[127:96] : tile_data[31:0];
         if (beat_count == 7'(CURRENT_BEATS - 1)) begin
           write_pointer <= write_pointer;
         end else if (beat_count == 7'(WINDOW_END - 1)) begin
@@ -362,46 +394,113 @@ module ofe_tile_loader #(
   end
 
   // Returned stream words land in the rows; a new pair first moves the rows
-  // it keeps.
-  logic stream_return;
+  // it keeps. Each byte of a current row and each 32-bit segment of a coarse
+  // row has its own clock gate, opened by its shift or its write.
+  logic        stream_return;
+  logic        current_shift;
+  logic        coarse_shift;
+  logic [2:0]  coarse_segments;
+  logic [95:0] coarse_fill;
 
   assign stream_return = return_tag.kind == READ_STREAM;
+  assign current_shift = stream_advance & (next_y >= 5'd2) & (next_y <= 5'd20);
+  assign coarse_shift  = stream_advance & next_y[0];
 
-  always_ff @(posedge clk) begin
-    if (stream_advance) begin
-      if (next_y >= 5'd2 && next_y <= 5'd20) begin
-        current_rows[0] <= current_rows[1];
-        current_rows[1] <= current_rows[2];
-      end
-      if (next_y[0]) begin
-        coarse_rows[0] <= coarse_rows[1];
-        coarse_rows[1] <= coarse_rows[2];
+  // Coarse word alignment by strip parity
+  always_comb begin
+    coarse_fill[31:0]  = stream_m[0] ? memory_read_data[63:32] : memory_read_data[31:0];
+    coarse_fill[63:32] = stream_m[0] ? memory_read_data[31:0] : memory_read_data[63:32];
+    coarse_fill[95:64] = coarse_fill[31:0];
+    coarse_segments[0] = ~return_tag.second;
+    coarse_segments[1] = stream_m[0] == return_tag.second;
+    coarse_segments[2] = return_tag.second;
+  end
+
+  for (genvar row = 0; row < 3; row++) begin : g_current_row
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      logic [10:0] address;
+      logic        write;
+      logic        byte_clk;
+      logic [7:0]  row_byte;
+
+      assign address = row_address[row] + 11'(b);
+      assign write   = stream_return & (return_tag.target == 3'(row)) & (address[10:3] == return_tag.word);
+
+      assign current_rows[row][8 * b +: 8] = row_byte;
+
+      if (row < 2) begin : g_shift
+        ofe_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (write | current_shift),
+          .test_enable (test_enable),
+          .gated_clk   (byte_clk)
+        );
+
+        always_ff @(posedge byte_clk) begin
+          row_byte <= write ? memory_read_data[8 * address[2:0] +: 8] : current_rows[row + 1][8 * b +: 8];
+        end
+      end else begin : g_fill
+        ofe_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (write),
+          .test_enable (test_enable),
+          .gated_clk   (byte_clk)
+        );
+
+        always_ff @(posedge byte_clk) begin
+          row_byte <= memory_read_data[8 * address[2:0] +: 8];
+        end
       end
     end
-    if (stream_return) begin
-      if (return_tag.target < 3'd3) begin
-        for (int b = 0; b < 4; b++) begin
-          logic [10:0] address;
-          address = row_address[return_tag.target[1:0]] + 11'(b);
-          if (address[10:3] == return_tag.word) begin
-            current_rows[return_tag.target[1:0]][8 * b +: 8] <= memory_read_data[8 * address[2:0] +: 8];
-          end
+  end
+
+  logic        coarse_clk;
+  logic [95:0] coarse_oldest;
+
+  assign coarse_rows[0] = coarse_oldest;
+
+  ofe_clock_gate u_coarse_gate (
+    .clk         (clk),
+    .enable      (coarse_shift),
+    .test_enable (test_enable),
+    .gated_clk   (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
+    coarse_oldest <= coarse_rows[1];
+  end
+
+  for (genvar row = 1; row < 3; row++) begin : g_coarse_row
+    for (genvar segment = 0; segment < 3; segment++) begin : g_segment
+      logic        write;
+      logic        segment_clk;
+      logic [31:0] row_segment;
+
+      assign write = stream_return & (return_tag.target == 3'(row + 2)) & coarse_segments[segment];
+
+      assign coarse_rows[row][32 * segment +: 32] = row_segment;
+
+      if (row == 1) begin : g_shift
+        ofe_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (write | coarse_shift),
+          .test_enable (test_enable),
+          .gated_clk   (segment_clk)
+        );
+
+        always_ff @(posedge segment_clk) begin
+          row_segment <= write ? coarse_fill[32 * segment +: 32] : coarse_rows[row + 1][32 * segment +: 32];
         end
-      end else begin
-        logic [1:0] row;
-        row = (return_tag.target == 3'd4) ? 2'd2 : 2'd1;
-        if (!stream_m[0]) begin
-          if (!return_tag.second) begin
-            coarse_rows[row][63:0] <= memory_read_data;
-          end else begin
-            coarse_rows[row][95:64] <= memory_read_data[31:0];
-          end
-        end else begin
-          if (!return_tag.second) begin
-            coarse_rows[row][31:0] <= memory_read_data[63:32];
-          end else begin
-            coarse_rows[row][95:32] <= memory_read_data;
-          end
+      end else begin : g_fill
+        ofe_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (write),
+          .test_enable (test_enable),
+          .gated_clk   (segment_clk)
+        );
+
+        always_ff @(posedge segment_clk) begin
+          row_segment <= coarse_fill[32 * segment +: 32];
         end
       end
     end
@@ -481,9 +580,18 @@ module ofe_tile_loader #(
     end
   end
 
+  // The flow unit holds only registers enabled by its two load cycles
+  logic flow_clk;
+
+  ofe_clock_gate u_flow_gate (
+    .clk         (clk),
+    .enable      (flow_take | flow_second),
+    .test_enable (test_enable),
+    .gated_clk   (flow_clk)
+  );
+
   ofe_tile_loader_flow u_flow (
-    .clk             (clk),
-    .load            (flow_take | flow_second),
+    .clk             (flow_clk),
     .present         (coarse_present),
     .odd_row         (stream_y[0]),
     .top             (stream_y == 5'd0),
@@ -529,33 +637,85 @@ module ofe_tile_loader #(
     return difference[8:1];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (flow_take) begin
-      slot_y[slot_write] <= stream_y;
-      slot_m[slot_write] <= stream_m;
-      for (int k = 0; k < 2; k++) begin
-        logic [7:0] row_middle [4];
-        for (int c = 0; c < 4; c++) begin
-          row_middle[c] = current_rows[middle_row][8 * c +: 8];
-        end
-        values[slot_write][k].current    <= row_middle[pixel_column[k]];
-        values[slot_write][k].gradient_x <= half_difference(row_middle[centre_column[k] + 2'd1],
-                                                            row_middle[centre_column[k] - 2'd1]);
-        values[slot_write][k].gradient_y <= half_difference(current_rows[2][8 * pixel_column[k] +: 8],
-                                                            current_rows[0][8 * pixel_column[k] +: 8]);
-      end
+  logic [7:0]        row_middle       [4];
+  logic [7:0]        pixel_current    [2];
+  logic signed [7:0] pixel_gradient_x [2];
+  logic signed [7:0] pixel_gradient_y [2];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      row_middle[c] = current_rows[middle_row][8 * c +: 8];
     end
-    if (flow_result_u) begin
-      values[flow_slot_u][0].flow_u      <= flow_left;
-      values[flow_slot_u][1].flow_u      <= flow_right;
-      values[flow_slot_u][0].laplacian_u <= laplacian_left;
-      values[flow_slot_u][1].laplacian_u <= laplacian_right;
+    for (int k = 0; k < 2; k++) begin
+      pixel_current[k]    = row_middle[pixel_column[k]];
+      pixel_gradient_x[k] = half_difference(row_middle[centre_column[k] + 2'd1],
+                                            row_middle[centre_column[k] - 2'd1]);
+      pixel_gradient_y[k] = half_difference(current_rows[2][8 * pixel_column[k] +: 8],
+                                            current_rows[0][8 * pixel_column[k] +: 8]);
     end
-    if (flow_result_v) begin
-      values[flow_slot_v][0].flow_v      <= flow_left;
-      values[flow_slot_v][1].flow_v      <= flow_right;
-      values[flow_slot_v][0].laplacian_v <= laplacian_left;
-      values[flow_slot_v][1].laplacian_v <= laplacian_right;
+  end
+
+  // Each slot has three clock gates: the pixel fields open on flow_take,
+  // the u and v fields on the flow unit's two results.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic               pixel_clk;
+    logic               u_clk;
+    logic               v_clk;
+    logic [4:0]         y;
+    logic [3:0]         m;
+    logic [7:0]         current     [2];
+    logic signed [7:0]  gradient_x  [2];
+    logic signed [7:0]  gradient_y  [2];
+    logic signed [15:0] flow_u      [2];
+    logic signed [18:0] laplacian_u [2];
+    logic signed [15:0] flow_v      [2];
+    logic signed [18:0] laplacian_v [2];
+
+    ofe_clock_gate u_pixel_gate (
+      .clk         (clk),
+      .enable      (flow_take & (slot_write == 1'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (pixel_clk)
+    );
+
+    ofe_clock_gate u_u_gate (
+      .clk         (clk),
+      .enable      (flow_result_u & (flow_slot_u == 1'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (u_clk)
+    );
+
+    ofe_clock_gate u_v_gate (
+      .clk         (clk),
+      .enable      (flow_result_v & (flow_slot_v == 1'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (v_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      y          <= stream_y;
+      m          <= stream_m;
+      current    <= pixel_current;
+      gradient_x <= pixel_gradient_x;
+      gradient_y <= pixel_gradient_y;
+    end
+
+    always_ff @(posedge u_clk) begin
+      flow_u      <= '{flow_left, flow_right};
+      laplacian_u <= '{laplacian_left, laplacian_right};
+    end
+
+    always_ff @(posedge v_clk) begin
+      flow_v      <= '{flow_left, flow_right};
+      laplacian_v <= '{laplacian_left, laplacian_right};
+    end
+
+    assign slot_y[slot] = y;
+    assign slot_m[slot] = m;
+
+    for (genvar k = 0; k < 2; k++) begin : g_pixel
+      assign values[slot][k] = {flow_u[k], flow_v[k], laplacian_u[k], laplacian_v[k],
+                                gradient_x[k], gradient_y[k], current[k]};
     end
   end
 
@@ -640,21 +800,43 @@ module ofe_tile_loader #(
 
   // The sample points are formed in the cycle the v flow leaves the flow
   // unit, beside its copy into the value slot.
-  always_ff @(posedge clk) begin
-    if (flow_result_v) begin
-      point[0] <= sample_point(6'({slot_m[flow_slot_v], 1'b0}), slot_y[flow_slot_v],
-                               values[flow_slot_v][0].flow_u, flow_left, shift_x, shift_y);
-      point[1] <= sample_point(6'({slot_m[flow_slot_v], 1'b1}), slot_y[flow_slot_v],
-                               values[flow_slot_v][1].flow_u, flow_right, shift_x, shift_y);
-    end
-    if (point_valid) begin
+  logic point_clk;
+
+  ofe_clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (flow_result_v),
+    .test_enable (test_enable),
+    .gated_clk   (point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
+    point[0] <= sample_point(6'({slot_m[flow_slot_v], 1'b0}), slot_y[flow_slot_v],
+                             values[flow_slot_v][0].flow_u, flow_left, shift_x, shift_y);
+    point[1] <= sample_point(6'({slot_m[flow_slot_v], 1'b1}), slot_y[flow_slot_v],
+                             values[flow_slot_v][1].flow_u, flow_right, shift_x, shift_y);
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_position
+    logic      position_clk;
+    position_t position [2];
+
+    ofe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (point_valid & (position_slot == 1'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
       for (int k = 0; k < 2; k++) begin
-        positions[position_slot][k].address    <= WINDOW_BASE + 11'(point[k].row) * 11'd30 + 11'(point[k].column);
-        positions[position_slot][k].fraction_u <= point[k].fraction_u;
-        positions[position_slot][k].fraction_v <= point[k].fraction_v;
-        positions[position_slot][k].clamped    <= point[k].clamped;
+        position[k].address    <= WINDOW_BASE + 11'(point[k].row) * 11'd30 + 11'(point[k].column);
+        position[k].fraction_u <= point[k].fraction_u;
+        position[k].fraction_v <= point[k].fraction_v;
+        position[k].clamped    <= point[k].clamped;
       end
     end
+
+    assign positions[slot] = position;
   end
 
   always_ff @(posedge clk) begin
@@ -770,14 +952,22 @@ module ofe_tile_loader #(
   end
 
   // Every returned window word fills each byte that lies in it
-  always_ff @(posedge clk) begin
-    if (window_return) begin
-      for (int e = 0; e < 8; e++) begin
-        if (need_word[e] == return_tag.word) begin
-          samples[e] <= memory_read_data[8 * need_offset[e] +: 8];
-        end
-      end
+  for (genvar e = 0; e < 8; e++) begin : g_sample
+    logic       sample_clk;
+    logic [7:0] sample;
+
+    ofe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (window_return & (need_word[e] == return_tag.word)),
+      .test_enable (test_enable),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      sample <= memory_read_data[8 * need_offset[e] +: 8];
     end
+
+    assign samples[e] = sample;
   end
 
   // ------------------------------------------------------------
@@ -881,11 +1071,17 @@ module ofe_tile_loader #(
   // The left record waits in a register; the right one is the record
   // pipeline's own output register in the write cycle.
   logic [127:0] left_record;
+  logic         left_clk;
 
-  always_ff @(posedge clk) begin
-    if (record_out & ~output_right) begin
-      left_record <= record;
-    end
+  ofe_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (record_out & ~output_right),
+    .test_enable (test_enable),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    left_record <= record;
   end
 
   assign load_data = {record, left_record};

@@ -8,7 +8,6 @@
 // are coarse rows (y+1)/2 - 1 .. (y+1)/2 + 1 and its columns are m .. m+2.
 module ofe_tile_loader_flow (
   input  logic               clk,
-  input  logic               load,
   input  logic               present,
   input  logic               odd_row,
   input  logic               top,
@@ -80,27 +79,26 @@ module ofe_tile_loader_flow (
     end
   end
 
+  // The clock runs only in the pair's u and v cycles
   always_ff @(posedge clk) begin
-    if (load) begin
-      if (present) begin
-        centre[0] <= saturate(row_here[0]);
-        centre[1] <= between(row_here[0], row_here[1]);
-        centre[2] <= saturate(row_here[1]);
-        centre[3] <= between(row_here[1], row_here[2]);
-        above[0]  <= between(row_above[0], row_above[1]);
-        above[1]  <= saturate(row_above[1]);
-        below[0]  <= between(row_below[0], row_below[1]);
-        below[1]  <= saturate(row_below[1]);
-      end else begin
-        centre <= '{default: '0};
-        above  <= '{default: '0};
-        below  <= '{default: '0};
-      end
-      stage_top    <= top;
-      stage_bottom <= bottom;
-      stage_left   <= left;
-      stage_right  <= right;
+    if (present) begin
+      centre[0] <= saturate(row_here[0]);
+      centre[1] <= between(row_here[0], row_here[1]);
+      centre[2] <= saturate(row_here[1]);
+      centre[3] <= between(row_here[1], row_here[2]);
+      above[0]  <= between(row_above[0], row_above[1]);
+      above[1]  <= saturate(row_above[1]);
+      below[0]  <= between(row_below[0], row_below[1]);
+      below[1]  <= saturate(row_below[1]);
+    end else begin
+      centre <= '{default: '0};
+      above  <= '{default: '0};
+      below  <= '{default: '0};
     end
+    stage_top    <= top;
+    stage_bottom <= bottom;
+    stage_left   <= left;
+    stage_right  <= right;
   end
 
   // ------------------------------------------------------------
