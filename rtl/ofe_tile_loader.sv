@@ -1008,7 +1008,9 @@ module ofe_tile_loader #(
   logic          record_valid;
   logic          record_slot;
   logic          record_pixel;
-  logic [127:0]  record;
+  logic [98:0]   record;
+  logic [2:1]    late_slot;
+  logic [2:1]    late_pixel;
   logic          record_out;
   logic          record_early;
   logic [8:0]    clamp_count;
@@ -1027,6 +1029,19 @@ module ofe_tile_loader #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    late_slot  <= {late_slot[1], record_slot};
+    late_pixel <= {late_pixel[1], record_pixel};
+  end
+
+  // The record pipeline reads the gradients one cycle and the flow fields
+  // two cycles after a pixel enters. The slot of the pair's second pixel is
+  // freed as it enters, so no new pair may be taken into it in that cycle.
+  slot_kept_for_record : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    transfer_second |-> !(flow_take && slot_write == transfer_slot)
+  ) else $error("value slot %0d taken while its second pixel enters the record pipeline", $sampled(transfer_slot));
+
   ofe_tile_loader_record u_record (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -1039,12 +1054,12 @@ module ofe_tile_loader #(
     .fraction_u  (positions[record_slot][record_pixel].fraction_u),
     .fraction_v  (positions[record_slot][record_pixel].fraction_v),
     .current     (values[record_slot][record_pixel].current),
-    .gradient_x  (values[record_slot][record_pixel].gradient_x),
-    .gradient_y  (values[record_slot][record_pixel].gradient_y),
-    .flow_u      (values[record_slot][record_pixel].flow_u),
-    .flow_v      (values[record_slot][record_pixel].flow_v),
-    .laplacian_u (values[record_slot][record_pixel].laplacian_u),
-    .laplacian_v (values[record_slot][record_pixel].laplacian_v),
+    .gradient_x  (values[late_slot[1]][late_pixel[1]].gradient_x),
+    .gradient_y  (values[late_slot[1]][late_pixel[1]].gradient_y),
+    .flow_u      (values[late_slot[2]][late_pixel[2]].flow_u),
+    .flow_v      (values[late_slot[2]][late_pixel[2]].flow_v),
+    .laplacian_u (values[late_slot[2]][late_pixel[2]].laplacian_u),
+    .laplacian_v (values[late_slot[2]][late_pixel[2]].laplacian_v),
     .out_early   (record_early),
     .out_valid   (record_out),
     .record      (record)
@@ -1070,7 +1085,7 @@ module ofe_tile_loader #(
 
   // The left record waits in a register; the right one is the record
   // pipeline's own output register in the write cycle.
-  logic [127:0] left_record;
+  logic [98:0]  left_record;
   logic         left_clk;
 
   ofe_clock_gate u_left_gate (
@@ -1084,7 +1099,7 @@ module ofe_tile_loader #(
     left_record <= record;
   end
 
-  assign load_data = {record, left_record};
+  assign load_data = {29'd0, record, 29'd0, left_record};
 
   // The write leaves with the right record, so it is decided a cycle
   // ahead from the record pipeline's early valid.

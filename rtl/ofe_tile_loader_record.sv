@@ -25,12 +25,13 @@ module ofe_tile_loader_record (
 
   output logic               out_early,
   output logic               out_valid,
-  output logic [127:0]       record
+  output logic [98:0]        record
 );
 
-  // Flow fields travel beside the warp until the residual needs them
+  // The gradients are read one cycle after in_valid and the flow fields two
+  // cycles after it, from the value slot that still holds them, so they
+  // need no register before the stage that uses them.
   typedef struct packed {
-    logic [7:0]         current;
     logic signed [7:0]  gradient_x;
     logic signed [7:0]  gradient_y;
     logic signed [15:0] flow_u;
@@ -39,18 +40,19 @@ module ofe_tile_loader_record (
     logic signed [18:0] laplacian_v;
   } side_t;
 
-  logic [6:1] valid;
+  logic [5:1] valid;
 
   // ------------------------------------------------------------
   // Stage 1: horizontal interpolation products
   // ------------------------------------------------------------
 
+  // The current pixel is taken off the upper left sample here, so that the
+  // upper row value leaves stage 2 already as warped minus current.
   logic signed [16:0] product_top1;
   logic signed [16:0] product_bottom1;
-  logic [7:0]         sample_a1;
-  logic [7:0]         sample_c1;
+  logic signed [8:0]  top_current1;
+  logic signed [8:0]  column_step1;
   logic [7:0]         fraction_v1;
-  side_t              side1;
 
   logic signed [8:0] step_top;
   logic signed [8:0] step_bottom;
@@ -63,10 +65,9 @@ module ofe_tile_loader_record (
   always_ff @(posedge clk) begin
     product_top1    <= step_top * weight_u;
     product_bottom1 <= step_bottom * weight_u;
-    sample_a1       <= sample_a;
-    sample_c1       <= sample_c;
+    top_current1    <= $signed({1'b0, sample_a}) - $signed({1'b0, current});
+    column_step1    <= $signed({1'b0, sample_c}) - $signed({1'b0, sample_a});
     fraction_v1     <= fraction_v;
-    side1           <= '{current, gradient_x, gradient_y, flow_u, flow_v, laplacian_u, laplacian_v};
   end
 
   // ------------------------------------------------------------
@@ -76,20 +77,23 @@ module ofe_tile_loader_record (
   logic signed [17:0] top2;
   logic signed [17:0] difference2;
   logic [7:0]         fraction_v2;
-  side_t              side2;
+  logic signed [7:0]  gradient_x2;
+  logic signed [7:0]  gradient_y2;
 
   logic signed [17:0] base_top;
   logic signed [17:0] base_step;
 
-  assign base_top  = $signed({2'b00, sample_a1, 8'd0});
-  assign base_step = $signed({2'b00, sample_c1, 8'd0}) - base_top;
+  assign base_top  = 18'(top_current1) <<< 8;
+  assign base_step = 18'(column_step1) <<< 8;
 
-  // The difference of the two rows fits 18 bits, whatever the terms
+  // The difference of the two rows fits 18 bits, whatever the terms, and so
+  // does the upper row less the current pixel.
   always_ff @(posedge clk) begin
     top2        <= base_top + product_top1;
     difference2 <= base_step + product_bottom1 - product_top1;
     fraction_v2 <= fraction_v1;
-    side2       <= side1;
+    gradient_x2 <= gradient_x;
+    gradient_y2 <= gradient_y;
   end
 
   // ------------------------------------------------------------
@@ -103,7 +107,7 @@ module ofe_tile_loader_record (
   always_ff @(posedge clk) begin
     top3              <= top2;
     product_vertical3 <= difference2 * $signed({1'b0, fraction_v2});
-    side3             <= side2;
+    side3             <= '{gradient_x2, gradient_y2, flow_u, flow_v, laplacian_u, laplacian_v};
   end
 
   // ------------------------------------------------------------
@@ -111,15 +115,14 @@ module ofe_tile_loader_record (
   // ------------------------------------------------------------
 
   // It = round(warped, 8 fraction bits) - current; the warped sample is
-  // exact in Q8.16, and the current pixel is a multiple of 2^16, so one
-  // floor shift gives both.
+  // exact in Q8.16, and the current pixel, already taken off, is a multiple
+  // of 2^16, so one floor shift gives both.
   logic signed [16:0] temporal4;
   side_t              side4;
 
   logic signed [26:0] warped_sum;
 
-  assign warped_sum = (27'(top3) <<< 8) + 27'(product_vertical3) + 27'sd128
-                    - $signed({3'b000, side3.current, 16'd0});
+  assign warped_sum = (27'(top3) <<< 8) + 27'(product_vertical3) + 27'sd128;
 
   always_ff @(posedge clk) begin
     temporal4 <= warped_sum[24:8];
@@ -169,7 +172,7 @@ module ofe_tile_loader_record (
   end
 
   // ------------------------------------------------------------
-  // Stage 6: residual sums and coefficients
+  // Stage 6: residual sums, coefficients and record
   // ------------------------------------------------------------
 
   // r0 = -(g It)/2 - lambda L x0, both terms over 2^9 in these units
@@ -180,41 +183,6 @@ module ofe_tile_loader_record (
     return sum[32:9];
   endfunction
 
-  // Diagonal halved rounding up and at least 1, a12 halved toward zero
-  logic signed [14:0] cross_corrected;
-  logic signed [13:0] toward_zero;
-
-  assign cross_corrected = cross5 + $signed({14'd0, cross5[14] & cross5[0]});
-  assign toward_zero     = cross_corrected[14:1];
-
-  logic signed [23:0] residual_u6;
-  logic signed [23:0] residual_v6;
-  logic [12:0]        a11_6;
-  logic [12:0]        a12_6;
-  logic [12:0]        a22_6;
-  logic signed [15:0] flow_u6;
-  logic signed [15:0] flow_v6;
-
-  always_ff @(posedge clk) begin
-    residual_u6 <= residual_sum(data_u5, smooth_u5);
-    residual_v6 <= residual_sum(data_v5, smooth_v5);
-    a11_6       <= square_x5[13:1] + 13'(round_x5);
-    a22_6       <= square_y5[13:1] + 13'(round_y5);
-    if (cross5 > 15'sd8191) begin
-      a12_6 <= 13'h0FFF;
-    end else if (cross5 < -15'sd8193) begin
-      a12_6 <= 13'h1000;
-    end else begin
-      a12_6 <= toward_zero[12:0];
-    end
-    flow_u6 <= flow_u5;
-    flow_v6 <= flow_v5;
-  end
-
-  // ------------------------------------------------------------
-  // Stage 7: saturation and record
-  // ------------------------------------------------------------
-
   function automatic logic [13:0] saturate14(input logic signed [23:0] value);
     if (value > 24'sd8191) begin
       return 14'h1FFF;
@@ -224,9 +192,33 @@ module ofe_tile_loader_record (
     return value[13:0];
   endfunction
 
+  // Diagonal halved rounding up and at least 1, a12 halved toward zero
+  logic signed [14:0] cross_corrected;
+  logic signed [13:0] toward_zero;
+  logic [12:0]        a11;
+  logic [12:0]        a12;
+  logic [12:0]        a22;
+
+  assign cross_corrected = cross5 + $signed({14'd0, cross5[14] & cross5[0]});
+  assign toward_zero     = cross_corrected[14:1];
+
+  always_comb begin
+    a11 = square_x5[13:1] + 13'(round_x5);
+    a22 = square_y5[13:1] + 13'(round_y5);
+    if (cross5 > 15'sd8191) begin
+      a12 = 13'h0FFF;
+    end else if (cross5 < -15'sd8193) begin
+      a12 = 13'h1000;
+    end else begin
+      a12 = toward_zero[12:0];
+    end
+  end
+
+  // The record's search vector and spare bit are zero, so only its lower
+  // 99 bits are registered.
   always_ff @(posedge clk) begin
-    record <= {1'b0, 14'd0, 14'd0, saturate14(residual_v6), saturate14(residual_u6),
-               flow_v6, flow_u6, a22_6, a12_6, a11_6};
+    record <= {saturate14(residual_sum(data_v5, smooth_v5)), saturate14(residual_sum(data_u5, smooth_u5)),
+               flow_v5, flow_u5, a22, a12, a11};
   end
 
   always_ff @(posedge clk) begin
@@ -234,11 +226,11 @@ module ofe_tile_loader_record (
       valid     <= '0;
       out_valid <= 1'b0;
     end else begin
-      valid     <= {valid[5:1], in_valid};
-      out_valid <= valid[6];
+      valid     <= {valid[4:1], in_valid};
+      out_valid <= valid[5];
     end
   end
 
-  assign out_early = valid[6];
+  assign out_early = valid[5];
 
 endmodule
