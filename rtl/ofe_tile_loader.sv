@@ -401,6 +401,8 @@ module ofe_tile_loader #(
   logic        coarse_shift;
   logic [2:0]  coarse_segments;
   logic [95:0] coarse_fill;
+  logic [2:0]  fill_offset;
+  logic [7:0]  fill_bytes [4];
 
   assign stream_return = return_tag.kind == READ_STREAM;
   assign current_shift = stream_advance & (next_y >= 5'd2) & (next_y <= 5'd20);
@@ -416,15 +418,29 @@ module ofe_tile_loader #(
     coarse_segments[2] = return_tag.second;
   end
 
+  // Current word alignment by the target row's first byte. A row's bytes
+  // lie in its first word up to the word's end and in its second word after
+  // it, so the read's second flag picks the bytes that it fills.
+  always_comb begin
+    case (return_tag.target)
+      3'd1:    fill_offset = row_address[1][2:0];
+      3'd2:    fill_offset = row_address[2][2:0];
+      default: fill_offset = row_address[0][2:0];
+    endcase
+    for (int b = 0; b < 4; b++) begin
+      fill_bytes[b] = memory_read_data[8 * (fill_offset + 3'(b)) +: 8];
+    end
+  end
+
   for (genvar row = 0; row < 3; row++) begin : g_current_row
     for (genvar b = 0; b < 4; b++) begin : g_byte
-      logic [10:0] address;
-      logic        write;
-      logic        byte_clk;
-      logic [7:0]  row_byte;
+      logic       second_word;
+      logic       write;
+      logic       byte_clk;
+      logic [7:0] row_byte;
 
-      assign address = row_address[row] + 11'(b);
-      assign write   = stream_return & (return_tag.target == 3'(row)) & (address[10:3] == return_tag.word);
+      assign second_word = 4'(row_address[row][2:0]) + 4'(b) >= 4'd8;
+      assign write       = stream_return & (return_tag.target == 3'(row)) & (second_word == return_tag.second);
 
       assign current_rows[row][8 * b +: 8] = row_byte;
 
@@ -437,7 +453,7 @@ module ofe_tile_loader #(
         );
 
         always_ff @(posedge byte_clk) begin
-          row_byte <= write ? memory_read_data[8 * address[2:0] +: 8] : current_rows[row + 1][8 * b +: 8];
+          row_byte <= write ? fill_bytes[b] : current_rows[row + 1][8 * b +: 8];
         end
       end else begin : g_fill
         ofe_clock_gate u_gate (
@@ -448,7 +464,7 @@ module ofe_tile_loader #(
         );
 
         always_ff @(posedge byte_clk) begin
-          row_byte <= memory_read_data[8 * address[2:0] +: 8];
+          row_byte <= fill_bytes[b];
         end
       end
     end
