@@ -892,6 +892,8 @@ module ofe_tile_loader #(
   logic [7:0]   samples [8];
   logic         transfer_second;
   logic         transfer_slot;
+  logic         pair_release;
+  logic         release_slot;
   logic         window_return;
 
   always_comb begin
@@ -1007,10 +1009,10 @@ module ofe_tile_loader #(
       if (point_valid) begin
         position_done[position_slot] <= 1'b1;
       end
-      if (transfer_second) begin
-        slot_full[transfer_slot]     <= 1'b0;
-        values_done[transfer_slot]   <= 1'b0;
-        position_done[transfer_slot] <= 1'b0;
+      if (pair_release) begin
+        slot_full[release_slot]     <= 1'b0;
+        values_done[release_slot]   <= 1'b0;
+        position_done[release_slot] <= 1'b0;
       end
     end
   end
@@ -1020,7 +1022,8 @@ module ofe_tile_loader #(
   // ------------------------------------------------------------
 
   // Pixel A goes to the record pipeline in the cycle its fetch finishes,
-  // pixel B in the next one.
+  // pixel B two cycles later. The pair's slot is still released in the
+  // cycle after A, because a later release holds up the next pair.
   logic          record_valid;
   logic          record_slot;
   logic          record_pixel;
@@ -1037,11 +1040,15 @@ module ofe_tile_loader #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pair_release    <= 1'b0;
+      release_slot    <= 1'b0;
       transfer_second <= 1'b0;
       transfer_slot   <= 1'b0;
     end else begin
-      transfer_second <= fetch_finish;
-      transfer_slot   <= fetch_slot;
+      pair_release    <= fetch_finish;
+      release_slot    <= fetch_slot;
+      transfer_second <= pair_release;
+      transfer_slot   <= release_slot;
     end
   end
 
@@ -1050,17 +1057,25 @@ module ofe_tile_loader #(
     late_pixel <= {late_pixel[1], record_pixel};
   end
 
-  // The record pipeline reads the gradients one cycle and the flow fields
-  // two cycles after a pixel enters. The slot of the pair's second pixel is
-  // freed as it enters, so no new pair may be taken into it in that cycle.
+  // Pixel B reads its slot's pixel fields as it enters, one cycle after the
+  // release, and its u and v fields one and two cycles later. A pair taken
+  // into the slot at the release would overwrite them first.
   slot_kept_for_record : assert property (
     @(posedge clk) disable iff (!rst_n)
-    transfer_second |-> !(flow_take && slot_write == transfer_slot)
-  ) else $error("value slot %0d taken while its second pixel enters the record pipeline", $sampled(transfer_slot));
+    pair_release |-> !(flow_take && slot_write == release_slot)
+  ) else $error("value slot %0d taken while its pair is still entering the record pipeline", $sampled(release_slot));
+
+  // A window word returned at the release would overwrite pixel B's samples
+  // before B enters.
+  samples_kept_for_record : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    pair_release |-> !window_return
+  ) else $error("window word returned before the second pixel of its pair entered the record pipeline");
 
   ofe_tile_loader_record u_record (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .lambda      (lambda),
     .in_valid    (record_valid),
     .sample_a    (samples[{record_pixel, 2'd0}]),
@@ -1070,11 +1085,11 @@ module ofe_tile_loader #(
     .fraction_u  (positions[record_slot][record_pixel].fraction_u),
     .fraction_v  (positions[record_slot][record_pixel].fraction_v),
     .current     (values[record_slot][record_pixel].current),
-    .gradient_x  (values[late_slot[1]][late_pixel[1]].gradient_x),
-    .gradient_y  (values[late_slot[1]][late_pixel[1]].gradient_y),
-    .flow_u      (values[late_slot[2]][late_pixel[2]].flow_u),
+    .gradient_x  (values[record_slot][record_pixel].gradient_x),
+    .gradient_y  (values[record_slot][record_pixel].gradient_y),
+    .flow_u      (values[late_slot[1]][late_pixel[1]].flow_u),
     .flow_v      (values[late_slot[2]][late_pixel[2]].flow_v),
-    .laplacian_u (values[late_slot[2]][late_pixel[2]].laplacian_u),
+    .laplacian_u (values[late_slot[1]][late_pixel[1]].laplacian_u),
     .laplacian_v (values[late_slot[2]][late_pixel[2]].laplacian_v),
     .out_early   (record_early),
     .out_valid   (record_out),

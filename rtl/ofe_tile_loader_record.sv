@@ -6,6 +6,7 @@
 module ofe_tile_loader_record (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic [11:0]        lambda,
 
   input  logic               in_valid,
@@ -28,7 +29,7 @@ module ofe_tile_loader_record (
   output logic [98:0]        record
 );
 
-  // The gradients are read one cycle after in_valid and the flow fields two
+  // The u flow fields are read one cycle after in_valid and the v fields two
   // cycles after it, from the value slot that still holds them, so they
   // need no register before the stage that uses them.
   typedef struct packed {
@@ -40,7 +41,7 @@ module ofe_tile_loader_record (
     logic signed [18:0] laplacian_v;
   } side_t;
 
-  logic [5:1] valid;
+  logic [6:1] valid;
 
   // ------------------------------------------------------------
   // Stage 1: horizontal interpolation products
@@ -53,6 +54,8 @@ module ofe_tile_loader_record (
   logic signed [8:0]  top_current1;
   logic signed [8:0]  column_step1;
   logic [7:0]         fraction_v1;
+  logic signed [7:0]  gradient_x1;
+  logic signed [7:0]  gradient_y1;
 
   logic signed [8:0] step_top;
   logic signed [8:0] step_bottom;
@@ -68,6 +71,8 @@ module ofe_tile_loader_record (
     top_current1    <= $signed({1'b0, sample_a}) - $signed({1'b0, current});
     column_step1    <= $signed({1'b0, sample_c}) - $signed({1'b0, sample_a});
     fraction_v1     <= fraction_v;
+    gradient_x1     <= gradient_x;
+    gradient_y1     <= gradient_y;
   end
 
   // ------------------------------------------------------------
@@ -79,6 +84,8 @@ module ofe_tile_loader_record (
   logic [7:0]         fraction_v2;
   logic signed [7:0]  gradient_x2;
   logic signed [7:0]  gradient_y2;
+  logic signed [15:0] flow_u2;
+  logic signed [18:0] laplacian_u2;
 
   logic signed [17:0] base_top;
   logic signed [17:0] base_step;
@@ -89,11 +96,13 @@ module ofe_tile_loader_record (
   // The difference of the two rows fits 18 bits, whatever the terms, and so
   // does the upper row less the current pixel.
   always_ff @(posedge clk) begin
-    top2        <= base_top + product_top1;
-    difference2 <= base_step + product_bottom1 - product_top1;
-    fraction_v2 <= fraction_v1;
-    gradient_x2 <= gradient_x;
-    gradient_y2 <= gradient_y;
+    top2         <= base_top + product_top1;
+    difference2  <= base_step + product_bottom1 - product_top1;
+    fraction_v2  <= fraction_v1;
+    gradient_x2  <= gradient_x1;
+    gradient_y2  <= gradient_y1;
+    flow_u2      <= flow_u;
+    laplacian_u2 <= laplacian_u;
   end
 
   // ------------------------------------------------------------
@@ -107,7 +116,7 @@ module ofe_tile_loader_record (
   always_ff @(posedge clk) begin
     top3              <= top2;
     product_vertical3 <= difference2 * $signed({1'b0, fraction_v2});
-    side3             <= '{gradient_x2, gradient_y2, flow_u, flow_v, laplacian_u, laplacian_v};
+    side3             <= '{gradient_x2, gradient_y2, flow_u2, flow_v, laplacian_u2, laplacian_v};
   end
 
   // ------------------------------------------------------------
@@ -121,16 +130,25 @@ module ofe_tile_loader_record (
   side_t              side4;
 
   logic signed [26:0] warped_sum;
+  logic               stage4_clk;
 
   assign warped_sum = (27'(top3) <<< 8) + 27'(product_vertical3) + 27'sd128;
 
-  always_ff @(posedge clk) begin
+  // Stage 4 holds its pixel for the two cycles of stage 5
+  ofe_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .test_enable (test_enable),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     temporal4 <= warped_sum[24:8];
     side4     <= side3;
   end
 
   // ------------------------------------------------------------
-  // Stage 5: products
+  // Stage 5: products, u in the first cycle and v in the second
   // ------------------------------------------------------------
 
   logic signed [24:0] data_u5;
@@ -151,24 +169,59 @@ module ofe_tile_loader_record (
     return {gradient[7:1], gradient[0] | (gradient[7] & ~|gradient[6:1])};
   endfunction
 
+  logic               second_cycle;
+  logic signed [7:0]  gradient4;
+  logic signed [18:0] laplacian4;
   logic signed [15:0] gradient_x4;
   logic signed [15:0] gradient_y4;
+  logic signed [15:0] coefficient4;
+  logic signed [24:0] data_product;
+  logic signed [30:0] smooth_product;
+  logic [13:0]        square_product;
+  logic               square_round;
+  logic               first_clk;
+  logic               second_clk;
 
-  assign gradient_x4 = 16'(coefficient_gradient(side4.gradient_x));
-  assign gradient_y4 = 16'(coefficient_gradient(side4.gradient_y));
+  assign second_cycle   = valid[5];
+  assign gradient4      = second_cycle ? side4.gradient_y : side4.gradient_x;
+  assign laplacian4     = second_cycle ? side4.laplacian_v : side4.laplacian_u;
+  assign gradient_x4    = 16'(coefficient_gradient(side4.gradient_x));
+  assign gradient_y4    = 16'(coefficient_gradient(side4.gradient_y));
+  assign coefficient4   = 16'(coefficient_gradient(gradient4));
+  assign data_product   = gradient4 * temporal4;
+  assign smooth_product = $signed({1'b0, lambda}) * laplacian4;
+  assign square_product = 14'(coefficient4 * coefficient4);
+  assign square_round   = coefficient4[0] | (gradient4 == 8'sd0);
 
-  always_ff @(posedge clk) begin
-    data_u5   <= side4.gradient_x * temporal4;
-    data_v5   <= side4.gradient_y * temporal4;
-    smooth_u5 <= $signed({1'b0, lambda}) * side4.laplacian_u;
-    smooth_v5 <= $signed({1'b0, lambda}) * side4.laplacian_v;
-    square_x5 <= 14'(gradient_x4 * gradient_x4);
+  ofe_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (valid[4]),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  ofe_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_cycle),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    data_u5   <= data_product;
+    smooth_u5 <= smooth_product;
+    square_x5 <= square_product;
     cross5    <= 15'(gradient_x4 * gradient_y4);
-    square_y5 <= 14'(gradient_y4 * gradient_y4);
-    round_x5  <= gradient_x4[0] | (side4.gradient_x == 8'sd0);
-    round_y5  <= gradient_y4[0] | (side4.gradient_y == 8'sd0);
+    round_x5  <= square_round;
     flow_u5   <= side4.flow_u;
     flow_v5   <= side4.flow_v;
+  end
+
+  always_ff @(posedge second_clk) begin
+    data_v5   <= data_product;
+    smooth_v5 <= smooth_product;
+    square_y5 <= square_product;
+    round_y5  <= square_round;
   end
 
   // ------------------------------------------------------------
@@ -226,11 +279,17 @@ module ofe_tile_loader_record (
       valid     <= '0;
       out_valid <= 1'b0;
     end else begin
-      valid     <= {valid[4:1], in_valid};
-      out_valid <= valid[5];
+      valid     <= {valid[5:1], in_valid};
+      out_valid <= valid[6];
     end
   end
 
-  assign out_early = valid[5];
+  assign out_early = valid[6];
+
+  // Stage 5 takes two cycles, so pixels must come at least two cycles apart
+  pixels_apart : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    in_valid |=> !in_valid
+  ) else $error("record pipeline given pixels in consecutive cycles");
 
 endmodule
