@@ -428,7 +428,7 @@ module ofe_tile_loader #(
       default: fill_offset = row_address[0][2:0];
     endcase
     for (int b = 0; b < 4; b++) begin
-      fill_bytes[b] = memory_read_data[8 * (fill_offset + 3'(b)) +: 8];
+      fill_bytes[b] = memory_read_data[8 * 3'(fill_offset + 3'(b)) +: 8];
     end
   end
 
