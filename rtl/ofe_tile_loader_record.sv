@@ -30,8 +30,8 @@ module ofe_tile_loader_record (
 );
 
   // The u flow fields are read one cycle after in_valid and the v fields two
-  // cycles after it, from the value slot that still holds them, so they
-  // need no register before the stage that uses them.
+  // cycles after it, from the value slot that still holds them, rather than
+  // carried from the entry.
   typedef struct packed {
     logic signed [7:0]  gradient_x;
     logic signed [7:0]  gradient_y;
