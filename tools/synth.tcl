@@ -76,7 +76,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build
 # ------------------------------------------------------------
 
-synthesize -effort medium -stages $out_dir/stages
+# The longest search costs under a minute and gives about 3% fewer cells than
+# the default effort on this design.
+synthesize -effort max -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/ofe.v
 report_cell_usage -flat
