@@ -542,4 +542,16 @@ module ofe #(
     .tile_sent      (tile_sent)
   );
 
+  // ------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------
+
+  // The lanes' and the loader's gated banks take their synchronous reset
+  // only through gates that the core reset holds open. Checked on the free
+  // clock, since a closed unit gate would also stop the units' own checks.
+  gates_open_in_core_reset : assert property (
+    @(posedge clk)
+    !core_rst_n |-> gate_test_enable
+  );
+
 endmodule
