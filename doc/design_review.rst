@@ -6,7 +6,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. Each finding was worked as a concrete failing case, the plan or the
 specification was fixed, and a test or run covers it. A second review of the plan added four cases
 (S1 to S4). For release 1.1 the floorplan section of the specification was reviewed in the same way,
-from the requirements and that section alone (F1 to F6). The bench runs named below are
+from the requirements and that section alone (F1 to F6). For release 1.2 the plan of the area
+changes in the solver lane and the tile loader was reviewed from the requirements, the lane and
+loader sections of the specification and the plan alone (A1 to A7). The bench runs named below are
 those of the top-level testbench (``+test=NAME``), which are described in the verification section
 of the specification.
 
@@ -162,3 +164,56 @@ against run r13, whose floorplan it reviewed.
      - moderate
      - Run r14 put the staging memory on top. The pyramid came to 26 um of its line buffer, but the loader went to 96 um from its staging memory, setup at global route fell by 7.4 ps and the crowded edges rose from 20 to 76, so the column stays and the section says why.
      - Runs r13 and r14.
+
+4. Area change review
+=====================
+
+The reviewer worked five cases through the plan of the area changes: a read-modify-write between
+neighbouring pixel pairs, the step-size loop at the last pixel of a sweep, a load that overlaps an
+unload, skipped rows, and scan with the new clock gates. The first four held, with the timing
+caveats of A3 and A4. The findings, their fixes and their cover are listed below.
+
+.. list-table:: Area change review
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - A1
+     - The plan puts the turn's gamma, its zero flag and the next scale behind one gate opened at turn cycle 16, so a tile start no longer clears the next scale. A tile that ends with a next scale of 9 starts the next tile's priming sweep 9 places up, and an r of 20 saturates to 8,191.
+     - serious
+     - The next scale keeps its hold multiplexer on the lane clock. The scale and the scale change take the decision gate, whose enable holds the tile start.
+     - Bench runs ``workload`` and ``back_to_back``: every tile of a job bit-exact with the model.
+   * - A2
+     - The lane's check that the gate test enable is high while the reset is low is disabled in reset, so it can never fire. With the core reset left out of the test enable, the gated banks lose their synchronous reset and the check stays silent.
+     - moderate
+     - A check at the top, on the free clock and without a reset disable, asserts that every unit gate is open while the core reset is held. The bench fails on it when the core reset is left out of the test enable.
+     - Every bench run, and that failing case.
+   * - A3
+     - Some gate enables come from other units (the divider's result, the loader's write strobe and lane select, the start and the load end), and a gate's enable pin sees the clock earlier than the registers it replaced.
+     - moderate
+     - The enables stay as they were. Sign-off times every gate's enable pin as a clock gating check at SS, and the unit placement check reports each lane's divider paths.
+     - Sign-off timing of run r22, both modes. Unit placement check.
+   * - A4
+     - The gated write record loads the next pair's item 0 at the edge on which the memory writes the current pair, so the same-edge hold path now runs from behind two gate levels into a macro pin behind one.
+     - moderate
+     - No change to the logic. The ECO stage keeps its 14 ps hold margin, and the memory input pins are timed for hold at FF.
+     - Sign-off hold at FF of run r22. Unit placement check: hold at FF on each lane's memory inputs.
+   * - A5
+     - With every planned saving the block stays near 79,500 cells at three lanes, against about 50,000 in the requirements, and the plan states no target or end figure.
+     - moderate
+     - The specification states the release's targets (76,000 logic cells at three lanes) and run r20 gives the figures reached. The miss is listed as an open item.
+     - Run r20, sign-off ``goals`` of run r22.
+   * - A6
+     - The plans' baseline figures do not add up and come from different synthesis runs, and the guarded 1,748 load cycles is not in the specification.
+     - minor
+     - Run r20 gives every unit from one pair of counting runs, and the specification states the load cycles as a target of the release.
+     - Run r20. Bench run ``workload`` (``FIGURE load_cycles``).
+   * - A7
+     - The plans say the ports do not change, yet both units take a new test enable input, and the pipeline, clock gate and assertion tables of the specification no longer match.
+     - minor
+     - The specification's port, pipeline, clock gate and assertion tables were brought up to date with the RTL.
+     - Specification, sections 2.1, 2.3.3 and 2.4.

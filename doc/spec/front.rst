@@ -157,6 +157,8 @@ receive, staged, load and finish. The ports are listed below.
    ``clk``           in   1        Core clock (gated loader clock)
    ``rst_n``         in   1        Synchronous reset; a tile in progress is dropped
    ``test_mode``     in   1        To the staging memory wrapper
+   ``test_enable``   in   1        Opens the loader's clock gates, in scan shift and while
+                                   either core reset is asserted
    ``lambda``        in   12       Smoothness weight in coefficient units
    ``tile_*``        in   ..       Tile packet beats from the input parser, ``tile_ready``
                                    registered
@@ -176,6 +178,14 @@ receive, staged, load and finish. The ports are listed below.
 
 ``load_done`` is raised while ``busy`` is still high. The sequencer adds ``load_clamps`` to
 CLAMP_COUNT at ``load_done``. The clock gate must be open while ``tile_valid`` or ``busy`` is high.
+
+The wide register banks of the loader that load only in some cycles are clocked through 43 clock
+gates of their own, which section 2.4.1 lists. They hold the header fields, the carry, the stream
+rows, the value slots, the window positions, sample points and samples, the left record, the
+registers of the initial flow unit, and stages 4 and 5 of the record pipeline. A gate passes
+exactly the edges at which its bank loads. ``test_enable`` opens all of them, so scan shift and the
+core reset clock every flop of the loader, and the header fields and the carry take their
+synchronous reset through the open gate.
 
 A lane sees a load only through ``load_select``. The granted lane's bit rises at the edge that
 takes ``grant`` and falls at the edge that ends the ``load_done`` cycle. Between loads, from that
@@ -296,7 +306,9 @@ three coarse rows (columns m to m + 2), which shift down with y. Each pair then 
 following steps:
 
 1. The stream rows for the pair are read: at most one new current row (one or two words) and, at
-   every odd y, one new coarse row (two words).
+   every odd y, one new coarse row (two words). A returned current-row word is rotated once by the
+   row's byte offset, and each of the row's four bytes is written by the first or the second read
+   of the row, whichever holds it.
 2. The initial flow unit gives x0 and L x0 of both pixels, u in one cycle and v in the next, and
    the gradients and current pixels are taken from the rows. Two value slots hold these for two
    pairs.
@@ -305,21 +317,27 @@ following steps:
    at most eight words. A word equal to one of the last two read for the pair is not read again, so
    a pair with smooth flow needs two or three reads. Each returned word fills every byte that lies
    in it.
-5. The two pixels enter the record pipeline in consecutive cycles. Seven stages later the right
-   record and the held left record leave as one word with ``load_we``.
+5. The left pixel enters the record pipeline once the pair's window words are in, and the right
+   pixel two cycles later. The pair's value slot is released in the cycle after the left pixel
+   enters, and the right pixel reads the slot's fields until two cycles after its entry. In the
+   seventh cycle after the right pixel enters, its record and the held left record leave as one
+   word with ``load_we``.
 
 The window reads of one pair go first on the staging port, except while a free value slot waits
-for its stream rows. The cycles from ``grant`` to ``load_done`` were measured in the unit
-simulation and are listed below.
+for its stream rows. The cycles from ``grant`` to ``load_done`` are listed below. The unit
+simulation measured them with the right pixel entering one cycle after the left. Its entry two
+cycles after the left pixel delays the last write by one cycle, which the figures include. A
+simulation of the whole block showed that cycle on each of 36 loads of fixed tiles in the
+testbench's runs.
 
 .. table:: Load cycles per tile
 
    =====================================================  ===============  ======================
    Tile                                                   Staging reads    Cycles
    =====================================================  ===============  ======================
-   Coarse flow, smooth (levels 0 and 1)                   1,229            1,737
-   No coarse flow (level 2)                               960              1,380 to 1,423
-   Coarse flow, random vectors of up to 128 pixels        1,490 to 1,607   1,880 to 1,909
+   Coarse flow, smooth (levels 0 and 1)                   1,229            1,738
+   No coarse flow (level 2)                               960              1,381 to 1,424
+   Coarse flow, random vectors of up to 128 pixels        1,490 to 1,607   1,881 to 1,910
    =====================================================  ===============  ======================
 
 The plan counted about 484 cycles for a load, one word every two cycles. A per-pixel warp reads two
@@ -327,6 +345,50 @@ to eight window words for every pair and one to four stream words, against one 6
 load takes about 1,740 cycles. At four lanes this gives 1,580 x (53,670 - 484 + 1,740) / 4 = 21.7
 million cycles per frame pair, or 39.2 fps at 850 MHz. At three lanes it gives 29.4 fps, where no
 load of more than about 610 cycles reaches 30 fps.
+
+**Record pipeline.** A pixel's record is formed in six stages, as listed below. A to D, f_u and
+f_v are those of the warp, and I is the current pixel. Cycles count from the cycle e in which the
+pixel enters, and each stage's registers load at the end of the cycle given.
+
+.. table:: Record pipeline
+
+   =====  ======  ========================================================================
+   Stage  Cycle   Registers
+   =====  ======  ========================================================================
+   1      e       (B - A) f_u, (D - C) f_u, A - I and C - A, with f_v and the gradients.
+                  The samples, fractions, I and gradients are read as the pixel enters
+   2      e + 1   top - 256 I and bottom - top. The u flow and u Laplacian are read from
+                  the value slot
+   3      e + 2   (bottom - top) f_v. The v flow and v Laplacian are read from the value
+                  slot
+   4      e + 3   It, held through both cycles of stage 5 behind a clock gate
+   5      e + 4   gx It, lambda L x0_u, cx cx and cx cy, with x0
+   5      e + 5   gy It, lambda L x0_v and cy cy, from the same multipliers
+   6      e + 6   r0 of u and v, summed and saturated, a11, a12, a22 and x0 in the record
+                  register
+   =====  ======  ========================================================================
+
+Taking I off in stage 1 is exact, because top - 256 I fits the 18 bits of stage 2 and gives the
+same warped sum. Stage 5 has one multiplier for g It, one for lambda L x0 and one squarer, which
+serve u in its first cycle and v in its second, and a fourth multiplier for cx cy. The pixels
+must therefore enter at least two cycles apart. The record register holds bits [98:0] of the
+record of section 2.1.2, and the loader drives the constant p = 0 and the reserved bit onto
+``load_data`` without a register.
+
+**Checks.** The loader holds the assertions listed below. Each is checked at every rising edge of
+``clk`` outside reset.
+
+.. table:: Tile loader assertions
+
+   ============================  ==============================================================
+   Assertion                     Fails when
+   ============================  ==============================================================
+   ``pixels_apart``              the record pipeline takes a pixel in the cycle after a pixel
+   ``slot_kept_for_record``      a pair is taken into a value slot in the cycle in which that
+                                 slot is released, before the right pixel has read its fields
+   ``samples_kept_for_record``   a window word returns in the cycle in which a pair's slot is
+                                 released, before the right pixel has read its samples
+   ============================  ==============================================================
 
 2.3.4 Verification and trial synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,3 +422,7 @@ Both memory units exceed their budgets. Each flip-flop costs about two cells at 
 three with a load enable, and the pyramid builder's 128-bit paths and the loader's eight stream and
 window registers, two value slots and seven-stage record pipeline account for most of the
 difference. These units have not yet been simulated in the top-level testbench or at gate level.
+
+The table gives the units as first built. Release 1.2 put the loader's wide banks behind clock gates
+and cut its record pipeline to six stages, and the loader then came to 9,762 cells and 2,197
+flip-flops in the counting synthesis of run r20.

@@ -14,7 +14,9 @@ product, packet beat and cycle count given here.
 2.1.1 Lane ports
 ~~~~~~~~~~~~~~~~
 
-The lane's ports are listed below. Every port is on the lane's gated clock.
+The lane's ports are listed below. Every port is on the lane's gated clock, except
+``clock_test_enable``, which is formed on the free clock and reaches only the test enables of the
+lane's own clock gates.
 
 .. table:: Lane ports
 
@@ -24,6 +26,8 @@ The lane's ports are listed below. Every port is on the lane's gated clock.
    ``clk``                             in   1      Gated core clock of the lane
    ``rst_n``                           in   1      Synchronous reset, active low
    ``test_mode``                       in   1      Scan mode, to the memory wrappers
+   ``clock_test_enable``               in   1      Opens the lane's clock gates, in scan shift and
+                                                   while either core reset is asserted
    ``phase``                           in   2      Cycle count modulo 4, from the sequencer
    ``iterations``                      in   8      ITERATIONS, captured at start
    ``lambda``                          in   12     LAMBDA, captured at start
@@ -66,6 +70,15 @@ The lane's ports are listed below. Every port is on the lane's gated clock.
 Every output comes straight from a register, except ``busy``, which decodes the lane's state
 register. The load bus is served only while ``busy`` is low, and
 ``load_we`` and ``load_done`` count only with ``load_select``. A ``start`` while busy is ignored.
+
+The wide register banks of the lane that load only in some cycles are clocked through 28 clock
+gates of their own, in place of a hold multiplexer before each flop. Among them are the captured
+configuration, the read, held and write records, the dot-product sums, the turn's floats and step
+sizes, and the unload's beat registers. Section 2.4.1 lists them all. A gate passes exactly the
+edges at which its bank loads. ``clock_test_enable`` opens all of them, so scan shift and the core
+reset clock every flop of the lane, and the registers of a gated bank take their synchronous reset
+through the open gate. A bank without a reset loads unused data in those cycles, and the lane loads
+it again before it reads it.
 
 2.1.2 Tile memory
 ~~~~~~~~~~~~~~~~~
@@ -253,12 +266,14 @@ cycle of slot j, and a register is valid in the cycle given.
    8 + k        ``diagonal_product``,            a11 p'_u or a22 p'_v, a12 times the other component,
                 ``cross_product``,               lambda times the Laplacian
                 ``smoothness_product``
-   9 + k        ``stencil``                      s, and p' for the flow product
+   9 + k        ``stencil``                      s
    10 + k       ``stencil_product``,             s x alpha mantissa, p' x alpha mantissa
                 ``flow_product``
    11 + k       ``residual_new[0]``,             r' and x' (``ofe_lane_step``)
                 ``flow_new[0]``
-   12 to 15     ``write_data``                   record of P(j), written in slot cycle 3 of slot j + 3
+   12 + k       ``g_write[k]``,                  x', r' and p' of item k, with the coefficients of P(j)
+                ``write_coefficients``           at item 0. The record, ``write_data``, is written in
+                                                 slot cycle 3 of slot j + 3
    12 + k       ``square_product[0]``            r' x r'
    13 + k       ``gamma_sum``                    gamma, accumulated
    13 + k       ``left_difference``,             r' - r'(left), r' - r'(up), coefficient operands
@@ -274,6 +289,9 @@ cycle of slot j, and a register is valid in the cycle given.
 
 The left neighbour's p' and r' are the items two places earlier in the same stream, and the right
 neighbour's p' the item two places later, which the pipeline holds in ``direction_delay``. The
+diagonal product reads p' straight from ``direction_delay[6]`` and the flow product from
+``direction_delay[8]``, and the data term's diagonal product reads r' from ``residual_new[2]``,
+because these stages hold the operand in the cycle in which the product is formed. The
 coefficients and flow of P(j) travel in ``held_pair``, and the upper pair's r in
 ``upper_residual``. The first read of a pair, its own record in cycle -4, reaches the last partial
 product in cycle 19 of the last item, 23 cycles later, within the 56 cycles allowed. The record is
@@ -430,7 +448,7 @@ beat. With ``out_ready`` always high the data beats leave at a rate of 4 in 9 cy
 ~~~~~~~~~~~~~~~~~~
 
 The lane holds the assertions listed below. Each is checked at every rising edge of ``clk``
-outside reset.
+outside reset, except ``gates_open_in_reset``, which is checked in reset.
 
 .. table:: Lane assertions
 
@@ -445,6 +463,8 @@ outside reset.
    ``read_after_write``          a sweep reads the current pair or one of the three pairs
                                  whose update is not yet written
    ``load_while_idle``           a load bus write reaches a busy lane
+   ``gates_open_in_reset``       ``rst_n`` is low while ``clock_test_enable`` is low, so that a
+                                 gated bank could miss its synchronous reset
    ``request_positive``          a divider request has a denominator that is not normalized
    ``exponents_in_range``        a divider request has an exponent outside -128 to 127
    ============================  ==============================================================

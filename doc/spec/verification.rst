@@ -136,7 +136,7 @@ listed below.
                        with its first beat on the same edge modulo 4 after reset, so the
                        difference of their input-to-output times is four iterations. The
                        time from the tile's last input beat to its lane's start must lie
-                       within 32 cycles above the loader's 1,737. Then the workload
+                       within 32 cycles above 1,737. Then the workload
                        scenario with ready always high, which puts 12 tiles on every lane
                        with skipping on, and 16 frame rows. Then 2,000 idle cycles. Prints
                        the figures of section 5.5.
@@ -209,7 +209,8 @@ listed below.
 
 The review findings are those of the design review document. R7 is covered by the assertions of
 the lane and the divider, which fire in every run, and R4 also by the gate-level simulations from
-random starts that the sign-off command makes.
+random starts that the sign-off command makes. The assertions of the tile loader (section 2.3.3)
+and the top-level assertion ``gates_open_in_core_reset`` (section 2.4.1) fire in every run as well.
 
 5.4 Running
 -----------
@@ -271,7 +272,7 @@ it leaves out waits for the loader and the stream.
                                                                                    lane model 996
    Tile of 6 iterations, last input beat to last   ``tile_cycles``       8,870     lane model 7,122
    output beat                                                                     from its start
-   Last input beat to lane start, level-0 tile     ``load_cycles``       1,748     loader 1,737
+   Last input beat to lane start, level-0 tile     ``load_cycles``       1,748     loader 1,738
    Tile of 50 iterations with loading              ``tile_cycles_50``    52,694    53,668
    Workload tiles                                  ``tiles``             12
    Lanes seen                                      ``lanes``             3
