@@ -44,6 +44,65 @@ proc cell_states {} {
     return $states
 }
 
+# Full adders between a port and its first register, traced forward from
+# every input and back from every output. The walks stop at clocked cells and
+# macros, and the forward one also where the functional mode holds a net
+# constant, as test_mode does.
+proc port_path_adders {} {
+    set block [ord::get_db_block]
+    set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+        if {[$bterm getIoType] ne "INPUT"} {
+            lappend backward $net
+        } elseif {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports [$bterm getName]]]] eq "X"} {
+            lappend forward $net
+        }
+    }
+
+    set adders {}
+    foreach {direction queue} [list forward $forward backward $backward] {
+        set seen {}
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {$direction eq "forward" ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+                if {[clocked $inst]} continue
+                if {[string match FAx* [[$inst getMaster] getName]]} {
+                    dict set adders [$inst getName] $inst
+                }
+                foreach next [$inst getITerms] {
+                    set next_net [$next getNet]
+                    if {$next_net eq "NULL"} continue
+                    if {$direction eq "backward" && [$next isInputSignal]} {
+                        lappend queue $next_net
+                    } elseif {$direction eq "forward" && [$next isOutputSignal]
+                              && [sta::pin_sim_logic_value [get_pins [$inst getName]/[[$next getMTerm] getName]]] eq "X"} {
+                        lappend queue $next_net
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $adders]
+}
+
+# Registers, latches, clock gates and macros
+proc clocked {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 1 }
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 # ------------------------------------------------------------
 # Before the edits
 # ------------------------------------------------------------
@@ -68,6 +127,58 @@ set_global_routing_layer_adjustment $flow(min_layer)-$flow(max_layer) $flow(rout
 global_route -start_incremental
 
 # Functional and metal-only changes go here, before the repair.
+
+# The model writer leaves out a full adder's arc from its carry output to its
+# sum output, so a port path through that arc comes out too short in the
+# timing models. Each full adder on a port path is therefore rebuilt from a
+# majority gate, an inverter and two exclusive-OR gates, with the input that
+# arrives last in the last stage.
+set_mode func
+set rebuilt 0
+foreach adder [port_path_adders] {
+    set name [$adder getName]
+    regexp {_ASAP7_75t_(\w+)$} [[$adder getMaster] getName] -> flavour
+    lassign [$adder getLocation] x y
+    set region [$adder getRegion]
+    set net {}
+    foreach pin {A B CI CON SN} {
+        dict set net $pin [[$adder findITerm $pin] getNet]
+    }
+    set inputs [lsort -real -index 1 [lmap pin {A B CI} {
+        set arrival [get_property [get_pins $name/$pin] arrival_max]
+        list $pin [expr {$arrival eq "" ? 0 : $arrival}]
+    }]]
+    lassign [lmap entry $inputs { dict get $net [lindex $entry 0] }] first second last
+    odb::dbInst_destroy $adder
+
+    set cells {}
+    if {[dict get $net SN] ne "NULL"} {
+        set partial [odb::dbNet_create $block ${name}_partial_sum]
+        lappend cells [list XOR2x2 ${name}_partial [list A $first B $second Y $partial]] \
+                      [list XNOR2x2 ${name}_sum [list A $last B $partial Y [dict get $net SN]]]
+    }
+    if {[dict get $net CON] ne "NULL"} {
+        set carry [odb::dbNet_create $block ${name}_carry_out]
+        lappend cells [list MAJx2 ${name}_majority [list A $first B $second C $last Y $carry]] \
+                      [list INVx1 ${name}_carry [list A $carry Y [dict get $net CON]]]
+    }
+    foreach cell $cells {
+        lassign $cell master_name inst_name pins
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${master_name}_ASAP7_75t_$flavour] $inst_name]
+        foreach {pin pin_net} $pins {
+            [$inst findITerm $pin] connect $pin_net
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        if {$region ne "NULL"} { $region addInst $inst }
+    }
+    incr rebuilt
+}
+set remaining [llength [port_path_adders]]
+puts "eco: $rebuilt full adders on port paths rebuilt, $remaining left"
+if {$remaining > 0} {
+    error "eco: $remaining full adders remain on port paths"
+}
 
 repair_design
 repair_timing -setup -setup_margin $flow(eco_setup_margin) -sequence {size buffer}
