@@ -107,11 +107,11 @@ set flow(route_adjustment)   0.3    ;# share of each layer's tracks held back in
 # Timing repair
 # ------------------------------------------------------------
 
-# Hold slack at FF is raised to 9 ps at sign-off, the +8.9 ps of release 1.0
-# rounded up, plus up to 4.2 ps by which the router's extraction reads hold at
-# the SRAM pins better than sign-off's. A margin of 10 ps left the line
-# buffer's write data at +7.7 ps in sign-off.
-set flow(eco_hold_margin)    14     ;# ps
+# Hold slack at FF is held at the +9.8 ps of release 1.1 in sign-off, plus up
+# to 5 ps by which the router's extraction reads hold at the SRAM pins better
+# than sign-off's. A margin of 14 ps left the line buffer's write data at
+# +8.6 ps in sign-off with the gated banks of release 1.2 (run r21).
+set flow(eco_hold_margin)    16     ;# ps
 set flow(eco_setup_margin)   20     ;# ps of setup slack at SS that repair keeps
 
 # ------------------------------------------------------------
