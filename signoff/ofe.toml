@@ -125,3 +125,48 @@ built     = "build/flow/views/ofe_TT.lib"
 [[rebuilt]]
 committed = "views/ofe_FF.lib"
 built     = "build/flow/views/ofe_FF.lib"
+
+# ------------------------------------------------------------
+# Release 1.2 targets
+# ------------------------------------------------------------
+
+# The project's own targets for the area release, beside the specification's
+# limits. Cycles, frame rate, slack, hold and power are held at release 1.1's
+# figures from run r19.
+[[goal]]
+figure = "logic_cells"              # synthesized, buffers and ties aside; release 1.1 89,008
+max    = 76000
+
+[[goal]]
+figure = "die_area_um2"             # release 1.1 50,386
+max    = 47300
+
+[[goal]]
+figure = "bench_iteration_cycles"
+min    = 996
+max    = 996
+
+[[goal]]
+figure = "bench_tile_cycles"
+min    = 8870
+max    = 8870
+
+[[goal]]
+figure = "bench_load_cycles"
+max    = 1748
+
+[[goal]]
+figure = "bench_frame_rate_fps"
+min    = 30.6
+
+[[goal]]
+figure = "setup_slack_ns"           # release 1.1 +0.0445 at SS
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"            # release 1.1 +0.0098 at FF
+min    = 0.0098
+
+[[goal]]
+figure = "power_mw"                 # release 1.1 57.55 at TT on the bench workload
+max    = 57.6

@@ -269,16 +269,20 @@ M7, clocks on M4 to M7, with 30% of each layer held back in global routing.
 Setup and hold are repaired again on global routes. M8 and M9 carry only the
 supply, and the M7 ties take 5% of M7.
 
-The ECO stage works on the routed database. It extracts the layout, reads the
-parasitics into each corner's scene on its own, and repairs setup at SS and
-hold at FF in both modes. Hold is repaired to 14 ps at FF, which leaves the
-+8.9 ps of release 1.0 at sign-off, rounded up to 9 ps, plus up to 4.2 ps by
-which the router's extraction reads hold at the SRAM pins better than sign-off
-(run r08). A margin of 10 ps left the line buffer's write data at +7.7 ps in
-sign-off. Only endpoints under that margin are repaired. Cells that keep their
+The ECO stage works on the routed database. Before any repair, each full
+adder between a port and its first register is rebuilt from a majority gate,
+an inverter and two exclusive-OR gates, with the latest input in the last
+stage, because the timing models would otherwise leave out the adder's carry
+to sum delay. The stage then extracts the layout, reads the parasitics into
+each corner's scene on its own, and repairs setup at SS and hold at FF in both
+modes. Hold is repaired to 16 ps at FF, which leaves the +9.8 ps of release
+1.1 at sign-off plus up to 5 ps by which the router's extraction reads hold at
+the SRAM pins better than sign-off. A margin of 14 ps left the line buffer's
+write data at +8.6 ps in sign-off with the gated banks of release 1.2 (run
+r21). Only endpoints under that margin are repaired. Cells that keep their
 master are held in place, and the nets of new and changed cells are routed
-again incrementally. The stage fails if it adds router or antenna violations
-or leaves setup negative and worse, and a later functional or metal-only
+again incrementally. The stage fails if a full adder is left on a port path,
+if it adds router or antenna violations, or if it leaves setup negative and worse, and a later functional or metal-only
 change is made at the marked point of the same script. After the ECO stage,
 the rows are filled with filler cells of each Vt, and the layout is streamed
 to GDS with the kit's cells.
