@@ -124,11 +124,16 @@ repair and hold buffers, plus the macros, over the 53% utilization:
 
 The core is then cut at 1.3:1, wider than tall, with a 2.16 um margin to the
 die. Its width is rounded down to whole sites and its height down to whole
-steps of eight rows. For the three-lane netlist of run r01 this gives
-13,972 um2 of cells, 10,534 um2 of macros and a core of 252.02 x 192.24 um,
-0.9% under the formula's 48,874 um2, since the height loses 1.7 um to the
-rounding. Utilization counts what is placed, not the allowance, and measured
-53.0% on the finished layout of run r19. The outline is fixed at RTL freeze.
+steps of eight rows. For the three-lane netlist of release 1.2 (run r21) this
+gives 12,570 um2 of cells, 10,534 um2 of macros and a core of 244.40 x
+187.92 um (1.30:1), 0.1% under the formula's 45,964 um2, since the height
+loses 0.15 um to the rounding. With the 2.16 um margin the die is 248.72 x
+192.24 um, or 47,815 um2, which is above the release's target of 47,300 um2.
+That target needs about 270 um2 less cell area, and the area changes of run
+r20 did not reach it. Utilization counts what is placed, not the allowance,
+and measured 53.6% on the routed layout of run r21. Release 1.1's netlist gave
+13,972 um2 of cells and a core of 252.02 x 192.24 um. The outline is fixed at
+RTL freeze.
 
 The SRAM macros stand upright in one row along the north edge, found by their
 masters and instance names. From west to east the row holds lane 0, lane 1,
@@ -166,16 +171,16 @@ drives it. Nets of more than 32 pins, such as the reset and the scan enable,
 say nothing about ownership and are passed over. The strips of the three-lane
 netlist are listed below.
 
-.. table:: Placement strips of the three-lane netlist (run r13)
+.. table:: Placement strips of the three-lane netlist (run r21)
 
-   ==========  ===================  ============  ===================
-   Strip       Span                 Cell area     Free rows filled
-   ==========  ===================  ============  ===================
-   Lane 0      2.16 to 63.02 um     3,266 um2     42.9%
-   Lane 1      63.02 to 124.74 um   3,264 um2     42.9%
-   Centre      124.74 to 193.32 um  4,145 um2     42.9%
-   Lane 2      193.32 to 254.18 um  3,267 um2     42.9%
-   ==========  ===================  ============  ===================
+   ==========  ===================  ============  ==========
+   Strip       Span                 Cell area     Cells
+   ==========  ===================  ============  ==========
+   Lane 0      2.16 to 61.45 um     2,949 um2     17,784
+   Lane 1      61.45 to 121.77 um   2,954 um2     17,924
+   Centre      121.77 to 187.33 um  3,676 um2     --
+   Lane 2      187.33 to 246.56 um  2,942 um2     17,705
+   ==========  ===================  ============  ==========
 
 The divider lies at the foot of the centre strip, 151, 104 and 129 um from
 the feet of the three lanes' memory pairs. The step-size loop's budget of 16
