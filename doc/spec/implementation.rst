@@ -131,7 +131,7 @@ loses 0.15 um to the rounding. With the 2.16 um margin the die is 248.72 x
 192.24 um, or 47,815 um2, which is above the release's target of 47,300 um2.
 That target needs about 270 um2 less cell area, and the area changes of run
 r20 did not reach it. Utilization counts what is placed, not the allowance,
-and measured 53.6% on the routed layout of run r21. Release 1.1's netlist gave
+and measured 53.7% on the finished layout of run r22. Release 1.1's netlist gave
 13,972 um2 of cells and a core of 252.02 x 192.24 um. The outline is fixed at
 RTL freeze.
 

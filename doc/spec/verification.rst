@@ -288,29 +288,32 @@ The sign-off command's gate-level check passed all twelve runs on the synthesize
 the final netlist of the flow's first route, each from three random starts and from all ones. One
 start of the twelve runs took 35 s on the synthesized netlist and 55 s on the final one.
 
-The sign-off command's mutant check caught 25 of the 30 mutants drawn over all modules, short of
-the 26 required, and 17 of the 20 drawn in control logic, above the 14 required. Four of the five
-survivors change no output. Two hold a clock gate open (section 2.4.1). One inverts bit 4 of a
-pyramid sum, which the rounding (sum + 128) >> 8 never shows, because flipping bit 4 changes neither
-bit 7 nor the bits above it. One leaves lane 1 selected between loads against the rule of section
-2.3.3, but ``load_we`` and ``load_done`` are low whenever the stale selection is present, so the lane
-writes and captures nothing. The testbench reads no signal inside the design, so none of the four
-can be caught by a run, and their proofs do not finish on the whole block.
+The sign-off command's mutant check of release 1.2 (run r22) caught 27 of the 30 mutants drawn over
+all modules, above the 26 required, and 16 of the 20 drawn in control logic, above the 14 required.
+The mutants were drawn again in every expression that the area changes touched. The survivors are
+listed below, each with the reason that no run catches it. The testbench is locked for release 1.2,
+so none of them was answered by a new test, and a later release must take them up.
 
-The fifth survivor holds bit 18 of lane 0's ``lower_beta_product`` at 0 where the product is
-compared with 0 under a beta overflow (section 2.1.7). It changes p' of an item of the pair below,
-and so the stencil of the pair above it, only when beta is at least 2^15 with a mantissa of exactly
-0x8000 and that item's p~ is exactly 8, so that the product is 2^18. A search of the engine model
-over more than 100,000 synthetic tiles of up to 255 iterations found no such sweep. A lone
-saturated residual beside a striped edge gives a mantissa of exactly 0x8000, because its residuals
-stay powers of two, but the highest such beta found is 2^13. Fixed-point blow-ups on striped tiles
-reach betas of 2^16, but with other mantissas. The survivor therefore stands as an open item of the
-testbench.
+.. table:: Surviving mutants (run r22)
 
-The three survivors in control logic are reached only by inputs that no scenario has yet: a lane's
-scale change over many iterations, skipped rows between kept rows on the third lane, and an initial
-flow that changes from column to column at the tile's left edge, which only the initial residual
-shows.
+   ====  ========  ==========================================  =======================================
+   No.   Draw      Mutant                                      Reason
+   ====  ========  ==========================================  =======================================
+   4     all       A constant bit inverted in the loader's     Lane 1 stays selected after a load,
+                   lane select after ``load_finished``         but ``load_we`` and ``load_done`` are
+                                                               low while the stale selection stands,
+                                                               so the lane writes and captures nothing
+   19    all       Bit 18 of lane 0's ``lower_beta_product``   Needs beta of at least 2^15 with a
+                   stuck at 0 in the test for zero             mantissa of exactly 0x8000 and p~ = 8
+                                                               (run r16); no scenario reaches it
+   27    all       Bit 13 of the v Laplacian stored in the     The cases never give a Laplacian of
+                   loader's value slot 1 stuck at 0            2^13 or more in slot 1
+   94,   control   The turn cycle test of lane 2's and lane    The eta bank's inputs hold from turn
+   95              1's eta gate inverted                       cycle 22 to the decision, so the bank
+                                                               loads the same values one cycle later
+   100,  control   Lane 2's search for the next kept row       Needs skipped rows between kept rows on
+   103             stuck (condition at 0, valid at 1)          the third lane, which no scenario has
+   ====  ========  ==========================================  =======================================
 
 5.6 What is not checked
 -----------------------
