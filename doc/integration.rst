@@ -6,7 +6,7 @@ Swell-OFE is delivered as one flat hard block, ``ofe``, with three solver lanes 
 macros. These notes give what chip integration needs to place, connect, time, power and test it.
 The ports, packets and registers are given in the interface document, and the design itself in the
 specification. Each measured figure below stands in a table whose title names the run that made
-it, here run r19, the whole sign-off of release 1.1 from a clean checkout.
+it, here run r22, the whole sign-off of release 1.2 from a clean checkout.
 
 1. Hand-off views
 =================
@@ -71,9 +71,9 @@ functional mode only, and scan mode is timed on the netlist with ``scan.sdc``.
 netlist with that corner's SPEF, and the timing model as one instance under the same constraints.
 It compares setup and hold at every input and clock-to-output at every output, within 2% or 2 ps,
 and checks that every signal pin of the abstract lies on the south edge where the layout has it and
-that the supply pins are on M9. The results of run r19 are given below.
+that the supply pins are on M9. The results of run r22 are given below.
 
-.. list-table:: Timing models against the block (run r19)
+.. list-table:: Timing models against the block (run r22)
    :header-rows: 1
    :widths: 16 28 56
 
@@ -82,18 +82,19 @@ that the supply pins are on M9. The results of run r19 are given below.
      - Worst difference
    * - SS
      - 1,336
-     - 9.53 ps at ``s_axis_tvalid`` setup, rising data; 0.91 ps elsewhere
+     - 0.65 ps, model later, at ``m_axis_tdata[127]`` clock-to-output, rising data
    * - TT
      - 1,336
-     - 5.77 ps at ``s_axis_tvalid`` setup, rising data; 0.68 ps elsewhere
+     - 0.71 ps, model later, at ``m_axis_tdata[117]`` clock-to-output, rising data
    * - FF
      - 1,336
-     - 3.49 ps at ``s_axis_tvalid`` setup, rising data; 0.40 ps elsewhere
+     - 0.38 ps, model later, at ``m_axis_tdata[117]`` clock-to-output, rising data
 
-The models give the setup of ``s_axis_tvalid`` with rising data too small, because the model writer
-leaves out the one port path that passes from the carry output to the sum output of a full adder.
-A parent that times the block from its model must add 10 ps to that setup figure. The reset pins are
-timed against a maximum delay in the block, which a model arc can't hold, so they are not compared.
+The model writer leaves out the arc from the carry output to the sum output of a full adder, so the
+ECO stage rebuilds every full adder on a port path from a majority gate, an inverter and two
+exclusive-OR gates. The setup of ``s_axis_tvalid`` with rising data now agrees with the block
+within 0.06 ps at each corner, and the models are used as written. The reset pins are timed
+against a maximum delay in the block, which a model arc can't hold, so they are not compared.
 
 1.1 Kit set-up script
 ---------------------
@@ -120,28 +121,33 @@ The block is a rectangle, wider than tall. All signal pins lie on M5 on the sout
 the fabric bridge, and the SRAMs stand in one row along the north edge. Signals use M1 to M7 only.
 The outline and the pin shapes are given below.
 
-.. list-table:: Outline and pin shapes (run r19)
+.. list-table:: Outline and pin shapes (run r22)
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Value
    * - Die
-     - 256.338 x 196.560 um
+     - 248.724 x 192.240 um
    * - Core
-     - 252.018 x 192.240 um, 2.16 um inside the die edge
+     - 244.404 x 187.920 um, 2.16 um inside the die edge
    * - Signal pin
      - 0.024 x 0.084 um on M5, touching the south edge of the die
    * - Pin spacing
-     - 0.624 to 0.672 um on the streams, 0.528 to 0.576 um at the centre
+     - 0.576 to 0.624 um on the streams, 0.480 to 0.528 um at the centre
+
+Release 1.2 shrinks the outline from the 256.338 x 196.560 um of release 1.1, and this is an
+interface change for the parent, which must take the new abstract. Every signal pin moved west
+along the south edge, by 0.336 to 7.296 um, and kept its layer, its group and its order.
 
 The pins are listed below by group, as the routed DEF places them. The locations are the pins'
 centres, measured from the west edge of the die. Within a group the pins follow the dictionary
-order of their names from west to east, so ``s_axis_tdata[0]`` is the westmost pin. The clock and
-reset pins are the exception, in the order ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, and
-``test_mode`` and ``scan_en`` stand west of the scan pins.
+order of their names from west to east, with the bits of a bus in index order, so
+``s_axis_tdata[0]`` is the westmost pin. The clock and reset pins are the exception, in the order
+``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, and ``test_mode`` and ``scan_en`` stand west of the
+scan pins.
 
-.. list-table:: Signal pins (run r19)
+.. list-table:: Signal pins (run r22)
    :header-rows: 1
    :widths: 22 32 8 8 10 20
 
@@ -156,31 +162,31 @@ reset pins are the exception, in the order ``clk``, ``rst_n``, ``reg_clk``, ``re
      - 132
      - M5
      - South
-     - 10.572 to 94.524
+     - 10.236 to 91.692
    * - Clocks and resets
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
      - 4
      - M5
      - South
-     - 97.644 to 99.276
+     - 94.764 to 96.300
    * - Register port
      - ``reg_*``
      - 76
      - M5
      - South
-     - 99.804 to 140.268
+     - 96.828 to 136.140
    * - Test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 34
      - M5
      - South
-     - 140.844 to 158.652
+     - 136.620 to 153.900
    * - Output stream
      - ``m_axis_*``
      - 132
      - M5
      - South
-     - 161.772 to 245.724
+     - 156.972 to 238.428
 
 The supply pins are given in section 5.
 
@@ -192,7 +198,7 @@ ended and enter on the south edge. In scan mode both run at 10 ns. The insertion
 clock pin to the clock pins of the block's registers are given below. The SRAM clock pins and the
 clock gates are not counted.
 
-.. list-table:: Clock insertion delay, minimum, mean and maximum (run r19)
+.. list-table:: Clock insertion delay, minimum, mean and maximum (run r22)
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -202,63 +208,65 @@ clock gates are not counted.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 16,748
-     - 362, 371, 382
-     - 258, 266, 277
-     - 198, 206, 217
+     - 16,324
+     - 426, 450, 464
+     - 303, 321, 332
+     - 232, 247, 258
    * - ``reg_clk``
      - 178
      - 123, 125, 126
-     - 91, 92, 93
-     - 72, 73, 73
+     - 90, 91, 92
+     - 71, 72, 73
 
-The figures are the propagated clock arrivals at the registers' clock pins,
-timed in OpenSTA on the views' netlist with each corner's SPEF. Timed the same
-way, release 1.0 had 399, 411 and 428 ps for ``clk`` at SS, so a parent that
-balanced its tree to release 1.0 must shorten that branch by about 40 ps.
+The figures are the late propagated clock arrivals at the registers' clock pins, timed in OpenSTA
+on the views' netlist with each corner's SPEF and Liberty under the functional constraints, whose
+5% derate they include. Timed the same way, release 1.1 (run r19) had 362, 371 and 382 ps for
+``clk`` at SS. The bank clock gates in the lanes and the tile loader lengthen the ``clk`` tree,
+and its mean arrival grew by 79 ps at SS, 55 ps at TT and 41 ps at FF. A parent that balanced its
+tree to release 1.1 must therefore shorten its branch to the ``clk`` pin by about 80 ps at SS. The
+``reg_clk`` figures moved by 1 ps at most.
 
 The port budgets of section 4 count from the mean arrival, so the parent's clock tree should take
 each clock pin as a sink with the mean insertion delay of the corner. The figures of the tree are
 given below.
 
-.. list-table:: Clock tree figures (run r19)
+.. list-table:: Clock tree figures (run r22)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst clock skew
-     - 19.0 ps
+     - 39.6 ps
    * - Worst skew at the port registers
-     - 10.8 ps
+     - 21.5 ps
    * - Worst clock slew at the registers
-     - 31.2 ps
+     - 25.1 ps
 
 The block closes hold alone with the margin below. Flat timing in the parent, which reads the
 block's netlist and parasitics together with the parent's, reads hold 4 to 6 ps worse than the block
 alone, and the margin left for it is given in the last row.
 
-.. list-table:: Hold margin (run r19)
+.. list-table:: Hold margin (run r22)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst hold slack at FF, both modes
-     - +9.8 ps
+     - +10.5 ps
    * - Worst hold slack at TT and at SS
-     - +19.8 ps and +31.2 ps
+     - +19.4 ps and +30.3 ps
    * - Ten worst hold endpoints at FF
-     - +9.8 to +12.8 ps
+     - +10.5 to +16.0 ps
    * - Margin left for flat timing at FF
-     - +3.8 to +6.8 ps
+     - +4.5 to +6.5 ps
 
-The ECO stage of the flow repairs hold at FF to a margin of 14 ps as the router reads it: the
-+8.9 ps of release 1.0 rounded up to 9 ps, plus up to 4.2 ps by which the router's extraction reads
-hold at the SRAM pins more optimistically than sign-off. The worst endpoints are the write data and
-address pins of lane 1's tile memories, followed by the line buffer's write data and the scan
-inputs of its bypass registers. The SRAM pins have typical-only timing views, so their figures are
-estimates.
+The ECO stage of the flow repairs hold at FF to a margin of 16 ps as the router reads it. The
+margin is release 1.1's +9.8 ps at sign-off plus up to 5 ps by which the router's extraction reads
+hold at the SRAM pins better than sign-off. The worst endpoints are the line buffer's write data,
+the input stream's tail data register and the write data of lane 1's tile memories. The SRAM pins
+have typical-only timing views, so their figures are estimates.
 
 4. Port budgets
 ===============
@@ -313,10 +321,10 @@ at any time. In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must 
 ========
 
 The block has one supply and one ground, VDD and VSS, and no power domains. Its supply pins are the
-M9 straps of its mesh, listed below from the routed DEF of run r19. The parent grid must reach them
+M9 straps of its mesh, listed below from the routed DEF of run r22. The parent grid must reach them
 from above, because the abstract obstructs M9 between them.
 
-.. list-table:: Supply pins and mesh (run r19)
+.. list-table:: Supply pins and mesh (run r22)
    :header-rows: 1
    :widths: 16 12 12 60
 
@@ -326,12 +334,12 @@ from above, because the abstract obstructs M9 between them.
      - Location
    * - VDD
      - M9
-     - 12
-     - 1.6 um wide, centres at 14.96 + 21.6 k um for k = 0 to 11, from 2.151 to 194.409 um
+     - 11
+     - 1.6 um wide, centres at 14.96 + 21.6 k um for k = 0 to 10, from 2.151 to 190.089 um
    * - VSS
      - M9
      - 12
-     - 1.6 um wide, centres at 4.16 + 21.6 k um for k = 0 to 11, from 2.151 to 194.409 um
+     - 1.6 um wide, centres at 4.16 + 21.6 k um for k = 0 to 11, from 2.151 to 190.089 um
    * - VDD, VSS
      - M8
      - --
@@ -342,7 +350,7 @@ of 3% per rail covers the whole drop from the parent's supply to the block's cel
 the parent grid at the M9 pins adds to the block's drop. The block's measured drop and the share
 left to the parent are given below.
 
-.. list-table:: Static IR drop at TT, 0.70 V (run r19)
+.. list-table:: Static IR drop at TT, 0.70 V (run r22)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -351,34 +359,34 @@ left to the parent are given below.
      - Share of the supply
      - Left to the parent within 3%
    * - VDD
-     - 8.53 mV
-     - 1.22%
-     - 12.5 mV (1.78%)
+     - 9.39 mV
+     - 1.34%
+     - 11.6 mV (1.66%)
    * - VSS
-     - 5.45 mV
-     - 0.78%
-     - 15.6 mV (2.22%)
+     - 5.23 mV
+     - 0.75%
+     - 15.8 mV (2.25%)
 
 The drop was computed with the supply fed along all M9 straps, at the power of the bench's
 workload given below. The SRAMs draw more there than the specification's 3 mW for each 256 x 128
 macro and 2 mW for the 256 x 64 macro, so the figures err on the safe side.
 
-.. list-table:: Power at TT, bench workload (run r19)
+.. list-table:: Power at TT, bench workload (run r22)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Total
-     - 57.6 mW
+     - 51.5 mW
    * - SRAM macros
      - 34.5 mW, 3.2 to 5.2 mW each
    * - Clock tree
-     - 4.6 mW
+     - 3.7 mW
    * - Leakage
      - 1.1 mW
    * - Mean supply current
-     - 82 mA
+     - 74 mA
 
 With no tile loaded and the clock running, the clock gates hold standard-cell power to a few
 percent of full load.
@@ -438,10 +446,10 @@ a job runs. The engine paces both streams by back-pressure alone and never maste
 ----------
 
 All flops but the 22 synchronizer stages are scan flops. The chains are listed below with their
-lengths as the stitching of run r19 left them. Each ASAP7 scan flop has an inverted output, so a
+lengths as the stitching of run r22 left them. Each ASAP7 scan flop has an inverted output, so a
 chain of odd length returns its pattern inverted.
 
-.. list-table:: Scan chains (run r19)
+.. list-table:: Scan chains (run r22)
    :header-rows: 1
    :widths: 22 30 12 14 22
 
@@ -450,15 +458,15 @@ chain of odd length returns its pattern inverted.
      - Clock
      - Flops each
      - Output
-   * - 0 to 6 and 8 to 13
+   * - 1 to 6 and 8 to 14
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 1,116
+     - 1,088
      - As shifted in
-   * - 7 and 14
+   * - 0 and 7
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 1,117
+     - 1,087
      - Inverted
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
@@ -523,15 +531,15 @@ keeps to this rule. It drives the two clocks separately, flushes all chains, cap
 the testbench fails the run when both clocks rise within one capture window, and a capture must
 leave the chains of the other clock exactly as they were shifted. The results are listed below.
 
-.. list-table:: Scan shift and capture simulation (run r19)
+.. list-table:: Scan shift and capture simulation (run r22)
    :header-rows: 1
    :widths: 40 60
 
    * - Design
      - Result
    * - Final netlist
-     - PASS. 16 chains of 16,904 flops shifted 3,543 times, 2 capture windows of one clock each,
-       4,468 ``clk`` and 43 ``reg_clk`` bits changed by capture, and no other bit changed.
+     - PASS. 16 chains of 16,480 flops shifted 3,456 times, 2 capture windows of one clock each,
+       4,073 ``clk`` and 37 ``reg_clk`` bits changed by capture, and no other bit changed.
    * - Placed netlist (continuous integration)
      - PASS, with the same figures.
    * - Final netlist of release 1.0 (run r09), with the first capture window given both clocks

@@ -92,36 +92,75 @@ loader, against the stage before. Every taken change was run on the locked testb
 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and 30.6 frames a second, as in
 release 1.1.
 
-.. table:: Candidate changes
+.. list-table:: Candidate changes
+   :header-rows: 1
+   :widths: 6 44 12 30 8
 
-   ===  =================================================  ========  ===========================  =======
-   ID   Change                                             Cells     Timing and risk              Taken
-   ===  =================================================  ========  ===========================  =======
-   L1   Clock gate for each wide enabled bank of the       -2,277    None to the cycles; two      yes
-        lane (28 gates), no hold multiplexers                        levels of gating in the tree
-   L2   Three operand registers equal to delay-line        -152      Higher fan-out on three      yes
-        stages dropped                                               delay stages
-   L3   Turn's scale registers on the decision gate        -18       None                         yes
-   L4   Edge sum per pixel, lambda in two 6-bit passes     +310      Delta still final at turn    no
-                                                                     cycle 19; long multiply-add
-   L5   Cross multiplier takes lambda x edge sum in its    +79       Multiplexers eat the saving  no
-        free v cycles
-   L6   Lambda once per sweep in the turn                  about     Needs three passes of the    no
-                                                           +1,200    turn's 16 x 16 in one free
-                                                                     cycle
-   L7   Fewer carried bits, narrower products              0         Every carried bit is read;   no
-                                                                     shifts of 1 to 46 reach the
-                                                                     rounding bit
-   T1   Clock gates on the loader's wide banks (40)        -1,269    None to the load cycles      yes
-   T2   Record pipeline of six stages, current pixel       -729      Load cycles 1,744            yes
-        taken off in stage 1, late reads from the slot,
-        constant record bits unregistered
-   T3   Current rows filled by one byte rotation           -354      None                         yes
-   T4   Stage-5 multipliers shared by u and v over two     -686      Load cycles back to 1,748;   yes
-        cycles, pixel B two cycles after A                           slot held one cycle longer
-   T5   T4 with the slot freed when B enters               --        Load cycles 1,856, bench     no
-                                                                     fails
-   ===  =================================================  ========  ===========================  =======
+   * - ID
+     - Change
+     - Cells
+     - Timing and risk
+     - Taken
+   * - L1
+     - Clock gate for each wide enabled bank of the lane (28 gates), no hold multiplexers
+     - -2,277
+     - None to the cycles; two levels of gating in the tree
+     - yes
+   * - L2
+     - Three operand registers equal to delay-line stages dropped
+     - -152
+     - Higher fan-out on three delay stages
+     - yes
+   * - L3
+     - Turn's scale registers on the decision gate
+     - -18
+     - None
+     - yes
+   * - L4
+     - Edge sum per pixel, lambda in two 6-bit passes
+     - +310
+     - Delta still final at turn cycle 19; long multiply-add
+     - no
+   * - L5
+     - Cross multiplier takes lambda x edge sum in its free v cycles
+     - +79
+     - Multiplexers eat the saving
+     - no
+   * - L6
+     - Lambda once per sweep in the turn
+     - about +1,200
+     - Needs three passes of the turn's 16 x 16 in one free cycle
+     - no
+   * - L7
+     - Fewer carried bits, narrower products
+     - 0
+     - Every carried bit is read; shifts of 1 to 46 reach the rounding bit
+     - no
+   * - T1
+     - Clock gates on the loader's wide banks (40)
+     - -1,269
+     - None to the load cycles
+     - yes
+   * - T2
+     - Record pipeline of six stages, current pixel taken off in stage 1, late reads from the slot, constant record bits unregistered
+     - -729
+     - Load cycles 1,744
+     - yes
+   * - T3
+     - Current rows filled by one byte rotation
+     - -354
+     - None
+     - yes
+   * - T4
+     - Stage-5 multipliers shared by u and v over two cycles, pixel B two cycles after A
+     - -686
+     - Load cycles back to 1,748; slot held one cycle longer
+     - yes
+   * - T5
+     - T4 with the slot freed when B enters
+     - --
+     - Load cycles 1,856, bench fails
+     - no
 
 The read-to-use timing of the solver read, the turn of 16 cycles from the last partial product and
 the iteration of 996 cycles are unchanged by every taken change, because no register of the lane

@@ -50,7 +50,11 @@ the equivalence proof and the RTL comparison of sign-off pair them one to
 one. Every plain flop is a ``DFFHQN``, whose scan twin ``SDFH`` has the same
 output polarity. RVT, LVT and SLVT cells are offered together, and leakage
 is priced so that SLVT cells stay on the critical paths. The synthesis of run
-r01 has 7.8% SLVT instances against the limit of 28%.
+r01 has 7.8% SLVT instances against the limit of 28%. Since release 1.2 the
+netlist is built at the longest search effort, which takes under a minute and
+gives about 3% fewer cells than the default effort (run r20). Clock gates come
+only from the RTL, where each wide register bank of a lane or of the tile
+loader has one (section 2.4.1).
 
 3.3 Constraints
 ---------------
@@ -182,7 +186,7 @@ netlist are listed below.
    Lane 2      187.33 to 246.56 um  2,942 um2     17,705
    ==========  ===================  ============  ==========
 
-The divider lies at the foot of the centre strip, 151, 104 and 129 um from
+The divider lies at the foot of the centre strip, 147, 101 and 124 um from
 the feet of the three lanes' memory pairs. The step-size loop's budget of 16
 cycles is set by the register stages of the lanes, the turn and the divider,
 and every hop between a lane and the divider is a registered path. The unit
@@ -385,5 +389,9 @@ stock block's, and a clean LVS. With the lanes held to their strips and the
 ECO stage's hold margin at 14 ps, the whole sign-off of release 1.1 (run r19)
 gave +44.5 ps of setup slack at SS, +9.8 ps of hold slack at FF, 57.6 mW and
 an IR drop of 1.22%, again with no DRC marker beyond a stock block's and a
-clean LVS. The stream of ``make final`` holds no SRAM geometry, because the
+clean LVS. With the bank gates of release 1.2, its smaller outline and the ECO
+stage's hold margin at 16 ps, the whole sign-off of release 1.2 (runs r22 and
+r23) gave +33.2 ps of setup slack at SS, +10.5 ps of hold slack at FF, 51.5 mW
+and an IR drop of 1.34%, with no DRC marker beyond a stock block's and a clean
+LVS. The stream of ``make final`` holds no SRAM geometry, because the
 kit ships none for these macros.
