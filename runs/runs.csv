@@ -22,3 +22,7 @@ r17,3,trial to route: divider box,,,33.6,0,9.3,0,0,14960,52.6,r17_trial_divider_
 r18,3,signoff (clean checkout; lock copy not found),102414,89008,44.7,0,7.7,0,0,14974,52.9,r18_clean_signoff_hold.rst
 r19,3,signoff (clean checkout),102793,89008,44.5,0,9.8,0,0,15001,53.0,r19_release_1_1.rst
 r19r,3,signoff --release (clean checkout),102793,89008,44.5,0,9.8,0,0,15001,53.0,r19_release_1_1.rst
+r20,3,synthesis: area study,76468,76348,0,0,,,,21686,,r20_area_study.rst
+r21,3,trial to ECO and sign-off timing,94113,76340,33.2,0,10.5,0,0,13988,53.7,r21_gated_layout.rst
+r22,3,signoff (clean checkout; pending keys unread),94113,76340,33.2,0,10.5,0,0,13988,53.7,r22_release_1_2.rst
+r23,3,signoff command on the build of r22,94113,76340,33.2,0,10.5,0,0,13988,53.7,r22_release_1_2.rst

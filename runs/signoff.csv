@@ -12,16 +12,16 @@ ofe,bench_load_cycles,1748
 ofe,bench_tile_cycles,8870
 ofe,bench_tile_cycles_50,52694
 ofe,bench_tiles,12
-ofe,cell_area_um2,15001.4
-ofe,core_area_um2,48447.9
-ofe,die_area_um2,50385.8
+ofe,cell_area_um2,13988.1
+ofe,core_area_um2,45928.4
+ofe,die_area_um2,47814.7
 ofe,excepted_endpoints,518
 ofe,exceptions,17
-ofe,hold_slack_ns,0.009756
+ofe,hold_slack_ns,0.010467
 ofe,max_delays_ns,1.176
 ofe,period_ns,1.176
-ofe,power_mw,57.5538
-ofe,setup_slack_ns,0.044493
-ofe,synth_cells,89113
-ofe,timed_endpoints,86918
-ofe,wire_length_um,777345
+ofe,power_mw,51.5387
+ofe,setup_slack_ns,0.03323
+ofe,synth_cells,76460
+ofe,timed_endpoints,85352
+ofe,wire_length_um,697168
