@@ -2,7 +2,133 @@
 Swell-OFE Release Notes
 =========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 recovers area in the solver lanes and the tile loader and shrinks the outline to match.
+Every wide register bank of a lane or of the loader that loads only in some cycles is now clocked
+through a clock gate of its own instead of a hold multiplexer before each flop, the loader's record
+pipeline is one stage shorter and shares its last multipliers between u and v, and synthesis runs
+at its longest search effort. The function, precision, modes, test features and cycle timing are
+those of release 1.1, and the locked testbench passes unchanged. The RTL was frozen again at commit
+f5a89c8. The release was built from a clean checkout of commit c21e5df and taken through the whole
+sign-off in run r22. That run ended SIGNOFF FAIL only because the pending rows of the two size goals
+lacked the block's name. With the keys corrected, the sign-off command on the same build (run r23)
+ended SIGNOFF OPEN, with 28 checks passing and the two size goals open. The release run of the
+sign-off command (``--release``) on commit 089c2de, which adds the recorded figures, ended SIGNOFF
+FAIL on the two size goals alone, with 29 checks passing and ``record`` among them (run r23r).
+
+1.1 Changes
+-----------
+
+The changes against release 1.1 are listed below.
+
+.. list-table:: Changes in release 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and run
+   * - 28 bank clock gates in each lane and 43 in the tile loader, opened by each bank's load
+       condition and by the gate test enable
+     - Each enabled flop had its own hold multiplexer, because the kit has no flop with an enable
+       pin. 2,277 cells fewer per lane and 1,269 in the loader (run r20).
+   * - Loader record pipeline of six stages, current rows filled by one byte rotation, stage-5
+       multipliers shared by u and v over two cycles
+     - 1,769 cells fewer in the loader, with 1,748 load cycles kept (run r20).
+   * - Three lane operand registers that equalled delay-line stages removed
+     - 152 cells fewer per lane (run r20).
+   * - Synthesis at its longest search effort
+     - 76,468 cells against 78,982 at the default effort (run r20).
+   * - Outline derived again from the new netlist at 53% utilization
+     - Die 248.72 x 192.24 um (47,815 um2) against 256.34 x 196.56 um (run r21).
+   * - Full adders on port paths rebuilt in the ECO stage
+     - The model writer leaves out a full adder's carry to sum arc. The timing models now agree
+       with the block within 0.71 ps, so the 10 ps that a parent had to add at ``s_axis_tvalid`` is
+       no longer needed.
+   * - ECO hold margin raised from 14 to 16 ps
+     - Keeps hold at FF above release 1.1's +9.8 ps in sign-off (run r21).
+   * - Top-level assertion that every unit gate is open during the core reset
+     - The gated banks take their synchronous reset through the gates (review finding A2).
+   * - Area change review, findings A1 to A7
+     - ``doc/design_review.rst``.
+
+Interface change: the abstract is new. The die is 248.72 x 192.24 um, and every pin has moved along
+the south edge while keeping its layer, its order and its group, so the parent must take the new
+LEF and the pin places of the integration notes. The clock insertion delay of ``clk`` grew with
+the second level of gating, and the integration notes give the new figures. The lane and loader
+each have one new internal input, and the block's ports are unchanged.
+
+1.2 Results
+-----------
+
+The figures are given below against release 1.1. Run r22's record gives the rest.
+
+.. list-table:: Release 1.1 (run r19) and release 1.2 (run r22)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Logic cells, LANES = 3
+     - 89,008
+     - 76,340
+   * - Die
+     - 256.34 x 196.56 um (50,386 um2)
+     - 248.72 x 192.24 um (47,815 um2)
+   * - Placed cells, cell area, utilization
+     - 102,793, 15,001 um2, 53.0%
+     - 94,113, 13,988 um2, 53.7%
+   * - Setup slack at SS, func and scan modes
+     - +44.5 and +881.7 ps
+     - +33.2 and +888.7 ps
+   * - Hold slack at FF, both modes
+     - +9.8 ps
+     - +10.5 ps
+   * - Clock latency of ``clk`` at SS, skew
+     - 360 ps, 19.0 ps
+     - 449 ps, 39.6 ps
+   * - Routed wire length
+     - 777,345 um
+     - 697,170 um
+   * - Power at TT, bench workload (estimate), idle share
+     - 57.6 mW, 3.1%
+     - 51.5 mW, 4.7%
+   * - Static IR drop
+     - 1.22%
+     - 1.34%
+   * - SLVT share
+     - 2.80%
+     - 6.46%
+   * - Mutants caught, all and control
+     - 25 of 30, 17 of 20
+     - 27 of 30, 16 of 20
+   * - Timing models against the block, worst
+     - 9.53 ps optimistic at ``s_axis_tvalid``
+     - 0.71 ps
+
+The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
+30.6 frames a second.
+
+1.3 Open items and known limits
+-------------------------------
+
+Two items stand in ``signoff/pending``, both goals of this release. The block has 76,340 logic
+cells against the goal of 76,000, and its die is 47,815 um2 against 47,300 um2, because the outline
+follows the cell area at 53% utilization. Three attempts at the area were made (run r20): bank
+clock gates in the lanes and the loader, a shorter record pipeline with shared multipliers in the
+loader, and synthesis at its longest search effort. What is left of a lane is storage whose life
+the single-port memory schedule fixes and fourteen full-rate products of exact width. The mutant
+bar and the timing models, the two open items of release 1.1, are met. Seven mutants survive, and
+the specification's verification section gives the reason for each. The testbench was locked for
+this release, so none was answered by a new test. The setup margin fell from +44.5 to +33.2 ps,
+and the clock tree is about 90 ps longer with twice the skew, because each lane and the loader now
+have two levels of gating. The pyramid lies 93 um from its line buffer and the input stream's logic
+100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 3.4 still apply,
+but for the size, which this release lowers, and the placement that release 1.1 mended.
+
+2. Release 1.1
 ==============
 
 Release 1.1 keeps the RTL, the outline, the pins and the abstract of release 1.0 and changes the
@@ -14,7 +140,7 @@ ended SIGNOFF OPEN with the same two open items as release 1.0. The release run 
 command (``--release``) on commit 1fbd156, which adds the recorded figures, ended SIGNOFF FAIL on
 the mutant bar alone, with 29 checks passing (run r19r).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.0 are listed below.
@@ -43,7 +169,7 @@ No pin moved, so the abstract and the interface are those of release 1.0. The pa
 the new timing models and the shorter clock insertion delays of the integration notes: the mean
 arrival of ``clk`` at SS fell by about 40 ps.
 
-1.2 Results
+2.2 Results
 -----------
 
 The figures that moved are listed below against release 1.0. Run r19's record gives the rest.
@@ -83,7 +209,7 @@ The figures that moved are listed below against release 1.0. Run r19's record gi
      - 6.13 ps optimistic
      - 9.53 ps optimistic
 
-1.3 Open items and known limits
+2.3 Open items and known limits
 -------------------------------
 
 The two items of ``signoff/pending`` stand as in release 1.0. The mutant bar is at 25 of 30 caught
@@ -91,21 +217,21 @@ where 26 are needed. Run r16 worked survivor 18 from the lane's arithmetic and f
 lambda of 64 that every case uses a single saturated spot cannot reach the beta it needs, but found
 no tile for it. The timing models give the setup of ``s_axis_tvalid`` with rising data up to
 9.53 ps smaller than the block, so a parent that times the block from its model should add 10 ps
-to that figure. The known limits of release 1.0 in section 2.4 still apply, but for the placement
+to that figure. The known limits of release 1.0 in section 3.4 still apply, but for the placement
 of lane 2 and the tile loader, which this release mends. The pyramid lies 99 um from its line
 buffer and the input stream's logic 105 um from its pins, both in the centre strip, which the
 trials of runs r14 and r15 could not better without losing timing.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the three-lane optical flow engine ``ofe`` as one flat ASAP7 block, routed and
 taken through the sign-off command from a clean checkout of commit 65418a8 (run r09). The block
-is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 2.3, and the
+is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 3.3, and the
 release run of the sign-off command (``--release``) ended SIGNOFF FAIL on the mutant bar alone, with
 29 checks passing.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release holds the design, its implementation and the hand-off views listed below.
@@ -138,7 +264,7 @@ The release holds the design, its implementation and the hand-off views listed b
    * - Run table and run records
      - ``runs/``
 
-2.2 Results
+3.2 Results
 -----------
 
 The README gives the targets of the specification against the figures of run r09. The main
@@ -169,7 +295,7 @@ figures are repeated below.
    * - Mutants caught
      - 25 of 30 over all modules, 17 of 20 in control logic
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Two items stand in ``signoff/pending``.
@@ -187,7 +313,7 @@ the block (at SS), beyond the model check's 2% or 2 ps. The router's model write
 one port path through a full adder's carry to sum arc. Every other figure agrees within 0.8 ps.
 A parent that times the block from its model should add 7 ps to the setup of that port.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 The following limits apply to the figures of this release.

@@ -23,7 +23,14 @@ build after that commit, which changes nothing but the pending list and document
    SIGNOFF OPEN ofe (not signed off): 28 passed; open: goals; not applicable: frozen, antenna,
    levels, faults, record
 
-Run r23 took 20 minutes and wrote the same 26 figures to ``runs/signoff.csv`` as run r22.
+Run r23 took 20 minutes and wrote the same 26 figures to ``runs/signoff.csv`` as run r22. Run r23r
+is the release run (``--release``) on the same build at commit 089c2de, which adds those figures.
+It took 23 minutes and failed on the two open goals alone, as the release bars require::
+
+   FAIL  goals        12 of 14 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF FAIL ofe (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna,
+   levels, faults
 
 Every project check of ``make signoff`` passed in run r22::
 

@@ -26,3 +26,4 @@ r20,3,synthesis: area study,76468,76348,0,0,,,,21686,,r20_area_study.rst
 r21,3,trial to ECO and sign-off timing,94113,76340,33.2,0,10.5,0,0,13988,53.7,r21_gated_layout.rst
 r22,3,signoff (clean checkout; pending keys unread),94113,76340,33.2,0,10.5,0,0,13988,53.7,r22_release_1_2.rst
 r23,3,signoff command on the build of r22,94113,76340,33.2,0,10.5,0,0,13988,53.7,r22_release_1_2.rst
+r23r,3,signoff --release (build of r22),94113,76340,33.2,0,10.5,0,0,13988,53.7,r22_release_1_2.rst
