@@ -372,22 +372,23 @@ module ofe #(
   // ------------------------------------------------------------
 
   ofe_pyramid u_pyramid (
-    .clk       (pyramid_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .width     (frame_width),
-    .height    (frame_height),
-    .row_valid (row_valid),
-    .row_ready (row_ready),
-    .row_data  (row_data),
-    .row_first (row_first),
-    .row_last  (row_last),
-    .pyr_valid (pyramid_valid),
-    .pyr_ready (pyramid_ready),
-    .pyr_data  (pyramid_data),
-    .pyr_first (pyramid_first),
-    .pyr_last  (pyramid_last),
-    .pending   (pyramid_pending)
+    .clk         (pyramid_clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .test_enable (gate_test_enable),
+    .width       (frame_width),
+    .height      (frame_height),
+    .row_valid   (row_valid),
+    .row_ready   (row_ready),
+    .row_data    (row_data),
+    .row_first   (row_first),
+    .row_last    (row_last),
+    .pyr_valid   (pyramid_valid),
+    .pyr_ready   (pyramid_ready),
+    .pyr_data    (pyramid_data),
+    .pyr_first   (pyramid_first),
+    .pyr_last    (pyramid_last),
+    .pending     (pyramid_pending)
   );
 
   // ------------------------------------------------------------

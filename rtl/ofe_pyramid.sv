@@ -7,6 +7,7 @@ module ofe_pyramid (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         test_enable,
   input  logic [9:0]   width,
   input  logic [9:0]   height,
 
@@ -323,23 +324,46 @@ module ofe_pyramid (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (trigger1) begin
-      live1 <= filter_sums;
-    end
-    if (trigger2) begin
-      live2 <= filter_sums;
-    end
+  // Sum and input banks
+  logic live1_clk;
+  logic live2_clk;
+  logic input_clk;
+
+  ofe_clock_gate u_live1_gate (
+    .clk         (clk),
+    .enable      (trigger1),
+    .test_enable (test_enable),
+    .gated_clk   (live1_clk)
+  );
+
+  ofe_clock_gate u_live2_gate (
+    .clk         (clk),
+    .enable      (trigger2),
+    .test_enable (test_enable),
+    .gated_clk   (live2_clk)
+  );
+
+  ofe_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (data_accept),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge live1_clk) begin
+    live1 <= filter_sums;
   end
 
-  always_ff @(posedge clk) begin
-    if (data_accept) begin
-      input_current <= row_data;
-      if (beats_in == 6'd0) begin
-        input_previous <= {row_data[7:0], row_data[7:0]};
-      end else begin
-        input_previous <= input_current[127:112];
-      end
+  always_ff @(posedge live2_clk) begin
+    live2 <= filter_sums;
+  end
+
+  always_ff @(posedge input_clk) begin
+    input_current <= row_data;
+    if (beats_in == 6'd0) begin
+      input_previous <= {row_data[7:0], row_data[7:0]};
+    end else begin
+      input_previous <= input_current[127:112];
     end
   end
 
@@ -685,25 +709,59 @@ module ofe_pyramid (
   assign level2_result = result_valid & result_level2;
   assign trigger2      = result_trigger;
 
-  always_ff @(posedge clk) begin
-    if (level1_result) begin
-      if (result_group == 6'd0) begin
-        level1_previous <= {result_pixels[7:0], result_pixels[7:0]};
-        level1_low      <= result_pixels;
-      end else if (!result_group[0]) begin
-        level1_previous <= level1_high[63:48];
-        level1_low      <= result_pixels;
-      end else begin
-        level1_high <= result_pixels;
-      end
+  // Each bank takes the results of one group parity
+  logic low_clk;
+  logic high_clk;
+  logic half_clk;
+  logic beat_clk;
+
+  ofe_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (level1_result & ~result_group[0]),
+    .test_enable (test_enable),
+    .gated_clk   (low_clk)
+  );
+
+  ofe_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (level1_result & result_group[0]),
+    .test_enable (test_enable),
+    .gated_clk   (high_clk)
+  );
+
+  ofe_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (level2_result & ~result_group[0]),
+    .test_enable (test_enable),
+    .gated_clk   (half_clk)
+  );
+
+  ofe_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (level2_result & result_group[0]),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    if (result_group == 6'd0) begin
+      level1_previous <= {result_pixels[7:0], result_pixels[7:0]};
+    end else begin
+      level1_previous <= level1_high[63:48];
     end
-    if (level2_result) begin
-      if (!result_group[0]) begin
-        level2_half <= result_pixels;
-      end else begin
-        level2_beat <= {result_pixels, level2_half};
-      end
-    end
+    level1_low <= result_pixels;
+  end
+
+  always_ff @(posedge high_clk) begin
+    level1_high <= result_pixels;
+  end
+
+  always_ff @(posedge half_clk) begin
+    level2_half <= result_pixels;
+  end
+
+  always_ff @(posedge beat_clk) begin
+    level2_beat <= {result_pixels, level2_half};
   end
 
   // ------------------------------------------------------------
@@ -809,37 +867,57 @@ module ofe_pyramid (
   // Output register
   // ------------------------------------------------------------
 
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = header_load
+                     | (level1_result & result_group[0] & (mode1 != STORE))
+                     | (tag1.valid & tag1.send);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pyr_valid <= 1'b0;
-      pyr_first <= 1'b0;
-      pyr_last  <= 1'b0;
-      pyr_data  <= '0;
     end else begin
       if (pyr_valid & pyr_ready) begin
         pyr_valid <= 1'b0;
       end
-      if (header_load) begin
+      if (output_load) begin
         pyr_valid <= 1'b1;
-        pyr_first <= 1'b1;
-        pyr_last  <= 1'b0;
-        if (state == HEAD1) begin
-          pyr_data <= {103'd0, row1, 12'd0, 4'd3};
-        end else begin
-          pyr_data <= {103'd0, row2, 12'd0, 4'd3};
-        end
-        pyr_data[5:4] <= (state == HEAD1) ? 2'd1 : 2'd2;
-      end else if (level1_result & result_group[0] & (mode1 != STORE)) begin
-        pyr_valid <= 1'b1;
-        pyr_first <= 1'b0;
-        pyr_last  <= result_group == groups1 - 6'd1;
-        pyr_data  <= {result_pixels, level1_low};
-      end else if (tag1.valid & tag1.send) begin
-        pyr_valid <= 1'b1;
-        pyr_first <= 1'b0;
-        pyr_last  <= received == beats2 - 4'd1;
-        pyr_data  <= memory_read_data;
       end
+    end
+  end
+
+  // The output bank takes its reset through the gate, which the core reset
+  // holds open.
+  ofe_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      pyr_first <= 1'b0;
+      pyr_last  <= 1'b0;
+      pyr_data  <= '0;
+    end else if (header_load) begin
+      pyr_first <= 1'b1;
+      pyr_last  <= 1'b0;
+      if (state == HEAD1) begin
+        pyr_data <= {103'd0, row1, 12'd0, 4'd3};
+      end else begin
+        pyr_data <= {103'd0, row2, 12'd0, 4'd3};
+      end
+      pyr_data[5:4] <= (state == HEAD1) ? 2'd1 : 2'd2;
+    end else if (level1_result & result_group[0] & (mode1 != STORE)) begin
+      pyr_first <= 1'b0;
+      pyr_last  <= result_group == groups1 - 6'd1;
+      pyr_data  <= {result_pixels, level1_low};
+    end else begin
+      pyr_first <= 1'b0;
+      pyr_last  <= received == beats2 - 4'd1;
+      pyr_data  <= memory_read_data;
     end
   end
 
