@@ -13,10 +13,22 @@ PROOF_TOOL   := eqcheck
 # Synthesis
 # ------------------------------------------------------------
 
+# SYNTH_THREADS, where set, caps the threads of a run.
 # $(call synthesize,OUT_DIR,FILE_LIST,LANES)
 define synthesize
 	KIT_DIR=$(KIT_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/func.sdc \
+	    $(if $(SYNTH_THREADS),SYNTH_THREADS=$(SYNTH_THREADS)) \
 	    $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# Counting run: the same script with the named modules kept apart, so that
+# every made-up cell name begins with its unit's path.
+# $(call synthesize_units,OUT_DIR,FILE_LIST,MODULES)
+define synthesize_units
+	KIT_DIR=$(KIT_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/func.sdc SYNTH_KEEP="$(3)" \
+	    $(if $(SYNTH_THREADS),SYNTH_THREADS=$(SYNTH_THREADS)) \
+	    $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
 endef
 

@@ -29,7 +29,12 @@ read_liberty $lib_dir/fakeram_256x64.lib
 # from the RTL wrappers.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* TAPCELL* FILLER* DECAP*}
 
-set_thread_count 8
+# SYNTH_THREADS caps the threads where runs go side by side.
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set_thread_count $::env(SYNTH_THREADS)
+} else {
+    set_thread_count 8
+}
 set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.84542E-01
 set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.53955E-01
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
@@ -53,7 +58,7 @@ set_design_rules -same_polarity
 # A counting run keeps the units apart, so that each cell carries its unit's
 # path; the flow's netlist is built flat.
 if {[info exists ::env(SYNTH_KEEP)]} {
-    set_keep_hierarchy $::env(SYNTH_KEEP)
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 }
 
 set sources {}
