@@ -42,7 +42,7 @@ FORCE:
 # A stage that fails after writing its output must not leave it for the next run.
 .DELETE_ON_ERROR:
 
-.PHONY: all kit synth floorplan grid scan place cts route eco final \
+.PHONY: all kit synth unit-area floorplan grid scan place cts route eco final \
         prove early check-floorplan check-vt check-final check-fourstate-rtl check-scan check-project picture views bench ci signoff signoff-run clean
 
 all: final views
@@ -71,6 +71,39 @@ $(BUILD)/1_synth.v: $(SYNTH_DIR)/files.txt $(RTL_FILES) tools/synth.tcl constrai
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(LANES))
 	cp $(SYNTH_DIR)/ofe.v $@
 	scripts/count_cells.tcl $@ > $(BUILD)/1_synth.cells
+
+# ------------------------------------------------------------
+# Area by unit
+# ------------------------------------------------------------
+
+# A counting run keeps the modules of the unit list apart. The table must
+# also fail on a copy of the netlist without the background detector, and on
+# one with a line that it cannot parse.
+UNIT_AREA_DIR ?= build/unit_area
+UNIT_LIST     ?= scripts/unit_area.units
+UNIT_MODULES   = $(shell awk '!/^\#/ && NF { print $$2 }' $(UNIT_LIST) | sort -u)
+
+unit-area: $(UNIT_AREA_DIR)/unit_area.txt
+
+$(UNIT_AREA_DIR)/ofe.v: design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(UNIT_LIST) $(KIT_DIR)/.ready
+	mkdir -p $(UNIT_AREA_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(UNIT_AREA_DIR)/files.txt
+	$(call synthesize_units,$(UNIT_AREA_DIR),$(UNIT_AREA_DIR)/files.txt,$(UNIT_MODULES))
+
+$(UNIT_AREA_DIR)/unit_area.txt: $(UNIT_AREA_DIR)/ofe.v scripts/unit_area.py $(UNIT_LIST)
+	awk '/^ +[A-Za-z][A-Za-z0-9_]* +\\u_background[.]/ { skip = 1 } !skip { print } skip && /^ *\);$$/ { skip = 0 }' \
+	    $< > $(UNIT_AREA_DIR)/missing_unit.v
+	! KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $(UNIT_AREA_DIR)/missing_unit.v $(UNIT_LIST) \
+	    > $(UNIT_AREA_DIR)/missing_unit.log 2>&1
+	grep -q 'missing from the netlist: u_background$$' $(UNIT_AREA_DIR)/missing_unit.log
+	sed -e '0,/^  wire /s//  tri /' $< > $(UNIT_AREA_DIR)/unparsed_line.v
+	! KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $(UNIT_AREA_DIR)/unparsed_line.v $(UNIT_LIST) \
+	    > $(UNIT_AREA_DIR)/unparsed_line.log 2>&1
+	grep -q 'cannot parse .tri ' $(UNIT_AREA_DIR)/unparsed_line.log
+	@echo "unit_area: a netlist without the background detector, or with an unknown line, fails as it should"
+	KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $< $(UNIT_LIST) $(UNIT_AREA_DIR)/unit_area.csv > $@.new
+	mv $@.new $@
+	cat $@
 
 # ------------------------------------------------------------
 # Layout stages
