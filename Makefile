@@ -101,7 +101,8 @@ $(UNIT_AREA_DIR)/unit_area.txt: $(UNIT_AREA_DIR)/ofe.v scripts/unit_area.py $(UN
 	    > $(UNIT_AREA_DIR)/unparsed_line.log 2>&1
 	grep -q 'cannot parse .tri ' $(UNIT_AREA_DIR)/unparsed_line.log
 	@echo "unit_area: a netlist without the background detector, or with an unknown line, fails as it should"
-	KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $< $(UNIT_LIST) $(UNIT_AREA_DIR)/unit_area.csv > $@.new
+	KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $< $(UNIT_LIST) $(UNIT_AREA_DIR)/unit_area.csv \
+	    $(UNIT_AREA_DIR)/unit_registers.txt > $@.new
 	mv $@.new $@
 	cat $@
 

@@ -3,7 +3,7 @@
 # unit_area.py
 # Cells, flops and area of each kept unit
 # ============================================================
-# unit_area.py NETLIST UNITS [CSV], with KIT_DIR naming the run-time platform
+# unit_area.py NETLIST UNITS [CSV [REGISTERS]], with KIT_DIR naming the run-time platform
 
 import glob
 import gzip
@@ -163,7 +163,15 @@ def owner_of(name, paths):
     return best
 
 
-def count(instances, units, areas, macros):
+def register_name(name, owner):
+    """Register of a flop name relative to its unit, without bit and generate indices."""
+    local = name[len(owner) + 1:] if owner else name
+    local = KIND.sub("", local)
+    local = re.sub(r"(\[\d+\])+$", "", local)
+    return re.sub(r"\[\d+\]", "[*]", local)
+
+
+def count(instances, units, areas, macros, registers):
     paths = [path for path, module, row in units]
     listed = set(paths)
     totals = {path: dict.fromkeys(COLUMNS, 0) for path in [""] + paths}
@@ -194,10 +202,14 @@ def count(instances, units, areas, macros):
             if not match:
                 fail(f"register {name} ({cell}) carries no register kind")
             entry["flops"] += 1
-            if match.group(1).endswith("E"):
+            enabled = match.group(1).endswith("E")
+            if enabled:
                 entry["enabled"] += 1
             else:
                 entry["plain"] += 1
+            key = (owner, register_name(name, owner))
+            flops = registers.setdefault(key, [0, 0])
+            flops[0 if enabled else 1] += 1
 
     missing = [path for path in paths if totals[path]["cells"] == 0]
     if missing:
@@ -221,15 +233,16 @@ def row_text(label, path, entry):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        fail("usage: unit_area.py NETLIST UNITS [CSV]")
+    if len(sys.argv) not in (3, 4, 5):
+        fail("usage: unit_area.py NETLIST UNITS [CSV [REGISTERS]]")
     if "KIT_DIR" not in os.environ:
         fail("KIT_DIR must name the run-time platform")
 
     units = read_units(sys.argv[2])
     areas, macros = read_areas(os.environ["KIT_DIR"])
     instances = read_instances(sys.argv[1])
-    totals = count(instances, units, areas, macros)
+    registers = {}
+    totals = count(instances, units, areas, macros, registers)
 
     heading = (f"{'unit':<32} {'instance':<30} {'cells':>7} {'logic':>7} {'flops':>6} "
                f"{'enabled':>7} {'plain':>6} {'gates':>5} {'cell_um2':>9} {'macro_um2':>9}")
@@ -282,6 +295,15 @@ def main():
                                   for column in COLUMNS)
                 name = label or next(row for other, _, row in units if other == path).replace(" control", "")
                 handle.write(f"with submodules,{name},{path},{values}\n")
+
+    # Flops of each register, with and without a load enable
+    if len(sys.argv) == 5:
+        rows = {path: row for path, module, row in units}
+        rows[""] = "top level"
+        with open(sys.argv[4], "w") as handle:
+            handle.write(f"{'unit':<28} {'register':<48} {'enabled':>7} {'plain':>6}\n")
+            for (owner, name), (enabled, plain) in sorted(registers.items()):
+                handle.write(f"{rows[owner]:<28} {name:<48} {enabled:>7} {plain:>6}\n")
 
 
 if __name__ == "__main__":
