@@ -217,6 +217,10 @@ def count(instances, units, areas, macros, registers):
     return totals
 
 
+def paths_of(units):
+    return [path for path, module, row in units]
+
+
 def add(target, source):
     for column in COLUMNS:
         target[column] += source[column]
@@ -270,10 +274,10 @@ def main():
         lines.append(row_text(row.replace(" control", "") + " with submodules", path, entry))
 
     others = dict(block)
-    for path, entry in inclusive.items():
-        if path.startswith("g_lane[") or path == "u_tile_loader":
+    for path in paths_of(units):
+        if path.startswith("g_lane[") or path.split(".")[0] == "u_tile_loader":
             for column in COLUMNS:
-                others[column] -= entry[column]
+                others[column] -= totals[path][column]
     lines.append(row_text("outside lanes and loader", "", others))
     lines.append(row_text("block", "", block))
     lines.append(rule)
