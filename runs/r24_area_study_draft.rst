@@ -98,10 +98,10 @@ plus 2,751.9 um2) with lane control at 1,450 to 1,464 cells.
 The remaining differences are below 0.4% a row and 6 cells for the block. They follow the set of
 kept modules, which moves the borders that synthesis optimizes across. Run r20 did not record its
 set. Run r24c kept only the units of run r20's rows (the loader's submodules, the pyramid filter,
-the synchronizers and the tile memory flattened) and gave 77,965 cells, and run r24d gave 77,843,
-so the kept set alone moves the block by up to 165 cells and a small unit by up to 6% (the input
-stream, 915 cells in run r24a and 974 in run r24c). The lane row of run r20 (18,361) matches lane
-2 of run r24c exactly, but no run here reproduced every row.
+the two-flop synchronizers and the tile memory flattened) and gave 77,965 cells, and run r24d gave
+77,843, so the kept set alone moves the block by up to 165 cells and a small unit by up to 6% (the
+input stream, 915 cells in run r24a and 974 in run r24c). The lane row of run r20 (18,361) matches
+lane 2 of run r24c exactly, but no run here reproduced every row.
 
 Run r24e, the flow's flat synthesis at c21e5df, wrote the same netlist byte for byte as the main
 working build, with 76,468 cells and 76,348 logic cells by ``scripts/count_cells.tcl``. The
