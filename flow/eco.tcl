@@ -183,11 +183,40 @@ if {$remaining > 0} {
 repair_design
 repair_timing -setup -setup_margin $flow(eco_setup_margin) -sequence {size buffer}
 
+# The SRAM inputs are repaired to their own margin, which a wider hold
+# uncertainty on the macros' clock pins stands for during the repair. It
+# replaces the constraints' 10 ps there and is taken off again afterwards.
+set macros 0
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+            lappend sram_clock_pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/[[$term getMTerm] getName]]
+        }
+    }
+}
+if {[llength $sram_clock_pins] != $macros} {
+    error "eco: [llength $sram_clock_pins] clock pins found on $macros SRAM macros"
+}
+set sram_uncertainty [expr {10 + $flow(eco_sram_hold_margin) - $flow(eco_hold_margin)}]
+foreach mode {func scan} {
+    set_mode $mode
+    set_clock_uncertainty -hold $sram_uncertainty $sram_clock_pins
+}
+puts "eco: hold uncertainty $sram_uncertainty ps on [llength $sram_clock_pins] SRAM clock pins during the repair"
+
 # Only ends under the margin get buffers. Without -hold_missed_only the repair
 # also pads ends that meet the margin narrowly, which took a hundred times as
 # many buffers on this block.
 repair_timing -hold -hold_margin $flow(eco_hold_margin) -setup_margin $flow(eco_setup_margin) \
     -hold_missed_only -skip_cell_moves -skip_placing_again
+
+foreach mode {func scan} {
+    set_mode $mode
+    unset_clock_uncertainty -hold $sram_clock_pins
+}
 
 # ------------------------------------------------------------
 # Legalization

@@ -107,12 +107,13 @@ set flow(route_adjustment)   0.3    ;# share of each layer's tracks held back in
 # Timing repair
 # ------------------------------------------------------------
 
-# Hold slack at FF is held at the +9.8 ps of release 1.1 in sign-off, plus up
-# to 5 ps by which the router's extraction reads hold at the SRAM pins better
-# than sign-off's. A margin of 14 ps left the line buffer's write data at
-# +8.6 ps in sign-off with the gated banks of release 1.2 (run r21).
-set flow(eco_hold_margin)    16     ;# ps
-set flow(eco_setup_margin)   20     ;# ps of setup slack at SS that repair keeps
+# Hold slack at FF is held at the +9.8 ps of release 1.1 in sign-off. The
+# router's extraction differs from sign-off's net by net, and with it the
+# router read hold up to 3.3 ps better than sign-off at the registers and up
+# to 9.5 ps better at the SRAM inputs, so the SRAM inputs get their own margin.
+set flow(eco_hold_margin)      14     ;# ps
+set flow(eco_sram_hold_margin) 20     ;# ps
+set flow(eco_setup_margin)     20     ;# ps of setup slack at SS that repair keeps
 
 # ------------------------------------------------------------
 # Finish
