@@ -217,3 +217,46 @@ caveats of A3 and A4. The findings, their fixes and their cover are listed below
      - minor
      - The specification's port, pipeline, clock gate and assertion tables were brought up to date with the RTL.
      - Specification, sections 2.1, 2.3.3 and 2.4.
+
+5. Pyramid gate and outline review
+==================================
+
+The reviewer received the requirements, the specification's sections on the pyramid builder, clock
+gating, resets, test mode, sequencer, output arbiter, background detector, floorplan and scan, and
+the change plan of release 1.3 with its RTL change. Five cases were worked through: a stalled output
+stream while the pyramid writes a row, the first and last rows of a level and a 64 x 6 frame with
+its flush passes, a core reset during a frame, scan shift and capture through every new gate, and
+the background detector's decision after the early iterations. All five held for the RTL. The
+output bank loads unused read data in the one cycle in which the boundary reset is asserted ahead
+of the core reset, and the arbiter is reset before that beat could leave. The findings are listed
+below.
+
+.. list-table:: Pyramid gate and outline review
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - The plan sizes the outline from the placed design at 53%, without the allowance for the clock tree, repair and hold buffers. On the finished layout that gives about 55.5% against the 56% bound of the floorplan check, and the specification's own formula already meets the die target (47,185 um2).
+     - serious
+     - The sizing rule stays as specified (scan netlist cell area plus 10%, with the macros, at 53%). Trial run r25a, sized from the placed design, reached 55.9% after its ECO and was not kept.
+     - Run r25, floorplan check on the placed and the finished layout.
+   * - B2
+     - Returning the ECO's global hold margin to 14 ps with a fix at the line buffer alone can hide the same disagreement at every other macro input, and the old buffer counts came from the netlist of release 1.2, whose line buffer write data the new gates move.
+     - serious
+     - The cause was found for all macro inputs (the router's extraction of the clock wires to the macros), and every macro input gets the larger margin during hold repair. The new netlist is measured again at FF and SS in both modes.
+     - Run r25 (ECO on the new netlist), sign-off hold at every corner and mode of run r26.
+   * - B3
+     - The specification lists no pyramid bank gate, gives 127 bank gates, and the pyramid's port table has no test enable.
+     - minor
+     - The bank gate table holds the eight pyramid gates, the count is 135, and the port table lists ``test_enable``.
+     - Specification, sections 2.3.2 and 2.4.1.
+   * - B4
+     - The plan says the locked limits are held while it changes the outline.
+     - minor
+     - No change needed. The locked limits bound the die at 51,000 um2, and the outline is the release's own goal in the sign-off configuration.
+     - Sign-off ``goals`` of run r26.

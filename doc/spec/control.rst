@@ -36,13 +36,13 @@ their enables are listed below.
                                                                offers a beat
    ==========================  ==============================  ==================================================
 
-Below the unit gates, each lane holds 28 gates of its own and the tile loader 43, one on each wide
-register bank that loads only in some cycles. Such a bank gate takes the unit's gated clock and
+Below the unit gates, each lane holds 28 gates of its own, the tile loader 43 and the pyramid
+builder 8, one on each wide register bank that loads only in some cycles. Such a bank gate takes the unit's gated clock and
 stands in place of a hold multiplexer before every flop of its bank. It is opened by the bank's load
 condition, so it passes exactly the edges at which the bank loads. The counters, valid bits and
 other small enabled registers keep their hold multiplexers. With three lanes the block holds 7 unit
-gates and 127 bank gates. The bank gates are listed below, those of lane i under ``g_lane[i]`` and
-those of the loader under ``u_tile_loader``.
+gates and 135 bank gates. The bank gates are listed below, those of lane i under ``g_lane[i]``, those
+of the loader under ``u_tile_loader`` and those of the pyramid builder under ``u_pyramid``.
 
 .. table:: Bank gates
 
@@ -99,6 +99,17 @@ those of the loader under ``u_tile_loader``.
    Loader  ``u_record.u_stage4_gate``        1      record pipeline stage 4       a pixel entering stage 4
    Loader  ``u_record.u_first_gate``         1      stage 5, u products           the first cycle of stage 5
    Loader  ``u_record.u_second_gate``        1      stage 5, v products           the second cycle of stage 5
+   Pyramid ``u_input_gate``                  1      input beat and its previous   a level-0 beat taken
+                                                    two pixels
+   Pyramid ``u_live1_gate``                  1      level-1 horizontal sums       a level-1 sum formed
+   Pyramid ``u_live2_gate``                  1      level-2 horizontal sums       a level-2 sum formed
+   Pyramid ``u_low_gate``                    1      level-1 even group and its    a level-1 result of an even group
+                                                    previous two pixels
+   Pyramid ``u_high_gate``                   1      level-1 odd group             a level-1 result of an odd group
+   Pyramid ``u_half_gate``                   1      level-2 even group            a level-2 result of an even group
+   Pyramid ``u_beat_gate``                   1      level-2 output beat           a level-2 result of an odd group
+   Pyramid ``u_output_gate``                 1      output data, first and last   a header, a level-1 beat or a read of
+                                                                                  the level-2 row loaded for output
    ======  ================================  =====  ============================  ======================================
 
 A gate is closed in every cycle outside the conditions in the two tables, so a unit with nothing to
@@ -114,7 +125,7 @@ free-running unit has that beat's valid in its enable, so the edge that moves th
 sides. Every gate is also opened by its test enable, which is ``scan_en`` or either core reset
 output asserted (section 2.4.2). The synchronous reset therefore reaches every gated register
 whatever state the enables power up in. The bank gates take the same test enable, as
-``clock_test_enable`` of the lanes and ``test_enable`` of the loader, so a register behind a bank
+``clock_test_enable`` of the lanes and ``test_enable`` of the loader and the pyramid builder, so a register behind a bank
 gate takes its reset through two open gates. The top-level assertion ``gates_open_in_core_reset``
 checks at every edge of the free ``clk`` that the test enable is high while ``core_rst_n`` is low,
 and each lane checks the same on its own clock (section 2.1.12). A bank without a reset loads

@@ -128,6 +128,7 @@ a tile. The ports are listed below.
    ``clk``          in   1      Core clock (gated pyramid clock)
    ``rst_n``        in   1      Synchronous reset
    ``test_mode``    in   1      To the line buffer wrapper
+   ``test_enable``  in   1      Opens the bank gates, in scan shift and core reset
    ``width``        in   10     Frame width, a multiple of 64, at most 640
    ``height``       in   10     Frame height, at least 4 rows
    ``row_*``        in   ..     Frame row beats from the input parser, ``row_ready`` registered

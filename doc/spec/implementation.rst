@@ -284,11 +284,14 @@ an inverter and two exclusive-OR gates, with the latest input in the last
 stage, because the timing models would otherwise leave out the adder's carry
 to sum delay. The stage then extracts the layout, reads the parasitics into
 each corner's scene on its own, and repairs setup at SS and hold at FF in both
-modes. Hold is repaired to 16 ps at FF, which leaves the +9.8 ps of release
-1.1 at sign-off plus up to 5 ps by which the router's extraction reads hold at
-the SRAM pins better than sign-off. A margin of 14 ps left the line buffer's
-write data at +8.6 ps in sign-off with the gated banks of release 1.2 (run
-r21). Only endpoints under that margin are repaired. Cells that keep their
+modes. Hold is repaired to 14 ps at FF at the registers and to 20 ps at the
+SRAM inputs. The router's own extraction loads some clock nets lighter than
+sign-off's extraction, and on the layout of release 1.2 it read hold up to
+3.3 ps better than sign-off at register inputs and up to 9.5 ps better at SRAM
+inputs, where the macro's clock pin sits at the end of a lightly loaded net
+(run r24). Each margin is the goal of +9.8 ps plus that difference. The SRAM
+margin is applied as an extra hold uncertainty on the macros' clock pins during
+the repair alone. Only endpoints under their margin are repaired. Cells that keep their
 master are held in place, and the nets of new and changed cells are routed
 again incrementally. The stage fails if a full adder is left on a port path,
 if it adds router or antenna violations, or if it leaves setup negative and worse, and a later functional or metal-only
