@@ -127,18 +127,18 @@ committed = "views/ofe_FF.lib"
 built     = "build/flow/views/ofe_FF.lib"
 
 # ------------------------------------------------------------
-# Release 1.2 targets
+# Release 1.3 targets
 # ------------------------------------------------------------
 
-# The project's own targets for the area release, beside the specification's
-# limits. Cycles, frame rate, slack, hold and power are held at release 1.1's
-# figures from run r19.
+# The project's own targets, beside the specification's limits. The two size
+# goals of release 1.2 stand. Cycles, frame rate, slack and hold are held as
+# in release 1.2, and power at release 1.2's figure from run r22.
 [[goal]]
-figure = "logic_cells"              # synthesized, buffers and ties aside; release 1.1 89,008
+figure = "logic_cells"              # synthesized, buffers and ties aside; release 1.2 76,340
 max    = 76000
 
 [[goal]]
-figure = "die_area_um2"             # release 1.1 50,386
+figure = "die_area_um2"             # release 1.2 47,815
 max    = 47300
 
 [[goal]]
@@ -160,13 +160,13 @@ figure = "bench_frame_rate_fps"
 min    = 30.6
 
 [[goal]]
-figure = "setup_slack_ns"           # release 1.1 +0.0445 at SS
+figure = "setup_slack_ns"           # release 1.2 +0.0332 at SS
 min    = 0.0
 
 [[goal]]
-figure = "hold_slack_ns"            # release 1.1 +0.0098 at FF
+figure = "hold_slack_ns"            # release 1.1 +0.0098 at FF, release 1.2 +0.0105
 min    = 0.0098
 
 [[goal]]
-figure = "power_mw"                 # release 1.1 57.55 at TT on the bench workload
-max    = 57.6
+figure = "power_mw"                 # release 1.2 51.5 at TT on the bench workload
+max    = 51.5
