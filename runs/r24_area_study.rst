@@ -1,5 +1,5 @@
-Run r24: area of the units outside the lanes and the loader (draft)
-===================================================================
+Run r24: area of the units outside the lanes and the loader, and of the flow
+============================================================================
 
 Run r20 studied the solver lanes and the tile loader. This run measures the other units of release
 1.2 with the counting synthesis of ``make unit-area``, which runs the flow's synthesis script (same
@@ -252,22 +252,156 @@ the hold check into the SRAM, which run r21 found at +8.6 ps before the ECO marg
    ====  ============================================  =====  ==============================  ==========  ======
 
 The internal banks hold 754 flops in 12 gates, for an estimated 742 cells. The banks on the line
-buffer's write data add 317 cells and those on port paths 568. The banks with a reset (P8, P9, C1,
-C2, C3) need the reset in the gate's enable, so that the flops still load their reset value while
-the enable is low. The pyramid, divider and output stream already run on block clock gates, so
-their bank gates would be a second level in the tree, as in the lanes. The counter capture (R1)
-loads values from the core clock domain under the register file's qualified crossing, and its
-gate must keep that qualifier as its enable. O2 has internal data, but its enable comes from
-``m_axis_tready``, whose 600 ps input delay would then reach a gate enable.
+buffer's write data add 317 cells and those on port paths 568. A bank with a synchronous reset
+takes it through its gate, which the core reset holds open as it does every bank gate of the lanes
+and the loader. The pyramid, divider and output stream already run on block clock gates, so their
+bank gates are a second level in the tree, as in the lanes. The counter capture (R1) loads values
+from the core clock domain under the register file's qualified crossing, and its gate must keep that
+qualifier as its enable. O2 has internal data, but its enable comes from ``m_axis_tready``, whose
+600 ps input delay would then reach a gate enable. Section 6 gives the trials.
 
-Sign-off read 76,340 logic cells for release 1.2 against a goal of 76,000. The estimate for the
-internal banks is larger than that gap, but it rests on the ratio of run r20 and was not built.
+6. Trials
+---------
 
-6. Not checked
+The pyramid's banks P1 to P8 were built first (commit 6139e62), since they hold 802 enabled flops
+in eight gates with no port or crossing risk. The banks on the line buffer's write data (P2, P3 and
+P7) were taken with them, because their gated clock makes the launch later, which helps hold into
+the SRAM. Each of the other ten banks was then built as a patch on 6139e62 and measured on its own
+(runs r24f to r24h, ``runs/r24_trials``). The table gives the change of each unit's own cells in
+the counting runs, which is the measure that synthesis noise moves least.
+
+.. table:: Trials (runs r24a, r24f to r24h, and the counting run of 6139e62)
+
+   ======  ==========================================  =====  ==========  =========  ===========  =====================
+   ID      Bank                                        Flops  Own cells   Flat       Bench        Risk
+                                                              saved       logic
+   ======  ==========================================  =====  ==========  =========  ===========  =====================
+   P1-P8   Pyramid, eight banks                        802    1,133       75,536     pass         hold into the SRAM
+   P9      Pyramid tap slots                           64     90          75,341     pass         none found
+   D1      Divider transfer register                   51     101         74,800     pass         step-size loop enable
+   C1      Sequencer job configuration copy            77     17          74,791     pass         crossing qualifier
+   C2      Sequencer clamp count                       24     14          74,770     pass         none found
+   C3      Sequencer tiles done                        16     4           74,776     pass         none found
+   R1      Register file counter capture               40     41          74,897     pass         crossing qualifier
+   S1+S2   Input stream head and tail entries          264    249         74,799     pass         port skew
+   O1      Output stream port register                 128    126         74,920     pass         port skew, ready
+   O2      Output stream skid entry                    131    130         74,848     pass         ready into an enable
+   R2      Register file frame size, tiles, threshold  52     38          75,020     pass         port inputs
+   ======  ==========================================  =====  ==========  =========  ===========  =====================
+
+Every trial kept 996 cycles an iteration, 8,870 a tile, 1,748 a load and 30.6 frames a second. None
+of them changes a register's load edges, so the pyramid's line rate stays as it was. The flat counts
+of the ten later trials fall by 195 to 766 cells, far more than their banks hold, and a patch that
+only moved the clamp count into a process of its own, without a gate, fell by 464 cells. Flat
+synthesis therefore moves by several hundred cells with the structure of the text alone, and the
+counting runs are the measure of each bank.
+
+7. The flow's own area
+----------------------
+
+The ECO stage was run again on the routed database of release 1.2 (run r21, equal byte for byte
+to that of run r22) at its old margin of 14 ps, at the 16 ps of release 1.2 and with the margin
+split as below. A rerun at 16 ps gave the released ``5_1_eco.def`` exactly. Each hold buffer is
+counted at the endpoints that it reaches, and four of the 1,179 reach more than one group.
+
+.. table:: ECO hold buffers by endpoint group (release 1.2 layout)
+
+   ==================  ==============================  =====  =====  ===================
+   Unit                Endpoints                       14 ps  16 ps  14 ps, SRAM 20 ps
+   ==================  ==============================  =====  =====  ===================
+   Pyramid             line buffer write data          4      5      13
+   Pyramid             line buffer address             0      1      1
+   Pyramid             flops, scan input               13     45     13
+   Lane 0              SRAM data, address, enable      2      3      4
+   Lane 0              flops, data and scan input      179    347    179
+   Lane 1              SRAM data and address           3      3      10
+   Lane 1              flops, data and scan input      98     239    98
+   Lane 2              SRAM address, enable, data      4      1      9
+   Lane 2              flops, data and scan input      83     221    84
+   Tile loader         staging address, flops          117    242    117
+   Input stream        flops                           13     24     13
+   Register file       flops                           17     21     17
+   Other units, ports  flops and outputs               5      29     5
+   Total               --                              538    1,179  563
+   Area                --                              39.2   85.9   41.1 um2
+   ==================  ==============================  =====  =====  ===================
+
+Of the 641 buffers that the step from 14 to 16 ps added, 597 are on scan inputs and one at the line
+buffer. The line buffer's write data path of run r21 was timed at FF in three ways: by the flow's
+own extraction, by sign-off, and by the flow's timer with sign-off's parasitics read in.
+
+.. table:: Hold at the line buffer's write data at FF (``level2_beat[100]`` to ``wd_in[100]``, ps)
+
+   ================================  ==========  ========  ===========================
+   Point                             Flow        Sign-off  Flow, sign-off parasitics
+   ================================  ==========  ========  ===========================
+   Launch clock pin                  222.98      225.4     225.36
+   Data at the SRAM pin              319.93      320.5     320.50
+   Capture, pyramid gate output      166.96      170.0     169.96
+   Capture, last clock buffer        233.92      239.7     239.74
+   Capture, SRAM clock pin           266.63      273.2     273.25
+   Slack                             +14.48      +8.64     +8.69
+   ================================  ==========  ========  ===========================
+
+With sign-off's parasitics the flow's timer agrees within 0.05 ps, so the difference is the
+extraction alone. The SRAM hold arc (55.0 ps), the derates, the gated clock's latency and the
+parasitic corner are equal in both. The largest single step is the clock net to the line buffer,
+4.07 fF in the router's extraction against 4.49 fF in sign-off's, which adds 3.0 ps to its
+``BUFx4``. The two extractions differ net by net in both directions, and the router's reads about
+15% more capacitance on the median net, which is why the flow reads setup 7 ps worse than
+sign-off. On this layout the flow read hold better than sign-off by up to 9.5 ps at SRAM inputs
+(lane 0's left write data) and by up to 3.3 ps at register inputs.
+
+The ECO stage therefore repairs registers to 14 ps (9.8 ps plus 3.3 ps, rounded up) and SRAM
+inputs to 20 ps (9.8 ps plus 9.5 ps, rounded up). The SRAM margin is a hold uncertainty on the
+eight macro clock pins during the repair only. On the release 1.2 database that took 563 buffers
+against 1,179, and sign-off's timing check read hold +12.7 ps at FF and setup +33.3 ps at SS,
+against +10.5 and +33.2 ps. A global 12 ps with the SRAM margin took 177 buffers and read +10.4
+ps, which leaves only 0.6 ps to the goal, so 14 ps was kept. The ECO's timer could instead use
+sign-off's extraction, which would need a further step in the flow and was not tried.
+
+The other cells that the flow adds were counted on the final database of release 1.2.
+
+.. table:: Cells that the flow adds (release 1.2 layout)
+
+   ==============================================  ======  ========
+   Source                                          Cells   Area um2
+   ==============================================  ======  ========
+   Hold buffers after the clock tree (10 ps)       5,193   430.5
+   Hold buffers after global routing (10 ps)       1,967   147.5
+   Hold buffers of the ECO stage (16 ps)           1,179   85.9
+   Repair buffers of placement                     6,161   384.1
+   Repair buffers of the clock tree stage          1,660   92.2
+   Clock tree buffers, ``clk`` and ``reg_clk``     1,491   272.2
+   Clock gate cells (RTL)                          134     35.2
+   ==============================================  ======  ========
+
+80% of the hold buffers sit on scan shift inputs. Of the placement's repair buffers, 5,154 drive
+paths with 200 ps or more of setup slack, since they repair slew, capacitance and fan-out rather
+than timing. Resizing changed 1,949 cells against the synthesized netlist, none of them with less
+than 20 ps of setup slack. Upsizing added 12.0 um2 and downsizing removed 4.3 um2, so at most 11.2
+um2 on cells with 50 ps or more of slack could be given back, too little to move the outline. The
+swaps to and from SLVT cost no area, and SLVT stays at 6.5% of the cells.
+
+8. Choice
+---------
+
+The pyramid's eight banks were kept. They take the flat netlist from 76,348 to 75,536 logic cells
+(75,528 by the sign-off count, which leaves out the eight macros) and the synthesized cell area from
+21,686 to 21,593 um2, with no change to any cycle count. That meets the release's 76,000 cells by
+472. The outline then follows from the specification's formula at 47,185 um2 of die (run r25),
+within the release's 47,300. The ten later banks were not taken. Together the internal ones save
+267 cells by the counting runs, which the goals no longer need, and C1 and R1 would put a crossing's
+qualifier on a gate enable. The banks on port paths save 543 cells but move the port registers onto
+gated branches of the tree, whose arrivals sign-off holds within 30 ps of the mean. The ECO stage
+takes the split hold margin of section 7, which removes about 600 hold buffers for the same sign-off
+hold. The placement repair buffers and the resizing were left as they are.
+
+9. Not checked
 --------------
 
-No bank of section 5 was gated in a trial, so every saving there is an estimate, and the effect of
-the gates on timing, hold, the idle power check and the sign-off RTL comparison was not measured.
-Use counts in section 4 come from reading the RTL, not from simulation. The kept set of run r20
-was not recorded, so its rows could be matched only within the spread that runs r24c and r24d
-show.
+No layout or sign-off check other than the bench ran on the ten later trials, so their effect on
+timing, hold, idle power, crossings and the RTL comparison is unknown. Use counts in section 4 come
+from reading the RTL, not from simulation. The kept set of run r20 was not recorded, so its rows
+could be matched only within the spread that runs r24c and r24d show. The flow study of section 7
+ran on the layout of release 1.2, and the split margin was measured on the new netlist in run r25.

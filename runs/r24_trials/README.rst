@@ -2,7 +2,7 @@ Runs r24f to r24h: clock-gate trials of the remaining wide banks
 ================================================================
 
 The pyramid's eight bank gates (P1 to P8) took the flat netlist from 76,348 to 75,536 logic cells.
-The draft record of run r24 (section 5) lists ten more banks whose flops share one load enable.
+The record of run r24 (section 5) lists ten more banks whose flops share one load enable.
 Each of them was built here as a patch against the RTL of 6139e62 and measured on its own.
 
 Every patch gates its bank the way the lanes, the loader and the pyramid do. An ``ofe_clock_gate``
@@ -104,7 +104,7 @@ with little of the spread above. The gate's own cell is counted in its unit.
 
 The unpatched counting run gives 76,640 logic cells for the block. The internal banks (P9, D1,
 C1 to C3, R1) save 267 cells together, and the banks on port paths (S1+S2, O1, O2, R2) save 543.
-The draft's estimate of one cell a flop is within 25% for the stream banks, R1 and R2. P9 and D1
+The estimate of run r24 of one cell a flop is within 25% for the stream banks, R1 and R2. P9 and D1
 save more (90 and 101 against 62 and 50). The sequencer's three banks save far less (17, 14 and 4
 against 76, 23 and 15), and the cause was not looked into.
 
