@@ -128,16 +128,18 @@ repair and hold buffers, plus the macros, over the 53% utilization:
 
 The core is then cut at 1.3:1, wider than tall, with a 2.16 um margin to the
 die. Its width is rounded down to whole sites and its height down to whole
-steps of eight rows. For the three-lane netlist of release 1.2 (run r21) this
-gives 12,570 um2 of cells, 10,534 um2 of macros and a core of 244.40 x
-187.92 um (1.30:1), 0.1% under the formula's 45,964 um2, since the height
-loses 0.15 um to the rounding. With the 2.16 um margin the die is 248.72 x
-192.24 um, or 47,815 um2, which is above the release's target of 47,300 um2.
-That target needs about 270 um2 less cell area, and the area changes of run
-r20 did not reach it. Utilization counts what is placed, not the allowance,
-and measured 53.7% on the finished layout of run r22. Release 1.1's netlist gave
-13,972 um2 of cells and a core of 252.02 x 192.24 um. The outline is fixed at
-RTL freeze.
+steps of eight rows. For the three-lane netlist of release 1.3 (run r25) this
+gives 12,477 um2 of cells, 10,534 um2 of macros and a core of 243.92 x
+185.76 um (1.31:1), 1.0% under the formula's 45,771 um2, since the height
+loses 1.1 um to the rounding. With the 2.16 um margin the die is 248.24 x
+190.08 um, or 47,185 um2, within the release's target of 47,300 um2.
+Utilization counts what is placed, not the allowance. It measured 52.3% after
+placement and 54.2% on the finished layout of run r25. Sizing the core from
+the placed design alone (trial r25a) gave 46,091 um2 of die but 55.9% after
+the ECO, near the 56% bound of the floorplan check, so the allowance stays.
+Release 1.2's netlist gave 12,570 um2 of cells and a die of 248.72 x 192.24
+um, and release 1.1's 13,972 um2 and a core of 252.02 x 192.24 um. The outline
+is fixed at RTL freeze.
 
 The SRAM macros stand upright in one row along the north edge, found by their
 masters and instance names. From west to east the row holds lane 0, lane 1,
@@ -175,18 +177,18 @@ drives it. Nets of more than 32 pins, such as the reset and the scan enable,
 say nothing about ownership and are passed over. The strips of the three-lane
 netlist are listed below.
 
-.. table:: Placement strips of the three-lane netlist (run r21)
+.. table:: Placement strips of the three-lane netlist (run r25)
 
    ==========  ===================  ============  ==========
    Strip       Span                 Cell area     Cells
    ==========  ===================  ============  ==========
-   Lane 0      2.16 to 61.45 um     2,949 um2     17,784
-   Lane 1      61.45 to 121.77 um   2,954 um2     17,924
-   Centre      121.77 to 187.33 um  3,676 um2     --
-   Lane 2      187.33 to 246.56 um  2,942 um2     17,705
+   Lane 0      2.16 to 61.78 um     2,959 um2     17,927
+   Lane 1      61.78 to 122.31 um   2,959 um2     17,931
+   Centre      122.31 to 186.46 um  3,557 um2     --
+   Lane 2      186.46 to 246.08 um  2,956 um2     17,899
    ==========  ===================  ============  ==========
 
-The divider lies at the foot of the centre strip, 147, 101 and 124 um from
+The divider lies at the foot of the centre strip, 144, 96 and 120 um from
 the feet of the three lanes' memory pairs. The step-size loop's budget of 16
 cycles is set by the register stages of the lanes, the turn and the divider,
 and every hop between a lane and the divider is a registered path. The unit
