@@ -2,7 +2,123 @@
 Swell-OFE Release Notes
 =========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 takes area out of the pyramid builder and out of the flow's hold repair, and meets the
+two size goals that release 1.2 missed. Each of the pyramid's eight wide register banks that loads
+only in some cycles is now clocked through a bank clock gate of its own, and the ECO stage repairs
+hold to 14 ps at the registers and to 20 ps at the SRAM inputs, where the router's extraction reads
+hold up to 9.5 ps better than sign-off's. The function, precision, modes, test features and cycle
+timing are those of release 1.2, and the locked testbench passes unchanged. The RTL was frozen
+again at commit 6139e62. The release was built from a clean checkout of commit ade2ae8 and taken
+through the whole sign-off in run r26, which ended SIGNOFF PASS with 29 checks passing and five not
+applicable.
+
+1.1 Changes
+-----------
+
+The changes against release 1.2 are listed below.
+
+.. list-table:: Changes in release 1.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and run
+   * - Eight bank clock gates in the pyramid builder, opened by each bank's load condition and by
+       the gate test enable, and a test enable input on the builder
+     - 802 enabled flops had their own hold multiplexers. The flat netlist fell from 76,348 to
+       75,536 logic cells and from 21,686 to 21,593 um2 (runs r24 and r25).
+   * - ECO hold margin of 14 ps at the registers and 20 ps at the SRAM inputs, in place of 16 ps
+       everywhere
+     - The router's extraction reads hold at the macro inputs up to 9.5 ps and at the registers up
+       to 3.3 ps better than sign-off's (run r24). 648 hold buffers against 1,530 at 16 ps on the
+       same layout (run r25).
+   * - Outline derived again from the new netlist by the specification's rule
+     - Die 248.24 x 190.08 um (47,185 um2) against 248.72 x 192.24 um (run r25).
+   * - Counting synthesis ``make unit-area`` and the trial script ``scripts/area_trial.sh``
+     - Every unit's cells, flops and area can be rebuilt from the repository, which run r20's
+       table could not (run r24). Ten further gate trials are kept as patches in
+       ``runs/r24_trials``.
+   * - Review of the gate and outline plan, findings B1 to B4
+     - ``doc/design_review.rst``.
+
+Interface change: the abstract is new. The die is 248.24 x 190.08 um, and every pin has moved along
+the south edge while keeping its layer, its order and its group, so the parent must take the new
+LEF and the pin places of the integration notes. The mean clock insertion delay of ``clk`` at SS
+fell from 449 to 420 ps. The block's ports are unchanged.
+
+1.2 Results
+-----------
+
+The figures are given below against release 1.2. Run r26's record gives the rest.
+
+.. list-table:: Release 1.2 (run r22) and release 1.3 (run r26)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Logic cells, LANES = 3
+     - 76,340
+     - 75,528
+   * - Die
+     - 248.72 x 192.24 um (47,815 um2)
+     - 248.24 x 190.08 um (47,185 um2)
+   * - Placed cells, cell area, utilization
+     - 94,113, 13,988 um2, 53.7%
+     - 93,261, 13,905 um2, 54.2%
+   * - Hold buffers of the ECO stage
+     - 1,179
+     - 648
+   * - Setup slack at SS, func and scan modes
+     - +33.2 and +888.7 ps
+     - +34.8 and +908.9 ps
+   * - Hold slack at FF, both modes
+     - +10.5 ps
+     - +12.2 ps
+   * - Clock latency of ``clk`` at SS, skew
+     - 449 ps, 39.6 ps
+     - 420 ps, 29.8 ps
+   * - Routed wire length
+     - 697,170 um
+     - 699,072 um
+   * - Power at TT, bench workload (estimate), idle share
+     - 51.5 mW, 4.7%
+     - 51.3 mW, 4.4%
+   * - Static IR drop
+     - 1.34%
+     - 1.30%
+   * - SLVT share
+     - 6.46%
+     - 6.32%
+   * - Mutants caught, all and control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 17 of 20
+   * - Timing models against the block, worst
+     - 0.71 ps
+     - 0.78 ps
+
+The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
+30.6 frames a second.
+
+1.3 Open items and known limits
+-------------------------------
+
+No item stands in ``signoff/pending``. Six mutants survive, all of them survivors of release 1.2,
+and the specification's verification section gives the reason for each. The testbench stays locked,
+so none was answered by a new test. The ten further bank gates of run r24 were tried and not taken.
+They would save 267 cells in internal units and 543 at the ports, and the port banks would put the
+port registers on gated branches of the tree. The ECO's timer still uses the router's own
+extraction, which differs from sign-off's net by net, and the split margin stands for that
+difference. The pyramid lies 90 um from its line buffer and the input stream's logic 103 um from its
+pins. SRAM timing, power and IR drop rest on typical-only views, and the command's DRC runs on a
+sample of windows. The known limits of release 1.0 in section 4.4 still apply, but for the size,
+which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
+
+2. Release 1.2
 ==============
 
 Release 1.2 recovers area in the solver lanes and the tile loader and shrinks the outline to match.
@@ -18,7 +134,7 @@ ended SIGNOFF OPEN, with 28 checks passing and the two size goals open. The rele
 sign-off command (``--release``) on commit 089c2de, which adds the recorded figures, ended SIGNOFF
 FAIL on the two size goals alone, with 29 checks passing and ``record`` among them (run r23r).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -59,7 +175,7 @@ LEF and the pin places of the integration notes. The clock insertion delay of ``
 the second level of gating, and the integration notes give the new figures. The lane and loader
 each have one new internal input, and the block's ports are unchanged.
 
-1.2 Results
+2.2 Results
 -----------
 
 The figures are given below against release 1.1. Run r22's record gives the rest.
@@ -111,7 +227,7 @@ The figures are given below against release 1.1. Run r22's record gives the rest
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
 30.6 frames a second.
 
-1.3 Open items and known limits
+2.3 Open items and known limits
 -------------------------------
 
 Two items stand in ``signoff/pending``, both goals of this release. The block has 76,340 logic
@@ -125,10 +241,10 @@ the specification's verification section gives the reason for each. The testbenc
 this release, so none was answered by a new test. The setup margin fell from +44.5 to +33.2 ps,
 and the clock tree is about 90 ps longer with twice the skew, because each lane and the loader now
 have two levels of gating. The pyramid lies 93 um from its line buffer and the input stream's logic
-100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 3.4 still apply,
+100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 4.4 still apply,
 but for the size, which this release lowers, and the placement that release 1.1 mended.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 keeps the RTL, the outline, the pins and the abstract of release 1.0 and changes the
@@ -140,7 +256,7 @@ ended SIGNOFF OPEN with the same two open items as release 1.0. The release run 
 command (``--release``) on commit 1fbd156, which adds the recorded figures, ended SIGNOFF FAIL on
 the mutant bar alone, with 29 checks passing (run r19r).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.0 are listed below.
@@ -169,7 +285,7 @@ No pin moved, so the abstract and the interface are those of release 1.0. The pa
 the new timing models and the shorter clock insertion delays of the integration notes: the mean
 arrival of ``clk`` at SS fell by about 40 ps.
 
-2.2 Results
+3.2 Results
 -----------
 
 The figures that moved are listed below against release 1.0. Run r19's record gives the rest.
@@ -209,7 +325,7 @@ The figures that moved are listed below against release 1.0. Run r19's record gi
      - 6.13 ps optimistic
      - 9.53 ps optimistic
 
-2.3 Open items and known limits
+3.3 Open items and known limits
 -------------------------------
 
 The two items of ``signoff/pending`` stand as in release 1.0. The mutant bar is at 25 of 30 caught
@@ -217,21 +333,21 @@ where 26 are needed. Run r16 worked survivor 18 from the lane's arithmetic and f
 lambda of 64 that every case uses a single saturated spot cannot reach the beta it needs, but found
 no tile for it. The timing models give the setup of ``s_axis_tvalid`` with rising data up to
 9.53 ps smaller than the block, so a parent that times the block from its model should add 10 ps
-to that figure. The known limits of release 1.0 in section 3.4 still apply, but for the placement
+to that figure. The known limits of release 1.0 in section 4.4 still apply, but for the placement
 of lane 2 and the tile loader, which this release mends. The pyramid lies 99 um from its line
 buffer and the input stream's logic 105 um from its pins, both in the centre strip, which the
 trials of runs r14 and r15 could not better without losing timing.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the three-lane optical flow engine ``ofe`` as one flat ASAP7 block, routed and
 taken through the sign-off command from a clean checkout of commit 65418a8 (run r09). The block
-is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 3.3, and the
+is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 4.3, and the
 release run of the sign-off command (``--release``) ended SIGNOFF FAIL on the mutant bar alone, with
 29 checks passing.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release holds the design, its implementation and the hand-off views listed below.
@@ -264,7 +380,7 @@ The release holds the design, its implementation and the hand-off views listed b
    * - Run table and run records
      - ``runs/``
 
-3.2 Results
+4.2 Results
 -----------
 
 The README gives the targets of the specification against the figures of run r09. The main
@@ -295,7 +411,7 @@ figures are repeated below.
    * - Mutants caught
      - 25 of 30 over all modules, 17 of 20 in control logic
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Two items stand in ``signoff/pending``.
@@ -313,7 +429,7 @@ the block (at SS), beyond the model check's 2% or 2 ps. The router's model write
 one port path through a full adder's carry to sum arc. Every other figure agrees within 0.8 ps.
 A parent that times the block from its model should add 7 ps to the setup of that port.
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The following limits apply to the figures of this release.

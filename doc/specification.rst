@@ -43,25 +43,25 @@ never relaxed.
    Iteration                       At most 1,040 cycles per CG iteration without skipping
    ==============================  ===============================================================
 
-Release 1.2 recovers area in the solver lanes and the tile loader and holds the rest of release
-1.1's results. Its own targets are listed below, beside the limits above. They stand as goals of
-the sign-off configuration, and the figures of release 1.1 are those of run r19.
+Release 1.3 recovers area in the pyramid builder and in the flow's hold repair, and holds the rest
+of release 1.2's results. Its own targets are listed below, beside the limits above. They stand as
+goals of the sign-off configuration, and the figures of release 1.2 are those of run r22.
 
-.. table:: Targets of release 1.2
+.. table:: Targets of release 1.3
 
    ==============================  ===============================================================
    Target                          Value
    ==============================  ===============================================================
-   Logic cells                     At most 76,000 at three lanes (release 1.1: 89,008)
-   Die area                        At most 47,300 um2 (release 1.1: 50,386), the outline derived
-                                   from the placed area at 53% utilization
+   Logic cells                     At most 76,000 at three lanes (release 1.2: 76,340)
+   Die area                        At most 47,300 um2 (release 1.2: 47,815), the outline derived
+                                   by the rule of section 3.4 at 53% utilization
    Cycles                          996 cycles per iteration, 8,870 tile cycles, at most 1,748
                                    load cycles per tile, at least 30.6 frames a second
-   Setup                           Met at SS in both modes (release 1.1: +44.5 ps)
-   Hold                            At least +9.8 ps at FF
-   Power                           At most 57.6 mW at TT on the bench workload
+   Setup                           Met at SS in both modes (release 1.2: +33.2 ps)
+   Hold                            At least +9.8 ps at FF (release 1.2: +10.5 ps)
+   Power                           At most 51.5 mW at TT on the bench workload
    Layout checks                   Every limit above, the unit placement bounds, the SLVT share,
-                                   idle power and full scan, as in release 1.1
+                                   idle power and full scan, as in release 1.2
    ==============================  ===============================================================
 
 2. Units

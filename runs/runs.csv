@@ -27,3 +27,7 @@ r21,3,trial to ECO and sign-off timing,94113,76340,33.2,0,10.5,0,0,13988,53.7,r2
 r22,3,signoff (clean checkout; pending keys unread),94113,76340,33.2,0,10.5,0,0,13988,53.7,r22_release_1_2.rst
 r23,3,signoff command on the build of r22,94113,76340,33.2,0,10.5,0,0,13988,53.7,r22_release_1_2.rst
 r23r,3,signoff --release (build of r22),94113,76340,33.2,0,10.5,0,0,13988,53.7,r22_release_1_2.rst
+r24,3,synthesis: area study and gate trials,75662,75536,1,0,,,,21593,,r24_area_study.rst
+r25a,3,trial to ECO (outline from placed area; router's timing),,,27.1,0,15.6,0,0,,55.9,r25_pyramid_gates_layout.rst
+r25b,3,trial to final and views (router's timing),93261,75528,25.6,0,14.1,0,0,13905,54.2,r25_pyramid_gates_layout.rst
+r26,3,signoff (clean checkout),93261,75528,34.8,0,12.2,0,0,13905,54.2,r26_release_1_3.rst

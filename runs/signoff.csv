@@ -12,16 +12,16 @@ ofe,bench_load_cycles,1748
 ofe,bench_tile_cycles,8870
 ofe,bench_tile_cycles_50,52694
 ofe,bench_tiles,12
-ofe,cell_area_um2,13988.1
-ofe,core_area_um2,45928.4
-ofe,die_area_um2,47814.7
+ofe,cell_area_um2,13905.1
+ofe,core_area_um2,45310.2
+ofe,die_area_um2,47185.1
 ofe,excepted_endpoints,518
 ofe,exceptions,17
-ofe,hold_slack_ns,0.010467
+ofe,hold_slack_ns,0.012185
 ofe,max_delays_ns,1.176
 ofe,period_ns,1.176
-ofe,power_mw,51.5387
-ofe,setup_slack_ns,0.03323
-ofe,synth_cells,76460
-ofe,timed_endpoints,85352
-ofe,wire_length_um,697168
+ofe,power_mw,51.3108
+ofe,setup_slack_ns,0.034757
+ofe,synth_cells,75654
+ofe,timed_endpoints,85384
+ofe,wire_length_um,699072

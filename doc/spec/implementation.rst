@@ -188,7 +188,7 @@ netlist are listed below.
    Lane 2      186.46 to 246.08 um  2,956 um2     17,899
    ==========  ===================  ============  ==========
 
-The divider lies at the foot of the centre strip, 144, 96 and 120 um from
+The divider lies at the foot of the centre strip, 146, 99 and 121 um from
 the feet of the three lanes' memory pairs. The step-size loop's budget of 16
 cycles is set by the register stages of the lanes, the turn and the divider,
 and every hop between a lane and the divider is a registered path. The unit
@@ -398,5 +398,9 @@ clean LVS. With the bank gates of release 1.2, its smaller outline and the ECO
 stage's hold margin at 16 ps, the whole sign-off of release 1.2 (runs r22 and
 r23) gave +33.2 ps of setup slack at SS, +10.5 ps of hold slack at FF, 51.5 mW
 and an IR drop of 1.34%, with no DRC marker beyond a stock block's and a clean
-LVS. The stream of ``make final`` holds no SRAM geometry, because the
+LVS. With the pyramid's bank gates, the outline of 47,185 um2 and the split ECO
+hold margin, the whole sign-off of release 1.3 (run r26) gave +34.8 ps of setup
+slack at SS, +12.2 ps of hold slack at FF, 51.3 mW and an IR drop of 1.30%,
+again with no DRC marker beyond a stock block's and a clean LVS, and ended
+SIGNOFF PASS. The stream of ``make final`` holds no SRAM geometry, because the
 kit ships none for these macros.

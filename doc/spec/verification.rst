@@ -288,13 +288,16 @@ The sign-off command's gate-level check passed all twelve runs on the synthesize
 the final netlist of the flow's first route, each from three random starts and from all ones. One
 start of the twelve runs took 35 s on the synthesized netlist and 55 s on the final one.
 
-The sign-off command's mutant check of release 1.2 (run r22) caught 27 of the 30 mutants drawn over
-all modules, above the 26 required, and 16 of the 20 drawn in control logic, above the 14 required.
-The mutants were drawn again in every expression that the area changes touched. The survivors are
-listed below, each with the reason that no run catches it. The testbench is locked for release 1.2,
-so none of them was answered by a new test, and a later release must take them up.
+The sign-off command's mutant check of release 1.3 (run r26) caught 27 of the 30 mutants drawn over
+all modules, above the 26 required, and 17 of the 20 drawn in control logic, above the 14 required,
+where it proved one more equivalent to the design. The mutants were drawn again over the RTL of
+release 1.3. The survivors are listed below, each with the reason that no run catches it. All six
+survived in release 1.2 (run r22) too. Mutant 103 (lane 2's ``next_valid`` stuck at 1 in the same
+search as mutant 100) survived in run r22 and was proved equivalent in run r26. The testbench is
+locked for releases 1.2 and 1.3, so none of them was answered by a new test, and a later release
+must take them up.
 
-.. table:: Surviving mutants (run r22)
+.. table:: Surviving mutants (run r26)
 
    ====  ========  ==========================================  =======================================
    No.   Draw      Mutant                                      Reason
@@ -311,8 +314,8 @@ so none of them was answered by a new test, and a later release must take them u
    94,   control   The turn cycle test of lane 2's and lane    The eta bank's inputs hold from turn
    95              1's eta gate inverted                       cycle 22 to the decision, so the bank
                                                                loads the same values one cycle later
-   100,  control   Lane 2's search for the next kept row       Needs skipped rows between kept rows on
-   103             stuck (condition at 0, valid at 1)          the third lane, which no scenario has
+   100   control   Lane 2's search for the next kept row       Needs skipped rows between kept rows on
+                   stuck (condition at 0)                      the third lane, which no scenario has
    ====  ========  ==========================================  =======================================
 
 5.6 What is not checked
