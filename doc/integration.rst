@@ -6,7 +6,7 @@ Swell-OFE is delivered as one flat hard block, ``ofe``, with three solver lanes 
 macros. These notes give what chip integration needs to place, connect, time, power and test it.
 The ports, packets and registers are given in the interface document, and the design itself in the
 specification. Each measured figure below stands in a table whose title names the run that made
-it, here run r22, the whole sign-off of release 1.2 from a clean checkout.
+it, here run r26, the whole sign-off of release 1.3 from a clean checkout.
 
 1. Hand-off views
 =================
@@ -71,9 +71,9 @@ functional mode only, and scan mode is timed on the netlist with ``scan.sdc``.
 netlist with that corner's SPEF, and the timing model as one instance under the same constraints.
 It compares setup and hold at every input and clock-to-output at every output, within 2% or 2 ps,
 and checks that every signal pin of the abstract lies on the south edge where the layout has it and
-that the supply pins are on M9. The results of run r22 are given below.
+that the supply pins are on M9. The results of run r26 are given below.
 
-.. list-table:: Timing models against the block (run r22)
+.. list-table:: Timing models against the block (run r26)
    :header-rows: 1
    :widths: 16 28 56
 
@@ -82,18 +82,18 @@ that the supply pins are on M9. The results of run r22 are given below.
      - Worst difference
    * - SS
      - 1,336
-     - 0.65 ps, model later, at ``m_axis_tdata[127]`` clock-to-output, rising data
+     - 0.78 ps, model larger, at ``reg_addr[0]`` setup, falling data
    * - TT
      - 1,336
-     - 0.71 ps, model later, at ``m_axis_tdata[117]`` clock-to-output, rising data
+     - 0.65 ps, model later, at ``m_axis_tdata[120]`` clock-to-output, rising data
    * - FF
      - 1,336
-     - 0.38 ps, model later, at ``m_axis_tdata[117]`` clock-to-output, rising data
+     - 0.53 ps, model larger, at ``reg_addr[1]`` setup, rising data
 
 The model writer leaves out the arc from the carry output to the sum output of a full adder, so the
 ECO stage rebuilds every full adder on a port path from a majority gate, an inverter and two
 exclusive-OR gates. The setup of ``s_axis_tvalid`` with rising data now agrees with the block
-within 0.06 ps at each corner, and the models are used as written. The reset pins are timed
+within 0.07 ps at each corner, and the models are used as written. The reset pins are timed
 against a maximum delay in the block, which a model arc can't hold, so they are not compared.
 
 1.1 Kit set-up script
@@ -121,24 +121,25 @@ The block is a rectangle, wider than tall. All signal pins lie on M5 on the sout
 the fabric bridge, and the SRAMs stand in one row along the north edge. Signals use M1 to M7 only.
 The outline and the pin shapes are given below.
 
-.. list-table:: Outline and pin shapes (run r22)
+.. list-table:: Outline and pin shapes (run r26)
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Value
    * - Die
-     - 248.724 x 192.240 um
+     - 248.238 x 190.080 um
    * - Core
-     - 244.404 x 187.920 um, 2.16 um inside the die edge
+     - 243.918 x 185.760 um, 2.16 um inside the die edge
    * - Signal pin
      - 0.024 x 0.084 um on M5, touching the south edge of the die
    * - Pin spacing
      - 0.576 to 0.624 um on the streams, 0.480 to 0.528 um at the centre
 
-Release 1.2 shrinks the outline from the 256.338 x 196.560 um of release 1.1, and this is an
-interface change for the parent, which must take the new abstract. Every signal pin moved west
-along the south edge, by 0.336 to 7.296 um, and kept its layer, its group and its order.
+Release 1.3 shrinks the outline from the 248.724 x 192.240 um of release 1.2, and this is an
+interface change for the parent, which must take the new abstract. All signal pins but seven bits
+of ``s_axis_tdata`` (0, 1 and 11 to 15) moved west along the south edge, by 0.048 to 0.480 um, and
+all kept their layer, their group and their order.
 
 The pins are listed below by group, as the routed DEF places them. The locations are the pins'
 centres, measured from the west edge of the die. Within a group the pins follow the dictionary
@@ -147,7 +148,7 @@ order of their names from west to east, with the bits of a bus in index order, s
 ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, and ``test_mode`` and ``scan_en`` stand west of the
 scan pins.
 
-.. list-table:: Signal pins (run r22)
+.. list-table:: Signal pins (run r26)
    :header-rows: 1
    :widths: 22 32 8 8 10 20
 
@@ -162,31 +163,31 @@ scan pins.
      - 132
      - M5
      - South
-     - 10.236 to 91.692
+     - 10.236 to 91.500
    * - Clocks and resets
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
      - 4
      - M5
      - South
-     - 94.764 to 96.300
+     - 94.572 to 96.156
    * - Register port
      - ``reg_*``
      - 76
      - M5
      - South
-     - 96.828 to 136.140
+     - 96.636 to 135.852
    * - Test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 34
      - M5
      - South
-     - 136.620 to 153.900
+     - 136.380 to 153.612
    * - Output stream
      - ``m_axis_*``
      - 132
      - M5
      - South
-     - 156.972 to 238.428
+     - 156.684 to 237.996
 
 The supply pins are given in section 5.
 
@@ -198,7 +199,7 @@ ended and enter on the south edge. In scan mode both run at 10 ns. The insertion
 clock pin to the clock pins of the block's registers are given below. The SRAM clock pins and the
 clock gates are not counted.
 
-.. list-table:: Clock insertion delay, minimum, mean and maximum (run r22)
+.. list-table:: Clock insertion delay, minimum, mean and maximum (run r26)
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -209,64 +210,66 @@ clock gates are not counted.
      - FF (ps)
    * - ``clk``
      - 16,324
-     - 426, 450, 464
-     - 303, 321, 332
-     - 232, 247, 258
+     - 417, 433, 451
+     - 299, 309, 322
+     - 229, 238, 250
    * - ``reg_clk``
      - 178
-     - 123, 125, 126
-     - 90, 91, 92
-     - 71, 72, 73
+     - 121, 123, 124
+     - 88, 90, 91
+     - 69, 71, 72
 
 The figures are the late propagated clock arrivals at the registers' clock pins, timed in OpenSTA
 on the views' netlist with each corner's SPEF and Liberty under the functional constraints, whose
-5% derate they include. Timed the same way, release 1.1 (run r19) had 362, 371 and 382 ps for
-``clk`` at SS. The bank clock gates in the lanes and the tile loader lengthen the ``clk`` tree,
-and its mean arrival grew by 79 ps at SS, 55 ps at TT and 41 ps at FF. A parent that balanced its
-tree to release 1.1 must therefore shorten its branch to the ``clk`` pin by about 80 ps at SS. The
-``reg_clk`` figures moved by 1 ps at most.
+5% derate they include. Timed the same way, release 1.2 (run r22) had 426, 450 and 464 ps for
+``clk`` at SS. The ``clk`` tree of release 1.3 is shorter, and its mean arrival fell by 17 ps at
+SS, 12 ps at TT and 9 ps at FF. A parent that balanced its tree to release 1.2 must therefore
+lengthen its branch to the ``clk`` pin by about 17 ps at SS. The ``reg_clk`` figures fell by 1 to
+2 ps.
 
 The port budgets of section 4 count from the mean arrival, so the parent's clock tree should take
 each clock pin as a sink with the mean insertion delay of the corner. The figures of the tree are
 given below.
 
-.. list-table:: Clock tree figures (run r22)
+.. list-table:: Clock tree figures (run r26)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst clock skew
-     - 39.6 ps
+     - 29.8 ps
    * - Worst skew at the port registers
-     - 21.5 ps
+     - 16.1 ps
    * - Worst clock slew at the registers
-     - 25.1 ps
+     - 25.7 ps
 
 The block closes hold alone with the margin below. Flat timing in the parent, which reads the
 block's netlist and parasitics together with the parent's, reads hold 4 to 6 ps worse than the block
 alone, and the margin left for it is given in the last row.
 
-.. list-table:: Hold margin (run r22)
+.. list-table:: Hold margin (run r26)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst hold slack at FF, both modes
-     - +10.5 ps
+     - +12.2 ps
    * - Worst hold slack at TT and at SS
-     - +19.4 ps and +30.3 ps
+     - +20.2 ps and +27.7 ps
    * - Ten worst hold endpoints at FF
-     - +10.5 to +16.0 ps
+     - +12.2 to +13.9 ps
    * - Margin left for flat timing at FF
-     - +4.5 to +6.5 ps
+     - +6.2 to +8.2 ps
 
-The ECO stage of the flow repairs hold at FF to a margin of 16 ps as the router reads it. The
-margin is release 1.1's +9.8 ps at sign-off plus up to 5 ps by which the router's extraction reads
-hold at the SRAM pins better than sign-off. The worst endpoints are the line buffer's write data,
-the input stream's tail data register and the write data of lane 1's tile memories. The SRAM pins
-have typical-only timing views, so their figures are estimates.
+The ECO stage of the flow repairs hold at FF, as the router reads it, to a margin of 14 ps at the
+registers and 20 ps at the SRAM inputs. Each margin is release 1.1's +9.8 ps at sign-off plus the
+amount by which the router's extraction reads hold better than sign-off, which is up to 3.3 ps at
+register inputs and up to 9.5 ps at SRAM inputs. The worst endpoints are scan inputs of registers
+in lanes 0 and 1 and in the tile loader, and configuration registers loaded from ``reg_wdata``.
+The worst SRAM input is the write data of lane 2's left tile memory at +15.8 ps. The SRAM pins have
+typical-only timing views, so their figures are estimates.
 
 4. Port budgets
 ===============
@@ -321,10 +324,10 @@ at any time. In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must 
 ========
 
 The block has one supply and one ground, VDD and VSS, and no power domains. Its supply pins are the
-M9 straps of its mesh, listed below from the routed DEF of run r22. The parent grid must reach them
+M9 straps of its mesh, listed below from the routed DEF of run r26. The parent grid must reach them
 from above, because the abstract obstructs M9 between them.
 
-.. list-table:: Supply pins and mesh (run r22)
+.. list-table:: Supply pins and mesh (run r26)
    :header-rows: 1
    :widths: 16 12 12 60
 
@@ -335,11 +338,11 @@ from above, because the abstract obstructs M9 between them.
    * - VDD
      - M9
      - 11
-     - 1.6 um wide, centres at 14.96 + 21.6 k um for k = 0 to 10, from 2.151 to 190.089 um
+     - 1.6 um wide, centres at 14.96 + 21.6 k um for k = 0 to 10, from 2.151 to 187.929 um
    * - VSS
      - M9
      - 12
-     - 1.6 um wide, centres at 4.16 + 21.6 k um for k = 0 to 11, from 2.151 to 190.089 um
+     - 1.6 um wide, centres at 4.16 + 21.6 k um for k = 0 to 11, from 2.151 to 187.929 um
    * - VDD, VSS
      - M8
      - --
@@ -350,7 +353,7 @@ of 3% per rail covers the whole drop from the parent's supply to the block's cel
 the parent grid at the M9 pins adds to the block's drop. The block's measured drop and the share
 left to the parent are given below.
 
-.. list-table:: Static IR drop at TT, 0.70 V (run r22)
+.. list-table:: Static IR drop at TT, 0.70 V (run r26)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -359,34 +362,34 @@ left to the parent are given below.
      - Share of the supply
      - Left to the parent within 3%
    * - VDD
-     - 9.39 mV
-     - 1.34%
-     - 11.6 mV (1.66%)
+     - 9.07 mV
+     - 1.30%
+     - 11.9 mV (1.70%)
    * - VSS
-     - 5.23 mV
-     - 0.75%
-     - 15.8 mV (2.25%)
+     - 5.14 mV
+     - 0.73%
+     - 15.9 mV (2.27%)
 
 The drop was computed with the supply fed along all M9 straps, at the power of the bench's
 workload given below. The SRAMs draw more there than the specification's 3 mW for each 256 x 128
 macro and 2 mW for the 256 x 64 macro, so the figures err on the safe side.
 
-.. list-table:: Power at TT, bench workload (run r22)
+.. list-table:: Power at TT, bench workload (run r26)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Total
-     - 51.5 mW
+     - 51.3 mW
    * - SRAM macros
      - 34.5 mW, 3.2 to 5.2 mW each
    * - Clock tree
-     - 3.7 mW
+     - 3.5 mW
    * - Leakage
      - 1.1 mW
    * - Mean supply current
-     - 74 mA
+     - 73 mA
 
 With no tile loaded and the clock running, the clock gates hold standard-cell power to a few
 percent of full load.
@@ -446,10 +449,10 @@ a job runs. The engine paces both streams by back-pressure alone and never maste
 ----------
 
 All flops but the 22 synchronizer stages are scan flops. The chains are listed below with their
-lengths as the stitching of run r22 left them. Each ASAP7 scan flop has an inverted output, so a
+lengths as the stitching of run r26 left them. Each ASAP7 scan flop has an inverted output, so a
 chain of odd length returns its pattern inverted.
 
-.. list-table:: Scan chains (run r22)
+.. list-table:: Scan chains (run r26)
    :header-rows: 1
    :widths: 22 30 12 14 22
 
@@ -531,7 +534,7 @@ keeps to this rule. It drives the two clocks separately, flushes all chains, cap
 the testbench fails the run when both clocks rise within one capture window, and a capture must
 leave the chains of the other clock exactly as they were shifted. The results are listed below.
 
-.. list-table:: Scan shift and capture simulation (run r22)
+.. list-table:: Scan shift and capture simulation (run r26)
    :header-rows: 1
    :widths: 40 60
 
@@ -539,9 +542,9 @@ leave the chains of the other clock exactly as they were shifted. The results ar
      - Result
    * - Final netlist
      - PASS. 16 chains of 16,480 flops shifted 3,456 times, 2 capture windows of one clock each,
-       4,073 ``clk`` and 37 ``reg_clk`` bits changed by capture, and no other bit changed.
+       3,671 ``clk`` and 21 ``reg_clk`` bits changed by capture, and no other bit changed.
    * - Placed netlist (continuous integration)
-     - PASS, with the same figures.
+     - Not measured in run r26, which simulates the final netlist only.
    * - Final netlist of release 1.0 (run r09), with the first capture window given both clocks
      - FAIL. The assertion reports both clocks in capture window 1.
    * - Final netlist of release 1.0 (run r09), with 14 flops of lane 0 clocked from ``reg_clk`` instead of ``clk``
