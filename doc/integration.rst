@@ -543,8 +543,9 @@ leave the chains of the other clock exactly as they were shifted. The results ar
    * - Final netlist
      - PASS. 16 chains of 16,480 flops shifted 3,456 times, 2 capture windows of one clock each,
        3,671 ``clk`` and 21 ``reg_clk`` bits changed by capture, and no other bit changed.
-   * - Placed netlist (continuous integration)
-     - Not measured in run r26, which simulates the final netlist only.
+   * - Placed netlist (continuous integration on commit bd62073, same RTL and flow)
+     - PASS. The same chains, shifts and capture windows, with 3,671 ``clk`` and 21 ``reg_clk``
+       bits changed by capture.
    * - Final netlist of release 1.0 (run r09), with the first capture window given both clocks
      - FAIL. The assertion reports both clocks in capture window 1.
    * - Final netlist of release 1.0 (run r09), with 14 flops of lane 0 clocked from ``reg_clk`` instead of ``clk``

@@ -13,7 +13,9 @@ hold up to 9.5 ps better than sign-off's. The function, precision, modes, test f
 timing are those of release 1.2, and the locked testbench passes unchanged. The RTL was frozen
 again at commit 6139e62. The release was built from a clean checkout of commit ade2ae8 and taken
 through the whole sign-off in run r26, which ended SIGNOFF PASS with 29 checks passing and five not
-applicable.
+applicable. The release run of the sign-off command (``--release``) on commit f775930, which adds the
+recorded figures, ended SIGNOFF PASS with 30 checks passing and ``record`` among them (run r26r).
+The block is signed off, and the release is tagged v1.3 on that commit.
 
 1.1 Changes
 -----------

@@ -31,3 +31,4 @@ r24,3,synthesis: area study and gate trials,75662,75536,1,0,,,,21593,,r24_area_s
 r25a,3,trial to ECO (outline from placed area; router's timing),,,27.1,0,15.6,0,0,,55.9,r25_pyramid_gates_layout.rst
 r25b,3,trial to final and views (router's timing),93261,75528,25.6,0,14.1,0,0,13905,54.2,r25_pyramid_gates_layout.rst
 r26,3,signoff (clean checkout),93261,75528,34.8,0,12.2,0,0,13905,54.2,r26_release_1_3.rst
+r26r,3,signoff --release (build of r26),93261,75528,34.8,0,12.2,0,0,13905,54.2,r26_release_1_3.rst
