@@ -46,9 +46,9 @@ The changes against release 1.2 are listed below.
    * - Review of the gate and outline plan, findings B1 to B4
      - ``doc/design_review.rst``.
 
-Interface change: the abstract is new. The die is 248.24 x 190.08 um, and every pin has moved along
-the south edge while keeping its layer, its order and its group, so the parent must take the new
-LEF and the pin places of the integration notes. The mean clock insertion delay of ``clk`` at SS
+Interface change: the abstract is new. The die is 248.24 x 190.08 um, and 371 of the 378 signal
+pins moved west along the south edge by up to 0.48 um while keeping their layer, order and group, so
+the parent must take the new LEF and the pin places of the integration notes. The mean clock insertion delay of ``clk`` at SS
 fell from 449 to 420 ps. The block's ports are unchanged.
 
 1.2 Results

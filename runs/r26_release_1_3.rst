@@ -5,8 +5,8 @@ Run r26 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of comm
 holds the pyramid builder's eight bank gates (RTL frozen at 6139e62), the outline from the
 specification's rule on the new netlist, the ECO stage's split hold margin (14 ps at registers, 20
 ps at SRAM inputs), and the views renewed from run r25. It rebuilt every stage to GDS and ran
-every check in 35 minutes, and its routed DEF equals that of run r25 byte for byte. The committed views passed ``rebuilt``. The
-sign-off command ended as follows::
+every check in 35 minutes, and its routed DEF equals that of run r25 byte for byte. The committed
+views passed ``rebuilt``. The sign-off command ended as follows::
 
    PASS  goals        14 of 14 items passed, 0 s
    figures: ... synth_cells=75654 die_area_um2=47185 core_area_um2=45310 cell_area_um2=13905
