@@ -6,14 +6,24 @@
 
 include tools/flow.mk
 
-BUILD     ?= build/flow
+# A configuration is a design description, a sign-off configuration, a build
+# folder and a views' folder: ofe is the three-lane block, ofe4 the four-lane
+# derivative. The lane count comes only from the design description.
+CONFIG    ?= ofe
+DESIGN    := $(if $(filter ofe,$(CONFIG)),design.json,design_$(CONFIG).json)
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+LANES     := $(shell scripts/design_info.py $(DESIGN) lanes)
+ifeq ($(LANES),)
+$(error $(DESIGN) gives no lane count)
+endif
+
+BUILD     ?= build/$(CONFIG)
 KIT_DIR   := build/kit/asap7
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_VT  := RVT LVT SLVT
-LANES     ?=
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell scripts/design_info.py $(DESIGN) files)
 LIBERTY_LIST = $(foreach vt,$(SYNTH_VT),$(foreach part,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,'$(realpath $(KIT_DIR))/lib/NLDM/asap7sc7p5t_$(part)',)) '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x128.lib', '$(realpath $(KIT_DIR))/lib/NLDM/fakeram_256x64.lib'
 
 LAYOUT_LEFS = $(realpath $(KIT_DIR))/lef/asap7_tech_1x_201209.lef \
@@ -63,12 +73,15 @@ $(KIT_DIR)/.ready: scripts/setup_kit.sh
 
 synth: $(BUILD)/1_synth.v
 
-$(SYNTH_DIR)/files.txt: design.json
+# The file list and the defines are the design description's; the netlist
+# depends on both, so one configuration never takes the other's.
+$(SYNTH_DIR)/files.txt $(SYNTH_DIR)/defines.txt &: $(DESIGN) scripts/design_info.py
 	mkdir -p $(SYNTH_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	scripts/design_info.py $(DESIGN) files > $(SYNTH_DIR)/files.txt
+	scripts/design_info.py $(DESIGN) defines > $(SYNTH_DIR)/defines.txt
 
-$(BUILD)/1_synth.v: $(SYNTH_DIR)/files.txt $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(KIT_DIR)/.ready
-	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(LANES))
+$(BUILD)/1_synth.v: $(SYNTH_DIR)/files.txt $(SYNTH_DIR)/defines.txt $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(KIT_DIR)/.ready
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(SYNTH_DIR)/defines.txt)
 	cp $(SYNTH_DIR)/ofe.v $@
 	scripts/count_cells.tcl $@ > $(BUILD)/1_synth.cells
 
@@ -79,16 +92,17 @@ $(BUILD)/1_synth.v: $(SYNTH_DIR)/files.txt $(RTL_FILES) tools/synth.tcl constrai
 # A counting run keeps the modules of the unit list apart. The table must
 # also fail on a copy of the netlist without the background detector, and on
 # one with a line that it cannot parse.
-UNIT_AREA_DIR ?= build/unit_area
+UNIT_AREA_DIR ?= $(BUILD)/unit_area
 UNIT_LIST     ?= scripts/unit_area.units
 UNIT_MODULES   = $(shell awk '!/^\#/ && NF { print $$2 }' $(UNIT_LIST) | sort -u)
 
 unit-area: $(UNIT_AREA_DIR)/unit_area.txt
 
-$(UNIT_AREA_DIR)/ofe.v: design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(UNIT_LIST) $(KIT_DIR)/.ready
+$(UNIT_AREA_DIR)/ofe.v: $(DESIGN) scripts/design_info.py $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(UNIT_LIST) $(KIT_DIR)/.ready
 	mkdir -p $(UNIT_AREA_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(UNIT_AREA_DIR)/files.txt
-	$(call synthesize_units,$(UNIT_AREA_DIR),$(UNIT_AREA_DIR)/files.txt,$(UNIT_MODULES))
+	scripts/design_info.py $(DESIGN) files > $(UNIT_AREA_DIR)/files.txt
+	scripts/design_info.py $(DESIGN) defines > $(UNIT_AREA_DIR)/defines.txt
+	$(call synthesize_units,$(UNIT_AREA_DIR),$(UNIT_AREA_DIR)/files.txt,$(UNIT_AREA_DIR)/defines.txt,$(UNIT_MODULES))
 
 $(UNIT_AREA_DIR)/unit_area.txt: $(UNIT_AREA_DIR)/ofe.v scripts/unit_area.py $(UNIT_LIST)
 	awk '/^ +[A-Za-z][A-Za-z0-9_]* +\\u_background[.]/ { skip = 1 } !skip { print } skip && /^ *\);$$/ { skip = 0 }' \
@@ -160,11 +174,11 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def
 
 # Placed netlist against the RTL
 prove: $(BUILD)/3_place.def
-	$(call prove,$(realpath $(BUILD))/proof,$(BUILD)/3_place.v,$(SYNTH_DIR)/files.txt)
+	$(call prove,$(realpath $(BUILD))/proof,$(BUILD)/3_place.v,$(SYNTH_DIR)/files.txt,$(SYNTH_DIR)/defines.txt)
 
 # Constraints and taps of the placed design
 early: $(BUILD)/3_place.def
-	signoff run signoff/ofe.toml --early $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
 # Floorplan and scan targets of the placed design. The check must also fail
 # on a copy whose first right-hand lane macro is mirrored.
@@ -221,16 +235,16 @@ check-final: $(BUILD)/6_final.gds $(BUILD)/lane_timing_final.txt
 # every chain, SLVT share and idle power. The idle power simulation takes
 # about 40 minutes, so CI runs only the first two, on the RTL and the placed
 # netlist.
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD)/checks
 
 check-fourstate-rtl:
-	tools/checks/fourstate.sh rtl $(CHECK_DIR)/fourstate_rtl
+	DESIGN=$(DESIGN) tools/checks/fourstate.sh rtl $(CHECK_DIR)/fourstate_rtl
 
 check-scan: $(BUILD)/3_place.def
 	SCAN_RECORD=$(BUILD)/3_place.log tools/checks/scan_shift.sh $(BUILD)/3_place.v $(CHECK_DIR)/scan_placed
 
 check-project: $(BUILD)/6_final.gds check-fourstate-rtl
-	tools/checks/fourstate.sh $(BUILD)/6_final.v $(CHECK_DIR)/fourstate_final
+	DESIGN=$(DESIGN) tools/checks/fourstate.sh $(BUILD)/6_final.v $(CHECK_DIR)/fourstate_final
 	SCAN_RECORD=$(BUILD)/3_place.log tools/checks/scan_shift.sh $(BUILD)/6_final.v $(CHECK_DIR)/scan_final
 	checks/slvt_share.tcl $(BUILD)/6_final.def
 	tools/checks/idle_power.sh $(BUILD)/6_final.def $(CHECK_DIR)/power
@@ -343,7 +357,7 @@ picture: $(BUILD)/6_final.gds
 	    $(or $(PYTHON_EXE),python3) scripts/layout_picture.py > $(BUILD)/picture.log 2>&1
 
 bench:
-	signoff run signoff/ofe.toml --only $(BENCH_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
 
 ci: bench place prove early check-floorplan check-vt check-fourstate-rtl check-scan check-kit-guard
 
@@ -353,7 +367,7 @@ ci: bench place prove early check-floorplan check-vt check-fourstate-rtl check-s
 SIGNOFF_FLAGS ?=
 
 signoff-run: final views
-	signoff run signoff/ofe.toml $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff: final views
 	$(MAKE) -k -j4 signoff-run check-final check-project check-views

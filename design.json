@@ -27,6 +27,9 @@
     "rtl/ofe.sv"
   ],
   "inc": [],
+  "defines": {
+    "OFE_LANES": 3
+  },
   "clocks": [
     {
       "port": "clk",

@@ -3,8 +3,14 @@
 // Swell-OFE dense optical flow engine top level
 // ============================================================
 
+// The lane count comes from the configuration's design description, which
+// defines OFE_LANES; without it the block has three lanes.
+`ifndef OFE_LANES
+`define OFE_LANES 3
+`endif
+
 module ofe #(
-  parameter int LANES = 3
+  parameter int LANES = `OFE_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

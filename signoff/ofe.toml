@@ -13,9 +13,9 @@ design  = "design.json"
 # The cells' LEF and GDS are the kit's own, which hold no withdrawn macro;
 # the SRAM views come from the run-time platform that make kit builds.
 [files]
-synth = "build/flow/1_synth.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "build/ofe/1_synth.v"
+def   = "build/ofe/6_final.def"
+gds   = "build/ofe/6_final.gds"
 
 # ------------------------------------------------------------
 # Modes
@@ -111,20 +111,20 @@ reason = "no register field spans bits 26 to 31 of a write (FRAME_SIZE ends at b
 # The committed abstract and timing models are those that make views writes
 # from the signed-off layout.
 [[rebuilt]]
-committed = "views/ofe.lef"
-built     = "build/flow/views/ofe.lef"
+committed = "views/ofe/ofe.lef"
+built     = "build/ofe/views/ofe.lef"
 
 [[rebuilt]]
-committed = "views/ofe_SS.lib"
-built     = "build/flow/views/ofe_SS.lib"
+committed = "views/ofe/ofe_SS.lib"
+built     = "build/ofe/views/ofe_SS.lib"
 
 [[rebuilt]]
-committed = "views/ofe_TT.lib"
-built     = "build/flow/views/ofe_TT.lib"
+committed = "views/ofe/ofe_TT.lib"
+built     = "build/ofe/views/ofe_TT.lib"
 
 [[rebuilt]]
-committed = "views/ofe_FF.lib"
-built     = "build/flow/views/ofe_FF.lib"
+committed = "views/ofe/ofe_FF.lib"
+built     = "build/ofe/views/ofe_FF.lib"
 
 # ------------------------------------------------------------
 # Release 1.3 targets
