@@ -14,7 +14,8 @@ PROOF_TOOL   := eqcheck
 # ------------------------------------------------------------
 
 # SYNTH_THREADS, where set, caps the threads of a run.
-# $(call synthesize,OUT_DIR,FILE_LIST,LANES)
+# DEFINES is a file of NAME=VALUE lines, the design description's defines.
+# $(call synthesize,OUT_DIR,FILE_LIST,DEFINES)
 define synthesize
 	KIT_DIR=$(KIT_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/func.sdc \
 	    $(if $(SYNTH_THREADS),SYNTH_THREADS=$(SYNTH_THREADS)) \
@@ -24,11 +25,11 @@ endef
 
 # Counting run: the same script with the named modules kept apart, so that
 # every made-up cell name begins with its unit's path.
-# $(call synthesize_units,OUT_DIR,FILE_LIST,MODULES)
+# $(call synthesize_units,OUT_DIR,FILE_LIST,DEFINES,MODULES)
 define synthesize_units
-	KIT_DIR=$(KIT_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/func.sdc SYNTH_KEEP="$(3)" \
+	KIT_DIR=$(KIT_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_SDC=constraints/func.sdc SYNTH_KEEP="$(4)" \
 	    $(if $(SYNTH_THREADS),SYNTH_THREADS=$(SYNTH_THREADS)) \
-	    $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
+	    $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
@@ -51,10 +52,11 @@ endef
 
 # The prover refuses linked paths and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level below.
-# $(call prove,WORK_DIR,NETLIST,FILE_LIST)
+# The reference reads the same defines as the netlist's synthesis.
+# $(call prove,WORK_DIR,NETLIST,FILE_LIST,DEFINES)
 define prove
 	rm -rf $(1) && mkdir -p $(1)/inputs
-	$(SYNTH_TOOL) ref --top ofe --lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(SYNTH_TOOL) ref --top ofe $$(sed -e 's/^/-D/' $(4)) --lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	    --lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
 	    --lib $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib \
 	    --lib $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib --remove-port scan_out \

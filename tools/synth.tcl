@@ -2,9 +2,11 @@
 # synth.tcl
 # gatesyn script: ofe netlist at the slow corner
 # ============================================================
-# gatesyn tools/synth.tcl OUT_DIR FILE_LIST [LANES]
+# gatesyn tools/synth.tcl OUT_DIR FILE_LIST DEFINES
+# DEFINES holds one NAME=VALUE a line: the design description's defines,
+# among them the lane count.
 
-lassign $argv out_dir file_list lanes
+lassign $argv out_dir file_list defines_file
 set kit     $::env(KIT_DIR)
 set lib_dir $kit/lib/NLDM
 
@@ -67,12 +69,19 @@ foreach line [split [read $channel] "\n"] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
 }
 close $channel
-# LANES is the RTL's default unless a trial names it.
-if {$lanes ne ""} {
-    read_rtl -top ofe -parameter LANES=$lanes {*}$sources
-} else {
-    read_rtl -top ofe {*}$sources
+if {$defines_file eq ""} {
+    error "synth: no defines file; the lane count must come from the design description"
 }
+set defines {}
+set channel [open $defines_file]
+foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne ""} { lappend defines -define [string trim $line] }
+}
+close $channel
+if {[lsearch -glob $defines OFE_LANES=*] < 0} {
+    error "synth: $defines_file gives no OFE_LANES"
+}
+read_rtl -top ofe {*}$defines {*}$sources
 link_design ofe
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

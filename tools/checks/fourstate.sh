@@ -4,12 +4,15 @@
 # Four-state power-up simulation in poppy, RTL or netlist
 # ============================================================
 # tools/checks/fourstate.sh rtl|NETLIST.v|LAYOUT.def [WORK_DIR]
+# DESIGN names the configuration's design description (default design.json),
+# whose files and defines, the lane count among them, the RTL run reads.
 set -uo pipefail
 
 design=${1:?give rtl or a netlist}
 work=${2:-build/checks/fourstate}
 kit=${KIT_DIR:-build/kit/asap7}
 threads=${CHECK_THREADS:-2}
+description=${DESIGN:-design.json}
 
 verdict() {
     echo "CHECK fourstate $1"
@@ -28,10 +31,17 @@ python3 checks/cell_models.py "$kit/verilog/stdcell" "$work/cells" > "$work/cell
 
 if [ "$design" = rtl ]; then
     label=rtl
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/sources.f" \
-        || verdict "FAIL design.json gives no file list"
+    scripts/design_info.py "$description" files > "$work/sources.f" \
+        || verdict "FAIL $description gives no file list"
     echo "$work/cells/cells.v" >> "$work/sources.f"
+    defines=$(scripts/design_info.py "$description" defines) \
+        || verdict "FAIL $description gives no defines"
+    scripts/design_info.py "$description" lanes > /dev/null \
+        || verdict "FAIL $description gives no lane count"
     options=()
+    for define in $defines; do
+        options+=("-D$define")
+    done
 else
     label=netlist
     [ -s "$design" ] || verdict "FAIL no netlist $design"

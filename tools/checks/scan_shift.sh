@@ -5,14 +5,14 @@
 # ============================================================
 # tools/checks/scan_shift.sh LAYOUT.def|NETLIST.v [WORK_DIR]
 # SCAN_RECORD names the flow log whose chain lengths must match
-# (default build/flow/3_place.log when it exists).
+# (default build/ofe/3_place.log when it exists).
 set -uo pipefail
 
 design=${1:?give the stitched DEF or netlist}
 work=${2:-build/checks/scan}
 kit=${KIT_DIR:-build/kit/asap7}
 threads=${CHECK_THREADS:-2}
-record=${SCAN_RECORD-build/flow/3_place.log}
+record=${SCAN_RECORD-build/ofe/3_place.log}
 
 verdict() {
     echo "CHECK scan_shift $1"
