@@ -52,8 +52,9 @@ endef
 
 # The prover refuses linked paths and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level below.
-# The reference reads the same defines as the netlist's synthesis.
-# $(call prove,WORK_DIR,NETLIST,FILE_LIST,DEFINES)
+# The reference reads the same defines as the netlist's synthesis; STAGES
+# holds the hints of the synthesis that made the netlist.
+# $(call prove,WORK_DIR,NETLIST,FILE_LIST,DEFINES,STAGES)
 define prove
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	$(SYNTH_TOOL) ref --top ofe $$(sed -e 's/^/-D/' $(4)) --lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -63,7 +64,7 @@ define prove
 	    -o $(1)/inputs/reference.v $$(cat $(3)) > $(1)/reference.log 2>&1 \
 	    || { tail -20 $(1)/reference.log; exit 1; }
 	tools/strip_scan_outputs.tcl $(2) $(1)/inputs/netlist.v
-	sed -e 's|@STAGES@|$(realpath $(SYNTH_DIR))/stages|' -e 's|@LIBS@|$(LIBERTY_LIST)|' \
+	sed -e 's|@STAGES@|$(5)|' -e 's|@LIBS@|$(LIBERTY_LIST)|' \
 	    tools/equivalence.yaml > $(1)/job.yaml
 	cd $(1) && $(PROOF_TOOL) --config job.yaml > proof.log 2>&1 \
 	    || { tail -30 proof.log; exit 1; }
