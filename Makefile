@@ -174,7 +174,26 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def
 
 # Placed netlist against the RTL
 prove: $(BUILD)/3_place.def
-	$(call prove,$(realpath $(BUILD))/proof,$(BUILD)/3_place.v,$(SYNTH_DIR)/files.txt,$(SYNTH_DIR)/defines.txt)
+	$(call prove,$(realpath $(BUILD))/proof,$(BUILD)/3_place.v,$(SYNTH_DIR)/files.txt,$(SYNTH_DIR)/defines.txt,$(realpath $(SYNTH_DIR))/stages)
+
+# A netlist of one lane fewer, synthesized from the same files, must fail the
+# configuration's proof.
+LANE_FAULT_DIR := $(BUILD)/lane_fault
+
+$(LANE_FAULT_DIR)/1_synth.v: $(SYNTH_DIR)/files.txt $(SYNTH_DIR)/defines.txt $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(KIT_DIR)/.ready
+	mkdir -p $(LANE_FAULT_DIR)
+	sed -e 's/^OFE_LANES=.*/OFE_LANES=$(shell expr $(LANES) - 1)/' $(SYNTH_DIR)/defines.txt > $(LANE_FAULT_DIR)/defines.txt
+	! cmp -s $(SYNTH_DIR)/defines.txt $(LANE_FAULT_DIR)/defines.txt
+	$(call synthesize,$(LANE_FAULT_DIR),$(SYNTH_DIR)/files.txt,$(LANE_FAULT_DIR)/defines.txt)
+	cp $(LANE_FAULT_DIR)/ofe.v $@
+
+prove-lane-fault: $(LANE_FAULT_DIR)/1_synth.v
+	$(call prove,$(realpath $(LANE_FAULT_DIR))/proof,$<,$(SYNTH_DIR)/files.txt,$(SYNTH_DIR)/defines.txt,$(realpath $(LANE_FAULT_DIR))/stages)
+
+check-lane-count: $(LANE_FAULT_DIR)/1_synth.v
+	! $(MAKE) --no-print-directory prove-lane-fault > $(LANE_FAULT_DIR)/prove.log 2>&1
+	grep -q 'Verdict: .* g_lane\[$(shell expr $(LANES) - 1)\][.].* has no partner' $(LANE_FAULT_DIR)/proof/proof.log
+	@echo "check-lane-count: a netlist of $(shell expr $(LANES) - 1) lanes fails the $(LANES)-lane proof as it should"
 
 # Constraints and taps of the placed design
 early: $(BUILD)/3_place.def
@@ -345,7 +364,7 @@ check-kit-guard: $(BUILD)/1_synth.v flow/setup.tcl $(KIT_DIR)/.ready
 	    > $(KIT_GUARD_DIR)/withdrawn.log 2>&1
 	grep 'netlist names fakeram7_256x256, which the platform does not hold' $(KIT_GUARD_DIR)/withdrawn.log
 
-.PHONY: check-views check-kit-guard
+.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault
 
 # ------------------------------------------------------------
 # Checks of the routed design
