@@ -378,7 +378,7 @@ picture: $(BUILD)/6_final.gds
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
 
-ci: bench place prove early check-floorplan check-vt check-fourstate-rtl check-scan check-kit-guard
+ci: bench place prove check-lane-count early check-floorplan check-vt check-fourstate-rtl check-scan check-kit-guard
 
 # The sign-off command and the project's own checks run side by side once the
 # layout and its views exist. Each reports on its own, and the target fails
