@@ -43,13 +43,19 @@ proc net_span {iterm} {
 # Lanes
 # ------------------------------------------------------------
 
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane] && $lane ni $lanes} {
+        lappend lanes $lane
+    }
+}
+if {![llength $lanes]} { error "lane_timing: no lane instance g_lane\[N\] found" }
+
 set table [open $::env(FLOW_OUTPUT) w]
-set lanes 0
-for {set lane 0} {$lane < 4} {incr lane} {
+foreach lane [lsort -integer $lanes] {
     set macros "g_lane\\\[$lane\\\].u_lane.u_tile_mem.u_*.u_macro"
     set reads  [get_pins -quiet $macros/rd_out*]
-    if {[llength $reads] == 0} break
-    incr lanes
+    if {[llength $reads] == 0} { error "lane_timing: lane $lane has no tile memory read pins" }
     set inputs [get_pins -quiet [list $macros/addr_in* $macros/wd_in* $macros/we_in $macros/ce_in]]
 
     # Read data to the first register, at SS
@@ -88,5 +94,4 @@ for {set lane 0} {$lane < 4} {incr lane} {
                      [get_property $step slack] [get_full_name [get_property $step endpoint]]]
 }
 close $table
-if {$lanes == 0} { error "lane_timing: no lane memories found" }
-puts "lane_timing: $lanes lanes"
+puts "lane_timing: [llength $lanes] lanes"

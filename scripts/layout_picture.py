@@ -13,14 +13,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import unit_map  # noqa: E402
 
 # ------------------------------------------------------------
-# Units and colours
+# Colours
 # ------------------------------------------------------------
 
-COLOURS = ["#3f7fd8", "#3fb56a", "#a46ee0", "#f08a24", "#f2d13a", "#e8424f", "#35c6cf", "#f58cc0", "#8a8a8a"]
-LABELS  = list(dict.fromkeys(label for name, label, instances in unit_map.UNITS)) + ["clock tree, repair"]
-UNITS   = [(label, [], colour) for label, colour in zip(LABELS, COLOURS)]
-LEGEND  = [LABELS.index(label) for name, label, instances in unit_map.UNITS]
-BUFFERS = len(UNITS) - 1
+LANE_COLOURS   = ["#3f7fd8", "#3fb56a", "#a46ee0", "#d2b48c"]
+SHARED_COLOURS = {"tile loader": "#f08a24", "pyramid": "#f2d13a", "divider, background": "#e8424f",
+                  "control, registers": "#35c6cf", "streams": "#f58cc0", "clock tree, repair": "#8a8a8a"}
 
 BACKGROUND   = "#101216"
 CORE_COLOUR  = "#24272d"
@@ -41,6 +39,19 @@ try:
     owner, grey, physical = unit_map.owners(design, outputs)
 except ValueError as error:
     sys.exit(f"layout_picture: {error}")
+
+# ------------------------------------------------------------
+# Units
+# ------------------------------------------------------------
+
+LABELS = list(dict.fromkeys(label for name, label, instances in design.units)) + ["clock tree, repair"]
+lane_labels = [label for label in LABELS if label.startswith("lane ")]
+if len(lane_labels) > len(LANE_COLOURS):
+    sys.exit(f"layout_picture: {len(lane_labels)} lanes, but colours for {len(LANE_COLOURS)} only")
+colours = {**dict(zip(lane_labels, LANE_COLOURS)), **SHARED_COLOURS}
+UNITS   = [(label, [], colours[label]) for label in LABELS]
+LEGEND  = [LABELS.index(label) for name, label, instances in design.units]
+BUFFERS = len(UNITS) - 1
 
 units_per_micron = design.units_per_micron
 die = db.Box(*design.die)

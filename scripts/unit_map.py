@@ -11,11 +11,9 @@ from collections import deque
 # Units
 # ------------------------------------------------------------
 
-# Name, legend label of the floorplan picture, top-level instances
-UNITS = [
-    ("lane 0",        "lane 0",              ["g_lane[0]"]),
-    ("lane 1",        "lane 1",              ["g_lane[1]"]),
-    ("lane 2",        "lane 2",              ["g_lane[2]"]),
+# Name, legend label of the floorplan picture, top-level instances. The
+# lanes come ahead of these, one unit for each g_lane[N] of the layout.
+SHARED_UNITS = [
     ("tile loader",   "tile loader",         ["u_tile_loader"]),
     ("pyramid",       "pyramid",             ["u_pyramid"]),
     ("divider",       "divider, background", ["u_divider"]),
@@ -30,14 +28,24 @@ REPAIR       = re.compile(r"^(clkbuf_|rebuffer\d|hold\d|load_slew\d|input\d|outp
 CLOCK_GATE   = re.compile(r"^ICG")
 FANOUT_LIMIT = 32      # wider nets (reset, scan enable) say nothing about ownership
 POINT        = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+LANE         = re.compile(r"^g_lane\[(\d+)\]$")
 
 LEF_FILES = (["asap7_tech_1x_201209.lef"]
              + [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
              + ["fakeram_256x128.lef", "fakeram_256x64.lef"])
 
 
-def unit_of_instance():
-    return {instance: number for number, (name, label, instances) in enumerate(UNITS) for instance in instances}
+def find_units(names):
+    lanes = sorted({int(match.group(1)) for match in (LANE.match(name.split(".", 1)[0]) for name in names) if match})
+    if not lanes:
+        raise ValueError("no lane instance g_lane[N] found")
+    if lanes != list(range(len(lanes))):
+        raise ValueError("lanes " + ", ".join(map(str, lanes)) + " are not numbered from 0 without a gap")
+    return [(f"lane {lane}", f"lane {lane}", [f"g_lane[{lane}]"]) for lane in lanes] + SHARED_UNITS
+
+
+def unit_of_instance(units):
+    return {instance: number for number, (name, label, instances) in enumerate(units) for instance in instances}
 
 
 # ------------------------------------------------------------
@@ -74,7 +82,7 @@ def read_library(kit):
 # ------------------------------------------------------------
 
 class Design:
-    """Components, nets, pins and outline of a DEF, in database units."""
+    """Components, nets, pins and outline of a DEF, in database units, and the units that it holds."""
 
     def __init__(self, path, sizes):
         self.names, self.masters, self.boxes = [], [], []
@@ -163,6 +171,7 @@ class Design:
 
         if self.die is None or not self.names or not self.nets:
             raise ValueError(f"{path}: no die area, components or nets")
+        self.units = find_units(self.names)
 
     def micron(self, value):
         return value / self.units_per_micron
@@ -180,7 +189,7 @@ def owners(design, outputs):
     of the nearest named cell that drives it. Repair buffers pass ownership
     through, and physical cells take none.
     """
-    by_instance = unit_of_instance()
+    by_instance = unit_of_instance(design.units)
     count = len(design.names)
     index = {name: i for i, name in enumerate(design.names)}
     physical = [bool(PHYSICAL.match(master)) for master in design.masters]

@@ -47,7 +47,7 @@ except (ValueError, KeyError) as error:
     fail_run(str(error))
 
 um = design.micron
-names = [name for name, label, instances in unit_map.UNITS]
+names = [name for name, label, instances in design.units]
 
 # ------------------------------------------------------------
 # Memories, strips and pin stretches
@@ -57,9 +57,10 @@ macros = {}
 for i, master in enumerate(design.masters):
     if master.startswith("fakeram") and owner[i] is not None:
         macros.setdefault(names[owner[i]], []).append(design.boxes[i])
-lanes = [name for name in names if name.startswith("lane ") and name in macros]
-if not lanes or "pyramid" not in macros or "tile loader" not in macros:
-    fail_run("the lanes' tile memories, the line buffer or the staging memory are missing")
+lanes = [name for name in names if name.startswith("lane ")]
+for name in lanes + ["pyramid", "tile loader"]:
+    if name not in macros:
+        fail_run(f"the memories of the {name} are missing")
 
 
 def span(boxes):
@@ -150,8 +151,6 @@ print(f"{'unit':<14} {'cells':>6} {'area um2':>9} {'centroid um':>15} {'middle 9
 for name in names:
     members = cells[name]
     if not members:
-        if name.startswith("lane ") and name not in lanes:
-            continue
         fail_run(f"no cells of the {name}")
     area = sum(member[2] for member in members)
     cx = sum(x * a for x, y, a in members) / area
@@ -188,6 +187,9 @@ try:
             timing[f"lane {fields[1]}"] = dict(zip(fields[2::2], fields[3::2]))
 except OSError as error:
     fail_run(str(error))
+strangers = [lane for lane in timing if lane not in lanes]
+if strangers:
+    fail_run(f"{sys.argv[2]} times {', '.join(strangers)}, which the layout does not hold")
 
 print()
 print(f"{'lane':<8} {'read setup SS ps':>17} {'longest read net um':>20} {'input hold FF ps':>17} {'divider setup SS ps':>20}")
