@@ -180,18 +180,27 @@ prove: $(BUILD)/3_place.def
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-# Floorplan and scan targets of the placed design. The check must also fail
-# on a copy whose first right-hand lane macro is mirrored.
+# Floorplan and scan targets of the placed design, for exactly the lanes of
+# the configuration. The check must also fail on a copy whose first
+# right-hand lane macro is mirrored, and on a copy without the last lane's
+# two macros, which holds one lane fewer than the configuration.
+CHECK_FLOORPLAN = KIT_DIR=$(KIT_DIR) CHECK_LANES=$(LANES) openroad -exit scripts/check_floorplan.tcl
+LAST_LANE_MACRO = g_lane\\\[$(shell expr $(LANES) - 1)\\\]\.u_lane\.u_tile_mem\.u_(left|right)\.u_macro
+
 check-floorplan: $(BUILD)/3_place.def
-	KIT_DIR=$(KIT_DIR) CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl \
+	CHECK_DEF=$< $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/check_floorplan.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_floorplan.log
 	sed -e '0,/u_right[.]u_macro fakeram_256x128 + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//u_right.u_macro fakeram_256x128 + FIXED ( \1 \2 ) FN ;/' \
 	    $< > $(BUILD)/check_floorplan_fault.def
-	! KIT_DIR=$(KIT_DIR) CHECK_DEF=$(BUILD)/check_floorplan_fault.def openroad -exit scripts/check_floorplan.tcl \
-	    > $(BUILD)/check_floorplan_fault.log 2>&1
+	! CHECK_DEF=$(BUILD)/check_floorplan_fault.def $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL  sram/orientation' $(BUILD)/check_floorplan_fault.log
 	echo "check_floorplan: a mirrored lane macro fails as it should"
+	perl -ne 'next if /^    - $(LAST_LANE_MACRO) /; s/^COMPONENTS (\d+) ;/"COMPONENTS " . ($$1 - 2) . " ;"/e; s/ \( $(LAST_LANE_MACRO) \S+ \)//g; print' \
+	    $< > $(BUILD)/check_floorplan_lanes.def
+	! CHECK_DEF=$(BUILD)/check_floorplan_lanes.def $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_lanes.log 2>&1
+	grep -q '^FAIL  sram/count' $(BUILD)/check_floorplan_lanes.log
+	echo "check_floorplan: a layout with one lane fewer fails as it should"
 	$(call unit_placement,$<,$(BUILD)/lane_timing_place.txt,$(BUILD)/unit_placement.log)
 	sed -e '/+ FIXED/{s/g_lane\\\[0\\\]\.u_lane\.u_tile_mem/SWAPPED_LANE/;s/g_lane\\\[2\\\]\.u_lane\.u_tile_mem/g_lane\\[0\\].u_lane.u_tile_mem/;s/SWAPPED_LANE/g_lane\\[2\\].u_lane.u_tile_mem/}' \
 	    $< > $(BUILD)/unit_placement_fault.def
@@ -225,7 +234,7 @@ check-vt: $(BUILD)/3_place.def
 
 # The same targets on the routed design
 check-final: $(BUILD)/6_final.gds $(BUILD)/lane_timing_final.txt
-	KIT_DIR=$(KIT_DIR) CHECK_DEF=$(BUILD)/6_final.def openroad -exit scripts/check_floorplan.tcl \
+	CHECK_DEF=$(BUILD)/6_final.def $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/check_final.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_final.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_final.log
 	$(call unit_placement,$(BUILD)/6_final.def,$(BUILD)/lane_timing_final.txt,$(BUILD)/unit_final.log)

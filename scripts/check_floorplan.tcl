@@ -3,7 +3,8 @@
 # Placed design against the floorplan and scan targets
 # ============================================================
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF naming the
-# placed or routed DEF and KIT_DIR the run-time platform.
+# placed or routed DEF, CHECK_LANES the configuration's lane count and
+# KIT_DIR the run-time platform.
 
 source flow/settings.tcl
 set kit $::env(KIT_DIR)
@@ -112,10 +113,15 @@ foreach inst $macros {
         dict set centre [[$inst getMaster] getName] $inst
     }
 }
+set wanted_lanes [expr {[info exists ::env(CHECK_LANES)] ? $::env(CHECK_LANES) : ""}]
+if {![string is integer -strict $wanted_lanes] || $wanted_lanes < 1} {
+    error "check_floorplan: CHECK_LANES must give the configuration's lane count, not '$wanted_lanes'"
+}
+set wanted_macros [expr {2 * $wanted_lanes + 2}]
 set lane_count [dict size $lanes]
-verdict sram/count [expr {[llength $macros] == 2 * $lane_count + 2 && [dict exists $centre fakeram_256x128] \
-                              && [dict exists $centre fakeram_256x64] && $lane_count >= 3}] \
-    "[llength $macros] macros: $lane_count lanes of two, line buffer and staging memory"
+verdict sram/count [expr {[llength $macros] == $wanted_macros && $lane_count == $wanted_lanes \
+                              && [dict exists $centre fakeram_256x128] && [dict exists $centre fakeram_256x64]}] \
+    "[llength $macros] macros: $lane_count lanes of two, line buffer and staging memory (wanted $wanted_lanes lanes, $wanted_macros macros)"
 
 set row_faults {}
 foreach inst $macros {
