@@ -89,12 +89,15 @@ $(BUILD)/1_synth.v: $(SYNTH_DIR)/files.txt $(SYNTH_DIR)/defines.txt $(RTL_FILES)
 # Area by unit
 # ------------------------------------------------------------
 
-# A counting run keeps the modules of the unit list apart. The table must
-# also fail on a copy of the netlist without the background detector, and on
-# one with a line that it cannot parse.
+# A counting run keeps the modules of the unit list apart, whose lane rows
+# stand for every lane of the configuration. The table must also fail on a
+# copy of the netlist without the background detector, on one with a line
+# that it cannot parse, and when it is told of one lane more than the netlist
+# holds.
 UNIT_AREA_DIR ?= $(BUILD)/unit_area
 UNIT_LIST     ?= scripts/unit_area.units
 UNIT_MODULES   = $(shell awk '!/^\#/ && NF { print $$2 }' $(UNIT_LIST) | sort -u)
+UNIT_AREA      = KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py
 
 unit-area: $(UNIT_AREA_DIR)/unit_area.txt
 
@@ -107,16 +110,15 @@ $(UNIT_AREA_DIR)/ofe.v: $(DESIGN) scripts/design_info.py $(RTL_FILES) tools/synt
 $(UNIT_AREA_DIR)/unit_area.txt: $(UNIT_AREA_DIR)/ofe.v scripts/unit_area.py $(UNIT_LIST)
 	awk '/^ +[A-Za-z][A-Za-z0-9_]* +\\u_background[.]/ { skip = 1 } !skip { print } skip && /^ *\);$$/ { skip = 0 }' \
 	    $< > $(UNIT_AREA_DIR)/missing_unit.v
-	! KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $(UNIT_AREA_DIR)/missing_unit.v $(UNIT_LIST) \
-	    > $(UNIT_AREA_DIR)/missing_unit.log 2>&1
+	! UNIT_LANES=$(LANES) $(UNIT_AREA) $(UNIT_AREA_DIR)/missing_unit.v $(UNIT_LIST) > $(UNIT_AREA_DIR)/missing_unit.log 2>&1
 	grep -q 'missing from the netlist: u_background$$' $(UNIT_AREA_DIR)/missing_unit.log
 	sed -e '0,/^  wire /s//  tri /' $< > $(UNIT_AREA_DIR)/unparsed_line.v
-	! KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $(UNIT_AREA_DIR)/unparsed_line.v $(UNIT_LIST) \
-	    > $(UNIT_AREA_DIR)/unparsed_line.log 2>&1
+	! UNIT_LANES=$(LANES) $(UNIT_AREA) $(UNIT_AREA_DIR)/unparsed_line.v $(UNIT_LIST) > $(UNIT_AREA_DIR)/unparsed_line.log 2>&1
 	grep -q 'cannot parse .tri ' $(UNIT_AREA_DIR)/unparsed_line.log
-	@echo "unit_area: a netlist without the background detector, or with an unknown line, fails as it should"
-	KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $< $(UNIT_LIST) $(UNIT_AREA_DIR)/unit_area.csv \
-	    $(UNIT_AREA_DIR)/unit_registers.txt > $@.new
+	! UNIT_LANES=$(shell expr $(LANES) + 1) $(UNIT_AREA) $< $(UNIT_LIST) > $(UNIT_AREA_DIR)/extra_lane.log 2>&1
+	grep -q 'missing from the netlist: g_lane\[$(LANES)\][.]u_lane, ' $(UNIT_AREA_DIR)/extra_lane.log
+	@echo "unit_area: a netlist without the background detector, with an unknown line, or with one lane fewer than the list, fails as it should"
+	UNIT_LANES=$(LANES) $(UNIT_AREA) $< $(UNIT_LIST) $(UNIT_AREA_DIR)/unit_area.csv $(UNIT_AREA_DIR)/unit_registers.txt > $@.new
 	mv $@.new $@
 	cat $@
 

@@ -3,7 +3,8 @@
 # unit_area.py
 # Cells, flops and area of each kept unit
 # ============================================================
-# unit_area.py NETLIST UNITS [CSV [REGISTERS]], with KIT_DIR naming the run-time platform
+# unit_area.py NETLIST UNITS [CSV [REGISTERS]], with KIT_DIR naming the run-time
+# platform and UNIT_LANES the configuration's lane count
 
 import glob
 import gzip
@@ -31,8 +32,16 @@ def fail(message):
 # Unit list
 # ------------------------------------------------------------
 
-def read_units(path):
+def read_units(path, lanes):
     units = []
+    lane_rows = []
+
+    def repeat_lane_rows():
+        for lane in range(lanes):
+            units.extend((instance.replace("[*]", f"[{lane}]"), module, row.replace("*", str(lane)))
+                         for instance, module, row in lane_rows)
+        lane_rows.clear()
+
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip() or line.lstrip().startswith("#"):
@@ -40,7 +49,12 @@ def read_units(path):
             fields = line.split(None, 2)
             if len(fields) != 3 or not fields[1].startswith("ofe_"):
                 fail(f"{path}:{number}: cannot parse '{line.rstrip()}'")
+            if fields[0].startswith("g_lane[*]"):
+                lane_rows.append((fields[0], fields[1], fields[2].strip()))
+                continue
+            repeat_lane_rows()
             units.append((fields[0], fields[1], fields[2].strip()))
+    repeat_lane_rows()
     if not units:
         fail(f"{path}: no units listed")
     return units
@@ -241,8 +255,11 @@ def main():
         fail("usage: unit_area.py NETLIST UNITS [CSV [REGISTERS]]")
     if "KIT_DIR" not in os.environ:
         fail("KIT_DIR must name the run-time platform")
+    lanes = os.environ.get("UNIT_LANES", "")
+    if not lanes.isdigit() or int(lanes) < 1:
+        fail(f"UNIT_LANES must give the configuration's lane count, not '{lanes}'")
 
-    units = read_units(sys.argv[2])
+    units = read_units(sys.argv[2], int(lanes))
     areas, macros = read_areas(os.environ["KIT_DIR"])
     instances = read_instances(sys.argv[1])
     registers = {}
