@@ -300,7 +300,7 @@ def main():
     lines.append(rule)
     print("\n".join(lines))
 
-    if len(sys.argv) == 4:
+    if len(sys.argv) >= 4:
         with open(sys.argv[3], "w") as handle:
             handle.write("scope,unit,instance," + ",".join(COLUMNS) + "\n")
             for path, module, row in units:
