@@ -89,12 +89,15 @@ $(BUILD)/1_synth.v: $(SYNTH_DIR)/files.txt $(SYNTH_DIR)/defines.txt $(RTL_FILES)
 # Area by unit
 # ------------------------------------------------------------
 
-# A counting run keeps the modules of the unit list apart. The table must
-# also fail on a copy of the netlist without the background detector, and on
-# one with a line that it cannot parse.
+# A counting run keeps the modules of the unit list apart, whose lane rows
+# stand for every lane of the configuration. The table must also fail on a
+# copy of the netlist without the background detector, on one with a line
+# that it cannot parse, and when it is told of one lane more than the netlist
+# holds.
 UNIT_AREA_DIR ?= $(BUILD)/unit_area
 UNIT_LIST     ?= scripts/unit_area.units
 UNIT_MODULES   = $(shell awk '!/^\#/ && NF { print $$2 }' $(UNIT_LIST) | sort -u)
+UNIT_AREA      = KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py
 
 unit-area: $(UNIT_AREA_DIR)/unit_area.txt
 
@@ -107,16 +110,15 @@ $(UNIT_AREA_DIR)/ofe.v: $(DESIGN) scripts/design_info.py $(RTL_FILES) tools/synt
 $(UNIT_AREA_DIR)/unit_area.txt: $(UNIT_AREA_DIR)/ofe.v scripts/unit_area.py $(UNIT_LIST)
 	awk '/^ +[A-Za-z][A-Za-z0-9_]* +\\u_background[.]/ { skip = 1 } !skip { print } skip && /^ *\);$$/ { skip = 0 }' \
 	    $< > $(UNIT_AREA_DIR)/missing_unit.v
-	! KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $(UNIT_AREA_DIR)/missing_unit.v $(UNIT_LIST) \
-	    > $(UNIT_AREA_DIR)/missing_unit.log 2>&1
+	! UNIT_LANES=$(LANES) $(UNIT_AREA) $(UNIT_AREA_DIR)/missing_unit.v $(UNIT_LIST) > $(UNIT_AREA_DIR)/missing_unit.log 2>&1
 	grep -q 'missing from the netlist: u_background$$' $(UNIT_AREA_DIR)/missing_unit.log
 	sed -e '0,/^  wire /s//  tri /' $< > $(UNIT_AREA_DIR)/unparsed_line.v
-	! KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $(UNIT_AREA_DIR)/unparsed_line.v $(UNIT_LIST) \
-	    > $(UNIT_AREA_DIR)/unparsed_line.log 2>&1
+	! UNIT_LANES=$(LANES) $(UNIT_AREA) $(UNIT_AREA_DIR)/unparsed_line.v $(UNIT_LIST) > $(UNIT_AREA_DIR)/unparsed_line.log 2>&1
 	grep -q 'cannot parse .tri ' $(UNIT_AREA_DIR)/unparsed_line.log
-	@echo "unit_area: a netlist without the background detector, or with an unknown line, fails as it should"
-	KIT_DIR=$(KIT_DIR) python3 scripts/unit_area.py $< $(UNIT_LIST) $(UNIT_AREA_DIR)/unit_area.csv \
-	    $(UNIT_AREA_DIR)/unit_registers.txt > $@.new
+	! UNIT_LANES=$(shell expr $(LANES) + 1) $(UNIT_AREA) $< $(UNIT_LIST) > $(UNIT_AREA_DIR)/extra_lane.log 2>&1
+	grep -q 'missing from the netlist: g_lane\[$(LANES)\][.]u_lane, ' $(UNIT_AREA_DIR)/extra_lane.log
+	@echo "unit_area: a netlist without the background detector, with an unknown line, or with one lane fewer than the list, fails as it should"
+	UNIT_LANES=$(LANES) $(UNIT_AREA) $< $(UNIT_LIST) $(UNIT_AREA_DIR)/unit_area.csv $(UNIT_AREA_DIR)/unit_registers.txt > $@.new
 	mv $@.new $@
 	cat $@
 
@@ -199,18 +201,27 @@ check-lane-count: $(LANE_FAULT_DIR)/1_synth.v
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-# Floorplan and scan targets of the placed design. The check must also fail
-# on a copy whose first right-hand lane macro is mirrored.
+# Floorplan and scan targets of the placed design, for exactly the lanes of
+# the configuration. The check must also fail on a copy whose first
+# right-hand lane macro is mirrored, and on a copy without the last lane's
+# two macros, which holds one lane fewer than the configuration.
+CHECK_FLOORPLAN = KIT_DIR=$(KIT_DIR) CHECK_LANES=$(LANES) openroad -exit scripts/check_floorplan.tcl
+LAST_LANE_MACRO = g_lane\\\[$(shell expr $(LANES) - 1)\\\]\.u_lane\.u_tile_mem\.u_(left|right)\.u_macro
+
 check-floorplan: $(BUILD)/3_place.def
-	KIT_DIR=$(KIT_DIR) CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl \
+	CHECK_DEF=$< $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/check_floorplan.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_floorplan.log
 	sed -e '0,/u_right[.]u_macro fakeram_256x128 + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//u_right.u_macro fakeram_256x128 + FIXED ( \1 \2 ) FN ;/' \
 	    $< > $(BUILD)/check_floorplan_fault.def
-	! KIT_DIR=$(KIT_DIR) CHECK_DEF=$(BUILD)/check_floorplan_fault.def openroad -exit scripts/check_floorplan.tcl \
-	    > $(BUILD)/check_floorplan_fault.log 2>&1
+	! CHECK_DEF=$(BUILD)/check_floorplan_fault.def $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL  sram/orientation' $(BUILD)/check_floorplan_fault.log
 	echo "check_floorplan: a mirrored lane macro fails as it should"
+	perl -ne 'next if /^    - $(LAST_LANE_MACRO) /; s/^COMPONENTS (\d+) ;/"COMPONENTS " . ($$1 - 2) . " ;"/e; s/ \( $(LAST_LANE_MACRO) \S+ \)//g; print' \
+	    $< > $(BUILD)/check_floorplan_lanes.def
+	! CHECK_DEF=$(BUILD)/check_floorplan_lanes.def $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_lanes.log 2>&1
+	grep -q '^FAIL  sram/count' $(BUILD)/check_floorplan_lanes.log
+	echo "check_floorplan: a layout with one lane fewer fails as it should"
 	$(call unit_placement,$<,$(BUILD)/lane_timing_place.txt,$(BUILD)/unit_placement.log)
 	sed -e '/+ FIXED/{s/g_lane\\\[0\\\]\.u_lane\.u_tile_mem/SWAPPED_LANE/;s/g_lane\\\[2\\\]\.u_lane\.u_tile_mem/g_lane\\[0\\].u_lane.u_tile_mem/;s/SWAPPED_LANE/g_lane\\[2\\].u_lane.u_tile_mem/}' \
 	    $< > $(BUILD)/unit_placement_fault.def
@@ -244,7 +255,7 @@ check-vt: $(BUILD)/3_place.def
 
 # The same targets on the routed design
 check-final: $(BUILD)/6_final.gds $(BUILD)/lane_timing_final.txt
-	KIT_DIR=$(KIT_DIR) CHECK_DEF=$(BUILD)/6_final.def openroad -exit scripts/check_floorplan.tcl \
+	CHECK_DEF=$(BUILD)/6_final.def $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/check_final.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_final.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_final.log
 	$(call unit_placement,$(BUILD)/6_final.def,$(BUILD)/lane_timing_final.txt,$(BUILD)/unit_final.log)
