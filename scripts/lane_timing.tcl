@@ -77,8 +77,13 @@ foreach lane [lsort -integer $lanes] {
     set hold [lindex [find_timing_paths -to $inputs -path_delay min -scenes {FF scan_FF} -group_path_count 1 -sort_by_slack] 0]
     if {$hold eq ""} { error "lane_timing: lane $lane has no timed memory input" }
 
+    # Tile loader writes, which the lane registers ahead of its memories, at SS
+    set cells  [get_cells -quiet "g_lane\\\[$lane\\\].*"]
+    set loader [get_cells -quiet u_tile_loader.*]
+    set write  [lindex [find_timing_paths -from $loader -to $cells -path_delay max -scenes SS -group_path_count 1 -sort_by_slack] 0]
+    if {$write eq ""} { error "lane_timing: lane $lane has no timed write from the tile loader" }
+
     # Step-size requests to the shared divider and its quotients back, at SS
-    set cells    [get_cells -quiet "g_lane\\\[$lane\\\].*"]
     set divider  [get_cells -quiet u_divider.*]
     set requests [find_timing_paths -from $cells -to $divider -path_delay max -scenes SS -group_path_count 1 -sort_by_slack]
     set answers  [find_timing_paths -from $divider -to $cells -path_delay max -scenes SS -group_path_count 1 -sort_by_slack]
@@ -88,9 +93,10 @@ foreach lane [lsort -integer $lanes] {
         set step [lindex $answers 0]
     }
 
-    puts $table [format "lane %d read_setup_ps %.1f read_end %s read_net_um %.1f read_net %s hold_ps %.1f hold_end %s step_setup_ps %.1f step_end %s" \
+    puts $table [format "lane %d read_setup_ps %.1f read_end %s read_net_um %.1f read_net %s hold_ps %.1f hold_end %s write_setup_ps %.1f write_end %s step_setup_ps %.1f step_end %s" \
                      $lane [get_property $path slack] [get_full_name [get_property $path endpoint]] \
                      $longest $longest_net [get_property $hold slack] [get_full_name [get_property $hold endpoint]] \
+                     [get_property $write slack] [get_full_name [get_property $write endpoint]] \
                      [get_property $step slack] [get_full_name [get_property $step endpoint]]]
 }
 close $table

@@ -182,7 +182,7 @@ try:
     with open(sys.argv[2]) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) != 18 or fields[0] != "lane":
+            if len(fields) != 22 or fields[0] != "lane":
                 fail_run(f"unparsed line in {sys.argv[2]}: {line.strip()}")
             timing[f"lane {fields[1]}"] = dict(zip(fields[2::2], fields[3::2]))
 except OSError as error:
@@ -192,13 +192,14 @@ if strangers:
     fail_run(f"{sys.argv[2]} times {', '.join(strangers)}, which the layout does not hold")
 
 print()
-print(f"{'lane':<8} {'read setup SS ps':>17} {'longest read net um':>20} {'input hold FF ps':>17} {'divider setup SS ps':>20}")
+print(f"{'lane':<8} {'read setup SS ps':>17} {'longest read net um':>20} {'input hold FF ps':>17} {'loader write SS ps':>19}"
+      f" {'divider setup SS ps':>20}")
 for lane in lanes:
     if lane not in timing:
         fail_run(f"no timing of {lane}")
     row = timing[lane]
     print(f"{lane:<8} {float(row['read_setup_ps']):>17.1f} {float(row['read_net_um']):>20.1f} {float(row['hold_ps']):>17.1f}"
-          f" {float(row['step_setup_ps']):>20.1f}")
+          f" {float(row['write_setup_ps']):>19.1f} {float(row['step_setup_ps']):>20.1f}")
 print()
 
 # ------------------------------------------------------------
