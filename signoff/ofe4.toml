@@ -125,3 +125,47 @@ built     = "build/ofe4/views/ofe_TT.lib"
 [[rebuilt]]
 committed = "views/ofe4/ofe_FF.lib"
 built     = "build/ofe4/views/ofe_FF.lib"
+
+# ------------------------------------------------------------
+# Release 2.0 targets
+# ------------------------------------------------------------
+
+# The project's own targets of the four-lane block, set from its first
+# layout (run r27) and held as release 1.3 holds those of the three-lane one.
+[[goal]]
+figure = "logic_cells"              # synthesized, buffers and ties aside; r27 94,431
+max    = 94500
+
+[[goal]]
+figure = "die_area_um2"             # r27 59,365
+max    = 59400
+
+[[goal]]
+figure = "bench_iteration_cycles"
+min    = 996
+max    = 996
+
+[[goal]]
+figure = "bench_tile_cycles"
+min    = 8870
+max    = 8870
+
+[[goal]]
+figure = "bench_load_cycles"
+max    = 1748
+
+[[goal]]
+figure = "bench_frame_rate_fps"
+min    = 40.8
+
+[[goal]]
+figure = "setup_slack_ns"           # r27 +0.0268 at SS
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"            # r27 +0.0124 at FF; release 1.1's +0.0098 stands
+min    = 0.0098
+
+[[goal]]
+figure = "power_mw"                 # r27 60.56 at TT on the bench workload
+max    = 60.6
