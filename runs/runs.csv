@@ -32,3 +32,6 @@ r25a,3,trial to ECO (outline from placed area; router's timing),,,27.1,0,15.6,0,
 r25b,3,trial to final and views (router's timing),93261,75528,25.6,0,14.1,0,0,13905,54.2,r25_pyramid_gates_layout.rst
 r26,3,signoff (clean checkout),93261,75528,34.8,0,12.2,0,0,13905,54.2,r26_release_1_3.rst
 r26r,3,signoff --release (build of r26),93261,75528,34.8,0,12.2,0,0,13905,54.2,r26_release_1_3.rst
+r27a,4,synthesis,94575,94431,,,,,,,,r27_four_lane_layout.rst
+r27b,4,placement to final and views (router's timing),117349,94431,19.6,0,13.3,0,0,17479,53.4,r27_four_lane_layout.rst
+r27d,4,signoff subset (layout checks and timing),117349,94431,26.8,0,12.4,0,0,17479,53.4,r27_four_lane_layout.rst
