@@ -121,8 +121,24 @@ ended clean.
 
 The tree builder reached the registers of ``clk`` in 462.8 to 488.1 ps at SS with 25.3 ps of skew.
 The hold repair of the tree and global-route stages took 11,259 buffers against 4,993 at three lanes,
-which is more than the added flops explain. The buffers were not traced to their endpoints in this
-run.
+which is more than the added flops explain. The hold buffers of the ECO database were counted by the
+pin that each chain ends on:
+
+.. table:: Hold buffers by the pin they serve, after the ECO
+
+   ==============================  ==========  ==========
+   Pin                             ofe, r25b   ofe4, r27b
+   ==============================  ==========  ==========
+   Scan input of a flop            5,351       7,725
+   Data input of a flop            417         415
+   SRAM input                      260         1,170
+   Other cells                     437         168
+   All hold buffers                7,768       11,966
+   ==============================  ==========  ==========
+
+Scan inputs grew by 44% for 24% more flops, and the SRAM inputs took about 250 buffers a lane
+against about 90 at three lanes. The cause of the SRAM growth, which lies in the clock arrivals at
+the lane macros against their registers, was not traced in this run.
 
 Each lane's timing at placement, from ``scripts/lane_timing.tcl``, is listed below.
 
