@@ -137,8 +137,7 @@ pin that each chain ends on:
    ==============================  ==========  ==========
 
 Scan inputs grew by 44% for 24% more flops, and the SRAM inputs took about 250 buffers a lane
-against 40 to 52 at three lanes. The cause of the SRAM growth, which lies in the clock arrivals at
-the lane macros against their registers, was not traced in this run.
+against 40 to 52 at three lanes. The cause of the SRAM growth was not traced in this run.
 
 Each lane's timing at placement, from ``scripts/lane_timing.tcl``, is listed below.
 
