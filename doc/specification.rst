@@ -7,7 +7,9 @@ coarse-to-fine scheme of "A 99.4 fps Optical Flow Estimation Processor with Imag
 Recognition in Mobile Devices" (Sections II to IV), in fixed point. A frame is reduced to a
 three-level Gaussian pyramid, each level is cut into overlapping 22 x 22 tiles, and each tile is
 solved alone by conjugate gradient (CG) with a Laplacian smoothness term. Rows that stop moving are
-skipped after the early iterations. The block is closed flat on ASAP7 at 850 MHz.
+skipped after the early iterations. The block is closed flat on ASAP7 at 850 MHz. It is built in two
+configurations from the same RTL, the three-lane block ``ofe`` and, since release 2.0, the four-lane
+block ``ofe4``.
 
 The ports, packets and registers are given in the interface document. This specification gives the
 units, their memories, arithmetic and timing, the clocks and resets, the floorplan and the reference
@@ -64,6 +66,44 @@ goals of the sign-off configuration, and the figures of release 1.2 are those of
                                    idle power and full scan, as in release 1.2
    ==============================  ===============================================================
 
+Release 2.0 adds the four-lane block ``ofe4`` (section 3.4.1). The three-lane block keeps the
+targets and goals above. ``ofe4`` is held to the same targets, except for the limits of the
+specification that are listed below, which follow from its fourth lane.
+
+.. table:: Limits of ``ofe4`` that differ from those of ``ofe``
+
+   ==============================  ==============================  ==============================
+   Target                          ``ofe4``                        ``ofe``
+   ==============================  ==============================  ==============================
+   Solver lanes                    At least 4, as the bench        Not limited
+                                   workload sees them
+   Frame rate                      At least 40 fps on the bench    At least 30 fps
+                                   workload, without skipping
+   Die area                        At most 60,600 um2              At most 51,000 um2
+   Instances                       At most 190,000                 At most 100,000
+   ==============================  ==============================  ==============================
+
+The goals of release 2.0 for ``ofe4`` were set from its first layout (run r27) and stand as goals
+of its sign-off configuration. They are listed below.
+
+.. table:: Targets of release 2.0 (``ofe4``)
+
+   ==============================  ===============================================================
+   Target                          Value
+   ==============================  ===============================================================
+   Logic cells                     At most 94,500 at four lanes (first synthesis: 94,431)
+   Die area                        At most 59,400 um2 (run r27: 59,365), the outline derived by
+                                   the rule of section 3.4 at 53% utilization
+   Cycles                          996 cycles per iteration, 8,870 tile cycles, at most 1,748
+                                   load cycles per tile, at least 40.8 frames a second
+   Setup                           Met at SS in both modes (run r27: +26.8 ps)
+   Hold                            At least +9.8 ps at FF (run r27: +12.4 ps)
+   Power                           At most 60.6 mW at TT on the bench workload (run r27:
+                                   60.56 mW)
+   Layout checks                   Every limit above, the unit placement bounds of four lanes, the
+                                   SLVT share, idle power and full scan, as for ``ofe``
+   ==============================  ===============================================================
+
 2. Units
 ========
 
@@ -87,8 +127,9 @@ A 640 x 480 frame pair at three levels has 1,200 + 300 + 80 = 1,580 tiles. The l
 iteration in 996 cycles (section 2.1), and the bench measures 52,694 cycles per tile at 50
 iterations from the tile's first input beat to its last output beat, which includes about 1,740
 cycles of loading (bench run ``workload``). Three lanes therefore need 1,580 / 3 x 52,694 = 27.75
-million cycles per frame pair, which is 30.6 fps at 850 MHz without row skipping. Four lanes would
-reach 40.8 fps. Every skipped row saves 44 cycles of each later iteration. The pyramid builder
+million cycles per frame pair, which is 30.6 fps at 850 MHz without row skipping. The four lanes of
+``ofe4`` need 1,580 / 4 x 52,694 = 20.81 million cycles, which is 40.8 fps, and its bench measures
+the same 52,694 cycles per tile. Every skipped row saves 44 cycles of each later iteration. The pyramid builder
 takes about 81,700 cycles per 640 x 480 frame on the input stream, and tile packets pass between its
 rows.
 

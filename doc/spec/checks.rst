@@ -170,25 +170,69 @@ standard-cell power is at most 15% of the workload window's.
 6.6 Running the checks
 ----------------------
 
-The checks run from the project's root, each writing into ``build/checks/``. The commands are
-listed below.
+``make check-project`` runs the checks from the project's root on the finished layout of the
+configuration that ``CONFIG`` selects, each writing into the ``checks`` folder of that
+configuration's build folder. The commands that it runs for ``ofe`` are listed below. For ``ofe4``
+the paths lie in ``build/ofe4`` and the four-state run is given ``DESIGN=design_ofe4.json``.
 
-.. table:: Commands
+.. table:: Commands for ``ofe``
 
    ==============  ====================================================================
    Check           Command
    ==============  ====================================================================
-   ``fourstate``   ``tools/checks/fourstate.sh rtl``, then
-                   ``tools/checks/fourstate.sh build/flow/6_final.v``
-   ``scan_shift``  ``tools/checks/scan_shift.sh build/flow/6_final.v``
-   ``slvt_share``  ``checks/slvt_share.tcl build/flow/6_final.def``
-   ``idle_power``  ``tools/checks/idle_power.sh build/flow/6_final.def``
+   ``fourstate``   ``DESIGN=design.json tools/checks/fourstate.sh rtl``, then
+                   ``tools/checks/fourstate.sh build/ofe/6_final.v``
+   ``scan_shift``  ``SCAN_RECORD=build/ofe/3_place.log``
+                   ``tools/checks/scan_shift.sh build/ofe/6_final.v``
+   ``slvt_share``  ``checks/slvt_share.tcl build/ofe/6_final.def``
+   ``idle_power``  ``tools/checks/idle_power.sh build/ofe/6_final.def``
    ==============  ====================================================================
 
-The scan check reads the stitching record from ``build/flow/3_place.log``, or from the file named
-by ``SCAN_RECORD``. Each simulation uses two threads (``CHECK_THREADS``). On the routed design of
-run r04b the four-state and scan checks take a few seconds each, the SLVT count 15 seconds and the
-idle power check 43 minutes, of which 29 go to the workload simulation.
+The scan check reads the stitching record from the file named by ``SCAN_RECORD``, which is
+``build/ofe/3_place.log`` when it is not set. Each simulation uses two threads
+(``CHECK_THREADS``). On the routed design of run r04b the four-state and scan checks take a few
+seconds each, the SLVT count 15 seconds and the idle power check 43 minutes, of which 29 go to the
+workload simulation.
+
+The lane count of a configuration is the ``OFE_LANES`` define of its design description, which
+``scripts/design_info.py`` reads. The checks of the project and of continuous integration take it
+as listed below, so that a three-lane netlist or layout cannot pass as the four-lane one.
+
+.. list-table:: Lane count in each check
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Check
+     - Lane count taken from
+     - Fails on
+   * - Synthesis and proof (``make synth``, ``make prove``)
+     - The design description's defines, for the netlist and for the proof's reference alike
+     - A description without ``OFE_LANES``. A netlist of one lane fewer from the same files, whose
+       last tile memory is left unpaired (shown by ``make check-lane-count``)
+   * - Four-state RTL run
+     - The defines of the design description named by ``DESIGN``
+     - A description without ``OFE_LANES``
+   * - Counting run (``make unit-area``)
+     - ``UNIT_LANES`` from the design description, which repeats the lane rows of
+       ``scripts/unit_area.units``
+     - A unit list of one lane more than the netlist holds (shown by the make target)
+   * - Floorplan check
+     - ``CHECK_LANES`` from the design description, as the exact number of lane pairs
+     - A layout of one lane fewer (``sram/count``, shown by ``make check-floorplan`` on the placed
+       DEF without the last lane's two macros)
+   * - Unit placement, lane timing, layout picture
+     - The layout's ``g_lane[N]`` instances
+     - A lane without memories or timing, a gap in the lane numbers, or a timing row of a lane that
+       the layout lacks
+   * - Bench and goals of the sign-off command
+     - The lanes that the bench sees in the tile flow packets, against ``bench_lanes`` of the
+       limits (at least 4 for ``ofe4``)
+     - Fewer lanes than the limit. ``ofe4`` built with three lanes
+       (``tests/cases/faults/three_lanes.patch`` applied to a copy) fails the goals at 3 lanes and
+       30.6 fps
+   * - Scan shift, SLVT share, idle power
+     - None, since each reads the netlist or layout as it stands
+     - --
 
 6.7 Results
 -----------

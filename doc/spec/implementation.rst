@@ -10,11 +10,36 @@ each step are listed in ``tools/README.rst``. The layout scripts in ``flow/``
 use OpenROAD's commands, and ``flow/settings.tcl`` holds their settings by
 stage.
 
+The block is built in two configurations, chosen by ``CONFIG`` on the make
+command line. They share the RTL, the constraints and the flow, and differ only
+in the lane count, which is the ``OFE_LANES`` define of the configuration's
+design description over the RTL's default of 3. Synthesis stops when the
+description gives none. Each configuration has the files and folders listed
+below, so that building one leaves the other's database and views in place.
+
+.. table:: Configurations
+
+   =============================  =============================  =============================
+   Item                           ``ofe`` (default)              ``ofe4``
+   =============================  =============================  =============================
+   Solver lanes, SRAM macros      3, eight                       4, ten
+   Design description             ``design.json``                ``design_ofe4.json``
+   Sign-off configuration         ``signoff/ofe.toml``           ``signoff/ofe4.toml``
+   Specification's limits         ``signoff/ofe.limits.toml``    ``signoff/ofe4.limits.toml``
+   Build folder                   ``build/ofe``                  ``build/ofe4``
+   Committed views                ``views/ofe``                  ``views/ofe4``
+   Rows in ``runs/signoff.csv``   ``ofe``                        ``ofe4``
+   =============================  =============================  =============================
+
+Both sets of views carry the cell name ``ofe``, so a chip takes one set or the
+other. The three-lane netlist is the same, byte for byte, as that of release
+1.3.
+
 3.1 Stages
 ----------
 
 The stages, their scripts and their results are listed below. Results lie in
-``build/flow``.
+the configuration's build folder.
 
 .. table:: Flow stages
 
@@ -226,6 +251,91 @@ interface as listed below.
    Output stream ``m_axis_*``                0.63 to 0.96
    ========================================  =====================
 
+3.4.1 Four-lane block
+~~~~~~~~~~~~~~~~~~~~~
+
+The four-lane block ``ofe4`` is sized by the same rule. Its scan netlist has
+15,559 um2 of cells and its ten macros take 13,343 um2, which gives
+
+    A_core = (1.10 x 15,559 + 13,343) / 0.53 = 57,468 um2
+
+Cut at 1.3:1 and rounded down, the core is 273.29 x 209.52 um (1.30:1), or
+57,261 um2, 0.4% under the formula. With the 2.16 um margin the die is
+277.614 x 213.84 um, or 59,365 um2, within the specification's limit of
+60,600 um2 and the release's goal of 59,400 um2. Utilization measured 51.7%
+after placement and 54.0% on the finished layout of run r27.
+
+The SRAM row holds lane 0, lane 1, the centre column, lane 2 and lane 3, with
+the orientations and channels of the three-lane row. A lane pair takes
+2 x 16.72 + 12 = 45.44 um and the centre column 16.72 + 12 = 28.72 um, so the
+row takes 4 x 45.44 + 28.72 = 210.48 um of the core's width. The 62.81 um
+left over makes four gaps of 15.70 um between the groups, which is less than
+the 18 um that tapped rows need beside a macro. The gaps are therefore
+blocked and their rows cut, as the channels are, and they are left to
+routing. No macro pin faces a gap, because the pins of each lane pair face
+the pair's channel and those of the centre column face the channel to its
+east. The four gaps take 4 x 15.70 x 84 = 5,275 um2, which the outline rule
+counts as core, so the rows that stay open are filled more densely than in
+the three-lane block. The open rows and the cells placed in them (taps
+included, fill left out) on the finished layouts are compared below.
+
+.. table:: Open rows of the finished layouts
+
+   ==========================  ==================  ==================
+   Figure                      ``ofe``, r26        ``ofe4``, r27
+   ==========================  ==================  ==================
+   Core                        45,310 um2          57,261 um2
+   Open rows                   29,344 um2          32,874 um2
+   Cells in the open rows      14,038 um2          17,580 um2
+   Density of the open rows    47.8%               53.5%
+   ==========================  ==================  ==================
+
+The strips are cut by the rule of section 3.4. The cuts that give the centre
+its share would fall under the macros of lanes 1 and 2, so they are held at
+the inner edges of those lanes' pairs, and the centre strip holds the centre
+column and the gaps on either side of it. The strips of the four-lane
+netlist are listed below.
+
+.. table:: Placement strips of the four-lane netlist (run r27)
+
+   ==========  ===================  ============  ==========
+   Strip       Span                 Cell area     Cells
+   ==========  ===================  ============  ==========
+   Lane 0      2.16 to 53.03 um     2,959 um2     17,913
+   Lane 1      53.03 to 108.68 um   2,967 um2     17,953
+   Centre      108.68 to 168.80 um  3,649 um2     --
+   Lane 2      168.80 to 224.53 um  2,968 um2     18,102
+   Lane 3      224.53 to 275.45 um  2,964 um2     17,964
+   ==========  ===================  ============  ==========
+
+The divider lies at the foot of the centre strip, west of the centre column
+(centroid at x = 119.5 um). On the finished layout it is 145.2, 115.1, 131.6
+and 172.8 um from the feet of the memory pairs of lanes 0 to 3. Lane 3 is the
+farthest, about 13 um beyond the 155 to 160 um estimated for the outer lanes,
+and lane 0 is nearer than estimated. Every hop between a lane and the
+divider is still a registered path, so the longer wire costs slack and no
+cycle. The unit placement check gives each lane's worst setup slack at SS on
+these hops, and the tile loader's worst write into the lane, as listed below.
+The routed figures use the router's own extraction.
+
+.. table:: Divider and loader timing by lane (run r27)
+
+   ======  ==============  ==============  ==============  ==============
+   Lane    Divider to      Divider setup,  Divider setup,  Loader write
+           memories        placed          routed          setup, placed
+   ======  ==============  ==============  ==============  ==============
+   0       145.2 um        +140.0 ps       +256.3 ps       +389.6 ps
+   1       115.1 um        +151.6 ps       +226.9 ps       +272.8 ps
+   2       131.6 um        +172.6 ps       +187.9 ps       +492.5 ps
+   3       172.8 um        +168.4 ps       +167.2 ps       +425.6 ps
+   ======  ==============  ==============  ==============  ==============
+
+The 378 signal pins stand on M5 on the south edge, in the order and on the
+shares of the die width given above, so their places scale with the die. The
+integration notes give them. The 20,386 scan flops form 15 ``clk`` chains of
+1,348 or 1,349 flops, against 1,087 or 1,088 in the three-lane block, and the
+``reg_clk`` chain of 162 flops.
+
 3.5 Power grid
 --------------
 
@@ -304,12 +414,18 @@ to GDS with the kit's cells.
 3.8 Checks
 ----------
 
-Continuous integration (``make ci``) runs the sign-off checks of the design
-and bench, the flow through placement, the equivalence proof of the placed
-netlist against the RTL, the early sign-off of the placed DEF (constraints and
-taps), and the floorplan check. The floorplan check holds the placed design
-and the flow's settings to the targets below, and must fail on a copy of the
-DEF whose right-hand macro of the first lane is mirrored.
+Continuous integration runs ``make ci`` for each configuration in turn,
+``ofe`` and then ``ofe4``. It runs the sign-off checks of the design and
+bench, the flow through placement, the equivalence proof of the placed netlist
+against the RTL, the lane-count check, the early sign-off of the placed DEF
+(constraints and taps), and the floorplan check. The lane-count check
+(``make check-lane-count``) synthesizes the same files with one lane fewer,
+and that netlist must fail the configuration's proof with the last lane's
+tile memory left unpaired. The floorplan check holds the placed design and the
+flow's settings to the targets below, for the lane count of the
+configuration. It must fail on a copy of the DEF whose right-hand macro of the
+first lane is mirrored, and on a copy without the last lane's two macros,
+which holds one lane fewer than the configuration.
 
 .. table:: Floorplan check
 
@@ -320,8 +436,10 @@ DEF whose right-hand macro of the first lane is mirrored.
                           chains, signals on M1 to M7
    Utilization            Cells, taps and macros over the core, 50% to 56%
    Aspect                 Core 1.27:1 to 1.33:1, wider than tall
-   SRAM row               Every macro fixed along the north edge, staging
-                          memory under the line buffer, lanes in order
+   SRAM row               Exactly the configuration's lanes (eight macros
+                          for ``ofe``, ten for ``ofe4``), every macro fixed
+                          along the north edge, staging memory under the
+                          line buffer, lanes in order
    Orientation            Left lane macros and centre column MY, right lane
                           macros R0
    Channels               12 um between the macros of each lane, each channel
@@ -344,9 +462,13 @@ reports the cell count and area, the centroid, the box that holds the middle
 the centre of the unit's macros or pin stretch. For each lane it also reports
 the worst setup slack at SS through the tile memories' read data, the longest
 net of that path, the worst hold slack at FF on the memories' inputs in both
-modes, and the worst setup slack at SS on its paths to and from the divider.
-It must fail on a copy of the placed DEF whose lane 0 and lane 2 memories
-trade places. Its bounds are listed below. The strips are cut as placement
+modes, the worst setup slack at SS on its paths to and from the divider, and
+the tile loader's worst write into the lane at SS. The lanes are those of the
+layout's ``g_lane[N]`` instances, and the check stops on a lane without
+memories or timing, on a gap in the lane numbers, or on a timing row of a lane
+that the layout lacks. It must fail on a copy of the placed DEF whose lane 0
+and lane 2 memories trade places. Its bounds are listed below, two for each
+lane and seven for the other units (13 for ``ofe``, 15 for ``ofe4``). The strips are cut as placement
 cuts them, from the cell areas and free rows of the layout checked. A lane
 fills about 43% of its strip's free rows, so three quarters of its area inside
 the strip leaves room only for cells on nets that it shares with the centre.
@@ -404,3 +526,23 @@ slack at SS, +12.2 ps of hold slack at FF, 51.3 mW and an IR drop of 1.30%,
 again with no DRC marker beyond a stock block's and a clean LVS, and ended
 SIGNOFF PASS. The stream of ``make final`` holds no SRAM geometry, because the
 kit ships none for these macros.
+
+The first layout of ``ofe4`` (run r27) gave the figures below. Each stage's
+figures are those of the flow's own timer, and the last column gives the
+sign-off command's on the finished layout, where its checks of placement,
+grid, macros, power, electrical rules, slack, routing, IR drop and clocks
+passed. The tree stage added 8,693 hold buffers against 4,880 for release
+1.3, and the ECO stage 707 against 648.
+
+.. table:: Stages of the first four-lane layout (run r27)
+
+   =================  =========  =========  =========  ==========  =========  ==========
+   Figure             Placed     Tree       Global     Detailed    ECO        Sign-off
+                                            route      route
+   =================  =========  =========  =========  ==========  =========  ==========
+   Setup WNS at SS    +15.5 ps   +20.9 ps   +11.5 ps   +11.6 ps    +19.6 ps   +26.8 ps
+   Hold WNS at FF     --         +9.6 ps    +10.1 ps   +6.4 ps     +13.3 ps   +12.4 ps
+   Hold buffers       --         8,693      2,566      --          707        --
+   Router violations  --         --         --         0           --         0
+   Wire length        --         --         --         864,378 um  --         864,864 um
+   =================  =========  =========  =========  ==========  =========  ==========
