@@ -8,8 +8,9 @@ specification was fixed, and a test or run covers it. A second review of the pla
 (S1 to S4). For release 1.1 the floorplan section of the specification was reviewed in the same way,
 from the requirements and that section alone (F1 to F6). For release 1.2 the plan of the area
 changes in the solver lane and the tile loader was reviewed from the requirements, the lane and
-loader sections of the specification and the plan alone (A1 to A7). The bench runs named below are
-those of the top-level testbench (``+test=NAME``), which are described in the verification section
+loader sections of the specification and the plan alone (A1 to A7). For release 2.0 the plan's
+section on the four-lane derivative was reviewed against the released three-lane repository
+(D1 to D5). The bench runs named below are those of the top-level testbench (``+test=NAME``), which are described in the verification section
 of the specification.
 
 1. First review
@@ -260,3 +261,46 @@ below.
      - minor
      - No change needed. The locked limits bound the die at 51,000 um2, and the outline is the release's own goal in the sign-off configuration.
      - Sign-off ``goals`` of run r26.
+
+6. Four-lane derivative review
+==============================
+
+The reviewer worked the plan's four-lane derivative through the three-lane repository as released.
+The RTL's phase, grant, divider slot 3, output arbiter and background detector held at four lanes,
+and every finding lies in the flow, the checks or the configuration. The findings, their fixes and
+their cover are listed below.
+
+.. list-table:: Four-lane derivative review
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - The RTL had ``LANES = 3`` with no define, synthesis took the lane count from a make variable on which the netlist did not depend, and the proof reference, the counting run and the four-state check built the default. A four-lane netlist failed the proof, and a three-lane netlist under the ``ofe4`` name passed the bench, which accepts three or four lanes, and the floorplan check, which wanted at least three.
+     - serious
+     - Each configuration's design description defines ``OFE_LANES`` over the RTL default of 3, and synthesis, the proof reference, the counting run and the four-state check read it. Synthesis stops without it. The limits of ``ofe4`` hold ``bench_lanes`` at 4 or more and the frame rate at 40 fps or more, and the floorplan check wants the exact lane count.
+     - ``make check-lane-count`` in CI: a netlist of one lane fewer fails the proof. ``ofe4`` built with ``tests/cases/faults/three_lanes.patch`` fails the goals at 3 lanes and 30.6 fps, where the bench of ``ofe4`` sees 4 lanes and 40.8 fps. ``make check-floorplan``: ten macros wanted for ``ofe4``, and its placed DEF without lane 3's two macros fails ``sram/count``.
+   * - D2
+     - The unit map listed lanes 0 to 2, so every ``g_lane[3]`` cell belonged to no unit and the placement check, the final check and the layout picture stopped. The counting run's unit list had three lanes.
+     - serious
+     - Unit placement, lane timing and the layout picture take the lanes from the layout's ``g_lane[N]`` instances, and the bounds follow the lane count. The counting run repeats the list's lane rows for the configuration's lanes.
+     - Unit placement check on the placed and the routed layout of run r27: 15 of 15 bounds, with lane 3's strip, centroid, read setup and divider slack. ``make CONFIG=ofe4 unit-area``, which lists lanes 0 to 3 and fails on a list of one lane more.
+   * - D3
+     - The Makefile built into one folder and named ``signoff/ofe.toml``. Building ``ofe4`` overwrote the three-lane database and views, after which ``make signoff`` judged the wrong layout or failed its check of the rebuilt views.
+     - serious
+     - ``CONFIG`` selects the design description, the sign-off configuration, the build folder ``build/CONFIG`` and the views folder ``views/CONFIG``. ``ofe4`` is recorded under its own name in ``runs/signoff.csv``.
+     - CI runs both configurations, ``ofe`` then ``ofe4``. The three-lane netlist is byte for byte that of release 1.3. Run r28 (``make CONFIG=ofe4 signoff SIGNOFF_FLAGS=--record``) must leave the ``ofe`` rows of the record unchanged, and run r29 is the sign-off of ``ofe`` from a clean checkout.
+   * - D4
+     - Ten macros and their channels take about 210 um of a 273 um core. The four gaps of about 15.6 um fall under the 18 um rule and are blocked, about 5,200 um2 that the outline rule counts as core.
+     - minor
+     - The gaps, 15.70 um each, are blocked and left to routing, and no macro pin faces them. The specification derives the outline, the blocked area (5,275 um2) and the density of the open rows (section 3.4.1).
+     - Floorplan check, 17 of 17 on the placed and the finished layout of run r27, at 51.7% and 54.0% utilization. Open rows of 32,874 um2 filled to 53.5%, against 47.8% for release 1.3.
+   * - D5
+     - The three-lane layout measures 146, 99 and 121 um from the divider to its lanes. With four lanes the outer lanes were estimated at 155 to 160 um, not 100.
+     - minor
+     - The specification gives the measured distances. The unit placement check times each lane's divider paths at placement and on the routed layout, and also reports the tile loader's write into each lane.
+     - Unit placement check on run r27: 145.2, 115.1, 131.6 and 172.8 um from lanes 0 to 3, divider setup at SS of +140.0 to +172.6 ps placed and +167.2 to +256.3 ps routed.
