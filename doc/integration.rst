@@ -2,18 +2,21 @@
 Swell-OFE Integration Notes
 =============================
 
-Swell-OFE is delivered as one flat hard block, ``ofe``, with three solver lanes and eight SRAM
-macros. These notes give what chip integration needs to place, connect, time, power and test it.
-The ports, packets and registers are given in the interface document, and the design itself in the
-specification. Each measured figure below stands in a table whose title names the run that made
-it, here run r26, the whole sign-off of release 1.3 from a clean checkout.
+Swell-OFE is delivered as a flat hard block in two configurations, of which a chip takes one. The
+three-lane block ``ofe``, with eight SRAM macros, is the subject of sections 1 to 8, and its views
+are kept in ``views/ofe``. The four-lane block ``ofe4`` of release 2.0, with ten SRAM macros, is
+given in section 9 by its differences from ``ofe``. These notes give what chip integration needs to
+place, connect, time, power and test the block. The ports, packets and registers are given in the
+interface document, and the design itself in the specification. Each measured figure below stands
+in a table whose title names the run that made it. For ``ofe`` this is run r26, the whole sign-off
+of release 1.3 from a clean checkout.
 
 1. Hand-off views
 =================
 
 ``make views`` writes the hand-off views from the routed database that ``make final`` leaves, into
-``build/flow/views``. The abstract and the three timing models of the release are also kept in
-``views/``, and sign-off shows that they equal the rebuilt ones. The views are listed below.
+``build/ofe/views``. The abstract and the three timing models of the release are also kept in
+``views/ofe``, and sign-off shows that they equal the rebuilt ones. The views are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -553,3 +556,232 @@ leave the chains of the other clock exactly as they were shifted. The results ar
 
 The simulation runs without delays, so it shows the protocol and the chains' domains. The timing
 of the capture paths within each domain is left to sign-off in the scan mode.
+
+9. Four-lane block ``ofe4``
+===========================
+
+``ofe4`` has the ports, clocks, resets, modes, port budgets, power-up order, stream rules and scan
+protocol of ``ofe`` (sections 3 to 8), and its hand-off views are made in the same way (section
+1). This section gives what differs. The outline and pins are those of the committed abstract,
+written from the layout of run r27. The sign-off figures are those of run r28, the sign-off of
+``ofe4`` from a clean checkout, which builds that layout from the same committed files.
+
+9.1 Views
+---------
+
+``make CONFIG=ofe4 views`` writes the views of ``ofe4`` into ``build/ofe4/views``, and its
+abstract and three timing models are kept in ``views/ofe4``. The files have the names given in
+section 1 and hold the cell name ``ofe``, as those of the three-lane block do. A chip therefore
+reads the views of one configuration only, and the folder that it takes them from decides which
+block it gets.
+
+9.2 Outline and pins
+--------------------
+
+The outline and the pin shapes of ``ofe4`` are given below.
+
+.. list-table:: Outline and pin shapes of ``ofe4`` (run r27)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Die
+     - 277.614 x 213.840 um (59,365 um2)
+   * - Core
+     - 273.294 x 209.520 um, 2.16 um inside the die edge
+   * - Signal pin
+     - 0.024 x 0.084 um on M5, touching the south edge of the die
+   * - Pin spacing
+     - 0.672 to 0.720 um on the streams, 0.576 to 0.624 um at the centre
+
+The 378 signal pins have the names, layer, groups and order of ``ofe`` (section 2) and stand on the
+same shares of the die width, so their places scale with the die, to about 1.118 times those of
+``ofe``. The abstract of ``ofe4`` is therefore not pin-compatible with that of ``ofe``, and a
+parent laid out for one block must be routed again to take the other. The groups are listed
+below, with the pins' centres measured from the west edge of the die.
+
+.. list-table:: Signal pins of ``ofe4`` (run r27)
+   :header-rows: 1
+   :widths: 22 32 8 8 10 20
+
+   * - Group
+     - Ports
+     - Pins
+     - Layer
+     - Side
+     - Centres (um)
+   * - Input stream
+     - ``s_axis_*``
+     - 132
+     - M5
+     - South
+     - 11.436 to 102.348
+   * - Clocks and resets
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - 4
+     - M5
+     - South
+     - 105.756 to 107.532
+   * - Register port
+     - ``reg_*``
+     - 76
+     - M5
+     - South
+     - 108.108 to 151.932
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - M5
+     - South
+     - 152.508 to 171.804
+   * - Output stream
+     - ``m_axis_*``
+     - 132
+     - M5
+     - South
+     - 175.212 to 266.124
+
+9.3 Clocks
+----------
+
+The clock arrivals at the registers that the sign-off command reports for ``ofe4`` are given below,
+beside those of ``ofe`` in run r26 by the same measure. The functional and scan modes give the same
+figures. Each is the command's single figure for a clock and corner, not the minimum, mean and
+maximum of section 3.
+
+.. list-table:: Clock arrival at the registers (runs r28 and r26)
+   :header-rows: 1
+   :widths: 16 28 18 18 20
+
+   * - Clock
+     - Block
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - ``ofe4``, run r28
+     - 449
+     - 317
+     - 241
+   * - ``clk``
+     - ``ofe``, run r26
+     - 420
+     - 300
+     - 231
+   * - ``reg_clk``
+     - ``ofe4``, run r28
+     - 123
+     - 86
+     - 64
+   * - ``reg_clk``
+     - ``ofe``, run r26
+     - 133
+     - 96
+     - 74
+
+The ``clk`` tree of ``ofe4`` is 29 ps longer at SS than that of ``ofe``, 17 ps at TT and 10 ps at
+FF, and its ``reg_clk`` tree is about 10 ps shorter. The parent's clock tree must be balanced for
+the block that it takes. The figures of the tree and the slack of the block are given below.
+
+.. list-table:: Clock tree and slack of ``ofe4`` (run r28)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Worst clock skew
+     - 33.9 ps
+   * - Worst skew at the port registers
+     - 18.0 ps
+   * - Worst clock slew at the registers
+     - 25.8 ps
+   * - Worst setup slack at SS, functional and scan modes
+     - +26.8 ps and +824.3 ps
+   * - Worst hold slack at FF, both modes
+     - +12.4 ps
+   * - Worst hold slack at TT and at SS
+     - +19.3 ps and +29.2 ps
+
+The hold margin that flat timing in the parent leaves has not been measured for ``ofe4``.
+
+9.4 Power
+---------
+
+``ofe4`` has the supply and ground of ``ofe``, VDD and VSS, on the M9 straps of its mesh, which are
+listed below from its abstract.
+
+.. list-table:: Supply pins of ``ofe4`` (run r27)
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Net
+     - Layer
+     - Straps
+     - Location
+   * - VDD
+     - M9
+     - 13
+     - 1.6 um wide, centres at 14.96 + 21.6 k um for k = 0 to 12, from 2.151 to 211.689 um
+   * - VSS
+     - M9
+     - 13
+     - 1.6 um wide, centres at 4.16 + 21.6 k um for k = 0 to 12, from 2.151 to 211.689 um
+
+The power of the bench workload and the static IR drop, with the supply fed along all M9 straps,
+are given below. The IR drop is that of the worse rail.
+
+.. list-table:: Power and IR drop of ``ofe4`` at TT, 0.70 V (run r28)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Total power, bench workload
+     - 60.6 mW
+   * - SRAM macros
+     - 41.8 mW, 69% of the total
+   * - Clock tree
+     - 3.8 mW
+   * - Leakage
+     - 1.4 mW
+   * - Mean supply current
+     - 87 mA
+   * - Worst static IR drop
+     - 8.9 mV (1.27%)
+   * - Left to the parent within 3%
+     - 12.1 mV (1.73%)
+
+The ten SRAMs draw 41.8 mW in this workload, against the specification's 29 mW (3 mW for each of
+the nine 256 x 128 macros and 2 mW for the 256 x 64 macro), so the IR drop errs on the safe side.
+
+9.5 Scan
+--------
+
+``ofe4`` has the 16 chains of ``ofe`` and the protocol of section 8, with longer ``clk`` chains.
+They are listed below as the stitching of run r27 left them. A full load takes 1,349 shift cycles.
+
+.. list-table:: Scan chains of ``ofe4`` (run r27)
+   :header-rows: 1
+   :widths: 22 30 12 14 22
+
+   * - Chains
+     - Pins
+     - Clock
+     - Flops each
+     - Output
+   * - 0 to 2, 4 to 6, 8 to 10, 12 and 13
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk``
+     - 1,348
+     - As shifted in
+   * - 3, 7, 11 and 14
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk``
+     - 1,349
+     - Inverted
+   * - 15
+     - ``scan_in[15]`` to ``scan_out[15]``
+     - ``reg_clk``
+     - 162
+     - As shifted in
