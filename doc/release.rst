@@ -2,7 +2,142 @@
 Swell-OFE Release Notes
 =========================
 
-1. Release 1.3
+1. Release 2.0
+==============
+
+Release 2.0 adds the four-lane block ``ofe4`` as a second configuration of the same RTL, beside the
+three-lane block ``ofe`` of release 1.3. ``ofe4`` has four solver lanes and ten SRAM macros, and it
+reaches 40.8 frames a second on the bench workload against 30.6 for ``ofe``, with the cycles per
+iteration, tile and load of the three-lane block. ``make CONFIG=ofe4`` builds it in a folder of its
+own, and ``make`` alone still builds ``ofe``, whose netlist is the same, byte for byte, as that of
+release 1.3. The first four-lane layout (run r27) passed the sign-off command's checks of placement,
+grid, macros, power, electrical rules, slack, routing, IR drop and clocks. Runs r28 and r29 take
+``ofe4`` and ``ofe`` through the whole sign-off from a clean checkout.
+
+1.1 Changes
+-----------
+
+The changes against release 1.3 are listed below. The findings named are those of the four-lane
+derivative review in ``doc/design_review.rst``.
+
+.. list-table:: Changes in release 2.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and run
+   * - Configurations ``ofe`` (the default) and ``ofe4``, chosen by ``CONFIG``, each with its design
+       description, sign-off configuration, build folder ``build/CONFIG``, views folder
+       ``views/CONFIG`` and rows in ``runs/signoff.csv``
+     - Both blocks can be built and signed off side by side, and neither overwrites the other's
+       database, views or record (finding D3).
+   * - Lane count from the ``OFE_LANES`` define of the design description, over the RTL's default of
+       3, read by synthesis, the proof reference, the counting run and the four-state check
+     - The bench overrides no parameter, and one setting now reaches the whole flow (D1).
+   * - Layout of ``ofe4``: ten macros in one row, four gaps of 15.70 um blocked for routing, four
+       lane strips, and a die of 277.614 x 213.84 um by the outline rule of release 1.3
+     - Section 3.4.1 of the specification (run r27, D4).
+   * - ``make check-lane-count`` in CI, and the floorplan check held to the exact lane count, with a
+       fault that removes the last lane's two macros
+     - A netlist or layout of one lane fewer fails as ``ofe4`` (D1).
+   * - Unit placement, lane timing and the layout picture take their lanes from the layout, and
+       lane timing reports the tile loader's write into each lane
+     - Lane 3 is checked as the others are (D2), and the divider and loader paths are timed for
+       each lane (D5).
+   * - Counting run with the lane rows repeated for the configuration's lanes, and its CSV written
+       by the make target
+     - ``make CONFIG=ofe4 unit-area`` lists lanes 0 to 3 (D2).
+   * - CI over both configurations, ``ofe`` and then ``ofe4``
+     - D3.
+   * - Limits of ``ofe4`` in ``signoff/ofe4.limits.toml`` and the release's goals in
+       ``signoff/ofe4.toml``
+     - Specification, section 1.
+   * - Views of ``ofe`` moved to ``views/ofe``, and those of ``ofe4`` added in ``views/ofe4``
+     - Written from the layouts of runs r25 and r27.
+   * - Four-lane derivative review, findings D1 to D5
+     - ``doc/design_review.rst``.
+
+The three-lane block keeps the abstract, timing models, pins and clock figures of release 1.3, and
+its views now lie in ``views/ofe``. ``ofe4`` is a new block with the ports of ``ofe`` and a larger abstract.
+Its pins keep their order on the same shares of a wider die, so it is not pin-compatible with
+``ofe`` (integration notes, section 9).
+
+1.2 Results
+-----------
+
+The figures of ``ofe4`` are those of its first layout (run r27), from the flow and from the checks
+of the sign-off command that ran on it. They are given below against release 1.3.
+
+.. list-table:: Release 1.3 (run r26) and ``ofe4`` (run r27)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3, ``ofe``
+     - Release 2.0, ``ofe4``
+   * - Solver lanes, SRAM macros
+     - 3, 8
+     - 4, 10
+   * - Logic cells of the flat synthesis, macros included
+     - 75,536
+     - 94,431
+   * - Die
+     - 248.24 x 190.08 um (47,185 um2)
+     - 277.61 x 213.84 um (59,365 um2)
+   * - Placed cells, cell area, utilization
+     - 93,261, 13,905 um2, 54.2%
+     - 117,349, 17,479 um2, 54.0%
+   * - Density of the open rows
+     - 47.8%
+     - 53.5%
+   * - Hold buffers of the tree and ECO stages
+     - 4,880 and 648
+     - 8,693 and 707
+   * - Setup slack at SS, func and scan modes
+     - +34.8 and +908.9 ps
+     - +26.8 and +824.3 ps
+   * - Hold slack at FF, both modes
+     - +12.2 ps
+     - +12.4 ps
+   * - Clock latency of ``clk`` at SS, skew, skew at the port registers
+     - 420 ps, 29.8 ps, 16.1 ps
+     - 449 ps, 33.9 ps, 18.0 ps
+   * - Routed wire length
+     - 699,072 um
+     - 864,864 um
+   * - Power at TT, bench workload (estimate), SRAM share
+     - 51.3 mW, 67%
+     - 60.6 mW, 69%
+   * - Static IR drop
+     - 1.30%
+     - 1.27%
+   * - Frame rate on the bench workload
+     - 30.6 fps
+     - 40.8 fps
+
+The cycles are those of release 1.3, 996 cycles an iteration, 8,870 tile cycles and 1,748 load
+cycles. The fourth lane adds 25% to the logic cells and 26% to the die. Power grows by 9.3 mW, of
+which 7.3 mW is drawn by the SRAMs. The setup margin at SS falls by 8 ps, and the tree stage needs
+nearly twice the hold buffers of release 1.3.
+
+1.3 Open items and known limits
+-------------------------------
+
+No item stands in ``signoff/pending``. The open items of release 1.3 that still hold are the
+following. Six mutants survive the locked testbench of the three-lane block, and the
+specification's verification section gives the reason for each. SRAM timing, power and IR drop
+rest on typical-only views and are estimates. The command's DRC runs on a sample of windows. The
+ECO stage's timer uses the router's own extraction, which differs from sign-off's net by net, and
+the split hold margin stands for that difference.
+
+In ``ofe4`` the four gaps of the SRAM row are blocked, so 5,275 um2 that the outline rule counts
+as core holds no cell, and the open rows are filled to 53.5%. The divider lies 172.8 um from the
+memories of lane 3, about 13 um beyond the estimate of 155 to 160 um, and that lane's divider paths
+keep +167.2 ps of setup slack on the routed layout of run r27. The abstract of ``ofe4`` is not
+pin-compatible with that of ``ofe``. The known limits of release 1.0 in section 5.4 still apply,
+but for the size, which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
+
+2. Release 1.3
 ==============
 
 Release 1.3 takes area out of the pyramid builder and out of the flow's hold repair, and meets the
@@ -17,7 +152,7 @@ applicable. The release run of the sign-off command (``--release``) on commit f7
 recorded figures, ended SIGNOFF PASS with 30 checks passing and ``record`` among them (run r26r).
 The block is signed off, and the release is tagged v1.3 on that commit.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.2 are listed below.
@@ -51,7 +186,7 @@ pins moved west along the south edge by up to 0.48 um while keeping their layer,
 the parent must take the new LEF and the pin places of the integration notes. The mean clock insertion delay of ``clk`` at SS
 fell from 449 to 420 ps. The block's ports are unchanged.
 
-1.2 Results
+2.2 Results
 -----------
 
 The figures are given below against release 1.2. Run r26's record gives the rest.
@@ -106,7 +241,7 @@ The figures are given below against release 1.2. Run r26's record gives the rest
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
 30.6 frames a second.
 
-1.3 Open items and known limits
+2.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. Six mutants survive, all of them survivors of release 1.2,
@@ -117,10 +252,10 @@ port registers on gated branches of the tree. The ECO's timer still uses the rou
 extraction, which differs from sign-off's net by net, and the split margin stands for that
 difference. The pyramid lies 90 um from its line buffer and the input stream's logic 103 um from its
 pins. SRAM timing, power and IR drop rest on typical-only views, and the command's DRC runs on a
-sample of windows. The known limits of release 1.0 in section 4.4 still apply, but for the size,
+sample of windows. The known limits of release 1.0 in section 5.4 still apply, but for the size,
 which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 recovers area in the solver lanes and the tile loader and shrinks the outline to match.
@@ -136,7 +271,7 @@ ended SIGNOFF OPEN, with 28 checks passing and the two size goals open. The rele
 sign-off command (``--release``) on commit 089c2de, which adds the recorded figures, ended SIGNOFF
 FAIL on the two size goals alone, with 29 checks passing and ``record`` among them (run r23r).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -177,7 +312,7 @@ LEF and the pin places of the integration notes. The clock insertion delay of ``
 the second level of gating, and the integration notes give the new figures. The lane and loader
 each have one new internal input, and the block's ports are unchanged.
 
-2.2 Results
+3.2 Results
 -----------
 
 The figures are given below against release 1.1. Run r22's record gives the rest.
@@ -229,7 +364,7 @@ The figures are given below against release 1.1. Run r22's record gives the rest
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
 30.6 frames a second.
 
-2.3 Open items and known limits
+3.3 Open items and known limits
 -------------------------------
 
 Two items stand in ``signoff/pending``, both goals of this release. The block has 76,340 logic
@@ -243,10 +378,10 @@ the specification's verification section gives the reason for each. The testbenc
 this release, so none was answered by a new test. The setup margin fell from +44.5 to +33.2 ps,
 and the clock tree is about 90 ps longer with twice the skew, because each lane and the loader now
 have two levels of gating. The pyramid lies 93 um from its line buffer and the input stream's logic
-100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 4.4 still apply,
+100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 5.4 still apply,
 but for the size, which this release lowers, and the placement that release 1.1 mended.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 keeps the RTL, the outline, the pins and the abstract of release 1.0 and changes the
@@ -258,7 +393,7 @@ ended SIGNOFF OPEN with the same two open items as release 1.0. The release run 
 command (``--release``) on commit 1fbd156, which adds the recorded figures, ended SIGNOFF FAIL on
 the mutant bar alone, with 29 checks passing (run r19r).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.0 are listed below.
@@ -287,7 +422,7 @@ No pin moved, so the abstract and the interface are those of release 1.0. The pa
 the new timing models and the shorter clock insertion delays of the integration notes: the mean
 arrival of ``clk`` at SS fell by about 40 ps.
 
-3.2 Results
+4.2 Results
 -----------
 
 The figures that moved are listed below against release 1.0. Run r19's record gives the rest.
@@ -327,7 +462,7 @@ The figures that moved are listed below against release 1.0. Run r19's record gi
      - 6.13 ps optimistic
      - 9.53 ps optimistic
 
-3.3 Open items and known limits
+4.3 Open items and known limits
 -------------------------------
 
 The two items of ``signoff/pending`` stand as in release 1.0. The mutant bar is at 25 of 30 caught
@@ -335,21 +470,21 @@ where 26 are needed. Run r16 worked survivor 18 from the lane's arithmetic and f
 lambda of 64 that every case uses a single saturated spot cannot reach the beta it needs, but found
 no tile for it. The timing models give the setup of ``s_axis_tvalid`` with rising data up to
 9.53 ps smaller than the block, so a parent that times the block from its model should add 10 ps
-to that figure. The known limits of release 1.0 in section 4.4 still apply, but for the placement
+to that figure. The known limits of release 1.0 in section 5.4 still apply, but for the placement
 of lane 2 and the tile loader, which this release mends. The pyramid lies 99 um from its line
 buffer and the input stream's logic 105 um from its pins, both in the centre strip, which the
 trials of runs r14 and r15 could not better without losing timing.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the three-lane optical flow engine ``ofe`` as one flat ASAP7 block, routed and
 taken through the sign-off command from a clean checkout of commit 65418a8 (run r09). The block
-is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 4.3, and the
+is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 5.3, and the
 release run of the sign-off command (``--release``) ended SIGNOFF FAIL on the mutant bar alone, with
 29 checks passing.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release holds the design, its implementation and the hand-off views listed below.
@@ -382,7 +517,7 @@ The release holds the design, its implementation and the hand-off views listed b
    * - Run table and run records
      - ``runs/``
 
-4.2 Results
+5.2 Results
 -----------
 
 The README gives the targets of the specification against the figures of run r09. The main
@@ -413,7 +548,7 @@ figures are repeated below.
    * - Mutants caught
      - 25 of 30 over all modules, 17 of 20 in control logic
 
-4.3 Open items
+5.3 Open items
 --------------
 
 Two items stand in ``signoff/pending``.
@@ -431,7 +566,7 @@ the block (at SS), beyond the model check's 2% or 2 ps. The router's model write
 one port path through a full adder's carry to sum arc. Every other figure agrees within 0.8 ps.
 A parent that times the block from its model should add 7 ps to the setup of that port.
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 The following limits apply to the figures of this release.
