@@ -46,71 +46,71 @@ of the loader under ``u_tile_loader`` and those of the pyramid builder under ``u
 
 .. table:: Bank gates
 
-   ======  ================================  =====  ============================  ======================================
-   Unit    Instance                          Gates  Register bank                 Open while
-   ======  ================================  =====  ============================  ======================================
-   Lane    ``u_config_gate``                 1      configuration taken at start  a start while idle
-   Lane    ``u_field_gate``                  1      tag, level and clamp count    ``load_done`` of a load into the lane
-   Lane    ``u_mask_gate``                   1      row mask                      a tile start or a decision
-   Lane    ``u_pair_gate``                   1      current pair, written         slot cycle 2 of a sweep or its turn,
-                                                    addresses                     outside a decision
-   Lane    ``u_still_gate``                  1      still rows                    turn cycle 26
-   Lane    ``u_datapath.u_own_gate``         1      own record                    slot cycle 1 of a sweep, an unload
-                                                                                  read's data
-   Lane    ``u_datapath.u_held_gate``        1      held pairs                    slot cycle 1 of a sweep
-   Lane    ``u_datapath.u_lower_gate``       1      lower record                  slot cycle 2 of a sweep
-   Lane    ``u_datapath.u_upper_gate``       1      upper record and residuals    slot cycle 3 of a sweep
-   Lane    ``u_datapath.g_write_gate[k]``    4      x, r and p of item k in the   a load bus write, or item k's cycle
-                                                    write record, with the        of a sweep
-                                                    coefficients at item 0
-   Lane    ``u_datapath.u_gamma_gate``,      2      gamma sum, delta sum          the sweep's start, or a valid item at
-           ``u_datapath.u_delta_gate``                                            the sum
-   Lane    ``u_turn.u_gamma_gate``           1      gamma                         turn cycle 16
-   Lane    ``u_turn.u_delta_gate``           1      delta, gamma^2 K              turn cycle 20
-   Lane    ``u_turn.u_subtract_gate``        1      difference, eta <= 0 flag     turn cycle 21
-   Lane    ``u_turn.u_eta_gate``             1      eta, beta candidate           turn cycle 22
-   Lane    ``u_turn.u_request_gate``         1      divider request               turn cycles 22 and 26
-   Lane    ``u_turn.u_operand_gate``         1      multiplier operands           turn cycles 16, 18 and 20, the
-                                                                                  inverse's return and two cycles later
-   Lane    ``u_turn.u_inverse_gate``         1      1/gamma                       the inverse's return
-   Lane    ``u_turn.u_constant_gate``        1      K                             four cycles after the inverse's return
-   Lane    ``u_turn.u_decision_gate``        1      scale, scale change, beta     a tile start or a decision
-   Lane    ``u_turn.u_alpha_gate``           1      alpha and its shifts          a tile start, a decision that ends
-                                                                                  the iterations, alpha's return
-   Lane    ``u_unload.u_odd_gate``           1      vector of an odd pair         a kept read of an odd pair
-   Lane    ``u_unload.u_even_gate``          1      vectors of an even pair       a kept read of an even pair
-   Lane    ``u_unload.u_beat_gate``          1      output beat                   the unload's start, a completed beat
-   Loader  ``u_header_gate``                 1      header fields                 a header beat
-   Loader  ``u_carry_gate``                  1      carry                         the second word of a payload beat
-   Loader  ``g_current_row[r].g_byte[b]``    12     one byte of current row r     a write into the byte, or the shift
-                                                                                  of the rows for rows 0 and 1
-   Loader  ``u_coarse_gate``                 1      coarse row 0                  the shift of the coarse rows
-   Loader  ``g_coarse_row[r].g_segment[s]``  6      one 32-bit segment of coarse  a write into the segment, or the
-                                                    row 1 or 2                    shift of the rows for row 1
-   Loader  ``u_flow_gate``                   1      initial flow unit             the u and v cycles of a pair
-   Loader  ``g_slot[s].u_pixel_gate``        2      pixel fields of value slot s  a pair taken into the slot
-   Loader  ``g_slot[s].u_u_gate``            2      u flow and Laplacian, slot s  the slot's u result
-   Loader  ``g_slot[s].u_v_gate``            2      v flow and Laplacian, slot s  the slot's v result
-   Loader  ``u_point_gate``                  1      sample points                 a v result
-   Loader  ``g_position[s]``                 2      window positions of slot s    the slot's positions formed
-   Loader  ``g_sample[e]``                   8      window sample e               a returned window word that holds it
-   Loader  ``u_left_gate``                   1      left record                   a left record leaving the record
-                                                                                  pipeline
-   Loader  ``u_record.u_stage4_gate``        1      record pipeline stage 4       a pixel entering stage 4
-   Loader  ``u_record.u_first_gate``         1      stage 5, u products           the first cycle of stage 5
-   Loader  ``u_record.u_second_gate``        1      stage 5, v products           the second cycle of stage 5
-   Pyramid ``u_input_gate``                  1      input beat and its previous   a level-0 beat taken
-                                                    two pixels
-   Pyramid ``u_live1_gate``                  1      level-1 horizontal sums       a level-1 sum formed
-   Pyramid ``u_live2_gate``                  1      level-2 horizontal sums       a level-2 sum formed
-   Pyramid ``u_low_gate``                    1      level-1 even group and its    a level-1 result of an even group
-                                                    previous two pixels
-   Pyramid ``u_high_gate``                   1      level-1 odd group             a level-1 result of an odd group
-   Pyramid ``u_half_gate``                   1      level-2 even group            a level-2 result of an even group
-   Pyramid ``u_beat_gate``                   1      level-2 output beat           a level-2 result of an odd group
-   Pyramid ``u_output_gate``                 1      output data, first and last   a header, a level-1 beat or a read of
-                                                                                  the level-2 row loaded for output
-   ======  ================================  =====  ============================  ======================================
+   =======  ================================  =====  ============================  ======================================
+   Unit     Instance                          Gates  Register bank                 Open while
+   =======  ================================  =====  ============================  ======================================
+   Lane     ``u_config_gate``                 1      configuration taken at start  a start while idle
+   Lane     ``u_field_gate``                  1      tag, level and clamp count    ``load_done`` of a load into the lane
+   Lane     ``u_mask_gate``                   1      row mask                      a tile start or a decision
+   Lane     ``u_pair_gate``                   1      current pair, written         slot cycle 2 of a sweep or its turn,
+                                                     addresses                     outside a decision
+   Lane     ``u_still_gate``                  1      still rows                    turn cycle 26
+   Lane     ``u_datapath.u_own_gate``         1      own record                    slot cycle 1 of a sweep, an unload
+                                                                                   read's data
+   Lane     ``u_datapath.u_held_gate``        1      held pairs                    slot cycle 1 of a sweep
+   Lane     ``u_datapath.u_lower_gate``       1      lower record                  slot cycle 2 of a sweep
+   Lane     ``u_datapath.u_upper_gate``       1      upper record and residuals    slot cycle 3 of a sweep
+   Lane     ``u_datapath.g_write_gate[k]``    4      x, r and p of item k in the   a load bus write, or item k's cycle
+                                                     write record, with the        of a sweep
+                                                     coefficients at item 0
+   Lane     ``u_datapath.u_gamma_gate``,      2      gamma sum, delta sum          the sweep's start, or a valid item at
+            ``u_datapath.u_delta_gate``                                            the sum
+   Lane     ``u_turn.u_gamma_gate``           1      gamma                         turn cycle 16
+   Lane     ``u_turn.u_delta_gate``           1      delta, gamma^2 K              turn cycle 20
+   Lane     ``u_turn.u_subtract_gate``        1      difference, eta <= 0 flag     turn cycle 21
+   Lane     ``u_turn.u_eta_gate``             1      eta, beta candidate           turn cycle 22
+   Lane     ``u_turn.u_request_gate``         1      divider request               turn cycles 22 and 26
+   Lane     ``u_turn.u_operand_gate``         1      multiplier operands           turn cycles 16, 18 and 20, the
+                                                                                   inverse's return and two cycles later
+   Lane     ``u_turn.u_inverse_gate``         1      1/gamma                       the inverse's return
+   Lane     ``u_turn.u_constant_gate``        1      K                             four cycles after the inverse's return
+   Lane     ``u_turn.u_decision_gate``        1      scale, scale change, beta     a tile start or a decision
+   Lane     ``u_turn.u_alpha_gate``           1      alpha and its shifts          a tile start, a decision that ends
+                                                                                   the iterations, alpha's return
+   Lane     ``u_unload.u_odd_gate``           1      vector of an odd pair         a kept read of an odd pair
+   Lane     ``u_unload.u_even_gate``          1      vectors of an even pair       a kept read of an even pair
+   Lane     ``u_unload.u_beat_gate``          1      output beat                   the unload's start, a completed beat
+   Loader   ``u_header_gate``                 1      header fields                 a header beat
+   Loader   ``u_carry_gate``                  1      carry                         the second word of a payload beat
+   Loader   ``g_current_row[r].g_byte[b]``    12     one byte of current row r     a write into the byte, or the shift
+                                                                                   of the rows for rows 0 and 1
+   Loader   ``u_coarse_gate``                 1      coarse row 0                  the shift of the coarse rows
+   Loader   ``g_coarse_row[r].g_segment[s]``  6      one 32-bit segment of coarse  a write into the segment, or the
+                                                     row 1 or 2                    shift of the rows for row 1
+   Loader   ``u_flow_gate``                   1      initial flow unit             the u and v cycles of a pair
+   Loader   ``g_slot[s].u_pixel_gate``        2      pixel fields of value slot s  a pair taken into the slot
+   Loader   ``g_slot[s].u_u_gate``            2      u flow and Laplacian, slot s  the slot's u result
+   Loader   ``g_slot[s].u_v_gate``            2      v flow and Laplacian, slot s  the slot's v result
+   Loader   ``u_point_gate``                  1      sample points                 a v result
+   Loader   ``g_position[s]``                 2      window positions of slot s    the slot's positions formed
+   Loader   ``g_sample[e]``                   8      window sample e               a returned window word that holds it
+   Loader   ``u_left_gate``                   1      left record                   a left record leaving the record
+                                                                                   pipeline
+   Loader   ``u_record.u_stage4_gate``        1      record pipeline stage 4       a pixel entering stage 4
+   Loader   ``u_record.u_first_gate``         1      stage 5, u products           the first cycle of stage 5
+   Loader   ``u_record.u_second_gate``        1      stage 5, v products           the second cycle of stage 5
+   Pyramid  ``u_input_gate``                  1      input beat and its previous   a level-0 beat taken
+                                                     two pixels
+   Pyramid  ``u_live1_gate``                  1      level-1 horizontal sums       a level-1 sum formed
+   Pyramid  ``u_live2_gate``                  1      level-2 horizontal sums       a level-2 sum formed
+   Pyramid  ``u_low_gate``                    1      level-1 even group and its    a level-1 result of an even group
+                                                     previous two pixels
+   Pyramid  ``u_high_gate``                   1      level-1 odd group             a level-1 result of an odd group
+   Pyramid  ``u_half_gate``                   1      level-2 even group            a level-2 result of an even group
+   Pyramid  ``u_beat_gate``                   1      level-2 output beat           a level-2 result of an odd group
+   Pyramid  ``u_output_gate``                 1      output data, first and last   a header, a level-1 beat or a read of
+                                                                                   the level-2 row loaded for output
+   =======  ================================  =====  ============================  ======================================
 
 A gate is closed in every cycle outside the conditions in the two tables, so a unit with nothing to
 do takes no clock edge. With no tile loaded and no packet arriving, only the sequencer, the input
