@@ -318,6 +318,63 @@ must take them up.
                    stuck (condition at 0)                      the third lane, which no scenario has
    ====  ========  ==========================================  =======================================
 
+The mutant check of ofe4 (run r28) caught 27 of the 30 mutants drawn over all modules, above the
+26 required, and 15 of the 20 drawn in control logic, above the 14 required. The survivors are
+listed below with the reason that no run catches them. Each reason was checked by running the
+mutated netlist in all twelve runs from seeds 1 to 3 and by tracing the signals that it names in
+simulation. Mutants 4, 26, 94, 96, 100 and 103 are the same mutations as mutants 4, 27, 94, 95,
+100 and 103 of run r26, and their mechanism is stated here more exactly. Mutants 14 and 104 are in
+the fourth lane. Mutant 103 was proved equivalent in run r26 and counts as a survivor in run r28.
+The testbench is still locked, so no new test answers them.
+
+.. table:: Surviving mutants of ofe4 (run r28)
+
+   ====  ========  ==========================================  =======================================
+   No.   Draw      Mutant                                      Reason
+   ====  ========  ==========================================  =======================================
+   4     all       A constant bit inverted in the loader's     Lane 1 stays selected from the end of
+                   lane select after ``load_finished``         each load to the next grant, instead
+                                                               of none. A lane uses the select only
+                                                               together with ``load_we`` or
+                                                               ``load_done``, and both are low over
+                                                               that whole window
+   14    all       Bit 6 of the scan bypass register of lane   The register is read only while
+                   3's left tile memory half stuck at 0        ``test_mode`` is high, and the
+                                                               testbench holds ``test_mode`` at 0
+   26    all       Bit 13 of the v Laplacian of the left       In the runs this Laplacian is nonzero
+                   pixel in the loader's value slot 1 stuck    only in the boundary run's tiles at
+                   at 0                                        ITERATIONS = 0. There it changes only
+                                                               the v initial residual of the record,
+                                                               which a tile that returns its x0 never
+                                                               reads
+   94    control   The turn cycle test of lane 2's eta gate    The eta bank loads in every turn cycle
+                   inverted                                    but 22. Its inputs hold from cycle 22
+                                                               to the decision at cycle 27, and it is
+                                                               read only at the decision (beta) and
+                                                               when the inverse arrives in the next
+                                                               sweep (eta), so the values read are
+                                                               unchanged
+   96    control   The same for lane 1's eta gate              As mutant 94
+   100   control   The row 5 term of lane 2's search for the   Matters only when row 5 is the last
+                   next kept row stuck at 0                    kept row and a row below it is kept.
+                                                               No run gives any lane such a mask, and
+                                                               the only mask of lane 2 skips rows 0
+                                                               to 8
+   103   control   Lane 2's ``next_valid`` stuck at 1 in the   Matters only at the end of row 0 with
+                   row 1 term of the same search               ``next_valid`` low and row 1 kept.
+                                                               ``next_valid`` falls only after the
+                                                               last kept row, which with row 1 kept
+                                                               is never row 0
+   104   control   The core reset of ``in_flight[1].valid``    Lane 3 never reads out a result at a
+                   removed in lane 3's unload                  core reset of the runs. The bit holds
+                                                               a 1 only from the all-ones start of
+                                                               the netlist simulation, and it leaves
+                                                               as a stray read of pair 4 when lane 3
+                                                               is next clocked. An even pair loads
+                                                               only registers that the next unload
+                                                               writes again before its first beat
+   ====  ========  ==========================================  =======================================
+
 5.6 What is not checked
 -----------------------
 
