@@ -375,6 +375,12 @@ The testbench is still locked, so no new test answers them.
                                                                writes again before its first beat
    ====  ========  ==========================================  =======================================
 
+The simulations behind this table correct three reasons of the release 1.3 table, whose mutants
+are the same. The Laplacian of mutant 27 does reach bit 13 in the boundary run, as a negative value,
+and is harmless for the reason given for mutant 26 here. The eta bank of mutants 94 and 95 loads in
+every turn cycle but 22, as for mutants 94 and 96 here. Lanes 0 and 1 do get a mask with skipped
+rows between kept ones (0x000c00), and mutant 100 survives for the reason given here.
+
 5.6 What is not checked
 -----------------------
 
