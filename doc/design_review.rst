@@ -293,7 +293,7 @@ their cover are listed below.
      - The Makefile built into one folder and named ``signoff/ofe.toml``. Building ``ofe4`` overwrote the three-lane database and views, after which ``make signoff`` judged the wrong layout or failed its check of the rebuilt views.
      - serious
      - ``CONFIG`` selects the design description, the sign-off configuration, the build folder ``build/CONFIG`` and the views folder ``views/CONFIG``. ``ofe4`` is recorded under its own name in ``runs/signoff.csv``.
-     - CI runs both configurations, ``ofe`` then ``ofe4``. The three-lane netlist is byte for byte that of release 1.3. Run r28 (``make CONFIG=ofe4 signoff SIGNOFF_FLAGS=--record``) must leave the ``ofe`` rows of the record unchanged, and run r29 is the sign-off of ``ofe`` from a clean checkout.
+     - CI runs both configurations, ``ofe`` then ``ofe4``. The three-lane netlist is byte for byte that of release 1.3. Run r28 (``make CONFIG=ofe4 signoff SIGNOFF_FLAGS=--record``) added 26 ``ofe4`` rows to the record and left the ``ofe`` rows unchanged. Run r29, the sign-off of ``ofe`` from a clean checkout after the change, ended SIGNOFF PASS with the netlist, layout, views and figures of release 1.3.
    * - D4
      - Ten macros and their channels take about 210 um of a 273 um core. The four gaps of about 15.6 um fall under the 18 um rule and are blocked, about 5,200 um2 that the outline rule counts as core.
      - minor

@@ -11,8 +11,11 @@ reaches 40.8 frames a second on the bench workload against 30.6 for ``ofe``, wit
 iteration, tile and load of the three-lane block. ``make CONFIG=ofe4`` builds it in a folder of its
 own, and ``make`` alone still builds ``ofe``, whose netlist is the same, byte for byte, as that of
 release 1.3. The first four-lane layout (run r27) passed the sign-off command's checks of placement,
-grid, macros, power, electrical rules, slack, routing, IR drop and clocks. Runs r28 and r29 take
-``ofe4`` and ``ofe`` through the whole sign-off from a clean checkout.
+grid, macros, power, electrical rules, slack, routing, IR drop and clocks. The whole sign-off from a
+clean checkout then ended SIGNOFF PASS for both blocks, with 29 checks passing and five not
+applicable, and every project check passed: run r28 for ``ofe4`` on commit e437547, and run r29 for
+``ofe`` on commit 7f313d0. Run r29 rebuilt release 1.3's netlist, layout and views byte for byte,
+and its recorded figures equal those of run r26.
 
 1.1 Changes
 -----------
@@ -65,10 +68,11 @@ Its pins keep their order on the same shares of a wider die, so it is not pin-co
 1.2 Results
 -----------
 
-The figures of ``ofe4`` are those of its first layout (run r27), from the flow and from the checks
-of the sign-off command that ran on it. They are given below against release 1.3.
+The figures of ``ofe4`` are those of its sign-off (run r28), whose layout equals that of run r27
+byte for byte, and the flow's hold buffer counts of run r27. They are given below against release
+1.3.
 
-.. list-table:: Release 1.3 (run r26) and ``ofe4`` (run r27)
+.. list-table:: Release 1.3 (run r26) and ``ofe4`` (run r28)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -78,9 +82,9 @@ of the sign-off command that ran on it. They are given below against release 1.3
    * - Solver lanes, SRAM macros
      - 3, 8
      - 4, 10
-   * - Logic cells of the flat synthesis, macros included
-     - 75,536
-     - 94,431
+   * - Logic cells by the sign-off command (flat synthesis, macros included)
+     - 75,528 (75,536)
+     - 94,421 (94,431)
    * - Die
      - 248.24 x 190.08 um (47,185 um2)
      - 277.61 x 213.84 um (59,365 um2)
@@ -114,6 +118,15 @@ of the sign-off command that ran on it. They are given below against release 1.3
    * - Frame rate on the bench workload
      - 30.6 fps
      - 40.8 fps
+   * - Idle share, SLVT share
+     - 4.4%, 6.32%
+     - 4.2%, 6.54%
+   * - Mutants caught, all and control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 15 of 20
+   * - Timing models against the block, worst at SS, TT, FF
+     - 0.78, 0.65, 0.53 ps
+     - 1.63, 0.83, 0.72 ps
 
 The cycles are those of release 1.3, 996 cycles an iteration, 8,870 tile cycles and 1,748 load
 cycles. The fourth lane adds 25% to the logic cells and 26% to the die. Power grows by 9.3 mW, of
@@ -123,9 +136,12 @@ nearly twice the hold buffers of release 1.3.
 1.3 Open items and known limits
 -------------------------------
 
-No item stands in ``signoff/pending``. The open items of release 1.3 that still hold are the
-following. Six mutants survive the locked testbench of the three-lane block, and the
-specification's verification section gives the reason for each. SRAM timing, power and IR drop
+No item stands in ``signoff/pending``. The mutant check of ``ofe4`` (run r28) caught 27 of 30 over
+all modules and 15 of 20 in control logic, both above their bars, and left eight survivors. Six of
+them are release 1.3's survivors or mutant 103 under other numbers, and two (14 and 104) lie in
+lane 3. Six mutants still survive in ``ofe`` (run r29). The testbench stays locked, so no new test
+answers them, and the specification's verification section gives the reason for each. The other
+open items of release 1.3 still hold. SRAM timing, power and IR drop
 rest on typical-only views and are estimates. The command's DRC runs on a sample of windows. The
 ECO stage's timer uses the router's own extraction, which differs from sign-off's net by net, and
 the split hold margin stands for that difference.
