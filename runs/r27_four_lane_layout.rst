@@ -137,7 +137,12 @@ pin that each chain ends on:
    ==============================  ==========  ==========
 
 Scan inputs grew by 44% for 24% more flops, and the SRAM inputs took about 250 buffers a lane
-against 40 to 52 at three lanes. The cause of the SRAM growth was not traced in this run.
+against 40 to 52 at three lanes. On the signed-off layout at FF (views of run r28, read in OpenSTA),
+the clock reaches each lane's left macro at 234.7 to 237.3 ps and the lane's registers at a median
+of 247.5 to 249.4 ps, so the macros are clocked 12 to 14 ps ahead of their registers. At three
+lanes (run r29) the macros are clocked at 239.7 to 247.6 ps against medians of 236.4 to 238.6 ps.
+The finished tree therefore does not explain the SRAM growth, which arose in the repair of the tree
+and global-route stages and was not traced further.
 
 Each lane's timing at placement, from ``scripts/lane_timing.tcl``, is listed below.
 
