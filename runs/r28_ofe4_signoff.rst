@@ -1,5 +1,5 @@
-Run r28: sign-off of ofe4 from a clean checkout
-================================================
+Runs r28 and r28r: sign-off of ofe4
+====================================
 
 Run r28 is ``make CONFIG=ofe4 signoff SIGNOFF_FLAGS="--record -j 10"`` from a clean checkout of
 commit e437547, which holds the four-lane design description, the scripts that take their lanes
@@ -83,7 +83,19 @@ The mutant draw over the four-lane RTL caught 27 of 30 over all modules and 15 o
 logic, both above their bars, and left eight survivors (4, 14, 26, 94, 96, 100, 103 and 104). The
 specification's verification section gives the reason for each.
 
-3. Not checked
+3. Release run
+--------------
+
+Run r28r is ``signoff run signoff/ofe4.toml --release -j 10`` on commit 6b763a6, in the checkout and
+build of run r28. Between the two commits only documents, run records and ``runs/signoff.csv``
+changed. It took 31 minutes and ended as follows::
+
+   PASS  goals        15 of 15 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS ofe4: 30 passed; not applicable: frozen, antenna, levels, faults
+
+4. Not checked
 --------------
 
 The SRAM figures rest on typical-only views, and the DRC deck ran on 124 of the die's 616

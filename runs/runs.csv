@@ -37,3 +37,4 @@ r27b,4,placement to final and views (router's timing),117349,94431,19.6,0,13.3,0
 r27d,4,signoff subset (layout checks and timing),117349,94431,26.8,0,12.4,0,0,17479,53.4,r27_four_lane_layout.rst
 r28,4,signoff (clean checkout),117349,94421,26.8,0,12.4,0,0,17479,54.0,r28_ofe4_signoff.rst
 r29,3,signoff (clean checkout, configuration ofe),93261,75528,34.8,0,12.2,0,0,13905,54.2,r29_ofe_signoff.rst
+r28r,4,signoff --release (build of r28),117349,94421,26.8,0,12.4,0,0,17479,54.0,r28_ofe4_signoff.rst
