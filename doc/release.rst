@@ -15,7 +15,10 @@ grid, macros, power, electrical rules, slack, routing, IR drop and clocks. The w
 clean checkout then ended SIGNOFF PASS for both blocks, with 29 checks passing and five not
 applicable, and every project check passed: run r28 for ``ofe4`` on commit e437547, and run r29 for
 ``ofe`` on commit 7f313d0. Run r29 rebuilt release 1.3's netlist, layout and views byte for byte,
-and its recorded figures equal those of run r26.
+and its recorded figures equal those of run r26. The release runs of the sign-off command
+(``--release``) on commit 6b763a6, which adds the recorded figures of both blocks, ended SIGNOFF
+PASS with 30 checks passing and ``record`` among them: run r28r for ``ofe4`` and run r29r for
+``ofe``. Both blocks are signed off, and the release is tagged v2.0 on that commit.
 
 1.1 Changes
 -----------

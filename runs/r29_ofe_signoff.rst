@@ -1,5 +1,5 @@
-Run r29: sign-off of ofe from a clean checkout after the configuration change
-==============================================================================
+Runs r29 and r29r: sign-off of ofe after the configuration change
+==================================================================
 
 Run r29 is ``make CONFIG=ofe signoff SIGNOFF_FLAGS="--record -j 10"`` from a clean checkout of
 commit 7f313d0, which holds the configuration change of release 2.0 and the ``ofe4`` rows of run
@@ -36,3 +36,15 @@ mutant draw and its survivors (4, 19, 27, 94, 95 and 100) are those of run r26. 
 those of the README's three-lane table: setup +34.8 ps, hold +12.2 ps at FF, 75,528 logic cells,
 47,185 um2 of die and 51.3 mW. The layout picture is that of run r26 (``runs/layout.png``). As in
 run r26, the SRAM figures rest on typical-only views and the DRC deck ran on a sample of windows.
+
+Release run
+-----------
+
+Run r29r is ``signoff run signoff/ofe.toml --release -j 10`` on commit 6b763a6, in the checkout and
+build of run r29. Between the two commits only documents, run records and ``runs/signoff.csv``
+changed, and the ``ofe`` rows of that file did not. It took 21 minutes and ended as follows::
+
+   PASS  goals        14 of 14 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       28 of 28 items passed
+   SIGNOFF PASS ofe: 30 passed; not applicable: frozen, antenna, levels, faults
