@@ -63,6 +63,65 @@ derivative review in ``doc/design_review.rst``.
    * - Four-lane derivative review, findings D1 to D5
      - ``doc/design_review.rst``.
 
+The scripts under ``flow/``, ``scripts/`` and ``checks/`` and the make include were searched for
+fixed lane counts, macro counts, lane regions, scan chain lengths, clock gate lists and power
+windows. The table below lists what each holds and what release 2.0 changed; the files not named
+hold no such figure.
+
+.. list-table:: Lane-count review of the scripts in release 2.0
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - What it holds
+     - Change
+   * - ``Makefile``, ``tools/flow.mk``, ``tools/synth.tcl``
+     - One build folder and one sign-off configuration; lane count from a make variable
+     - ``CONFIG``, ``build/CONFIG``, ``views/CONFIG``; the lane define from the design description
+   * - ``scripts/design_info.py``
+     - New
+     - Files, defines and lane count of a design description; fails without ``OFE_LANES``
+   * - ``scripts/check_floorplan.tcl``
+     - ``sram/count`` wanted at least three lanes
+     - Exact lane and macro count from ``CHECK_LANES`` (eight macros for ``ofe``, ten for ``ofe4``)
+   * - ``scripts/unit_map.py``, ``scripts/unit_placement.py``
+     - Lanes 0 to 2 by name
+     - Lanes from the layout's ``g_lane[N]`` instances; one bound set a lane
+   * - ``scripts/lane_timing.tcl``
+     - Lanes counted up to the first without read pins
+     - Lanes from the layout's instances, a lane without read pins fails, and the tile loader's
+       write into each lane is added
+   * - ``scripts/layout_picture.py``
+     - Units and colours from the three-lane unit map
+     - Lanes from the layout, four lane colours, and a stop beyond them
+   * - ``scripts/unit_area.py``, ``scripts/unit_area.units``
+     - Lane rows written out for lanes 0 to 2
+     - One row set with ``*`` repeated for the configuration's lanes
+   * - ``tools/checks/fourstate.sh``
+     - The RTL built from ``design.json`` without defines
+     - The configuration's design description and its defines
+   * - ``tools/checks/scan_shift.sh``
+     - Default placement log in the one build folder
+     - The make targets give the configuration's log
+   * - ``flow/floorplan.tcl``
+     - Lanes counted from the tile memories' instance names
+     - None
+   * - ``flow/settings.tcl``, ``flow/regions.tcl``
+     - Fences for ``g_lane[0]`` to ``g_lane[3]``
+     - None: four lanes were already listed. A fifth lane would need a row here (open item)
+   * - ``flow/eco.tcl``
+     - SRAM clock pins checked against the macros found
+     - None
+   * - ``flow/scan_stitch.tcl``, ``checks/ofe_scan_tb.sv``, ``checks/scan_chains.py``
+     - 15 core chains and one register chain, chain lengths from the traced netlist
+     - None: the chain count does not follow the lanes, and the lengths are read, not fixed
+   * - ``checks/ofe_power_tb.sv``, ``checks/power.tcl``, ``checks/idle_ratio.py``
+     - Idle and workload windows by cycles from reset
+     - None: the windows do not depend on the lane count (idle 4.2% for ``ofe4``, run r28)
+   * - Clock gates
+     - No list: the flow finds every ``ICG`` cell by name
+     - None
+
 The three-lane block keeps the abstract, timing models, pins and clock figures of release 1.3, and
 its views now lie in ``views/ofe``. ``ofe4`` is a new block with the ports of ``ofe`` and a larger abstract.
 Its pins keep their order on the same shares of a wider die, so it is not pin-compatible with
