@@ -245,6 +245,12 @@ check-floorplan: $(BUILD)/lane_timing_place.txt
 $(BUILD)/lane_timing_place.txt: $(BUILD)/3_place.def scripts/lane_timing.tcl $(STAGE_INPUTS)
 	$(call layout,scripts/lane_timing.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$@,$(BUILD)/lane_timing_place.log)
 
+# Clock and hold at the SRAM inputs after the tree, ahead of its repair (run r30)
+sram-trace: $(BUILD)/sram_clock_trace.txt
+
+$(BUILD)/sram_clock_trace.txt: $(BUILD)/3_place.def scripts/sram_clock_trace.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/sram_clock_trace.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$@,$(BUILD)/sram_clock_trace.log)
+
 $(BUILD)/lane_timing_final.txt: $(BUILD)/6_final.def scripts/lane_timing.tcl $(STAGE_INPUTS)
 	$(call layout,scripts/lane_timing.tcl,FLOW_INPUT=$(BUILD)/6_final.odb UNIT_STAGE=routed,$@,$(BUILD)/lane_timing_final.log)
 
@@ -375,7 +381,7 @@ check-kit-guard: $(BUILD)/1_synth.v flow/setup.tcl $(KIT_DIR)/.ready
 	    > $(KIT_GUARD_DIR)/withdrawn.log 2>&1
 	grep 'netlist names fakeram7_256x256, which the platform does not hold' $(KIT_GUARD_DIR)/withdrawn.log
 
-.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault
+.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault sram-trace
 
 # ------------------------------------------------------------
 # Checks of the routed design

@@ -211,7 +211,11 @@ the split hold margin stands for that difference.
 In ``ofe4`` the four gaps of the SRAM row are blocked, so 5,275 um2 that the outline rule counts
 as core holds no cell, and the open rows are filled to 53.5%. The divider lies 172.8 um from the
 memories of lane 3, about 13 um beyond the estimate of 155 to 160 um, and that lane's divider paths
-keep +167.2 ps of setup slack on the routed layout of run r27. The abstract of ``ofe4`` is not
+keep +167.2 ps of setup slack on the routed layout of run r27. The hold repair of the tree stage gives the SRAM inputs of
+``ofe4`` 1,170 buffers, against 260 for ``ofe``. Run r30 traced this to the macro clock pins'
+leaf buffers, which the blocked gaps push 86 um from the pins, where placement estimates price the
+wire at 70 ps. A leaf buffer beside each pin should save most of those buffers, but it needs a new
+layout and sign-off of ``ofe4``. The abstract of ``ofe4`` is not
 pin-compatible with that of ``ofe``. The known limits of release 1.0 in section 5.4 still apply,
 but for the size, which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
 

@@ -142,7 +142,8 @@ the clock reaches each lane's left macro at 234.7 to 237.3 ps and the lane's reg
 of 247.5 to 249.4 ps, so the macros are clocked 12 to 14 ps ahead of their registers. At three
 lanes (run r29) the macros are clocked at 239.7 to 247.6 ps against medians of 236.4 to 238.6 ps.
 The finished tree therefore does not explain the SRAM growth, which arose in the repair of the tree
-and global-route stages and was not traced further.
+and global-route stages. Run r30 traced it to the leaf buffers of the macro clock pins, which the blocked
+gaps push 86 um away from the pins at the tree stage.
 
 Each lane's timing at placement, from ``scripts/lane_timing.tcl``, is listed below.
 

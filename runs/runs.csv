@@ -39,3 +39,4 @@ r28,4,signoff (clean checkout),117349,94421,26.8,0,12.4,0,0,17479,54.0,r28_ofe4_
 r29,3,signoff (clean checkout, configuration ofe),93261,75528,34.8,0,12.2,0,0,13905,54.2,r29_ofe_signoff.rst
 r28r,4,signoff --release (build of r28),117349,94421,26.8,0,12.4,0,0,17479,54.0,r28_ofe4_signoff.rst
 r29r,3,signoff --release (build of r29),93261,75528,34.8,0,12.2,0,0,13905,54.2,r29_ofe_signoff.rst
+r30,4,trace of SRAM input hold after the tree (placed database of r28),,,,,,,,,,r30_sram_hold_trace.rst
