@@ -251,6 +251,27 @@ sram-trace: $(BUILD)/sram_clock_trace.txt
 $(BUILD)/sram_clock_trace.txt: $(BUILD)/3_place.def scripts/sram_clock_trace.tcl $(STAGE_INPUTS)
 	$(call layout,scripts/sram_clock_trace.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$@,$(BUILD)/sram_clock_trace.log)
 
+# Hold buffers in each stage database by the class of the pins that their
+# chains end on, with those that each stage added. The table must also fail
+# on a stage list with a line that it cannot parse.
+HOLD_STAGES := 3_place 4_cts 5_route 5_1_eco 6_final
+HOLD_LISTS   = $(foreach stage,$(HOLD_STAGES),$(BUILD)/hold_buffers_$(stage).txt)
+
+hold-count: $(BUILD)/hold_buffers.txt
+
+$(BUILD)/hold_buffers_%.txt: $(BUILD)/%.def scripts/hold_buffers.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/hold_buffers.tcl,FLOW_INPUT=$(BUILD)/$*.odb,$@,$(BUILD)/hold_buffers_$*.log)
+
+$(BUILD)/hold_buffers.txt: $(HOLD_LISTS) scripts/hold_buffers.py
+	sed -e '0,/^hold[0-9]* *[a-z]* /s//&class /' $(BUILD)/hold_buffers_5_1_eco.txt > $(BUILD)/hold_buffers_fault.txt
+	! python3 scripts/hold_buffers.py $(CONFIG) $(wordlist 1,3,$(HOLD_LISTS)) $(BUILD)/hold_buffers_fault.txt $(BUILD)/hold_buffers_6_final.txt \
+	    > $(BUILD)/hold_buffers_fault.log 2>&1
+	grep -q "cannot parse line [0-9]* of $(BUILD)/hold_buffers_fault.txt: 'hold[0-9]* *[a-z]* class " $(BUILD)/hold_buffers_fault.log
+	@echo "hold_buffers: a stage list with a line that it cannot parse fails as it should"
+	python3 scripts/hold_buffers.py $(CONFIG) $(HOLD_LISTS) > $@.new
+	mv $@.new $@
+	cat $@
+
 $(BUILD)/lane_timing_final.txt: $(BUILD)/6_final.def scripts/lane_timing.tcl $(STAGE_INPUTS)
 	$(call layout,scripts/lane_timing.tcl,FLOW_INPUT=$(BUILD)/6_final.odb UNIT_STAGE=routed,$@,$(BUILD)/lane_timing_final.log)
 
@@ -381,7 +402,7 @@ check-kit-guard: $(BUILD)/1_synth.v flow/setup.tcl $(KIT_DIR)/.ready
 	    > $(KIT_GUARD_DIR)/withdrawn.log 2>&1
 	grep 'netlist names fakeram7_256x256, which the platform does not hold' $(KIT_GUARD_DIR)/withdrawn.log
 
-.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault sram-trace
+.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault sram-trace hold-count
 
 # ------------------------------------------------------------
 # Checks of the routed design
