@@ -4,8 +4,9 @@
 # Scan shift simulation in poppy through every traced chain
 # ============================================================
 # tools/checks/scan_shift.sh LAYOUT.def|NETLIST.v [WORK_DIR]
-# SCAN_RECORD names the flow log whose chain lengths must match
-# (default build/ofe/3_place.log when it exists).
+# SCAN_RECORD names the stitching record (STAGE.chains), whose chains the
+# traced ones must equal flop by flop, or a flow log whose chain lengths must
+# match (default build/ofe/3_place.log).
 set -uo pipefail
 
 design=${1:?give the stitched DEF or netlist}
@@ -37,7 +38,7 @@ fi
 
 record_option=()
 if [ -n "$record" ]; then
-    [ -f "$record" ] || verdict "FAIL no flow record $record (set SCAN_RECORD= to trace without it)"
+    [ -f "$record" ] || verdict "FAIL no stitching record $record (set SCAN_RECORD= to trace without it)"
     record_option=(--record "$record")
 fi
 python3 checks/scan_chains.py "$netlist" "$work/chains.hex" "${record_option[@]}" > "$work/chains.txt" 2>&1
