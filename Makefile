@@ -135,7 +135,7 @@ route:     $(BUILD)/5_route.def
 eco:       $(BUILD)/5_1_eco.def
 final:     $(BUILD)/6_final.gds
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(BUILD)/settings_floorplan.tcl $(STAGE_INPUTS)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/clock_site_blockage.tcl $(BUILD)/settings_floorplan.tcl $(STAGE_INPUTS)
 	$(call layout,flow/floorplan.tcl,FLOW_NETLIST=$<,$@,$(BUILD)/2_1_floorplan.log)
 
 $(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(BUILD)/settings_grid.tcl $(STAGE_INPUTS)
@@ -144,18 +144,19 @@ $(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(BUILD)/s
 $(BUILD)/2_3_scan.odb: $(BUILD)/2_2_grid.odb flow/scan_insert.tcl $(BUILD)/settings_scan.tcl $(STAGE_INPUTS)
 	$(call layout,flow/scan_insert.tcl,FLOW_INPUT=$<,$@,$(BUILD)/2_3_scan.log)
 
-$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl $(BUILD)/settings_place.tcl $(STAGE_INPUTS)
+$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_record.tcl $(BUILD)/settings_place.tcl $(STAGE_INPUTS)
 	$(call layout,flow/place.tcl,FLOW_INPUT=$<,$(BUILD)/3_place.odb,$(BUILD)/3_place.log)
 
-$(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl $(BUILD)/settings_cts.tcl $(STAGE_INPUTS)
+$(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl flow/macro_clock_sites.tcl flow/clock_site_blockage.tcl \
+        flow/scan_restitch.tcl flow/scan_record.tcl tools/views_timer.tcl $(BUILD)/settings_cts.tcl $(STAGE_INPUTS)
 	$(call layout,flow/clock_tree.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.log)
 
-$(BUILD)/5_route.def: $(BUILD)/4_cts.def flow/route.tcl $(BUILD)/settings_route.tcl $(STAGE_INPUTS)
+$(BUILD)/5_route.def: $(BUILD)/4_cts.def flow/route.tcl tools/views_timer.tcl $(BUILD)/settings_route.tcl $(STAGE_INPUTS)
 	$(call layout,flow/route.tcl,FLOW_INPUT=$(BUILD)/4_cts.odb,$(BUILD)/5_route.odb,$(BUILD)/5_route.log)
 
 SECTIONS_eco := Setup|Routing|Timing repair
 
-$(BUILD)/5_1_eco.def: $(BUILD)/5_route.def flow/eco.tcl $(BUILD)/settings_eco.tcl $(STAGE_INPUTS)
+$(BUILD)/5_1_eco.def: $(BUILD)/5_route.def flow/eco.tcl flow/extract.tcl tools/views_timer.tcl $(BUILD)/settings_eco.tcl $(STAGE_INPUTS)
 	$(call layout,flow/eco.tcl,FLOW_INPUT=$(BUILD)/5_route.odb,$(BUILD)/5_1_eco.odb,$(BUILD)/5_1_eco.log)
 
 $(BUILD)/6_final.def: $(BUILD)/5_1_eco.def flow/finish.tcl $(BUILD)/settings_final.tcl $(STAGE_INPUTS)
@@ -203,8 +204,9 @@ early: $(BUILD)/3_place.def
 
 # Floorplan and scan targets of the placed design, for exactly the lanes of
 # the configuration. The check must also fail on a copy whose first
-# right-hand lane macro is mirrored, and on a copy without the last lane's
-# two macros, which holds one lane fewer than the configuration.
+# right-hand lane macro is mirrored, on a copy without the last lane's two
+# macros, which holds one lane fewer than the configuration, and on a copy
+# with a logic cell moved onto the first kept clock site.
 CHECK_FLOORPLAN = KIT_DIR=$(KIT_DIR) CHECK_LANES=$(LANES) openroad -exit scripts/check_floorplan.tcl
 LAST_LANE_MACRO = g_lane\\\[$(shell expr $(LANES) - 1)\\\]\.u_lane\.u_tile_mem\.u_(left|right)\.u_macro
 
@@ -222,6 +224,12 @@ check-floorplan: $(BUILD)/3_place.def
 	! CHECK_DEF=$(BUILD)/check_floorplan_lanes.def $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_lanes.log 2>&1
 	grep -q '^FAIL  sram/count' $(BUILD)/check_floorplan_lanes.log
 	echo "check_floorplan: a layout with one lane fewer fails as it should"
+	perl -ne '$$site = "( $$1 $$2 ) N" if /^ROW clock_site_0 \S+ (\d+) (\d+) /; $$moved = s/\+ PLACED \( \d+ \d+ \) \w+ ;/+ PLACED $$site ;/ if $$site && !$$moved; print' \
+	    $< > $(BUILD)/check_floorplan_site.def
+	! cmp -s $< $(BUILD)/check_floorplan_site.def
+	! CHECK_DEF=$(BUILD)/check_floorplan_site.def $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_site.log 2>&1
+	grep -q '^FAIL  keepout/cells .* in a channel' $(BUILD)/check_floorplan_site.log
+	echo "check_floorplan: another cell at a kept clock site fails as it should"
 	$(call unit_placement,$<,$(BUILD)/lane_timing_place.txt,$(BUILD)/unit_placement.log)
 	sed -e '/+ FIXED/{s/g_lane\\\[0\\\]\.u_lane\.u_tile_mem/SWAPPED_LANE/;s/g_lane\\\[2\\\]\.u_lane\.u_tile_mem/g_lane\\[0\\].u_lane.u_tile_mem/;s/SWAPPED_LANE/g_lane\\[2\\].u_lane.u_tile_mem/}' \
 	    $< > $(BUILD)/unit_placement_fault.def
@@ -248,13 +256,18 @@ $(BUILD)/lane_timing_place.txt: $(BUILD)/3_place.def scripts/lane_timing.tcl $(S
 # Clock and hold at the SRAM inputs after the tree, ahead of its repair (run r30)
 sram-trace: $(BUILD)/sram_clock_trace.txt
 
-$(BUILD)/sram_clock_trace.txt: $(BUILD)/3_place.def scripts/sram_clock_trace.tcl $(STAGE_INPUTS)
+$(BUILD)/sram_clock_trace.txt: $(BUILD)/3_place.def scripts/sram_clock_trace.tcl flow/macro_clock_sites.tcl flow/clock_site_blockage.tcl $(STAGE_INPUTS)
 	$(call layout,scripts/sram_clock_trace.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$@,$(BUILD)/sram_clock_trace.log)
 
 # Hold buffers in each stage database by the class of the pins that their
 # chains end on, with those that each stage added. The table must also fail
-# on a stage list with a line that it cannot parse.
+# on a stage list with a line that it cannot parse, and under a limit below
+# its count.
 HOLD_STAGES := 3_place 4_cts 5_route 5_1_eco 6_final
+
+# Release 2.1's bounds on the final database, buffers by class or pins served
+HOLD_LIMITS_ofe  := all=2100 scan_pins=450
+HOLD_LIMITS_ofe4 := all=2000 scan_pins=400 sram_pins=200
 HOLD_LISTS   = $(foreach stage,$(HOLD_STAGES),$(BUILD)/hold_buffers_$(stage).txt)
 
 hold-count: $(BUILD)/hold_buffers.txt
@@ -268,9 +281,22 @@ $(BUILD)/hold_buffers.txt: $(HOLD_LISTS) scripts/hold_buffers.py
 	    > $(BUILD)/hold_buffers_fault.log 2>&1
 	grep -q "cannot parse line [0-9]* of $(BUILD)/hold_buffers_fault.txt: 'hold[0-9]* *[a-z]* class " $(BUILD)/hold_buffers_fault.log
 	@echo "hold_buffers: a stage list with a line that it cannot parse fails as it should"
-	python3 scripts/hold_buffers.py $(CONFIG) $(HOLD_LISTS) > $@.new
+	! python3 scripts/hold_buffers.py $(CONFIG) $(HOLD_LISTS) all=0 > $(BUILD)/hold_buffers_limit.log 2>&1
+	grep -q 'over the limit: all ' $(BUILD)/hold_buffers_limit.log
+	@echo "hold_buffers: a limit under the count fails as it should"
+	python3 scripts/hold_buffers.py $(CONFIG) $(HOLD_LISTS) $(HOLD_LIMITS_$(CONFIG)) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+
+# Endpoint hold slack of each stage's parasitics against a sign-off run's on
+# the routed layout (run r31). SIGNOFF_OUT names that run's folder.
+SIGNOFF_OUT ?= build/signoff/$(CONFIG)
+
+hold-residual: $(BUILD)/hold_residual.txt
+	python3 scripts/hold_residual.py $< $(SIGNOFF_OUT)
+
+$(BUILD)/hold_residual.txt: $(BUILD)/6_final.def scripts/hold_residual.tcl tools/views_timer.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/hold_residual.tcl,FLOW_INPUT=$(BUILD)/6_final.odb HOLD_SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef,$@,$(BUILD)/hold_residual.log)
 
 $(BUILD)/lane_timing_final.txt: $(BUILD)/6_final.def scripts/lane_timing.tcl $(STAGE_INPUTS)
 	$(call layout,scripts/lane_timing.tcl,FLOW_INPUT=$(BUILD)/6_final.odb UNIT_STAGE=routed,$@,$(BUILD)/lane_timing_final.log)
@@ -281,7 +307,7 @@ check-vt: $(BUILD)/3_place.def
 	! scripts/count_vt.tcl $(BUILD)/3_place.v 1 > /dev/null
 
 # The same targets on the routed design
-check-final: $(BUILD)/6_final.gds $(BUILD)/lane_timing_final.txt
+check-final: $(BUILD)/6_final.gds $(BUILD)/lane_timing_final.txt check-output-loads hold-count
 	CHECK_DEF=$(BUILD)/6_final.def $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/check_final.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_final.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_final.log
@@ -297,14 +323,34 @@ CHECK_DIR := $(BUILD)/checks
 check-fourstate-rtl:
 	DESIGN=$(DESIGN) tools/checks/fourstate.sh rtl $(CHECK_DIR)/fourstate_rtl
 
-check-scan: $(BUILD)/3_place.def
-	SCAN_RECORD=$(BUILD)/3_place.log tools/checks/scan_shift.sh $(BUILD)/3_place.v $(CHECK_DIR)/scan_placed
+# Stitching records of placement and of the restitch after the clock tree
+PLACED_CHAINS ?= $(BUILD)/3_place.chains
+FINAL_CHAINS  ?= $(BUILD)/4_cts.chains
 
-check-project: $(BUILD)/6_final.gds check-fourstate-rtl
+check-scan: $(BUILD)/3_place.def
+	SCAN_RECORD=$(PLACED_CHAINS) tools/checks/scan_shift.sh $(BUILD)/3_place.v $(CHECK_DIR)/scan_placed
+
+check-project: $(BUILD)/6_final.gds check-fourstate-rtl check-scan-swap
 	DESIGN=$(DESIGN) tools/checks/fourstate.sh $(BUILD)/6_final.v $(CHECK_DIR)/fourstate_final
-	SCAN_RECORD=$(BUILD)/3_place.log tools/checks/scan_shift.sh $(BUILD)/6_final.v $(CHECK_DIR)/scan_final
+	SCAN_RECORD=$(FINAL_CHAINS) tools/checks/scan_shift.sh $(BUILD)/6_final.v $(CHECK_DIR)/scan_final
 	checks/slvt_share.tcl $(BUILD)/6_final.def
 	tools/checks/idle_power.sh $(BUILD)/6_final.def $(CHECK_DIR)/power
+
+# The first flops of chains 0 and 1 trade names, which keeps every length, so
+# only the record's flop order can catch it.
+SWAP_FLOPS = BEGIN { %swap = ($$ENV{FIRST} => $$ENV{SECOND}, $$ENV{SECOND} => $$ENV{FIRST}) } \
+    if (/^(\s*SDF\w+\s+)\\?(\S+)(\s.*)/s && exists $$swap{$$2}) { $$_ = "$$1\\$$swap{$$2}$$3"; $$swapped++ } \
+    print; END { exit($$swapped != 2) }
+
+check-scan-swap: $(BUILD)/6_final.gds
+	mkdir -p $(CHECK_DIR)
+	FIRST=$$(awk '$$1 == 0 && $$2 == 0 { print $$3 }' $(FINAL_CHAINS)) \
+	SECOND=$$(awk '$$1 == 1 && $$2 == 0 { print $$3 }' $(FINAL_CHAINS)) \
+	perl -ne '$(SWAP_FLOPS)' $(BUILD)/6_final.v > $(CHECK_DIR)/scan_swap.v
+	! SCAN_RECORD=$(FINAL_CHAINS) tools/checks/scan_shift.sh $(CHECK_DIR)/scan_swap.v $(CHECK_DIR)/scan_swap \
+	    > $(CHECK_DIR)/scan_swap.log 2>&1
+	grep -q '^scan_chains: chain 0 position 0: traced ' $(CHECK_DIR)/scan_swap.log
+	echo "scan_shift: two flops swapped between chains 0 and 1 fail as they should"
 
 # ------------------------------------------------------------
 # Hand-off views
@@ -402,11 +448,20 @@ check-kit-guard: $(BUILD)/1_synth.v flow/setup.tcl $(KIT_DIR)/.ready
 	    > $(KIT_GUARD_DIR)/withdrawn.log 2>&1
 	grep 'netlist names fakeram7_256x256, which the platform does not hold' $(KIT_GUARD_DIR)/withdrawn.log
 
-.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault sram-trace hold-count
+.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault sram-trace check-scan-swap hold-count check-output-loads hold-residual
 
 # ------------------------------------------------------------
 # Checks of the routed design
 # ------------------------------------------------------------
+
+# The restitch ends on a check of unloaded outputs, which must fail on the
+# tree stage's database once a scan input buffer has lost its loads.
+check-output-loads: $(BUILD)/4_cts.def scripts/output_loads_fault.tcl
+	! KIT_DIR=$(KIT_DIR) FLOW_INPUT=$(BUILD)/4_cts.odb $(LAYOUT_TOOL) -exit scripts/output_loads_fault.tcl \
+	    > $(BUILD)/output_loads_fault.log 2>&1
+	grep -q 'output_loads_fault: .* left without loads' $(BUILD)/output_loads_fault.log
+	grep -q 'output_loads_fault: cells whose outputs reach no load and no port (1): ' $(BUILD)/output_loads_fault.log
+	echo "output_loads: a scan input buffer without loads fails as it should"
 
 # Floorplan picture of the routed layout
 picture: $(BUILD)/6_final.gds

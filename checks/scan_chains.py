@@ -3,11 +3,13 @@
 # scan_chains.py
 # Scan chains traced through a flat netlist
 # ============================================================
-"""Usage: scan_chains.py NETLIST.v CHAINS_OUT [--record LOG] [--chains N]
+"""Usage: scan_chains.py NETLIST.v CHAINS_OUT [--record FILE] [--write-record FILE] [--chains N]
 
 CHAINS_OUT holds one hex word a chain: bit 31 set when the chain inverts,
-bits 30:0 its length. LOG is the flow's log, whose stitched chain lengths
-must match.
+bits 30:0 its length. A record named STAGE.chains holds a line
+"CHAIN POSITION INSTANCE" for every flop, and the traced chains must equal
+it flop by flop. Any other record is read as the flow's log, whose stitched
+chain lengths must match.
 """
 
 import argparse
@@ -173,6 +175,67 @@ def trace(instances, resolve, chain_count):
 
 
 # ------------------------------------------------------------
+# Record
+# ------------------------------------------------------------
+
+def read_lengths(path):
+    """Chain lengths from the stitching lines of a flow log."""
+    lengths = {}
+    for line in open(path):
+        match = re.search(r"scan: chain (\d+) has (\d+) flops", line)
+        if match:
+            lengths[int(match.group(1))] = int(match.group(2))
+    return lengths
+
+
+def read_record(path, chain_count):
+    """Flops of each chain from scan_in to scan_out, from a .chains record."""
+    placed = {}
+    owner = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = re.fullmatch(r"([0-9]+)\s+([0-9]+)\s+(\S+)", line.strip())
+        if not match:
+            raise ChainError(f"{path} line {number} unread: {line.strip()[:80]}")
+        chain, position, name = int(match.group(1)), int(match.group(2)), match.group(3)
+        if chain >= chain_count:
+            raise ChainError(f"{path} line {number} names chain {chain}, beyond chains 0 to {chain_count - 1}")
+        if (chain, position) in placed:
+            raise ChainError(f"{path} line {number} repeats chain {chain} position {position}")
+        if name in owner:
+            raise ChainError(f"{path} line {number} repeats {name}, "
+                             f"already chain {owner[name][0]} position {owner[name][1]}")
+        placed[chain, position] = name
+        owner[name] = (chain, position)
+    if not placed:
+        raise ChainError(f"{path} holds no chain lines")
+
+    chains = []
+    for index in range(chain_count):
+        positions = sorted(position for chain, position in placed if chain == index)
+        for expected, position in enumerate(positions):
+            if position != expected:
+                raise ChainError(f"{path} chain {index} has no position {expected}")
+        chains.append([placed[index, position] for position in positions])
+    return chains
+
+
+def compare(chains, recorded):
+    """The first difference of each chain from the record, as lines."""
+    differences = []
+    for index, ((flops, _), expected) in enumerate(zip(chains, recorded)):
+        end = f"scan_out[{index}]"
+        for position in range(max(len(flops), len(expected))):
+            traced = flops[position] if position < len(flops) else end
+            wanted = expected[position] if position < len(expected) else end
+            if traced != wanted:
+                differences.append(f"chain {index} position {position}: traced {traced}, recorded {wanted}")
+                break
+    return differences
+
+
+# ------------------------------------------------------------
 # Main
 # ------------------------------------------------------------
 
@@ -180,23 +243,30 @@ def main():
     parser = argparse.ArgumentParser(description="Scan chains traced through a flat netlist")
     parser.add_argument("netlist")
     parser.add_argument("chains_out")
-    parser.add_argument("--record", help="flow log with the stitched chain lengths")
+    parser.add_argument("--record", help="stitching record (STAGE.chains) or flow log with the chain lengths")
+    parser.add_argument("--write-record", help="traced chains written as a .chains record")
     parser.add_argument("--chains", type=int, default=16)
     arguments = parser.parse_args()
 
     try:
+        recorded = None
+        if arguments.record and arguments.record.endswith(".chains"):
+            recorded = read_record(arguments.record, arguments.chains)
         instances, resolve = read_netlist(arguments.netlist)
         chains = trace(instances, resolve, arguments.chains)
-        if arguments.record:
-            recorded = {}
-            for line in open(arguments.record):
-                match = re.search(r"scan: chain (\d+) has (\d+) flops", line)
-                if match:
-                    recorded[int(match.group(1))] = int(match.group(2))
+
+        if recorded is not None:
+            differences = compare(chains, recorded)
+            for line in differences:
+                print(f"scan_chains: {line}")
+            if differences:
+                raise ChainError(f"{len(differences)} of {len(chains)} chains differ from {arguments.record}")
+        elif arguments.record:
+            lengths = read_lengths(arguments.record)
             for index, (flops, _) in enumerate(chains):
-                if recorded.get(index) != len(flops):
+                if lengths.get(index) != len(flops):
                     raise ChainError(f"chain {index} has {len(flops)} flops, the flow's record gives "
-                                     f"{recorded.get(index, 'none')}")
+                                     f"{lengths.get(index, 'none')}")
     except (ChainError, OSError) as error:
         print(f"scan_chains: {error}")
         return 1
@@ -204,6 +274,12 @@ def main():
     with open(arguments.chains_out, "w") as channel:
         for flops, parity in chains:
             channel.write(f"{(parity << 31) | len(flops):08x}\n")
+    if arguments.write_record:
+        with open(arguments.write_record, "w") as channel:
+            channel.write(f"# Scan chains traced from {arguments.netlist}\n")
+            for index, (flops, _) in enumerate(chains):
+                for position, name in enumerate(flops):
+                    channel.write(f"{index} {position} {name}\n")
     print(f"{'chain':>5} {'flops':>6} {'inverts':>7}  first and last flop")
     for index, (flops, parity) in enumerate(chains):
         print(f"{index:>5} {len(flops):>6} {parity:>7}  {flops[0] if flops else '-'} ... {flops[-1] if flops else '-'}")

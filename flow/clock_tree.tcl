@@ -4,6 +4,7 @@
 # ============================================================
 
 source flow/setup.tcl
+source tools/views_timer.tcl
 
 # ------------------------------------------------------------
 # Clock trees
@@ -17,6 +18,12 @@ clock_tree_synthesis -root_buf $flow(cts_root_buffer) -buf_list $flow(cts_buffer
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------
+# Macro clock leaves
+# ------------------------------------------------------------
+
+source flow/macro_clock_sites.tcl
+
+# ------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------
 
@@ -27,6 +34,12 @@ foreach mode {scan func} {
     read_sdc -mode $mode constraints/$mode.sdc
     set_propagated_clock [all_clocks]
 }
+
+# ------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------
+
+source flow/scan_restitch.tcl
 estimate_parasitics -placement
 
 # ------------------------------------------------------------
@@ -35,7 +48,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_timing -hold -hold_margin $flow(cts_hold_margin)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,20 +5,19 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source tools/views_timer.tcl
 
 # ------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------
 
-# The rules hold one model, so one extraction serves both corners. Each scene
-# reads the file for itself, as sign-off times one corner at a time. Vias take
-# the kit's resistances, which the setup loads with the layer values.
-proc time_corners {title} {
+# The layout is extracted outside the router, as sign-off extracts it (see
+# flow/extract.tcl), and each scene reads the file for itself.
+proc time_corners {title def} {
     global kit
-    set spef [file rootname $::env(FLOW_OUTPUT)].spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $spef
+    set spef [file rootname $::env(FLOW_OUTPUT)]_$title.spef
+    exec env KIT_DIR=$kit EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+        openroad -exit -no_init flow/extract.tcl > [file rootname $spef].log 2>@1
     foreach scene {SS FF scan_SS scan_FF} {
         read_spef -corner $scene $spef
     }
@@ -107,7 +106,7 @@ proc clocked {inst} {
 # Before the edits
 # ------------------------------------------------------------
 
-set setup_before [time_corners before]
+set setup_before [time_corners before [file rootname $::env(FLOW_INPUT)].def]
 report_checks -path_delay min -scenes {FF scan_FF} -group_path_count 10 -format end
 report_checks -path_delay min -scenes FF -fields {slew cap fanout}
 report_checks -path_delay max -scenes {SS scan_SS} -group_path_count 5 -format end
@@ -294,7 +293,7 @@ write_def [file rootname $::env(FLOW_OUTPUT)].def
 # After the edits
 # ------------------------------------------------------------
 
-set setup_after [time_corners after]
+set setup_after [time_corners after [file rootname $::env(FLOW_OUTPUT)].def]
 report_checks -path_delay min -scenes {FF scan_FF} -group_path_count 10 -format end
 report_checks -path_delay max -scenes {SS scan_SS} -group_path_count 5 -format end
 puts "eco: router violations $violations_before before, $violations_after after;\

@@ -111,6 +111,7 @@ set row_top  $core_uy
 set sram_y   [expr {$row_top - double([[[lindex $line_buffer 0] getMaster] getHeight]) / $dbu}]
 set x        $core_lx
 set channels {}
+set pin_channels {}
 set gaps     {}
 for {set group 0} {$group <= $lane_count} {incr group} {
     if {$group == $west_lanes} {
@@ -120,6 +121,7 @@ for {set group 0} {$group <= $lane_count} {incr group} {
         place_sram [lindex $staging 0] $lx [expr {$sram_y - $flow(column_gap) - $staging_height}] MY
         lappend channels [list [expr {$lx + $macro_width}] $sram_y \
                               [expr {$lx + $macro_width + $flow(centre_channel)}] $row_top]
+        lappend pin_channels [lindex $channels end]
         set x [expr {$lx + $centre_width}]
     } else {
         set lane [expr {$group < $west_lanes ? $group : $group - 1}]
@@ -127,6 +129,7 @@ for {set group 0} {$group <= $lane_count} {incr group} {
         place_sram [dict get $lanes $lane 1] [expr {$lx + $macro_width + $flow(lane_channel)}] $sram_y R0
         lappend channels [list [expr {$lx + $macro_width}] $sram_y \
                               [expr {$lx + $macro_width + $flow(lane_channel)}] $row_top]
+        lappend pin_channels [lindex $channels end]
         set x [expr {$lx + $lane_width}]
     }
     if {$group < $lane_count} {
@@ -188,6 +191,70 @@ foreach box $channels {
 tapcell -distance $flow(tap_distance) -row_min_width 14 \
     -tapcell_master $flow(tap_cell) -endcap_master $flow(tap_cell) \
     -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
+
+# ------------------------------------------------------------
+# Clock sites
+# ------------------------------------------------------------
+
+# The clock pins of the 256x128 macros sit at the top of the channels, where
+# no row is left. One short row between the halos, level with the pins, is
+# kept for the leaf buffers that the tree stage moves there, with a tap
+# placed by hand because tapcell skips rows this short. The channel's
+# blockage stays over every free site of the row, so the placer and the
+# legalizers never use it. The row keeps one site clear of each halo, since
+# the macros stand on the site grid of the die and not of the core.
+source flow/clock_site_blockage.tcl
+set clock_pin [[[lindex $line_buffer 0] getMaster] findMTerm clk]
+set clock_pin_y [expr {$sram_y + ([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2.0 / $dbu}]
+set row_index   [expr {int(floor(($clock_pin_y - $core_ly) / $flow(row_height)))}]
+set row_ly      [expr {round(($core_ly + $row_index * $flow(row_height)) * $dbu)}]
+
+# Tapcell has cut every row under the macros, so the orientation follows
+# the alternation from the lowest row.
+set first_row   [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] 0]
+set first_index [expr {round(([[$first_row getBBox] yMin] / double($dbu) - $core_ly) / $flow(row_height))}]
+set orient      [$first_row getOrient]
+if {($row_index - $first_index) % 2} {
+    set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+}
+
+set site       [[lindex [$block getRows] 0] getSite]
+set step       [$site getWidth]
+set tap_master [[ord::get_db] findMaster $flow(tap_cell)]
+set kept       0
+foreach box $pin_channels {
+    lassign $box lx ly ux uy
+    set row_lx [expr {round(($core_lx + ceil(($lx + $flow(macro_halo) - $core_lx) / $flow(site_width) + 1) * $flow(site_width)) * $dbu)}]
+    set sites  [expr {(round(($ux - $flow(macro_halo)) * $dbu) - $row_lx) / $step - 1}]
+    set row [odb::dbRow_create $block clock_site_$kept $site $row_lx $row_ly $orient HORIZONTAL $sites $step]
+
+    set tap [odb::dbInst_create $block $tap_master clock_site_tap_$kept]
+    $tap setLocation [expr {$row_lx + ($sites - [$tap_master getWidth] / $step) / 2 * $step}] $row_ly
+    $tap setOrient $orient
+    $tap setPlacementStatus LOCKED
+
+    lassign [lmap value $box { expr {round($value * $dbu)} }] channel_lx channel_ly channel_ux channel_uy
+    set row_uy [[$row getBBox] yMax]
+    set replaced 0
+    foreach blockage [$block getBlockages] {
+        set bbox [$blockage getBBox]
+        if {[$bbox xMin] == $channel_lx && [$bbox xMax] == $channel_ux && [$bbox yMin] < $row_uy && [$bbox yMax] > $row_ly} {
+            odb::dbBlockage_destroy $blockage
+            incr replaced
+        }
+    }
+    if {$replaced != 1} { error "floorplan: the channel at x [format %.2f $lx] um has $replaced blockages" }
+    odb::dbBlockage_create $block $channel_lx $channel_ly $channel_ux $row_ly
+    if {$channel_uy > $row_uy} {
+        odb::dbBlockage_create $block $channel_lx $row_uy $channel_ux $channel_uy
+    }
+    block_kept_row $row $channel_lx $channel_ux
+    incr kept
+}
+if {$kept != [llength [dict keys $lanes]] + 1} {
+    error "floorplan: $kept clock sites kept for [llength [dict keys $lanes]] lanes and the centre column"
+}
+puts "floorplan: $kept clock sites kept at y [format %.3f $clock_pin_y] um"
 
 # ------------------------------------------------------------
 # Pins

@@ -5,6 +5,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source tools/views_timer.tcl
 
 # ------------------------------------------------------------
 # Global routing
@@ -21,7 +22,7 @@ estimate_parasitics -global_routing
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_timing -hold -hold_margin $flow(route_hold_margin)
 detailed_placement
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing

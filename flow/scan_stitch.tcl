@@ -131,3 +131,6 @@ foreach chain $chains {
     incr index
 }
 global_connect
+
+source flow/scan_record.tcl
+write_scan_record [file rootname $::env(FLOW_OUTPUT)].chains $chains

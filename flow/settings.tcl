@@ -92,7 +92,15 @@ set flow(region_fanout_limit) 32     ;# wider nets (reset, scan enable) say noth
 set flow(cts_root_buffer)    BUFx24_ASAP7_75t_R
 set flow(cts_buffers)        {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set flow(cts_max_skew)       30     ;# ps
-set flow(hold_margin)        10     ;# ps
+
+# Hold is repaired in three steps, each to the slack that its parasitics
+# can't misread. On release 2.0's layouts, placement estimates read hold at
+# flop inputs up to about 4 ps worse than sign-off, and global-route
+# estimates about 7 ps worse (first percentile), so the tree and global
+# route repair only below the +9.8 ps goal less those amounts. The ECO times
+# on sign-off's extraction and finishes the repair.
+set flow(cts_hold_margin)    5      ;# ps
+set flow(route_hold_margin)  2      ;# ps
 
 # ------------------------------------------------------------
 # Routing
@@ -107,13 +115,18 @@ set flow(route_adjustment)   0.3    ;# share of each layer's tracks held back in
 # Timing repair
 # ------------------------------------------------------------
 
-# Hold slack at FF is held at the +9.8 ps of release 1.1 in sign-off. The
-# router's extraction differs from sign-off's net by net, and with it the
-# router read hold up to 3.3 ps better than sign-off at the registers and up
-# to 9.5 ps better at the SRAM inputs, so the SRAM inputs get their own margin.
-set flow(eco_hold_margin)      14     ;# ps
-set flow(eco_sram_hold_margin) 20     ;# ps
-set flow(eco_setup_margin)     20     ;# ps of setup slack at SS that repair keeps
+# The ECO times on the extraction of flow/extract.tcl, with the router's
+# inputs taken one by one as sign-off takes them, and then reads hold within
+# 0.7 ps of sign-off at every endpoint. Its margin is the +9.8 ps goal at FF,
+# kept for flat timing in the parent, plus that residual, rounded up for the
+# wires of its own buffers, which it times on estimates.
+set flow(eco_hold_margin)      11     ;# ps
+set flow(eco_sram_hold_margin) 11     ;# ps
+
+# On sign-off's extraction the routed blocks read 20 to 22 ps of setup slack
+# at SS, below release 2.0's, so the ECO sizes up the slowest paths to 40 ps.
+# Hold repair keeps that slack too.
+set flow(eco_setup_margin)     40     ;# ps
 
 # ------------------------------------------------------------
 # Finish

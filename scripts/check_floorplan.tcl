@@ -195,14 +195,22 @@ verdict sram/orientation [expr {![llength $orientation_faults]}] \
 # ------------------------------------------------------------
 
 set blockages [lmap blockage [$block getBlockages] { box_um [$blockage getBBox] }]
+# A channel is blocked where its blockages, with the footprints of the cells
+# fixed at a kept clock site, cover its whole area.
+set fixed_boxes [lmap inst [$block getInsts] {
+    expr {[$inst isFixed] && ![[$inst getMaster] isBlock] ? [box_um [$inst getBBox]] : [continue]}
+}]
 proc covered {box} {
-    global blockages
+    global blockages fixed_boxes
     lassign $box lx ly ux uy
-    foreach other $blockages {
+    set area 0.0
+    foreach other [concat $blockages $fixed_boxes] {
         lassign $other olx oly oux ouy
-        if {$olx <= $lx + 0.01 && $oly <= $ly + 0.01 && $oux >= $ux - 0.01 && $ouy >= $uy - 0.01} { return 1 }
+        set width  [expr {min($ux, $oux) - max($lx, $olx)}]
+        set height [expr {min($uy, $ouy) - max($ly, $oly)}]
+        if {$width > 0 && $height > 0} { set area [expr {$area + $width * $height}] }
     }
-    return 0
+    expr {$area >= ($ux - $lx) * ($uy - $ly) - 0.01}
 }
 
 set channel_faults {}
@@ -228,9 +236,71 @@ if {![covered $centre_channel]} {
 verdict keepout/channels [expr {![llength $channel_faults]}] \
     [expr {[llength $channel_faults] ? [join $channel_faults "; "] : "[llength $channels] channels of 12 um, each blocked"}]
 
+# Kept clock sites: one short row in each channel that macro clock pins
+# face, holding its hand-placed tap and, once the tree is built, the leaf
+# buffer of each 256x128 macro beside it. Those cells alone may stand in a
+# channel.
+set site_rows [lmap row [$block getRows] { expr {[string match clock_site_* [$row getName]] ? $row : [continue]} }]
+set kept_cells {}
+set site_faults {}
+foreach row $site_rows {
+    set index [string range [$row getName] [string length clock_site_] end]
+    set tap [$block findInst clock_site_tap_$index]
+    if {$tap eq "NULL" || [[$tap getMaster] getName] ne $flow(tap_cell) || ![$tap isFixed]
+        || [[$tap getBBox] yMin] != [[$row getBBox] yMin]} {
+        lappend site_faults "[$row getName] has no fixed tap clock_site_tap_$index"
+    } else {
+        dict set kept_cells [$tap getName] $row
+    }
+}
+set leaf_distances {}
+foreach macro $macros {
+    if {[[$macro getMaster] getName] ne "fakeram_256x128"} continue
+    set clock_pin [$macro findITerm clk]
+    set drivers [lmap term [[$clock_pin getNet] getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+    set driver [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![[[$driver getInst] getMaster] isCore]
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set leaf [$driver getInst]
+    set loads [lmap term [[$clock_pin getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+    lassign [$clock_pin getAvgXY] - pin_x pin_y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set distance [expr {[um [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]}]
+    lappend leaf_distances $distance
+    set on_site ""
+    foreach row $site_rows {
+        set box [$row getBBox]
+        set cell [$leaf getBBox]
+        if {[$cell yMin] == [$box yMin] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} { set on_site $row }
+    }
+    if {$on_site eq "" || [llength $loads] != 1 || ![$leaf isFixed] || $distance > 35.0} {
+        lappend site_faults [format "%s drives the clock of %s from %.1f um%s" [$leaf getName] [$macro getName] \
+                                 $distance [expr {$on_site eq "" ? ", off the kept sites" : ""}]]
+    } else {
+        dict set kept_cells [$leaf getName] $on_site
+    }
+}
+if {[llength $site_rows] != $lane_count + 1} {
+    lappend site_faults "[llength $site_rows] kept clock sites for $lane_count lanes and the centre column"
+}
+if {[llength $leaf_distances] && [llength $leaf_distances] != 2 * $lane_count + 1} {
+    lappend site_faults "[llength $leaf_distances] of [expr {2 * $lane_count + 1}] macro clocks come from a leaf buffer"
+}
+set site_detail [expr {[llength $leaf_distances]
+    ? [format "%d leaf buffers %.1f to %.1f um from their pins" [llength $leaf_distances] \
+           [tcl::mathfunc::min {*}$leaf_distances] [tcl::mathfunc::max {*}$leaf_distances]]
+    : "no tree yet"}]
+verdict keepout/clock_sites [expr {![llength $site_faults]}] \
+    [expr {[llength $site_faults] ? [join [lrange $site_faults 0 2] "; "] : "[llength $site_rows] kept sites with their taps, $site_detail"}]
+
 set intruders {}
 foreach inst $cells {
     if {![$inst isPlaced]} continue
+    if {[dict exists $kept_cells [$inst getName]]} {
+        set box [[dict get $kept_cells [$inst getName]] getBBox]
+        set cell [$inst getBBox]
+        if {[$cell yMin] == [$box yMin] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} continue
+    }
     lassign [box_um [$inst getBBox]] lx ly ux uy
     foreach box $channels {
         lassign $box clx cly cux cuy
@@ -247,7 +317,7 @@ foreach inst $cells {
     }
 }
 verdict keepout/cells [expr {![llength $intruders]}] \
-    [expr {[llength $intruders] ? "[llength $intruders]: [join [lrange $intruders 0 2] {; }]" : "no cell in a channel or a macro halo"}]
+    [expr {[llength $intruders] ? "[llength $intruders]: [join [lrange $intruders 0 2] {; }]" : "no cell in a channel or a macro halo but at the kept clock sites"}]
 
 # ------------------------------------------------------------
 # Pins

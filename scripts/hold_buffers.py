@@ -3,8 +3,11 @@
 # hold_buffers.py
 # Hold buffers by stage and served pin class
 # ============================================================
-# hold_buffers.py CONFIG PLACED TREE ROUTE ECO FINAL, each stage argument
-# being the list that hold_buffers.tcl wrote from that stage's database
+# hold_buffers.py CONFIG PLACED TREE ROUTE ECO FINAL [LIMIT ...], each stage
+# argument being the list that hold_buffers.tcl wrote from that stage's
+# database. A limit such as all=2000 or sram_pins=350 bounds the final
+# database's buffers (all, scan, data, sram, other) or served pins (the
+# same names with _pins).
 
 import re
 import sys
@@ -75,10 +78,16 @@ def columns(counts):
 # ------------------------------------------------------------
 
 def main():
-    if len(sys.argv) != 2 + len(STAGES):
+    if len(sys.argv) < 2 + len(STAGES):
         fail(f"expected a configuration and {len(STAGES)} stage lists")
     config = sys.argv[1]
-    stages = [read_list(path) for path in sys.argv[2:]]
+    stages = [read_list(path) for path in sys.argv[2:2 + len(STAGES)]]
+    limits = {}
+    for argument in sys.argv[2 + len(STAGES):]:
+        match = re.fullmatch(r"((?:all|scan|data|sram|other)(?:_pins)?)=(\d+)", argument)
+        if not match:
+            fail(f"cannot read the limit '{argument}'")
+        limits[match.group(1)] = int(match.group(2))
 
     head = "".join(f"{name:>7}" for name in CLASSES + ["all"])
     lines = [f"Hold buffers of {config} by the class of the pins that their chains end on", "",
@@ -106,7 +115,19 @@ def main():
               "Stage databases: 3_place, 4_cts, 5_route, 5_1_eco and 6_final. A buffer whose",
               "chain ends in more than one class is counted as other. A load pin is counted",
               "once, at the hold buffer that drives it."]
+
+    buffers, pins = stages[-1]
+    final = dict(zip(CLASSES, by_class(buffers, buffers)))
+    final["all"] = len(buffers)
+    final.update({f"{pin_class}_pins": pins[pin_class] for pin_class in CLASSES})
+    final["all_pins"] = sum(pins[pin_class] for pin_class in CLASSES)
+    over = [f"{name} {final[name]:,} over {limit:,}" for name, limit in limits.items() if final[name] > limit]
+    if limits:
+        lines += ["", "Limits of the final database: " + ", ".join(f"{name} {final[name]:,} of {limit:,}"
+                                                            for name, limit in limits.items())]
     print("\n".join(lines))
+    if over:
+        fail("over the limit: " + ", ".join(over))
 
 
 if __name__ == "__main__":

@@ -19,6 +19,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $flow(cts_root_buffer) -buf_list $flow(cts_buffers) \
     -max_skew $flow(cts_max_skew)
 set_propagated_clock [all_clocks]
+source flow/macro_clock_sites.tcl
 set ::clock_tree_built 1
 foreach mode {scan func} {
     set_mode $mode
@@ -72,7 +73,7 @@ foreach inst [$block getInsts] {
     }
     set below 0
     dict for {end slack} $slacks {
-        if {$slack < $flow(hold_margin)} { incr below }
+        if {$slack < $flow(cts_hold_margin)} { incr below }
     }
     set worst [tcl::mathfunc::min {*}[dict values $slacks]]
 

@@ -53,7 +53,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and restitched by clock leaf after the clock tree"
 
 # ------------------------------------------------------------
 # Crossings
