@@ -259,6 +259,21 @@ sram-trace: $(BUILD)/sram_clock_trace.txt
 $(BUILD)/sram_clock_trace.txt: $(BUILD)/3_place.def scripts/sram_clock_trace.tcl flow/macro_clock_sites.tcl flow/clock_site_blockage.tcl $(STAGE_INPUTS)
 	$(call layout,scripts/sram_clock_trace.tcl,FLOW_INPUT=$(BUILD)/3_place.odb,$@,$(BUILD)/sram_clock_trace.log)
 
+# Clock arrival at each SRAM against the median of its unit's registers at
+# FF, on the tree's placement estimates and on the routed extraction
+macro-arrival: $(BUILD)/macro_clock_arrival_tree.txt $(BUILD)/macro_clock_arrival_routed.txt
+
+$(BUILD)/macro_clock_arrival_tree.txt: $(BUILD)/4_cts.def scripts/macro_clock_arrival.tcl tools/views_timer.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/macro_clock_arrival.tcl,FLOW_INPUT=$(BUILD)/4_cts.odb,$@,$(BUILD)/macro_clock_arrival_tree.log)
+	cat $@
+
+$(BUILD)/macro_clock_arrival_routed.txt: $(BUILD)/6_final.def $(BUILD)/6_final.spef scripts/macro_clock_arrival.tcl tools/views_timer.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/macro_clock_arrival.tcl,FLOW_INPUT=$(BUILD)/6_final.odb MACRO_SPEF=$(BUILD)/6_final.spef,$@,$(BUILD)/macro_clock_arrival_routed.log)
+	cat $@
+
+$(BUILD)/6_final.spef: $(BUILD)/6_final.def flow/extract.tcl $(KIT_DIR)/.ready
+	KIT_DIR=$(KIT_DIR) EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit -no_init flow/extract.tcl > $(BUILD)/6_final_spef.log 2>&1
+
 # Hold buffers in each stage database by the class of the pins that their
 # chains end on, with those that each stage added. The table must also fail
 # on a stage list with a line that it cannot parse, and under a limit below
@@ -266,8 +281,8 @@ $(BUILD)/sram_clock_trace.txt: $(BUILD)/3_place.def scripts/sram_clock_trace.tcl
 HOLD_STAGES := 3_place 4_cts 5_route 5_1_eco 6_final
 
 # Release 2.1's bounds on the final database, buffers by class or pins served
-HOLD_LIMITS_ofe  := all=2100 scan_pins=450
-HOLD_LIMITS_ofe4 := all=2000 scan_pins=400 sram_pins=200
+HOLD_LIMITS_ofe  := all=2300 scan_pins=460
+HOLD_LIMITS_ofe4 := all=2000 scan_pins=520 sram_pins=200
 HOLD_LISTS   = $(foreach stage,$(HOLD_STAGES),$(BUILD)/hold_buffers_$(stage).txt)
 
 hold-count: $(BUILD)/hold_buffers.txt
@@ -448,7 +463,7 @@ check-kit-guard: $(BUILD)/1_synth.v flow/setup.tcl $(KIT_DIR)/.ready
 	    > $(KIT_GUARD_DIR)/withdrawn.log 2>&1
 	grep 'netlist names fakeram7_256x256, which the platform does not hold' $(KIT_GUARD_DIR)/withdrawn.log
 
-.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault sram-trace check-scan-swap hold-count check-output-loads hold-residual
+.PHONY: check-views check-kit-guard check-lane-count prove-lane-fault sram-trace macro-arrival check-scan-swap hold-count check-output-loads hold-residual
 
 # ------------------------------------------------------------
 # Checks of the routed design

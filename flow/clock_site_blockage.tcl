@@ -4,7 +4,7 @@
 # ============================================================
 
 # A fixed cell under a placement blockage fails the legalizer's checks, so
-# the blockage of a kept row covers every site of the row but those of its
+# the blockage of a clock site row covers every site of the row but those of its
 # tap and leaf buffers. The row's stretch of blockage between lx and ux (in
 # database units) is replaced by pieces between the cells that stand on it.
 proc block_kept_row {row lx ux} {

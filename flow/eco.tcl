@@ -200,100 +200,118 @@ if {[llength $sram_clock_pins] != $macros} {
     error "eco: [llength $sram_clock_pins] clock pins found on $macros SRAM macros"
 }
 set sram_uncertainty [expr {10 + $flow(eco_sram_hold_margin) - $flow(eco_hold_margin)}]
-foreach mode {func scan} {
-    set_mode $mode
-    set_clock_uncertainty -hold $sram_uncertainty $sram_clock_pins
-}
 puts "eco: hold uncertainty $sram_uncertainty ps on [llength $sram_clock_pins] SRAM clock pins during the repair"
 
 # Only ends under the margin get buffers. Without -hold_missed_only the repair
 # also pads ends that meet the margin narrowly, which took a hundred times as
 # many buffers on this block.
-repair_timing -hold -hold_margin $flow(eco_hold_margin) -setup_margin $flow(eco_setup_margin) \
-    -hold_missed_only -skip_cell_moves -skip_placing_again
-
-foreach mode {func scan} {
-    set_mode $mode
-    unset_clock_uncertainty -hold $sram_clock_pins
+proc repair_hold {} {
+    global flow sram_clock_pins sram_uncertainty
+    foreach mode {func scan} {
+        set_mode $mode
+        set_clock_uncertainty -hold $sram_uncertainty $sram_clock_pins
+    }
+    repair_timing -hold -hold_margin $flow(eco_hold_margin) -setup_margin $flow(eco_setup_margin) \
+        -hold_missed_only -skip_cell_moves -skip_placing_again
+    foreach mode {func scan} {
+        set_mode $mode
+        unset_clock_uncertainty -hold $sram_clock_pins
+    }
 }
+repair_hold
 
 # ------------------------------------------------------------
-# Legalization
+# Placing and routing the edits
 # ------------------------------------------------------------
 
 # Cells that kept their master are held in place, so that only new and
-# resized cells find sites.
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-        && ![$inst isFixed]} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# resized cells find sites. The nets of every changed cell are routed again.
+proc route_edits {cells_before} {
+    global flow block
 
-# ------------------------------------------------------------
-# Touched nets
-# ------------------------------------------------------------
+    # Legalization
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+            && ![$inst isFixed]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
-set cells_after [cell_states]
-set touched_nets {}
-set moved 0
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name]} {
-        lappend touched_nets {*}[lindex $state 3]
-        continue
+    # Touched nets
+    set cells_after [cell_states]
+    set touched_nets {}
+    set moved 0
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name]} {
+            lappend touched_nets {*}[lindex $state 3]
+            continue
+        }
+        set previous [dict get $cells_before $name]
+        if {[lrange $previous 0 2] ne [lrange $state 0 2]} {
+            if {[lindex $previous 0] eq [lindex $state 0]} { incr moved }
+            lappend touched_nets {*}[lindex $previous 3] {*}[lindex $state 3]
+            continue
+        }
+        foreach previous_net [lindex $previous 3] net [lindex $state 3] {
+            if {$previous_net ne $net} { lappend touched_nets $previous_net $net }
+        }
     }
-    set previous [dict get $cells_before $name]
-    if {[lrange $previous 0 2] ne [lrange $state 0 2]} {
-        if {[lindex $previous 0] eq [lindex $state 0]} { incr moved }
-        lappend touched_nets {*}[lindex $previous 3] {*}[lindex $state 3]
-        continue
+    dict for {name state} $cells_before {
+        if {![dict exists $cells_after $name]} { lappend touched_nets {*}[lindex $state 3] }
     }
-    foreach previous_net [lindex $previous 3] net [lindex $state 3] {
-        if {$previous_net ne $net} { lappend touched_nets $previous_net $net }
+    set touched_nets [lsort -unique [lsearch -all -inline -not -exact $touched_nets ""]]
+    set rerouted 0
+    foreach name $touched_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
-}
-dict for {name state} $cells_before {
-    if {![dict exists $cells_after $name]} { lappend touched_nets {*}[lindex $state 3] }
-}
-set touched_nets [lsort -unique [lsearch -all -inline -not -exact $touched_nets ""]]
-set rerouted 0
-foreach name $touched_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: [llength $touched_nets] nets touched, $rerouted wires removed, $moved unchanged cells moved"
-global_route -end_incremental
+    puts "eco: [llength $touched_nets] nets touched, $rerouted wires removed, $moved unchanged cells moved"
+    global_route -end_incremental
 
-# ------------------------------------------------------------
-# Detailed routing
-# ------------------------------------------------------------
-
-detailed_route -bottom_routing_layer $flow(min_layer) -top_routing_layer $flow(max_layer) \
-    -output_drc [file rootname $::env(FLOW_OUTPUT)].drc
+    # Detailed routing
+    detailed_route -bottom_routing_layer $flow(min_layer) -top_routing_layer $flow(max_layer) \
+        -output_drc [file rootname $::env(FLOW_OUTPUT)].drc
+    write_db $::env(FLOW_OUTPUT)
+    write_def [file rootname $::env(FLOW_OUTPUT)].def
+}
+route_edits $cells_before
 set violations_after [[$block findMarkerCategory DRC] getMarkerCount]
 set antennas_after [check_antennas]
-
-write_db $::env(FLOW_OUTPUT)
-write_def [file rootname $::env(FLOW_OUTPUT)].def
 
 # ------------------------------------------------------------
 # After the edits
 # ------------------------------------------------------------
 
 set setup_after [time_corners after [file rootname $::env(FLOW_OUTPUT)].def]
+
+# Rerouting the touched nets can take an end that the repair left at its
+# margin under the goal and the residual (a register input of ofe4 fell from
+# 12.1 to 10.1 ps), so a second round repairs and routes those ends alone.
+set hold_after [tcl::mathfunc::min [worst_slack -min -scene FF] [worst_slack -min -scene scan_FF]]
+if {$hold_after < $flow(eco_second_round)} {
+    puts [format "eco: hold at FF %.1f ps after routing, under %.1f ps, so a second round follows" \
+              $hold_after $flow(eco_second_round)]
+    set cells_before [cell_states]
+    global_route -start_incremental
+    repair_hold
+    route_edits $cells_before
+    set violations_after [[$block findMarkerCategory DRC] getMarkerCount]
+    set antennas_after [check_antennas]
+    set setup_after [time_corners second [file rootname $::env(FLOW_OUTPUT)].def]
+}
 report_checks -path_delay min -scenes {FF scan_FF} -group_path_count 10 -format end
 report_checks -path_delay max -scenes {SS scan_SS} -group_path_count 5 -format end
 puts "eco: router violations $violations_before before, $violations_after after;\

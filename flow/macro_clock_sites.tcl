@@ -5,10 +5,11 @@
 
 # The tree builder legalizes the leaf buffer of each 256x128 macro below
 # the macro row, far from the clock pin at the top of the channel. Each one
-# is moved to the kept row beside its pin, at the end nearest the macro, and
-# fixed there.
+# is moved to the clock site row beside its pin, next to the row's tap on the
+# macro's side, and fixed there.
 set block [ord::get_db_block]
 set moved_leaves 0
+set moved_leaf_list {}
 set kept_rows {}
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] ne "fakeram_256x128"} continue
@@ -33,17 +34,22 @@ foreach macro [$block getInsts] {
     }
     if {$site_row eq ""} { error "macro_clock_sites: no kept clock site beside [$macro getName]" }
 
+    # The buffer abuts the row's tap on the side of its macro, since a buffer
+    # with fill-less sites beside it would leave its n-well without a tap.
     set box   [$site_row getBBox]
+    set tap   [[$block findInst clock_site_tap_[string range [$site_row getName] [string length clock_site_] end]] getBBox]
     set width [[$leaf getMaster] getWidth]
-    set x     [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] : [$box xMax] - $width}]
+    set x     [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$tap xMin] - $width : [$tap xMax]}]
     $leaf setOrient [$site_row getOrient]
     $leaf setLocation $x [$box yMin]
     $leaf setPlacementStatus LOCKED
     dict lappend kept_rows [$site_row getName] $site_row
+
+    lappend moved_leaf_list $leaf
     incr moved_leaves
 }
 
-# Free sites of each kept row stay blocked around its cells, from one halo
+# Free sites of each clock site row stay blocked around its cells, from one halo
 # edge of the channel to the other.
 source flow/clock_site_blockage.tcl
 set reach [expr {round(($flow(macro_halo) + 1.0) * [$block getDbUnitsPerMicron])}]
@@ -61,4 +67,39 @@ dict for {name rows} $kept_rows {
     }
     block_kept_row $row $lx $ux
 }
-puts "macro_clock_sites: $moved_leaves macro leaf buffers moved to their kept sites"
+# The wire up to the pins now loads each moved leaf's parent, which would
+# clock the parent's other loads late (35 ps at SS on a parent of the line
+# buffer's leaf in ofe4). Where a parent has other loads, a copy of it, fed
+# from the same net and placed on it, drives the moved leaves alone, so that
+# the macros keep the tree's depth and the other loads their wire.
+set copies 0
+set parents {}
+foreach leaf $moved_leaf_list {
+    set trunk [[$leaf findITerm A] getNet]
+    dict lappend parents [$trunk getName] $leaf
+}
+dict for {trunk_name leaves} $parents {
+    set trunk  [$block findNet $trunk_name]
+    set others [lmap term [$trunk getITerms] {
+        expr {[$term isInputSignal] && [$term getInst] ni $leaves ? $term : [continue]}
+    }]
+    if {![llength $others]} continue
+    set parent [lindex [lmap term [$trunk getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+    set input  [[$parent findITerm A] getNet]
+    set copy   [odb::dbInst_create $block [$parent getMaster] [$parent getName]_macros]
+    set copy_net [odb::dbNet_create $block [$parent getName]_macros]
+    $copy_net setSigType CLOCK
+    $copy setOrient [$parent getOrient]
+    $copy setLocation {*}[$parent getLocation]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach leaf $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $copy_net
+    }
+    incr copies
+}
+global_connect
+detailed_placement
+puts "macro_clock_sites: $moved_leaves macro leaf buffers moved to their kept sites, $copies parents copied"

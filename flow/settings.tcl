@@ -118,10 +118,11 @@ set flow(route_adjustment)   0.3    ;# share of each layer's tracks held back in
 # The ECO times on the extraction of flow/extract.tcl, with the router's
 # inputs taken one by one as sign-off takes them, and then reads hold within
 # 0.7 ps of sign-off at every endpoint. Its margin is the +9.8 ps goal at FF,
-# kept for flat timing in the parent, plus that residual, rounded up for the
-# wires of its own buffers, which it times on estimates.
-set flow(eco_hold_margin)      11     ;# ps
-set flow(eco_sram_hold_margin) 11     ;# ps
+# kept for flat timing in the parent, plus that residual, plus 1.5 ps for the
+# rerouting of the nets that it touches, which cost up to 1.0 ps in trials.
+set flow(eco_hold_margin)      12     ;# ps
+set flow(eco_sram_hold_margin) 12     ;# ps
+set flow(eco_second_round)     10.5   ;# ps at FF after routing, the goal and the residual
 
 # On sign-off's extraction the routed blocks read 20 to 22 ps of setup slack
 # at SS, below release 2.0's, so the ECO sizes up the slowest paths to 40 ps.
