@@ -87,7 +87,7 @@ dict for {trunk_name leaves} $parents {
     set parent [lindex [lmap term [$trunk getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
     set input  [[$parent findITerm A] getNet]
     set copy   [odb::dbInst_create $block [$parent getMaster] [$parent getName]_macros]
-    set copy_net [odb::dbNet_create $block [$parent getName]_macros]
+    set copy_net [odb::dbNet_create $block [$parent getName]_macro_leaves]
     $copy_net setSigType CLOCK
     $copy setOrient [$parent getOrient]
     $copy setLocation {*}[$parent getLocation]
