@@ -21,6 +21,19 @@ proc time_corners {title def} {
     foreach scene {SS FF scan_SS scan_FF} {
         read_spef -corner $scene $spef
     }
+
+    # Port budgets count from the mean clock arrival, which the constraints
+    # take when they are read, so they are read again on the extracted
+    # parasitics and the parasitics after them, as sign-off reads them.
+    # Read on estimates, a scan input's hold read 7 ps better than sign-off.
+    foreach mode {scan func} {
+        set_mode $mode
+        read_sdc -mode $mode constraints/$mode.sdc
+        set_propagated_clock [all_clocks]
+    }
+    foreach scene {SS FF scan_SS scan_FF} {
+        read_spef -corner $scene $spef
+    }
     set setup_slack {}
     foreach {mode prefix} {func "" scan scan_} {
         set setup [worst_slack -max -scene ${prefix}SS]
