@@ -38,16 +38,16 @@ ofe4,bench_load_cycles,1748
 ofe4,bench_tile_cycles,8870
 ofe4,bench_tile_cycles_50,52694
 ofe4,bench_tiles,12
-ofe4,cell_area_um2,17479.2
-ofe4,core_area_um2,34238.3
+ofe4,cell_area_um2,16686.9
+ofe4,core_area_um2,57186.8
 ofe4,die_area_um2,59365
 ofe4,excepted_endpoints,518
 ofe4,exceptions,17
-ofe4,hold_slack_ns,0.012369
+ofe4,hold_slack_ns,0.012009
 ofe4,max_delays_ns,1.176
 ofe4,period_ns,1.176
-ofe4,power_mw,60.5626
-ofe4,setup_slack_ns,0.026776
+ofe4,power_mw,60.4296
+ofe4,setup_slack_ns,0.041886
 ofe4,synth_cells,94565
 ofe4,timed_endpoints,105572
-ofe4,wire_length_um,864864
+ofe4,wire_length_um,844251

@@ -127,11 +127,13 @@ committed = "views/ofe4/ofe_FF.lib"
 built     = "build/ofe4/views/ofe_FF.lib"
 
 # ------------------------------------------------------------
-# Release 2.0 targets
+# Release 2.1 targets
 # ------------------------------------------------------------
 
-# The project's own targets of the four-lane block, set from its first
-# layout (run r27) and held as release 1.3 holds those of the three-lane one.
+# The project's own targets of the four-lane block. Size, cycles and frame
+# rate stand as in release 2.0. Setup, power and skew are held near the
+# figures of run r33, and skew at release 2.0's (run r28) plus 2 ps. The hold
+# buffer counts are held by make hold-count.
 [[goal]]
 figure = "logic_cells"              # synthesized, buffers and ties aside; r27 94,431
 max    = 94500
@@ -159,13 +161,21 @@ figure = "bench_frame_rate_fps"
 min    = 40.8
 
 [[goal]]
-figure = "setup_slack_ns"           # r27 +0.0268 at SS
-min    = 0.0
+figure = "setup_slack_ns"           # r33 +0.0419 at SS, r28 +0.0268
+min    = 0.035
 
 [[goal]]
-figure = "hold_slack_ns"            # r27 +0.0124 at FF; release 1.1's +0.0098 stands
+figure = "hold_slack_ns"            # r33 +0.0120 at FF; release 1.1's +0.0098 stands
 min    = 0.0098
 
 [[goal]]
-figure = "power_mw"                 # r27 60.56 at TT on the bench workload
-max    = 60.6
+figure = "power_mw"                 # r33 60.43 at TT on the bench workload, r28 60.56
+max    = 60.5
+
+[[goal]]
+figure = "clock_skew_ns"            # r33 0.0304, r28 0.0339
+max    = 0.0359
+
+[[goal]]
+figure = "port_skew_ns"             # r33 0.0156, r28 0.0180
+max    = 0.0200
