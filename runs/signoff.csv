@@ -12,19 +12,19 @@ ofe,bench_load_cycles,1748
 ofe,bench_tile_cycles,8870
 ofe,bench_tile_cycles_50,52694
 ofe,bench_tiles,12
-ofe,cell_area_um2,13905.1
+ofe,cell_area_um2,13444.4
 ofe,core_area_um2,45310.2
 ofe,die_area_um2,47185.1
 ofe,excepted_endpoints,518
 ofe,exceptions,17
-ofe,hold_slack_ns,0.012185
+ofe,hold_slack_ns,0.011986
 ofe,max_delays_ns,1.176
 ofe,period_ns,1.176
-ofe,power_mw,51.3108
-ofe,setup_slack_ns,0.034757
+ofe,power_mw,51.1239
+ofe,setup_slack_ns,0.039983
 ofe,synth_cells,75654
 ofe,timed_endpoints,85384
-ofe,wire_length_um,699072
+ofe,wire_length_um,715245
 ofe4,bench_busy_from_ns,18674
 ofe4,bench_busy_to_ns,58854
 ofe4,bench_cycles,34013

@@ -127,12 +127,14 @@ committed = "views/ofe/ofe_FF.lib"
 built     = "build/ofe/views/ofe_FF.lib"
 
 # ------------------------------------------------------------
-# Release 1.3 targets
+# Release 2.1 targets
 # ------------------------------------------------------------
 
 # The project's own targets, beside the specification's limits. The two size
-# goals of release 1.2 stand. Cycles, frame rate, slack and hold are held as
-# in release 1.2, and power at release 1.2's figure from run r22.
+# goals of release 1.2 stand, and cycles and frame rate as in release 1.2.
+# Setup, power and skew are held near the figures of run r34. Its clock skew
+# and port skew lie 5.8 and 2.1 ps over release 1.3's. The hold buffer counts
+# are held by make hold-count.
 [[goal]]
 figure = "logic_cells"              # synthesized, buffers and ties aside; release 1.2 76,340
 max    = 76000
@@ -160,13 +162,21 @@ figure = "bench_frame_rate_fps"
 min    = 30.6
 
 [[goal]]
-figure = "setup_slack_ns"           # release 1.2 +0.0332 at SS
-min    = 0.0
+figure = "setup_slack_ns"           # r34 +0.0400 at SS, r26 +0.0348
+min    = 0.035
 
 [[goal]]
-figure = "hold_slack_ns"            # release 1.1 +0.0098 at FF, release 1.2 +0.0105
+figure = "hold_slack_ns"            # release 1.1 +0.0098 at FF, r34 +0.0120
 min    = 0.0098
 
 [[goal]]
-figure = "power_mw"                 # release 1.2 51.5 at TT on the bench workload
-max    = 51.5
+figure = "power_mw"                 # r34 51.12 at TT on the bench workload, r26 51.31
+max    = 51.2
+
+[[goal]]
+figure = "clock_skew_ns"            # r34 0.0356, r26 0.0298
+max    = 0.0366
+
+[[goal]]
+figure = "port_skew_ns"             # r34 0.0182, r26 0.0161
+max    = 0.0192
