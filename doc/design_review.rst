@@ -9,9 +9,10 @@ specification was fixed, and a test or run covers it. A second review of the pla
 from the requirements and that section alone (F1 to F6). For release 1.2 the plan of the area
 changes in the solver lane and the tile loader was reviewed from the requirements, the lane and
 loader sections of the specification and the plan alone (A1 to A7). For release 2.0 the plan's
-section on the four-lane derivative was reviewed against the released three-lane repository
-(D1 to D5). The bench runs named below are those of the top-level testbench (``+test=NAME``), which are described in the verification section
-of the specification.
+section on the four-lane derivative was reviewed against the released three-lane repository (D1 to
+D5). For release 2.1 the hold repair of release 2.0 was reviewed (H1 to H5). The bench runs named
+below are those of the top-level testbench (``+test=NAME``), which are described in the verification
+section of the specification.
 
 1. First review
 ===============
@@ -304,3 +305,46 @@ their cover are listed below.
      - minor
      - The specification gives the measured distances. The unit placement check times each lane's divider paths at placement and on the routed layout, and also reports the tile loader's write into each lane.
      - Unit placement check on run r27: 145.2, 115.1, 131.6 and 172.8 um from lanes 0 to 3, divider setup at SS of +140.0 to +172.6 ps placed and +167.2 to +256.3 ps routed.
+
+7. Hold review
+==============
+
+The hold recovery plan was read against release 2.0, its flow, checks and run records, for failures
+at limits, on errors and at mode changes. Release 2.0's ``ofe4`` layout carried 11,966 hold
+buffers, of which 8,693 were added at the tree, 2,566 at global route and 707 by the ECO, against
+7,768 in ``ofe``. Each finding, its fix and its cover are listed below.
+
+.. list-table:: Hold review
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - The ECO's margins of 14 and 20 ps are the +9.8 ps hold goal plus the extraction differences of 3.3 and 9.5 ps. A margin set from the residual over the 10 ps uncertainty alone repairs to about 0 ps, and sign-off then reads hold near +2 ps, which fails the goal in both configurations.
+     - serious
+     - Each margin is the hold goal plus the bound of the residual for the pin class, measured as endpoint hold slack of the stage's timer against sign-off on the same layout. The ECO extracts in OpenROAD as sign-off does (``flow/extract.tcl``) and takes gate inputs one at a time, which brings the residual within 0.7 ps, so its margin is 12 ps, with 1.5 ps for the nets that it reroutes.
+     - Run r31: the residual by stage and pin class on release 2.0's layouts of both blocks. Sign-off hold at FF on release 2.1: +12.0 ps (``ofe4``, run r33) and +12.0 ps (``ofe``, run r34).
+   * - H2
+     - The chain check took the chain lengths from the placement log. A restitch that moved one flop between chains failed ``make signoff`` on a length, one that kept the lengths passed against a stale record, and CI's scan checks read the placed netlist, which never holds the restitched chains.
+     - serious
+     - Each chain is restitched within its own flops, so lengths and parity stay, and placement and the tree stage write the chains flop by flop (``3_place.chains``, ``4_cts.chains``). The final netlist's scan shift and chain check compare the traced chains with the tree stage's record in order.
+     - ``make check-scan-swap``: the first flops of chains 0 and 1 trade names in a copy of the final netlist, which keeps every length, and the check fails at chain 0 position 0. Scan shift of the final netlists of release 2.1 against ``4_cts.chains`` passed in runs r33 and r34.
+   * - H3
+     - The stitch script rebuilds ``scan_out_gate_i`` and the port buffer, which placement already made, so the tree stage stops on a duplicate name or drives the port from a bare gate. Buffers of the old links, and hold buffers added before a restitch, are left with unloaded outputs.
+     - serious
+     - The restitch runs between the tree build and its first repair, reconnects the existing gates and port buffers, removes buffers and inverter pairs whose only loads were old scan links, and ends with a check that fails on a cell whose outputs reach no load and no port.
+     - ``make check-output-loads``: the buffer behind ``scan_in[0]`` cut from its loads on the tree database fails the check. Release 2.1: 20 cells removed in ``ofe4`` and 22 in ``ofe``, and no unloaded output in either block.
+   * - H4
+     - The floorplan check fails any cell in a channel or halo and wants every channel blocked. Rows under 14 um get no taps, and the clock pin is 86 um from the tapped rows, so the command's 30 um tap rule fails. An open site lets later legalization fill the routing channel with hold buffers.
+     - serious
+     - A short row is kept in each channel that macro clock pins face, level with the pins and outside the halos. Its tap is placed and fixed by hand, and its blockage stays over every free site, rebuilt around the fixed cells. The floorplan check allows exactly the kept taps and leaf buffers there.
+     - ``make check-floorplan``: a copy of the placed DEF with a logic cell moved onto the first clock site fails ``keepout/cells``. The floorplan check of the finished layouts (18 items) and sign-off's placement check passed in runs r33 and r34.
+   * - H5
+     - The tree builder buffers a pre-built net again unless it is listed in ``-clk_nets``, and with that list gated branches are not balanced (84 against 25 ps of skew on ASAP7). Balancing only to a kept driver's input clocks each macro one driver delay late, the direction that fails SRAM-input hold.
+     - serious
+     - The tree is built as before. Before its repair, the builder's own leaf buffer of each 256 x 128 macro moves to the clock site beside its clock pin, against the site's tap, and is fixed. A parent that has other loads is copied to drive the moved leaves alone, so the macros keep the depth of the tree and the other loads their timing, and parasitics are estimated again.
+     - ``make sram-trace`` and the routed layout: macros against their registers at FF on the routed layout, 11.4 to 30.1 ps ahead in ``ofe4`` and 1.4 to 10.2 ps after in ``ofe``. Skew and port skew at sign-off 30.4 and 15.6 ps in ``ofe4`` (33.9 and 18.0 ps in release 2.0), and 35.6 and 18.2 ps in ``ofe`` (29.8 and 16.1 ps in release 1.3), a miss of the three-lane block whose cause is not traced.

@@ -247,6 +247,24 @@ given below.
    * - Worst clock slew at the registers
      - 25.7 ps
 
+Each SRAM macro is clocked from a leaf buffer that drives its clock pin alone. Since release 2.1 the
+leaf buffer of each 256 x 128 macro is fixed on a clock site in the channel beside the macro's clock
+pin, and the staging memory's leaf net is 2.9 um long. The clock arrival at the macros against that
+at their registers, at FF after the clock tree and on the routed layout, is shown below.
+
+.. table:: Clock arrival at the 256 x 128 macros less the median at their units' registers, FF
+
+   ==========  ======================  ======================
+   Block       After the tree          Routed
+   ==========  ======================  ======================
+   ``ofe4``    -25.1 to -11.2 ps       -30.1 to -11.4 ps
+   ``ofe``     -0.5 to +11.2 ps        +1.4 to +10.2 ps
+   ==========  ======================  ======================
+
+A negative figure means that the macro is clocked ahead of its registers. The figures come from
+``make macro-arrival`` on the layouts of run r32's trial k6, whose clock tree the sign-off runs r33 and r34
+rebuilt. The routed figures are timed on ``flow/extract.tcl``'s parasitics.
+
 The block closes hold alone with the margin below. Flat timing in the parent, which reads the
 block's netlist and parasitics together with the parent's, reads hold 4 to 6 ps worse than the block
 alone, and the margin left for it is given in the last row.
@@ -266,13 +284,16 @@ alone, and the margin left for it is given in the last row.
    * - Margin left for flat timing at FF
      - +6.2 to +8.2 ps
 
-The ECO stage of the flow repairs hold at FF, as the router reads it, to a margin of 14 ps at the
-registers and 20 ps at the SRAM inputs. Each margin is release 1.1's +9.8 ps at sign-off plus the
-amount by which the router's extraction reads hold better than sign-off, which is up to 3.3 ps at
-register inputs and up to 9.5 ps at SRAM inputs. The worst endpoints are scan inputs of registers
-in lanes 0 and 1 and in the tile loader, and configuration registers loaded from ``reg_wdata``.
-The worst SRAM input is the write data of lane 2's left tile memory at +15.8 ps. The SRAM pins have
-typical-only timing views, so their figures are estimates.
+The goal at sign-off is release 1.1's +9.8 ps of hold slack at FF, which is kept for flat timing in
+the parent. Run r26 was repaired in the ECO stage to 14 ps at the registers and 20 ps at the SRAM
+inputs, as the router then read hold. Since release 2.1 the flow repairs hold at FF to 5 ps after
+the clock tree, to 2 ps on global routes and to 12 ps in the ECO stage, at register and SRAM inputs
+alike. The ECO stage extracts the layout as sign-off does and reads hold within 0.7 ps of sign-off
+at every endpoint, so its margin is the goal plus that difference, rounded up. The three margins are
+derived in the specification, section 3.7.1. In run r26 the worst endpoints are scan inputs of
+registers in lanes 0 and 1 and in the tile loader, and configuration registers loaded from
+``reg_wdata``. The worst SRAM input is the write data of lane 2's left tile memory at +15.8 ps. The
+SRAM pins have typical-only timing views, so their figures are estimates.
 
 4. Port budgets
 ===============
@@ -480,9 +501,15 @@ chain of odd length returns its pattern inverted.
      - 162
      - As shifted in
 
-The ``clk`` chains are cut from west to east, and each runs up the west half of its slice and back
-down the east half, so that both ends lie near the pins. ``scan_out`` is held at 0 unless
-``test_mode`` is high.
+Placement cuts the ``clk`` flops into chains from west to east, and each chain runs up the west half
+of its slice and back down the east half. Since release 2.1 each chain is then reordered within its
+own flops after the clock tree is built. The flops on one clock leaf are adjacent and the leaves
+under one clock gate follow each other, so the shift paths see little clock skew. A chain keeps its
+flops, its length and its inversion, and the lengths above stand. The order of each chain is that
+of the hand-off netlist. The flow also writes it to ``4_cts.chains`` in the build folder, one line
+``CHAIN POSITION INSTANCE`` for each flop, with position 0 next to ``scan_in``, and the project's
+scan check holds the final netlist to that record. ``scan_out`` is held at 0 unless ``test_mode`` is
+high.
 
 8.2 Protocol
 ------------
@@ -759,7 +786,8 @@ the nine 256 x 128 macros and 2 mW for the 256 x 64 macro), so the IR drop errs 
 --------
 
 ``ofe4`` has the 16 chains of ``ofe`` and the protocol of section 8, with longer ``clk`` chains.
-They are listed below as the stitching of run r27 left them. A full load takes 1,349 shift cycles.
+They are listed below as the stitching of run r27 left them, and they are ordered by clock leaf as
+in section 8.1. A full load takes 1,349 shift cycles.
 
 .. list-table:: Scan chains of ``ofe4`` (run r27)
    :header-rows: 1

@@ -2,7 +2,162 @@
 Swell-OFE Release Notes
 =========================
 
-1. Release 2.0
+1. Release 2.1
+==============
+
+Release 2.1 recovers hold in both blocks. The RTL, the netlists, the outlines, the macro rows, the
+pins and the power grid are those of release 2.0, and the flow changes only the clock tree's leaf
+buffers at the macros, the order of the scan chains and the hold repair. After the ECO, ``ofe4``
+carries 1,904 hold buffers against 11,966 in release 2.0, and ``ofe`` 2,183 against
+7,768. The whole sign-off from a clean checkout ended SIGNOFF PASS for both blocks: run r33 for
+``ofe4`` and run r34 for ``ofe``, on commit 79a083f, each with 28 checks passing, and every
+project check passed. The release runs of the sign-off command (``--release``), r33r and r34r,
+follow these records.
+
+1.1 Changes
+-----------
+
+The changes against release 2.0 are listed below. The findings named are those of the hold review
+in ``doc/design_review.rst``.
+
+.. list-table:: Changes in release 2.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and run
+   * - ``make hold-count``: hold buffers of each stage database by the class of the pins that their
+       chains end on, with limits on the final database
+     - Every hold figure can be rebuilt, and the counts are held in the project's checks.
+   * - A clock site row in each channel that macro clock pins face, with a tap placed by hand and
+       the blockage rebuilt around its fixed cells; the floorplan check allows exactly those cells
+     - The leaf buffer of each 256 x 128 macro stands 5.3 to 5.7 um from its pin, not 86 um, so
+       placement estimates no longer clock the macros late (H4, H5, run r30).
+   * - The tree stage moves each macro's leaf buffer to its clock site, against the tap, and copies
+       each parent that has other loads to drive the moved leaves alone
+     - The n-wells reach their tap, and the parents' other loads keep their timing (run r32).
+   * - Scan chains restitched by clock leaf after the tree, within their own flops, with the chains
+       recorded flop by flop at placement and at the tree, and a scan check held to the record
+     - Links across clock gates fell from 9,049 to 322 in ``ofe4``, and the scan-input hold buffers
+       with them (H2, H3).
+   * - The ECO extracts in OpenROAD as sign-off does, the stages take gate inputs one at a time,
+       and the margins are 5 ps at the tree, 2 ps at global route and 12 ps in the ECO, with a
+       second round when rerouting leaves an end under 10.5 ps
+     - The ECO reads hold within 0.7 ps of sign-off (run r31), and the margins follow from the
+       residual of each stage (H1).
+   * - The ECO reads the constraints again on its extraction, and its setup margin is raised from
+       20 to 40 ps
+     - Port budgets count from the extracted clock arrival, as in sign-off, so the ECO sees the
+       port paths' hold as sign-off does. With sign-off's extraction the ECO read 20 to 22 ps of
+       setup, below release 2.0 (run r32).
+
+1.2 Results
+-----------
+
+The figures of both blocks are those of their sign-off runs, r33 and r34, against release 2.0's
+runs r28 and r29.
+
+.. list-table:: Release 2.0 and release 2.1
+   :header-rows: 1
+   :widths: 34 17 17 16 16
+
+   * - Figure
+     - ``ofe4``, r28
+     - ``ofe4``, r33
+     - ``ofe``, r26
+     - ``ofe``, r34
+   * - Hold buffers, tree / global route / ECO
+     - 8,693 / 2,566 / 707
+     - 265 / 1,466 / 173
+     - 4,880 / 2,240 / 648
+     - 890 / 1,146 / 145
+   * - Hold buffers in all
+     - 11,966
+     - 1,904
+     - 7,768
+     - 2,183
+   * - Served pins: scan, data, SRAM
+     - 7,725, 415, 1,170
+     - 474, 993, 113
+     - 5,351, 418, 260
+     - 414, 790, 202
+   * - Placed cells, cell area
+     - 117,349, 17,479 um2
+     - 107,232, 16,687 um2
+     - 93,261, 13,905 um2
+     - 86,864, 13,444 um2
+   * - Setup at SS, func
+     - +26.8 ps
+     - +41.9 ps
+     - +34.8 ps
+     - +40.0 ps
+   * - Hold at FF
+     - +12.4 ps
+     - +12.0 ps
+     - +12.2 ps
+     - +12.0 ps
+   * - Clock skew, port skew
+     - 33.9, 18.0 ps
+     - 30.4, 15.6 ps
+     - 29.8, 16.1 ps
+     - 35.6, 18.2 ps
+   * - Power at TT
+     - 60.56 mW
+     - 60.43 mW
+     - 51.31 mW
+     - 51.12 mW
+   * - IR drop, SLVT share
+     - 1.27%, 6.54%
+     - 1.27%, 6.37%
+     - 1.30%, 6.32%
+     - 1.30%, 5.22%
+   * - Routed wire length
+     - 864,864 um
+     - 844,251 um
+     - 699,072 um
+     - 715,245 um
+   * - Timing models, worst at SS
+     - 1.63 ps
+     - 0.90 ps
+     - 0.78 ps
+     - 0.95 ps
+
+Release 2.0's split of the hold buffers of ``ofe`` by stage comes from ``make hold-count`` on the
+rebuilt layout of run r29. The shares of the changes at the tree stage are given in run r32: the
+clock sites took 2,896 of the tree's buffers of ``ofe4`` and the restitch 5,881. Hold at FF falls by
+0.4 and 0.2 ps, within the +9.8 ps goal, because the stages no longer pad past their margins.
+``ofe`` holds or betters release 1.3's figures but for the wire length, 2.3% longer, the hold
+slack, 0.2 ps lower, and the clock and port skew, 5.8 and 2.1 ps higher. Its macros are now clocked
+1.4 to 10.2 ps after their registers on the routed layout, and the skew's cause is not traced.
+
+1.3 Open items and known limits
+-------------------------------
+
+No item stands in ``signoff/pending``. The testbench stays locked, so the surviving mutants of
+release 2.0 stand: eight in ``ofe4`` and six in ``ofe``, each with its reason in the specification's
+verification section. SRAM timing, power and IR drop rest on typical-only views, and the command's
+DRC runs on a sample of windows.
+
+Continuous integration stops at placement, so the restitch, the clock sites after the tree and the
+ECO's extraction are covered only by ``make signoff``, through the scan shift of the final netlist
+against ``4_cts.chains``, the swap fault, the unloaded-output fault, the floorplan check of the
+finished layout and the hold buffer limits. The residual that sets the margins was measured on
+release 2.0's layouts (run r31). The tree and global-route margins rest on the first percentile of
+the register inputs, so about 1% of the inputs that those stages repair may not need it at
+sign-off.
+
+Global route now adds most of the hold buffers, 1,466 of the 1,892 in ``ofe4`` and 1,146 of the
+2,184 in ``ofe``, nearly all on flop data inputs, where its estimates read hold up to 7 ps worse
+than sign-off at the first percentile. The tree stage of ``ofe`` adds 890 buffers against 265 in
+``ofe4``, 349 of them on chains that end on other cells or on more than one class. That difference
+is not traced. The macros of ``ofe`` are clocked 1.4 to 10.2 ps after their registers on the routed
+layout, and those of ``ofe4`` 11.4 to 30.1 ps ahead.
+
+The other open items of release 2.0 still hold. The four gaps of the SRAM row of ``ofe4`` are
+blocked, lane 3 lies 172.8 um from the divider, and the abstract of ``ofe4`` is not pin-compatible
+with that of ``ofe``.
+
+2. Release 2.0
 ==============
 
 Release 2.0 adds the four-lane block ``ofe4`` as a second configuration of the same RTL, beside the
@@ -20,7 +175,7 @@ and its recorded figures equal those of run r26. The release runs of the sign-of
 PASS with 30 checks passing and ``record`` among them: run r28r for ``ofe4`` and run r29r for
 ``ofe``. Both blocks are signed off, and the release is tagged v2.0 on that commit.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.3 are listed below. The findings named are those of the four-lane
@@ -127,7 +282,7 @@ its views now lie in ``views/ofe``. ``ofe4`` is a new block with the ports of ``
 Its pins keep their order on the same shares of a wider die, so it is not pin-compatible with
 ``ofe`` (integration notes, section 9).
 
-1.2 Results
+2.2 Results
 -----------
 
 The figures of ``ofe4`` are those of its sign-off (run r28), whose layout equals that of run r27
@@ -195,7 +350,7 @@ cycles. The fourth lane adds 25% to the logic cells and 26% to the die. Power gr
 which 7.3 mW is drawn by the SRAMs. The setup margin at SS falls by 8 ps, and the tree stage needs
 nearly twice the hold buffers of release 1.3.
 
-1.3 Open items and known limits
+2.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. The mutant check of ``ofe4`` (run r28) caught 27 of 30 over
@@ -216,10 +371,10 @@ keep +167.2 ps of setup slack on the routed layout of run r27. The hold repair o
 leaf buffers, which the blocked gaps push 86 um from the pins, where placement estimates price the
 wire at 70 ps. A leaf buffer beside each pin should save most of those buffers, but it needs a new
 layout and sign-off of ``ofe4``. The abstract of ``ofe4`` is not
-pin-compatible with that of ``ofe``. The known limits of release 1.0 in section 5.4 still apply,
+pin-compatible with that of ``ofe``. The known limits of release 1.0 in section 6.4 still apply,
 but for the size, which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 takes area out of the pyramid builder and out of the flow's hold repair, and meets the
@@ -234,7 +389,7 @@ applicable. The release run of the sign-off command (``--release``) on commit f7
 recorded figures, ended SIGNOFF PASS with 30 checks passing and ``record`` among them (run r26r).
 The block is signed off, and the release is tagged v1.3 on that commit.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.2 are listed below.
@@ -268,7 +423,7 @@ pins moved west along the south edge by up to 0.48 um while keeping their layer,
 the parent must take the new LEF and the pin places of the integration notes. The mean clock insertion delay of ``clk`` at SS
 fell from 449 to 420 ps. The block's ports are unchanged.
 
-2.2 Results
+3.2 Results
 -----------
 
 The figures are given below against release 1.2. Run r26's record gives the rest.
@@ -321,9 +476,9 @@ The figures are given below against release 1.2. Run r26's record gives the rest
      - 0.78 ps
 
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
-30.6 frames a second.
+31.6 frames a second.
 
-2.3 Open items and known limits
+3.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. Six mutants survive, all of them survivors of release 1.2,
@@ -334,10 +489,10 @@ port registers on gated branches of the tree. The ECO's timer still uses the rou
 extraction, which differs from sign-off's net by net, and the split margin stands for that
 difference. The pyramid lies 90 um from its line buffer and the input stream's logic 103 um from its
 pins. SRAM timing, power and IR drop rest on typical-only views, and the command's DRC runs on a
-sample of windows. The known limits of release 1.0 in section 5.4 still apply, but for the size,
+sample of windows. The known limits of release 1.0 in section 6.4 still apply, but for the size,
 which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 recovers area in the solver lanes and the tile loader and shrinks the outline to match.
@@ -353,7 +508,7 @@ ended SIGNOFF OPEN, with 28 checks passing and the two size goals open. The rele
 sign-off command (``--release``) on commit 089c2de, which adds the recorded figures, ended SIGNOFF
 FAIL on the two size goals alone, with 29 checks passing and ``record`` among them (run r23r).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -394,7 +549,7 @@ LEF and the pin places of the integration notes. The clock insertion delay of ``
 the second level of gating, and the integration notes give the new figures. The lane and loader
 each have one new internal input, and the block's ports are unchanged.
 
-3.2 Results
+4.2 Results
 -----------
 
 The figures are given below against release 1.1. Run r22's record gives the rest.
@@ -444,9 +599,9 @@ The figures are given below against release 1.1. Run r22's record gives the rest
      - 0.71 ps
 
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
-30.6 frames a second.
+31.6 frames a second.
 
-3.3 Open items and known limits
+4.3 Open items and known limits
 -------------------------------
 
 Two items stand in ``signoff/pending``, both goals of this release. The block has 76,340 logic
@@ -460,10 +615,10 @@ the specification's verification section gives the reason for each. The testbenc
 this release, so none was answered by a new test. The setup margin fell from +44.5 to +33.2 ps,
 and the clock tree is about 90 ps longer with twice the skew, because each lane and the loader now
 have two levels of gating. The pyramid lies 93 um from its line buffer and the input stream's logic
-100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 5.4 still apply,
+100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 6.4 still apply,
 but for the size, which this release lowers, and the placement that release 1.1 mended.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 keeps the RTL, the outline, the pins and the abstract of release 1.0 and changes the
@@ -475,7 +630,7 @@ ended SIGNOFF OPEN with the same two open items as release 1.0. The release run 
 command (``--release``) on commit 1fbd156, which adds the recorded figures, ended SIGNOFF FAIL on
 the mutant bar alone, with 29 checks passing (run r19r).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against release 1.0 are listed below.
@@ -504,7 +659,7 @@ No pin moved, so the abstract and the interface are those of release 1.0. The pa
 the new timing models and the shorter clock insertion delays of the integration notes: the mean
 arrival of ``clk`` at SS fell by about 40 ps.
 
-4.2 Results
+5.2 Results
 -----------
 
 The figures that moved are listed below against release 1.0. Run r19's record gives the rest.
@@ -544,20 +699,20 @@ The figures that moved are listed below against release 1.0. Run r19's record gi
      - 6.13 ps optimistic
      - 9.53 ps optimistic
 
-4.3 Open items and known limits
+5.3 Open items and known limits
 -------------------------------
 
 The two items of ``signoff/pending`` stand as in release 1.0. The mutant bar is at 25 of 30 caught
 where 26 are needed. Run r16 worked survivor 18 from the lane's arithmetic and found that at the
 lambda of 64 that every case uses a single saturated spot cannot reach the beta it needs, but found
 no tile for it. The timing models give the setup of ``s_axis_tvalid`` with rising data up to
-9.53 ps smaller than the block, so a parent that times the block from its model should add 10 ps
-to that figure. The known limits of release 1.0 in section 5.4 still apply, but for the placement
+10.53 ps smaller than the block, so a parent that times the block from its model should add 10 ps
+to that figure. The known limits of release 1.0 in section 6.4 still apply, but for the placement
 of lane 2 and the tile loader, which this release mends. The pyramid lies 99 um from its line
 buffer and the input stream's logic 105 um from its pins, both in the centre strip, which the
 trials of runs r14 and r15 could not better without losing timing.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the three-lane optical flow engine ``ofe`` as one flat ASAP7 block, routed and
@@ -566,7 +721,7 @@ is not signed off. The run ended SIGNOFF OPEN, with the two open items of sectio
 release run of the sign-off command (``--release``) ended SIGNOFF FAIL on the mutant bar alone, with
 29 checks passing.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the design, its implementation and the hand-off views listed below.
@@ -599,7 +754,7 @@ The release holds the design, its implementation and the hand-off views listed b
    * - Run table and run records
      - ``runs/``
 
-5.2 Results
+6.2 Results
 -----------
 
 The README gives the targets of the specification against the figures of run r09. The main
@@ -630,7 +785,7 @@ figures are repeated below.
    * - Mutants caught
      - 25 of 30 over all modules, 17 of 20 in control logic
 
-5.3 Open items
+6.3 Open items
 --------------
 
 Two items stand in ``signoff/pending``.
@@ -648,7 +803,7 @@ the block (at SS), beyond the model check's 2% or 2 ps. The router's model write
 one port path through a full adder's carry to sum arc. Every other figure agrees within 0.8 ps.
 A parent that times the block from its model should add 7 ps to the setup of that port.
 
-5.4 Known limits
+6.4 Known limits
 ----------------
 
 The following limits apply to the figures of this release.

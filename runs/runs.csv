@@ -40,3 +40,7 @@ r29,3,signoff (clean checkout, configuration ofe),93261,75528,34.8,0,12.2,0,0,13
 r28r,4,signoff --release (build of r28),117349,94421,26.8,0,12.4,0,0,17479,54.0,r28_ofe4_signoff.rst
 r29r,3,signoff --release (build of r29),93261,75528,34.8,0,12.2,0,0,13905,54.2,r29_ofe_signoff.rst
 r30,4,trace of SRAM input hold after the tree (placed database of r28),,,,,,,,,,r30_sram_hold_trace.rst
+r31,3 and 4,hold residual of each stage's timer against sign-off (release 2.0 layouts),,,,,,,,,,r31_hold_residual.rst
+r32,4,trials k1 to k8 of the hold recovery flow (k8 figures on the ECO's timer),107232,94421,41.7,0,12.0,0,0,16687,52.7,r32_hold_recovery_layouts.rst
+r33,4,signoff (clean checkout, configuration ofe4),107232,94421,41.9,0,12.0,0,0,16687,52.7,r33_ofe4_signoff.rst
+r34,3,signoff (clean checkout, configuration ofe),86864,75528,40.0,0,12.0,0,0,13444,53.2,r34_ofe_signoff.rst

@@ -117,6 +117,11 @@ hairline = micron // 4
 for name, x1, y1, x2, y2 in straps:
     layer(name).insert(db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(hairline // 2, hairline // 2))
 
+# Clock site rows are a fraction of a pixel high, so each is drawn as a ring
+for site in design.clock_sites:
+    ring = db.Box(*site).enlarged(2 * micron, 2 * micron)
+    layer("clock_site").insert(db.Region(ring) - db.Region(ring.enlarged(-micron, -micron)))
+
 # Each pin gets a tick below the die edge because pins are far narrower than a pixel
 pin_owners = {"s_axis_": "streams", "m_axis_": "streams", "reg_": "control, registers"}
 for name, x in pins:
@@ -146,6 +151,8 @@ layer("legend_macro_fill").insert(macro)
 layer("legend_macro").insert(macro)
 layer("channel").insert(legend_entry(len(UNITS) + 1, "blocked channel"))
 mesh = legend_entry(len(UNITS) + 2, "M8, M9 power")
+site_key = legend_entry(len(UNITS) + 3, "clock site")
+layer("clock_site").insert(db.Region(site_key) - db.Region(site_key.enlarged(-micron, -micron)))
 layer("M9").insert(db.Box(mesh.center().x, mesh.bottom, mesh.center().x, mesh.top).enlarged(hairline // 2, 0))
 layer("M8").insert(db.Box(mesh.left, mesh.center().y, mesh.right, mesh.center().y).enlarged(0, hairline // 2))
 
@@ -188,6 +195,7 @@ for number, (label, instances, colour) in enumerate(UNITS):
     style(f"pin{number}", colour)
 style("M8", MESH_COLOUR, transparent=True)
 style("M9", MESH_COLOUR, transparent=True)
+style("clock_site", TEXT_COLOUR)
 style("text", TEXT_COLOUR)
 
 # The picture is drawn at one sample a pixel. Oversampling blends the cell

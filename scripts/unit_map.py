@@ -87,6 +87,7 @@ class Design:
     def __init__(self, path, sizes):
         self.names, self.masters, self.boxes = [], [], []
         self.rows, self.channels, self.straps, self.pins, self.nets = [], [], [], [], []
+        self.clock_sites = []
         self.die = None
         self.units_per_micron = 1000
         section = None
@@ -128,6 +129,8 @@ class Design:
                     x, y = int(words[3]), int(words[4])
                     self.rows.append((x, y, x + int(words[7]) * int(words[11]),
                                       y + round(height * self.units_per_micron)))
+                    if words[1].startswith("clock_site_"):
+                        self.clock_sites.append(self.rows[-1])
 
                 elif section == "COMPONENTS":
                     statement += " " + line.strip()

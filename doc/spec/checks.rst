@@ -27,9 +27,11 @@ simulator lie in ``tools/checks/``. Everything else lies in ``checks/``.
                      after reset, one register       netlist                 ``checks/cell_models.py``,
                      read and two short packets                              ``tools/checks/fourstate.sh``
                      behave
-   ``scan_shift``    Each of the 16 chains returns   Stitched netlist,       ``checks/scan_chains.py``,
-                     its pattern after exactly its   placed or final         ``checks/ofe_scan_tb.sv``,
-                     length, with its inversions                             ``tools/checks/scan_shift.sh``
+   ``scan_shift``    The 16 chains equal the         Stitched netlist,       ``checks/scan_chains.py``,
+                     stitching record flop by flop,  placed or final         ``checks/ofe_scan_tb.sv``,
+                     and each returns its pattern                            ``tools/checks/scan_shift.sh``
+                     after exactly its length, with
+                     its inversions
    ``slvt_share``    SLVT cells at most 28% of the   Final netlist or DEF    ``checks/slvt_share.tcl``
                      standard cells
    ``idle_power``    Idle standard-cell power at     Routed design, or the   ``checks/ofe_power_tb.sv``,
@@ -106,8 +108,15 @@ model, because its clock gate wrapper instantiates the kit cell.
 through each scan flop's SI and QN pins, through buffers and inverters that repair may have added,
 and through the AND gate that ``test_mode`` opens, to ``scan_out[i]``. A chain that reaches no next
 flop, reaches more than one, returns to a flop already on a chain or ends at another chain's output
-fails the check, and so does a scan flop that lies on no chain. The lengths must equal the
-``scan: chain N has M flops`` lines that the flow's stitching step writes to ``3_place.log``.
+fails the check, and so does a scan flop that lies on no chain.
+
+The traced chains must then equal the flow's stitching record, flop by flop and in order. Placement
+writes ``3_place.chains`` and the tree stage, which restitches the chains by clock leaf, writes
+``4_cts.chains``. Each line of a record gives ``CHAIN POSITION INSTANCE``, with position 0 next to
+``scan_in``. The check reports the first position at which each chain differs from the record, and a
+record line that it can't read, a repeated flop or position, or a gap in the positions fails it. A
+record of any other name is read as a flow log, and then only the chain lengths of its ``scan: chain
+N has M flops`` lines are compared, as in release 2.0 and before.
 
 The tracing gives each chain's length and its inversion parity. Every ASAP7 scan flop (SDFH) has
 only an inverted output, so a chain of odd length returns its pattern inverted, and each inverter
@@ -182,14 +191,17 @@ the paths lie in ``build/ofe4`` and the four-state run is given ``DESIGN=design_
    ==============  ====================================================================
    ``fourstate``   ``DESIGN=design.json tools/checks/fourstate.sh rtl``, then
                    ``tools/checks/fourstate.sh build/ofe/6_final.v``
-   ``scan_shift``  ``SCAN_RECORD=build/ofe/3_place.log``
+   ``scan_shift``  ``SCAN_RECORD=build/ofe/4_cts.chains``
                    ``tools/checks/scan_shift.sh build/ofe/6_final.v``
    ``slvt_share``  ``checks/slvt_share.tcl build/ofe/6_final.def``
    ``idle_power``  ``tools/checks/idle_power.sh build/ofe/6_final.def``
    ==============  ====================================================================
 
 The scan check reads the stitching record from the file named by ``SCAN_RECORD``, which is
-``build/ofe/3_place.log`` when it is not set. Each simulation uses two threads
+``build/ofe/3_place.log`` when it is not set. ``make check-project`` takes ``4_cts.chains``, the
+record of the restitch, for the final netlist, and ``make check-scan`` takes ``3_place.chains`` for
+the placed netlist. Before its checks, ``make check-project`` runs the scan swap fault of section
+6.9. Each simulation uses two threads
 (``CHECK_THREADS``). On the routed design of run r04b the four-state and scan checks take a few
 seconds each, the SLVT count 15 seconds and the idle power check 43 minutes, of which 29 go to the
 workload simulation.
@@ -324,8 +336,57 @@ above, to show that it fails. The bad inputs are not kept.
                    clock gate tied to 1                            against 29.841 mW)
    ==============  ==============================================  ====================================
 
-6.9 Limits of the checks
-------------------------
+6.9 Checks of the flow's steps
+------------------------------
+
+The make targets listed below check the steps that release 2.1 adds to the flow, or count their
+effect on the hold buffers. Each target also runs on a bad input every time, and it fails unless
+that input fails.
+
+.. list-table:: Checks of the flow's steps
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - What it checks
+     - Bad input that must fail
+   * - ``make check-floorplan``, ``keepout/clock_sites`` and ``keepout/cells``
+     - The kept clock rows, their taps and the macros' leaf buffers, with the bounds of the floorplan
+       check (section 3.8)
+     - A copy of the placed DEF with a logic cell moved onto the first kept clock site fails
+       ``keepout/cells``
+   * - ``make check-scan-swap``
+     - The scan check's flop by flop comparison with ``4_cts.chains``
+     - A copy of the final netlist in which the first flops of chains 0 and 1 trade names, which
+       keeps every length, fails at chain 0 position 0
+   * - ``make check-output-loads``
+     - The restitch's check of cells whose outputs reach no load and no port
+       (``flow/scan_record.tcl``)
+     - The tree stage's database with the loads of the buffer behind ``scan_in[0]`` cut
+       (``scripts/output_loads_fault.tcl``) fails with that one cell
+   * - ``make hold-count``
+     - Writes ``build/CONFIG/hold_buffers.txt`` from the placed, tree, global route, ECO and final
+       databases (``scripts/hold_buffers.tcl`` in the router, then ``scripts/hold_buffers.py``)
+     - A stage list with a line that the script can't parse fails, and so does the table under a
+       limit of no buffers. The final database is held to at most 2,000 buffers, 520 served scan
+       inputs and 200 served SRAM inputs in ``ofe4``, and 2,300 buffers and 460 scan inputs in
+       ``ofe`` (``HOLD_LIMITS_CONFIG`` in the Makefile)
+
+The hold count takes the cells named ``hold<N>`` as hold buffers. For each stage database it gives
+the buffers in the database and those added at the stage, by the class of the pins that their
+chains end on, and the load pins that they serve, by the same classes. The classes are scan (the SI
+pin of a scan flop), data (any other flop input), SRAM (a macro input) and other. A buffer whose
+chain ends in more than one class counts as other.
+
+Continuous integration stops at placement, so it checks the chains as placement stitched them
+(``make check-scan`` against ``3_place.chains``) and the kept clock rows without their leaf
+buffers. The restitch and the leaf buffers on the clock site rows are covered only by ``make signoff``.
+Its ``make check-project`` traces the final netlist against ``4_cts.chains`` after the scan swap
+fault, and its ``make check-final`` runs ``make check-output-loads`` and the floorplan check on the
+finished layout, and ``make hold-count`` with its limits.
+
+6.10 Limits of the checks
+-------------------------
 
 The simulations run without delays, so they show function and not timing. Shift timing in scan
 mode, hold on the chains and the capture cycle are left to sign-off timing in the scan mode, and no

@@ -51,8 +51,9 @@ the configuration's build folder.
    ``floorplan``      ``flow/floorplan.tcl``          ``2_1_floorplan.odb``
    ``grid``           ``flow/power_grid.tcl``         ``2_2_grid.odb``
    ``scan``           ``flow/scan_insert.tcl``        ``2_3_scan.odb``
-   ``place``          ``flow/place.tcl``              ``3_place.odb``, ``.def``, ``.v``
-   ``cts``            ``flow/clock_tree.tcl``         ``4_cts.odb``, ``.def``
+   ``place``          ``flow/place.tcl``              ``3_place.odb``, ``.def``, ``.v``,
+                                                      ``.chains``
+   ``cts``            ``flow/clock_tree.tcl``         ``4_cts.odb``, ``.def``, ``.chains``
    ``route``          ``flow/route.tcl``              ``5_route.odb``, ``.def``
    ``eco``            ``flow/eco.tcl``                ``5_1_eco.odb``, ``.def``
    ``final``          ``flow/finish.tcl``             ``6_final.def``, ``.v``, ``.gds``
@@ -177,6 +178,21 @@ the groups. Every channel, and any gap under 18 um, is kept for routing by a
 placement blockage, and its rows are cut away, because rows under 14 um beside
 a macro get no tap cells. Rows keep 2 um from every macro. Tap cells stand
 every 25 um, within the kit's 30 um rule.
+
+The clock pin of each 256 x 128 macro lies at the top of its west or east
+edge, 83.58 um up the 84 um edge, and faces a lane channel or the centre
+channel. One short row is kept in each of these channels for the macros'
+clock leaf buffers (section 3.7). It is named ``clock_site_N`` and stands
+level with the clock pins, between the 2 um macro halos less one site at each
+end, because the macros stand on the site grid of the die and not of the
+core. The three-lane block has four such rows and the four-lane block five.
+Tap insertion skips rows under 14 um, so each row gets a
+``TAPCELL_ASAP7_75t_R`` (``clock_site_tap_N``) that is placed and fixed at
+its middle by the floorplan script. The channel's placement blockage stays
+over every free site of the row, so that placement and legalization never
+use it. The legalizer fails a fixed cell under a blockage, so
+``flow/clock_site_blockage.tcl`` rebuilds the row's blockage in pieces
+around the fixed cells that stand on it.
 
 Placement follows the data flow. The input stream feeds the pyramid, whose
 line buffer tops the centre column, and the tile loader, whose staging memory
@@ -373,6 +389,44 @@ near the pins. The ``reg_clk`` flops form chain 15. Each chain enters at
 ``scan_out[i]``. No chain holds a synchronizer stage. The ``SDFH`` cells have
 an inverted output only, so each chain inverts at every stage.
 
+Chains stitched by location link flops on different clock leaves and gates,
+and the skew between them falls on the shift paths. After the clock tree is
+built and the constraints are read again, and before any repair,
+``flow/scan_restitch.tcl`` therefore traces the 16 chains as placed and
+restitches each one within its own flops. The flops on one clock leaf are
+made adjacent, and the leaves under one clock gate follow each other. The
+gates are ordered by the mean position of their flops in the placed chain.
+Within a gate the nearest leaf comes next, and within a leaf the nearest flop.
+A chain keeps its flops, its length and its inversion, because the links
+that are replaced held only inverter pairs. The ``scan_in`` port buffers and
+the ``scan_out_gate_<i>`` AND gates are kept, and the buffers and inverter
+pairs whose only loads were old links are removed. The step ends with a check
+that fails on any cell whose outputs reach neither a load nor a port. Unused
+outputs beside a used one are allowed, because the full adders' ``CON`` and
+the unread SRAM bits are unloaded by design.
+
+A restitch of the placed databases of release 2.0, made as a trial, changed
+the links between neighbouring flops as listed below. Before repair at FF,
+the scan inputs under 10 ps of hold fell from 5,332 to 143 in the four-lane
+block and from 3,600 to 106 in the three-lane block.
+
+.. table:: Scan links before and after the restitch (trial on release 2.0)
+
+   ================  ============  ============  ============  ============
+   Link              ``ofe4``      ``ofe4``      ``ofe``       ``ofe``
+                     placed        restitched    placed        restitched
+   ================  ============  ============  ============  ============
+   Same leaf         7,905         18,587        6,910         14,849
+   Same clock gate   2,804         1,458         2,723         1,303
+   Across gates      9,661         325           6,831         312
+   ================  ============  ============  ============  ============
+
+Placement writes the chains as stitched to ``3_place.chains`` and the tree
+stage writes them as restitched to ``4_cts.chains``, in the configuration's
+build folder. Each line gives ``CHAIN POSITION INSTANCE``, with position 0
+next to ``scan_in``. The scan check compares the traced chains with these
+records flop by flop (section 6.3.1).
+
 3.7 Placement, clock tree and routing
 -------------------------------------
 
@@ -383,33 +437,122 @@ to, so the port and repair buffers first join the region they stand in. The
 regions are then removed, because the tree builder legalizes its own buffers
 without them, and the later stages move cells only locally. The clock tree is
 built with ``BUFx24`` at the root and ``BUFx4`` to ``BUFx12`` below, within 30
-ps of skew, with clock wires estimated on M5. After the tree, the constraints
-are read again so that the port budgets count from the mean arrival, and setup
-and hold are repaired with a 10 ps hold margin at FF. Signals route on M2 to
-M7, clocks on M4 to M7, with 30% of each layer held back in global routing.
-Setup and hold are repaired again on global routes. M8 and M9 carry only the
-supply, and the M7 ties take 5% of M7.
+ps of skew, with clock wires estimated on M5.
 
-The ECO stage works on the routed database. Before any repair, each full
-adder between a port and its first register is rebuilt from a majority gate,
-an inverter and two exclusive-OR gates, with the latest input in the last
-stage, because the timing models would otherwise leave out the adder's carry
-to sum delay. The stage then extracts the layout, reads the parasitics into
-each corner's scene on its own, and repairs setup at SS and hold at FF in both
-modes. Hold is repaired to 14 ps at FF at the registers and to 20 ps at the
-SRAM inputs. The router's own extraction loads some clock nets lighter than
-sign-off's extraction, and on the layout of release 1.2 it read hold up to
-3.3 ps better than sign-off at register inputs and up to 9.5 ps better at SRAM
-inputs, where the macro's clock pin sits at the end of a lightly loaded net
-(run r24). Each margin is the goal of +9.8 ps plus that difference. The SRAM
-margin is applied as an extra hold uncertainty on the macros' clock pins during
-the repair alone. Only endpoints under their margin are repaired. Cells that keep their
-master are held in place, and the nets of new and changed cells are routed
-again incrementally. The stage fails if a full adder is left on a port path,
-if it adds router or antenna violations, or if it leaves setup negative and worse, and a later functional or metal-only
-change is made at the marked point of the same script. After the ECO stage,
-the rows are filled with filler cells of each Vt, and the layout is streamed
-to GDS with the kit's cells.
+Each 256 x 128 macro has a leaf buffer of the tree that drives its ``clk``
+pin alone. The tree builder legalizes it where rows are open, which in the
+four-lane block is below the macro row, 86 um from the pin (run r30).
+Directly after the tree is built, ``flow/macro_clock_sites.tcl`` moves each
+of these buffers to the clock site row beside its macro's clock pin (section
+3.4), against the row's tap on the macro's side, fixes it there and rebuilds
+the row's blockage around it. The buffer must abut the tap, because the
+blocked sites beside it take no fill and its n-well would otherwise reach no
+tap. The wire up to the pin then loads the leaf's parent, which in a trial
+clocked the parent's other loads up to 35 ps late at SS (run r32). Each
+parent that drives other loads than moved leaves is therefore copied. The
+copy takes the parent's input and drives the moved leaves alone, so the
+macros keep the depth of the tree and the other loads keep their wire. Five
+parents are copied in the four-lane block and one in the three-lane block.
+The staging memory keeps its own leaf net of 2.9 um. On the layouts of
+release 2.1 the leaf buffers stand 5.3 to 5.7 um from their pins, and no input of
+a 256 x 128 macro is under the tree stage's hold margin before repair. In
+release 2.0, 108 to 128 of the 138 inputs of each such macro were under the
+margin of that release.
+
+After the tree, the constraints are read again so that the port budgets count
+from the mean arrival, the scan chains are restitched (section 3.6), and
+setup and hold are repaired with a 5 ps hold margin at FF. Signals route on
+M2 to M7, clocks on M4 to M7, with 30% of each layer held back in global
+routing. Setup and hold are repaired again on global routes, with a 2 ps hold
+margin. M8 and M9 carry only the supply, and the M7 ties take 5% of M7. The
+tree, route and ECO stages time with the setting of
+``tools/views_timer.tcl``, which takes the inputs of a gate one at a time, as
+the sign-off timer and the timing models do.
+
+The ECO stage works on the routed database. Before any repair, each full adder
+between a port and its first register is rebuilt from a majority gate, an
+inverter and two exclusive-OR gates, with the latest input in the last stage,
+because the timing models would otherwise leave out the adder's carry to sum
+delay. The stage then extracts the layout with ``flow/extract.tcl``, which
+runs in OpenROAD on the routed DEF with the kit's rules and cut resistances,
+as sign-off does. It reads the parasitics into each corner's scene on its own,
+then the constraints again and the parasitics after them, so that the port
+budgets count from the clock arrival on the extracted layout, as in sign-off.
+It repairs setup at SS to 40 ps and hold at FF in both modes. Hold is
+repaired to 12 ps at FF at register and SRAM inputs alike. The SRAM inputs keep a margin
+setting of their own, applied as an extra hold uncertainty on the macros'
+clock pins during the repair alone, and it equals the register margin. Only
+endpoints under their margin are repaired. Cells that keep their master are
+held in place, and the nets of new and changed cells are routed again
+incrementally. The layout is extracted again in the same way after the edits.
+Where rerouting has left an endpoint under 10.5 ps at FF, the goal and the
+residual, the repair and the routing run once more.
+The stage fails if a full adder is left on a port path, if it adds router or
+antenna violations, or if it leaves setup negative and worse, and a later
+functional or metal-only change is made at the marked point of the same
+script. After the ECO stage, the rows are filled with filler cells of each Vt,
+and the layout is streamed to GDS with the kit's cells.
+
+3.7.1 Hold margins
+~~~~~~~~~~~~~~~~~~
+
+The goal for hold slack at FF in sign-off is +9.8 ps, set in release 1.1 and
+kept for flat timing in the parent. Each stage repairs hold on its own
+parasitics, so each margin follows from how far the stage's reading lies from
+sign-off's. Run r31 measured this on the finished layouts of release 2.0.
+``scripts/hold_residual.tcl`` times each layout at FF in both modes on
+placement estimates as in the tree stage, on global-route estimates as in the
+route stage, and on the ECO stage's extraction, and
+``scripts/hold_residual.py`` compares each endpoint with sign-off's own
+report. The residual is the stage's slack less sign-off's, so a negative
+residual means that the stage reads hold worse than sign-off. Of the 62,985
+hold endpoints of ``ofe4`` and the 50,938 of ``ofe``, those with sign-off
+slack under 30 ps are counted. The residuals are listed below in ps, as
+minimum, first percentile, median, 99th percentile and maximum.
+
+.. table:: Hold residual against sign-off at FF (run r31)
+
+   ======================  ========  ==============================  ==============================
+   Parasitics              Inputs    ``ofe4``                        ``ofe``
+   ======================  ========  ==============================  ==============================
+   Placement estimates     Scan      -8.2, -3.4, 0.4, 4.2, 38.5      -6.5, -3.3, 0.4, 5.5, 21.5
+   (tree stage)            Data      -10.6, -4.1, 0.6, 10.8, 21.9    -6.9, -4.2, 0.7, 12.5, 25.1
+                           SRAM      -9.0, -7.7, 3.9, 18.2, 18.3     -8.7, -7.5, 5.6, 32.3, 35.7
+   Global-route estimates  Scan      -11.6, -3.7, 0.4, 5.2, 44.9     -12.0, -6.3, 0.4, 7.3, 19.0
+   (route stage)           Data      -11.1, -6.5, 0.2, 4.7, 14.1     -13.6, -7.3, 0.2, 7.8, 22.1
+                           SRAM      -10.6, -9.8, -2.1, 6.8, 6.9     -9.5, -6.7, 6.0, 18.9, 32.1
+   Router's extraction     Scan      -2.4, -0.5, 0.5, 2.1, 7.2       -2.5, -0.8, 0.5, 1.9, 3.1
+   (ECO of release 2.0)    Data      -11.4, -5.9, 0.4, 2.1, 3.7      -9.2, -3.9, 0.4, 2.2, 3.7
+                           SRAM      -2.7, -2.0, 2.3, 3.7, 3.7       -5.7, -2.4, 3.2, 6.4, 7.3
+   Sign-off's extraction,  All       -0.1 to +0.7                    -0.6 to +0.6
+   inputs one at a time
+   ======================  ========  ==============================  ==============================
+
+Two causes lie behind the ECO's residual in release 2.0. The router's own
+extractor, given the same rules, read up to 7.4 ps more hold slack than
+sign-off's extraction at the SRAM inputs of ``ofe4`` and up to 7.2 ps more at
+scan inputs. Among endpoints with sign-off slack under 60 ps, an SRAM input of
+``ofe`` read 9.1 ps more. The router's timer by default takes the inputs of
+one gate that carry one signal as switching together, and that read hold up to
+9 ps worse than sign-off at some register and SRAM inputs. On the four-lane
+layout of release 2.0, ``flow/extract.tcl`` wrote a SPEF equal byte for byte
+to sign-off's, the date line aside. With that extraction and the
+inputs taken one at a time, the router reads hold within 0.7 ps of sign-off
+at every endpoint, as the last row shows.
+
+At the first percentile of the register inputs, placement estimates read hold
+about 4 ps worse than sign-off and global-route estimates about 7 ps worse.
+The tree and route stages therefore repair only under the goal less those
+amounts, rounded down, which gives 5 ps and 2 ps. An input that such an
+estimate puts under its margin is then under the goal at sign-off as well, for
+all but about 1% of the register inputs, and the ECO stage finishes the repair
+on extracted parasitics. The ECO's margin of 12 ps is the goal plus the
+residual of 0.7 ps, plus 1.5 ps for the nets that the ECO reroutes, whose
+timing it reads on estimates. In a trial at 11 ps one register input fell from
+its margin to +9.97 ps once the touched nets were routed again (run r32). Release 2.0 repaired to 10 ps at the tree and on global
+routes, and in the ECO stage to 14 ps at the registers and 20 ps at the SRAM
+inputs. The ECO's margins rested on differences of the router's extraction
+measured on the layout of release 1.2 (run r24).
 
 3.8 Checks
 ----------
@@ -424,8 +567,11 @@ and that netlist must fail the configuration's proof with the last lane's
 tile memory left unpaired. The floorplan check holds the placed design and the
 flow's settings to the targets below, for the lane count of the
 configuration. It must fail on a copy of the DEF whose right-hand macro of the
-first lane is mirrored, and on a copy without the last lane's two macros,
-which holds one lane fewer than the configuration.
+first lane is mirrored, on a copy without the last lane's two macros, which
+holds one lane fewer than the configuration, and on a copy with a logic cell
+moved onto the first kept clock site (``keepout/cells``). ``make signoff``
+runs the check again on the finished layout, where the macros' leaf buffers
+stand on the clock site rows.
 
 .. table:: Floorplan check
 
@@ -443,8 +589,13 @@ which holds one lane fewer than the configuration.
    Orientation            Left lane macros and centre column MY, right lane
                           macros R0
    Channels               12 um between the macros of each lane, each channel
-                          under a placement blockage, no cell in a channel or
-                          a macro halo
+                          covered by its placement blockage and the fixed
+                          cells of its kept clock row, no cell in a channel or
+                          a macro halo but those fixed cells
+   Clock sites            One clock site row in each channel that macro clock pins
+                          face, each with its fixed tap. After the tree, the
+                          clock of every 256 x 128 macro comes from a fixed
+                          leaf buffer on a clock site row within 35 um of the pin
    Pins                   On M5 on the south edge, streams west and east of
                           the centre, the rest near the centre
    Scan                   16 chains from ``scan_in`` to ``scan_out`` through a
