@@ -111,6 +111,11 @@ runs r28 and r29.
      - 1.27%, 6.37%
      - 1.30%, 6.32%
      - 1.30%, 5.22%
+   * - Idle share
+     - 4.2%
+     - 4.3%
+     - 4.4%
+     - 4.5%
    * - Routed wire length
      - 864,864 um
      - 844,251 um
@@ -127,7 +132,8 @@ rebuilt layout of run r29. The shares of the changes at the tree stage are given
 clock sites took 2,896 of the tree's buffers of ``ofe4`` and the restitch 5,881. Hold at FF falls by
 0.4 and 0.2 ps, within the +9.8 ps goal, because the stages no longer pad past their margins.
 ``ofe`` holds or betters release 1.3's figures but for the wire length, 2.3% longer, the hold
-slack, 0.2 ps lower, and the clock and port skew, 5.8 and 2.1 ps higher. Its macros are now clocked
+slack, 0.2 ps lower, the idle share, 0.1 point higher, and the clock and port skew, 5.8 and 2.1 ps
+higher. The first three lie within the noise of a new layout. Its macros are now clocked
 1.4 to 10.2 ps after their registers on the routed layout, and the skew's cause is not traced.
 
 1.3 Open items and known limits

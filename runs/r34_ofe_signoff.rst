@@ -25,6 +25,7 @@ The project's own checks ran beside the sign-off command and all passed::
    CHECK scan_shift PASS 16 chains, 16480 flops, 162 to 1088 a chain; 16 chains shifted 3456 times ...
    Limits of the final database: all 2,183 of 2,300, scan_pins 414 of 460
    CHECK slvt_share PASS 5.22% SLVT (4535 of 86864 cells, limit 28%) in build/ofe/6_final.def
+   CHECK idle_power PASS 4.5% (idle 0.940 mW against workload 20.931 mW of standard-cell power ...)
    timing_model: SS PASS, worst difference 0.95 ps over 1336 figures
    timing_model: TT PASS, worst difference 0.50 ps over 1336 figures
    timing_model: FF PASS, worst difference 0.42 ps over 1336 figures
