@@ -88,7 +88,14 @@ now that no stage pads far past its margin.
 3. Release run
 --------------
 
-Run r33r, ``signoff run signoff/ofe4.toml --release -j 10`` in the project's folder with the build of run r33, had not ended when this record was written.
+Run r33r is ``signoff run signoff/ofe4.toml --release -j 10`` on commit 7f33b88, in a copy of the
+checkout of run r33 in the project's folder, with its build. Between the two commits only the
+record, the goals of release 2.1 and documents changed. It took 31 minutes and ended as follows::
+
+   PASS  goals        17 of 17 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS ofe4: 30 passed; not applicable: frozen, antenna, levels, faults
 
 4. Not checked
 --------------
