@@ -11,8 +11,10 @@ buffers at the macros, the order of the scan chains and the hold repair. After t
 carries 1,904 hold buffers against 11,966 in release 2.0, and ``ofe`` 2,183 against
 7,768. The whole sign-off from a clean checkout ended SIGNOFF PASS for both blocks: run r33 for
 ``ofe4`` and run r34 for ``ofe``, on commit 79a083f, each with 28 checks passing, and every
-project check passed. The release runs of the sign-off command (``--release``), r33r and r34r,
-follow these records.
+project check passed. The release runs of the sign-off command (``--release``), r33r for
+``ofe4`` on commit 7f33b88 and r34r for ``ofe`` on commit 6586674, ended SIGNOFF PASS with 30
+checks passing, ``record`` among them. Both blocks are signed off, and the release is tagged v2.1
+on commit 6586674.
 
 1.1 Changes
 -----------

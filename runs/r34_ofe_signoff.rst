@@ -78,7 +78,13 @@ the ECO's repair to its 12 ps margin.
 3. Release run
 --------------
 
-Run r34r, the release run of ``ofe`` with the build of run r34, had not ended when this record was written.
+Run r34r is ``signoff run signoff/ofe.toml --release -j 10`` on commit 6586674, in a copy of the
+checkout of run r34 in the project's folder, with its build. Between the two commits only the
+record, the goals of release 2.1 and documents changed. It took 25 minutes and ended as follows::
+
+   PASS  goals        16 of 16 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS ofe: 30 passed; not applicable: frozen, antenna, levels, faults
 
 4. Not checked
 --------------
