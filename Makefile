@@ -274,6 +274,50 @@ $(BUILD)/macro_clock_arrival_routed.txt: $(BUILD)/6_final.def $(BUILD)/6_final.s
 $(BUILD)/6_final.spef: $(BUILD)/6_final.def flow/extract.tcl $(KIT_DIR)/.ready
 	KIT_DIR=$(KIT_DIR) EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit -no_init flow/extract.tcl > $(BUILD)/6_final_spef.log 2>&1
 
+# Core clock arrival at SS along the tree, cell by cell, on the tree's
+# placement estimates, the routed extraction and the final extraction. The
+# comparison must also fail on a trace with a line that it cannot parse and
+# on one cut short. LATENCY_REFERENCE may name another build folder, whose
+# traces are then compared stage by stage with this one's.
+LATENCY_STAGES := tree route final
+LATENCY_TRACES  = $(foreach stage,$(LATENCY_STAGES),$(BUILD)/clock_latency_$(stage).txt)
+LATENCY_COMPARE = python3 scripts/clock_latency.py
+
+# $(call latency_reference,STAGE)
+latency_reference = $(if $(LATENCY_REFERENCE),$(LATENCY_COMPARE) reference=$(LATENCY_REFERENCE)/clock_latency_$(1).txt \
+                        $(1)=$(BUILD)/clock_latency_$(1).txt >> $(BUILD)/clock_latency.txt)
+
+latency-trace: $(LATENCY_TRACES) scripts/clock_latency.py
+	sed -e '0,/^sink \([^ ]*\) register /s//sink \1 flop /' $(BUILD)/clock_latency_final.txt > $(BUILD)/clock_latency_fault.txt
+	! $(LATENCY_COMPARE) final=$(BUILD)/clock_latency_final.txt fault=$(BUILD)/clock_latency_fault.txt \
+	    > $(BUILD)/clock_latency_fault.log 2>&1
+	grep -q "cannot parse line [0-9]* of $(BUILD)/clock_latency_fault.txt: 'sink [^ ]* flop " $(BUILD)/clock_latency_fault.log
+	@echo "clock_latency: a trace with a line that it cannot parse fails as it should"
+	sed -e '$$d' $(BUILD)/clock_latency_final.txt > $(BUILD)/clock_latency_cut.txt
+	! $(LATENCY_COMPARE) final=$(BUILD)/clock_latency_final.txt cut=$(BUILD)/clock_latency_cut.txt \
+	    > $(BUILD)/clock_latency_cut.log 2>&1
+	grep -q "$(BUILD)/clock_latency_cut.txt has no end section" $(BUILD)/clock_latency_cut.log
+	@echo "clock_latency: a trace cut short fails as it should"
+	$(LATENCY_COMPARE) $(foreach stage,$(LATENCY_STAGES),$(stage)=$(BUILD)/clock_latency_$(stage).txt) > $(BUILD)/clock_latency.txt
+	$(call latency_reference,tree)
+	$(call latency_reference,route)
+	$(call latency_reference,final)
+	cat $(BUILD)/clock_latency.txt
+
+$(BUILD)/clock_latency_tree.txt: $(BUILD)/4_cts.def scripts/clock_latency_trace.tcl tools/views_timer.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/clock_latency_trace.tcl,FLOW_INPUT=$(BUILD)/4_cts.odb,$@,$(BUILD)/clock_latency_tree.log)
+
+$(BUILD)/clock_latency_route.txt: $(BUILD)/5_route.def $(BUILD)/5_route.spef scripts/clock_latency_trace.tcl tools/views_timer.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/clock_latency_trace.tcl,FLOW_INPUT=$(BUILD)/5_route.odb TRACE_SPEF=$(BUILD)/5_route.spef,$@,$(BUILD)/clock_latency_route.log)
+
+$(BUILD)/clock_latency_final.txt: $(BUILD)/6_final.def $(BUILD)/6_final.spef scripts/clock_latency_trace.tcl tools/views_timer.tcl $(STAGE_INPUTS)
+	$(call layout,scripts/clock_latency_trace.tcl,FLOW_INPUT=$(BUILD)/6_final.odb TRACE_SPEF=$(BUILD)/6_final.spef,$@,$(BUILD)/clock_latency_final.log)
+
+$(BUILD)/5_route.spef: $(BUILD)/5_route.def flow/extract.tcl $(KIT_DIR)/.ready
+	KIT_DIR=$(KIT_DIR) EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit -no_init flow/extract.tcl > $(BUILD)/5_route_spef.log 2>&1
+
+.PHONY: latency-trace
+
 # Hold buffers in each stage database by the class of the pins that their
 # chains end on, with those that each stage added. The table must also fail
 # on a stage list with a line that it cannot parse, and under a limit below
