@@ -18,6 +18,27 @@ clock_tree_synthesis -root_buf $flow(cts_root_buffer) -buf_list $flow(cts_buffer
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------
+# Common trunk
+# ------------------------------------------------------------
+
+# The builder sizes the cells above the first branch point by load alone,
+# since they add no skew. A BUFx8 there on a 150 um net added about 20 ps
+# to every register of ofe, so they take the root's cell.
+set block [ord::get_db_block]
+set net   [[$block findBTerm clk] getNet]
+while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[[$inst getMaster] getName] ne $flow(cts_root_buffer)} {
+        puts "clock trunk: [$inst getName] [[$inst getMaster] getName] to $flow(cts_root_buffer)"
+        replace_cell $inst $flow(cts_root_buffer)
+    }
+    set net [[$inst findITerm Y] getNet]
+}
+
+# ------------------------------------------------------------
 # Macro clock leaves
 # ------------------------------------------------------------
 
