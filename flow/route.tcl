@@ -20,8 +20,12 @@ estimate_parasitics -global_routing
 # Repair on global routes
 # ------------------------------------------------------------
 
+# Below its aim, setup repair on global routes resizes every cell at once.
+# With the spares in ofe it swapped 10,450 cells to another Vt to lift a
+# +6.4 ps worst slack, which cost 0.6 mW; the ECO repairs setup again on
+# extracted parasitics, so this stage changes only the failing paths.
 repair_design
-repair_timing -setup
+repair_timing -setup -few_cells
 repair_timing -hold -hold_margin $flow(route_hold_margin)
 detailed_placement
 global_route -congestion_iterations 30
