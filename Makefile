@@ -30,14 +30,14 @@ LAYOUT_LEFS = $(realpath $(KIT_DIR))/lef/asap7_tech_1x_201209.lef \
               $(foreach flavour,R L SL,$(realpath $(KIT_DIR))/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
               $(realpath $(KIT_DIR))/lef/fakeram_256x128.lef $(realpath $(KIT_DIR))/lef/fakeram_256x64.lef
 
-STAGE_INPUTS := flow/setup.tcl constraints/func.sdc constraints/scan.sdc $(KIT_DIR)/.ready
+STAGE_INPUTS := flow/setup.tcl flow/spare_record.tcl constraints/func.sdc constraints/scan.sdc $(KIT_DIR)/.ready
 
 # Each stage depends only on the sections of flow/settings.tcl that it reads,
 # so that a changed setting restarts the flow at the first stage that uses it.
 SECTIONS_floorplan := Setup|Floorplan|Scan
 SECTIONS_grid      := Setup|Floorplan|Power grid
 SECTIONS_scan      := Setup|Scan
-SECTIONS_place     := Setup|Scan|Placement|Routing
+SECTIONS_place     := Setup|Scan|Placement|Spare cells|Routing
 SECTIONS_cts       := Setup|Clock tree
 SECTIONS_route     := Setup|Clock tree|Routing
 SECTIONS_final     := Setup|Finish
@@ -144,7 +144,7 @@ $(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(BUILD)/s
 $(BUILD)/2_3_scan.odb: $(BUILD)/2_2_grid.odb flow/scan_insert.tcl $(BUILD)/settings_scan.tcl $(STAGE_INPUTS)
 	$(call layout,flow/scan_insert.tcl,FLOW_INPUT=$<,$@,$(BUILD)/2_3_scan.log)
 
-$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_record.tcl $(BUILD)/settings_place.tcl $(STAGE_INPUTS)
+$(BUILD)/3_place.def: $(BUILD)/2_3_scan.odb flow/place.tcl flow/regions.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_record.tcl $(BUILD)/settings_place.tcl $(STAGE_INPUTS)
 	$(call layout,flow/place.tcl,FLOW_INPUT=$<,$(BUILD)/3_place.odb,$(BUILD)/3_place.log)
 
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def flow/clock_tree.tcl flow/macro_clock_sites.tcl flow/clock_site_blockage.tcl \
@@ -318,15 +318,47 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.def flow/extract.tcl $(KIT_DIR)/.ready
 
 .PHONY: latency-trace
 
+# Spare groups of each stage database against the placement's record, with
+# the chains of the placement or, from the tree on, of the restitch. The
+# check must also fail on the placed database with one spare gate removed
+# and with one gate input off its tie net.
+SPARE_STAGES  := 3_place 4_cts 5_route 5_1_eco 6_final
+SPARE_REPORTS  = $(foreach stage,$(SPARE_STAGES),$(BUILD)/spare_check_$(stage).txt)
+SPARE_PLACED   = FLOW_INPUT=$(BUILD)/3_place.odb SPARE_RECORD=$(BUILD)/3_place.spares SCAN_RECORD=$(BUILD)/3_place.chains
+
+check-spares: $(SPARE_REPORTS)
+	tail -qn 1 $(SPARE_REPORTS)
+
+check-spares-placed: $(BUILD)/spare_check_3_place.txt
+	tail -n 1 $<
+
+$(BUILD)/spare_check_%.txt: $(BUILD)/%.def scripts/spare_check.tcl $(STAGE_INPUTS) | $(BUILD)/spare_faults.txt
+	$(call layout,scripts/spare_check.tcl,FLOW_INPUT=$(BUILD)/$*.odb SPARE_RECORD=$(BUILD)/3_place.spares SCAN_RECORD=$(BUILD)/$(if $(filter 3_place,$*),3_place,4_cts).chains,$@,$(BUILD)/spare_check_$*.log)
+
+# A fault run must fail. Negated, the layout call passes over its error
+# listing when the run fails and stops the rule when it passes.
+$(BUILD)/spare_faults.txt: $(BUILD)/3_place.def scripts/spare_check.tcl $(STAGE_INPUTS)
+	rm -f $(BUILD)/spare_fault_remove.txt $(BUILD)/spare_fault_untie.txt
+	! $(call layout,scripts/spare_check.tcl,SPARE_FAULT=remove $(SPARE_PLACED),$(BUILD)/spare_fault_remove.txt,$(BUILD)/spare_fault_remove.log)
+	grep -q '^FAIL  spare_[0-9]*_[0-9]*_NAND1 *missing from the database$$' $(BUILD)/spare_fault_remove.txt
+	echo "spare_check: a placed layout without one spare NAND fails as it should"
+	! $(call layout,scripts/spare_check.tcl,SPARE_FAULT=untie $(SPARE_PLACED),$(BUILD)/spare_fault_untie.txt,$(BUILD)/spare_fault_untie.log)
+	grep -q '^FAIL  spare_[0-9]*_[0-9]*_INV0 *input A is open' $(BUILD)/spare_fault_untie.txt
+	echo "spare_check: a spare inverter off its tie net fails as it should"
+	grep -h '^FAIL  spare_' $(BUILD)/spare_fault_remove.txt $(BUILD)/spare_fault_untie.txt > $@
+
+.PHONY: check-spares check-spares-placed
+
 # Hold buffers in each stage database by the class of the pins that their
 # chains end on, with those that each stage added. The table must also fail
 # on a stage list with a line that it cannot parse, and under a limit below
 # its count.
 HOLD_STAGES := 3_place 4_cts 5_route 5_1_eco 6_final
 
-# Release 2.1's bounds on the final database, buffers by class or pins served
-HOLD_LIMITS_ofe  := all=2300 scan_pins=460
-HOLD_LIMITS_ofe4 := all=2000 scan_pins=520 sram_pins=200
+# Release 2.2's bounds on the final database, buffers by class or pins
+# served, about 5% over the layouts with spares (2,526 and 1,809 buffers)
+HOLD_LIMITS_ofe  := all=2650 scan_pins=290
+HOLD_LIMITS_ofe4 := all=1900 scan_pins=320 sram_pins=250
 HOLD_LISTS   = $(foreach stage,$(HOLD_STAGES),$(BUILD)/hold_buffers_$(stage).txt)
 
 hold-count: $(BUILD)/hold_buffers.txt
@@ -366,7 +398,7 @@ check-vt: $(BUILD)/3_place.def
 	! scripts/count_vt.tcl $(BUILD)/3_place.v 1 > /dev/null
 
 # The same targets on the routed design
-check-final: $(BUILD)/6_final.gds $(BUILD)/lane_timing_final.txt check-output-loads hold-count
+check-final: $(BUILD)/6_final.gds $(BUILD)/lane_timing_final.txt check-output-loads hold-count check-spares
 	CHECK_DEF=$(BUILD)/6_final.def $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/check_final.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_final.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(BUILD)/check_final.log
@@ -530,7 +562,7 @@ picture: $(BUILD)/6_final.gds
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
 
-ci: bench place prove check-lane-count early check-floorplan check-vt check-fourstate-rtl check-scan check-kit-guard
+ci: bench place prove check-spares-placed check-lane-count early check-floorplan check-vt check-fourstate-rtl check-scan check-kit-guard
 
 # The sign-off command and the project's own checks run side by side once the
 # layout and its views exist. Each reports on its own, and the target fails

@@ -14,6 +14,16 @@ set_routing_layers -signal $flow(min_layer)-$flow(max_layer) -clock $flow(min_cl
 global_placement -timing_driven -density $flow(place_density)
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# The groups stay fixed through the incremental pass, so that the grid
+# keeps its reach, and are legalized with the rest.
+if {[llength $flow(spare_cells)]} {
+    source flow/spare_cells.tcl
+}
+
+# ------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------
 
@@ -34,7 +44,11 @@ repair_timing -setup
 # ------------------------------------------------------------
 
 # The legalizer keeps every cell out of a region that it does not belong
-# to, so the port and repair buffers first join the region they stand in.
+# to, so the port and repair buffers and the spares first join the region
+# they stand in.
+foreach name [dict keys $::spare_record] {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
     if {[$inst isFixed] || [$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
     set bbox [$inst getBBox]

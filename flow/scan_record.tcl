@@ -37,10 +37,13 @@ proc net_loaded {net} {
 
 # A cell fails when none of its outputs reaches a load or a port. Unused
 # outputs beside a used one are left alone, because the full adders' CON and
-# the unread SRAM bits are unloaded by design.
+# the unread SRAM bits are unloaded by design, and so are the cells of the
+# spare record.
 proc check_output_loads {block stage} {
     set unloaded {}
+    set spares [expr {[info exists ::spare_record] ? $::spare_record : {}}]
     foreach inst [$block getInsts] {
+        if {[dict exists $spares [$inst getName]]} continue
         set outputs 0
         set used    0
         foreach iterm [$inst getITerms] {

@@ -86,6 +86,37 @@ set flow(fenced)             {lane_0 lane_1 lane_2 lane_3}
 set flow(region_fanout_limit) 32     ;# wider nets (reset, scan enable) say nothing of owners
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# One group a grid point, for metal-only fixes. The grid is laid out for a
+# reach of 25 um, so that each logic cell stays within the 30 um target once
+# the legalizer has moved the groups and the logic around them.
+set flow(spare_reach)        30     ;# um, logic cell to the nearest whole group
+set flow(spare_grid_reach)   25     ;# um, Manhattan radius that the grid covers
+set flow(spare_search)       10     ;# um, furthest move of a grid point off a blockage
+set flow(spare_sample)       2.0    ;# um, grid of the placeable area sampled for reach
+
+# Cell name, master, role and row within the group. Gate inputs go to the
+# tie-low cell, except the NANDs' and the AOI's, which go high.
+set flow(spare_cells) {
+    SDFF0  SDFHx1_ASAP7_75t_R  flop  0
+    XOR0   XOR2x1_ASAP7_75t_R  low   0
+    AOI0   AOI22x1_ASAP7_75t_R high  0
+    TIELO0 TIELOx1_ASAP7_75t_R tie   0
+    INV0   INVx1_ASAP7_75t_R   low   1
+    INV1   INVx2_ASAP7_75t_R   low   1
+    BUF0   BUFx2_ASAP7_75t_R   low   1
+    BUF1   BUFx4_ASAP7_75t_R   low   1
+    NAND0  NAND2x1_ASAP7_75t_R high  1
+    NAND1  NAND2x1_ASAP7_75t_R high  1
+    NOR0   NOR2x1_ASAP7_75t_R  low   1
+    NOR1   NOR2x1_ASAP7_75t_R  low   1
+    OAI0   OAI22x1_ASAP7_75t_R low   1
+    TIEHI0 TIEHIx1_ASAP7_75t_R tie   1
+}
+
+# ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------
 

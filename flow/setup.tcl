@@ -75,6 +75,14 @@ if {[info exists ::env(FLOW_NETLIST)]} {
 }
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+source flow/spare_record.tcl
+set ::spare_record [read_spare_record]
+apply_spare_dont_touch [ord::get_db_block] $::spare_record
+
+# ------------------------------------------------------------
 # Modes and corners
 # ------------------------------------------------------------
 

@@ -4,6 +4,7 @@
 # ============================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -25,6 +26,7 @@ CORE_COLOUR  = "#24272d"
 EDGE_COLOUR  = "#5a5f69"
 MESH_COLOUR  = "#8894a8"
 TEXT_COLOUR  = "#e6e6e6"
+SPARE_COLOUR = "#b6ff3b"
 HOLLOW       = 1
 HATCHED      = 5
 
@@ -122,6 +124,17 @@ for site in design.clock_sites:
     ring = db.Box(*site).enlarged(2 * micron, 2 * micron)
     layer("clock_site").insert(db.Region(ring) - db.Region(ring.enlarged(-micron, -micron)))
 
+# Spare groups are a few microns wide, so each is drawn as a ring as well
+spare_groups = {}
+for i in range(count):
+    match = re.match(r"(spare_\d+_\d+)_", names[i])
+    if match:
+        spare_groups[match.group(1)] = spare_groups.get(match.group(1), db.Box()) + boxes[i]
+for box in spare_groups.values():
+    ring = db.Box(box.center(), box.center()).enlarged(3 * micron, 3 * micron)
+    layer("spare").insert(db.Region(ring) - db.Region(ring.enlarged(-micron, -micron)))
+print(f"spare groups drawn: {len(spare_groups)}")
+
 # Each pin gets a tick below the die edge because pins are far narrower than a pixel
 pin_owners = {"s_axis_": "streams", "m_axis_": "streams", "reg_": "control, registers"}
 for name, x in pins:
@@ -153,6 +166,9 @@ layer("channel").insert(legend_entry(len(UNITS) + 1, "blocked channel"))
 mesh = legend_entry(len(UNITS) + 2, "M8, M9 power")
 site_key = legend_entry(len(UNITS) + 3, "clock site")
 layer("clock_site").insert(db.Region(site_key) - db.Region(site_key.enlarged(-micron, -micron)))
+if spare_groups:
+    spare_key = legend_entry(len(UNITS) + 4, "spare group")
+    layer("spare").insert(db.Region(spare_key) - db.Region(spare_key.enlarged(-micron, -micron)))
 layer("M9").insert(db.Box(mesh.center().x, mesh.bottom, mesh.center().x, mesh.top).enlarged(hairline // 2, 0))
 layer("M8").insert(db.Box(mesh.left, mesh.center().y, mesh.right, mesh.center().y).enlarged(0, hairline // 2))
 
@@ -196,6 +212,7 @@ for number, (label, instances, colour) in enumerate(UNITS):
 style("M8", MESH_COLOUR, transparent=True)
 style("M9", MESH_COLOUR, transparent=True)
 style("clock_site", TEXT_COLOUR)
+style("spare", SPARE_COLOUR)
 style("text", TEXT_COLOUR)
 
 # The picture is drawn at one sample a pixel. Oversampling blends the cell
