@@ -127,13 +127,14 @@ committed = "views/ofe4/ofe_FF.lib"
 built     = "build/ofe4/views/ofe_FF.lib"
 
 # ------------------------------------------------------------
-# Release 2.1 targets
+# Release 2.2 targets
 # ------------------------------------------------------------
 
 # The project's own targets of the four-lane block. Size, cycles and frame
-# rate stand as in release 2.0. Setup, power and skew are held near the
-# figures of run r33, and skew at release 2.0's (run r28) plus 2 ps. The hold
-# buffer counts are held by make hold-count.
+# rate stand as in release 2.0. Power and skew are held near the layout with
+# spares of run r36. Against run r35's layout without spares, the spares take
+# 0.004 mW, and their tree reads 1.6 ps less clock skew and 2.0 ps less port
+# skew. The hold buffer counts are held by make hold-count.
 [[goal]]
 figure = "logic_cells"              # synthesized, buffers and ties aside; r27 94,431
 max    = 94500
@@ -161,21 +162,21 @@ figure = "bench_frame_rate_fps"
 min    = 40.8
 
 [[goal]]
-figure = "setup_slack_ns"           # r33 +0.0419 at SS, r28 +0.0268
+figure = "setup_slack_ns"           # r36 with spares +0.0401 at SS, r33 +0.0419
 min    = 0.035
 
 [[goal]]
-figure = "hold_slack_ns"            # r33 +0.0120 at FF; release 1.1's +0.0098 stands
+figure = "hold_slack_ns"            # r36 with spares +0.0114 at FF; release 1.1's +0.0098 stands
 min    = 0.0098
 
 [[goal]]
-figure = "power_mw"                 # r33 60.43 at TT on the bench workload, r28 60.56
-max    = 60.5
+figure = "power_mw"                 # r36 with spares 60.33 at TT on the bench workload, r33 60.43
+max    = 60.40
 
 [[goal]]
-figure = "clock_skew_ns"            # r33 0.0304, r28 0.0339
-max    = 0.0359
+figure = "clock_skew_ns"            # r36 with spares 0.0280, r33 0.0304
+max    = 0.0290
 
 [[goal]]
-figure = "port_skew_ns"             # r33 0.0156, r28 0.0180
-max    = 0.0200
+figure = "port_skew_ns"             # r36 with spares 0.0140, r33 0.0156
+max    = 0.0150
