@@ -44,3 +44,7 @@ r31,3 and 4,hold residual of each stage's timer against sign-off (release 2.0 la
 r32,4,trials k1 to k8 of the hold recovery flow (k8 figures on the ECO's timer),107232,94421,41.7,0,12.0,0,0,16687,52.7,r32_hold_recovery_layouts.rst
 r33,4,signoff (clean checkout, configuration ofe4),107232,94421,41.9,0,12.0,0,0,16687,52.7,r33_ofe4_signoff.rst
 r34,3,signoff (clean checkout, configuration ofe),86864,75528,40.0,0,12.0,0,0,13444,53.2,r34_ofe_signoff.rst
+r35,3 and 4,trace of the core clock latency and layouts with the common trunk fix (without spares),,,,,,,,,,r35_clock_latency_trace.rst
+r36,3 and 4,layouts without and with spare cells (trial; ofe with spares),88377,75528,39.7,0,12.1,0,0,13510,53.4,r36_spare_layouts.rst
+r37,4,signoff (clean checkout, configuration ofe4),107494,94421,40.1,0,11.4,0,0,16691,52.7,r37_ofe4_signoff.rst
+r38,3,signoff (clean checkout, configuration ofe),88377,75528,39.7,0,12.1,0,0,13510,53.4,r38_ofe_signoff.rst

@@ -12,19 +12,19 @@ ofe,bench_load_cycles,1748
 ofe,bench_tile_cycles,8870
 ofe,bench_tile_cycles_50,52694
 ofe,bench_tiles,12
-ofe,cell_area_um2,13444.4
+ofe,cell_area_um2,13509.6
 ofe,core_area_um2,45310.2
 ofe,die_area_um2,47185.1
 ofe,excepted_endpoints,518
 ofe,exceptions,17
-ofe,hold_slack_ns,0.011986
+ofe,hold_slack_ns,0.012088
 ofe,max_delays_ns,1.176
 ofe,period_ns,1.176
-ofe,power_mw,51.1239
-ofe,setup_slack_ns,0.039983
+ofe,power_mw,51.2737
+ofe,setup_slack_ns,0.039661
 ofe,synth_cells,75654
-ofe,timed_endpoints,85384
-ofe,wire_length_um,715245
+ofe,timed_endpoints,85510
+ofe,wire_length_um,722114
 ofe4,bench_busy_from_ns,18674
 ofe4,bench_busy_to_ns,58854
 ofe4,bench_cycles,34013
@@ -38,16 +38,16 @@ ofe4,bench_load_cycles,1748
 ofe4,bench_tile_cycles,8870
 ofe4,bench_tile_cycles_50,52694
 ofe4,bench_tiles,12
-ofe4,cell_area_um2,16686.9
+ofe4,cell_area_um2,16691.4
 ofe4,core_area_um2,57186.8
 ofe4,die_area_um2,59365
 ofe4,excepted_endpoints,518
 ofe4,exceptions,17
-ofe4,hold_slack_ns,0.012009
+ofe4,hold_slack_ns,0.011378
 ofe4,max_delays_ns,1.176
 ofe4,period_ns,1.176
-ofe4,power_mw,60.4296
-ofe4,setup_slack_ns,0.041886
+ofe4,power_mw,60.3274
+ofe4,setup_slack_ns,0.040089
 ofe4,synth_cells,94565
-ofe4,timed_endpoints,105572
-ofe4,wire_length_um,844251
+ofe4,timed_endpoints,105686
+ofe4,wire_length_um,862487
