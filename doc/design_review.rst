@@ -10,7 +10,8 @@ from the requirements and that section alone (F1 to F6). For release 1.2 the pla
 changes in the solver lane and the tile loader was reviewed from the requirements, the lane and
 loader sections of the specification and the plan alone (A1 to A7). For release 2.0 the plan's
 section on the four-lane derivative was reviewed against the released three-lane repository (D1 to
-D5). For release 2.1 the hold repair of release 2.0 was reviewed (H1 to H5). The bench runs named
+D5). For release 2.1 the hold repair of release 2.0 was reviewed (H1 to H5), and for release 2.2
+the plan of the spare cells and the clock latency trace (P1 to P5). The bench runs named
 below are those of the top-level testbench (``+test=NAME``), which are described in the verification
 section of the specification.
 
@@ -348,3 +349,46 @@ buffers, of which 8,693 were added at the tree, 2,566 at global route and 707 by
      - serious
      - The tree is built as before. Before its repair, the builder's own leaf buffer of each 256 x 128 macro moves to the clock site beside its clock pin, against the site's tap, and is fixed. A parent that has other loads is copied to drive the moved leaves alone, so the macros keep the depth of the tree and the other loads their timing, and parasitics are estimated again.
      - ``make sram-trace`` and the routed layout: macros against their registers at FF on the routed layout, 11.4 to 30.1 ps ahead in ``ofe4`` and 1.4 to 10.2 ps after in ``ofe``. Skew and port skew at sign-off 30.4 and 15.6 ps in ``ofe4`` (33.9 and 18.0 ps in release 2.0), and 35.6 and 18.2 ps in ``ofe`` (29.8 and 16.1 ps in release 1.3), a miss of the three-lane block whose cause is not traced.
+
+8. Spare cell review
+====================
+
+The plan of the spare cells and of the clock latency trace was read against release 2.1, its
+flow, checks, goals and run records, for failures in ordinary flow operation, at mode changes and
+against the budgets. Each finding, its fix and its cover are listed below.
+
+.. list-table:: Spare cell review
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The restitch ends with a check that fails on any cell whose outputs reach no load. About 440 spare gates in ``ofe4`` and 350 in ``ofe`` have open outputs by design, so the tree stage and ``make check-output-loads`` stop.
+     - serious
+     - The unloaded-output checks pass over exactly the cells of the spare record, which each stage reads from its own database. Their fault copy stays.
+     - The tree stages of the layouts with spares passed, with 418 spare gates in ``ofe4`` and 462 in ``ofe`` left open. ``make check-output-loads`` on the tree database with spares: the buffer behind ``scan_in[0]`` cut from its loads fails the check, with exactly that one cell named.
+   * - P2
+     - Placement places globally, stitches equal slices and places again. Spares created before the second pass drift with their scan nets, and spare flops added after it put up to four extra flops on some chains, which fails the chain balance, or one on the register clock's chain, which makes an unlisted crossing in scan mode.
+     - serious
+     - The groups are created right after global placement and held fixed through the incremental pass. The spare flops are ``clk`` flops when the stitch runs, so the stitch balances them with the others, and the register chain holds none.
+     - Floorplan check on the placed databases with spares: core chains of 1,350 and 1,351 flops in ``ofe4`` and of 1,090 and 1,091 in ``ofe``, the register chain of 162 flops with no spare. Spare check of every stage in runs r37 and r38: reach 25.2 um (``ofe4``) and 25.4 um (``ofe``) on the final layouts, against 30 um.
+   * - P3
+     - The flop's scan input, scan enable and clock are never on a tie cell, the restitch moves its scan input, hold repair buffers its scan link and setup repair may resize it, so a rule of every input tied and no cell resized or buffered fails on every spare flop from the first stage.
+     - serious
+     - The spare flop has rules of its own: data on the group's tie-low net, scan enable on ``scan_en`` through buffers or an even count of inverters, clock on ``clk`` ahead of every clock gate, scan input and output at its place in the current chain record, and any drive strength of its scan cell. The gates and ties keep the strict rules.
+     - ``make check-spares`` on every stage database of both blocks, with the faults ``remove`` (one spare NAND deleted) and ``untie`` (one spare inverter input opened) failing on the placed database. ``make check-spares-placed`` in CI.
+   * - P4
+     - Release 2.1's goals sit 0.07 to 0.08 mW over the measured power and 1 ps over skew and port skew. About 40 spare flops on the free-running clock take about 2 uW each, and no relayout has held skew within 1 ps, so ``goals`` fails.
+     - serious
+     - Each block is laid out with and without spares, and release 2.2's goals of power, skew, port skew and the hold buffer limits are set from the layout with spares, the spares' share given as the reason.
+     - Run r36: the layouts of both blocks without and with spares, and the goals of the sign-off configurations.
+   * - P5
+     - The flow of ``ofe`` changed between releases 1.3 and 2.1 in the clock sites, the restitch, the margins and the ECO, all kept in release 2.2. A flow fix also reaches ``ofe4``, and spares reshape the free-running tree in the same layouts, so a trace on layouts with spares could not tell the causes apart.
+     - serious
+     - The latency is traced on release 2.1's layouts first, and the fix lands on both blocks, laid out without spares, before the spares go in.
+     - Run r35: the trace by tree level and clock gate, the tree builder rerun on each release's placement, and the layouts of both blocks with the fix and without spares.
+

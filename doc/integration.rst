@@ -472,11 +472,12 @@ a job runs. The engine paces both streams by back-pressure alone and never maste
 8.1 Chains
 ----------
 
-All flops but the 22 synchronizer stages are scan flops. The chains are listed below with their
-lengths as the stitching of run r26 left them. Each ASAP7 scan flop has an inverted output, so a
-chain of odd length returns its pattern inverted.
+All flops but the 22 synchronizer stages are scan flops, and so are the 42 spare flops of
+section 10. The chains are listed below with their lengths as the stitching of release 2.2 leaves
+them. Each ASAP7 scan flop has an inverted output, so a chain of odd length returns its pattern
+inverted.
 
-.. list-table:: Scan chains (run r26)
+.. list-table:: Scan chains (release 2.2)
    :header-rows: 1
    :widths: 22 30 12 14 22
 
@@ -485,15 +486,15 @@ chain of odd length returns its pattern inverted.
      - Clock
      - Flops each
      - Output
-   * - 1 to 6 and 8 to 14
+   * - 0, 3, 6, 9 and 12
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 1,088
+     - 1,090
      - As shifted in
-   * - 0 and 7
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13 and 14
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 1,087
+     - 1,091
      - Inverted
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
@@ -785,11 +786,11 @@ the nine 256 x 128 macros and 2 mW for the 256 x 64 macro), so the IR drop errs 
 9.5 Scan
 --------
 
-``ofe4`` has the 16 chains of ``ofe`` and the protocol of section 8, with longer ``clk`` chains.
-They are listed below as the stitching of run r27 left them, and they are ordered by clock leaf as
-in section 8.1. A full load takes 1,349 shift cycles.
+``ofe4`` has the 16 chains of ``ofe`` and the protocol of section 8, with longer ``clk`` chains
+that also hold its 38 spare flops. They are listed below as the stitching of release 2.2 leaves
+them, and they are ordered by clock leaf as in section 8.1. A full load takes 1,351 shift cycles.
 
-.. list-table:: Scan chains of ``ofe4`` (run r27)
+.. list-table:: Scan chains of ``ofe4`` (release 2.2)
    :header-rows: 1
    :widths: 22 30 12 14 22
 
@@ -798,18 +799,57 @@ in section 8.1. A full load takes 1,349 shift cycles.
      - Clock
      - Flops each
      - Output
-   * - 0 to 2, 4 to 6, 8 to 10, 12 and 13
+   * - 0, 5 and 10
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 1,348
+     - 1,350
      - As shifted in
-   * - 3, 7, 11 and 14
+   * - 1 to 4, 6 to 9 and 11 to 14
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
-     - 1,349
+     - 1,351
      - Inverted
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
      - ``reg_clk``
      - 162
      - As shifted in
+
+10. Spare cells
+===============
+
+Both bases hold groups of spare cells for a fix in the metal and via layers alone. Each group
+``spare_R_C`` stands at row R and column C of a staggered grid and holds one scan flop (``SDFHx1``),
+two inverters (``INVx1``, ``INVx2``), two buffers (``BUFx2``, ``BUFx4``), two ``NAND2x1``, two
+``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``XOR2x1`` and a tie-high and a tie-low cell, all
+of RVT. Each cell is named ``spare_R_C_NAME``, with the names of section 3.7.2 of the
+specification.
+
+.. table:: Spare inventory
+
+   ==============================  ==============  ==============
+   Item                            ``ofe``         ``ofe4``
+   ==============================  ==============  ==============
+   Groups                          42              38
+   Cells                           588             532
+   Spare flops                     42              38
+   Area                            64.9 um2        58.7 um2
+   Share of the placed cell area   0.49%           0.36%
+   Logic cell to a whole group     at most 30 um   at most 30 um
+   ==============================  ==============  ==============
+
+The gate inputs are on the group's tie nets ``spare_R_C_low`` and ``spare_R_C_high``, and the gate
+outputs are open. The spare flop's data input is on ``spare_R_C_low``, its scan enable on
+``scan_en`` and its clock on ``clk`` ahead of every clock gate. It is stitched into one of the
+``clk`` chains, so its position is in the hand-off netlist and in the chain record. The flop runs
+free, so a fix inside a gated unit must hold its value with its own logic. Grid rows are 25 um
+apart and a row's groups 50 um apart, with alternate rows offset by 25 um, so R and C count 25 um
+steps. The cells are found by name in the hand-off DEF and netlist, and ``3_place.spares`` in the
+build folder lists every group's cells, cell types and input levels.
+
+A fix is made on the frozen database of the release: the inputs that the fix needs are taken off
+the tie nets, the changed nets are connected, and only those nets are routed again. The spare
+check of the project (``make check-spares``) then holds every group that the fix left unused to
+the record. The spare cells are counted beside the logic cells and not among them, and the
+sign-off command needs no entry for them.
+

@@ -2,7 +2,192 @@
 Swell-OFE Release Notes
 =========================
 
-1. Release 2.1
+1. Release 2.2
+==============
+
+Release 2.2 puts spare cells into both bases, so that a functional fix found after tape-out can be
+made in the metal and via layers alone, and shortens the clock tree's common trunk. The RTL, the
+netlists, the outlines, the macro rows, the pins, the power grid, the clock sites, the restitch and
+the ECO margins are those of release 2.1. ``ofe4`` holds 38 spare groups and ``ofe`` 42, each
+within 30 um of every logic cell, and a project check holds them at every stage. The whole sign-off from a clean checkout of commit 240ac7e in the project's folder ended SIGNOFF
+PASS for both blocks, run r37 for ``ofe4`` and run r38 for ``ofe``, each with 29 checks passing,
+``lock`` among them, and every project check passed. The release runs r37r and r38r on commit
+27c3768 ended SIGNOFF PASS with 30 checks passing, ``record`` among them. Both blocks are signed
+off, and the release is tagged v2.2 on commit 27c3768.
+
+1.1 Changes
+-----------
+
+The changes against release 2.1 are listed below. The findings named are those of the spare cell
+review in ``doc/design_review.rst``.
+
+.. list-table:: Changes in release 2.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and run
+   * - ``make latency-trace``: the clock arrival at SS of every ``clk`` sink, by tree level, clock
+       gate and branch, on the tree, routed and final databases
+     - Release 2.1's ``ofe`` read 472 ps against release 1.3's 420 ps. The trace put the rise in
+       the tree builder's own output, in the common trunk and one more leaf level (P5, run r35).
+   * - The cells of the common trunk above the first branch point take the root's ``BUFx24``
+     - The builder had left a ``BUFx8`` on a 153 um net there. The mean arrival falls by 15 ps in
+       ``ofe`` and 14 ps in ``ofe4`` (run r35).
+   * - Spare groups on a staggered grid, made right after global placement, fixed through the
+       incremental pass, gates tied and ``dont_touch``, the spare flop on ``clk`` ahead of the
+       gates and stitched with the other flops
+     - A fix needs no new base masks. The chains stay balanced and the register chain holds no
+       spare (P2). Section 3.7.2 of the specification gives the grid and the rules.
+   * - The spare record (``3_place.spares``) travels in each database, and the unloaded-output
+       checks pass over exactly its cells
+     - Every stage sets ``dont_touch`` again and the tree stage keeps its check (P1).
+   * - ``make check-spares`` on every stage database, ``make check-spares-placed`` in CI
+     - Groups whole, inputs tied, outputs open, the flop on its nets and chain place, and the reach
+       within 30 um. A removed and an untied spare fail (P3).
+   * - The route stage repairs setup only on the failing paths
+     - Its all-cell sizing swapped 10,450 cells to another Vt in a layout with spares, for +0.6 mW
+       (run r36).
+   * - Goals of power, skew and port skew, and the hold buffer limits, set from the layouts with
+       spares
+     - The spares move the tree and take some power, and release 2.1's goals left no room (P4,
+       run r36).
+
+1.2 Results
+-----------
+
+The figures of both blocks are those of their sign-off runs, r37 and r38, against release 2.1's
+runs r33 and r34. The spares' share of each figure, measured against layouts of the same flow
+without spares, is given in run r36.
+
+.. list-table:: Release 2.1 and release 2.2
+   :header-rows: 1
+   :widths: 34 17 17 16 16
+
+   * - Figure
+     - ``ofe4``, r33
+     - ``ofe4``, r37
+     - ``ofe``, r34
+     - ``ofe``, r38
+   * - Spare groups, spare cells
+     - --
+     - 38, 532
+     - --
+     - 42, 588
+   * - Spare area, share of the cell area
+     - --
+     - 58.7 um2, 0.35%
+     - --
+     - 64.9 um2, 0.48%
+   * - Reach, logic cell to a whole group
+     - --
+     - 25.2 um
+     - --
+     - 25.4 um
+   * - Hold buffers, tree / global route / ECO
+     - 265 / 1,466 / 173
+     - 398 / 1,381 / 30
+     - 890 / 1,146 / 145
+     - 859 / 1,640 / 26
+   * - Hold buffers in all
+     - 1,904
+     - 1,809
+     - 2,183
+     - 2,526
+   * - Placed cells, cell area
+     - 107,232, 16,687 um2
+     - 107,494, 16,691 um2
+     - 86,864, 13,444 um2
+     - 88,377, 13,510 um2
+   * - Utilization with and without spares
+     - 52.7%
+     - 52.7%, 52.6%
+     - 53.2%
+     - 53.4%, 53.2%
+   * - Setup at SS, func
+     - +41.9 ps
+     - +40.1 ps
+     - +40.0 ps
+     - +39.7 ps
+   * - Hold at FF
+     - +12.0 ps
+     - +11.4 ps
+     - +12.0 ps
+     - +12.1 ps
+   * - Clock latency at SS
+     - 463.5 ps
+     - 433.4 ps
+     - 472.5 ps
+     - 441.6 ps
+   * - Clock skew, port skew
+     - 30.4, 15.6 ps
+     - 28.0, 14.0 ps
+     - 35.6, 18.2 ps
+     - 34.4, 19.9 ps
+   * - Power at TT
+     - 60.43 mW
+     - 60.33 mW
+     - 51.12 mW
+     - 51.27 mW
+   * - IR drop, SLVT share
+     - 1.27%, 6.37%
+     - 1.27%, 6.45%
+     - 1.30%, 5.22%
+     - 1.30%, 6.58%
+   * - Idle share
+     - 4.3%
+     - 4.9%
+     - 4.5%
+     - 5.6%
+   * - Routed wire length
+     - 844,251 um
+     - 862,487 um
+     - 715,245 um
+     - 722,114 um
+   * - Timing models, worst at SS
+     - 0.90 ps
+     - 1.12 ps
+     - 0.95 ps
+     - 0.80 ps
+
+Against layouts of the same flow without spares, the spares cost ``ofe4`` 38 hold buffers, 0.002
+mW and 0.6 ps of clock skew, and ``ofe`` 314 hold buffers and 0.131 mW, with 8.1 ps less clock
+skew. Their power lies mostly in the clock tree that the free-running spare flops add, and the idle
+share rises by 0.6 and 1.1 points for the same reason. Hold at FF stays over +9.8 ps and setup is
+met in both modes. The goals of power, skew and port skew and the hold buffer limits were set from
+the layouts with spares before the sign-off runs, and each configuration gives the spares' share
+as the reason. The latency fell by 30 and 31 ps, 14 and 15 ps of it from the trunk fix.
+
+1.3 Open items and known limits
+-------------------------------
+
+No item stands in ``signoff/pending``. The testbench stays locked, so the surviving mutants of
+release 2.0 stand: eight in ``ofe4`` and six in ``ofe``, each with its reason in the
+specification's verification section. SRAM timing, power and IR drop rest on typical-only views,
+and the command's DRC runs on a sample of windows.
+
+The spares of ``ofe`` cost 314 hold buffers, against a target of 150 over the layout without
+spares. The spare flops are the cause. As 42 sinks of the free-running clock inside gated units,
+they led the tree builder to 876 leaf nets of up to 49 sinks instead of 1,101 of up to 36. The
+spare gates alone cost 108. The route stage's change took the count from 2,649 to 2,526, the best
+figure, and a cap on the cluster size, tried at the tree, made the tree 57 ps longer and was
+dropped (run r36).
+
+The clock latency of ``ofe`` at SS stands at 441.6 ps, 21.5 ps over release 1.3's 420.1 ps. The
+trace puts the rest in one more leaf level, which follows from the placement (run r35). Its clock
+skew of 34.4 ps is lower than release 2.1's 35.6 ps but over release 1.3's 29.8 ps. The trunk fix
+alone raised the skew of the layout without spares from 35.6 to 41.2 ps, because the sharper edge
+reaches the level-3 cells unevenly. The SRAM inputs of ``ofe4`` that hold buffers serve rose from
+113 to 232 with the spares' tree, within the new limit of 250.
+
+Continuous integration stops at placement, so the spare check of the later stages, the restitch,
+the clock sites after the tree and the ECO's extraction are covered only by ``make signoff``. The
+spares have not yet served a fix, and the metal-only ECO flow that will use them is the next
+release's work. The other open items of release 2.0 still hold. The four gaps of the SRAM row of
+``ofe4`` are blocked, lane 3 lies 172.8 um from the divider, and the abstract of ``ofe4`` is not
+pin-compatible with that of ``ofe``.
+
+2. Release 2.1
 ==============
 
 Release 2.1 recovers hold in both blocks. The RTL, the netlists, the outlines, the macro rows, the
@@ -16,7 +201,7 @@ project check passed. The release runs of the sign-off command (``--release``), 
 checks passing, ``record`` among them. Both blocks are signed off, and the release is tagged v2.1
 on commit 6586674.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 2.0 are listed below. The findings named are those of the hold review
@@ -53,7 +238,7 @@ in ``doc/design_review.rst``.
        port paths' hold as sign-off does. With sign-off's extraction the ECO read 20 to 22 ps of
        setup, below release 2.0 (run r32).
 
-1.2 Results
+2.2 Results
 -----------
 
 The figures of both blocks are those of their sign-off runs, r33 and r34, against release 2.0's
@@ -138,7 +323,7 @@ slack, 0.2 ps lower, the idle share, 0.1 point higher, and the clock and port sk
 higher. The first three lie within the noise of a new layout. Its macros are now clocked
 1.4 to 10.2 ps after their registers on the routed layout, and the skew's cause is not traced.
 
-1.3 Open items and known limits
+2.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. The testbench stays locked, so the surviving mutants of
@@ -165,7 +350,7 @@ The other open items of release 2.0 still hold. The four gaps of the SRAM row of
 blocked, lane 3 lies 172.8 um from the divider, and the abstract of ``ofe4`` is not pin-compatible
 with that of ``ofe``.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
 Release 2.0 adds the four-lane block ``ofe4`` as a second configuration of the same RTL, beside the
@@ -183,7 +368,7 @@ and its recorded figures equal those of run r26. The release runs of the sign-of
 PASS with 30 checks passing and ``record`` among them: run r28r for ``ofe4`` and run r29r for
 ``ofe``. Both blocks are signed off, and the release is tagged v2.0 on that commit.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 1.3 are listed below. The findings named are those of the four-lane
@@ -290,7 +475,7 @@ its views now lie in ``views/ofe``. ``ofe4`` is a new block with the ports of ``
 Its pins keep their order on the same shares of a wider die, so it is not pin-compatible with
 ``ofe`` (integration notes, section 9).
 
-2.2 Results
+3.2 Results
 -----------
 
 The figures of ``ofe4`` are those of its sign-off (run r28), whose layout equals that of run r27
@@ -358,7 +543,7 @@ cycles. The fourth lane adds 25% to the logic cells and 26% to the die. Power gr
 which 7.3 mW is drawn by the SRAMs. The setup margin at SS falls by 8 ps, and the tree stage needs
 nearly twice the hold buffers of release 1.3.
 
-2.3 Open items and known limits
+3.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. The mutant check of ``ofe4`` (run r28) caught 27 of 30 over
@@ -382,7 +567,7 @@ layout and sign-off of ``ofe4``. The abstract of ``ofe4`` is not
 pin-compatible with that of ``ofe``. The known limits of release 1.0 in section 6.4 still apply,
 but for the size, which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 takes area out of the pyramid builder and out of the flow's hold repair, and meets the
@@ -397,7 +582,7 @@ applicable. The release run of the sign-off command (``--release``) on commit f7
 recorded figures, ended SIGNOFF PASS with 30 checks passing and ``record`` among them (run r26r).
 The block is signed off, and the release is tagged v1.3 on that commit.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.2 are listed below.
@@ -431,7 +616,7 @@ pins moved west along the south edge by up to 0.48 um while keeping their layer,
 the parent must take the new LEF and the pin places of the integration notes. The mean clock insertion delay of ``clk`` at SS
 fell from 449 to 420 ps. The block's ports are unchanged.
 
-3.2 Results
+4.2 Results
 -----------
 
 The figures are given below against release 1.2. Run r26's record gives the rest.
@@ -486,7 +671,7 @@ The figures are given below against release 1.2. Run r26's record gives the rest
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
 31.6 frames a second.
 
-3.3 Open items and known limits
+4.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. Six mutants survive, all of them survivors of release 1.2,
@@ -500,7 +685,7 @@ pins. SRAM timing, power and IR drop rest on typical-only views, and the command
 sample of windows. The known limits of release 1.0 in section 6.4 still apply, but for the size,
 which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 recovers area in the solver lanes and the tile loader and shrinks the outline to match.
@@ -516,7 +701,7 @@ ended SIGNOFF OPEN, with 28 checks passing and the two size goals open. The rele
 sign-off command (``--release``) on commit 089c2de, which adds the recorded figures, ended SIGNOFF
 FAIL on the two size goals alone, with 29 checks passing and ``record`` among them (run r23r).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -557,7 +742,7 @@ LEF and the pin places of the integration notes. The clock insertion delay of ``
 the second level of gating, and the integration notes give the new figures. The lane and loader
 each have one new internal input, and the block's ports are unchanged.
 
-4.2 Results
+5.2 Results
 -----------
 
 The figures are given below against release 1.1. Run r22's record gives the rest.
@@ -609,7 +794,7 @@ The figures are given below against release 1.1. Run r22's record gives the rest
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
 31.6 frames a second.
 
-4.3 Open items and known limits
+5.3 Open items and known limits
 -------------------------------
 
 Two items stand in ``signoff/pending``, both goals of this release. The block has 76,340 logic
@@ -626,7 +811,7 @@ have two levels of gating. The pyramid lies 93 um from its line buffer and the i
 100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 6.4 still apply,
 but for the size, which this release lowers, and the placement that release 1.1 mended.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 keeps the RTL, the outline, the pins and the abstract of release 1.0 and changes the
@@ -638,7 +823,7 @@ ended SIGNOFF OPEN with the same two open items as release 1.0. The release run 
 command (``--release``) on commit 1fbd156, which adds the recorded figures, ended SIGNOFF FAIL on
 the mutant bar alone, with 29 checks passing (run r19r).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against release 1.0 are listed below.
@@ -667,7 +852,7 @@ No pin moved, so the abstract and the interface are those of release 1.0. The pa
 the new timing models and the shorter clock insertion delays of the integration notes: the mean
 arrival of ``clk`` at SS fell by about 40 ps.
 
-5.2 Results
+6.2 Results
 -----------
 
 The figures that moved are listed below against release 1.0. Run r19's record gives the rest.
@@ -707,7 +892,7 @@ The figures that moved are listed below against release 1.0. Run r19's record gi
      - 6.13 ps optimistic
      - 9.53 ps optimistic
 
-5.3 Open items and known limits
+6.3 Open items and known limits
 -------------------------------
 
 The two items of ``signoff/pending`` stand as in release 1.0. The mutant bar is at 25 of 30 caught
@@ -720,7 +905,7 @@ of lane 2 and the tile loader, which this release mends. The pyramid lies 99 um 
 buffer and the input stream's logic 105 um from its pins, both in the centre strip, which the
 trials of runs r14 and r15 could not better without losing timing.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the three-lane optical flow engine ``ofe`` as one flat ASAP7 block, routed and
@@ -729,7 +914,7 @@ is not signed off. The run ended SIGNOFF OPEN, with the two open items of sectio
 release run of the sign-off command (``--release``) ended SIGNOFF FAIL on the mutant bar alone, with
 29 checks passing.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release holds the design, its implementation and the hand-off views listed below.
@@ -762,7 +947,7 @@ The release holds the design, its implementation and the hand-off views listed b
    * - Run table and run records
      - ``runs/``
 
-6.2 Results
+7.2 Results
 -----------
 
 The README gives the targets of the specification against the figures of run r09. The main
@@ -793,7 +978,7 @@ figures are repeated below.
    * - Mutants caught
      - 25 of 30 over all modules, 17 of 20 in control logic
 
-6.3 Open items
+7.3 Open items
 --------------
 
 Two items stand in ``signoff/pending``.
@@ -811,7 +996,7 @@ the block (at SS), beyond the model check's 2% or 2 ps. The router's model write
 one port path through a full adder's carry to sum arc. Every other figure agrees within 0.8 ps.
 A parent that times the block from its model should add 7 ps to the setup of that port.
 
-6.4 Known limits
+7.4 Known limits
 ----------------
 
 The following limits apply to the figures of this release.

@@ -2,7 +2,9 @@ Runs r37 and r37r: sign-off of ofe4, release 2.2
 ==================================================
 
 Run r37 is ``make CONFIG=ofe4 signoff SIGNOFF_FLAGS="--record -j 10"`` from a clean checkout of
-commit 240ac7e in the project's folder, so ``lock`` was judged. The commit holds the common trunk
+commit 240ac7e in the project's folder, so ``lock`` was judged. The layout and views had been built in the
+same checkout at its first commit, 7ba62eb, whose layout inputs 240ac7e keeps, so make rebuilt
+nothing. The sign-off command took 31 minutes and the project's checks 42. The commit holds the common trunk
 fix, the spare groups, the route stage's setup repair on failing paths only, release 2.2's goals
 and the views of run r36. The run rebuilt every stage to GDS and ran every check. Its placed and
 routed DEFs equal those of run r36's layout with spares byte for byte, and its four views those
@@ -88,7 +90,14 @@ clock branches run free. The spares' share of each figure is given in run r36.
 3. Release run
 --------------
 
-@@RELEASE4@@
+Run r37r is ``signoff run signoff/ofe4.toml --release -j 10`` on commit 27c3768, in the checkout
+of run r37 with its build. Between the two commits only the record, the run records and the
+pictures changed. It took 36 minutes and ended as follows::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        17 of 17 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS ofe4: 30 passed; not applicable: frozen, antenna, levels, faults
 
 4. Not checked
 --------------

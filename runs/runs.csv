@@ -48,3 +48,5 @@ r35,3 and 4,trace of the core clock latency and layouts with the common trunk fi
 r36,3 and 4,layouts without and with spare cells (trial; ofe with spares),88377,75528,39.7,0,12.1,0,0,13510,53.4,r36_spare_layouts.rst
 r37,4,signoff (clean checkout, configuration ofe4),107494,94421,40.1,0,11.4,0,0,16691,52.7,r37_ofe4_signoff.rst
 r38,3,signoff (clean checkout, configuration ofe),88377,75528,39.7,0,12.1,0,0,13510,53.4,r38_ofe_signoff.rst
+r37r,4,signoff --release (build of r37),107494,94421,40.1,0,11.4,0,0,16691,52.7,r37_ofe4_signoff.rst
+r38r,3,signoff --release (build of r38),88377,75528,39.7,0,12.1,0,0,13510,53.4,r38_ofe_signoff.rst

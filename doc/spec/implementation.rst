@@ -437,7 +437,13 @@ to, so the port and repair buffers first join the region they stand in. The
 regions are then removed, because the tree builder legalizes its own buffers
 without them, and the later stages move cells only locally. The clock tree is
 built with ``BUFx24`` at the root and ``BUFx4`` to ``BUFx12`` below, within 30
-ps of skew, with clock wires estimated on M5.
+ps of skew, with clock wires estimated on M5. The builder sizes each cell by
+its load and balances skew, so it leaves the common trunk above the first
+branch point as weak as its load allows, since that trunk adds no skew. The
+tree stage therefore gives every cell of the common trunk the root's
+``BUFx24``. In release 2.1's ``ofe`` that trunk was a ``BUFx8`` on a 153 um
+net, and the fix lowers the mean clock arrival at SS by 15 ps in ``ofe`` and
+14 ps in ``ofe4`` (run r35).
 
 Each 256 x 128 macro has a leaf buffer of the tree that drives its ``clk``
 pin alone. The tree builder legalizes it where rows are open, which in the
@@ -464,7 +470,10 @@ from the mean arrival, the scan chains are restitched (section 3.6), and
 setup and hold are repaired with a 5 ps hold margin at FF. Signals route on
 M2 to M7, clocks on M4 to M7, with 30% of each layer held back in global
 routing. Setup and hold are repaired again on global routes, with a 2 ps hold
-margin. M8 and M9 carry only the supply, and the M7 ties take 5% of M7. The
+margin. Setup repair there changes only the failing paths, because under its
+own aim the repair resizes every cell at once, and in a layout of ``ofe`` with
+spares it swapped 10,450 cells to another Vt for a path that met by 6.4 ps
+(run r36). M8 and M9 carry only the supply, and the M7 ties take 5% of M7. The
 tree, route and ECO stages time with the setting of
 ``tools/views_timer.tcl``, which takes the inputs of a gate one at a time, as
 the sign-off timer and the timing models do.
@@ -554,13 +563,93 @@ routes, and in the ECO stage to 14 ps at the registers and 20 ps at the SRAM
 inputs. The ECO's margins rested on differences of the router's extraction
 measured on the layout of release 1.2 (run r24).
 
+3.7.2 Spare cells
+~~~~~~~~~~~~~~~~~
+
+Both bases carry groups of spare cells, so that a functional fix found after
+tape-out can be made in the metal and via layers alone. A group holds the
+cells below, all of types that the layout may use, about 5.7 um of row
+length, which is placed as two abutting rows of about 3 um.
+
+.. table:: Cells of a spare group
+
+   ============  ======================  ======  ===============================
+   Name          Cell                    Input   Use in a fix
+   ============  ======================  ======  ===============================
+   ``SDFF0``     ``SDFHx1``              low     A new register on a scan chain
+   ``INV0/1``    ``INVx1``, ``INVx2``    low     Polarity, a load split
+   ``BUF0/1``    ``BUFx2``, ``BUFx4``    low     A load split, a hold or slew
+                                                 repair
+   ``NAND0/1``   ``NAND2x1``             high    Enables and small decodes
+   ``NOR0/1``    ``NOR2x1``              low     Enables and small decodes
+   ``AOI0``      ``AOI22x1``             high    Compares and two-way selects
+   ``OAI0``      ``OAI22x1``             low     Compares and two-way selects
+   ``XOR0``      ``XOR2x1``              low     Compares, parity
+   ``TIEHI0``    ``TIEHIx1``             --      Drives ``spare_R_C_high``
+   ``TIELO0``    ``TIELOx1``             --      Drives ``spare_R_C_low``
+   ============  ======================  ======  ===============================
+
+``flow/spare_cells.tcl`` lays the groups out right after global placement.
+Points of a staggered grid, 50 um apart in a row and 25 um between rows, with
+alternate rows shifted by half a pitch, cover the placeable rows with
+Manhattan diamonds of 25 um. A point that falls on a blockage, a macro halo or
+a clock site moves to the nearest placeable spot within 10 um, and a point
+with none is dropped. The grid is laid at six origins, the one with fewest
+groups is kept, and further groups go wherever a placeable 2 um sample is
+still out of reach, which puts groups into the open gaps of the three-lane
+macro row. The 25 um of the grid leave 5 um of the 30 um reach target to the
+legalizer and to the group's own width.
+
+Each group is named by its grid row and column (``spare_R_C``), and its cells
+by their name in the table (``spare_R_C_NAND1``). The gate inputs sit on the
+group's own tie cells, the gate outputs are left open, and every gate, tie
+cell and tie net is set ``dont_touch``. The groups stay fixed through the
+incremental placement that follows the stitch, and are legalized with the rest.
+The placement writes the record ``3_place.spares`` (group, cell, cell type
+and input level) and keeps the same text as a property of the block, so that
+every later stage reads the spares from its own database and sets
+``dont_touch`` again after reading it. The restitch's unloaded-output check
+and ``make check-output-loads`` pass over exactly the cells of the record.
+
+The spare flop is not ``dont_touch``, since the tree builder stops on such a
+sink. Its data input is on the group's tie-low net, its scan enable on
+``scan_en`` and its clock on ``clk`` ahead of every clock gate, so that it is
+a tree sink balanced like any other. It exists before the stitch, which
+counts it among the ``clk`` flops, so the core chains stay within one flop of
+each other and the register chain holds no spare. A fix that uses it
+therefore keeps full scan. Because the flop runs free, a fix inside a gated
+unit must hold its value with its own logic.
+
+The groups on the layouts of release 2.2 (runs r37 and r38) are listed below.
+The logic count stays that of the netlist, and the spare cells are counted
+beside it.
+
+.. table:: Spare groups of release 2.2
+
+   ==============================  ==============  ==============
+   Figure                          ``ofe4``        ``ofe``
+   ==============================  ==============  ==============
+   Groups, cells                   38, 532         42, 588
+   Spare flops                     38              42
+   Spare area                      58.7 um2        64.9 um2
+   Share of the placed cell area   0.36%           0.49%
+   Reach at placement              25.2 um         25.6 um
+   Reach on the final layout       25.2 um         25.4 um
+   ==============================  ==============  ==============
+
+A metal-only fix finds a group by name near the logic it changes. It
+disconnects the inputs that it needs from the tie nets, connects them and the
+output to the changed logic, and routes the touched nets again, on a frozen
+database whose base layers stay as released. The spare check (section 3.8)
+then holds every group that the fix did not use.
+
 3.8 Checks
 ----------
 
 Continuous integration runs ``make ci`` for each configuration in turn,
 ``ofe`` and then ``ofe4``. It runs the sign-off checks of the design and
 bench, the flow through placement, the equivalence proof of the placed netlist
-against the RTL, the lane-count check, the early sign-off of the placed DEF
+against the RTL, the spare check of the placed database, the lane-count check, the early sign-off of the placed DEF
 (constraints and taps), and the floorplan check. The lane-count check
 (``make check-lane-count``) synthesizes the same files with one lane fewer,
 and that netlist must fail the configuration's proof with the last lane's
@@ -637,6 +726,33 @@ the strip leaves room only for cells on nets that it shares with the centre.
    Port logic             Centroids of the streams and the control unit inside
                           the centre strip or over their own pin stretch
    =====================  ====================================================
+
+``make check-spares`` reads each stage database, from placement to the
+final one, against the spare record that placement wrote. Every group must be
+whole by cell name and cell type, every gate input on its group's tie net as
+the record gives it, every tie net free of other loads and buffers, every gate
+output open, and every gate and tie cell ``dont_touch``. The spare flop must
+keep its data input on the group's tie-low net, its scan enable on ``scan_en``
+through buffers or an even count of inverters, its clock on ``clk`` ahead of
+every clock gate, and its scan input and output at its place in the chain
+record of the stage (``3_place.chains`` at placement, ``4_cts.chains`` after
+the tree), where hold buffers and any drive of ``SDFH`` are allowed. It must be
+on a ``clk`` chain. The check reports the spare cells by type, their area and
+share, and the reach, the largest Manhattan distance from a logic cell to the
+centre of its nearest whole group, which must be within 30 um. The macro leaf
+buffers on the clock sites are left out of the reach, since no group can stand
+in a channel. The check must fail on the placed database with one spare NAND
+removed and with one spare inverter input taken off its tie net. CI runs it on
+the placed database (``make check-spares-placed``), and ``make signoff`` on
+every stage.
+
+``make latency-trace`` traces every sink of ``clk`` back to the port on the
+tree database (placement estimates), the routed database and the final one
+(extracted), and gives the mean arrival at SS by tree level, by the first
+clock gate on the path and by branch. With ``LATENCY_REFERENCE`` naming
+another build folder, it sets that layout's traces beside this one's. The
+comparison must fail on a trace with a line that it cannot parse and on one
+cut short.
 
 3.9 Results
 -----------
