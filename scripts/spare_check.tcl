@@ -7,7 +7,11 @@
 # Inputs
 # ------------------------------------------------------------
 
-foreach variable {FLOW_INPUT SPARE_RECORD SCAN_RECORD} {
+# An ECO record turns the check to a metal revision of the base.
+set revision [info exists ::env(ECO_RECORD)]
+set inputs   {FLOW_INPUT SPARE_RECORD SCAN_RECORD}
+if {$revision} { lappend inputs ECO_RECORD }
+foreach variable $inputs {
     if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
         error "spare_check: no file for $variable"
     }
@@ -29,6 +33,7 @@ set_thread_count 4
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set stage [file rootname [file tail $::env(FLOW_INPUT)]]
+set title [expr {$revision ? "$stage (revision)" : $stage}]
 
 # ------------------------------------------------------------
 # Failures
@@ -37,10 +42,13 @@ set stage [file rootname [file tail $::env(FLOW_INPUT)]]
 set failures {}
 set broken   {}
 set owner    {}
+set failed   {}
 
-# A failure of a spare cell breaks its group for the reach.
+# A failure of a spare cell breaks its group for the reach and takes the cell
+# out of the revision's inventory.
 proc fail {name text} {
     lappend ::failures [format "FAIL  %-24s %s" $name $text]
+    dict set ::failed $name 1
     if {[dict exists $::owner $name]} { dict set ::broken [dict get $::owner $name] 1 }
 }
 
@@ -125,6 +133,63 @@ if {$property eq "NULL"} {
 
 if {$setup_missing ne ""} {
     fail $setup_missing "missing, which stops the flow's setup before dont_touch"
+}
+
+# ------------------------------------------------------------
+# ECO record
+# ------------------------------------------------------------
+
+# Used cells, their new connections and their groups
+set used    {}
+set listed  {}
+set touched {}
+if {$revision} {
+    set channel [open $::env(ECO_RECORD)]
+    set eco_text [read $channel]
+    close $channel
+
+    set number 0
+    foreach line [split $eco_text "\n"] {
+        incr number
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        set fields      [regexp -all -inline {\S+} $line]
+        set connections [lrange $fields 4 end]
+        lassign $fields group name master change
+        if {[llength $connections] == 0 || [string match *=* $change]
+            || [lsearch -not -regexp $connections {^[A-Za-z][A-Za-z0-9]*=[^=]+$}] >= 0} {
+            fail eco_record "cannot parse line $number of $::env(ECO_RECORD): '$line'"
+            continue
+        }
+        if {![dict exists $record $name]} {
+            fail eco_record "line $number names $name, which is no cell of the spare record"
+            continue
+        }
+        lassign [dict get $record $name] base_group base_master role
+        if {$group ne $base_group || ![string match ${group}_* $name]} {
+            fail $name "in group $group of the ECO record, $base_group of the spare record"
+            continue
+        }
+        if {$master ne $base_master} {
+            fail $name "is $master in the ECO record, $base_master in the spare record"
+            continue
+        }
+        if {$role eq "tie"} {
+            fail $name "used by the ECO record, but a tie cell holds its group's tied inputs"
+            continue
+        }
+        if {[dict exists $used $name]} {
+            fail $name "listed twice in the ECO record"
+            continue
+        }
+        dict set used    $name $change
+        dict set touched $group 1
+        foreach connection $connections {
+            lassign [split $connection =] pin net
+            if {[dict exists $listed $name $pin]} { fail $name "pin $pin listed twice in the ECO record" }
+            dict set listed $name $pin [plain $net]
+        }
+    }
+    if {![dict size $used]} { fail eco_record "no used spare in $::env(ECO_RECORD)" }
 }
 
 # ------------------------------------------------------------
@@ -230,6 +295,24 @@ proc describe {trace} {
 # Gates and ties
 # ------------------------------------------------------------
 
+# Pins of a used cell on the nets that the ECO record gives them
+proc check_listed {inst name} {
+    dict for {pin expected} [dict get $::listed $name] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            fail $name "has no pin $pin, which the ECO record lists"
+            continue
+        }
+        set kind [expr {[$iterm isInputSignal] ? "input" : [$iterm isOutputSignal] ? "output" : "pin"}]
+        set net  [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail $name "$kind $pin is open, not on $expected of the ECO record"
+        } elseif {[plain [$net getName]] ne $expected} {
+            fail $name "$kind $pin is on [plain [$net getName]], not on $expected of the ECO record"
+        }
+    }
+}
+
 dict for {name entry} $record {
     lassign $entry group master role
     if {$role eq "flop"} continue
@@ -243,10 +326,17 @@ dict for {name entry} $record {
     if {![$inst isPlaced]} { fail $name "not placed ([$inst getPlacementStatus])" }
     if {![$inst isDoNotTouch]} { fail $name "not dont_touch" }
 
+    set in_use [dict exists $used $name]
+    if {$in_use} { check_listed $inst $name }
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {$role eq "tie"} {
+        if {[dict exists $listed $name $pin]} {
+            if {[$iterm isOutputSignal] && $net ne "NULL"
+                && [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] == 0} {
+                fail $name "output $pin drives [plain [$net getName]], which has no load"
+            }
+        } elseif {$role eq "tie"} {
             if {![$iterm isOutputSignal]} continue
             set level [expr {[string match TIEHI* $master] ? "high" : "low"}]
             if {$net eq "NULL" || [$net getName] ne "${group}_$level"} {
@@ -258,6 +348,8 @@ dict for {name entry} $record {
             } elseif {[$net getName] ne "${group}_$role"} {
                 fail $name "input $pin is on [$net getName], not ${group}_$role"
             }
+        } elseif {[$iterm isOutputSignal] && $in_use} {
+            fail $name "output $pin is used but not in the ECO record"
         } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
             set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
             if {$loads} { fail $name "output $pin drives [$net getName] with $loads loads" }
@@ -266,7 +358,8 @@ dict for {name entry} $record {
 }
 
 # A tie net holds its tie cell's output, the gate inputs of its level and,
-# on the low net, the spare flop's D, and nothing else.
+# on the low net, the spare flop's D, and nothing else. Pins that the ECO
+# record lists have left it.
 dict for {group names} $groups {
     foreach level {low high} tie {TIELO0 TIEHI0} {
         set tie_cell ${group}_$tie
@@ -284,6 +377,7 @@ dict for {group names} $groups {
             set pin  [[$iterm getMTerm] getName]
             set role [expr {[dict exists $record $load] ? [lindex [dict get $record $load] 2] : ""}]
             if {[dict exists $owner $load] && [dict get $owner $load] eq $group
+                && ![dict exists $listed $load $pin]
                 && (($load eq $tie_cell && [$iterm isOutputSignal])
                     || ($role eq $level && [$iterm isInputSignal])
                     || ($role eq "flop" && $level eq "low" && $pin eq "D"))} continue
@@ -348,8 +442,9 @@ dict for {name entry} $record {
     if {![$inst isPlaced]} { fail $name "not placed ([$inst getPlacementStatus])" }
 
     # Data, scan enable and clock
+    if {[dict exists $used $name]} { check_listed $inst $name }
     set data [[$inst findITerm D] getNet]
-    if {$data eq "NULL" || [$data getName] ne "${group}_low"} {
+    if {![dict exists $listed $name D] && ($data eq "NULL" || [$data getName] ne "${group}_low")} {
         fail $name "D is on [expr {$data eq "NULL" ? "no net" : [$data getName]}], not ${group}_low"
     }
     lassign [trace_back [[$inst findITerm SE] getNet]] enable passed
@@ -420,6 +515,7 @@ proc on_clock_site {box} {
 }
 
 set by_master  {}
+set left       {}
 set spare_area 0
 set cell_area  0
 set logic      {}
@@ -434,6 +530,11 @@ foreach inst [$block getInsts] {
     if {[dict exists $record $name]} {
         dict incr by_master [$master getName]
         incr spare_area $area
+        lassign [dict get $record $name] group recorded role
+        if {$revision && $role ne "tie" && ![dict exists $used $name] && ![dict exists $failed $name]} {
+            set box [$inst getBBox]
+            dict lappend left $recorded $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
         continue
     }
     if {[string match spare_* $name]} { fail $name "named as a spare but not in the record" }
@@ -450,7 +551,7 @@ foreach inst [$block getInsts] {
 # Centres of the whole groups
 set centres {}
 dict for {group names} $groups {
-    if {[dict exists $broken $group]} continue
+    if {[dict exists $broken $group] || [dict exists $touched $group]} continue
     set boxes [lmap name $names { [$block findInst $name] getBBox }]
     set lx [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
     set ly [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
@@ -467,7 +568,44 @@ set worst_group  ""
 set total        0.0
 set beyond       0
 set over         {}
-if {![llength $centres]} {
+
+# Largest and summed distance from the logic cells to the nearest site
+proc nearest {logic sites} {
+    set worst      -1
+    set worst_cell ""
+    set worst_site ""
+    set total      0.0
+    foreach {name x y} $logic {
+        set best 1e18
+        foreach {site sx sy} $sites {
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$distance < $best} {
+                set best    $distance
+                set nearest $site
+            }
+        }
+        set total [expr {$total + $best}]
+        if {$best > $worst} {
+            set worst      $best
+            set worst_cell $name
+            set worst_site $nearest
+        }
+    }
+    list $worst $worst_cell $worst_site $total
+}
+
+# A revision's used groups are no longer whole, so it reports the reach of
+# each spare type and holds it to no limit.
+set types   [lsort -unique [lmap entry [dict values $record] { expr {[lindex $entry 2] eq "tie" ? [continue] : [lindex $entry 1]} }]]
+set by_type {}
+if {$revision} {
+    if {![llength $logic]} { fail reach "no logic cell in the database" }
+    foreach type $types {
+        if {[dict exists $left $type] && [llength $logic]} {
+            dict set by_type $type [nearest $logic [dict get $left $type]]
+        }
+    }
+} elseif {![llength $centres]} {
     fail reach "no whole spare group"
 } elseif {![llength $logic]} {
     fail reach "no logic cell in the database"
@@ -513,21 +651,52 @@ set share       [expr {$cell_area ? 100.0 * $spare_area / $cell_area : 0.0}]
 set mean        [expr {$logic_count ? $total / $logic_count / $dbu : 0.0}]
 
 set lines [list "# spare cells of $::env(FLOW_INPUT), record $::env(SPARE_RECORD), chains $::env(SCAN_RECORD)"]
+if {$revision} { lappend lines "# revision, ECO record $::env(ECO_RECORD)" }
 if {$fault ne ""} { lappend lines "# fault $fault" }
 lappend lines {*}$failures
 lappend lines "cells   [join [lmap {master number} [lsort -stride 2 $by_master] { list $master $number }] {, }]"
 lappend lines [format "area    %.1f um2 of %.1f um2 placed standard cells, %.2f %%" \
                    [um [um $spare_area]] [um [um $cell_area]] $share]
 lappend lines "groups  [dict size $groups], $whole whole"
-if {$worst >= 0} {
-    lappend lines [format "reach   %.1f um at %s from %s, limit %g um; mean %.1f um, %d of %d logic cells beyond %g um" \
-                       [um $worst] $worst_cell $worst_group $flow(spare_reach) $mean $beyond $logic_count $flow(spare_grid_reach)]
-}
 set verdict [expr {[llength $failures] ? "fails with [llength $failures] failures" : "passes"}]
-set reach   [expr {$worst >= 0 ? [format "%.1f um" [um $worst]] : "none"}]
-lappend lines [format "spare_check %s: %s; %d of %d groups whole, %d cells, %.2f %% of cell area, reach %s (limit %g um), mean %.1f um, %d beyond %g um" \
-                   $stage $verdict $whole [dict size $groups] $cell_count $share $reach \
-                   $flow(spare_reach) $mean $beyond $flow(spare_grid_reach)]
+
+if {$revision} {
+    dict for {name change} $used {
+        set connections [lmap {pin net} [dict get $listed $name] { string cat $pin = $net }]
+        lappend lines [format "used    %-24s %-22s %-12s %s" $name [lindex [dict get $record $name] 1] $change $connections]
+    }
+    set counts [lmap type $types { expr {[dict exists $left $type] ? [llength [dict get $left $type]] / 3 : 0} }]
+    lappend lines "left    [join [lmap type $types count $counts { list $type $count }] {, }]"
+
+    # Furthest and widest type, for the summary
+    set furthest {0 none}
+    set widest   {0 none}
+    foreach type $types {
+        if {![dict exists $by_type $type]} {
+            lappend lines [format "reach   %-22s no unused cell" $type]
+            continue
+        }
+        lassign [dict get $by_type $type] distance cell site sum
+        set type_mean [expr {$sum / $logic_count / $dbu}]
+        lappend lines [format "reach   %-22s %5.1f um at %s from %s, mean %.1f um" $type [um $distance] $cell $site $type_mean]
+        if {[um $distance] > [lindex $furthest 0]} { set furthest [list [um $distance] $type] }
+        if {$type_mean > [lindex $widest 0]} { set widest [list $type_mean $type] }
+    }
+
+    set spare_gates [llength [lmap entry [dict values $record] { expr {[lindex $entry 2] eq "tie" ? [continue] : 1} }]]
+    lappend lines [format "spare_check %s: %s; %d used cells, %d of %d groups whole, %d of %d gates and flops left, reach by type up to %.1f um (%s), mean up to %.1f um (%s)" \
+                       $title $verdict [dict size $used] $whole [dict size $groups] \
+                       [tcl::mathop::+ 0 {*}$counts] $spare_gates {*}$furthest {*}$widest]
+} else {
+    if {$worst >= 0} {
+        lappend lines [format "reach   %.1f um at %s from %s, limit %g um; mean %.1f um, %d of %d logic cells beyond %g um" \
+                           [um $worst] $worst_cell $worst_group $flow(spare_reach) $mean $beyond $logic_count $flow(spare_grid_reach)]
+    }
+    set reach [expr {$worst >= 0 ? [format "%.1f um" [um $worst]] : "none"}]
+    lappend lines [format "spare_check %s: %s; %d of %d groups whole, %d cells, %.2f %% of cell area, reach %s (limit %g um), mean %.1f um, %d beyond %g um" \
+                       $stage $verdict $whole [dict size $groups] $cell_count $share $reach \
+                       $flow(spare_reach) $mean $beyond $flow(spare_grid_reach)]
+}
 
 set report [open $::env(FLOW_OUTPUT) w]
 puts $report [join $lines "\n"]
@@ -535,5 +704,5 @@ close $report
 puts [join $lines "\n"]
 
 if {[llength $failures]} {
-    error "spare_check: $stage fails with [llength $failures] failures, first: [string trim [lindex $failures 0]]"
+    error "spare_check: $title fails with [llength $failures] failures, first: [string trim [lindex $failures 0]]"
 }
