@@ -18,7 +18,8 @@ foreach variable $inputs {
 }
 if {![info exists ::env(FLOW_OUTPUT)]} { error "spare_check: no FLOW_OUTPUT" }
 set fault [expr {[info exists ::env(SPARE_FAULT)] ? $::env(SPARE_FAULT) : ""}]
-if {$fault ni {"" remove untie}} { error "spare_check: unknown SPARE_FAULT '$fault'" }
+if {$fault ni {"" remove untie used_tied}} { error "spare_check: unknown SPARE_FAULT '$fault'" }
+if {$fault eq "used_tied" && !$revision} { error "spare_check: SPARE_FAULT used_tied needs ECO_RECORD" }
 
 # The setup stops on the first spare cell that is missing from the database;
 # that is a finding of this check, not a reason to skip it.
@@ -197,30 +198,70 @@ if {$revision} {
 # ------------------------------------------------------------
 
 # The database refuses to edit a dont_touch cell or net, so the fault lifts
-# it for the edit alone.
-set first_group [lindex [dict keys $groups] 0]
-set tie_nets    [lmap level {low high} { $block findNet ${first_group}_$level }]
+# it for the edit alone. Faults on unused spares take the first group whose
+# cell of that name the revision leaves unused.
+proc victim_group {suffix} {
+    foreach group [dict keys $::groups] {
+        if {![dict exists $::used ${group}_$suffix]} { return $group }
+    }
+    return ""
+}
+
 switch $fault {
     remove {
-        set victim [$block findInst ${first_group}_NAND1]
-        if {$victim eq "NULL" || "NULL" in $tie_nets} { error "spare_check: no ${first_group}_NAND1 to remove" }
+        set group    [victim_group NAND1]
+        set tie_nets [lmap level {low high} { $block findNet ${group}_$level }]
+        set victim   [$block findInst ${group}_NAND1]
+        if {$victim eq "NULL" || "NULL" in $tie_nets} { error "spare_check: no ${group}_NAND1 to remove" }
         foreach net $tie_nets { $net setDoNotTouch 0 }
         $victim setDoNotTouch 0
         odb::dbInst_destroy $victim
         foreach net $tie_nets { $net setDoNotTouch 1 }
-        puts "spare_check: fault remove deletes ${first_group}_NAND1"
+        puts "spare_check: fault remove deletes ${group}_NAND1"
     }
     untie {
-        set victim [$block findInst ${first_group}_INV0]
+        set group    [victim_group INV0]
+        set tie_nets [lmap level {low high} { $block findNet ${group}_$level }]
+        set victim   [$block findInst ${group}_INV0]
         if {$victim eq "NULL" || "NULL" in $tie_nets || [[$victim findITerm A] getNet] eq "NULL"} {
-            error "spare_check: no tied ${first_group}_INV0/A to disconnect"
+            error "spare_check: no tied ${group}_INV0/A to disconnect"
         }
         foreach net $tie_nets { $net setDoNotTouch 0 }
         $victim setDoNotTouch 0
         [$victim findITerm A] disconnect
         $victim setDoNotTouch 1
         foreach net $tie_nets { $net setDoNotTouch 1 }
-        puts "spare_check: fault untie disconnects ${first_group}_INV0/A"
+        puts "spare_check: fault untie disconnects ${group}_INV0/A"
+    }
+    used_tied {
+        # The first listed input of the first used cell goes back to its tie
+        # net. A flop has a tie net on D alone.
+        set name   [lindex [dict keys $used] 0]
+        set victim [expr {$name eq "" ? "NULL" : [$block findInst $name]}]
+        set pin    ""
+        if {$victim ne "NULL"} {
+            lassign [dict get $record $name] group master role
+            set level [expr {$role eq "flop" ? "low" : $role}]
+            foreach candidate [dict keys [dict get $listed $name]] {
+                set iterm [$victim findITerm $candidate]
+                if {$iterm ne "NULL" && [$iterm isInputSignal] && ($role ne "flop" || $candidate eq "D")} {
+                    set pin $candidate
+                    break
+                }
+            }
+        }
+        if {$pin eq "" || [set tie_net [$block findNet ${group}_$level]] eq "NULL"} {
+            error "spare_check: no listed input of a used spare to tie"
+        }
+        set iterm [$victim findITerm $pin]
+        set net   [$iterm getNet]
+        set held  [list $victim [$victim isDoNotTouch] $tie_net [$tie_net isDoNotTouch]]
+        if {$net ne "NULL"} { lappend held $net [$net isDoNotTouch] }
+        foreach {object flag} $held { $object setDoNotTouch 0 }
+        $iterm disconnect
+        $iterm connect $tie_net
+        foreach {object flag} $held { $object setDoNotTouch $flag }
+        puts "spare_check: fault used_tied moves $name/$pin from [expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}] to ${group}_$level"
     }
 }
 
