@@ -27,6 +27,8 @@ EDGE_COLOUR  = "#5a5f69"
 MESH_COLOUR  = "#8894a8"
 TEXT_COLOUR  = "#e6e6e6"
 SPARE_COLOUR = "#b6ff3b"
+USED_COLOUR  = "#ff2bd6"
+NET_COLOUR   = "#ffffff"
 HOLLOW       = 1
 HATCHED      = 5
 
@@ -94,6 +96,7 @@ layout = db.Layout()
 layout.dbu = 1.0 / units_per_micron
 top = layout.create_cell("ofe")
 micron = units_per_micron
+generator = db.TextGenerator.default_generator()
 
 def layer(name):
     return top.shapes(layout.layer(db.LayerInfo(name)))
@@ -143,15 +146,194 @@ for name, x in pins:
     layer(f"pin{shown}").insert(db.Box(x - hairline // 2, die.bottom - 4 * micron, x + hairline // 2, die.bottom - micron))
 
 # ------------------------------------------------------------
+# Rerouted nets
+# ------------------------------------------------------------
+
+net_path = os.environ.get("PICTURE_ECO_NETS")
+rerouted = []
+if net_path:
+    try:
+        with open(net_path) as handle:
+            rerouted = list(dict.fromkeys(line.strip() for line in handle if line.strip()))
+    except OSError as error:
+        sys.exit(f"layout_picture: {error}")
+    if not rerouted:
+        sys.exit(f"layout_picture: {net_path} lists no net")
+
+    # Routing layers and vias
+    routing_layers, vias = set(), set()
+    with open(os.path.join(os.environ["KIT_DIR"], "lef", unit_map.LEF_FILES[0])) as handle:
+        lef_layer = None
+        for line in handle:
+            words = line.split()
+            if len(words) > 1 and words[0] == "LAYER":
+                lef_layer = words[1]
+            elif words[:2] == ["TYPE", "ROUTING"] and lef_layer:
+                routing_layers.add(lef_layer)
+            elif len(words) > 1 and words[0] == "VIA":
+                vias.add(words[1])
+
+    # Wiring statements of the listed nets
+    wanted = set(rerouted)
+    statements = {}
+    section = None
+    statement = None
+    with open(os.environ["PICTURE_DEF"]) as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith(("VIAS ", "NETS ")):
+                    section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                if section == "NETS":
+                    break
+                section = None
+                continue
+            if section == "VIAS":
+                if line.lstrip().startswith("- "):
+                    vias.add(line.split()[1])
+                continue
+            if line.startswith("    - "):
+                name = line.split()[1].replace("\\", "")
+                statement = statements.setdefault(name, []) if name in wanted else None
+            if statement is not None:
+                statement.extend(line.split())
+
+    missing = [name for name in rerouted if name not in statements]
+    if missing:
+        sys.exit(f"layout_picture: nets of {net_path} missing from the design: {' '.join(missing)}")
+
+    # Wires are drawn far wider than they are, so that they stay visible at
+    # the picture's scale.
+    width = 6 * micron // 5
+    half = width // 2
+    segments = 0
+    for name in rerouted:
+        tokens = statements[name]
+        position = 2
+        drawn = layer("rerouted").size()
+        try:
+            # Connections and net attributes
+            while tokens[position] == "(":
+                if tokens[position + 3] != ")":
+                    raise ValueError
+                position += 4
+            while tokens[position] == "+" and tokens[position + 1] in ("USE", "SOURCE", "WEIGHT", "NONDEFAULTRULE"):
+                position += 3
+
+            # Regular wiring, a layer and then points, vias and patches after each NEW
+            while tokens[position] == "+" and tokens[position + 1] in ("ROUTED", "FIXED", "COVER"):
+                position += 2
+                while True:
+                    if tokens[position] not in routing_layers:
+                        raise ValueError
+                    position += 1
+                    point = None
+                    while tokens[position] not in ("NEW", "+", ";"):
+                        if tokens[position] == "(":
+                            end = tokens.index(")", position)
+                            values = tokens[position + 1:end]
+                            if len(values) not in (2, 3) or point is None and "*" in values[:2]:
+                                raise ValueError
+                            x = point.x if values[0] == "*" else int(values[0])
+                            y = point.y if values[1] == "*" else int(values[1])
+                            previous, point = point, db.Point(x, y)
+                            if previous is not None:
+                                layer("rerouted").insert(db.Path([previous, point], width, half, half))
+                                segments += 1
+                            position = end + 1
+                        elif tokens[position] == "RECT" and point is not None:
+                            if tokens[position + 1] != "(" or tokens[position + 6] != ")":
+                                raise ValueError
+                            dx1, dy1, dx2, dy2 = (int(value) for value in tokens[position + 2:position + 6])
+                            patch = db.Box(point.x + dx1, point.y + dy1, point.x + dx2, point.y + dy2)
+                            layer("rerouted").insert(db.Box(patch.center(), patch.center()).enlarged(half, half) + patch)
+                            position += 7
+                        elif tokens[position] in vias and point is not None:
+                            layer("rerouted").insert(db.Box(point, point).enlarged(half, half))
+                            position += 1
+                        else:
+                            raise ValueError
+                    if tokens[position] != "NEW":
+                        break
+                    position += 1
+
+            if tokens[position] != ";" or position != len(tokens) - 1:
+                raise ValueError
+        except (ValueError, IndexError):
+            token = tokens[position] if position < len(tokens) else "end of statement"
+            sys.exit(f"layout_picture: net {name}: wiring not understood at token {position} ({token})")
+        if layer("rerouted").size() == drawn:
+            sys.exit(f"layout_picture: net {name} has no routed wiring")
+    print(f"rerouted nets drawn: {len(rerouted)}, {segments} segments")
+
+# ------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------
+
+record_path = os.environ.get("PICTURE_ECO_RECORD")
+used_groups = {}
+if record_path:
+    index = {name: i for i, name in enumerate(names)}
+    try:
+        with open(record_path) as handle:
+            record = [(number, line.split()) for number, line in enumerate(handle, 1)]
+    except OSError as error:
+        sys.exit(f"layout_picture: {error}")
+
+    for number, fields in record:
+        if not fields or fields[0].startswith("#"):
+            continue
+        where = f"layout_picture: {record_path} line {number}"
+        if len(fields) < 5 or not all(re.fullmatch(r"[^=\s]+=[^=\s]+", field) for field in fields[4:]):
+            sys.exit(f"{where} is not GROUP CELL MASTER CHANGE PIN=NET ...")
+        group, cell, master = fields[:3]
+        if cell not in index:
+            sys.exit(f"{where} names cell {cell}, which is not in the design")
+        if masters[index[cell]] != master:
+            sys.exit(f"{where} gives {cell} as {master}, but the design has {masters[index[cell]]}")
+        if group not in spare_groups or not cell.startswith(group + "_"):
+            sys.exit(f"{where} names {cell}, which is no spare of group {group}")
+        used_groups.setdefault(group, []).append(cell)
+    if not used_groups:
+        sys.exit(f"layout_picture: {record_path} records no used spare")
+
+    # Each label goes to the side of its marker that hides the least wiring
+    # and no other label, and its plate keeps it readable over the cells.
+    covered = db.Region(layer("rerouted"))
+    for group, cells in used_groups.items():
+        centre = spare_groups[group].center()
+        layer("used").insert(db.Box(centre, centre).enlarged(2 * micron, 2 * micron))
+        text = generator.text(group, layout.dbu, 4.0)
+        label = text.bbox()
+        sides = [db.Vector(centre.x + 5 * micron - label.left, centre.y - label.center().y),
+                 db.Vector(centre.x - 5 * micron - label.right, centre.y - label.center().y),
+                 db.Vector(centre.x - label.center().x, centre.y - 6 * micron - label.top),
+                 db.Vector(centre.x - label.center().x, centre.y + 6 * micron - label.bottom)]
+        plates = [label.moved(side).enlarged(micron, micron) for side in sides]
+        inside = [k for k in range(len(sides)) if plates[k].inside(die)] or [0]
+        best = min(inside, key=lambda k: (covered & db.Region(plates[k])).area())
+        text.move(sides[best])
+        layer("label_plate").insert(plates[best])
+        layer("text").insert(text)
+        covered.insert(plates[best])
+        print(f"used spare group {group}: {' '.join(cells)}")
+
+# ------------------------------------------------------------
 # Legend
 # ------------------------------------------------------------
 
-generator = db.TextGenerator.default_generator()
 swatch = 7 * micron
 legend_left = die.right + 8 * micron
 
+# Rows close up when the ECO entries would run below the die
+pitch = 2 * swatch
+if used_groups or rerouted:
+    entries = len(UNITS) + 4 + bool(spare_groups) + bool(used_groups) + bool(rerouted)
+    pitch = min(pitch, die.height() // entries)
+
 def legend_entry(row, label):
-    bottom = die.top - (row + 1) * 2 * swatch
+    bottom = die.top - (row + 1) * pitch
     text = generator.text(label, layout.dbu, 5.0)
     text.move(legend_left + swatch + 3 * micron, bottom + (swatch - text.bbox().height()) // 2)
     layer("text").insert(text)
@@ -169,6 +351,15 @@ layer("clock_site").insert(db.Region(site_key) - db.Region(site_key.enlarged(-mi
 if spare_groups:
     spare_key = legend_entry(len(UNITS) + 4, "spare group")
     layer("spare").insert(db.Region(spare_key) - db.Region(spare_key.enlarged(-micron, -micron)))
+row = len(UNITS) + 4 + bool(spare_groups)
+if used_groups:
+    used_key = legend_entry(row, "used spare")
+    layer("spare").insert(db.Region(used_key) - db.Region(used_key.enlarged(-micron, -micron)))
+    layer("used").insert(used_key.enlarged(-micron, -micron))
+    row += 1
+if rerouted:
+    net_key = legend_entry(row, "rerouted net")
+    layer("rerouted").insert(db.Box(net_key.left, net_key.center().y, net_key.right, net_key.center().y).enlarged(0, half))
 layer("M9").insert(db.Box(mesh.center().x, mesh.bottom, mesh.center().x, mesh.top).enlarged(hairline // 2, 0))
 layer("M8").insert(db.Box(mesh.left, mesh.center().y, mesh.right, mesh.center().y).enlarged(0, hairline // 2))
 
@@ -212,7 +403,12 @@ for number, (label, instances, colour) in enumerate(UNITS):
 style("M8", MESH_COLOUR, transparent=True)
 style("M9", MESH_COLOUR, transparent=True)
 style("clock_site", TEXT_COLOUR)
+if rerouted:
+    style("rerouted", NET_COLOUR)
 style("spare", SPARE_COLOUR)
+if used_groups:
+    style("used", USED_COLOUR)
+    style("label_plate", BACKGROUND, frame=USED_COLOUR)
 style("text", TEXT_COLOUR)
 
 # The picture is drawn at one sample a pixel. Oversampling blends the cell
