@@ -41,7 +41,7 @@
 +      end
 +      if (irq_fall_cycles >= IRQ_FALL_CYCLES) begin
 +        assert (reg_irq === 1'b0)
-+          else fail($sformatf("reg_irq high %0d reg_clk cycles after a START or CLEAR, the bound is %0d",
++          else fail($sformatf("reg_irq still high at reg_clk edge %0d after a START or CLEAR, the bound is edge %0d",
 +                              irq_fall_cycles, IRQ_FALL_CYCLES));
 +      end
 +    end else if (reg_ack && reg_we && reg_addr == ADDR_CTRL && reg_wdata[1:0] != 2'b00) begin
