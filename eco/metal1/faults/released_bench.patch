@@ -1,0 +1,263 @@
+deliberate test bug: the bench patch emptied, so the released bench runs on the revision's RTL
+
+--- a/eco/metal1/bench.patch
++++ b/eco/metal1/bench.patch
+@@ -1,258 +0,0 @@
+---- a/tb/ofe_tb.sv
+-+++ b/tb/ofe_tb.sv
+-@@ -443,7 +443,7 @@
+-     logic [31:0] status;
+-     u_host.write(ADDR_CTRL, CTRL_CLEAR);
+-     wait_status(STATUS_CLEAR_PENDING, 1'b0, 16, "CLEAR handshake does not complete", status);
+--    if (status[STATUS_DONE] || status[STATUS_ABORT]) begin
+-+    if (status[STATUS_DONE] || status[STATUS_ABORT] || status[STATUS_BAD_PACKET]) begin
+-       fail($sformatf("STATUS 0x%02x after CLEAR", status));
+-     end
+-   endtask
+-@@ -524,6 +524,73 @@
+-   endtask
+- 
+-   // ------------------------------------------------------------
+-+  // Interrupt fall after START or CLEAR
+-+  // ------------------------------------------------------------
+-+  // A command takes effect at the reg_clk edge that ends its acknowledge
+-+  // cycle. Its request reaches the core through two clk flops, the core
+-+  // clears the flags at the next clk edge, and they return through two
+-+  // reg_clk flops into the interrupt register. The core's part takes at
+-+  // most four clk cycles with a metastable first stage, well under one
+-+  // reg_clk cycle, so reg_irq is low from the third reg_clk edge after the
+-+  // command's own.
+-+
+-+  localparam int IRQ_FALL_CYCLES = 3;
+-+
+-+  bit irq_fall_armed    = 0;
+-+  bit irq_fall_counting = 0;
+-+  int irq_fall_cycles   = 0;       // reg_clk edges after the command's edge
+-+  int irq_fall_measured = -1;      // edges after which reg_irq was first seen low
+-+
+-+  always @(negedge reg_clk) begin
+-+    if (!irq_fall_armed) begin
+-+      irq_fall_counting = 0;
+-+      irq_fall_measured = -1;
+-+    end else if (irq_fall_counting) begin
+-+      irq_fall_cycles = irq_fall_cycles + 1;
+-+      if (reg_irq === 1'b0 && irq_fall_measured < 0) begin
+-+        irq_fall_measured = irq_fall_cycles;
+-+      end
+-+      if (irq_fall_cycles >= IRQ_FALL_CYCLES) begin
+-+        assert (reg_irq === 1'b0)
+-+          else fail($sformatf("reg_irq still high at reg_clk edge %0d after a START or CLEAR, the bound is edge %0d",
+-+                              irq_fall_cycles, IRQ_FALL_CYCLES));
+-+      end
+-+    end else if (reg_ack && reg_we && reg_addr == ADDR_CTRL && reg_wdata[1:0] != 2'b00) begin
+-+      if (reg_irq !== 1'b1) begin
+-+        fail("reg_irq already low when the START or CLEAR under test was acknowledged");
+-+      end
+-+      irq_fall_counting = 1;
+-+      irq_fall_cycles   = -1;
+-+    end
+-+  end
+-+
+-+  // Armed before the command is written, and closed once the bound has
+-+  // passed and the test's own reads are done
+-+  task automatic close_irq_fall(string what);
+-+    int waited;
+-+    waited = 0;
+-+    while (!irq_fall_counting || irq_fall_cycles < IRQ_FALL_CYCLES) begin
+-+      @(negedge reg_clk);
+-+      waited = waited + 1;
+-+      if (waited > 64) begin
+-+        fail($sformatf("%s: no START or CLEAR seen by the interrupt check", what));
+-+      end
+-+    end
+-+    $display("%s: reg_irq low %0d reg_clk cycles after the command took effect", what, irq_fall_measured);
+-+    irq_fall_armed = 0;
+-+  endtask
+-+
+-+  // Armed across a register reset whose pin rises just after the register
+-+  // file has taken it: IRQ_ENABLE is then 0, so reg_irq must not rise.
+-+  bit irq_quiet = 0;
+-+
+-+  always @(reg_irq) begin
+-+    if (irq_quiet && reg_irq !== 1'b0) begin
+-+      fail("reg_irq high after a register reset, with IRQ_ENABLE back at 0");
+-+    end
+-+  end
+-+
+-+  // ------------------------------------------------------------
+-   // Power-up
+-   // ------------------------------------------------------------
+-   // Both resets are low from time 0. The core reset is released first,
+-@@ -1301,8 +1368,15 @@
+-     check_job_end(1, int'(case_config[CFG_CLAMP_COUNT]), case_config[CFG_STATUS] | (1 << STATUS_BAD_PACKET), 32'h7F);
+-     if (reg_irq !== 1'b1) fail("reg_irq low with DONE and its interrupt enabled");
+- 
+--    // START with DONE still set: DONE reads 0 while the start is pending
+-+    // error interrupt of the ended job, from BAD_PACKET alone
+-+    u_host.write(ADDR_IRQ_ENABLE, 32'h2);
+-+    u_host.read_status(status);
+-+    if (reg_irq !== 1'b1) fail("reg_irq low with BAD_PACKET and the error interrupt enabled");
+-+
+-+    // START with DONE still set: DONE reads 0 while the start is pending,
+-+    // and the START drops the error interrupt
+-     u_source.ready_allowed = 1;
+-+    irq_fall_armed         = 1;
+-     u_host.write(ADDR_CTRL, CTRL_START);
+-     u_host.read_status(status);
+-     if (!status[STATUS_START_PENDING]) begin
+-@@ -1312,6 +1386,8 @@
+-     if (status !== 32'h1) begin
+-       fail($sformatf("STATUS 0x%02x once the start is taken, expected BUSY alone", status));
+-     end
+-+    close_irq_fall("START after a job with BAD_PACKET");
+-+    u_host.write(ADDR_IRQ_ENABLE, 32'h3);
+-     expect_all();
+-     check_counters_held();
+-     send_all();
+-@@ -1353,8 +1429,123 @@
+-       fail($sformatf("STATUS 0x%02x after a core reset, expected ABORT alone", status));
+-     end
+-     if (reg_irq !== 1'b1) fail("reg_irq low after a core reset with the abort interrupt enabled");
+-+    previous_tiles_done  = 0;
+-+    previous_clamp_count = 0;
+-     clear_flags();
+-     if (reg_irq !== 1'b0) fail("reg_irq high after CLEAR");
+-+
+-+    hung_job();
+-+  endtask
+-+
+-+  // ------------------------------------------------------------
+-+  // Error interrupt of a hung job
+-+  // ------------------------------------------------------------
+-+  // The only tile of the job has a corrupted header type, so the engine
+-+  // discards it, the job never reaches JOB_TILES and stays BUSY, and
+-+  // BAD_PACKET alone can raise the interrupt. CLEAR drops it with the
+-+  // job still hung, and a core reset and a second CLEAR recover the
+-+  // engine.
+-+
+-+  localparam logic [3:0] CORRUPTED_TYPE = 4'h6;     // tile type with bit 2 flipped
+-+  localparam int         HUNG_CYCLES    = 8000;     // over the tile's load, solve and unload
+-+
+-+  task automatic send_corrupted_tile(int tag);
+-+    int packet;
+-+    packet = tile_packet_index(tag);
+-+    for (int index = 0; index < packet_words[packet]; index++) begin
+-+      stream_word_t word;
+-+      word = case_input[packet_first[packet] + index];
+-+      if (index == 0) begin
+-+        word[3:0] = CORRUPTED_TYPE;
+-+      end
+-+      u_source.push(word);
+-+    end
+-+  endtask
+-+
+-+  task automatic check_hung(logic [31:0] expected_status, bit expected_irq, string what);
+-+    logic [31:0] status;
+-+    u_host.read_status(status);
+-+    if (status !== expected_status) begin
+-+      fail($sformatf("%s: STATUS 0x%02x, expected 0x%02x", what, status, expected_status));
+-+    end
+-+    if (reg_irq !== expected_irq) begin
+-+      fail($sformatf("%s: reg_irq %b with IRQ_ENABLE %b", what, reg_irq, u_host.irq_enable));
+-+    end
+-+  endtask
+-+
+-+  task automatic hung_job();
+-+    logic [31:0] status;
+-+    int          tags[$];
+-+    longint      beats_before;
+-+
+-+    load_case("cycles_short");
+-+    configure();
+-+    clear_flags();
+-+    case_tags(tags);
+-+    beats_before = u_sink.beats_received;
+-+
+-+    // done interrupt alone: BAD_PACKET raises nothing
+-+    u_host.write(ADDR_IRQ_ENABLE, 32'h1);
+-+    start_job();
+-+    send_corrupted_tile(tags[0]);
+-+    while (u_source.pending() != 0) @(negedge clk);
+-+    wait_status(STATUS_BAD_PACKET, 1'b1, 8, "corrupted tile header", status);
+-+    repeat (HUNG_CYCLES / 16) begin
+-+      clocks(16);
+-+      if (reg_irq !== 1'b0) fail("reg_irq high with BAD_PACKET and only the done interrupt enabled");
+-+    end
+-+    check_hung(32'h41, 1'b0, "job with its only tile discarded");
+-+    check_counters_held();
+-+    if (u_sink.beats_received != beats_before) fail("output from a discarded tile");
+-+
+-+    // error interrupt
+-+    u_host.write(ADDR_IRQ_ENABLE, 32'h2);
+-+    check_hung(32'h41, 1'b1, "error interrupt enabled with BAD_PACKET");
+-+
+-+    // a START is refused while BUSY and leaves BAD_PACKET set
+-+    u_host.write(ADDR_CTRL, CTRL_START);
+-+    wait_status(STATUS_START_PENDING, 1'b0, 16, "START while hung does not complete", status);
+-+    check_hung(32'h41, 1'b1, "START while hung");
+-+
+-+    // register reset whose pin rises just after the register file takes it
+-+    irq_quiet = 1;
+-+    set_reg_reset(1'b0);
+-+    u_host.idle(3);
+-+    read_after_reg_reset(0, status);
+-+    if (status !== 32'h41) begin
+-+      fail($sformatf("STATUS 0x%02x after a register reset while hung, expected 0x41", status));
+-+    end
+-+    check_defaults("configuration after a register reset while hung");
+-+    irq_quiet = 0;
+-+    u_host.write(ADDR_IRQ_ENABLE, 32'h2);
+-+    check_hung(32'h41, 1'b1, "error interrupt enabled again after the register reset");
+-+
+-+    // CLEAR drops the interrupt, and the job stays hung
+-+    irq_fall_armed = 1;
+-+    u_host.write(ADDR_CTRL, CTRL_CLEAR);
+-+    wait_status(STATUS_CLEAR_PENDING, 1'b0, 16, "CLEAR while hung does not complete", status);
+-+    repeat (8) begin
+-+      check_hung(32'h01, 1'b0, "job still hung after CLEAR");
+-+      u_host.idle(10);
+-+    end
+-+    close_irq_fall("CLEAR while hung");
+-+    if (u_sink.beats_received != beats_before) fail("output from a discarded tile after CLEAR");
+-+
+-+    // core reset, ABORT and its interrupt, then a second CLEAR
+-+    core_reset(16);
+-+    clocks(40);
+-+    check_hung(32'h04, 1'b1, "core reset of the hung job");
+-+    previous_tiles_done  = 0;
+-+    previous_clamp_count = 0;
+-+    irq_fall_armed = 1;
+-+    u_host.write(ADDR_CTRL, CTRL_CLEAR);
+-+    wait_status(STATUS_CLEAR_PENDING, 1'b0, 16, "CLEAR after the core reset does not complete", status);
+-+    close_irq_fall("CLEAR after the core reset");
+-+    check_hung(32'h00, 1'b0, "engine recovered");
+-+
+-+    // a normal job afterwards, with the error interrupt still enabled
+-+    run_case("cycles_short", 100, 0, 20000);
+-+    if (reg_irq !== 1'b0) fail("reg_irq high after a clean job with only the error interrupt enabled");
+-   endtask
+- 
+-   // ------------------------------------------------------------
+---- a/tb/ofe_tb_pkg.sv
+-+++ b/tb/ofe_tb_pkg.sv
+-@@ -40,7 +40,7 @@
+-   localparam logic [7:0] ADDR_TILES_DONE     = 8'h0A;
+-   localparam logic [7:0] ADDR_CLAMP_COUNT    = 8'h0B;
+- 
+--  localparam logic [31:0] ID_VALUE = 32'h0FE1_0100;
+-+  localparam logic [31:0] ID_VALUE = 32'h0FE1_0101;
+- 
+-   localparam logic [31:0] CTRL_START = 32'h1;
+-   localparam logic [31:0] CTRL_CLEAR = 32'h2;
+---- a/tb/ofe_tb_reg_host.sv
+-+++ b/tb/ofe_tb_reg_host.sv
+-@@ -217,7 +217,8 @@
+-   // synchronized flags, so they agree in the acknowledge cycle
+-   function automatic void check_irq(logic [31:0] status);
+-     logic expected;
+--    expected = (status[STATUS_DONE] & irq_enable[0]) | (status[STATUS_ABORT] & irq_enable[1]);
+-+    expected = (status[STATUS_DONE] & irq_enable[0])
+-+             | ((status[STATUS_ABORT] | status[STATUS_BAD_PACKET]) & irq_enable[1]);
+-     if (reg_irq !== expected) begin
+-       fail($sformatf("reg_irq %b with STATUS 0x%02x and IRQ_ENABLE %b", reg_irq, status, irq_enable));
+-     end
