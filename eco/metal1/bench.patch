@@ -83,7 +83,109 @@
    // Power-up
    // ------------------------------------------------------------
    // Both resets are low from time 0. The core reset is released first,
-@@ -1301,8 +1368,15 @@
+@@ -1158,6 +1225,101 @@
+     case_tags(tags);
+     run_tiles(tags, 0, 80000, 2);
+     run_case("cycles_short", 100, 0, 20000);
++
++    top_band_every_lane();
++  endtask
++
++  // ------------------------------------------------------------
++  // Moving band over rows 0 to 5 on every lane
++  // ------------------------------------------------------------
++  // Rows 0 to 5 of the tile move by 2 pixels over random texture and
++  // the other rows are still. With LAMBDA at 0 the still rows keep a
++  // flow of exactly 0, so the sampled mask skips rows 6 to 21 and every
++  // later sweep ends at row 5, with no kept row above it. The model has
++  // no vectors for this tile, so copies of it on every lane must agree.
++
++  localparam int TOP_BAND_TAG  = 16'h7100;
++  localparam int TOP_BAND_ROWS = 6;
++
++  task automatic top_band_tile(input int tag, ref beat_t packet[$]);
++    beat_t header;
++    int    current[];
++    int    window[];
++
++    current = new[484];
++    window  = new[900];
++    foreach (window[index]) window[index] = $urandom % 256;
++    for (int y = 0; y < 22; y++) begin
++      for (int x = 0; x < 22; x++) begin
++        current[22 * y + x] = window[30 * (y + 4) + x + 4 + (y < TOP_BAND_ROWS ? 2 : 0)];
++      end
++    end
++    header        = '0;
++    header[3:0]   = 4'(TILE);
++    header[31:16] = 16'(tag);
++    packet.delete();
++    packet.push_back(header);
++    push_bytes(packet, current, 0, 484);
++    push_bytes(packet, window, 0, 900);
++  endtask
++
++  task automatic top_band_every_lane();
++    logic [31:0] status;
++    beat_t       packet[$];
++    int          copies;
++    bit          lane_seen[4];
++
++    copies = 4;
++    load_case("cycles_short");
++    configure();
++    u_host.write(ADDR_ITERATIONS, 32'd4);
++    u_host.write(ADDR_LAMBDA, 32'd0);
++    u_host.write(ADDR_SKIP, 32'h101);
++    u_host.write(ADDR_SKIP_THRESHOLD, 32'd1);
++    set_job_tiles(copies);
++    clear_flags();
++    top_band_tile(TOP_BAND_TAG, packet);
++    u_sink.recording = 1;
++    start_job();
++    for (int copy = 0; copy < copies; copy++) begin
++      packet[0][31:16] = 16'(TOP_BAND_TAG + copy);
++      send_beats(packet);
++    end
++    wait_job_end(60000, status);
++    check_job_end(copies, 0, 32'h2, 32'h5F);
++    u_sink.recording = 0;
++
++    lane_seen = '{default: 0};
++    for (int copy = 0; copy < copies; copy++) begin
++      beat_t first[$];
++      beat_t other[$];
++      int    tag;
++      tag = TOP_BAND_TAG + copy;
++      if (!u_sink.recorded_tiles.exists(tag)) begin
++        fail($sformatf("no tile flow 0x%04x", tag));
++        return;
++      end
++      first = u_sink.recorded_tiles[TOP_BAND_TAG];
++      other = u_sink.recorded_tiles[tag];
++      other[0][31:16] = 16'(TOP_BAND_TAG);
++      lane_seen[u_sink.lane_of_tag[tag]] = 1;
++      if (flow_skip_mask(other[0]) != 16'hFFF8) begin
++        fail($sformatf("tile 0x%04x on lane %0d skips kept rows 0x%04x, not rows 6 to 18 (0xfff8)", tag,
++                       u_sink.lane_of_tag[tag], flow_skip_mask(other[0])));
++      end
++      foreach (other[index]) begin
++        if (other[index] !== first[index]) begin
++          fail($sformatf("tile 0x%04x on lane %0d differs from tile 0x%04x on lane %0d in beat %0d", tag,
++                         u_sink.lane_of_tag[tag], TOP_BAND_TAG, u_sink.lane_of_tag[TOP_BAND_TAG], index));
++        end
++      end
++      $display("top band tile 0x%04x on lane %0d: %0d iterations, kept rows skipped 0x%04x", tag,
++               u_sink.lane_of_tag[tag], flow_iterations(other[0]), flow_skip_mask(other[0]));
++    end
++    if (!lane_seen[0] || !lane_seen[1] || !lane_seen[2]) begin
++      fail("the top band tile did not run on lanes 0 to 2");
++    end
++    u_sink.recorded_tiles.delete();
+   endtask
+ 
+   // ------------------------------------------------------------
+@@ -1301,8 +1463,15 @@
      check_job_end(1, int'(case_config[CFG_CLAMP_COUNT]), case_config[CFG_STATUS] | (1 << STATUS_BAD_PACKET), 32'h7F);
      if (reg_irq !== 1'b1) fail("reg_irq low with DONE and its interrupt enabled");
  
@@ -100,7 +202,7 @@
      u_host.write(ADDR_CTRL, CTRL_START);
      u_host.read_status(status);
      if (!status[STATUS_START_PENDING]) begin
-@@ -1312,6 +1386,8 @@
+@@ -1312,6 +1481,8 @@
      if (status !== 32'h1) begin
        fail($sformatf("STATUS 0x%02x once the start is taken, expected BUSY alone", status));
      end
@@ -109,7 +211,7 @@
      expect_all();
      check_counters_held();
      send_all();
-@@ -1353,8 +1429,123 @@
+@@ -1353,8 +1524,123 @@
        fail($sformatf("STATUS 0x%02x after a core reset, expected ABORT alone", status));
      end
      if (reg_irq !== 1'b1) fail("reg_irq low after a core reset with the abort interrupt enabled");
@@ -255,4 +357,38 @@
 +             | ((status[STATUS_ABORT] | status[STATUS_BAD_PACKET]) & irq_enable[1]);
      if (reg_irq !== expected) begin
        fail($sformatf("reg_irq %b with STATUS 0x%02x and IRQ_ENABLE %b", reg_irq, status, irq_enable));
+     end
+--- a/tb/ofe_tb_sink.sv
++++ b/tb/ofe_tb_sink.sv
+@@ -27,12 +27,14 @@
+   bit      checking        = 0;      // protocol checks armed after power-up
+   int      frame_width     = 640;
+   int      frame_height    = 480;
++  bit      recording       = 0;      // tile flow without an expectation is kept for comparison
+ 
+   // ------------------------------------------------------------
+   // Expected data
+   // ------------------------------------------------------------
+ 
+   beat_t   expected_tiles[int][$];   // by tag, header with lane 0
++  beat_t   recorded_tiles[int][$];   // by tag, header with lane 0
+   beat_t   expected_row_beats[int][$];   // by level, rows in order, beats joined
+   int      expected_row_lengths[int][$];
+   int      lane_of_tag[int];
+@@ -120,6 +122,16 @@
+     if (flow_unused_bits(beats[0]) != '0) begin
+       fail($sformatf("tile flow 0x%04x header has unused bits set: %h", tag, beats[0]));
+     end
++    if (!expected_tiles.exists(tag) && recording) begin
++      if (recorded_tiles.exists(tag)) begin
++        fail($sformatf("recorded tile flow 0x%04x twice", tag));
++      end
++      recorded_tiles[tag]    = beats;
++      recorded_tiles[tag][0] = without_lane(beats[0]);
++      lane_of_tag[tag]       = lane;
++      tiles_received         = tiles_received + 1;
++      return;
++    end
+     if (!expected_tiles.exists(tag)) begin
+       fail($sformatf("tile flow with unexpected tag 0x%04x (header %h)", tag, beats[0]));
      end
