@@ -83,7 +83,116 @@
    // Power-up
    // ------------------------------------------------------------
    // Both resets are low from time 0. The core reset is released first,
-@@ -1158,6 +1225,101 @@
+@@ -1046,6 +1113,108 @@
+     u_source.gap_percent = 0;
+     run_tiles('{16'h3100, 16'h3201}, 0, 60000, 3);
+     zero_iteration_tiles();
++    transposed_tiles();
++  endtask
++
++  // ------------------------------------------------------------
++  // A tile and its transpose
++  // ------------------------------------------------------------
++  // Transposing the frames, the displacement and the coarse flow, with u
++  // and v swapped, transposes the result with u and v swapped. The coarse
++  // flow is random in whole pixels, so every warp lands on a pixel and no
++  // interpolation rounds, and its Laplacian is large in both components.
++  // The model has no vectors for these tiles, so the pair must agree.
++
++  localparam int TRANSPOSED_TAG = 16'h7300;
++
++  task automatic transposed_tiles();
++    logic [31:0] status;
++    int    coarse_u[];
++    int    coarse_v[];
++    int    current[];
++    int    window[];
++    int    swapped_u[];
++    int    swapped_v[];
++    int    current_t[];
++    int    window_t[];
++    int    clamps;
++    beat_t packet[$];
++    beat_t expected[$];
++    beat_t first[$];
++    beat_t second[$];
++
++    coarse_u  = new[144];
++    coarse_v  = new[144];
++    swapped_u = new[144];
++    swapped_v = new[144];
++    current   = new[484];
++    current_t = new[484];
++    window    = new[900];
++    window_t  = new[900];
++    foreach (coarse_u[index]) begin
++      coarse_u[index] = 512 * ($signed($urandom % 9) - 4);
++      coarse_v[index] = 512 * ($signed($urandom % 9) - 4);
++    end
++    foreach (current[index]) current[index] = $urandom % 256;
++    foreach (window[index])  window[index]  = $urandom % 256;
++    for (int y = 0; y < 12; y++) begin
++      for (int x = 0; x < 12; x++) begin
++        swapped_u[12 * x + y] = coarse_v[12 * y + x];
++        swapped_v[12 * x + y] = coarse_u[12 * y + x];
++      end
++    end
++    for (int y = 0; y < 22; y++) begin
++      for (int x = 0; x < 22; x++) begin
++        current_t[22 * x + y] = current[22 * y + x];
++      end
++    end
++    for (int y = 0; y < 30; y++) begin
++      for (int x = 0; x < 30; x++) begin
++        window_t[30 * x + y] = window[30 * y + x];
++      end
++    end
++
++    load_case("special");
++    configure();
++    u_host.write(ADDR_ITERATIONS, 32'd3);
++    set_job_tiles(2);
++    clear_flags();
++    u_sink.recording = 1;
++    start_job();
++    zero_iteration_tile(TRANSPOSED_TAG, 0, 2, -1, 1'b1, coarse_u, coarse_v, current, window, packet, expected,
++                        clamps);
++    send_beats(packet);
++    zero_iteration_tile(TRANSPOSED_TAG + 1, 0, -1, 2, 1'b1, swapped_u, swapped_v, current_t, window_t, packet,
++                        expected, clamps);
++    send_beats(packet);
++    wait_job_end(40000, status);
++    u_sink.recording = 0;
++
++    if (!u_sink.recorded_tiles.exists(TRANSPOSED_TAG) || !u_sink.recorded_tiles.exists(TRANSPOSED_TAG + 1)) begin
++      fail("no tile flow of the transposed pair");
++      return;
++    end
++    first  = u_sink.recorded_tiles[TRANSPOSED_TAG];
++    second = u_sink.recorded_tiles[TRANSPOSED_TAG + 1];
++    second[0][31:16] = 16'(TRANSPOSED_TAG);
++    if (second[0] !== first[0]) begin
++      fail($sformatf("transposed tile header %h, the tile's own %h", second[0], first[0]));
++    end
++    for (int y = 0; y < 16; y++) begin
++      for (int x = 0; x < 16; x++) begin
++        logic [31:0] direct;
++        logic [31:0] turned;
++        direct = first[1 + (16 * y + x) / 4][32 * ((16 * y + x) % 4) +: 32];
++        turned = second[1 + (16 * x + y) / 4][32 * ((16 * x + y) % 4) +: 32];
++        if (turned !== {direct[15:0], direct[31:16]}) begin
++          fail($sformatf("kept pixel (%0d, %0d): flow u %0d v %0d, the transposed tile gives u %0d v %0d at (%0d, %0d)",
++                         y + 3, x + 3, $signed(direct[15:0]), $signed(direct[31:16]), $signed(turned[15:0]),
++                         $signed(turned[31:16]), x + 3, y + 3));
++        end
++      end
++    end
++    $display("transposed pair: header %h", first[0]);
++    u_sink.recorded_tiles.delete();
+   endtask
+ 
+   // With ITERATIONS = 0 a tile returns its initial flow, so the loader's
+@@ -1158,6 +1327,101 @@
      case_tags(tags);
      run_tiles(tags, 0, 80000, 2);
      run_case("cycles_short", 100, 0, 20000);
@@ -185,7 +294,7 @@
    endtask
  
    // ------------------------------------------------------------
-@@ -1301,8 +1463,15 @@
+@@ -1301,8 +1565,15 @@
      check_job_end(1, int'(case_config[CFG_CLAMP_COUNT]), case_config[CFG_STATUS] | (1 << STATUS_BAD_PACKET), 32'h7F);
      if (reg_irq !== 1'b1) fail("reg_irq low with DONE and its interrupt enabled");
  
@@ -202,7 +311,7 @@
      u_host.write(ADDR_CTRL, CTRL_START);
      u_host.read_status(status);
      if (!status[STATUS_START_PENDING]) begin
-@@ -1312,6 +1481,8 @@
+@@ -1312,6 +1583,8 @@
      if (status !== 32'h1) begin
        fail($sformatf("STATUS 0x%02x once the start is taken, expected BUSY alone", status));
      end
@@ -211,7 +320,7 @@
      expect_all();
      check_counters_held();
      send_all();
-@@ -1353,8 +1524,123 @@
+@@ -1353,8 +1626,123 @@
        fail($sformatf("STATUS 0x%02x after a core reset, expected ABORT alone", status));
      end
      if (reg_irq !== 1'b1) fail("reg_irq low after a core reset with the abort interrupt enabled");
