@@ -18,6 +18,22 @@ def   = "build/ofe4_eco1/6_final.def"
 gds   = "build/ofe4_eco1/6_final.gds"
 
 # ------------------------------------------------------------
+# Frozen base
+# ------------------------------------------------------------
+
+# The revision is made on the release 2.2 database, which make rebuilds byte
+# for byte, in the metal and via layers alone. The layers key names the
+# layers held as released. The touched nets' wiring changes M1 to M5 and V1
+# to V4 (eco1_layers.txt of the revision's build), since two nets that lose a
+# pin are laid again below M5 and their released wiring reached M5, so the
+# key holds every layer above.
+[frozen]
+start  = "build/ofe4/6_final.def"
+keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "metal revision 1 takes spare gates off their tie nets and wires them, routing only the touched nets"
+
+# ------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------
 
@@ -180,3 +196,69 @@ max    = 0.0290
 [[goal]]
 figure = "port_skew_ns"             # r36 with spares 0.0140, r33 0.0156
 max    = 0.0150
+
+# ------------------------------------------------------------
+# Metal revision 1 targets
+# ------------------------------------------------------------
+
+# No cell may be added, removed, resized or moved in a metal-only change.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The touched nets and no other: seven new nets, seven signal nets that
+# gain or lose a pin, and four tie nets of the three used groups that lose
+# inputs (eco1.touched of the revision's build)
+[[goal]]
+figure = "nets_rerouted"
+max    = 18
+
+# ------------------------------------------------------------
+# Faults of the revision
+# ------------------------------------------------------------
+
+# Each patch plants a fault in the revision's patches, which make applies
+# again to the source copy; the revision's bench must fail each. The last two
+# run the patched bench on the released RTL and the released bench on the
+# patched RTL.
+[[fault]]
+patch = "eco/metal1/faults/interrupt_term_dropped.patch"
+build = "make CONFIG=ofe4 eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal1/faults/interrupt_above_reset.patch"
+build = "make CONFIG=ofe4 eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal1/faults/clear_term_dropped.patch"
+build = "make CONFIG=ofe4 eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal1/faults/id_revision_zero.patch"
+build = "make CONFIG=ofe4 eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal1/faults/released_rtl.patch"
+build = "make CONFIG=ofe4 eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal1/faults/released_bench.patch"
+build = "make CONFIG=ofe4 eco-source"
+fails = "bench"
