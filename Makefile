@@ -565,15 +565,19 @@ bench:
 ci: bench place prove check-spares-placed check-lane-count early check-floorplan check-vt check-fourstate-rtl check-scan check-kit-guard
 
 # The sign-off command and the project's own checks run side by side once the
-# layout and its views exist. Each reports on its own, and the target fails
-# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# layouts and their views exist, the base's and the metal revision's. The
+# command judges the base and then the revision, one run at a time. Each
+# reports on its own, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff-run: final views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+signoff-run: final views revision revision-views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); base=$$?; \
+	signoff run $(REVISION_CONFIG) $(SIGNOFF_FLAGS); revision=$$?; \
+	exit $$((base | revision))
 
-signoff: final views
-	$(MAKE) -k -j4 signoff-run check-final check-project check-views
+signoff: final views revision revision-views
+	$(MAKE) -k -j4 signoff-run check-final check-project check-views revision-checks
 
 clean:
 	rm -rf $(BUILD)
