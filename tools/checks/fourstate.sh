@@ -6,6 +6,7 @@
 # tools/checks/fourstate.sh rtl|NETLIST.v|LAYOUT.def [WORK_DIR]
 # DESIGN names the configuration's design description (default design.json),
 # whose files and defines, the lane count among them, the RTL run reads.
+# FOURSTATE_BENCH replaces the bench (default checks/ofe_fourstate_tb.sv).
 set -uo pipefail
 
 design=${1:?give rtl or a netlist}
@@ -59,7 +60,7 @@ fi
     echo tb/models/fakeram_256x128.sv
     echo tb/models/fakeram_256x64.sv
     echo "$work/cells/clock_gates.v"
-    echo checks/ofe_fourstate_tb.sv
+    echo "${FOURSTATE_BENCH:-checks/ofe_fourstate_tb.sv}"
 } >> "$work/sources.f"
 while read -r file; do
     [ -f "$file" ] || verdict "FAIL ($label) missing source $file"
