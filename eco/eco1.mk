@@ -6,8 +6,8 @@
 # The revision is made on each block's release 2.2 database. Its RTL, bench
 # and model changes are patches, applied to a copy below build/, so that no
 # file that the base reads changes and make rebuilds the base as released.
-ECO_PATCHES := eco/metal1/rtl.patch eco/metal1/model.patch eco/metal1/bench.patch
-ECO_SOURCES := $(shell git ls-files rtl tb model 2>/dev/null)
+ECO_PATCHES := eco/metal1/rtl.patch eco/metal1/model.patch eco/metal1/bench.patch eco/metal1/checks.patch
+ECO_SOURCES := $(shell git ls-files rtl tb model checks/ofe_fourstate_tb.sv 2>/dev/null)
 ECO_COPY    := build/eco1/src
 
 REVISION       := $(CONFIG)_eco1
@@ -173,13 +173,13 @@ $(REVISION_BUILD)/spare_faults.txt: $(REVISION_BUILD)/6_final.def $(BUILD)/4_cts
 
 # The base's rules, run on the revision's build folder. Its chains are the
 # base's, since no flop moved, and its RTL is the patched copy.
-REVISION_MAKE = $(MAKE) BUILD=$(REVISION_BUILD) DESIGN=$(REVISION_DESIGN) FINAL_CHAINS=$(BUILD)/4_cts.chains \
+REVISION_MAKE = FOURSTATE_BENCH=$(ECO_COPY)/checks/ofe_fourstate_tb.sv $(MAKE) BUILD=$(REVISION_BUILD) DESIGN=$(REVISION_DESIGN) FINAL_CHAINS=$(BUILD)/4_cts.chains \
                 -o $(REVISION_BUILD)/6_final.def -o $(REVISION_BUILD)/6_final.gds
 
-revision-views: $(REVISION_BUILD)/6_final.gds
+revision-views: $(REVISION_BUILD)/6_final.gds $(REVISION_DESIGN)
 	$(REVISION_MAKE) views
 
-revision-checks: revision $(REVISION_BUILD)/spare_check.txt revision-views
+revision-checks: revision $(REVISION_BUILD)/spare_check.txt revision-views $(REVISION_DESIGN)
 	tail -n 1 $(REVISION_BUILD)/spare_check.txt
 	$(REVISION_MAKE) check-project check-views
 
