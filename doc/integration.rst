@@ -5,7 +5,8 @@ Swell-OFE Integration Notes
 Swell-OFE is delivered as a flat hard block in two configurations, of which a chip takes one. The
 three-lane block ``ofe``, with eight SRAM macros, is the subject of sections 1 to 8, and its views
 are kept in ``views/ofe``. The four-lane block ``ofe4`` of release 2.0, with ten SRAM macros, is
-given in section 9 by its differences from ``ofe``. These notes give what chip integration needs to
+given in section 9 by its differences from ``ofe``. Metal revision 1 of both blocks, release 2.3, is
+given in section 11. These notes give what chip integration needs to
 place, connect, time, power and test the block. The ports, packets and registers are given in the
 interface document, and the design itself in the specification. Each measured figure below stands
 in a table whose title names the run that made it. For ``ofe`` this is run r26, the whole sign-off
@@ -853,3 +854,77 @@ check of the project (``make check-spares``) then holds every group that the fix
 the record. The spare cells are counted beside the logic cells and not among them, and the
 sign-off command needs no entry for them.
 
+11. Metal revision 1
+====================
+
+Release 2.3 is metal revision 1 of both blocks. It is made on the release 2.2 layout of each block
+in the metal and via layers alone, so a chip keeps the base layers, the abstract, the pins and the
+placement of release 2.2. Software tells the revision by ID, which reads 32'h0FE1_0101 against
+32'h0FE1_0100 for the base, the low byte being the metal revision. ``IRQ_ENABLE[1]`` becomes the
+enable of the error interrupt (ABORT or BAD_PACKET). The interface document gives the change in
+section 3.3, and the bound within which CLEAR drops ``reg_irq`` and the handler's sequence in
+section 4.3.
+
+11.1 Masks
+----------
+
+The revision changes the masks listed below in both blocks. V4 and M5 change only because nets
+that lose a pin are laid again below M5 where their released wiring reached M5. No new wiring
+lies above M4.
+
+.. table:: Masks of metal revision 1
+
+   ===============================================  ==========================================
+   Layers                                           Revision against the release 2.2 base
+   ===============================================  ==========================================
+   M1, V1, M2, V2, M3, V3, M4, V4, M5               Changed
+   V0, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad      Unchanged
+   Base layers (wells, diffusion, poly, contacts)   Unchanged
+   ===============================================  ==========================================
+
+``make CONFIG=ofe4 revision`` and ``make revision`` write the revision's database, DEF, GDS and
+netlist into ``build/ofe4_eco1`` and ``build/ofe_eco1``, and ``revision-views`` writes its views
+there. The sign-off of the revision compares its abstract and timing models with the committed
+views of the block.
+
+11.2 Spare cells left
+---------------------
+
+The revision uses seven spare gates in each block, in three groups of ``ofe4`` and two of ``ofe``,
+and no spare flop. The spare cells left for a later revision are listed below by type.
+
+.. table:: Spare cells left after metal revision 1
+
+   ==============================  ==============  ==============
+   Item                            ``ofe4``        ``ofe``
+   ==============================  ==============  ==============
+   Gates and flops left            449 of 456      497 of 504
+   Groups whole                    35 of 38        40 of 42
+   ``INVx1``                       35              40
+   ``INVx2``                       37              40
+   ``NAND2x1``                     75              83
+   ``NOR2x1``                      75              83
+   ``OAI22x1``                     37              41
+   Every other type                38              42
+   ==============================  ==============  ==============
+
+A used group is no longer whole, so the reach is given by type: the largest Manhattan distance from
+a logic cell to the nearest group that still holds a cell of that type. The reach of the types that
+the revision used has grown, as listed below. The 30 um reach of section 10 is a target of the base
+alone.
+
+.. table:: Reach by type after metal revision 1
+
+   ==============================  ==============  ==============
+   Type                            ``ofe4``        ``ofe``
+   ==============================  ==============  ==============
+   ``INVx1``                       49.8 um         49.9 um
+   ``INVx2``                       49.4 um         49.8 um
+   ``OAI22x1``                     49.4 um         49.3 um
+   Every other type                25.1 to 25.6    25.1 to 26.2
+                                   um              um
+   ==============================  ==============  ==============
+
+The ECO record, ``eco1.record`` in the revision's build folder and a property of its database, names
+each used cell, its change and the net on each of its pins. The revision's spare check holds every
+other spare to ``3_place.spares`` of the base.

@@ -6,7 +6,8 @@ Swell-OFE is reached through two 128-bit AXI4-Stream ports on the core clock ``c
 request/acknowledge register port on its own clock ``reg_clk``. The camera DMA sends frame rows and
 tile packets on the input stream and takes pyramid rows and finished tile flow from the output
 stream. The engine never masters memory, so back-pressure alone paces it. This document gives what
-is seen at the ports and registers, fully enough to verify the block from.
+is seen at the ports and registers, fully enough to verify the block from. It describes metal
+revision 1 of release 2.3, and section 3.3 lists where the release 2.2 base differs.
 
 1. Ports
 ========
@@ -148,11 +149,11 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
    =====  ===============  ======  ===========================================================
    Addr   Name             Access  Fields
    =====  ===============  ======  ===========================================================
-   0x00   ID               RO      32'h0FE1_0100
+   0x00   ID               RO      32'h0FE1_0101 (section 3.3)
    0x01   CTRL             WO      [0] START, [1] CLEAR; reads 0
    0x02   STATUS           RO      [0] BUSY, [1] DONE, [2] ABORT, [3] START_PENDING,
                                    [4] CLEAR_PENDING, [5] RESTARTED, [6] BAD_PACKET
-   0x03   IRQ_ENABLE       RW      [0] done, [1] abort; reset value 0
+   0x03   IRQ_ENABLE       RW      [0] done, [1] error (ABORT or BAD_PACKET); reset value 0
    0x04   FRAME_SIZE       RW      [9:0] width (640), [25:16] height (480)
    0x05   JOB_TILES        RW      [15:0] tile packets in a job (1580)
    0x06   ITERATIONS       RW      [7:0] CG iterations per tile (50)
@@ -167,7 +168,47 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
 Reset values are given in parentheses. The frame width must be a multiple of 64 and at most 640.
 A pixel counts as still when ((*u* x *u* + *v* x *v*) >> 8) < ``SKIP_THRESHOLD``, with *u* and *v*
 in Q8.8. ``RESTARTED`` is set when any tile of the last job restarted CG because eta was zero or
-negative. ``BAD_PACKET`` is set by an input header of unknown type. Both are cleared by START.
+negative, and START clears it. ``BAD_PACKET`` is set by an input header of unknown type while BUSY,
+and an accepted START, an accepted CLEAR and a core reset clear it.
+
+3.3 Identification and revisions
+--------------------------------
+
+ID identifies the design and its metal revision. Both configurations read the same value, and the
+fields are listed below.
+
+.. table:: ID fields
+
+   ======  =============  ==============================================================
+   Bits    Value          Meaning
+   ======  =============  ==============================================================
+   [31:8]  24'h0FE1_01    Design, the same in ``ofe`` and ``ofe4``
+   [7:0]   8'h01          Metal revision, 8'h00 for the release 2.2 base
+   ======  =============  ==============================================================
+
+Metal revision 1 is made on the release 2.2 base in the metal and via layers alone. Ports, timing,
+register addresses and every behaviour not listed below are those of the base. The differences are
+listed below.
+
+.. table:: Release 2.2 base and metal revision 1
+
+   ==========================  ======================================  ======================================
+   Item                        Release 2.2 base                        Metal revision 1
+   ==========================  ======================================  ======================================
+   ID                          32'h0FE1_0100                           32'h0FE1_0101
+   ``IRQ_ENABLE[1]``           Abort enable                            Error enable, ABORT or BAD_PACKET
+   ``reg_irq`` term of bit 1   ABORT and ``IRQ_ENABLE[1]``             (ABORT or BAD_PACKET) and
+                                                                       ``IRQ_ENABLE[1]``
+   BAD_PACKET cleared by       Accepted START, core reset              Accepted START, accepted CLEAR,
+                                                                       core reset
+   Accepted CLEAR clears       DONE, ABORT                             DONE, ABORT, BAD_PACKET
+   Hung job after a bad        Seen only by polling STATUS, and        Raises ``reg_irq`` under
+   header                      cannot be acknowledged                  ``IRQ_ENABLE[1]`` and is handled as in
+                                                                       section 4.3
+   ==========================  ======================================  ======================================
+
+No register bit is added, so software that must run on both reads ID and treats ``IRQ_ENABLE[1]``
+as the abort enable when the low byte is 0.
 
 4. Operation
 ============
@@ -186,10 +227,12 @@ clears DONE.
 
 The core takes a START or a CLEAR only on a rising edge of its synchronized request, after the
 request has been seen low since the last core reset. A START is taken only while the engine is
-idle, and an accepted CLEAR clears DONE and ABORT. A request that is not taken is still
-acknowledged, so its handshake always completes.
+idle, and an accepted CLEAR clears DONE, ABORT and BAD_PACKET. A request that is not taken is
+still acknowledged, so its handshake always completes.
 
-``reg_irq`` is high while (DONE and ``IRQ_ENABLE[0]``) or (ABORT and ``IRQ_ENABLE[1]``). BUSY, DONE,
+``reg_irq`` is high while (DONE and ``IRQ_ENABLE[0]``) or ((ABORT or BAD_PACKET) and
+``IRQ_ENABLE[1]``), with each flag taken from the register side's synchronizer. The interrupt
+register's reset clears it whatever the terms give. BUSY, DONE,
 ABORT, RESTARTED and BAD_PACKET are sampled continuously through synchronizers, so the register
 side follows the core's true state within a few ``reg_clk`` cycles of any change or reset.
 TILES_DONE and CLAMP_COUNT are copied to the register side in each ``reg_clk`` cycle in which the
@@ -215,12 +258,15 @@ or with the statement that the order is free. The register writes and commands c
      - The job takes the value held before the write. The core captures the configuration within
        4 ``clk`` cycles of the request's rise, and the next write takes effect 2 ``reg_clk`` cycles
        after the START at the earliest.
-   * - ``IRQ_ENABLE`` write while DONE or ABORT is set
+   * - ``IRQ_ENABLE`` write while DONE, ABORT or BAD_PACKET is set
      - ``reg_irq`` follows one ``reg_clk`` cycle after the write takes effect.
    * - START while BUSY, up to the ``clk`` cycle in which the job ends
      - Acknowledged and dropped. The running job and its configuration are unchanged.
    * - CLEAR while BUSY
-     - Taken. ABORT is cleared, and DONE is 0 already.
+     - Taken. ABORT and BAD_PACKET are cleared, and DONE is 0 already. The job goes on running.
+   * - Header of unknown type in the ``clk`` cycle in which the core takes a CLEAR
+     - The CLEAR wins. BAD_PACKET stays 0, and the packet is still discarded. A later bad header
+       of the same job sets BAD_PACKET again.
    * - CLEAR in the ``clk`` cycle in which the job ends
      - DONE is set and stays set. ABORT is cleared.
    * - START or CLEAR while its own handshake is pending (``START_PENDING`` or ``CLEAR_PENDING``)
@@ -288,6 +334,48 @@ On the streams the engine resolves back-pressure and the ends of packets and job
        DONE stays 0 until the DMA takes the last beat of the job's last packet.
    * - Pyramid row and tile flow ready together
      - Served in round-robin order, one whole packet at a time (section 2.4).
+
+4.3 Error interrupt
+-------------------
+
+A tile packet whose header type is unknown is discarded (section 2.3). Its tile never leaves, so
+the job never reaches ``JOB_TILES``, BUSY stays 1 and DONE never rises. BAD_PACKET is set instead,
+and with ``IRQ_ENABLE[1]`` set it raises ``reg_irq``. A START is refused while the job hangs.
+
+A CLEAR or START write takes effect at the ``reg_clk`` edge that ends its acknowledge cycle. The
+flags that the core clears for it reach ``reg_irq`` by the path below, so ``reg_irq`` is low from
+the third ``reg_clk`` edge after that edge, unless a flag is set again meanwhile.
+
+.. table:: Fall of ``reg_irq`` after CLEAR or START
+
+   ==============================  ==========================================================
+   Step                            Time
+   ==============================  ==========================================================
+   Request flop on ``reg_clk``     Set at the edge that ends the acknowledge cycle
+   Request synchronizer on         Two ``clk`` flops, then the flag clears at the next ``clk``
+   ``clk``, flag cleared           edge, at most 4 ``clk`` cycles (4.7 ns) in all, under one
+                                   ``reg_clk`` cycle
+   Flag synchronizer on            Two ``reg_clk`` flops, at the first and second edges after
+   ``reg_clk``                     the command's edge
+   Interrupt register              Low at the third edge after the command's edge
+   ==============================  ==========================================================
+
+DONE's term is masked while ``START_PENDING`` is set, but the error term is not. After a START the
+error term therefore falls only when the core's accepted START clears BAD_PACKET and that crosses
+back, within the same three edges. A START written while the job hangs is refused and leaves the
+error term high.
+
+The handler of the error interrupt takes the steps below. It ends the hung job by a core reset,
+since nothing else does.
+
+1. Read STATUS, which shows BUSY = 1 and BAD_PACKET = 1.
+2. Write ``CTRL.CLEAR``. ``reg_irq`` is low from the third ``reg_clk`` edge after the write takes
+   effect, and STATUS reads BUSY = 1 and BAD_PACKET = 0. The job stays hung.
+3. Assert ``rst_n`` for at least 8 ``clk`` cycles (section 5.1). The core reset clears BUSY and sets
+   ABORT, which raises ``reg_irq`` again while ``IRQ_ENABLE[1]`` is set.
+4. Write ``CTRL.CLEAR`` a second time, which clears ABORT and drops ``reg_irq`` within the same
+   bound.
+5. Start the next job. The DMA sends its packets from a header beat.
 
 5. Resets
 =========

@@ -813,3 +813,297 @@ passed. The tree stage added 8,693 hold buffers against 4,880 for release
    Router violations  --         --         --         0           --         0
    Wire length        --         --         --         864,378 um  --         864,864 um
    =================  =========  =========  =========  ==========  =========  ==========
+
+3.10 Metal revision 1
+---------------------
+
+Release 2.3 is the first metal revision of both release 2.2 bases. It raises
+the interrupt for a hung job after a bad tile header and lets CLEAR
+acknowledge it, as the interface document gives in sections 3.3 and 4.3. The
+change is made on each block's final database of release 2.2 with spare
+cells and new wiring in the lower metal layers. No cell is added, removed,
+resized or moved.
+
+3.10.1 Logic change
+~~~~~~~~~~~~~~~~~~~
+
+Three registers change. The interrupt register ``u_regs.irq_level`` takes
+((ABORT or BAD_PACKET) and ``IRQ_ENABLE[1]``) in place of (ABORT and
+``IRQ_ENABLE[1]``). The new term is on the second stage of BAD_PACKET's
+``reg_clk`` synchronizer, the same stage that STATUS reads, and lies below the
+register's reset. In ``ofe_ctrl`` the rise of the synchronized CLEAR request
+clears ``u_ctrl.bad_packet`` ahead of its set term, so CLEAR wins when a bad
+header meets that rise in one ``clk`` cycle. The read data of address 0 gives
+bit 0 of ID, so ``u_reg_port.reg_rdata[0]`` gains the address-0 decode.
+
+``IRQ_ENABLE[1]`` becomes the error enable and no register bit is added. A
+new bit needs a ``reg_clk`` flop, and every spare flop is on ``clk``
+(section 3.7.2). That limit is listed for the next base.
+
+3.10.2 Form of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The files of the release 2.2 base stay as released. The RTL, testbench,
+model, constraints, design descriptions, flow (the spare record's writer and
+reader among them) and synthesis script equal those of commit 27c3768,
+tagged v2.2, and make rebuilds the final DEF of release 2.2 byte for byte.
+The changes to the RTL, the testbench and the model are patches under
+``eco/metal1``. Make applies them to a copy of ``rtl``, ``tb`` and ``model`` in
+``build/eco1/src`` and writes the revision's design description,
+``build/ofe4_eco1/design.json`` or ``build/ofe_eco1/design.json``, which names
+the patched files. The make targets of the revision are listed below.
+
+.. table:: Make targets of the revision
+
+   ======================  ==================================================
+   Target                  Result
+   ======================  ==================================================
+   ``eco-source``          Patched copy and the revision's design description
+   ``eco-synth``           Reference netlist for the proof (section 3.10.6)
+   ``revision``            Revision's database, DEF, GDS, timing and layers
+   ``revision-views``      Hand-off views of the revision
+   ``eco-spares``          Spare check of the revision and its two faults
+   ``revision-checks``     Project checks and view checks of the revision
+   ``eco-bench``           Testbench checks of the revision's configuration
+   ``eco-ci``              ``lock``, ``design`` and ``bench`` of the revision
+   ======================  ==================================================
+
+3.10.3 ECO script
+~~~~~~~~~~~~~~~~~
+
+``eco/metal1/eco.tcl`` serves both blocks and runs once for each step
+(``ECO_STEP``). Every object is found by query, and the steps are listed
+below.
+
+.. table:: Steps of the ECO script
+
+   ===============  =========================================================
+   Step             Work
+   ===============  =========================================================
+   ``edit``         Reads the final database of release 2.2 and sets
+                    ``dont_touch`` again from the spare record. Finds the
+                    three registers by RTL name and the nets of each change
+                    by their drivers and loads. Picks for each change the
+                    nearest group that still holds every cell type it needs,
+                    and logs each group passed over with the reason. Takes
+                    the used spare inputs off their tie nets and wires the
+                    inputs and outputs.
+   ``route``        Lays the new and rerouted nets on M2 to M4 in a scratch
+                    session from the edited DEF.
+   ``branch``       Adds a branch on M2 to M4 to each net that only gained a
+                    load, keeping its wiring.
+   ``branch_high``  The same, with every layer open, for nets whose wiring
+                    reaches above M4.
+   ``finish``       Writes the revision's database, DEF and netlist. The
+                    database carries the base's spare record and the ECO
+                    record as block properties.
+   ``timing``       Times the base and the revision with the extraction of
+                    the base's ECO stage, setup at SS and hold at FF in both
+                    modes, reads the router's DRC, and fails under the goals
+                    of the base.
+   ===============  =========================================================
+
+Three choices in ``edit`` keep the change small. ABORT's pin in the
+interrupt register's own cone is the only pin there fed from ABORT's
+synchronizer through buffers and inverters, so the new term joins the old one
+below the reset. The read-data pin that takes the decode, and the tap of the
+ID decode (the data of read-data bits 26 and 27, which no other field reaches),
+are picked along chains of buffers and inverters where the released wiring
+stays lowest. The router lays every net that loses a pin afresh, and a layer
+left by such a net is a changed mask.
+
+An incremental route on the database moves neighbours and clock trunks. Each
+routing step therefore starts a scratch session from the DEF in which every
+other net is held as special wiring, which the router can neither move nor rip
+up. The router keeps a net's wiring only on the layers left open to it, so the
+last pass opens every layer to the few nets whose wiring reaches above M4.
+``eco/splice_def.py`` splices each pass's nets into the DEF, and
+``eco/net_layers.py`` lists the layers of each touched net before and after
+(``eco1_layers.txt``). The listing must fail on a DEF with a via that it
+cannot read.
+
+3.10.4 Spare use
+~~~~~~~~~~~~~~~~
+
+Each change takes two or three gates of one group, as listed below. The
+parity of the chains that a change taps decides whether it uses a form with
+its inputs or output inverted.
+
+.. table:: Spare cells of each change
+
+   ===============  ================  ==========================================
+   Change           Cells             Function
+   ===============  ================  ==========================================
+   Interrupt        ``NAND2x1``,      AND of ABORT's and BAD_PACKET's inverted
+                    ``INVx1``         synchronizer outputs, into ABORT's pin of
+                                      the interrupt register's cone
+   Read data        ``NOR2x1``,       OR of the bit 0 data and the ID decode
+                    inverter
+   Bad packet       Inverter,         The data term and not CLEAR's rise:
+                    ``OAI22x1``,      OAI22 of (inverted synchronized request,
+                    inverter          seen flag) and (data, tie-low), inverted
+   ===============  ================  ==========================================
+
+The groups that each block uses are listed below with the distance from the
+centre of the pins that the change serves.
+
+.. table:: Spare groups used
+
+   ===============  ==============================  ==============================
+   Change           ``ofe4``                        ``ofe``
+   ===============  ==============================  ==============================
+   Interrupt        ``spare_2_4``, 23.2 um,         ``spare_1_5``, 16.2 um,
+                    nearest                         nearest
+   Read data        ``spare_1_5``, 19.1 um,         ``spare_1_5``, 9.8 um,
+                    nearest                         nearest
+   Bad packet       ``spare_3_5``, 28.3 um, since   ``spare_2_6``, 33.2 um, since
+                    ``spare_2_4`` keeps one         ``spare_1_5`` keeps none
+                    inverter and the change
+                    needs two
+   Cells used       7 in 3 groups                   7 in 2 groups
+   ===============  ==============================  ==============================
+
+3.10.5 Touched nets and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A touched net is new, gains or loses a pin, or is a tie net that loses a
+spare input. The touched nets of each block are counted below.
+
+.. table:: Touched nets
+
+   ======================================  ==========  ==========
+   Nets                                    ``ofe4``    ``ofe``
+   ======================================  ==========  ==========
+   New                                     7           7
+   Signal nets that gain or lose a pin     7           7
+   Tie nets                                4           3
+   Touched in all                          18          17
+   Routed again                            14          13
+   Kept, with a branch on M2 to M4         4           3
+   Kept, with a branch on M1 to M4         0           1
+   ======================================  ==========  ==========
+
+The net of ``ofe`` that keeps its wiring with a branch on M1 to M4 is the ID
+decode tap, whose wiring reaches M7. In both blocks the revision changes M1,
+V1, M2, V2, M3, V3, M4, V4 and M5. V4 and M5 change only because nets that
+lose a pin are laid again below M5 while their released wiring reached M5.
+These nets are ``_055198_`` in ``ofe4`` (the data net of read-data bit 0), and
+``_000035_`` (ABORT's synchronizer output) and ``_072698_`` (the data net of
+read-data bit 0) in ``ofe``. V0 and the layers from V5 to the pads are
+unchanged.
+
+Each block has its own sign-off configuration, ``ofe4_eco1`` and
+``ofe_eco1``, whose locked limits file holds only the include of the block's
+locked limits. Its ``[frozen]`` table and its own goals are listed below.
+The ``layers`` key names the layers held as released, and the check fails a
+listed layer that changed. The key therefore lists V0 and V5 to Pad, and the
+changed layers stand in ``eco1_layers.txt`` and in each run record.
+
+.. table:: Frozen table and goals of the revision
+
+   ==================  ========================================================
+   Key or goal         Value
+   ==================  ========================================================
+   ``start``           Final DEF of the release 2.2 base of the block
+   ``keep``            ``ports``, ``placement``, ``base_layers``,
+                       ``clock_tree``, ``pins``, ``pin_order``, ``outline``
+   ``layers``          V0, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad
+   Cells               Added, removed, resized and moved, 0 each
+   ``nets_rerouted``   At most 18 (``ofe4``) and 17 (``ofe``), the touched
+                       nets
+   Other goals         Those of release 2.2 (timing, power, skew, size, cycles)
+   ==================  ========================================================
+
+3.10.6 Timing
+~~~~~~~~~~~~~
+
+The ECO's timing step gives the figures below on the router's extraction,
+with the setup of the base's ECO stage. They are estimates until the sign-off
+figures of runs r40 and r41.
+
+.. table:: Timing of the base and the revision (ECO timing step)
+
+   ================================  ==========  ==========  ==========  ==========
+   Figure                            ``ofe4``    ``ofe4``    ``ofe``     ``ofe``
+                                     base        revision    base        revision
+   ================================  ==========  ==========  ==========  ==========
+   Setup at SS, worst                +40.1 ps    +40.1 ps    +39.6 ps    +39.6 ps
+   Hold at FF, worst                 +11.4 ps    +11.4 ps    +12.1 ps    +12.1 ps
+   ``irq_level`` D, hold at FF       52.0 ps     52.0 ps     --          --
+   ``reg_rdata[0]`` D, setup at SS   5,328 ps    5,241 ps    --          --
+   ``reg_rdata[0]`` D, hold at FF    78.7 ps     59.4 ps     70.6 ps     83.6 ps
+   ``bad_packet`` D, setup at SS     489.9 ps    366.5 ps    515.2 ps    377.0 ps
+   ``bad_packet`` D, hold at FF      36.0 ps     73.1 ps     39.8 ps     83.3 ps
+   Router DRC errors                 0           0           0           0
+   ================================  ==========  ==========  ==========  ==========
+
+A dash marks an endpoint figure that the trial did not record. The worst
+slacks of both blocks are unchanged, and the lowest hold slack at a touched
+endpoint is 59.4 ps, so no spare buffer was needed for hold.
+
+3.10.7 Equivalence reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released synthesis script run on the patched RTL rebuilt 1,133 cells
+away from the change in ``ofe4`` (94,575 to 93,442 cells). The proof of the
+revision's layout against that netlist left 51 multiplier registers
+(``own_beta_product`` of lanes 0 and 3) undecided. The same script with the
+synthesis option that builds operators as an earlier run did (401 of 403
+operators followed) still left 50.
+
+The reference netlist (``files.synth``) is therefore the base's synthesized
+netlist in which the fan-in cones of the three changed registers are taken
+from the patched synthesis. ``eco/transplant.py`` moves 72 cells and sweeps 10
+base cells that no longer drive anything. The trial proof of the revision's
+layout against it passed 6 of 6 items, ``frozen`` passed 18 of 18, and the RTL
+comparison against the patched RTL passed 7 of 7, with 2,113 of 62,740
+points decided on random cycles, as for the base. The proof holds
+``scan_en`` at 0, so a lost scan term is left to the scan shift simulation of
+the revision's netlist.
+
+3.10.8 Verification
+~~~~~~~~~~~~~~~~~~~
+
+The patched testbench adds the cases below to the ``clear`` run, and checks
+BAD_PACKET after every CLEAR and in the interrupt check of every STATUS read.
+
+* A tile with a corrupted header type raises ``reg_irq`` under ``IRQ_ENABLE``
+  = 2'b10 and not under 2'b01, and a START is refused while the job hangs.
+* CLEAR drops ``reg_irq`` within 3 ``reg_clk`` cycles with BUSY still 1, and a
+  core reset, a second CLEAR and a normal job follow.
+* START drops ``reg_irq`` after a job that ended with BAD_PACKET.
+* ID reads 32'h0FE1_0101.
+
+The mutant draw reaches the changed expressions only by chance, so the
+revision's configurations list six fault patches (``[[fault]]``) that its
+testbench must fail: the interrupt term dropped, the term set above the
+reset, CLEAR's term dropped, the ID's low byte at 0, the patched testbench on
+the released RTL and the released testbench on the patched RTL. Two further
+cases answer mutants that survived in run r28: a tile and its transpose at
+3 iterations in the boundary run (mutant 26, bit 13 of slot 1's v
+Laplacian), and a tile whose rows 0 to 5 move, copied on every lane with
+LAMBDA 0 and K 1 (mutant 100, lane 2's search for the next kept row).
+
+The spare check runs in revision mode when it is given the ECO record.
+Every unused spare is held to the rules of section 3.8 against the base's
+record, and every used one to the pins and nets of the ECO record. A used
+group is no longer whole, so the 30 um reach is a target of the base alone,
+and the revision's check reports the inventory left by type and the reach by
+type. It must fail with a used input put back on its tie net and with an
+unused spare inverter untied.
+
+``make signoff`` builds the base and the revision from a clean checkout and
+runs the sign-off command on the base and then on the revision, one run at a
+time. The revision's project checks (scan shift, four-state simulation, SLVT
+share and idle power) run on its netlist, beside its views, view checks and
+spare check. CI runs both blocks side by side and then ``lock``, ``design``
+and ``bench`` of ``ofe4_eco1``, so that a patch that no longer applies fails
+at once.
+
+3.10.9 Results
+~~~~~~~~~~~~~~
+
+The sign-off figures of the revision are those of run r40 (``ofe4``) and run
+r41 (``ofe``).
+
+.. figures of runs r40 and r41 follow
