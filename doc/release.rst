@@ -2,7 +2,108 @@
 Swell-OFE Release Notes
 =========================
 
-1. Release 2.2
+1. Release 2.3
+==============
+
+Release 2.3 is metal revision 1 of both blocks. A job that meets a tile header of unknown type
+hangs with BUSY set, and release 2.2 raised no interrupt for it and gave software no way to
+acknowledge it. The revision raises ``reg_irq`` on BAD_PACKET under ``IRQ_ENABLE[1]``, lets an
+accepted CLEAR clear BAD_PACKET, and sets ID to 32'h0FE1_0101. It is made on each block's final
+database of release 2.2 with seven spare gates and new wiring in the lower metal layers, and no
+cell is added, removed, resized or moved. The release 2.2 base stays as released and is rebuilt
+byte for byte. The sign-off figures of the revision are those of run r40 for ``ofe4`` and run r41
+for ``ofe``.
+
+.. sign-off verdicts and commit of runs r40 and r41 follow
+
+1.1 Changes
+-----------
+
+The changes against release 2.2 are listed below. The findings named are those of the metal fix
+review in ``doc/design_review.rst``.
+
+.. list-table:: Changes in release 2.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and run
+   * - ``reg_irq`` = (DONE and ``IRQ_ENABLE[0]``) or ((ABORT or BAD_PACKET) and
+       ``IRQ_ENABLE[1]``), on the synchronized BAD_PACKET and below the interrupt register's reset
+     - A hung job raises the interrupt. ``IRQ_ENABLE[1]`` becomes the error enable, since a new
+       register bit would need a ``reg_clk`` flop and every spare flop is on ``clk``.
+   * - An accepted CLEAR clears BAD_PACKET, and wins over a bad header in the same ``clk`` cycle
+     - Software can acknowledge the error interrupt. CLEAR drops ``reg_irq`` from the third
+       ``reg_clk`` edge after the write takes effect, while the job stays hung (E1).
+   * - ID reads 32'h0FE1_0101, the low byte being the metal revision
+     - Software tells the revision from the base.
+   * - RTL, testbench and model changes as patches under ``eco/metal1``, applied by make to a copy
+       in ``build/eco1/src``, with the revision's own design description
+     - No file that the base reads changes, so make rebuilds the final DEF of release 2.2 byte for
+       byte (E4).
+   * - ``eco/metal1/eco.tcl`` on the final database of release 2.2, with the touched nets routed in
+       scratch sessions that hold every other net as special wiring, and spliced into the DEF
+     - The router moves neighbours and clock trunks in an incremental run on the database. Only
+       the 18 touched nets of ``ofe4`` and the 17 of ``ofe`` change (E2).
+   * - The ECO's own record of used spares, kept beside the base's spare record, and a revision
+       mode of the spare check with two faults
+     - The base's record and its reader stay as released, and every unused spare is still held to
+       the base's rules (E4).
+   * - Sign-off configurations ``ofe4_eco1`` and ``ofe_eco1``, with locked limits files that
+       include the block's limits, a ``[frozen]`` table, goals of cells and rerouted nets, and six
+       fault patches
+     - The revision is judged against the same limits and the base's goals (E3).
+   * - Reference netlist for the proof built from the base's netlist with the three changed
+       registers' cones from the patched synthesis
+     - The plain resynthesis left 51 multiplier registers undecided (specification, section
+       3.10.7).
+   * - ``make signoff`` builds and signs off the base and the revision of each block. CI runs the
+       revision's bench after both blocks.
+     - A patch that no longer applies fails at once.
+
+1.2 Results
+-----------
+
+The ECO changes the masks M1 to M5 and V1 to V4 of both blocks and holds V0 and V5 to Pad as
+released. It adds, removes, resizes and moves no cell, and routes exactly the touched nets again, 18
+in ``ofe4`` and 17 in ``ofe``. The ECO's timing step on the router's extraction reads the worst
+setup and hold slacks of both blocks unchanged (specification, section 3.10.6). The sign-off
+figures of runs r40 and r41 are given below against those of release 2.2, runs r37 and r38.
+
+.. figures of run r40 follow
+
+.. figures of run r41 follow
+
+1.3 Open items and known limits
+-------------------------------
+
+The reference netlist of the equivalence proof is not the plain synthesis of the patched RTL. It is
+the base's synthesized netlist with the fan-in cones of the three changed registers taken from the
+patched synthesis (72 cells moved, 10 base cells swept), because the plain resynthesis rebuilt
+1,133 cells elsewhere and its proof left 51 multiplier registers undecided. The RTL comparison
+against the patched RTL ties that netlist to the RTL on random cycles.
+
+V4 and M5 change although no new wiring lies above M4. Nets that lose a pin are laid again below
+M5, and the released wiring of ``_055198_`` in ``ofe4``, and of ``_000035_`` and ``_072698_`` in
+``ofe``, reached M5. The ``[frozen]`` table's ``layers`` key therefore holds V0 and V5 to Pad.
+
+No register bit could be added, because a new bit needs a ``reg_clk`` flop and every spare flop is
+on ``clk``. A spare flop on ``reg_clk`` is listed for the next base.
+
+The spare check's rule that every spare gate and tie cell is ``dont_touch`` cannot fail. The check's
+setup sets ``dont_touch`` from the spare record before the rule reads it, as every stage does,
+because DEF carries no ``dont_touch``.
+
+A used group is no longer whole, so the reach of the types that the revision used has grown to
+about 50 um, 49.8 um for ``INVx1`` and about 49.4 um for ``INVx2`` and ``OAI22x1`` in ``ofe4``, and
+49.9, 49.8 and 49.3 um in ``ofe``. The other types stay within 25.1 to 26.2 um. A later revision
+that needs two inverters far from the used groups may have to go further for them.
+
+.. surviving mutants of runs r40 and r41 follow
+
+The other open items of release 2.2 still hold.
+
+2. Release 2.2
 ==============
 
 Release 2.2 puts spare cells into both bases, so that a functional fix found after tape-out can be
@@ -15,7 +116,7 @@ PASS for both blocks, run r37 for ``ofe4`` and run r38 for ``ofe``, each with 29
 27c3768 ended SIGNOFF PASS with 30 checks passing, ``record`` among them. Both blocks are signed
 off, and the release is tagged v2.2 on commit 27c3768.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 2.1 are listed below. The findings named are those of the spare cell
@@ -53,7 +154,7 @@ review in ``doc/design_review.rst``.
      - The spares move the tree and take some power, and release 2.1's goals left no room (P4,
        run r36).
 
-1.2 Results
+2.2 Results
 -----------
 
 The figures of both blocks are those of their sign-off runs, r37 and r38, against release 2.1's
@@ -158,7 +259,7 @@ met in both modes. The goals of power, skew and port skew and the hold buffer li
 the layouts with spares before the sign-off runs, and each configuration gives the spares' share
 as the reason. The latency fell by 30 and 31 ps, 14 and 15 ps of it from the trunk fix.
 
-1.3 Open items and known limits
+2.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. The testbench stays locked, so the surviving mutants of
@@ -187,7 +288,7 @@ release's work. The other open items of release 2.0 still hold. The four gaps of
 ``ofe4`` are blocked, lane 3 lies 172.8 um from the divider, and the abstract of ``ofe4`` is not
 pin-compatible with that of ``ofe``.
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
 Release 2.1 recovers hold in both blocks. The RTL, the netlists, the outlines, the macro rows, the
@@ -201,7 +302,7 @@ project check passed. The release runs of the sign-off command (``--release``), 
 checks passing, ``record`` among them. Both blocks are signed off, and the release is tagged v2.1
 on commit 6586674.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against release 2.0 are listed below. The findings named are those of the hold review
@@ -238,7 +339,7 @@ in ``doc/design_review.rst``.
        port paths' hold as sign-off does. With sign-off's extraction the ECO read 20 to 22 ps of
        setup, below release 2.0 (run r32).
 
-2.2 Results
+3.2 Results
 -----------
 
 The figures of both blocks are those of their sign-off runs, r33 and r34, against release 2.0's
@@ -323,7 +424,7 @@ slack, 0.2 ps lower, the idle share, 0.1 point higher, and the clock and port sk
 higher. The first three lie within the noise of a new layout. Its macros are now clocked
 1.4 to 10.2 ps after their registers on the routed layout, and the skew's cause is not traced.
 
-2.3 Open items and known limits
+3.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. The testbench stays locked, so the surviving mutants of
@@ -350,7 +451,7 @@ The other open items of release 2.0 still hold. The four gaps of the SRAM row of
 blocked, lane 3 lies 172.8 um from the divider, and the abstract of ``ofe4`` is not pin-compatible
 with that of ``ofe``.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 Release 2.0 adds the four-lane block ``ofe4`` as a second configuration of the same RTL, beside the
@@ -368,7 +469,7 @@ and its recorded figures equal those of run r26. The release runs of the sign-of
 PASS with 30 checks passing and ``record`` among them: run r28r for ``ofe4`` and run r29r for
 ``ofe``. Both blocks are signed off, and the release is tagged v2.0 on that commit.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against release 1.3 are listed below. The findings named are those of the four-lane
@@ -475,7 +576,7 @@ its views now lie in ``views/ofe``. ``ofe4`` is a new block with the ports of ``
 Its pins keep their order on the same shares of a wider die, so it is not pin-compatible with
 ``ofe`` (integration notes, section 9).
 
-3.2 Results
+4.2 Results
 -----------
 
 The figures of ``ofe4`` are those of its sign-off (run r28), whose layout equals that of run r27
@@ -543,7 +644,7 @@ cycles. The fourth lane adds 25% to the logic cells and 26% to the die. Power gr
 which 7.3 mW is drawn by the SRAMs. The setup margin at SS falls by 8 ps, and the tree stage needs
 nearly twice the hold buffers of release 1.3.
 
-3.3 Open items and known limits
+4.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. The mutant check of ``ofe4`` (run r28) caught 27 of 30 over
@@ -564,10 +665,10 @@ keep +167.2 ps of setup slack on the routed layout of run r27. The hold repair o
 leaf buffers, which the blocked gaps push 86 um from the pins, where placement estimates price the
 wire at 70 ps. A leaf buffer beside each pin should save most of those buffers, but it needs a new
 layout and sign-off of ``ofe4``. The abstract of ``ofe4`` is not
-pin-compatible with that of ``ofe``. The known limits of release 1.0 in section 6.4 still apply,
+pin-compatible with that of ``ofe``. The known limits of release 1.0 in section 8.4 still apply,
 but for the size, which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 takes area out of the pyramid builder and out of the flow's hold repair, and meets the
@@ -582,7 +683,7 @@ applicable. The release run of the sign-off command (``--release``) on commit f7
 recorded figures, ended SIGNOFF PASS with 30 checks passing and ``record`` among them (run r26r).
 The block is signed off, and the release is tagged v1.3 on that commit.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against release 1.2 are listed below.
@@ -616,7 +717,7 @@ pins moved west along the south edge by up to 0.48 um while keeping their layer,
 the parent must take the new LEF and the pin places of the integration notes. The mean clock insertion delay of ``clk`` at SS
 fell from 449 to 420 ps. The block's ports are unchanged.
 
-4.2 Results
+5.2 Results
 -----------
 
 The figures are given below against release 1.2. Run r26's record gives the rest.
@@ -671,7 +772,7 @@ The figures are given below against release 1.2. Run r26's record gives the rest
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
 31.6 frames a second.
 
-4.3 Open items and known limits
+5.3 Open items and known limits
 -------------------------------
 
 No item stands in ``signoff/pending``. Six mutants survive, all of them survivors of release 1.2,
@@ -682,10 +783,10 @@ port registers on gated branches of the tree. The ECO's timer still uses the rou
 extraction, which differs from sign-off's net by net, and the split margin stands for that
 difference. The pyramid lies 90 um from its line buffer and the input stream's logic 103 um from its
 pins. SRAM timing, power and IR drop rest on typical-only views, and the command's DRC runs on a
-sample of windows. The known limits of release 1.0 in section 6.4 still apply, but for the size,
+sample of windows. The known limits of release 1.0 in section 8.4 still apply, but for the size,
 which releases 1.2 and 1.3 lower, and the placement that release 1.1 mended.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 recovers area in the solver lanes and the tile loader and shrinks the outline to match.
@@ -701,7 +802,7 @@ ended SIGNOFF OPEN, with 28 checks passing and the two size goals open. The rele
 sign-off command (``--release``) on commit 089c2de, which adds the recorded figures, ended SIGNOFF
 FAIL on the two size goals alone, with 29 checks passing and ``record`` among them (run r23r).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -742,7 +843,7 @@ LEF and the pin places of the integration notes. The clock insertion delay of ``
 the second level of gating, and the integration notes give the new figures. The lane and loader
 each have one new internal input, and the block's ports are unchanged.
 
-5.2 Results
+6.2 Results
 -----------
 
 The figures are given below against release 1.1. Run r22's record gives the rest.
@@ -794,7 +895,7 @@ The figures are given below against release 1.1. Run r22's record gives the rest
 The cycles are unchanged: 996 cycles an iteration, 8,870 tile cycles, 1,748 load cycles and
 31.6 frames a second.
 
-5.3 Open items and known limits
+6.3 Open items and known limits
 -------------------------------
 
 Two items stand in ``signoff/pending``, both goals of this release. The block has 76,340 logic
@@ -808,10 +909,10 @@ the specification's verification section gives the reason for each. The testbenc
 this release, so none was answered by a new test. The setup margin fell from +44.5 to +33.2 ps,
 and the clock tree is about 90 ps longer with twice the skew, because each lane and the loader now
 have two levels of gating. The pyramid lies 93 um from its line buffer and the input stream's logic
-100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 6.4 still apply,
+100 um from its pins, as in release 1.1. The known limits of release 1.0 in section 8.4 still apply,
 but for the size, which this release lowers, and the placement that release 1.1 mended.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 keeps the RTL, the outline, the pins and the abstract of release 1.0 and changes the
@@ -823,7 +924,7 @@ ended SIGNOFF OPEN with the same two open items as release 1.0. The release run 
 command (``--release``) on commit 1fbd156, which adds the recorded figures, ended SIGNOFF FAIL on
 the mutant bar alone, with 29 checks passing (run r19r).
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes against release 1.0 are listed below.
@@ -852,7 +953,7 @@ No pin moved, so the abstract and the interface are those of release 1.0. The pa
 the new timing models and the shorter clock insertion delays of the integration notes: the mean
 arrival of ``clk`` at SS fell by about 40 ps.
 
-6.2 Results
+7.2 Results
 -----------
 
 The figures that moved are listed below against release 1.0. Run r19's record gives the rest.
@@ -892,7 +993,7 @@ The figures that moved are listed below against release 1.0. Run r19's record gi
      - 6.13 ps optimistic
      - 9.53 ps optimistic
 
-6.3 Open items and known limits
+7.3 Open items and known limits
 -------------------------------
 
 The two items of ``signoff/pending`` stand as in release 1.0. The mutant bar is at 25 of 30 caught
@@ -900,21 +1001,21 @@ where 26 are needed. Run r16 worked survivor 18 from the lane's arithmetic and f
 lambda of 64 that every case uses a single saturated spot cannot reach the beta it needs, but found
 no tile for it. The timing models give the setup of ``s_axis_tvalid`` with rising data up to
 10.53 ps smaller than the block, so a parent that times the block from its model should add 10 ps
-to that figure. The known limits of release 1.0 in section 6.4 still apply, but for the placement
+to that figure. The known limits of release 1.0 in section 8.4 still apply, but for the placement
 of lane 2 and the tile loader, which this release mends. The pyramid lies 99 um from its line
 buffer and the input stream's logic 105 um from its pins, both in the centre strip, which the
 trials of runs r14 and r15 could not better without losing timing.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is the three-lane optical flow engine ``ofe`` as one flat ASAP7 block, routed and
 taken through the sign-off command from a clean checkout of commit 65418a8 (run r09). The block
-is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 5.3, and the
+is not signed off. The run ended SIGNOFF OPEN, with the two open items of section 8.3, and the
 release run of the sign-off command (``--release``) ended SIGNOFF FAIL on the mutant bar alone, with
 29 checks passing.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release holds the design, its implementation and the hand-off views listed below.
@@ -947,7 +1048,7 @@ The release holds the design, its implementation and the hand-off views listed b
    * - Run table and run records
      - ``runs/``
 
-7.2 Results
+8.2 Results
 -----------
 
 The README gives the targets of the specification against the figures of run r09. The main
@@ -978,7 +1079,7 @@ figures are repeated below.
    * - Mutants caught
      - 25 of 30 over all modules, 17 of 20 in control logic
 
-7.3 Open items
+8.3 Open items
 --------------
 
 Two items stand in ``signoff/pending``.
@@ -996,7 +1097,7 @@ the block (at SS), beyond the model check's 2% or 2 ps. The router's model write
 one port path through a full adder's carry to sum arc. Every other figure agrees within 0.8 ps.
 A parent that times the block from its model should add 7 ps to the setup of that port.
 
-7.4 Known limits
+8.4 Known limits
 ----------------
 
 The following limits apply to the figures of this release.
