@@ -1017,7 +1017,7 @@ changed layers stand in ``eco1_layers.txt`` and in each run record.
 3.10.6 Timing
 ~~~~~~~~~~~~~
 
-The ECO's timing step gives the figures below on the router's extraction,
+The ECO's timing step of run r39 gives the figures below on its own extraction,
 with the setup of the base's ECO stage. They are estimates until the sign-off
 figures of runs r40 and r41.
 
@@ -1029,17 +1029,16 @@ figures of runs r40 and r41.
    ================================  ==========  ==========  ==========  ==========
    Setup at SS, worst                +40.1 ps    +40.1 ps    +39.6 ps    +39.6 ps
    Hold at FF, worst                 +11.4 ps    +11.4 ps    +12.1 ps    +12.1 ps
-   ``irq_level`` D, hold at FF       52.0 ps     52.0 ps     --          --
-   ``reg_rdata[0]`` D, setup at SS   5,328 ps    5,241 ps    --          --
-   ``reg_rdata[0]`` D, hold at FF    78.7 ps     59.4 ps     70.6 ps     83.6 ps
-   ``bad_packet`` D, setup at SS     489.9 ps    366.5 ps    515.2 ps    377.0 ps
-   ``bad_packet`` D, hold at FF      36.0 ps     73.1 ps     39.8 ps     83.3 ps
+   ``irq_level`` D, hold at FF       52.0 ps     52.0 ps     57.1 ps     57.2 ps
+   ``reg_rdata[0]`` D, setup at SS   5,328 ps    5,237 ps    5,365 ps    5,321 ps
+   ``reg_rdata[0]`` D, hold at FF    78.7 ps     59.1 ps     70.6 ps     83.1 ps
+   ``bad_packet`` D, setup at SS     489.9 ps    369.5 ps    515.2 ps    372.9 ps
+   ``bad_packet`` D, hold at FF      36.0 ps     73.9 ps     39.8 ps     83.7 ps
    Router DRC errors                 0           0           0           0
    ================================  ==========  ==========  ==========  ==========
 
-A dash marks an endpoint figure that the trial did not record. The worst
-slacks of both blocks are unchanged, and the lowest hold slack at a touched
-endpoint is 59.4 ps, so no spare buffer was needed for hold.
+The worst slacks of both blocks are unchanged, and the lowest hold slack at a
+touched endpoint is 52.0 ps, so no spare buffer was needed for hold.
 
 3.10.7 Equivalence reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
