@@ -425,7 +425,7 @@ confirmed. E5 to E9 were reported as minor. Each finding, its fix and its cover 
      - The lock rule was read as failing a configuration without locked limits of its name. A scratch run showed that ``lock`` then passes with no limits item, so the revision's configuration could include any limits file unjudged.
      - serious, half confirmed
      - ``ofe4_eco1.limits.toml`` and ``ofe_eco1.limits.toml`` are locked, each holding only the include of its block's locked limits, so ``lock`` requires them.
-     - ``lock`` in runs r40 and r41, whose ``limits`` item counts the locked limits files of the configuration's name that are not included. ``signoff validate`` reads both limits files and both configurations as valid and runs no check, so it shows the keys and not the lock.
+     - ``lock`` in runs r40 and r41. Scratch ``--only lock`` runs of ``ofe4_eco1`` in run r39: with the include the check passes 3 of 3 items; with the include pointed at ``ofe``'s limits it fails on the changed locked file; with no include the configuration cannot be read (no kind). ``signoff validate`` reads both limits files and both configurations as valid and runs no check.
    * - E4
      - The spare record's reader, an input of every base stage, stops on a line outside its four roles, and the spare check fails every used spare. Editing either changes the base's stage inputs, so make rebuilds the whole 2.2 base with a changed script.
      - serious

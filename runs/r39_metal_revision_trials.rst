@@ -111,3 +111,16 @@ The first frozen runs listed the changed layers under ``layers``, as the plan wo
 each of them (``layer/M1: 15 changes`` and so on). The command holds every layer under that key as
 released, so the configurations list the unchanged layers (V0, V5 to V9, M6 to M9 and Pad), and the
 changed ones stand in this record and in ``eco1_layers.txt`` of each revision's build.
+
+6. Lock of the revision
+-----------------------
+
+Scratch copies of the project in its folder ran ``--only lock`` of ``ofe4_eco1``. With the locked
+limits file as committed, ``lock`` passed 3 of 3 items. With its include pointed at ``ofe``'s limits,
+it failed::
+
+   FAIL  lock         2 of 3 items passed, 0 s
+         fail files: 1 of 39 locked files are missing or changed: signoff/ofe4_eco1.limits.toml
+
+With no include at all, the configuration could not be read (``SIGNOFF ERROR: ... kind must be one
+of block, cells, analog, models``), since the kind comes from the locked limits.
