@@ -120,7 +120,7 @@ $(REVISION_BUILD)/eco1_timing_base.txt: $(BUILD)/6_final.def $(REVISION_BUILD)/e
 $(REVISION_BUILD)/eco1_timing.txt: $(REVISION_BUILD)/6_final.def flow/extract.tcl tools/views_timer.tcl
 	$(call layout,$(ECO_SCRIPT),$(ECO_TIMING) ECO_TITLE=revision FLOW_INPUT=$(REVISION_BUILD)/6_final.odb,$@,$(REVISION_BUILD)/eco1_timing.log)
 
-revision: $(REVISION_BUILD)/6_final.gds $(REVISION_BUILD)/eco1_timing_base.txt $(REVISION_BUILD)/eco1_timing.txt $(REVISION_BUILD)/eco1_layers.txt
+revision: $(REVISION_BUILD)/1_synth.v $(REVISION_BUILD)/6_final.gds $(REVISION_BUILD)/eco1_timing_base.txt $(REVISION_BUILD)/eco1_timing.txt $(REVISION_BUILD)/eco1_layers.txt
 	cat $(REVISION_BUILD)/eco1.groups $(REVISION_BUILD)/eco1_timing_base.txt $(REVISION_BUILD)/eco1_timing.txt
 
 .PHONY: revision
