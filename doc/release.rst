@@ -14,7 +14,9 @@ cell is added, removed, resized or moved. The release 2.2 base stays as released
 byte for byte. The sign-off figures of the revision are those of run r40 for ``ofe4`` and run r41
 for ``ofe``.
 
-.. sign-off verdicts and commit of runs r40 and r41 follow
+Runs r40 and r41, the sign-offs of ``ofe4_eco1`` and ``ofe_eco1`` from a clean checkout of commit
+f47f86b in the project's folder, each ended SIGNOFF PASS with 31 checks passing. The bases were not
+signed off again, and the release runs of the revisions were not made, so release 2.3 is not tagged.
 
 1.1 Changes
 -----------
@@ -70,9 +72,25 @@ in ``ofe4`` and 17 in ``ofe``. The ECO's timing step on the router's extraction 
 setup and hold slacks of both blocks unchanged (specification, section 3.10.6). The sign-off
 figures of runs r40 and r41 are given below against those of release 2.2, runs r37 and r38.
 
-.. figures of run r40 follow
+The figures of both revisions are given below against their bases.
 
-.. figures of run r41 follow
+.. table:: Release 2.3 against release 2.2
+
+   ========================  ==================  ==================  ==================  ==================
+   Figure                    ``ofe4`` r37        ``ofe4`` r40        ``ofe`` r38         ``ofe`` r41
+   ========================  ==================  ==================  ==================  ==================
+   Setup at SS               +40.1 ps            +40.1 ps            +39.7 ps            +39.7 ps
+   Hold at FF                +11.4 ps            +11.4 ps            +12.1 ps            +12.1 ps
+   Power at TT               60.33 mW            60.33 mW            51.27 mW            51.27 mW
+   Idle share                4.9%                4.9%                5.6%                5.6%
+   Clock skew, port skew     28.0, 14.0 ps       28.0, 14.0 ps       34.4, 19.9 ps       34.4, 19.9 ps
+   Clock latency at SS       433.4 ps            433.4 ps            441.6 ps            441.6 ps
+   Static IR drop            1.27%               1.27%               1.30%               1.30%
+   Router violations, DRC    0, 0                0, 0                0, 0                0, 0
+   Cells changed             ..                  0                   ..                  0
+   Nets rerouted             ..                  18                  ..                  17
+   Spares left               456                 449                 504                 497
+   ========================  ==================  ==================  ==================  ==================
 
 1.3 Open items and known limits
 -------------------------------
@@ -99,7 +117,11 @@ about 50 um, 49.8 um for ``INVx1`` and about 49.4 um for ``INVx2`` and ``OAI22x1
 49.9, 49.8 and 49.3 um in ``ofe``. The other types stay within 25.1 to 26.2 um. A later revision
 that needs two inverters far from the used groups may have to go further for them.
 
-.. surviving mutants of runs r40 and r41 follow
+The revisions' own mutant draws left survivors, none on the changed lines: 4, 15, 94, 96, 103 and
+104 in run r40, and 4, 19, 94, 95 and 103 in run r41. The mutant checks passed, and no better test
+was written for them in this release.
+
+The bases were not signed off again in this release, and the revisions' release runs were not made.
 
 The other open items of release 2.2 still hold.
 

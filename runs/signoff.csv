@@ -51,3 +51,55 @@ ofe4,setup_slack_ns,0.040089
 ofe4,synth_cells,94565
 ofe4,timed_endpoints,105686
 ofe4,wire_length_um,862487
+ofe4_eco1,bench_busy_from_ns,18674
+ofe4_eco1,bench_busy_to_ns,58854
+ofe4_eco1,bench_cycles,34013
+ofe4_eco1,bench_cycles_per_tile,2834
+ofe4_eco1,bench_frame_rate_fps,40.8
+ofe4_eco1,bench_idle_from_ns,59088
+ofe4_eco1,bench_idle_to_ns,61440
+ofe4_eco1,bench_iteration_cycles,996
+ofe4_eco1,bench_lanes,4
+ofe4_eco1,bench_load_cycles,1748
+ofe4_eco1,bench_tile_cycles,8870
+ofe4_eco1,bench_tile_cycles_50,52694
+ofe4_eco1,bench_tiles,12
+ofe4_eco1,cell_area_um2,16691.4
+ofe4_eco1,core_area_um2,57186.8
+ofe4_eco1,die_area_um2,59365
+ofe4_eco1,excepted_endpoints,518
+ofe4_eco1,exceptions,17
+ofe4_eco1,hold_slack_ns,0.011352
+ofe4_eco1,max_delays_ns,1.176
+ofe4_eco1,period_ns,1.176
+ofe4_eco1,power_mw,60.3278
+ofe4_eco1,setup_slack_ns,0.040089
+ofe4_eco1,synth_cells,94627
+ofe4_eco1,timed_endpoints,105686
+ofe4_eco1,wire_length_um,862723
+ofe_eco1,bench_busy_from_ns,18674
+ofe_eco1,bench_busy_to_ns,66454
+ofe_eco1,bench_cycles,40436
+ofe_eco1,bench_cycles_per_tile,3369
+ofe_eco1,bench_frame_rate_fps,30.6
+ofe_eco1,bench_idle_from_ns,66689
+ofe_eco1,bench_idle_to_ns,69041
+ofe_eco1,bench_iteration_cycles,996
+ofe_eco1,bench_lanes,3
+ofe_eco1,bench_load_cycles,1748
+ofe_eco1,bench_tile_cycles,8870
+ofe_eco1,bench_tile_cycles_50,52694
+ofe_eco1,bench_tiles,12
+ofe_eco1,cell_area_um2,13509.6
+ofe_eco1,core_area_um2,45310.2
+ofe_eco1,die_area_um2,47185.1
+ofe_eco1,excepted_endpoints,518
+ofe_eco1,exceptions,17
+ofe_eco1,hold_slack_ns,0.012088
+ofe_eco1,max_delays_ns,1.176
+ofe_eco1,period_ns,1.176
+ofe_eco1,power_mw,51.274
+ofe_eco1,setup_slack_ns,0.039661
+ofe_eco1,synth_cells,75709
+ofe_eco1,timed_endpoints,85510
+ofe_eco1,wire_length_um,722306
