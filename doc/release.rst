@@ -123,6 +123,12 @@ was written for them in this release.
 
 The bases were not signed off again in this release, and the revisions' release runs were not made.
 
+The bench cannot line up a bad header with CLEAR's rise in the same core cycle from the ports, so
+that outcome rests on the RTL and the equivalence proof. The fault with the error term above the
+interrupt register's reset shows only as a pulse of at most one ``reg_clk`` cycle, because
+``IRQ_ENABLE`` resets on the same edge, and only the short register reset of the hung-job case
+catches it.
+
 The other open items of release 2.2 still hold.
 
 2. Release 2.2
