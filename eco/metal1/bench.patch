@@ -83,7 +83,83 @@
    // Power-up
    // ------------------------------------------------------------
    // Both resets are low from time 0. The core reset is released first,
-@@ -1046,6 +1113,108 @@
+@@ -945,6 +1012,75 @@
+     if (u_sink.cut_packets != 1) begin
+       fail($sformatf("%0d cut output packets seen, expected 1", u_sink.cut_packets));
+     end
++
++    reset_in_last_readout();
++  endtask
++
++  // ------------------------------------------------------------
++  // Core reset in the last lane's readout
++  // ------------------------------------------------------------
++  // Four copies of one tile are sent with the output held, so that no
++  // lane frees before the fourth load and, with four lanes, the fourth
++  // copy takes the last one. Its result leaves last, at full output rate.
++  // The reset falls on one of three consecutive cycles of that readout,
++  // so that odd and even pairs are in flight at one of them. The copies
++  // then run again, and every beat after the reset must belong to their
++  // packets.
++
++  localparam int READOUT_RESETS = 3;
++  localparam int READOUT_CYCLES = 24;        // cycles after the header of the fourth result
++
++  task automatic reset_in_last_readout();
++    int     tags[$];
++    int     copies;
++    int     tiles_before;
++    int     cut_before;
++    longint waited;
++
++    copies = 4;
++    load_case("cycles_short");
++    case_tags(tags);
++    for (int offset = 0; offset < READOUT_RESETS; offset++) begin
++      configure();
++      set_job_tiles(copies);
++      clear_flags();
++      for (int copy = 0; copy < copies; copy++) expect_tile(tags[0], 16'hD000 | copy);
++      u_sink.ready_percent = 100;
++      tiles_before = u_sink.tiles_received;
++      cut_before   = u_sink.cut_packets;
++      u_sink.hold_low = 1;
++      start_job();
++      for (int copy = 0; copy < copies; copy++) send_tile(tags[0], 16'hD000 | copy);
++      while (u_source.pending() != 0) @(negedge clk);
++      clocks(2 * LOAD_CYCLES);
++      u_sink.hold_low = 0;
++
++      // fourth result under way
++      waited = 0;
++      while (!(u_sink.in_packet && u_sink.tiles_received == tiles_before + copies - 1)) begin
++        @(negedge clk);
++        waited++;
++        if (waited > 40000) begin
++          fail($sformatf("reset %0d in the readout: the fourth result did not start", offset));
++          return;
++        end
++      end
++      clocks(READOUT_CYCLES + offset);
++      if (!u_sink.in_packet || u_sink.packet.size() < 2) begin
++        fail($sformatf("reset %0d in the readout: the fourth result is not streaming (%0d beats)", offset,
++                       u_sink.packet.size()));
++      end
++      $display("reset %0d in the readout of the fourth result after %0d beats", offset, u_sink.packet.size());
++      core_reset(16);
++      clocks(40);
++      u_sink.forget_all();
++
++      run_tiles('{tags[0]}, 0, 40000, copies);
++      if (u_sink.cut_packets != cut_before + 1) begin
++        fail($sformatf("reset %0d in the readout: %0d cut output packets, expected 1", offset,
++                       u_sink.cut_packets - cut_before));
++      end
++    end
+   endtask
+ 
+   // ------------------------------------------------------------
+@@ -1046,6 +1182,108 @@
      u_source.gap_percent = 0;
      run_tiles('{16'h3100, 16'h3201}, 0, 60000, 3);
      zero_iteration_tiles();
@@ -192,7 +268,7 @@
    endtask
  
    // With ITERATIONS = 0 a tile returns its initial flow, so the loader's
-@@ -1158,6 +1327,101 @@
+@@ -1158,6 +1396,101 @@
      case_tags(tags);
      run_tiles(tags, 0, 80000, 2);
      run_case("cycles_short", 100, 0, 20000);
@@ -294,7 +370,7 @@
    endtask
  
    // ------------------------------------------------------------
-@@ -1301,8 +1565,15 @@
+@@ -1301,8 +1634,15 @@
      check_job_end(1, int'(case_config[CFG_CLAMP_COUNT]), case_config[CFG_STATUS] | (1 << STATUS_BAD_PACKET), 32'h7F);
      if (reg_irq !== 1'b1) fail("reg_irq low with DONE and its interrupt enabled");
  
@@ -311,7 +387,7 @@
      u_host.write(ADDR_CTRL, CTRL_START);
      u_host.read_status(status);
      if (!status[STATUS_START_PENDING]) begin
-@@ -1312,6 +1583,8 @@
+@@ -1312,6 +1652,8 @@
      if (status !== 32'h1) begin
        fail($sformatf("STATUS 0x%02x once the start is taken, expected BUSY alone", status));
      end
@@ -320,7 +396,7 @@
      expect_all();
      check_counters_held();
      send_all();
-@@ -1353,8 +1626,123 @@
+@@ -1353,8 +1695,123 @@
        fail($sformatf("STATUS 0x%02x after a core reset, expected ABORT alone", status));
      end
      if (reg_irq !== 1'b1) fail("reg_irq low after a core reset with the abort interrupt enabled");
