@@ -15,8 +15,11 @@ byte for byte. The sign-off figures of the revision are those of run r40 for ``o
 for ``ofe``.
 
 Runs r40 and r41, the sign-offs of ``ofe4_eco1`` and ``ofe_eco1`` from a clean checkout of commit
-f47f86b in the project's folder, each ended SIGNOFF PASS with 31 checks passing. The bases were not
-signed off again, and the release runs of the revisions were not made, so release 2.3 is not tagged.
+f47f86b in the project's folder, each ended SIGNOFF PASS with 31 checks passing. Runs r42 and r43,
+``make signoff`` of each block from a clean checkout of commit 83c8ef9, rebuilt both bases byte for
+byte and signed off the base and the revision of each, all four ending SIGNOFF PASS with every
+project check passed. The release runs r42r and r43r of the revisions ended SIGNOFF PASS with 32
+checks passing, and release 2.3 is tagged v2.3 on commit 465fb51, the commit of the release runs.
 
 1.1 Changes
 -----------
@@ -55,13 +58,18 @@ review in ``doc/design_review.rst``.
        include the block's limits, a ``[frozen]`` table, goals of cells and rerouted nets, and six
        fault patches
      - The revision is judged against the same limits and the base's goals (E3).
+   * - Revision bench: a core reset 24 to 26 cycles into lane 3's readout of the fourth of four
+       copies, after which every beat must belong to a packet
+     - Answers surviving mutant 104 of ``ofe4_eco1``, the core reset of lane 3's in-flight read
+       (runs r42r and r43r).
    * - Reference netlist for the proof built from the base's netlist with the three changed
        registers' cones from the patched synthesis
      - The plain resynthesis left 51 multiplier registers undecided (specification, section
        3.10.7).
-   * - ``make signoff`` builds and signs off the base and the revision of each block. CI runs the
-       revision's bench after both blocks.
-     - A patch that no longer applies fails at once.
+   * - ``make signoff`` builds and signs off the base and the revision of each block. CI runs both
+       blocks and the revision's bench side by side.
+     - A patch that no longer applies fails at once. CI took 1,056 s on a clean clone of commit
+       465fb51 with an empty HOME, against 1,472 s with the jobs one after the other.
 
 1.2 Results
 -----------
@@ -118,16 +126,46 @@ about 50 um, 49.8 um for ``INVx1`` and about 49.4 um for ``INVx2`` and ``OAI22x1
 that needs two inverters far from the used groups may have to go further for them.
 
 The revisions' own mutant draws left survivors, none on the changed lines: 4, 15, 94, 96, 103 and
-104 in run r40, and 4, 19, 94, 95 and 103 in run r41. The mutant checks passed, and no better test
-was written for them in this release.
+104 in ``ofe4_eco1`` and 4, 19, 94, 95 and 103 in ``ofe_eco1``. The core reset run now resets the
+block 24 to 26 cycles into lane 3's readout of a fourth copy, and catches 104. The others stay, for
+the reasons below.
 
-The bases were not signed off again in this release, and the revisions' release runs were not made.
+.. list-table:: Surviving mutants of the revisions
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mutant
+     - Reason
+   * - 4 (both), the loader's lane select after a load
+     - The mutated value stands only between the end of a load and the next grant. A lane reads
+       the select only with a record write, which comes only while loading, or with ``load_done``,
+       which is high only in the cycle before, so no lane captures anything.
+   * - 15 (``ofe4``), bypass data bit 6 of lane 3's tile memory
+     - The bypass is read only in test mode. In the RTL the scan outputs are tied low and the
+       chains exist only in the netlist, so only the scan shift check of the netlist could see it.
+   * - 94, 96 (``ofe4``) and 94, 95 (``ofe``), ``turn_cycle == ETA_READY`` inverted in lanes 1 and
+       2
+     - The bank then also loads in the turn's later cycles, from operands that are held from cycle
+       20 and 21 until the next inverse arrives, so it loads the values that it would load in
+       cycle 22. Nothing reads them before that.
+   * - 103 (both), lane 2's ``next_valid`` stuck at 1 in the row 1 term of the successor search
+     - It matters only with row 0 as the last kept row and row 1 kept, which the mask cannot give.
+   * - 19 (``ofe``), bit 18 of lane 0's lower beta product in its zero test
+     - It needs a beta exponent of 15 or more with a mantissa of exactly 0x8000 and a direction of
+       exactly 8 at one pixel. No input was found that reaches it.
 
 The bench cannot line up a bad header with CLEAR's rise in the same core cycle from the ports, so
 that outcome rests on the RTL and the equivalence proof. The fault with the error term above the
 interrupt register's reset shows only as a pulse of at most one ``reg_clk`` cycle, because
 ``IRQ_ENABLE`` resets on the same edge, and only the short register reset of the hung-job case
 catches it.
+
+The sink joins beats without ``m_axis_tuser`` that follow a core reset to the cut packet, although
+the first beat after that reset must carry ``m_axis_tuser`` (interface, section 5.4). A stray beat
+before the next header therefore passes unseen. A check for it was written but never failed on a
+bad input, so it was left out. The new readout case relies on timing. Lane 3 takes the fourth copy
+only because the output is held for twice the load time, in ``ofe`` the reset falls in lane 0's
+readout, and only the first of its three passes catches mutant 104.
 
 The other open items of release 2.2 still hold.
 

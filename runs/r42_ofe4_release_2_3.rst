@@ -1,5 +1,5 @@
-Run r42: sign-off of ofe4, release 2.3
-======================================
+Runs r42 and r42r: sign-off of ofe4, release 2.3
+================================================
 
 Run r42 is ``make CONFIG=ofe4 signoff SIGNOFF_FLAGS="--record -j 10"`` from a clean checkout of
 commit 83c8ef9 in the project's folder, so ``lock`` was judged in both configurations. The same
@@ -36,12 +36,12 @@ reads) a revision mode whose base report is as before.
 
 .. table:: Hashes of the rebuilt layouts
 
-   ==============================  ==================================================================
-   File                            SHA-256
-   ==============================  ==================================================================
-   ``build/ofe4/6_final.def``      094360a5c4467e07584fe3a5388fb7b4f396ab162554a035b260e4784476a384
-   ``build/ofe4_eco1/6_final.def`` c364915ec48c9b44517b5e1171970a59477115e3c24044f26328bc2379ec5e2f
-   ==============================  ==================================================================
+   ================================  ==================================================================
+   File                              SHA-256
+   ================================  ==================================================================
+   ``build/ofe4/6_final.def``        094360a5c4467e07584fe3a5388fb7b4f396ab162554a035b260e4784476a384
+   ``build/ofe4_eco1/6_final.def``   c364915ec48c9b44517b5e1171970a59477115e3c24044f26328bc2379ec5e2f
+   ================================  ==================================================================
 
 The base's LEF and three Liberty views equal ``views/ofe4/base_2_2``, and the revision's equal
 ``views/ofe4``.
@@ -97,9 +97,31 @@ Every project check of both configurations passed::
    timing_model: SS PASS, worst difference 1.26 ps over 1336 figures (revision)
    unit_placement: 15 of 15 checks passed
 
-4. Open
+4. Release run
+--------------
+
+Run r42r is ``signoff run signoff/ofe4_eco1.toml --release -j 10`` in the same checkout, pulled to
+commit 465fb51. That commit adds the bench test of the core reset in lane 3's readout to the bench
+patch, so make applied the patches again and synthesized the patched RTL again. The patched and
+reference netlists hashed as before, and the layout was not touched. The run took 35 minutes and
+ended as follows::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 194 s
+   PASS  equiv        6 of 6 items passed, 314 s
+   PASS  frozen       18 of 18 items passed, 423 s
+   PASS  mutants      2 of 2 items passed, 1585 s
+   PASS  goals        22 of 22 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 258 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS ofe4_eco1: 32 passed; not applicable: antenna, levels
+
+Its figures equal run r42's, and the new test lifted the mutant draw to 28 of 30 and 17 of 20 in
+control logic (93.3% and 85.0%), with survivor 104 caught by the core reset run. The layout picture
+drawn again from this build equals ``runs/r40_ofe4_eco1_layout.png`` byte for byte.
+
+5. Open
 -------
 
-* The revision's mutant draw in this run left the survivors of run r40 (4, 15, 94, 96, 103 and 104).
-  Survivor 104 is answered by a later bench test (release notes 2.3, section 1.3), and the other five
-  cannot be seen at the block's ports. The reasons are given in the release notes.
+* The revision's mutant draw leaves survivors 4, 15, 94, 96 and 103, which cannot be seen at the
+  block's ports. The reasons are given in the release notes 2.3, section 1.3.

@@ -1,5 +1,5 @@
-Run r43: sign-off of ofe, release 2.3
-=====================================
+Runs r43 and r43r: sign-off of ofe, release 2.3
+===============================================
 
 Run r43 is ``make CONFIG=ofe signoff SIGNOFF_FLAGS="--record -j 10"`` in the checkout of run r42
 (commit 83c8ef9, in the project's folder), after that run, so ``lock`` was judged in both
@@ -28,12 +28,12 @@ The base's final DEF equals release 2.2's byte for byte, and its LEF and three L
 
 .. table:: Hashes of the rebuilt layouts
 
-   ==============================  ==================================================================
-   File                            SHA-256
-   ==============================  ==================================================================
-   ``build/ofe/6_final.def``       95ab9d1f66559572f55c698d96dcac2df8863e059a0d3e9adde7ebb342484e2d
-   ``build/ofe_eco1/6_final.def``  b24820189c189ef29ab0c6b927bfa2b82baee822dfabdfd05dd85c5710646847
-   ==============================  ==================================================================
+   ================================  ==================================================================
+   File                              SHA-256
+   ================================  ==================================================================
+   ``build/ofe/6_final.def``         95ab9d1f66559572f55c698d96dcac2df8863e059a0d3e9adde7ebb342484e2d
+   ``build/ofe_eco1/6_final.def``    b24820189c189ef29ab0c6b927bfa2b82baee822dfabdfd05dd85c5710646847
+   ================================  ==================================================================
 
 2. Base and revision
 --------------------
@@ -82,8 +82,28 @@ Every project check of both configurations passed::
    timing_model: SS PASS, worst difference 0.80 ps over 1336 figures
    unit_placement: 13 of 13 checks passed
 
-4. Open
+4. Release run
+--------------
+
+Run r43r is ``signoff run signoff/ofe_eco1.toml --release -j 10`` in the same checkout at commit
+465fb51, after run r42r. The patched and reference netlists hashed as in run r43. The run took 25
+minutes and ended as follows::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 233 s
+   PASS  equiv        6 of 6 items passed, 291 s
+   PASS  frozen       18 of 18 items passed, 372 s
+   PASS  mutants      2 of 2 items passed, 1252 s
+   PASS  goals        21 of 21 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 241 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS ofe_eco1: 32 passed; not applicable: antenna, levels
+
+Its figures equal run r43's, and the mutant draw caught 28 of 30 and 17 of 20 in control logic. The
+layout picture drawn again from this build equals ``runs/r41_ofe_eco1_layout.png`` byte for byte.
+
+5. Open
 -------
 
-* The revision's mutant draw left the survivors of run r41 (4, 19, 94, 95 and 103), which the bench
-  cannot reach from the block's ports (release notes 2.3, section 1.3).
+* The revision's mutant draw leaves survivors 4, 19, 94, 95 and 103, which the bench does not reach
+  from the block's ports (release notes 2.3, section 1.3).

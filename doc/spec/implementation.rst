@@ -1095,9 +1095,9 @@ unused spare inverter untied.
 runs the sign-off command on the base and then on the revision, one run at a
 time. The revision's project checks (scan shift, four-state simulation, SLVT
 share and idle power) run on its netlist, beside its views, view checks and
-spare check. CI runs both blocks side by side and then ``lock``, ``design``
-and ``bench`` of ``ofe4_eco1``, so that a patch that no longer applies fails
-at once.
+spare check. CI runs both blocks and ``lock``, ``design`` and ``bench`` of
+``ofe4_eco1`` side by side, so that a patch that no longer applies fails at
+once.
 
 3.10.9 Results
 ~~~~~~~~~~~~~~
@@ -1108,3 +1108,6 @@ r41 (``ofe``).
 Runs r40 and r41 signed off both revisions (SIGNOFF PASS, 31 checks). The worst setup and hold,
 power, clock latency, skew, port skew and static IR drop equal the bases' within 0.1 ps, 0.01 mW
 and 0.01 points, cells added, removed, resized and moved are 0, and 18 and 17 nets were rerouted.
+Runs r42 and r43, ``make signoff`` of each block from a clean checkout, rebuilt the bases byte for
+byte and signed off base and revision again with the same figures, and the release runs r42r and
+r43r of both revisions passed.
