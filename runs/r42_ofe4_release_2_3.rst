@@ -101,8 +101,8 @@ Every project check of both configurations passed::
 --------------
 
 Run r42r is ``signoff run signoff/ofe4_eco1.toml --release -j 10`` in the same checkout, pulled to
-commit 465fb51. That commit adds the bench test of the core reset in lane 3's readout to the bench
-patch, so make applied the patches again and synthesized the patched RTL again. The patched and
+commit 465fb51, whose bench patch gains the test of a core reset in lane 3's readout. Make applied
+the patches again and synthesized the patched RTL again (``make CONFIG=ofe4 revision``). The patched and
 reference netlists hashed as before, and the layout was not touched. The run took 35 minutes and
 ended as follows::
 
