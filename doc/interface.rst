@@ -16,9 +16,9 @@ Every port sits on the south edge of the block. The ports are listed below by in
 
 .. table:: Ports
 
-   =====================  =====  =====  ========  ==================================================
+   =====================  =====  =====  ========  ========================================================
    Port                   Dir    Width  Clock     Function
-   =====================  =====  =====  ========  ==================================================
+   =====================  =====  =====  ========  ========================================================
    ``clk``                in     1      ..        Core clock, 850 MHz (1.176 ns)
    ``rst_n``              in     1      async     Core reset, active low, at least 8 ``clk`` cycles
    ``s_axis_tdata``       in     128    clk       Input stream data
@@ -31,7 +31,7 @@ Every port sits on the south edge of the block. The ports are listed below by in
    ``m_axis_tready``      in     1      clk       Output stream ready
    ``m_axis_tlast``       out    1      clk       Last beat of a packet
    ``m_axis_tuser``       out    1      clk       First beat of a packet (header beat)
-   ``reg_clk``            in     1      ..        Register clock, 100 MHz, asynchronous to ``clk``
+   ``reg_clk``            in     1      ..        Register clock, at most 100 MHz, asynchronous to ``clk``
    ``reg_rst_n``          in     1      async     Register reset, active low
    ``reg_req``            in     1      reg_clk   Access request
    ``reg_ack``            out    1      reg_clk   Access acknowledge, one cycle per access
@@ -44,7 +44,7 @@ Every port sits on the south edge of the block. The ports are listed below by in
    ``scan_en``            in     1      both      Scan shift enable
    ``scan_in``            in     16     both      Scan chain inputs (15 on ``clk``, bit 15 on ``reg_clk``)
    ``scan_out``           out    16     both      Scan chain outputs, held at 0 unless ``test_mode``
-   =====================  =====  =====  ========  ==================================================
+   =====================  =====  =====  ========  ========================================================
 
 In functional mode ``test_mode`` and ``scan_en`` are held at 0 and ``scan_in`` is ignored.
 
@@ -166,6 +166,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
    =====  ===============  ======  ===========================================================
 
 Reset values are given in parentheses. The frame width must be a multiple of 64 and at most 640.
+The frame height must be 4 to 512 rows.
 A pixel counts as still when ((*u* x *u* + *v* x *v*) >> 8) < ``SKIP_THRESHOLD``, with *u* and *v*
 in Q8.8. ``RESTARTED`` is set when any tile of the last job restarted CG because eta was zero or
 negative, and START clears it. ``BAD_PACKET`` is set by an input header of unknown type while BUSY,
@@ -219,11 +220,12 @@ as the abort enable when the low byte is 0.
 Software writes the configuration registers while the engine is idle and then writes
 ``CTRL.START``. The start request crosses to ``clk`` by a four-phase handshake. The core captures
 the configuration when it sees the request, sets BUSY, clears DONE, TILES_DONE, CLAMP_COUNT,
-RESTARTED and BAD_PACKET, and opens the input stream. The job ends when ``JOB_TILES`` tile flow
-packets have been taken from the output stream, no pyramid row is pending and the output stream
-holds no beat. BUSY then falls and DONE is set. DONE and ABORT are sticky. Software clears both by
-writing ``CTRL.CLEAR``, which crosses by a second four-phase handshake, and an accepted START also
-clears DONE.
+RESTARTED and BAD_PACKET, and opens the input stream. The job ends when at least ``JOB_TILES``
+tile flow packets have been taken from the output stream, no pyramid row is pending and the output
+stream holds no beat. Rows not yet sent do not hold a job open, so the DMA sends every row of a
+job's frames before the job's last tile packet. BUSY then falls and DONE is set. DONE and ABORT are
+sticky. Software clears both by writing ``CTRL.CLEAR``, which crosses by a second four-phase
+handshake, and an accepted START also clears DONE.
 
 The core takes a START or a CLEAR only on a rising edge of its synchronized request, after the
 request has been seen low since the last core reset. A START is taken only while the engine is
@@ -299,6 +301,9 @@ core's state.
        reading 1, before a following access can read it.
    * - TILES_DONE or CLAMP_COUNT read within about 3 ``reg_clk`` cycles of a core reset while idle
      - A value whose bits can be partly cleared. Later reads return 0.
+   * - STATUS read at a job's end or a core reset
+     - For one ``reg_clk`` cycle BUSY can read 0 with DONE and ABORT 0, or 1 with DONE 1 (ABORT 1
+       at a core reset). Software waits for DONE or ABORT, not for BUSY to fall.
 
 On the streams the engine resolves back-pressure and the ends of packets and jobs as follows.
 
@@ -309,7 +314,8 @@ On the streams the engine resolves back-pressure and the ends of packets and job
    * - Case
      - Outcome
    * - Input beat offered while idle
-     - Not accepted (``s_axis_tready`` low).
+     - Not accepted, except in the ``clk`` cycle after BUSY falls, where a beat is taken and kept
+       for the next job.
    * - Input back-pressure at a packet end
      - ``s_axis_tready`` does not depend on ``tlast`` or ``tuser``. It falls whenever the input
        skid buffer holds two beats that the pyramid builder or the tile loader has not taken, on
@@ -320,8 +326,12 @@ On the streams the engine resolves back-pressure and the ends of packets and job
        the rest of the packet is taken as its continuation once the next job opens the stream.
        The DMA must end all packets of a job before the job ends.
    * - Tile packets beyond ``JOB_TILES`` in one job
-     - The job ends once ``JOB_TILES`` tile flow packets have left, whichever tiles they carry.
-       The flow of the remaining tiles leaves later, with BUSY low, and is not counted.
+     - The job ends once at least ``JOB_TILES`` tile flow packets have left and no pyramid row is
+       pending. A remaining tile that leaves before then is counted, so TILES_DONE can exceed
+       ``JOB_TILES``. The others leave later, with BUSY low, and are not counted.
+   * - Tile still in flight when the next START is taken
+     - Counted in the new job, in TILES_DONE, CLAMP_COUNT (if its load ends there) and RESTARTED.
+       Software waits for the flow of every tile before the next START.
    * - Output back-pressure within a packet
      - Each beat is offered until it is taken, once and in order. ``m_axis_tdata``,
        ``m_axis_tlast`` and ``m_axis_tuser`` hold while ``m_axis_tvalid`` is high and
@@ -425,10 +435,10 @@ ABORT is also set by the power-up reset. Because ``IRQ_ENABLE`` resets to 0, thi
 5.2 Register reset
 ------------------
 
-``reg_rst_n`` may fall and rise at any time. The pin itself holds ``reg_ack`` and ``reg_irq`` low at
-once. The register port takes the reset through a ``reg_clk`` synchronizer at the third or fourth
-``reg_clk`` edge after the pin falls, and the register file one edge later. A register reset alone
-has the effects below.
+``reg_rst_n`` may fall at any time and must stay low for at least 4 ``reg_clk`` cycles. The pin
+itself holds ``reg_ack`` and ``reg_irq`` low at once. The register port takes the reset through a
+``reg_clk`` synchronizer at the third or fourth ``reg_clk`` edge after the pin falls, and the
+register file one edge later. A register reset alone has the effects below.
 
 .. list-table:: Register reset alone
    :header-rows: 1
@@ -441,8 +451,9 @@ has the effects below.
        the pin, so such a write takes effect although no acknowledge is seen. A configuration or
        ``IRQ_ENABLE`` value written this way returns to its reset value when the register file
        takes the reset, while a START or CLEAR written this way reaches the core and is handled
-       there as usual. The host, which still holds ``reg_req``, sees the access acknowledged after
-       the window below, and it then takes effect again (a repeated START is dropped while
+       there as usual. A read accepted this way drives ``reg_rdata`` in its acknowledge cycle,
+       which the pin hides. The host, which still holds ``reg_req``, sees the access acknowledged
+       after the window below, and it then takes effect again (a repeated START is dropped while
        BUSY).
    * - Access while the pin is low or within the window after its release
      - No acknowledge. The earliest acknowledge falls in the cycle after the sixth ``reg_clk`` edge

@@ -125,13 +125,14 @@ whole block.
 
 A 640 x 480 frame pair at three levels has 1,200 + 300 + 80 = 1,580 tiles. The lane runs an
 iteration in 996 cycles (section 2.1), and the bench measures 52,694 cycles per tile at 50
-iterations from the tile's first input beat to its last output beat, which includes about 1,740
-cycles of loading (bench run ``workload``). Three lanes therefore need 1,580 / 3 x 52,694 = 27.75
-million cycles per frame pair, which is 30.6 fps at 850 MHz without row skipping. The four lanes of
-``ofe4`` need 1,580 / 4 x 52,694 = 20.81 million cycles, which is 40.8 fps, and its bench measures
-the same 52,694 cycles per tile with four lanes (run r28). Every skipped row saves 44 cycles of
-each later iteration. The pyramid builder takes about 81,700 cycles per 640 x 480 frame on the input
-stream, and tile packets pass between its rows.
+iterations from the tile's last input beat to its last output beat, which includes about 1,740
+cycles of loading (bench run ``workload``). The figure is also about a lane's period in a sustained
+stream. Three lanes therefore need 1,580 / 3 x 52,694 = 27.75 million cycles per frame pair, which
+is 30.6 fps at 850 MHz without row skipping. The four lanes of ``ofe4`` need 1,580 / 4 x 52,694 =
+20.81 million cycles, which is 40.8 fps, and its bench measures the same 52,694 cycles per tile
+with four lanes (run r28). Every skipped row saves 44 cycles of each later iteration. The pyramid
+builder takes about 81,700 cycles per 640 x 480 frame on the input stream, and tile packets pass
+between its rows.
 
 .. include:: spec/implementation.rst
 

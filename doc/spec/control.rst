@@ -274,8 +274,10 @@ The clock domain crossings of the block are listed below with their schemes.
 BUSY, DONE, ABORT, RESTARTED and BAD_PACKET are levels in the core and cross through a synchronizer
 that samples at every ``reg_clk`` edge and has no reset. The register side therefore shows the
 core's state within three ``reg_clk`` cycles of any change, in either domain's reset too. Each flag
-is independent, so the bits need no common sampling. ``reg_irq`` is registered from
-(DONE and ``IRQ_ENABLE[0]``) or (ABORT and ``IRQ_ENABLE[1]``), with DONE as STATUS shows it.
+has its own synchronizer bit, and the constraints do not bound the skew between the bits, so flags
+that change at one ``clk`` edge can reach the register side one ``reg_clk`` cycle apart (interface
+document, section 4.2). ``reg_irq`` is registered from (DONE and ``IRQ_ENABLE[0]``) or (ABORT and
+``IRQ_ENABLE[1]``), with DONE as STATUS shows it.
 
 TILES_DONE and CLAMP_COUNT are core counters. The register side copies them in every cycle where
 the synchronized BUSY is low and no start is pending, and holds the copy otherwise. The counters
@@ -330,8 +332,9 @@ selects the lane on the load bus by its ``load_select``.
 
 A job runs from an accepted start until at least JOB_TILES tile packets have left on the output
 stream, no pyramid row is pending or offered, and the output arbiter is empty. BUSY then falls and
-DONE is set. The input parser is enabled only while BUSY is high, so ``s_axis_tready`` is low
-otherwise. A tile packet is counted in TILES_DONE when its last beat is taken at ``m_axis``.
+DONE is set. The input parser is enabled only while BUSY is high, and its registered
+``s_axis_tready`` follows BUSY one cycle later. A tile packet is counted in TILES_DONE when its last
+beat is taken at ``m_axis`` while BUSY is high.
 
 2.4.8 Output arbiter
 ~~~~~~~~~~~~~~~~~~~~

@@ -28,7 +28,7 @@ dropping leaves the head in one cycle. The ports are listed below.
    ``clk``               in   1      Core clock, free-running
    ``boundary_rst_n``    in   1      Clears ``s_axis_tready``, one cycle ahead of ``rst_n``
    ``rst_n``             in   1      Synchronous reset of the rest of the unit
-   ``enable``            in   1      A job runs; input is accepted only while it is high
+   ``enable``            in   1      A job runs, and ``s_axis_tready`` follows it a cycle later
    ``s_axis_*``          in   ..     Input stream, ``s_axis_tready`` out from a register
    ``row_*``             out  ..     Frame row beats, header included, to the pyramid builder
    ``tile_*``            out  ..     Tile packet beats, header included, to the tile loader
@@ -130,7 +130,7 @@ a tile. The ports are listed below.
    ``test_mode``    in   1      To the line buffer wrapper
    ``test_enable``  in   1      Opens the bank gates, in scan shift and core reset
    ``width``        in   10     Frame width, a multiple of 64, at most 640
-   ``height``       in   10     Frame height, at least 4 rows
+   ``height``       in   10     Frame height, 4 to 512 rows
    ``row_*``        in   ..     Frame row beats from the input parser, ``row_ready`` registered
    ``pyr_*``        out  ..     Type 3 packets, every output from a register
    ``pending``      out  1      A row pass, a flush or an output packet is in progress

@@ -311,8 +311,9 @@ The conversions and operations of the turn are defined as follows:
 
 - A positive sum V in scale F becomes (m, e) with m the 16 bits of V from its leading one down,
   truncated, and e = (bit length of V) - 1 - 2F. Gamma = 0 and delta <= 0 are flagged.
-- A product of two step floats keeps the upper 16 bits of the 32-bit mantissa product, truncated,
-  and adds one to the exponent sum when bit 31 is set. A zero operand gives zero.
+- A product of two step floats keeps the 16 bits of the 32-bit mantissa product from its leading
+  one (bits 31 to 16, or 30 to 15 when bit 31 is clear), truncated, and adds one to the exponent
+  sum when bit 31 is set. A zero operand gives zero.
 - eta = delta - q with q = gamma^2 K. After a priming sweep q = 0. Otherwise, with d = e_delta -
   e_q, eta is not positive when d < 0. For d >= 0 the difference (m_delta x 16) - floor(m_q x 16
   / 2^d) is formed in 21 bits, eta is not positive when it is <= 0, and a positive difference of
