@@ -236,7 +236,7 @@ module ofe_pyramid (
           row2      <= 9'(produced1[9:1] - 9'd1);
           store2    <= level2_slot(produced1);
           for (int t = 0; t < 4; t++) begin
-            tap1[t] <= level1_slot(height - 10'd4 + 10'(t));
+            tap1[t] <= level1_slot(tap_row(height, t));
             tap2[t] <= level2_slot(tap_row(produced1, t));
           end
           mode1 <= FLUSH;
@@ -246,7 +246,7 @@ module ofe_pyramid (
           pass_kind <= FLUSH2;
           row2      <= height2 - 9'd1;
           for (int t = 0; t < 4; t++) begin
-            tap2[t] <= level2_slot({1'b0, height1} - 10'd4 + 10'(t));
+            tap2[t] <= level2_slot(tap_row({1'b0, height1}, t));
           end
           mode1 <= NONE;
           mode2 <= FLUSH;
