@@ -74,11 +74,17 @@ $(KIT_DIR)/.ready: scripts/setup_kit.sh
 synth: $(BUILD)/1_synth.v
 
 # The file list and the defines are the design description's; the netlist
-# depends on both, so one configuration never takes the other's.
+# depends on both, so one configuration never takes the other's. They are
+# replaced only when they change, so that a new bench run in the design
+# description does not start the layout again.
 $(SYNTH_DIR)/files.txt $(SYNTH_DIR)/defines.txt &: $(DESIGN) scripts/design_info.py
 	mkdir -p $(SYNTH_DIR)
-	scripts/design_info.py $(DESIGN) files > $(SYNTH_DIR)/files.txt
-	scripts/design_info.py $(DESIGN) defines > $(SYNTH_DIR)/defines.txt
+	scripts/design_info.py $(DESIGN) files > $(SYNTH_DIR)/files.txt.new
+	scripts/design_info.py $(DESIGN) defines > $(SYNTH_DIR)/defines.txt.new
+	for list in files defines; do \
+	    if cmp -s $(SYNTH_DIR)/$$list.txt.new $(SYNTH_DIR)/$$list.txt; then rm $(SYNTH_DIR)/$$list.txt.new; \
+	    else mv $(SYNTH_DIR)/$$list.txt.new $(SYNTH_DIR)/$$list.txt; fi; \
+	done
 
 $(BUILD)/1_synth.v: $(SYNTH_DIR)/files.txt $(SYNTH_DIR)/defines.txt $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(KIT_DIR)/.ready
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.txt,$(SYNTH_DIR)/defines.txt)
@@ -448,18 +454,24 @@ check-scan-swap: $(BUILD)/6_final.gds
 # ------------------------------------------------------------
 
 # Every view but the GDS is written from the final database, each corner's
-# timing views in a session of their own.
+# timing model in a session of its own. The parasitics are sign-off's
+# extraction (flow/extract.tcl), which serves every corner.
 VIEW_DIR     := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func scan
 VIEW_THREADS := 4
-VIEW_SESSION  = FLOW_INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS)
+VIEW_SPEF    := $(BUILD)/6_final.spef
+VIEW_SESSION  = FLOW_INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS) VIEW_SPEF=$(VIEW_SPEF)
 
-views: $(VIEW_DIR)/ofe.gds $(VIEW_DIR)/ofe.lef $(VIEW_DIR)/ofe.v \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ofe_$(corner).lib $(VIEW_DIR)/ofe_$(corner).spef) \
+views: $(VIEW_DIR)/ofe.gds $(VIEW_DIR)/ofe.lef $(VIEW_DIR)/ofe.v $(VIEW_DIR)/ofe.spef \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ofe_$(corner).lib) \
        $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/ofe_$(mode).sdc)
 
 $(VIEW_DIR)/ofe.gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/ofe.spef: $(VIEW_SPEF)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
@@ -469,22 +481,23 @@ $(VIEW_DIR)/func_views.sdc: constraints/func.sdc
 	mkdir -p $(VIEW_DIR)
 	sed -e '/^set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/ofe_%.lib $(VIEW_DIR)/ofe_%.spef: $(BUILD)/6_final.def $(VIEW_DIR)/func_views.sdc flow/views.tcl tools/views_timer.tcl
-	$(call layout,flow/views.tcl,$(VIEW_SESSION) VIEW_SET=timing VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/func_views.sdc,$(VIEW_DIR)/ofe_$*.lib,$(VIEW_DIR)/ofe_$*.log)
+$(VIEW_DIR)/ofe_%.lib: $(BUILD)/6_final.def $(VIEW_SPEF) $(VIEW_DIR)/func_views.sdc flow/views.tcl tools/views_timer.tcl
+	$(call layout,flow/views.tcl,$(VIEW_SESSION) VIEW_SET=timing VIEW_EXTRACTION=signoff VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/func_views.sdc,$(VIEW_DIR)/ofe_$*.lib,$(VIEW_DIR)/ofe_$*.log)
 
 $(VIEW_DIR)/ofe.lef $(VIEW_DIR)/ofe.v $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/ofe_$(mode).sdc) &: \
-        $(BUILD)/6_final.def $(VIEW_DIR)/ofe_SS.spef $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/views.tcl
-	$(call layout,flow/views.tcl,$(VIEW_SESSION) VIEW_SET=layout VIEW_CORNER=SS VIEW_SPEF=$(VIEW_DIR)/ofe_SS.spef,$(VIEW_DIR)/ofe.lef,$(VIEW_DIR)/layout.log)
+        $(BUILD)/6_final.def $(VIEW_SPEF) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/views.tcl
+	$(call layout,flow/views.tcl,$(VIEW_SESSION) VIEW_SET=layout VIEW_CORNER=SS,$(VIEW_DIR)/ofe.lef,$(VIEW_DIR)/layout.log)
 
-# The timing model at each corner against the routed netlist with that
-# corner's parasitics, and the abstract's pins against the layout's. Each
-# check must also fail on a copy with one arc or one pin changed.
+# The timing model at each corner against the routed netlist on sign-off's
+# extraction, and the abstract's pins against the layout's. Each check must
+# also fail on a copy with one arc or one pin changed, and the timing check
+# on a model written from the router's own extraction.
 VIEW_CHECK_DIR := $(VIEW_DIR)/check
 VIEW_TIMING     = KIT_DIR=$(KIT_DIR) CHECK_NETLIST=$(VIEW_DIR)/ofe.v CHECK_SDC=$(VIEW_DIR)/func_views.sdc
 
-$(VIEW_CHECK_DIR)/block_%.txt: $(VIEW_DIR)/ofe_%.spef $(VIEW_DIR)/ofe.v $(VIEW_DIR)/func_views.sdc checks/port_timing.tcl
+$(VIEW_CHECK_DIR)/block_%.txt: $(VIEW_SPEF) $(VIEW_DIR)/ofe.v $(VIEW_DIR)/func_views.sdc checks/port_timing.tcl
 	mkdir -p $(VIEW_CHECK_DIR)
-	$(VIEW_TIMING) VIEW_CORNER=$* CHECK_SPEF=$(VIEW_DIR)/ofe_$*.spef CHECK_OUT=$@.new \
+	$(VIEW_TIMING) VIEW_CORNER=$* CHECK_SPEF=$(VIEW_SPEF) CHECK_OUT=$@.new \
 	    sta -no_init -exit checks/port_timing.tcl > $(VIEW_CHECK_DIR)/block_$*.log 2>&1 \
 	    || { grep -E 'Error|port_timing' $(VIEW_CHECK_DIR)/block_$*.log; exit 1; }
 	mv $@.new $@
@@ -507,12 +520,28 @@ $(VIEW_CHECK_DIR)/model_fault_SS.txt: $(VIEW_CHECK_DIR)/ofe_fault_SS.lib $(VIEW_
 	    || { grep -E 'Error|port_timing' $(VIEW_CHECK_DIR)/model_fault_SS.log; exit 1; }
 	mv $@.new $@
 
+VIEW_ROUTER_DIR := $(VIEW_CHECK_DIR)/router
+
+$(VIEW_ROUTER_DIR)/ofe_SS.lib: $(BUILD)/6_final.def $(VIEW_DIR)/func_views.sdc flow/views.tcl tools/views_timer.tcl
+	mkdir -p $(VIEW_ROUTER_DIR)
+	$(call layout,flow/views.tcl,$(VIEW_SESSION) VIEW_DIR=$(VIEW_ROUTER_DIR) VIEW_SET=timing VIEW_EXTRACTION=router VIEW_CORNER=SS VIEW_SDC=$(VIEW_DIR)/func_views.sdc,$@,$(VIEW_ROUTER_DIR)/ofe_SS.log)
+
+$(VIEW_CHECK_DIR)/model_router_SS.txt: $(VIEW_ROUTER_DIR)/ofe_SS.lib $(VIEW_DIR)/ofe.v $(VIEW_DIR)/func_views.sdc checks/port_timing.tcl
+	$(VIEW_TIMING) VIEW_CORNER=SS CHECK_MODEL=$< CHECK_OUT=$@.new \
+	    sta -no_init -exit checks/port_timing.tcl > $(VIEW_CHECK_DIR)/model_router_SS.log 2>&1 \
+	    || { grep -E 'Error|port_timing' $(VIEW_CHECK_DIR)/model_router_SS.log; exit 1; }
+	mv $@.new $@
+
 check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/block_$(corner).txt $(VIEW_CHECK_DIR)/model_$(corner).txt) \
-             $(VIEW_CHECK_DIR)/model_fault_SS.txt $(VIEW_DIR)/ofe.lef $(BUILD)/6_final.def
+             $(VIEW_CHECK_DIR)/model_fault_SS.txt $(VIEW_CHECK_DIR)/model_router_SS.txt $(VIEW_DIR)/ofe.lef $(BUILD)/6_final.def
 	! python3 checks/timing_model.py $(VIEW_CHECK_DIR)/model_fault_SS.txt $(VIEW_CHECK_DIR)/block_SS.txt --corner SS \
 	    > $(VIEW_CHECK_DIR)/model_fault_SS.check
 	grep -q '^  FAIL s_axis_tdata\[0\] setup rise' $(VIEW_CHECK_DIR)/model_fault_SS.check
 	@echo "check-views: a model with one setup arc 20 ps off fails as it should"
+	! python3 checks/timing_model.py $(VIEW_CHECK_DIR)/model_router_SS.txt $(VIEW_CHECK_DIR)/block_SS.txt --corner SS \
+	    > $(VIEW_CHECK_DIR)/model_router_SS.check
+	grep -q '^  FAIL ' $(VIEW_CHECK_DIR)/model_router_SS.check
+	@echo "check-views: a model written from the router's own extraction fails as it should"
 	perl -pe 's/RECT  ([\d.]+) 0 ([\d.]+)/sprintf("RECT  %g 0 %g", $$1 + 0.048, $$2 + 0.048)/e if /^  PIN clk$$/ .. /^  END clk$$/' \
 	    $(VIEW_DIR)/ofe.lef > $(VIEW_CHECK_DIR)/moved_pin.lef
 	! python3 checks/abstract_pins.py $(VIEW_CHECK_DIR)/moved_pin.lef $(BUILD)/6_final.def > $(VIEW_CHECK_DIR)/moved_pin.check

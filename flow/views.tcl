@@ -63,9 +63,16 @@ if {$::env(VIEW_SET) eq "timing"} {
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
 
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $out/ofe_$corner.spef
-    read_spef $out/ofe_$corner.spef
+    # The model is timed on the sign-off extraction of the layout. The
+    # router's own extraction, without the kit's cut resistances, is kept
+    # only for the check that must tell the two apart.
+    if {$::env(VIEW_EXTRACTION) eq "router"} {
+        extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+        write_spef $out/ofe_router.spef
+        read_spef $out/ofe_router.spef
+    } else {
+        read_spef $::env(VIEW_SPEF)
+    }
 
     # Router timer as the sign-off timer reads gates
     source tools/views_timer.tcl
@@ -90,7 +97,7 @@ if {$::env(VIEW_SET) eq "timing"} {
     # ------------------------------------------------------------
 
     # Port budgets are written against the registers that the mean clock
-    # arrival picks on the extracted layout, so that the files stand alone.
+    # arrival picks on the sign-off extraction, so that the files stand alone.
     foreach mode {func scan} {
         set_mode $mode
         define_scene $mode -mode $mode -liberty $libraries
