@@ -3,7 +3,7 @@
 # Metal revision 1 of the released bases
 # ============================================================
 
-# The revision is made on each block's release 2.2 database. Its RTL, bench
+# The revision is made on each block's base database. Its RTL, bench
 # and model changes are patches, applied to a copy below build/, so that no
 # file that the base reads changes and make rebuilds the base as released.
 ECO_PATCHES := eco/metal1/rtl.patch eco/metal1/model.patch eco/metal1/bench.patch eco/metal1/checks.patch
@@ -90,14 +90,19 @@ $(REVISION_BUILD)/eco1_routed.def: $(REVISION_BUILD)/eco1_route.def eco/splice_d
 $(REVISION_BUILD)/eco1_branch.def: $(REVISION_BUILD)/eco1_routed.def
 	$(call layout,$(ECO_SCRIPT),ECO_STEP=branch $(ECO_SESSION),$@,$(REVISION_BUILD)/eco1_branch.log)
 
+# A pass can move the wiring of the nets that the passes before it laid, so
+# those are spliced again with its own.
 $(REVISION_BUILD)/eco1_branched.def: $(REVISION_BUILD)/eco1_branch.def eco/splice_def.py
-	eco/splice_def.py $(REVISION_BUILD)/eco1_routed.def $< $(REVISION_BUILD)/eco1.branched $@
+	cat $(REVISION_BUILD)/eco1.rerouted $(REVISION_BUILD)/eco1.branched > $(REVISION_BUILD)/eco1.branch_open
+	eco/splice_def.py $(REVISION_BUILD)/eco1_routed.def $< $(REVISION_BUILD)/eco1.branch_open $@
 
 $(REVISION_BUILD)/eco1_branch_high.def: $(REVISION_BUILD)/eco1_branched.def
 	$(call layout,$(ECO_SCRIPT),ECO_STEP=branch_high $(ECO_SESSION),$@,$(REVISION_BUILD)/eco1_branch_high.log)
 
 $(REVISION_BUILD)/eco1_spliced.def: $(REVISION_BUILD)/eco1_branch_high.def eco/splice_def.py
-	eco/splice_def.py $(REVISION_BUILD)/eco1_branched.def $< $(REVISION_BUILD)/eco1.branched_high $@
+	cat $(REVISION_BUILD)/eco1.rerouted $(REVISION_BUILD)/eco1.branched $(REVISION_BUILD)/eco1.branched_high \
+	    > $(REVISION_BUILD)/eco1.branch_high_open
+	eco/splice_def.py $(REVISION_BUILD)/eco1_branched.def $< $(REVISION_BUILD)/eco1.branch_high_open $@
 
 $(REVISION_BUILD)/6_final.def: $(REVISION_BUILD)/eco1_spliced.def
 	$(call layout,$(ECO_SCRIPT),ECO_STEP=finish $(ECO_SESSION) SPARE_RECORD=$(BUILD)/3_place.spares,$(REVISION_BUILD)/6_final.odb,$(REVISION_BUILD)/6_final.log)

@@ -522,11 +522,19 @@ if {$step in {route branch branch_high}} {
         if {[$block findNet $name] eq "NULL"} { error "eco: net $name is not in $source.def" }
     }
 
+    # Nets laid by the earlier passes stay open to the router. Held as
+    # special wiring, they can cover every access point of a spare's pin
+    # that a later pass must reach, as at spare_1_5_NAND0/B of ofe.
+    set open $nets
+    foreach earlier [dict get {route {} branch {eco1.rerouted} branch_high {eco1.rerouted eco1.branched}} $step] {
+        lappend open {*}[read_lines $eco_dir/$earlier]
+    }
+
     set held 0
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getName] in $nets} continue
+        if {[$net isSpecial] || [$net getName] in $open} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set special [odb::dbSWire_create $net ROUTED]
@@ -546,7 +554,7 @@ if {$step in {route branch branch_high}} {
         $net setSpecial
         incr held
     }
-    puts "eco: $step pass holds $held nets as special wiring and routes [llength $nets]"
+    puts "eco: $step pass holds $held nets as special wiring and routes [llength $nets], with [expr {[llength $open] - [llength $nets]}] of earlier passes open"
 
     set top [expr {$step eq "branch_high" ? $flow(max_layer) : $::env(ECO_TOP_LAYER)}]
     if {[llength $nets]} {
