@@ -108,22 +108,22 @@ reason = "no register field spans bits 26 to 31 of a write (FRAME_SIZE ends at b
 # Hand-off views
 # ------------------------------------------------------------
 
-# The base's abstract and timing models of release 2.2 stand in base_2_2;
+# The base's abstract and timing models stand in base;
 # the block's current views are those of metal revision 1.
 [[rebuilt]]
-committed = "views/ofe4/base_2_2/ofe.lef"
+committed = "views/ofe4/base/ofe.lef"
 built     = "build/ofe4/views/ofe.lef"
 
 [[rebuilt]]
-committed = "views/ofe4/base_2_2/ofe_SS.lib"
+committed = "views/ofe4/base/ofe_SS.lib"
 built     = "build/ofe4/views/ofe_SS.lib"
 
 [[rebuilt]]
-committed = "views/ofe4/base_2_2/ofe_TT.lib"
+committed = "views/ofe4/base/ofe_TT.lib"
 built     = "build/ofe4/views/ofe_TT.lib"
 
 [[rebuilt]]
-committed = "views/ofe4/base_2_2/ofe_FF.lib"
+committed = "views/ofe4/base/ofe_FF.lib"
 built     = "build/ofe4/views/ofe_FF.lib"
 
 # ------------------------------------------------------------

@@ -21,16 +21,15 @@ gds   = "build/ofe4_eco1/6_final.gds"
 # Frozen base
 # ------------------------------------------------------------
 
-# The revision is made on the release 2.2 database, which make rebuilds byte
-# for byte, in the metal and via layers alone. The layers key names the
-# layers held as released. The touched nets' wiring changes M1 to M5 and V1
-# to V4 (eco1_layers.txt of the revision's build), since two nets that lose a
-# pin are laid again below M5 and their released wiring reached M5, so the
-# key holds every layer above.
+# The revision is made on the base's final database, which make rebuilds
+# byte for byte, in the metal and via layers alone. The layers key names the
+# layers held as in the base. The touched nets' wiring changes M1 to M4 and
+# V1 to V3 (eco1_layers.txt of the revision's build), so the key holds every
+# layer above.
 [frozen]
 start  = "build/ofe4/6_final.def"
 keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "metal revision 1 takes spare gates off their tie nets and wires them, routing only the touched nets"
 
 # ------------------------------------------------------------
@@ -219,11 +218,11 @@ figure = "cells_moved"
 max    = 0
 
 # The touched nets and no other: seven new nets, seven signal nets that
-# gain or lose a pin, and four tie nets of the three used groups that lose
+# gain or lose a pin, and three tie nets of the two used groups that lose
 # inputs (eco1.touched of the revision's build)
 [[goal]]
 figure = "nets_rerouted"
-max    = 18
+max    = 17
 
 # ------------------------------------------------------------
 # Faults of the revision

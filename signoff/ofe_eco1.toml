@@ -21,11 +21,11 @@ gds   = "build/ofe_eco1/6_final.gds"
 # Frozen base
 # ------------------------------------------------------------
 
-# The revision is made on the release 2.2 database, which make rebuilds byte
-# for byte, in the metal and via layers alone. The layers key names the
-# layers held as released. The touched nets' wiring changes M1 to M5 and V1
+# The revision is made on the base's final database, which make rebuilds
+# byte for byte, in the metal and via layers alone. The layers key names the
+# layers held as in the base. The touched nets' wiring changes M1 to M5 and V1
 # to V4 (eco1_layers.txt of the revision's build), since two nets that lose a
-# pin are laid again below M5 and their released wiring reached M5, so the
+# pin are laid again below M5 and their wiring in the base reached M5, so the
 # key holds every layer above.
 [frozen]
 start  = "build/ofe/6_final.def"
