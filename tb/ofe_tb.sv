@@ -818,12 +818,13 @@ module ofe_tb;
     u_source.gap_percent = 20;
     random_frame(640, 8);
     random_frame(64, 6);
+    short_frames();
   endtask
 
   // A random frame whose pyramid rows are computed here from the
   // specification's formula, followed by the still tile of the special
-  // case to end the job
-  task automatic random_frame(int width, int height);
+  // case to end the job. Its pixels lie from lowest to highest.
+  task automatic random_frame(int width, int height, int lowest = 0, int highest = 255);
     logic [31:0] status;
     int    frame[];
     int    level1[];
@@ -838,7 +839,7 @@ module ofe_tb;
     set_job_tiles(1);
     clear_flags();
     frame = new[width * height];
-    foreach (frame[index]) frame[index] = $urandom % 256;
+    foreach (frame[index]) frame[index] = lowest + $urandom % (highest - lowest + 1);
     pyramid_level(frame, width, height, level1);
     pyramid_level(level1, width / 2, height / 2, level2);
     for (int row = 0; row < height / 2; row++) begin
@@ -860,6 +861,22 @@ module ofe_tb;
     check_job_end(1, expected_clamps(16'h3000), 32'h2, 32'h7F);
     $display("random %0d x %0d frame: %0d level 1 and %0d level 2 rows checked", width, height, height / 2,
              height / 4);
+  endtask
+
+  // Frames of 4 and 5 rows. Level 1 then has two rows, so the only
+  // level-2 row is the one owed after the frame, whose taps are level-1
+  // rows -2 to 1, and rows -2 and -1 read row 0 (weights 11 and 5). Each
+  // short frame follows a taller one of bright pixels, which leaves
+  // level-1 rows 2 and 3 of its own in level-2 slots 2 and 3 of the line
+  // buffer. The short frame's pixels are dark, so taps that read those
+  // stale slots with weights 1 and 4 raise every pixel of the level-2 row
+  // by some 5 x 16 x 65 / 256 = 20 levels or more. One pair is at the
+  // widest frame, the other at the narrowest.
+  task automatic short_frames();
+    random_frame(640, 8, 160, 255);
+    random_frame(640, 4, 0, 95);
+    random_frame(64, 12, 160, 255);
+    random_frame(64, 5, 0, 95);
   endtask
 
   // ------------------------------------------------------------

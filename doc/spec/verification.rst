@@ -150,7 +150,11 @@ listed below.
                        packet and holds ready low for 400 cycles. The job must not end
                        while the rest of that packet waits in the output stage. Then a
                        random 640 x 8 frame and a random 64 x 6 frame, whose rows are
-                       computed by the testbench.
+                       computed by the testbench. Last, frames of 4 rows (640 wide) and 5
+                       rows (64 wide) of dark random pixels, each after a taller frame of
+                       bright ones (640 x 8, 64 x 12). Their only level-2 row is the one
+                       owed after the frame, whose taps above the frame must read level-1
+                       row 0 and not the taller frame's rows left in the line buffer.
    ``core_reset``      Four tiles of the special scenario. Three go in whole and the        R5, R6,
                        fourth stops after 40 beats. The first result is stalled after 20    S2
                        beats, then ``rst_n`` falls with the rest of the cut input packet
@@ -234,9 +238,10 @@ from tests/cases/. The testbench writes no file.
 
 All twelve runs pass on the RTL, also from seeds 2 to 9 of the simulator's random generator. The
 run times below were measured on the binary that the sign-off command builds (``-O1``), one run at
-a time on a machine with a load average of 17. The runs take 2.5 s together, against the 40 s
-allowed for all of them. The sign-off command's bench check took 119 s on that machine, almost all
-of it to compile the simulation model on two cores.
+a time on a machine with a load average of 17. The pyramid run was measured again once its short
+frames were added, on a shared machine. The runs take 2.7 s together, against the 40 s allowed for
+all of them. The sign-off command's bench check took 119 s on that machine, almost all of it to
+compile the simulation model on two cores.
 
 .. table:: Run times
 
@@ -245,7 +250,7 @@ of it to compile the simulation model on two cores.
    ==================  ===============  ==========
    ``workload``        69 us            0.40 s
    ``backpressure``    48 us            0.31 s
-   ``pyramid``         26 us            0.15 s
+   ``pyramid``         47 us            0.32 s
    ``core_reset``      25 us            0.16 s
    ``reg_reset``       16 us            0.11 s
    ``back_to_back``    37 us            0.11 s
@@ -255,7 +260,7 @@ of it to compile the simulation model on two cores.
    ``start_reset``     21 us            0.08 s
    ``clear``           21 us            0.09 s
    ``power_up``        11 us            0.05 s
-   Total               455 us           2.52 s
+   Total               476 us           2.69 s
    ==================  ===============  ==========
 
 The workload run prints the figures below. The tile of 50 iterations is the measured tile of 6
@@ -393,8 +398,8 @@ The following are not checked by the testbench:
 - The order of tile results between lanes, which is free, and the choice of lane, except that the
   ``back_to_back`` run sees one lane take every tile sent while all are idle.
 - Cycle timing beyond the figures of section 5.5, which come from one level-0 tile.
-- Frames other than 128 x 16, 640 x 8 and 64 x 6, taller frames in particular, the configuration
-  at its reset values, and ``+period_ns`` other than 1.176 ns.
+- Frames other than 128 x 16, 640 x 8, 64 x 6, 640 x 4, 64 x 12 and 64 x 5, taller frames in
+  particular, the configuration at its reset values, and ``+period_ns`` other than 1.176 ns.
 - A register reset while a CLEAR is pending, a clear accepted in the cycle in which a job
   completes, the saturation of CLAMP_COUNT, and TILES_DONE read in the cycles right after a core
   reset, which the control section gives as a known limit.
