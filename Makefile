@@ -361,10 +361,11 @@ $(BUILD)/spare_faults.txt: $(BUILD)/3_place.def scripts/spare_check.tcl $(STAGE_
 # its count.
 HOLD_STAGES := 3_place 4_cts 5_route 5_1_eco 6_final
 
-# Release 2.2's bounds on the final database, buffers by class or pins
-# served, about 5% over the layouts with spares (2,526 and 1,809 buffers)
-HOLD_LIMITS_ofe  := all=2650 scan_pins=290
-HOLD_LIMITS_ofe4 := all=1900 scan_pins=320 sram_pins=250
+# Bounds on the final database, buffers by class or pins served, about 5%
+# over release 2.4's layouts (2,170 and 1,425 buffers). The ofe layout's ECO
+# stage gives 422 scan pins a hold buffer, against 263 in release 2.2.
+HOLD_LIMITS_ofe  := all=2280 scan_pins=445
+HOLD_LIMITS_ofe4 := all=1500 scan_pins=305 sram_pins=230
 HOLD_LISTS   = $(foreach stage,$(HOLD_STAGES),$(BUILD)/hold_buffers_$(stage).txt)
 
 hold-count: $(BUILD)/hold_buffers.txt
