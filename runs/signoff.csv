@@ -38,19 +38,19 @@ ofe4,bench_load_cycles,1748
 ofe4,bench_tile_cycles,8870
 ofe4,bench_tile_cycles_50,52694
 ofe4,bench_tiles,12
-ofe4,cell_area_um2,16691.4
-ofe4,core_area_um2,57186.8
-ofe4,die_area_um2,59365
+ofe4,cell_area_um2,16587.3
+ofe4,core_area_um2,57119
+ofe4,die_area_um2,59295.7
 ofe4,excepted_endpoints,518
 ofe4,exceptions,17
-ofe4,hold_slack_ns,0.011378
+ofe4,hold_slack_ns,0.01173
 ofe4,max_delays_ns,1.176
 ofe4,period_ns,1.176
-ofe4,power_mw,60.3274
-ofe4,setup_slack_ns,0.040089
-ofe4,synth_cells,94565
+ofe4,power_mw,60.3068
+ofe4,setup_slack_ns,0.040411
+ofe4,synth_cells,93787
 ofe4,timed_endpoints,105686
-ofe4,wire_length_um,862487
+ofe4,wire_length_um,860299
 ofe4_eco1,bench_busy_from_ns,18674
 ofe4_eco1,bench_busy_to_ns,58854
 ofe4_eco1,bench_cycles,34013
@@ -64,19 +64,19 @@ ofe4_eco1,bench_load_cycles,1748
 ofe4_eco1,bench_tile_cycles,8870
 ofe4_eco1,bench_tile_cycles_50,52694
 ofe4_eco1,bench_tiles,12
-ofe4_eco1,cell_area_um2,16691.4
-ofe4_eco1,core_area_um2,57186.8
-ofe4_eco1,die_area_um2,59365
+ofe4_eco1,cell_area_um2,16587.3
+ofe4_eco1,core_area_um2,57119
+ofe4_eco1,die_area_um2,59295.7
 ofe4_eco1,excepted_endpoints,518
 ofe4_eco1,exceptions,17
-ofe4_eco1,hold_slack_ns,0.011352
+ofe4_eco1,hold_slack_ns,0.01173
 ofe4_eco1,max_delays_ns,1.176
 ofe4_eco1,period_ns,1.176
-ofe4_eco1,power_mw,60.3278
-ofe4_eco1,setup_slack_ns,0.040089
-ofe4_eco1,synth_cells,94627
+ofe4_eco1,power_mw,60.307
+ofe4_eco1,setup_slack_ns,0.040411
+ofe4_eco1,synth_cells,93845
 ofe4_eco1,timed_endpoints,105686
-ofe4_eco1,wire_length_um,862723
+ofe4_eco1,wire_length_um,860522
 ofe_eco1,bench_busy_from_ns,18674
 ofe_eco1,bench_busy_to_ns,66454
 ofe_eco1,bench_cycles,40436
