@@ -124,4 +124,4 @@ drawn again from this build equals ``runs/r40_ofe4_eco1_layout.png`` byte for by
 -------
 
 * The revision's mutant draw leaves survivors 4, 15, 94, 96 and 103, which cannot be seen at the
-  block's ports. The reasons are given in the release notes 2.3, section 1.3.
+  block's ports. The reasons are given in the release notes, section 2.3.

@@ -106,4 +106,4 @@ layout picture drawn again from this build equals ``runs/r41_ofe_eco1_layout.png
 -------
 
 * The revision's mutant draw leaves survivors 4, 19, 94, 95 and 103, which the bench does not reach
-  from the block's ports (release notes 2.3, section 1.3).
+  from the block's ports (release notes, section 2.3).

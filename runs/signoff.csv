@@ -12,19 +12,19 @@ ofe,bench_load_cycles,1748
 ofe,bench_tile_cycles,8870
 ofe,bench_tile_cycles_50,52694
 ofe,bench_tiles,12
-ofe,cell_area_um2,13509.6
-ofe,core_area_um2,45310.2
-ofe,die_area_um2,47185.1
+ofe,cell_area_um2,13479.9
+ofe,core_area_um2,45280.1
+ofe,die_area_um2,47154.3
 ofe,excepted_endpoints,518
 ofe,exceptions,17
-ofe,hold_slack_ns,0.012088
+ofe,hold_slack_ns,0.012003
 ofe,max_delays_ns,1.176
 ofe,period_ns,1.176
-ofe,power_mw,51.2737
-ofe,setup_slack_ns,0.039661
-ofe,synth_cells,75654
+ofe,power_mw,51.2513
+ofe,setup_slack_ns,0.041163
+ofe,synth_cells,75131
 ofe,timed_endpoints,85510
-ofe,wire_length_um,722114
+ofe,wire_length_um,717553
 ofe4,bench_busy_from_ns,18674
 ofe4,bench_busy_to_ns,58854
 ofe4,bench_cycles,34013
@@ -90,16 +90,16 @@ ofe_eco1,bench_load_cycles,1748
 ofe_eco1,bench_tile_cycles,8870
 ofe_eco1,bench_tile_cycles_50,52694
 ofe_eco1,bench_tiles,12
-ofe_eco1,cell_area_um2,13509.6
-ofe_eco1,core_area_um2,45310.2
-ofe_eco1,die_area_um2,47185.1
+ofe_eco1,cell_area_um2,13479.9
+ofe_eco1,core_area_um2,45280.1
+ofe_eco1,die_area_um2,47154.3
 ofe_eco1,excepted_endpoints,518
 ofe_eco1,exceptions,17
-ofe_eco1,hold_slack_ns,0.012088
+ofe_eco1,hold_slack_ns,0.011954
 ofe_eco1,max_delays_ns,1.176
 ofe_eco1,period_ns,1.176
-ofe_eco1,power_mw,51.274
-ofe_eco1,setup_slack_ns,0.039661
-ofe_eco1,synth_cells,75709
+ofe_eco1,power_mw,51.2515
+ofe_eco1,setup_slack_ns,0.041163
+ofe_eco1,synth_cells,75181
 ofe_eco1,timed_endpoints,85510
-ofe_eco1,wire_length_um,722306
+ofe_eco1,wire_length_um,717745

@@ -143,16 +143,16 @@ committed = "views/ofe/ofe_FF.lib"
 built     = "build/ofe_eco1/views/ofe_FF.lib"
 
 # ------------------------------------------------------------
-# Release 2.2 targets
+# Project targets
 # ------------------------------------------------------------
 
 # The project's own targets, beside the specification's limits. The two size
 # goals of release 1.2 stand, and cycles and frame rate as in release 1.2.
-# Power and skew are held near the layout with spares of run r36. Against
-# run r35's layout without spares, the spares take 0.13 mW, mostly in the
-# clock tree that their 42 free-running flops add, and their tree reads 6.8
-# ps less clock skew and 1.2 ps less port skew. The hold buffer counts are
-# held by make hold-count.
+# Power and skew are held near the layout with spares of run r36, and
+# release 2.4's layout of run r45 meets them. Against run r35's layout
+# without spares, the spares take 0.13 mW, mostly in the clock tree that
+# their 42 free-running flops add. The hold buffer counts are held by make
+# hold-count.
 [[goal]]
 figure = "logic_cells"              # synthesized, buffers and ties aside; release 1.2 76,340
 max    = 76000
@@ -180,23 +180,23 @@ figure = "bench_frame_rate_fps"
 min    = 30.6
 
 [[goal]]
-figure = "setup_slack_ns"           # r36 with spares +0.0397 at SS, r34 +0.0400
+figure = "setup_slack_ns"           # r45 +0.0412 at SS, r36 +0.0397, r34 +0.0400
 min    = 0.035
 
 [[goal]]
-figure = "hold_slack_ns"            # release 1.1 +0.0098 at FF, r36 with spares +0.0121
+figure = "hold_slack_ns"            # release 1.1 +0.0098 at FF, r45 +0.0120, r36 +0.0121
 min    = 0.0098
 
 [[goal]]
-figure = "power_mw"                 # r36 with spares 51.27 at TT on the bench workload, r34 51.12
+figure = "power_mw"                 # r45 51.25 at TT on the bench workload, r36 51.27, r34 51.12
 max    = 51.35
 
 [[goal]]
-figure = "clock_skew_ns"            # r36 with spares 0.0344, r34 0.0356
+figure = "clock_skew_ns"            # r45 0.0284, r36 0.0344, r34 0.0356
 max    = 0.0354
 
 [[goal]]
-figure = "port_skew_ns"             # r36 with spares 0.0199, r34 0.0182
+figure = "port_skew_ns"             # r45 0.0170, r36 0.0199, r34 0.0182
 max    = 0.0209
 
 # ------------------------------------------------------------

@@ -40,17 +40,18 @@ simulator lie in ``tools/checks/``. Everything else lies in ``checks/``.
                                                                              ``tools/checks/idle_power.sh``
    ``timing_model``  Each corner's model within      Hand-off views and the  ``checks/port_timing.tcl``,
                      2% or 2 ps of the block's       routed netlist with     ``checks/timing_model.py``
-                     setup, hold and clock-to-       its SPEF
+                     setup, hold and clock-to-       sign-off's SPEF
                      output at every port
    ``abstract``      Every signal pin of the LEF     Hand-off LEF and the    ``checks/abstract_pins.py``
                      on the south edge where the     routed DEF
                      layout has it, supply on M9
    ================  ==============================  ======================  ===================================
 
-``make check-views`` runs the last two. Each is first run on a bad input, a model with one setup arc
-moved by 20 ps and an abstract with one pin moved by one track or with its supply on M8, and the
-step fails unless those fail. The results of run r09 are given in the integration notes, and the one
-open figure stands in ``signoff/pending``.
+``make check-views`` runs the last two. The block is timed on the SPEF of ``flow/extract.tcl``, the
+extraction that sign-off makes and that the views are written on. Each check is first run on a bad
+input, a model with one setup arc moved by 20 ps, a model written from the router's own extraction,
+and an abstract with one pin moved by one track or with its supply on M8, and the step fails unless
+those fail. The results of runs r44 and r45 are given in the integration notes.
 
 A netlist is simulated with the kit's cell models, without timing. ``checks/cell_models.py`` writes
 a run-time copy of them in the check's build folder, with the RVT models repeated under the LVT and
