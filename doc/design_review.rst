@@ -415,37 +415,37 @@ confirmed. E5 to E9 were reported as minor. Each finding, its fix and its cover 
      - With ``IRQ_ENABLE`` = 2'b10, a job with one corrupted tile header hangs with BUSY set and raises ``reg_irq`` through BAD_PACKET. CLEAR clears only DONE and ABORT, START is refused while BUSY, and BAD_PACKET falls only at an accepted START or a core reset, so the level interrupt stays high and the handler is entered again without end.
      - serious
      - An accepted CLEAR also clears BAD_PACKET in ``ofe_ctrl`` and wins over a bad header in the same ``clk`` cycle. The interface gives the bound (``reg_irq`` low from the third ``reg_clk`` edge after the write) and the handler's sequence, sections 3.3 and 4.3.
-     - Bench cases in the ``clear`` run: the error interrupt raised under 2'b10 and not under 2'b01, START refused while the job hangs, CLEAR dropping ``reg_irq`` within 3 ``reg_clk`` cycles with BUSY still 1, a core reset, a second CLEAR and a normal job. The fault patch without CLEAR's term, which the bench must fail, in runs r40 to r43.
+     - Bench cases in the ``clear`` run: the error interrupt raised under 2'b10 and not under 2'b01, START refused while the job hangs, CLEAR dropping ``reg_irq`` within 3 ``reg_clk`` cycles with BUSY still 1, a core reset, a second CLEAR and a normal job. The fault patch without CLEAR's term, which the bench must fail, in runs r40 to r46.
    * - E2
      - An incremental route on the database moves neighbours and clock trunks whatever their wire type or ``dont_touch``. Clock trunks run on M4 to M7, so the upper masks change, ``[frozen] layers`` fails, ``nets_rerouted`` exceeds the touched count, and untouched hold paths move with 1.6 ps of headroom over the hold goal of ``ofe4`` and no repair allowed.
      - serious
      - Each routing step starts a scratch session from the DEF that holds every other net as special wiring. Only the touched nets are routed, on M2 to M4, or branched where they only gained a load, and ``eco/splice_def.py`` splices them into the revision's DEF. ``nets_rerouted`` is bounded by the touched count, 18 in ``ofe4`` and 17 in ``ofe``.
-     - ``frozen`` and the ``nets_rerouted`` goal in runs r40 to r43. The ECO's timing step reads the worst setup and hold of both blocks unchanged and no router DRC error (specification, section 3.10.6).
+     - ``frozen`` and the ``nets_rerouted`` goal in runs r40 to r46. The ECO's timing step reads the worst setup and hold of both blocks unchanged and no router DRC error (specification, section 3.10.6).
    * - E3
      - The lock rule was read as failing a configuration without locked limits of its name. A scratch run showed that ``lock`` then passes with no limits item, so the revision's configuration could include any limits file unjudged.
      - serious, half confirmed
      - ``ofe4_eco1.limits.toml`` and ``ofe_eco1.limits.toml`` are locked, each holding only the include of its block's locked limits, so ``lock`` requires them.
-     - ``lock`` in runs r40 to r43. Scratch ``--only lock`` runs of ``ofe4_eco1`` in run r39: with the include the check passes 3 of 3 items; with the include pointed at ``ofe``'s limits it fails on the changed locked file; with no include the configuration cannot be read (no kind). ``signoff validate`` reads both limits files and both configurations as valid and runs no check.
+     - ``lock`` in runs r40 to r46. Scratch ``--only lock`` runs of ``ofe4_eco1`` in run r39: with the include the check passes 3 of 3 items; with the include pointed at ``ofe``'s limits it fails on the changed locked file; with no include the configuration cannot be read (no kind). ``signoff validate`` reads both limits files and both configurations as valid and runs no check.
    * - E4
      - The spare record's reader, an input of every base stage, stops on a line outside its four roles, and the spare check fails every used spare. Editing either changes the base's stage inputs, so make rebuilds the whole 2.2 base with a changed script.
      - serious
      - The 2.2 record and every file that a base stage reads stay as released. The ECO writes its own record of used spares, which the revision's spare check reads beside the base's.
-     - The base's final DEF equal byte for byte to release 2.2's in runs r42 and r43, which sign off the base and the revision together. The revision's spare check in runs r40 to r43, with its faults: a used input put back on its tie net and an unused spare inverter untied, each of which must fail.
+     - The base's final DEF equal byte for byte to release 2.2's in runs r42 and r43, and to the project's own build of release 2.4's base in runs r44 and r45, each of which signs off the base and the revision together. The revision's spare check in runs r40 to r46, with its faults: a used input put back on its tie net and an unused spare inverter untied, each of which must fail.
    * - E5
      - Bits 24 and 25 of the read data also carry FRAME_SIZE's height, so a decode tapped there is not the bare address-0 term.
      - minor
      - The ID decode is tapped from the data of read-data bits 26 and 27, which no other field reaches.
-     - The bench's ID read and the equivalence proof of the revision in runs r40 to r43.
+     - The bench's ID read and the equivalence proof of the revision in runs r40 to r46.
    * - E6
      - The equivalence proof holds ``scan_en`` at 0, so a scan term lost in the hand-made logic passes it.
      - minor
      - The scan shift simulation runs on the revision's netlist.
-     - The revision's project checks in ``make signoff`` (runs r40 to r43).
+     - The revision's project checks in ``make signoff`` (runs r40 to r46).
    * - E7
      - The mutant draw reaches the changed expressions only by chance.
      - minor
      - Six fault patches that the revision's bench must fail: the interrupt term dropped, the term above the reset, CLEAR's term dropped, the ID's low byte at 0, the patched bench on the released RTL and the released bench on the patched RTL.
-     - ``faults`` in runs r40 to r43.
+     - ``faults`` in runs r40 to r46.
    * - E8
      - The new term is not masked by ``START_PENDING`` as DONE is, so the time at which ``reg_irq`` falls after a START or CLEAR is not given.
      - minor
@@ -455,4 +455,4 @@ confirmed. E5 to E9 were reported as minor. Each finding, its fix and its cover 
      - A used group is no longer whole, so the 30 um reach fails on the revision.
      - minor
      - The 30 um reach is a target of the base. The revision's spare check reports the inventory left by type and the reach by type.
-     - The revision's spare check in runs r40 to r43. In the trial runs the reach by type rose to 49.8 um in ``ofe4`` and 49.9 um in ``ofe``, for ``INVx1``.
+     - The revision's spare check in runs r40 to r46. In the trial runs the reach by type rose to 49.8 um in ``ofe4`` and 49.9 um in ``ofe``, for ``INVx1``.

@@ -59,3 +59,4 @@ r42r,4,signoff --release of metal revision 1 (build of r42; configuration ofe4_e
 r43r,3,signoff --release of metal revision 1 (build of r43; configuration ofe_eco1),88377,75579,39.7,0,12.1,0,0,13510,53.4,r43_ofe_release_2_3.rst
 r44,4,signoff of a new layout of base and metal revision 1 (clean checkout; configurations ofe4 and ofe4_eco1); port skew goal failed,106063,93719,40.4,0,11.7,0,0,16587,52.6,r44_ofe4_release_2_4.rst
 r45,3,signoff of a new layout of base and metal revision 1 (clean checkout; configurations ofe and ofe_eco1),87137,75054,41.2,0,12.0,0,0,13480,53.3,r45_ofe_release_2_4.rst
+r46,4,signoff --release of base and metal revision 1 (layout of r44 on commit aa4004f; configurations ofe4 and ofe4_eco1),106063,93719,40.4,0,11.7,0,0,16587,52.6,r46_ofe4_release_run.rst
